@@ -1,0 +1,165 @@
+Interface
+=========
+
+This is what a user of ``divcomb`` sees at its ports and registers. It is
+written to verify from. Function and pipeline are in the specification.
+
+Ports
+-----
+
+==================  ===  =====  ==========  =======================================
+Port                Dir  Width  Clock       Meaning
+==================  ===  =====  ==========  =======================================
+``clk_core``        in   1                  Core clock, 104 MHz
+``clk_reg``         in   1                  Register clock, 25 MHz, asynchronous
+``rst_core_n``      in   1      async       Core reset, active low
+``rst_reg_n``       in   1      async       Register port reset, active low
+``sat0_valid``      in   1      clk_core    Symbol valid, satellite path 0
+``sat0_ready``      out  1      clk_core    Symbol ready
+``sat0_i``          in   4      clk_core    Soft I, two's complement
+``sat0_q``          in   4      clk_core    Soft Q
+``sat1_*``          \    \      clk_core    As ``sat0_*``, satellite path 1
+``ofdm_*``          \    \      clk_core    As ``sat0_*``, terrestrial path
+``dec_valid``       out  1      clk_core    Beat valid to the decoder
+``dec_ready``       in   1      clk_core    Decoder ready
+``dec_data``        out  40     clk_core    Four combined symbols
+``dec_frame_start`` out  1      clk_core    First beat of a combined frame
+``reg_req``         in   1      clk_reg     Request
+``reg_ack``         out  1      clk_reg     Acknowledge
+``reg_write``       in   1      clk_reg     1 for a write
+``reg_addr``        in   8      clk_reg     Register address
+``reg_wdata``       in   16     clk_reg     Write data
+``reg_rdata``       out  16     clk_reg     Read data, valid with ``reg_ack``
+``scan_en``         in   1      \           Scan shift enable
+``scan_mode``       in   1      \           Test mode (reset bypass)
+``scan_in``         in   8      \           Chain inputs
+``scan_out``        out  8      \           Chain outputs (0 until stitched)
+==================  ===  =====  ==========  =======================================
+
+Symbol inputs
+-------------
+
+Each path is a valid/ready stream: a symbol is transferred at a rising edge
+of ``clk_core`` at which ``valid`` and ``ready`` are both high. The block
+accepts one symbol per cycle on every path. ``ready`` comes from a flop; it
+is low while the core is in reset and rises at the first edge after the
+reset ends, then stays high. The code -8 on I or Q is taken as -7. A symbol
+is never refused while ``ready`` is high, so input back-pressure never
+happens in operation.
+
+Decoder output
+--------------
+
+A valid/ready stream. ``dec_valid``, ``dec_data`` and ``dec_frame_start``
+come from flops and hold while ``dec_valid`` is high and ``dec_ready`` is
+low. A beat is transferred at an edge at which both are high. Symbol j of a
+beat (0 the earliest) is ``dec_data[10j+9:10j]``, I in bits ``10j+4:10j``
+and Q in bits ``10j+9:10j+5``, both 5-bit two's complement. ``dec_valid`` is
+low in core reset.
+
+Register port
+-------------
+
+A four-phase handshake on ``clk_reg``. The master raises ``reg_req`` with
+``reg_addr``, ``reg_wdata`` and ``reg_write`` stable, and holds them until
+``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for
+a read, once the access has been performed in ``clk_core``. The master then
+drops ``reg_req``, and the block drops ``reg_ack``. ``reg_ack`` stays high
+until ``reg_req`` falls, and falls only after the core has seen the request
+end, so a new request can start as soon as ``reg_ack`` is low. An access
+takes about six ``clk_reg`` cycles. A request is taken on a rising edge of
+``reg_req`` seen by the block, so a request that is held high through a
+``clk_reg`` reset is not taken until it falls and rises again.
+
+Accesses to one address are performed in the order of the requests, one at a
+time. A register write and a hardware update of the same register in the
+same ``clk_core`` cycle are resolved as stated in the table (for the status
+register, a hardware set wins over a write of 1).
+
+Registers
+---------
+
+Sixteen-bit registers in ``clk_core``, at word addresses. Unlisted
+addresses read 0 and ignore writes. Bits not listed read 0.
+
+=======  ===============  ======  ===========  ==================================================
+Address  Name             Access  Reset        Fields
+=======  ===============  ======  ===========  ==================================================
+0x00     ``ID``           RO      0xDC01       Block identifier
+0x01     ``CTRL``         RW      0x0007       [2:0] path enable, bit p for path p
+0x02     ``FRAME_LEN``    RW      0x4000       [15:2] frame length in symbols, [1:0] read 0
+0x03     ``CORR_THRESH``  RW      7 x N        [9:0] correlator threshold (N = ``MARKER_MATCH``)
+0x04     ``LOCK_CFG``     RW      0x0033       [3:0] ``ACQ_HITS``, [7:4] ``LOSS_MISSES``
+0x05     ``MAX_SKEW``     RW      0x0800       [12:0] pairing window in units of 16 cycles
+0x06     ``STALL_LIMIT``  RW      0x0400       [15:0] stall limit in units of 16 cycles
+0x07     ``OUT_SHIFT``    RW      0x0006       [3:0] output shift, 0 to 10; larger writes store 10
+0x08     ``WEIGHT_OVR0``  RW      0x0000       [6] override enable, [5:0] weight, path 0
+0x09     ``WEIGHT_OVR1``  RW      0x0000       as above, path 1
+0x0A     ``WEIGHT_OVR2``  RW      0x0000       as above, path 2
+0x0B     ``STATUS``       RO/W1C  0x0000       [2:0] locked, [5:3] aligned, [8:6] lock lost
+                                               (sticky, write 1 to clear), [11:9] reserved
+                                               (read 0)
+0x0C     ``WEIGHT0``      RO      0x0000       [5:0] weight in use, [13:8] last measured, path 0
+0x0D     ``WEIGHT1``      RO      0x0000       as above, path 1
+0x0E     ``WEIGHT2``      RO      0x0000       as above, path 2
+0x0F     ``DELAY0``       RO      0x0000       [12:0] buffered symbols (write minus read
+                                               address, modulo 8192), 0 when not aligned
+0x10     ``DELAY1``       RO      0x0000       as above, path 1
+0x11     ``DELAY2``       RO      0x0000       as above, path 2
+0x12     ``PHASE``        RO      0x0000       [1:0], [3:2], [5:4] phase of the last hit, paths 0 to 2
+=======  ===============  ======  ===========  ==================================================
+
+A configuration register takes effect as follows. ``CTRL`` zeroes a
+disabled path from the next beat that enters the multiply stage, and the
+path is dropped at the next combined frame start. ``FRAME_LEN``,
+``LOCK_CFG`` and ``STALL_LIMIT`` act on the next decision that reads them.
+``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
+the next beat that is rounded. Weight overrides are loaded at the next
+combined frame start.
+
+The ``WEIGHT`` registers' weight in use is the weight loaded at the last
+combined frame start (before the path enable is applied). The last measured
+weight is the estimator's most recent result.
+
+Resets
+------
+
+Both resets assert asynchronously and end synchronously, each in its own
+clock domain through two flops. In test mode (``scan_mode`` high) the raw
+reset pins drive the flops directly.
+
+``rst_core_n`` alone resets the whole datapath and the register file: every
+register returns to its reset value, the buffers' pointers, lock states,
+aligned set and output queue are cleared, ``dec_valid`` and every ``ready``
+are low. ``ready`` rises at the first ``clk_core`` edge after the
+synchronized reset ends. SRAM contents are not cleared and are never read
+before they are written again. On the register port, the ``clk_reg`` copy of
+the handshake's done level is cleared by the core reset too (synchronized
+into ``clk_reg``), so ``reg_ack`` never rises while the core is in reset. An
+access not yet acknowledged when the core reset asserts is performed after
+the reset ends, on the reset register values, and acknowledged then. An
+access that was acknowledged before the reset keeps ``reg_ack`` high until
+``reg_req`` falls; if its request is still high when the core reset ends it
+is performed once more, which has the same effect on the freshly reset
+registers.
+
+``rst_reg_n`` alone resets the ``clk_reg`` side of the register port:
+``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored
+until the reset has ended and ``reg_req`` has been seen low. The core side
+sees the request end and finishes its half of the handshake; an access that
+the core had already performed is not performed again. The datapath and the
+registers are not affected.
+
+No port accepts a transfer while the logic behind it is in reset: symbol
+inputs by ``ready``, the decoder output by ``dec_valid``, and the register
+port by not taking ``reg_req`` (``clk_reg`` reset) or not raising
+``reg_ack`` (core reset).
+
+Scan
+----
+
+Full scan with eight chains: chains 0 to 6 hold ``clk_core`` flops and chain
+7 the ``clk_reg`` flops. ``scan_en`` high shifts every chain by one bit per
+clock edge from ``scan_in[c]`` to ``scan_out[c]``; clock gates pass the clock
+while ``scan_en`` is high. In functional mode ``scan_en`` and ``scan_mode``
+are held low. The SRAMs are not covered by scan.

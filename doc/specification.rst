@@ -1,0 +1,376 @@
+Diversity combiner specification
+================================
+
+``divcomb`` combines soft QPSK symbols from three receive paths of a
+satellite radio receiver. It finds the 64-symbol frame marker in each path,
+measures each path's signal quality once per frame, delays the early paths so
+that all of them line up on the latest one, and sends the weighted sum of the
+aligned paths to the decoder, four symbols per beat. Paths are indexed 0, 1
+and 2 for ``sat0``, ``sat1`` and ``ofdm``, in that order everywhere.
+
+The block is flat, runs on ``clk_core`` at 104 MHz (9.615 ns, sixteen times
+the nominal symbol rate of 6.5 Msymbol/s) and on ``clk_reg`` at 25 MHz for
+the register port. It holds six 1024x32 single-port SRAMs, two per path.
+What is seen at the ports and registers is specified in the interface
+document. This document gives the function, the pipeline and the unit
+boundaries.
+
+Parameter
+---------
+
+=================  =======  ==========  ==========================================
+Name               Default  Range       Meaning
+=================  =======  ==========  ==========================================
+``MARKER_MATCH``   32       24 to 40    Marker symbols matched by each correlator
+=================  =======  ==========  ==========================================
+
+The value is fixed by the first synthesis (see the run records) and is the
+same for all three paths.
+
+Soft symbols
+------------
+
+A soft symbol is an I and a Q component, each 4-bit two's complement. The
+code -8 is read as -7 at the input port, so every component lies in -7..7 and
+a rotation by 90 degrees stays in range. Inside the block a symbol is stored
+as one byte, I in bits 3:0 and Q in bits 7:4. A buffer word holds four
+symbols, the earliest in bits 7:0.
+
+Each path counts the symbols it accepts from reset, modulo 8192. This count
+is the symbol address. The buffer word address is the symbol address divided
+by four (11 bits), word ``w`` is stored in bank ``w[0]`` (even or odd SRAM)
+at row ``w[10:1]``.
+
+Frame marker
+------------
+
+The marker is 64 symbols ``m_k = (a_k, b_k)``, k = 0 first, with a_k and b_k
+in {+1, -1}. Bit k of the constants below is 0 for +1 and 1 for -1.
+
+====================  =======================
+Constant              Value (bit 0 = symbol 0)
+====================  =======================
+``MARKER_A`` (a_k)    ``64'h5f2b9a278a18207f``
+``MARKER_B`` (b_k)    ``64'haa6774b1bdad9238``
+====================  =======================
+
+The first symbols are therefore (-1, +1), (-1, +1), (-1, +1), (-1, -1).
+A transmitter sends the marker as ``I = A a_k``, ``Q = A b_k`` (amplitude A,
+typically 4 to 6), rotated by the path's unknown carrier phase.
+
+Marker correlator
+-----------------
+
+For every accepted symbol, with N = ``MARKER_MATCH``, the correlator takes the
+last N received symbols ``r_j = (I_j, Q_j)``, j = 0 oldest, and the last N
+marker symbols ``m_(64-N+j)``, and forms::
+
+    X = sum_j ( a I_j + b Q_j )
+    Y = sum_j ( a Q_j - b I_j )        with (a, b) = m_(64-N+j)
+
+The four phase hypotheses 0, 90, 180 and 270 degrees have the metrics X, Y,
+-X and -Y. The hypothesis with the largest metric wins; on a tie the lower
+phase number wins (order X, Y, -X, -Y). The symbol is a peak when the winning
+metric is at least ``CORR_THRESH`` (unsigned). A peak at the symbol with
+address n marks the frame start at address ``n + 1`` (modulo 8192), which is
+the stamp. The stamp travels with the symbol through the correlator pipeline,
+so it does not depend on the input rate. Until N symbols have been accepted
+after reset, the missing symbols count as 0.
+
+A correlator output exists for every accepted symbol, in order. The winning
+phase number p (0 to 3) is the path's carrier phase hypothesis. Combining
+de-rotates the path's symbols by -90p degrees:
+
+=====  =================
+p      de-rotated (I, Q)
+=====  =================
+0      (I, Q)
+1      (Q, -I)
+2      (-I, -Q)
+3      (-Q, I)
+=====  =================
+
+Marker lock
+-----------
+
+The lock unit reads the correlator output symbol by symbol. It has three
+states, ``HUNT``, ``VERIFY`` and ``LOCK``, and a counter of the symbols since
+the last frame boundary. ``FRAME_LEN`` (FL) is the frame length in symbols,
+marker included, a multiple of 4 from 128 to 65532.
+
+* ``HUNT``: a peak at symbol n is a hit. The next hit is expected at symbol
+  n + FL. The unit enters ``LOCK`` if ``ACQ_HITS`` is 1 or less, else
+  ``VERIFY`` with one hit counted.
+* ``VERIFY``: at the expected symbol, a peak is a hit. After ``ACQ_HITS``
+  consecutive hits the unit enters ``LOCK``. A missing peak there returns it
+  to ``HUNT``. Peaks elsewhere are ignored.
+* ``LOCK``: at the expected symbol, a peak clears the miss counter and a
+  missing peak increments it. When the miss counter reaches ``LOSS_MISSES``
+  the unit returns to ``HUNT`` and lock is lost. Peaks elsewhere are ignored.
+  The next expected symbol is always FL later, so a locked path keeps its
+  frame positions through misses.
+* Stall: when a path accepts no symbol for ``16 * STALL_LIMIT`` cycles, the
+  unit returns to ``HUNT`` at once, and lock is lost if it was locked.
+
+Every hit in ``HUNT`` and every expected symbol seen in ``VERIFY`` (hit) or
+``LOCK`` (hit or miss) is a frame boundary. The frame that ends at a boundary
+is the set of symbols from the previous boundary's stamp up to and including
+the boundary symbol. The frame is a locked frame when the unit was in
+``LOCK`` both after the previous boundary and after this one. A boundary
+after which the unit is in ``LOCK`` is a locked stamp. The phase of the path
+is the winning phase of the last hit, and it is reported with each boundary.
+``ACQ_HITS`` and ``LOSS_MISSES`` of 0 act as 1.
+
+Quality and weight
+------------------
+
+Over every frame the estimator sums, over the n = 2 FL components of the
+frame's symbols,
+
+* S1 = sum(|I| + |Q|) and
+* S2 = sum(I^2 + Q^2).
+
+At each boundary it computes the frame's weight::
+
+    D = 2 FL S2 - S1^2
+    weight = 0                              for a frame that is not locked
+    weight = 63                             for a locked frame with D <= 0
+    weight = min(63, floor(4 S1^2 / D))     otherwise
+
+4 S1^2 / D is four times the estimated signal-to-noise ratio. The weight,
+with the boundary's stamp and the phase of the last hit, is delivered at most
+64 cycles after the boundary symbol leaves the correlator. The estimator
+holds the last delivered weight, its stamp and phase, and whether a
+computation is pending and for which stamp. S1 needs 20 bits, S2 23 bits and
+the products 40 bits at the largest FL. A boundary that arrives while the
+previous weight is still pending cannot happen, because a frame is at least
+128 symbols and so at least 128 cycles long.
+
+Buffers
+-------
+
+Each path writes every complete word of four symbols into its buffer, even
+words to the even SRAM and odd words to the odd one, whether it is aligned
+or not. The write is registered one cycle ahead: the word, its bank and row
+are registered, the SRAM samples them at the next edge, and the path's word
+pointer (the next word to write) advances at that edge. Writes have priority.
+One buffer holds 2048 words, 8192 symbols or 1.26 ms at the nominal rate.
+
+Alignment and reads
+-------------------
+
+The delay tracker keeps an aligned set, a read symbol address ``rd_p`` for
+every path, and a combined frame position. All read addresses advance by
+four symbols with every issued beat, aligned or not.
+
+**Start.** When no path is aligned, the first locked stamp of an enabled path
+p starts a new combined stream: p becomes aligned, ``rd_p`` is set to its
+stamp, and the next beat is the first of a combined frame. When two paths
+give a locked stamp in the same cycle, the lower index starts the stream and
+the other pairs at once (below).
+
+**Pairing.** An enabled, locked path q that is not aligned joins at a later
+combined frame. Its locked stamps are paired with those of the anchor, the
+aligned path with the lowest index. Two stamps pair when they arrive within
+``W = 16 * MAX_SKEW`` cycles of each other, in either order. The pairing
+records the offset ``S_q - S_anchor`` (modulo 8192). At the next combined
+frame start, q becomes aligned with ``rd_q = rd_anchor + offset``. Because
+both stamps are frame starts of their own paths and every path's frames are
+FL long, this points q at the frame that matches the combined frame. Pairing
+is unambiguous only while the differential delay between paths stays below W
+and W stays below half a frame. A join into a path later than every aligned
+one holds the output until that path's data arrive.
+
+**Combined frame start.** Before the first beat of every combined frame the
+tracker:
+
+1. drops each aligned path that is disabled, not locked, or has lost lock
+   since the previous combined frame start;
+2. adds each paired path (step above);
+3. waits until every aligned path has delivered the weight whose stamp equals
+   its ``rd_p`` (the weight of the frame that has just ended). A path whose
+   pending computation is for that stamp is waited for; a path that holds
+   neither is dropped, because its weight is no longer held (the read lags its
+   writes by more than a frame);
+4. loads the weights (or the path's override), and the phases delivered with
+   them, into the combiner, together with the frame's first beat.
+
+When the aligned set becomes empty the stream stops, and the next start
+begins a new combined frame.
+
+**Issue.** A beat issues in a cycle when all of the following hold:
+
+* at least one path is aligned;
+* the output queue has a free credit (twelve credits, one returned in the
+  cycle after each beat leaves for the decoder);
+* for every aligned path, the word that holds symbol ``rd_p + 3`` has been
+  written;
+* no aligned path writes in that cycle (a beat reads both banks of every
+  aligned path);
+* at a combined frame start, the weights of step 3 are in.
+
+An issued beat reads, for every aligned path, the word ``w = rd_p / 4`` and
+the word ``w + 1`` (one from each bank), and takes the four symbols starting
+at symbol offset ``rd_p mod 4`` of those eight. A path that is not aligned
+contributes zeros to the beat. The decision, the pointer increment and the
+wrap are made in one cycle from registered state and drive the address, enable
+and write pins of all six SRAMs directly.
+
+**Overrun.** When an aligned path writes while 2040 or more of its words are
+written and unread (counted from the word of ``rd_p``), the path overruns. It
+is dropped from the aligned set at once (zero from the next issued beat) and
+its overrun pulse is raised. It can join again at a later frame.
+
+**Underrun.** Reads wait for data, so a read never passes its own write
+pointer. A path whose input stops holds the output until its stall limit
+drops its lock, and it is then dropped at the next combined frame start.
+Until then the other paths buffer their symbols.
+
+Combiner
+--------
+
+Each of the four lanes takes one symbol position of the beat and computes,
+for I and for Q separately::
+
+    s_p   = de-rotated component of path p (zero if not aligned in this beat)
+    sum   = w_0 s_0 + w_1 s_1 + w_2 s_2                (12-bit signed)
+    r     = sum                                         if OUT_SHIFT = 0
+    r     = floor((sum + 2^(OUT_SHIFT-1)) / 2^OUT_SHIFT) otherwise
+    out   = min(15, max(-16, r))                        (5-bit signed)
+
+Every weight bit is ANDed with a per-path enable flop beside the weight
+registers, which follows the path's enable bit in the control register each
+cycle. Disabling a path therefore zeroes it from the next beat that enters
+the multiply stage. ``OUT_SHIFT`` takes 0 to 10; a write of a larger value
+stores 10. The worst sum is 3 x 7 x 63 = 1323, plus the rounding half of 512
+at ``OUT_SHIFT`` = 10, which fits 12 bits.
+
+Output
+------
+
+Beat k of the combined stream carries combined symbols 4k to 4k+3. Symbol j
+of the beat (0 is the earliest) is in ``dec_data[10j+9:10j]``, I in the low
+five bits and Q in the high five bits. ``dec_frame_start`` is high on the
+first beat of each combined frame. The output queue holds twelve beats behind
+a registered output stage, and a beat that arrives at an empty queue passes
+into the empty output register in the next cycle.
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which an input symbol is accepted
+(``valid`` and ``ready`` high). Edge e ends cycle e-1.
+
+==================================  ===========================================
+Step                                Timing
+==================================  ===========================================
+Symbol accepted at the input port   cycle a
+Input register                      edge a+1
+Correlator shift register           edge a+2
+Partial sums (quarters)             edge a+3
+Totals X and Y                      edge a+4
+Peak, phase and stamp               edge a+5
+Lock decision, boundary             edge a+6
+Word complete, write registered     edge a+2 (fourth symbol of the word)
+SRAM samples the write              edge a+3
+Earliest issue of a beat            cycle a+3
+==================================  ===========================================
+
+==================================  ===========================================
+Step                                Timing
+==================================  ===========================================
+Beat issued                         cycle i
+SRAMs sample the read               edge i+1
+Read data captured beside the SRAM  edge i+2
+Words selected and aligned          edge i+3 (combiner input)
+Weights times de-rotated symbols    edge i+4
+Sums                                edge i+5
+Round and saturate into the queue   edge i+6
+Output register, ``dec_valid``      edge i+7
+==================================  ===========================================
+
+The decoder latency figure counts from the first cycle in which
+``dec_ready`` is high, ``dec_valid`` is low, and every aligned path holds the
+beat (the cycle in which it could issue) to the cycle in which ``dec_valid``
+rises. Without write contention and outside a weight wait this is 7 cycles,
+against the requirement of 8. A write of an aligned path in the issue cycle
+adds one cycle.
+
+Units
+-----
+
+One module per file, in ``rtl/``. Per-path units are instantiated three
+times as ``u_<unit>_<path>`` with path names ``sat0``, ``sat1`` and ``ofdm``.
+Signals between units are registered at their source unless noted.
+
+``in_port``
+   Registered ready (low in reset, high from the first edge after it), input
+   register for valid and symbol, -8 mapped to -7, and the 13-bit symbol
+   address counter. Outputs ``sym_valid``, ``sym_i``, ``sym_q`` and
+   ``sym_addr``. The consumers never stall, so the skid buffer of the plan
+   needs no second entry.
+
+``marker_corr``
+   Shift register of N symbols (clock gated on ``sym_valid``), two adder
+   trees in two stages, hypothesis choice and threshold. Outputs per
+   accepted symbol: ``ev_valid``, ``ev_peak``, ``ev_phase[1:0]``,
+   ``ev_stamp[12:0]``, and the symbol itself (``ev_i``, ``ev_q``), all at
+   edge a+5.
+
+``marker_lock``
+   State machine, frame counter, miss counter, stall counter. Outputs
+   ``locked`` (level), ``lock_lost`` (pulse), ``phase[1:0]`` (last hit), the
+   locked-stamp event ``stamp_valid``/``stamp[12:0]``, and per evaluated
+   symbol ``q_valid``, ``q_i``, ``q_q``, ``q_boundary``, ``q_locked_frame``,
+   ``q_stamp``, ``q_phase`` for the estimator, at edge a+6.
+
+``quality_est``
+   Moment accumulators (clock gated), sequential multiply and divide.
+   Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``, ``wt_stamp[12:0]``,
+   ``wt_phase[1:0]`` held after the pulse, ``pend``, ``pend_stamp[12:0]``.
+
+``buf_ctrl``
+   Word packer and write registers, SRAM port muxes for its two
+   ``sram_1024x32`` wrappers, read capture flops beside each SRAM, and word
+   select and symbol alignment. From the tracker it takes ``rd_issue``
+   (combinational, this path's share of the beat), ``rd_row_even[9:0]``,
+   ``rd_row_odd[9:0]`` and ``rd_shift[2:0]`` (registered). To the tracker it
+   gives ``wr_now`` (a write is sampled at the next edge) and ``wr_ptr[10:0]``.
+   To the combiner it gives ``beat_sym[31:0]`` at edge i+3, zero for a beat
+   that this path did not read.
+
+``delay_tracker``
+   Aligned set, anchor, pairing, read addresses, availability, credits,
+   frame position, issue, overrun detection, weight and phase loads. Gives
+   the combiner ``beat_valid`` and ``beat_frame_start`` at edge i+3, the
+   load strobe ``wt_load`` one cycle earlier, and the weights and phases to
+   load.
+
+``combiner``, ``comb_lane`` (x4)
+   Weight and phase registers, per-path enable flops, de-rotation, 24
+   multiplies, sums, round and saturate. Writes beats into ``out_fifo``.
+
+``out_fifo``
+   Twelve-beat queue and the output register; returns a credit for each beat
+   taken by the decoder.
+
+``reg_port``, ``reg_file``
+   The ``clk_reg`` handshake and crossing, and the registers in ``clk_core``.
+
+Wrappers
+   ``sram_1024x32`` (RM_IHPSG13_1P_1024x32_c2_bm_bist, A_DLY tied to 1,
+   A_BM to all ones, BIST inputs to 0), ``clock_gate`` (sg13g2_slgcp_1, test
+   enable from ``scan_en``), ``sync_2ff`` and ``reset_sync`` (asynchronous
+   assertion, synchronized deassertion, bypassed by ``scan_mode``).
+
+Limits on the input
+-------------------
+
+* Differential delay between any two paths: below ``16 * MAX_SKEW`` cycles,
+  below half a frame, and below 7,900 symbols (the buffer less 36 words of
+  queue and pipeline margin and 2040-word overrun threshold).
+* ``MAX_SKEW``: below half a frame in symbol periods.
+* Decoder stalls: while a stall lasts, the earliest path's backlog grows by
+  its input rate. An aligned path that reaches 2040 unread words overruns.
+* ``FRAME_LEN``: 128 to 65532, a multiple of 4. Other values are not
+  supported.

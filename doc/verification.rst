@@ -1,0 +1,90 @@
+Verification plan
+=================
+
+The top-level testbench ``tb/divcomb_tb.sv`` drives all ports of ``divcomb``
+from case files that the reference model writes, and checks every beat that
+reaches the decoder against the model, in order. It was written from the
+specification and the interface document, not from the RTL.
+
+Reference model
+---------------
+
+``model/divcomb_model.py`` implements the specification at the level of
+symbols, frames and beats. Its time base is the ``clk_core`` cycle in which
+each input symbol is accepted, which it takes from the stimulus. It predicts
+the combined beats, their frame-start flags, the stamps, lock states,
+weights and phases, and for each beat the first cycle in which the beat
+could issue. ``model/make_cases.py`` builds the stimulus of every run from a
+fixed seed, runs the model, and writes the case files. The generated files
+are committed and say so in their first line; ``make cases`` writes them
+again.
+
+The model refuses (raises an error) where the outcome would hang on a few
+cycles of timing, such as a pairing within 32 cycles of the window's edge or
+a join within 32 cycles of a combined frame start, so every committed case
+has one outcome.
+
+Case files
+----------
+
+Each run ``NAME`` has a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
+Lines are hexadecimal words, the first line of each file is a ``//``
+comment, and a word of all ones ends a list.
+
+=============  =====  =========================================================
+File           Width  Content
+=============  =====  =========================================================
+``regs.hex``   24     Register writes before the stimulus: address [23:16],
+                      data [15:0]
+``sat0.hex``   32     Path 0 symbols in order: [31:8] idle cycles before the
+``sat1.hex``          symbol is presented, [7:0] the symbol (Q [7:4], I [3:0])
+``ofdm.hex``
+``expect.hex`` 80     Expected beats in order: [79:48] earliest issue cycle
+                      (all ones where the beat is not a latency sample),
+                      [40] frame start, [39:0] data
+``events.hex`` 64     Timed actions: [63:56] kind, [55:24] cycle, [23:0]
+                      argument (kinds listed in the model)
+=============  =====  =========================================================
+
+Cycle 0 is the first ``clk_core`` cycle of the stimulus, after the register
+writes of ``regs.hex`` have been acknowledged.
+
+Runs
+----
+
+At most twelve runs, under 40 seconds together in Verilator. Each prints
+``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the reason.
+
+=================  ============================================================
+Run                Purpose
+=================  ============================================================
+``workload``       All three paths at the nominal rate plus 1 %, OFDM in bursts
+                   of one symbol per cycle, decoder stalls. Prints
+                   ``FIGURE cycles_per_symbol``. Gives the activity for power.
+``latency``        Decoder always ready, paths at the nominal rate. Prints
+                   ``FIGURE ready_to_beat_cycles`` (largest over the samples).
+``offsets``        Equal delays over all 16 pairs of word offsets, leads of 0
+                   to 4 symbols, OFDM bursting as reference and as
+                   non-reference, and the reference path's input stopping
+                   (design review R1).
+``bank_conflict``  Writes and reads forced onto the same bank on each path in
+                   turn, bursting and nominal (R2).
+``core_reset``     ``rst_core_n`` alone in mid-traffic and during register
+                   accesses, a symbol and an access in the first cycle after
+                   it ends (R3).
+``reg_reset``      ``rst_reg_n`` alone in mid-traffic and during register
+                   accesses, an access in the first cycle after it ends (R3).
+``reset_sweep``    Each reset swept across one ``clk_reg`` period at each of the
+                   four handshake phases (R3).
+``ofdm_burst``     OFDM bursting through its marker, including a burst that
+                   ends inside the marker, and as the reference with weight
+                   loads checked (R6, R9).
+``out_shift``      Full-scale inputs at ``OUT_SHIFT`` 0, 5 and 10, and a write
+                   of 11 or more (R10).
+``lock_phases``    Lock acquisition and loss in all four phases, stall limit,
+                   path enable and weight override.
+``overrun``        A decoder stall long enough to overrun, the path's drop and
+                   later join, and a path whose input stops (underrun held off).
+``registers``      Every register: reset values, read and write, write 1 to
+                   clear, unmapped addresses.
+=================  ============================================================
