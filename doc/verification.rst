@@ -42,12 +42,52 @@ File           Width  Content
 ``expect.hex`` 80     Expected beats in order: [79:48] earliest issue cycle
                       (all ones where the beat is not a latency sample),
                       [40] frame start, [39:0] data
-``events.hex`` 64     Timed actions: [63:56] kind, [55:24] cycle, [23:0]
-                      argument (kinds listed in the model)
+``events.hex`` 64     Timed actions in cycle order: [63:56] kind, [55:24]
+                      cycle, [23:0] argument (kinds below)
 =============  =====  =========================================================
 
 Cycle 0 is the first ``clk_core`` cycle of the stimulus, after the register
-writes of ``regs.hex`` have been acknowledged.
+writes of ``regs.hex`` have been acknowledged. The symbols of a path are
+presented one after another. A symbol is presented (``valid`` high) from the
+cycle after the previous symbol of the path was accepted, plus its idle
+cycles, and stays presented until it is accepted. The first symbol counts its
+idle cycles from cycle 0. ``dec_ready`` is high except where an event pulls it
+low.
+
+============  ==========================================================
+Event kind    Action at the event's cycle c
+============  ==========================================================
+0x01          Register write. The handshake starts in cycle c with
+              address [23:16] and data [15:0]. The write takes effect
+              within 40 cycles.
+0x02          Register read, same layout. [15:0] is the expected
+              ``reg_rdata``.
+0x04          ``rst_core_n`` low from cycle c for ``arg`` cycles.
+0x05          ``rst_reg_n`` low from cycle c for ``arg`` ``clk_core``
+              cycles.
+0x06          ``dec_ready`` low from cycle c for ``arg`` cycles.
+0x07          End of run. Every expected beat of the last segment must
+              have been received by cycle c.
+============  ==========================================================
+
+Register accesses are at least 64 cycles apart, except in the reset runs.
+When an access is still in progress at the cycle of the next one, the
+testbench starts the next one as soon as ``reg_ack`` is low. An access that a
+``rst_reg_n`` pulse cuts is given up by the testbench (``reg_req`` falls) and
+its read value is not compared. The model gives such an access, and any write
+whose 40-cycle window holds a core reset, no effect on the outcome (it writes
+the value the register holds either way).
+
+A line of ``expect.hex`` whose bits [47:44] are 0xF is a segment mark, and
+the end word is the only all-ones line. The first segment starts at the top
+of the file, and every core reset event opens a new segment behind its own
+mark, in order. The testbench compares every beat that it receives, in
+order, with the current segment. At a core reset it discards the rest of the
+current segment and compares from the next mark. Beats that were issued but
+not yet received when the reset asserts are lost, so a segment may be
+received only in part, but never out of order. In the model, ``ready`` is
+high again from cycle c + ``arg`` + 3 after a core reset, and no beat after
+a core reset is a latency sample.
 
 Runs
 ----
