@@ -12,4 +12,41 @@ module in_port (
   output logic [12:0] sym_addr
 );
 
+  logic accept;
+
+  assign accept = in_valid & in_ready;
+
+  // Ready rises at the first edge after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= 1'b1;
+    end
+  end
+
+  // Input register, -8 taken as -7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_i     <= 4'd0;
+      sym_q     <= 4'd0;
+    end else begin
+      sym_valid <= accept;
+      if (accept) begin
+        sym_i <= (in_i == 4'b1000) ? 4'b1001 : in_i;
+        sym_q <= (in_q == 4'b1000) ? 4'b1001 : in_q;
+      end
+    end
+  end
+
+  // Symbol address, all ones in reset so that the first symbol gets 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_addr <= '1;
+    end else if (accept) begin
+      sym_addr <= sym_addr + 13'd1;
+    end
+  end
+
 endmodule

@@ -1,3 +1,8 @@
+// Marker lock of one path. We follow the correlator output symbol by symbol
+// in HUNT, VERIFY and LOCK, count symbols since the last frame boundary and
+// test for a peak where the next marker is expected. Each evaluated symbol is
+// passed on to the estimator with its boundary and locked-frame flags, and a
+// path that accepts no symbol for 16 * stall_limit cycles drops to HUNT.
 module marker_lock (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,5 +30,158 @@ module marker_lock (
   output logic [12:0] q_stamp,
   output logic [1:0]  q_phase
 );
+
+  typedef enum logic [1:0] {
+    HUNT   = 2'd0,
+    VERIFY = 2'd1,
+    LOCK   = 2'd2
+  } lock_state_t;
+
+  lock_state_t state;
+  lock_state_t state_next;
+  logic [15:0] symbol_count;
+  logic [3:0]  hit_count;
+  logic [3:0]  miss_count;
+
+  // Stall counter in cycles, the upper bits in units of 16. The stall is
+  // taken in the 16 * stall_limit-th idle cycle, and a limit of 0 turns the
+  // check off.
+  logic [19:0] idle_count;
+  logic        stall_done;
+  logic        stall;
+
+  assign stall = !sym_valid && !stall_done && (stall_limit != 16'd0) && (idle_count[19:4] == stall_limit - 16'd1) && (idle_count[3:0] == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 20'd0;
+      stall_done <= 1'b0;
+    end else if (sym_valid) begin
+      idle_count <= 20'd0;
+      stall_done <= 1'b0;
+    end else if (!stall_done) begin
+      idle_count <= idle_count + 20'd1;
+      stall_done <= stall;
+    end
+  end
+
+  // Decision at each evaluated symbol
+  logic expected;
+  logic hit;
+  logic boundary;
+  logic verify_done;
+  logic loss_reached;
+
+  assign expected     = (symbol_count == frame_len);
+  assign verify_done  = ({1'b0, hit_count} + 5'd1 >= {1'b0, acq_hits});
+  assign loss_reached = ({1'b0, miss_count} + 5'd1 >= {1'b0, loss_misses});
+
+  always_comb begin
+    state_next = state;
+    hit        = 1'b0;
+    boundary   = 1'b0;
+    if (ev_valid) begin
+      case (state)
+        HUNT: begin
+          if (ev_peak) begin
+            hit        = 1'b1;
+            boundary   = 1'b1;
+            state_next = (acq_hits <= 4'd1) ? LOCK : VERIFY;
+          end
+        end
+        VERIFY: begin
+          if (expected) begin
+            if (ev_peak) begin
+              hit        = 1'b1;
+              boundary   = 1'b1;
+              state_next = verify_done ? LOCK : VERIFY;
+            end else begin
+              state_next = HUNT;
+            end
+          end
+        end
+        default: begin
+          if (expected) begin
+            hit        = ev_peak;
+            boundary   = 1'b1;
+            state_next = (!ev_peak && loss_reached) ? HUNT : LOCK;
+          end
+        end
+      endcase
+    end
+  end
+
+  // State, counters and phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= HUNT;
+      symbol_count <= 16'd0;
+      hit_count    <= 4'd0;
+      miss_count   <= 4'd0;
+      phase        <= 2'd0;
+    end else if (stall) begin
+      state        <= HUNT;
+      symbol_count <= 16'd0;
+      hit_count    <= 4'd0;
+      miss_count   <= 4'd0;
+    end else if (ev_valid) begin
+      state <= state_next;
+      if (boundary) begin
+        symbol_count <= 16'd1;
+      end else begin
+        symbol_count <= symbol_count + 16'd1;
+      end
+      if (hit) begin
+        phase <= ev_phase;
+      end
+      if (state == HUNT) begin
+        hit_count <= 4'd1;
+      end else if (hit) begin
+        hit_count <= hit_count + 4'd1;
+      end
+      if (state != LOCK) begin
+        miss_count <= 4'd0;
+      end else if (boundary) begin
+        miss_count <= hit ? 4'd0 : miss_count + 4'd1;
+      end
+    end
+  end
+
+  // Lock level and events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_lost   <= 1'b0;
+      stamp_valid <= 1'b0;
+      stamp       <= 13'd0;
+    end else begin
+      lock_lost   <= (state == LOCK) && (stall || (state_next != LOCK));
+      stamp_valid <= !stall && boundary && (state_next == LOCK);
+      if (boundary) begin
+        stamp <= ev_stamp;
+      end
+    end
+  end
+
+  // Symbols to the estimator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_valid        <= 1'b0;
+      q_i            <= 4'd0;
+      q_q            <= 4'd0;
+      q_boundary     <= 1'b0;
+      q_locked_frame <= 1'b0;
+      q_stamp        <= 13'd0;
+    end else begin
+      q_valid        <= ev_valid;
+      q_i            <= ev_i;
+      q_q            <= ev_q;
+      q_boundary     <= !stall && boundary;
+      q_locked_frame <= !stall && boundary && (state == LOCK) && (state_next == LOCK);
+      q_stamp        <= ev_stamp;
+    end
+  end
+
+  assign locked  = (state == LOCK);
+  assign q_phase = phase;
 
 endmodule
