@@ -64,9 +64,11 @@ A four-phase handshake on ``clk_reg``. The master raises ``reg_req`` with
 ``reg_addr``, ``reg_wdata`` and ``reg_write`` stable, and holds them until
 ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for
 a read, once the access has been performed in ``clk_core``. The master then
-drops ``reg_req``, and the block drops ``reg_ack``. ``reg_ack`` stays high
-until ``reg_req`` falls, and falls only after the core has seen the request
-end, so a new request can start as soon as ``reg_ack`` is low. An access
+drops ``reg_req``, and the block drops ``reg_ack``. Inside, the request level
+passed to the core falls as soon as ``reg_ack`` rises, so the core performs
+each access exactly once. ``reg_ack`` stays high until ``reg_req`` falls,
+and falls only after the core has seen the request end, so a new request can
+start as soon as ``reg_ack`` is low. An access
 takes about six ``clk_reg`` cycles. A request is taken on a rising edge of
 ``reg_req`` seen by the block, so a request that is held high through a
 ``clk_reg`` reset is not taken until it falls and rises again.
@@ -87,7 +89,7 @@ Address  Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ==================================================
 0x00     ``ID``           RO      0xDC01       Block identifier
 0x01     ``CTRL``         RW      0x0007       [2:0] path enable, bit p for path p
-0x02     ``FRAME_LEN``    RW      0x4000       [15:2] frame length in symbols, [1:0] read 0
+0x02     ``FRAME_LEN``    RW      0x4000       [15:2] frame length in symbols (128 to 32764), [1:0] read 0
 0x03     ``CORR_THRESH``  RW      7 x N        [9:0] correlator threshold (N = ``MARKER_MATCH``)
 0x04     ``LOCK_CFG``     RW      0x0033       [3:0] ``ACQ_HITS``, [7:4] ``LOSS_MISSES``
 0x05     ``MAX_SKEW``     RW      0x0800       [12:0] pairing window in units of 16 cycles
@@ -138,17 +140,17 @@ the handshake's done level is cleared by the core reset too (synchronized
 into ``clk_reg``), so ``reg_ack`` never rises while the core is in reset. An
 access not yet acknowledged when the core reset asserts is performed after
 the reset ends, on the reset register values, and acknowledged then. An
-access that was acknowledged before the reset keeps ``reg_ack`` high until
-``reg_req`` falls; if its request is still high when the core reset ends it
-is performed once more, which has the same effect on the freshly reset
-registers.
+access that was acknowledged before the reset is not performed again, and
+``reg_ack`` stays high until ``reg_req`` falls.
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port:
 ``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored
 until the reset has ended and ``reg_req`` has been seen low. The core side
-sees the request end and finishes its half of the handshake; an access that
-the core had already performed is not performed again. The datapath and the
-registers are not affected.
+sees the request end and finishes its half of the handshake. An access is
+performed at most once: one that the core had already taken is not performed
+again, and one whose request level the core had not yet seen when the reset
+asserted is not performed at all, so a master reads back after a
+``clk_reg`` reset. The datapath and the registers are not affected.
 
 No port accepts a transfer while the logic behind it is in reset: symbol
 inputs by ``ready``, the decoder output by ``dec_valid``, and the register

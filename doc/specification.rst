@@ -36,10 +36,14 @@ a rotation by 90 degrees stays in range. Inside the block a symbol is stored
 as one byte, I in bits 3:0 and Q in bits 7:4. A buffer word holds four
 symbols, the earliest in bits 7:0.
 
-Each path counts the symbols it accepts from reset, modulo 8192. This count
-is the symbol address. The buffer word address is the symbol address divided
-by four (11 bits), word ``w`` is stored in bank ``w[0]`` (even or odd SRAM)
-at row ``w[10:1]``.
+Each path counts the symbols it accepts from reset, modulo 131072 (17 bits).
+This count is the symbol address. Its word count is the symbol address
+divided by four (15 bits). The buffer uses the low 11 bits of the word count
+as the word address: word ``w`` is stored in bank ``w[0]`` (even or odd
+SRAM) at row ``w[10:1]``. Addresses and word counts are compared as signed
+differences modulo their width, so a read address can lie ahead of the
+writes (a path that joins later than the others) or behind them (a backlog)
+without ambiguity.
 
 Frame marker
 ------------
@@ -72,8 +76,8 @@ The four phase hypotheses 0, 90, 180 and 270 degrees have the metrics X, Y,
 -X and -Y. The hypothesis with the largest metric wins; on a tie the lower
 phase number wins (order X, Y, -X, -Y). The symbol is a peak when the winning
 metric is at least ``CORR_THRESH`` (unsigned). A peak at the symbol with
-address n marks the frame start at address ``n + 1`` (modulo 8192), which is
-the stamp. The stamp travels with the symbol through the correlator pipeline,
+address n marks the frame start at address ``n + 1`` (modulo 131072), which
+is the stamp. The stamp travels with the symbol through the correlator pipeline,
 so it does not depend on the input rate. Until N symbols have been accepted
 after reset, the missing symbols count as 0.
 
@@ -96,7 +100,7 @@ Marker lock
 The lock unit reads the correlator output symbol by symbol. It has three
 states, ``HUNT``, ``VERIFY`` and ``LOCK``, and a counter of the symbols since
 the last frame boundary. ``FRAME_LEN`` (FL) is the frame length in symbols,
-marker included, a multiple of 4 from 128 to 65532.
+marker included, a multiple of 4 from 128 to 32764.
 
 * ``HUNT``: a peak at symbol n is a hit. The next hit is expected at symbol
   n + FL. The unit enters ``LOCK`` if ``ACQ_HITS`` is 1 or less, else
@@ -130,21 +134,25 @@ frame's symbols,
 * S1 = sum(|I| + |Q|) and
 * S2 = sum(I^2 + Q^2).
 
-At each boundary it computes the frame's weight::
+At each boundary it delivers the frame's weight::
 
     D = 2 FL S2 - S1^2
     weight = 0                              for a frame that is not locked
     weight = 63                             for a locked frame with D <= 0
     weight = min(63, floor(4 S1^2 / D))     otherwise
 
-4 S1^2 / D is four times the estimated signal-to-noise ratio. The weight,
-with the boundary's stamp and the phase of the last hit, is delivered at most
-64 cycles after the boundary symbol leaves the correlator. The estimator
-holds the last delivered weight, its stamp and phase, and whether a
-computation is pending and for which stamp. S1 needs 20 bits, S2 23 bits and
-the products 40 bits at the largest FL. A boundary that arrives while the
-previous weight is still pending cannot happen, because a frame is at least
-128 symbols and so at least 128 cycles long.
+4 S1^2 / D is four times the estimated signal-to-noise ratio. The weight is
+delivered with the boundary's stamp and the phase of the last hit. A frame
+that is not locked delivers 0 in the cycle after its boundary, without a
+computation. A locked frame's weight is computed sequentially and delivered
+at most 64 cycles after the boundary symbol leaves the lock unit. The
+estimator holds the last delivered weight, its stamp and phase, and whether
+a computation is pending and for which stamp. S1 needs 19 bits, S2 22 bits
+and the products 38 bits at the largest FL. Locked boundaries are at least
+FL (128 or more) symbols apart, and a boundary that is not locked can follow
+a locked one only after a stall of at least ``16 * STALL_LIMIT`` cycles, so a
+boundary never arrives while a computation is pending (``STALL_LIMIT`` is at
+least 4).
 
 Buffers
 -------
@@ -152,16 +160,17 @@ Buffers
 Each path writes every complete word of four symbols into its buffer, even
 words to the even SRAM and odd words to the odd one, whether it is aligned
 or not. The write is registered one cycle ahead: the word, its bank and row
-are registered, the SRAM samples them at the next edge, and the path's word
-pointer (the next word to write) advances at that edge. Writes have priority.
+are registered, the SRAM samples them at the next edge, and the path's
+write count (the word count of the next word to write) advances at that
+edge. Writes have priority.
 One buffer holds 2048 words, 8192 symbols or 1.26 ms at the nominal rate.
 
 Alignment and reads
 -------------------
 
-The delay tracker keeps an aligned set, a read symbol address ``rd_p`` for
-every path, and a combined frame position. All read addresses advance by
-four symbols with every issued beat, aligned or not.
+The delay tracker keeps an aligned set, a 17-bit read symbol address
+``rd_p`` for every path, and a combined frame position. All read addresses
+advance by four symbols with every issued beat, aligned or not.
 
 **Start.** When no path is aligned, the first locked stamp of an enabled path
 p starts a new combined stream: p becomes aligned, ``rd_p`` is set to its
@@ -173,7 +182,7 @@ the other pairs at once (below).
 combined frame. Its locked stamps are paired with those of the anchor, the
 aligned path with the lowest index. Two stamps pair when they arrive within
 ``W = 16 * MAX_SKEW`` cycles of each other, in either order. The pairing
-records the offset ``S_q - S_anchor`` (modulo 8192). At the next combined
+records the offset ``S_q - S_anchor`` (modulo 131072). At the next combined
 frame start, q becomes aligned with ``rd_q = rd_anchor + offset``. Because
 both stamps are frame starts of their own paths and every path's frames are
 FL long, this points q at the frame that matches the combined frame. Pairing
@@ -187,13 +196,21 @@ tracker:
 1. drops each aligned path that is disabled, not locked, or has lost lock
    since the previous combined frame start;
 2. adds each paired path (step above);
-3. waits until every aligned path has delivered the weight whose stamp equals
-   its ``rd_p`` (the weight of the frame that has just ended). A path whose
-   pending computation is for that stamp is waited for; a path that holds
-   neither is dropped, because its weight is no longer held (the read lags its
-   writes by more than a frame);
+3. compares, for every aligned path, the stamp of its last delivered weight
+   with ``rd_p`` (signed). Equal: that weight is the one of the frame that
+   has just ended. Older, or a computation pending for ``rd_p``: the tracker
+   waits (a path later than the others has not reached the boundary yet).
+   Newer: the weight is no longer held, because the read lags the writes by
+   more than a frame, and the path is dropped;
 4. loads the weights (or the path's override), and the phases delivered with
    them, into the combiner, together with the frame's first beat.
+
+**Drop at once.** A path that is disabled, reaches its stall limit or
+overruns leaves the aligned set at once, without waiting for a combined
+frame start, and contributes zeros from the next issued beat. Otherwise a
+stopped input would hold the output for good. A path that loses lock through
+missed markers keeps delivering symbols and is dropped at the next combined
+frame start (step 1).
 
 When the aligned set becomes empty the stream stops, and the next start
 begins a new combined frame.
@@ -204,7 +221,7 @@ begins a new combined frame.
 * the output queue has a free credit (twelve credits, one returned in the
   cycle after each beat leaves for the decoder);
 * for every aligned path, the word that holds symbol ``rd_p + 3`` has been
-  written;
+  written (the write count is ahead of that word's count, signed);
 * no aligned path writes in that cycle (a beat reads both banks of every
   aligned path);
 * at a combined frame start, the weights of step 3 are in.
@@ -217,14 +234,17 @@ wrap are made in one cycle from registered state and drive the address, enable
 and write pins of all six SRAMs directly.
 
 **Overrun.** When an aligned path writes while 2040 or more of its words are
-written and unread (counted from the word of ``rd_p``), the path overruns. It
-is dropped from the aligned set at once (zero from the next issued beat) and
-its overrun pulse is raised. It can join again at a later frame.
+written and unread (write count minus the word count of ``rd_p``, signed),
+the path overruns. The overrun pulse is registered, and the registered pulse
+drops the path from the aligned set. The write itself holds the beat in its
+cycle, and the eight spare words keep the words of the next beats intact, so
+the cycle of delay does no harm. The path can join again at a later frame.
+The registered pulse is also the tap for the later revision's sticky
+overrun flag.
 
 **Underrun.** Reads wait for data, so a read never passes its own write
 pointer. A path whose input stops holds the output until its stall limit
-drops its lock, and it is then dropped at the next combined frame start.
-Until then the other paths buffer their symbols.
+drops it. Until then the other paths buffer their symbols.
 
 Combiner
 --------
@@ -307,27 +327,28 @@ Signals between units are registered at their source unless noted.
    Registered ready (low in reset, high from the first edge after it), input
    register for valid and symbol, -8 mapped to -7, and the 13-bit symbol
    address counter. Outputs ``sym_valid``, ``sym_i``, ``sym_q`` and
-   ``sym_addr``. The consumers never stall, so the skid buffer of the plan
-   needs no second entry.
+   ``sym_addr`` (17 bits). The consumers never stall, so the skid buffer of
+   the plan needs no second entry.
 
 ``marker_corr``
    Shift register of N symbols (clock gated on ``sym_valid``), two adder
    trees in two stages, hypothesis choice and threshold. Outputs per
    accepted symbol: ``ev_valid``, ``ev_peak``, ``ev_phase[1:0]``,
-   ``ev_stamp[12:0]``, and the symbol itself (``ev_i``, ``ev_q``), all at
+   ``ev_stamp[16:0]``, and the symbol itself (``ev_i``, ``ev_q``), all at
    edge a+5.
 
 ``marker_lock``
    State machine, frame counter, miss counter, stall counter. Outputs
-   ``locked`` (level), ``lock_lost`` (pulse), ``phase[1:0]`` (last hit), the
-   locked-stamp event ``stamp_valid``/``stamp[12:0]``, and per evaluated
+   ``locked`` (level), ``lock_lost`` (pulse), ``stalled`` (pulse when the
+   stall limit is reached), ``phase[1:0]`` (last hit), the locked-stamp
+   event ``stamp_valid``/``stamp[16:0]``, and per evaluated
    symbol ``q_valid``, ``q_i``, ``q_q``, ``q_boundary``, ``q_locked_frame``,
    ``q_stamp``, ``q_phase`` for the estimator, at edge a+6.
 
 ``quality_est``
    Moment accumulators (clock gated), sequential multiply and divide.
-   Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``, ``wt_stamp[12:0]``,
-   ``wt_phase[1:0]`` held after the pulse, ``pend``, ``pend_stamp[12:0]``.
+   Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``, ``wt_stamp[16:0]``,
+   ``wt_phase[1:0]`` held after the pulse, ``pend``, ``pend_stamp[16:0]``.
 
 ``buf_ctrl``
    Word packer and write registers, SRAM port muxes for its two
@@ -335,7 +356,8 @@ Signals between units are registered at their source unless noted.
    select and symbol alignment. From the tracker it takes ``rd_issue``
    (combinational, this path's share of the beat), ``rd_row_even[9:0]``,
    ``rd_row_odd[9:0]`` and ``rd_shift[2:0]`` (registered). To the tracker it
-   gives ``wr_now`` (a write is sampled at the next edge) and ``wr_ptr[10:0]``.
+   gives ``wr_now`` (a write is sampled at the next edge) and the write
+   count ``wr_count[14:0]``.
    To the combiner it gives ``beat_sym[31:0]`` at edge i+3, zero for a beat
    that this path did not read.
 
@@ -372,5 +394,11 @@ Limits on the input
 * ``MAX_SKEW``: below half a frame in symbol periods.
 * Decoder stalls: while a stall lasts, the earliest path's backlog grows by
   its input rate. An aligned path that reaches 2040 unread words overruns.
-* ``FRAME_LEN``: 128 to 65532, a multiple of 4. Other values are not
+  A stall that, with the differential delay, exceeds one frame makes the
+  read lag its writes by more than a frame, and such a path is dropped at
+  the next combined frame start and joins again later.
+* Input gaps: the longest gap between two symbols of a path must stay below
+  ``16 * STALL_LIMIT`` cycles, or the path loses lock. ``STALL_LIMIT`` is at
+  least 4.
+* ``FRAME_LEN``: 128 to 32764, a multiple of 4. Other values are not
   supported.
