@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was reviewed against the hand-off requirements before design work
+began. Each finding below names the case that failed, how serious it was,
+what was changed, and the bench run or flow run that shows the fix. Bench
+runs are the ``+test=NAME`` runs of the verification plan. A row whose
+covering run has not passed yet says so.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - sat0 and sat1 at equal delay, sat1 stamped a cycle later with its frame
+       start at word offset 0 and sat0's at offset 1. Reads released by the
+       reference path alone return sat0's row from 2,048 words earlier on
+       every beat. A stopped reference input halts the output until the
+       others overrun.
+     - Serious
+     - A beat issues only when every aligned path has written the word that
+       holds its last symbol. Reads wait for data, so a read never passes its
+       write pointer. A path silent for ``STALL_LIMIT`` loses lock and is
+       dropped at the next combined frame start.
+     - ``offsets``: all 16 pairs of word offsets, leads of 0 to 4 symbols,
+       OFDM bursting as reference and non-reference, reference input stopped.
+   * - R2
+     - OFDM writes its even bank in the cycle in which a beat reads it. A
+       local wait delivers OFDM one beat behind the satellites for good.
+     - Serious
+     - Each packer registers its write one cycle ahead, and the tracker holds
+       the whole beat while any aligned path writes. Issue, increment and
+       wrap drive all six SRAMs in the same cycle.
+     - ``bank_conflict``: each path in turn, bursting and at the nominal rate,
+       output checked against the model.
+   * - R3
+     - A register write done in the core just before ``rst_core_n`` asserts
+       is acknowledged while the core is in reset and its effect is erased,
+       or redone, depending on a 10 ns shift.
+     - Serious
+     - The ``clk_reg`` copy of the done level is also cleared by the core
+       reset, ``reg_ack`` holds until ``reg_req`` falls, the held words have
+       no reset, and an unacknowledged access is performed after the reset.
+       A ``clk_reg`` reset drops the request level and ignores a request held
+       through it.
+     - ``reset_sweep``, ``core_reset``, ``reg_reset``.
+   * - R4
+     - B1's lock-to-weight AND on the metal-only net from the west column
+       adds 0.9 to 1.7 ns to a weight-to-product path with 0.6 ns to spare,
+       and 18 ANDs exceed the 30-gate budget.
+     - Serious
+     - A0 ANDs every weight bit with a per-path enable flop beside the weight
+       registers. B1 rewires only that flop's D input to enable AND lock, a
+       whole-cycle path, with three and2 spares and at most three buffers.
+     - ECO draft on the first routed database (spares, routes and slack it
+       needs), and the B1 bench. Not run yet.
+   * - R5
+     - At the plan's cell count the keep-out edge lies at 1,450 um and the
+       third north macro, ending at 1,470 um, overlaps it.
+     - Serious
+     - The floorplan script packs the north row from the west with halo gaps
+       and a 100 um pin corridor, checks at least 40 um of clearance, and
+       moves one pair south before utilization would drop below 53%.
+     - Floorplan check in CI, which reports the clearance.
+   * - R6
+     - A bursting OFDM path accepts three frame symbols during the three
+       correlator stages, so a stamp taken from the write address at the peak
+       is off by three.
+     - Minor
+     - The address of each accepted symbol travels with it down the
+       correlator pipeline.
+     - ``ofdm_burst``: bursts through the marker, one ending inside it.
+   * - R7
+     - The SRAMs cannot sample at edge 1 from flops near their pins, and an
+       eight-beat queue is shorter than the credit loop.
+     - Minor
+     - The address comes straight from the one-cycle issue logic, the chain
+       is recounted (``dec_valid`` 7 cycles after the issue cycle), the queue
+       holds twelve beats with a pass-through into an empty output register,
+       and the latency figure is defined in the specification.
+     - ``latency`` prints ``ready_to_beat_cycles``; ``workload`` checks that
+       the decoder never waits on an emptied queue while data are buffered.
+   * - R8
+     - 7.55 x 1.05 + 0.30 + 0.15 is 8.38 ns, not 8.08, and the capture
+       flop's setup is 0.31 ns. Hold at the SRAM inputs reaches 1.4 ns at the
+       slow corner.
+     - Minor
+     - Corrected budgets, the early SRAM clock made a checked part of the
+       budget, and hold padding counted in the area.
+     - Placed and routed timing of the SRAM capture and input paths at both
+       corners, and the clock script's check of the SRAM clock lead. Placed
+       timing only so far.
+   * - R9
+     - A bursting OFDM reference reaches its combined frame start before its
+       divider has finished, so it loads the weight of frame k-1 or k-2
+       depending on the burst.
+     - Minor
+     - The combined frame start waits until every aligned path has delivered
+       the weight whose stamp is its own read address, so frame k uses the
+       weights of frame k-1.
+     - ``ofdm_burst``: bursting reference, weight loads compared with the
+       model.
+   * - R10
+     - 3 x 7 x 63 = 1,323 plus the rounding half of 1,024 at ``OUT_SHIFT`` =
+       11 wraps a 12-bit sum.
+     - Minor
+     - ``OUT_SHIFT`` is 0 to 10 (larger writes store 10), and rounding at 0
+       adds nothing.
+     - ``out_shift``: full scale at 0, 5 and 10, and a write of 11.
+   * - R11
+     - The unit table adds to about 23,200 cells, not 22,000, and only the
+       correlators grow with ``MARKER_MATCH``.
+     - Minor
+     - Estimate restated; ``MARKER_MATCH`` is set by the first synthesis
+       within 24 to 40, and the planned size corrected if the count misses.
+     - First synthesis, cells by unit, in the run records.
+   * - R12
+     - "Next combined beat" was undefined for B1: beats in the pipeline and
+       up to twelve queued beats still carry the lost path.
+     - Minor
+     - Zeroing starts with the first beat that enters the multiply stage one
+       cycle after the loss of lock is registered.
+     - B1 bench. Not written yet.
+
+Findings on the specification
+-----------------------------
+
+The specification departs from the plan in six places: both banks are read
+for every beat, the input port has no second skid entry, the decoder's
+ready feeds the output stage directly, a stream starts with the first locked
+path and the others join later, a path whose frame-start weight is gone is
+dropped, and the register map and weight formula are fixed. These were
+reviewed in the same way by working cases through them. The issue-to-SRAM
+path (about 7.0 ns with derates), the decoder ready path (about 6.3 ns),
+throughput with OFDM bursting (beats in 3 cycles of 4), the 7-cycle latency
+and every sum and counter width were recomputed without a fault. The faults
+found, all fixed in the specification before the RTL was finished:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - OFDM stops mid-frame at reset values. Its lock is lost, but the path
+       stays aligned until a combined frame start that needs its data, so
+       the output stops until the demapper resumes.
+     - Serious
+     - A stalled, disabled or overrun path leaves the aligned set at once.
+     - ``offsets`` (reference input stopped), ``overrun``.
+   * - D2
+     - sat1 joins 1,000 symbols later than the stream's first path. Its read
+       address lies in its future, its last weight is a frame older, and the
+       frame-start check dropped it at every frame.
+     - Serious
+     - The check compares stamps by order: wait while older or pending,
+       load when equal, drop only when newer.
+     - ``offsets``, ``ofdm_burst``.
+   * - D3
+     - sat1 joins 20 symbols later at reset values. With 11-bit word
+       pointers its lead reads as 2,044 unread words, a false overrun, and a
+       lead of 9 to 512 words reads like a backlog.
+     - Serious
+     - Symbol addresses, stamps and read addresses are 17-bit counts,
+       compared as signed differences. The SRAMs use the low bits.
+     - ``offsets``, ``overrun``.
+   * - D4
+     - At the default frame of 16,384 symbols every 13-bit stamp is equal,
+       so a pending weight is taken as delivered and frame k-2's weight is
+       loaded.
+     - Minor
+     - 17-bit stamps (D3), and ``FRAME_LEN`` limited to 32,764.
+     - ``registers`` (reset values); analysis.
+   * - D5
+     - A decoder stall longer than a frame drops every path at the next
+       frame start, which the limits did not say.
+     - Minor
+     - Stated in the specification's limits.
+     - ``overrun``.
+   * - D6
+     - A path that loses lock on its last miss and hits one symbol later has
+       two boundaries within one weight computation.
+     - Minor
+     - A frame that is not locked delivers 0 at once. Only locked frames,
+       at least 128 symbols apart, start a computation.
+     - ``lock_phases``.
+   * - D7
+     - A write of ``CTRL`` acknowledged just before a core reset was redone
+       or not depending on when ``reg_req`` fell.
+     - Minor
+     - The request level to the core falls when ``reg_ack`` rises, so an
+       access is performed once.
+     - ``core_reset``, ``reset_sweep``.
+   * - D8
+     - The outcome of a ``clk_reg`` reset during an access that the core has
+       not yet seen was not stated.
+     - Minor
+     - Stated: such an access is performed at most once, and the master
+       reads back.
+     - ``reg_reset``, ``reset_sweep``.
+   * - D9
+     - Nothing in A0 loaded the overrun pulse, so synthesis would remove the
+       tap that B1's sticky flag needs.
+     - Minor
+     - The overrun pulse is registered and the register drops the path.
+     - B1 ECO draft. Not run yet.
+   * - D10
+     - An OFDM burst of more than about 1,000 symbols leaves a gap over the
+       default stall limit, so the path loses lock between bursts.
+     - Minor
+     - The limits tie the longest input gap to ``STALL_LIMIT``.
+     - ``workload`` (bursts within the limit).
