@@ -1,5 +1,7 @@
-// Register port handshake in clk_reg. The reset inputs are the raw pins,
-// synchronized here.
+// Register port of the clk_reg domain. A rising request is captured into
+// held words and raised as a request level, which crosses into clk_core. The
+// done level comes back through a synchronizer, raises reg_ack with the read
+// word, and reg_ack holds until reg_req falls and done has returned low.
 module reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -18,5 +20,97 @@ module reg_port (
   input  logic        done_level,
   input  logic [15:0] rd_word
 );
+
+  // Resets, both from the raw pins
+  logic reg_rst_n;
+  logic core_rst_n;
+
+  reset_sync u_reg_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (reg_rst_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  // The done synchronizer is cleared by the core reset alone, so reg_ack
+  // never rises for an access that a core reset has erased. A clk_reg reset
+  // must not clear it, or a new request could start while the core still
+  // holds done from the old one.
+  logic done_sync;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_done_sync (
+    .clk      (clk_reg),
+    .rst_n    (core_rst_n),
+    .data_in  (done_level),
+    .data_out (done_sync)
+  );
+
+  // Request edge. We compare reg_req with its value three edges earlier,
+  // from flops without reset, so a request raised when the reset pin is
+  // released still shows an edge once the synchronized reset has ended. A
+  // request held high through the reset shows none.
+  logic [2:0] req_history;
+  logic       req_edge;
+  logic       pending;
+  logic       start;
+
+  assign req_edge = reg_req & ~req_history[2];
+  assign start    = (req_edge | pending) & reg_req & ~req_level & ~reg_ack & ~done_sync;
+
+  always_ff @(posedge clk_reg) begin
+    req_history <= {req_history[1:0], reg_req};
+  end
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (req_edge | pending) & reg_req & ~start;
+    end
+  end
+
+  // Held words, qualified by the request level
+  always_ff @(posedge clk_reg) begin
+    if (start) begin
+      req_write <= reg_write;
+      req_addr  <= reg_addr;
+      req_wdata <= reg_wdata;
+    end
+  end
+
+  // Request level stays high until reg_req falls
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_level <= 1'b0;
+    end else if (start) begin
+      req_level <= 1'b1;
+    end else if (!reg_req) begin
+      req_level <= 1'b0;
+    end
+  end
+
+  // Acknowledge and read data
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= 16'd0;
+    end else if (!reg_ack) begin
+      if (req_level && reg_req && done_sync) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= rd_word;
+      end
+    end else if (!reg_req && !done_sync) begin
+      reg_ack <= 1'b0;
+    end
+  end
 
 endmodule
