@@ -9,7 +9,7 @@ module in_port (
   output logic        sym_valid,
   output logic [3:0]  sym_i,
   output logic [3:0]  sym_q,
-  output logic [12:0] sym_addr
+  output logic [16:0] sym_addr
 );
 
   logic accept;
@@ -45,7 +45,7 @@ module in_port (
     if (!rst_n) begin
       sym_addr <= '1;
     end else if (accept) begin
-      sym_addr <= sym_addr + 13'd1;
+      sym_addr <= sym_addr + 17'd1;
     end
   end
 

@@ -14,11 +14,11 @@ module marker_corr #(
   input  logic        sym_valid,
   input  logic [3:0]  sym_i,
   input  logic [3:0]  sym_q,
-  input  logic [12:0] sym_addr,
+  input  logic [16:0] sym_addr,
   output logic        ev_valid,
   output logic        ev_peak,
   output logic [1:0]  ev_phase,
-  output logic [12:0] ev_stamp,
+  output logic [16:0] ev_stamp,
   output logic [3:0]  ev_i,
   output logic [3:0]  ev_q
 );
@@ -68,7 +68,7 @@ module marker_corr #(
   logic        gated_clk;
   logic [3:0]  shift_i [MATCH];
   logic [3:0]  shift_q [MATCH];
-  logic [12:0] shift_addr;
+  logic [16:0] shift_addr;
 
   clock_gate u_shift_gate (
     .clk         (clk),
@@ -83,7 +83,7 @@ module marker_corr #(
         shift_i[j] <= 4'd0;
         shift_q[j] <= 4'd0;
       end
-      shift_addr <= 13'd0;
+      shift_addr <= 17'd0;
     end else begin
       for (int j = 0; j < MATCH - 1; j++) begin
         shift_i[j] <= shift_i[j + 1];
@@ -120,7 +120,7 @@ module marker_corr #(
 
   // Stage a+3
   logic        valid_quarter;
-  logic [12:0] stamp_quarter;
+  logic [16:0] stamp_quarter;
   logic [3:0]  i_quarter;
   logic [3:0]  q_quarter;
   logic        valid_shift;
@@ -140,7 +140,7 @@ module marker_corr #(
         y_quarter[quarter] <= '0;
       end
       valid_quarter <= 1'b0;
-      stamp_quarter <= 13'd0;
+      stamp_quarter <= 17'd0;
       i_quarter     <= 4'd0;
       q_quarter     <= 4'd0;
     end else begin
@@ -149,7 +149,7 @@ module marker_corr #(
         y_quarter[quarter] <= y_quarter_next[quarter];
       end
       valid_quarter <= valid_shift;
-      stamp_quarter <= shift_addr + 13'd1;
+      stamp_quarter <= shift_addr + 17'd1;
       i_quarter     <= shift_i[MATCH - 1];
       q_quarter     <= shift_q[MATCH - 1];
     end
@@ -159,7 +159,7 @@ module marker_corr #(
   logic signed [TOTAL_BITS-1:0] x_total;
   logic signed [TOTAL_BITS-1:0] y_total;
   logic                         valid_total;
-  logic [12:0]                  stamp_total;
+  logic [16:0]                  stamp_total;
   logic [3:0]                   i_total;
   logic [3:0]                   q_total;
 
@@ -168,7 +168,7 @@ module marker_corr #(
       x_total     <= '0;
       y_total     <= '0;
       valid_total <= 1'b0;
-      stamp_total <= 13'd0;
+      stamp_total <= 17'd0;
       i_total     <= 4'd0;
       q_total     <= 4'd0;
     end else begin
@@ -219,7 +219,7 @@ module marker_corr #(
       ev_valid <= 1'b0;
       ev_peak  <= 1'b0;
       ev_phase <= 2'd0;
-      ev_stamp <= 13'd0;
+      ev_stamp <= 17'd0;
       ev_i     <= 4'd0;
       ev_q     <= 4'd0;
     end else begin

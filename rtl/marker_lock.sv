@@ -14,20 +14,21 @@ module marker_lock (
   input  logic        ev_valid,
   input  logic        ev_peak,
   input  logic [1:0]  ev_phase,
-  input  logic [12:0] ev_stamp,
+  input  logic [16:0] ev_stamp,
   input  logic [3:0]  ev_i,
   input  logic [3:0]  ev_q,
   output logic        locked,
   output logic        lock_lost,
+  output logic        stalled,
   output logic [1:0]  phase,
   output logic        stamp_valid,
-  output logic [12:0] stamp,
+  output logic [16:0] stamp,
   output logic        q_valid,
   output logic [3:0]  q_i,
   output logic [3:0]  q_q,
   output logic        q_boundary,
   output logic        q_locked_frame,
-  output logic [12:0] q_stamp,
+  output logic [16:0] q_stamp,
   output logic [1:0]  q_phase
 );
 
@@ -151,10 +152,12 @@ module marker_lock (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_lost   <= 1'b0;
+      stalled     <= 1'b0;
       stamp_valid <= 1'b0;
-      stamp       <= 13'd0;
+      stamp       <= 17'd0;
     end else begin
       lock_lost   <= (state == LOCK) && (stall || (state_next != LOCK));
+      stalled     <= stall;
       stamp_valid <= !stall && boundary && (state_next == LOCK);
       if (boundary) begin
         stamp <= ev_stamp;
@@ -170,7 +173,7 @@ module marker_lock (
       q_q            <= 4'd0;
       q_boundary     <= 1'b0;
       q_locked_frame <= 1'b0;
-      q_stamp        <= 13'd0;
+      q_stamp        <= 17'd0;
     end else begin
       q_valid        <= ev_valid;
       q_i            <= ev_i;

@@ -14,14 +14,14 @@ module quality_est (
   input  logic [3:0]  q_q,
   input  logic        q_boundary,
   input  logic        q_locked_frame,
-  input  logic [12:0] q_stamp,
+  input  logic [16:0] q_stamp,
   input  logic [1:0]  q_phase,
   output logic        wt_valid,
   output logic [5:0]  wt_value,
-  output logic [12:0] wt_stamp,
+  output logic [16:0] wt_stamp,
   output logic [1:0]  wt_phase,
   output logic        pend,
-  output logic [12:0] pend_stamp,
+  output logic [16:0] pend_stamp,
   output logic [5:0]  meas_weight
 );
 
@@ -179,10 +179,10 @@ module quality_est (
     if (!rst_n) begin
       wt_valid   <= 1'b0;
       wt_value   <= 6'd0;
-      wt_stamp   <= 13'd0;
+      wt_stamp   <= 17'd0;
       wt_phase   <= 2'd0;
       pend       <= 1'b0;
-      pend_stamp <= 13'd0;
+      pend_stamp <= 17'd0;
       job_phase  <= 2'd0;
     end else begin
       wt_valid <= 1'b0;
