@@ -1,7 +1,9 @@
 // Register port of the clk_reg domain. A rising request is captured into
 // held words and raised as a request level, which crosses into clk_core. The
-// done level comes back through a synchronizer, raises reg_ack with the read
-// word, and reg_ack holds until reg_req falls and done has returned low.
+// done level comes back through a synchronizer and raises reg_ack with the
+// read word, and the request level falls at once, so the core performs each
+// access exactly once. reg_ack holds until reg_req falls and done has
+// returned low.
 module reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -87,13 +89,17 @@ module reg_port (
     end
   end
 
-  // Request level stays high until reg_req falls
+  // Request level, dropped when the acknowledge rises
+  logic finish;
+
+  assign finish = req_level & done_sync;
+
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_level <= 1'b0;
     end else if (start) begin
       req_level <= 1'b1;
-    end else if (!reg_req) begin
+    end else if (finish) begin
       req_level <= 1'b0;
     end
   end
@@ -103,11 +109,9 @@ module reg_port (
     if (!reg_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 16'd0;
-    end else if (!reg_ack) begin
-      if (req_level && reg_req && done_sync) begin
-        reg_ack   <= 1'b1;
-        reg_rdata <= rd_word;
-      end
+    end else if (finish) begin
+      reg_ack   <= 1'b1;
+      reg_rdata <= rd_word;
     end else if (!reg_req && !done_sync) begin
       reg_ack <= 1'b0;
     end
