@@ -325,7 +325,7 @@ Signals between units are registered at their source unless noted.
 
 ``in_port``
    Registered ready (low in reset, high from the first edge after it), input
-   register for valid and symbol, -8 mapped to -7, and the 13-bit symbol
+   register for valid and symbol, -8 mapped to -7, and the 17-bit symbol
    address counter. Outputs ``sym_valid``, ``sym_i``, ``sym_q`` and
    ``sym_addr`` (17 bits). The consumers never stall, so the skid buffer of
    the plan needs no second entry.
