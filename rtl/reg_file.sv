@@ -99,7 +99,7 @@ module reg_file #(
           cfg_stall_limit <= req_wdata;
         end
         ADDR_OUT_SHIFT: begin
-          cfg_out_shift <= (req_wdata > 16'(MAX_OUT_SHIFT)) ? MAX_OUT_SHIFT : req_wdata[3:0];
+          cfg_out_shift <= (req_wdata[3:0] > MAX_OUT_SHIFT) ? MAX_OUT_SHIFT : req_wdata[3:0];
         end
         ADDR_WEIGHT_OVR0: begin
           cfg_ovr_en[0]         <= req_wdata[6];
