@@ -94,7 +94,7 @@ Address  Name             Access  Reset        Fields
 0x04     ``LOCK_CFG``     RW      0x0033       [3:0] ``ACQ_HITS``, [7:4] ``LOSS_MISSES``
 0x05     ``MAX_SKEW``     RW      0x0800       [12:0] pairing window in units of 16 cycles
 0x06     ``STALL_LIMIT``  RW      0x0400       [15:0] stall limit in units of 16 cycles
-0x07     ``OUT_SHIFT``    RW      0x0006       [3:0] output shift, 0 to 10; larger writes store 10
+0x07     ``OUT_SHIFT``    RW      0x0006       [3:0] output shift, 0 to 10; 11 to 15 store 10
 0x08     ``WEIGHT_OVR0``  RW      0x0000       [6] override enable, [5:0] weight, path 0
 0x09     ``WEIGHT_OVR1``  RW      0x0000       as above, path 1
 0x0A     ``WEIGHT_OVR2``  RW      0x0000       as above, path 2
@@ -145,7 +145,8 @@ access that was acknowledged before the reset is not performed again, and
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port:
 ``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored
-until the reset has ended and ``reg_req`` has been seen low. The core side
+until the reset has ended and ``reg_req`` has been seen low. A request raised
+in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is taken. The core side
 sees the request end and finishes its half of the handshake. An access is
 performed at most once: one that the core had already taken is not performed
 again, and one whose request level the core had not yet seen when the reset
