@@ -119,8 +119,9 @@ marker included, a multiple of 4 from 128 to 32764.
 Every hit in ``HUNT`` and every expected symbol seen in ``VERIFY`` (hit) or
 ``LOCK`` (hit or miss) is a frame boundary. The frame that ends at a boundary
 is the set of symbols from the previous boundary's stamp up to and including
-the boundary symbol. The frame is a locked frame when the unit was in
-``LOCK`` both after the previous boundary and after this one. A boundary
+the boundary symbol. The frame is a locked frame when the unit has stayed in
+``LOCK`` from the previous boundary up to and including this one, so a stall
+between the two boundaries makes it a frame that is not locked. A boundary
 after which the unit is in ``LOCK`` is a locked stamp. The phase of the path
 is the winning phase of the last hit, and it is reported with each boundary.
 ``ACQ_HITS`` and ``LOSS_MISSES`` of 0 act as 1.
@@ -205,6 +206,12 @@ tracker:
 4. loads the weights (or the path's override), and the phases delivered with
    them, into the combiner, together with the frame's first beat.
 
+Steps 1 and 2 are taken once, after the last beat of the previous combined
+frame has issued (at a start, in the cycle of the starting stamp). A pairing
+recorded between the last beat of one combined frame and the first beat of
+the next may join at either frame start, and the testbench's stimulus keeps
+pairings out of that interval.
+
 **Drop at once.** A path that is disabled, reaches its stall limit or
 overruns leaves the aligned set at once, without waiting for a combined
 frame start, and contributes zeros from the next issued beat. Otherwise a
@@ -212,8 +219,8 @@ stopped input would hold the output for good. A path that loses lock through
 missed markers keeps delivering symbols and is dropped at the next combined
 frame start (step 1).
 
-When the aligned set becomes empty the stream stops, and the next start
-begins a new combined frame.
+When the aligned set becomes empty the stream stops, pending pairings are
+discarded, and the next start begins a new combined frame.
 
 **Issue.** A beat issues in a cycle when all of the following hold:
 
