@@ -27,26 +27,27 @@ module marker_corr #(
   import divcomb_pkg::MARKER_B;
 
   // Operand j of a tree is I (even j) or Q (odd j) of symbol j/2. Quarter
-  // boundaries follow the operand index so that any MATCH splits evenly.
+  // boundaries follow the operand index, so an odd MATCH splits one symbol
+  // between two quarters.
   localparam int OPERANDS     = 2 * MATCH;
-  localparam int QUARTER_OPS  = (OPERANDS + 3) / 4;
-  localparam int QUARTER_BITS = $clog2(7 * QUARTER_OPS + 1) + 1;
+  localparam int QUARTER_OPERANDS  = (OPERANDS + 3) / 4;
+  localparam int QUARTER_BITS = $clog2(7 * QUARTER_OPERANDS + 1) + 1;
   localparam int TOTAL_BITS   = $clog2(7 * OPERANDS + 1) + 1;
 
   // Sign of each operand, 1 where the marker negates it
-  function automatic logic x_negated(input int op);
+  function automatic logic x_negated(input int operand);
     logic [5:0] k;
-    k = 6'(64 - MATCH + op / 2);
-    if (op % 2 == 0) begin
+    k = 6'(64 - MATCH + operand / 2);
+    if (operand % 2 == 0) begin
       return MARKER_A[k];
     end
     return MARKER_B[k];
   endfunction
 
-  function automatic logic y_negated(input int op);
+  function automatic logic y_negated(input int operand);
     logic [5:0] k;
-    k = 6'(64 - MATCH + op / 2);
-    if (op % 2 == 0) begin
+    k = 6'(64 - MATCH + operand / 2);
+    if (operand % 2 == 0) begin
       return ~MARKER_B[k];
     end
     return MARKER_A[k];
@@ -56,8 +57,8 @@ module marker_corr #(
   function automatic int negated_count(input int quarter, input bit y_tree);
     int count;
     count = 0;
-    for (int op = quarter * OPERANDS / 4; op < (quarter + 1) * OPERANDS / 4; op++) begin
-      if ((y_tree ? y_negated(op) : x_negated(op)) == 1'b1) begin
+    for (int operand = quarter * OPERANDS / 4; operand < (quarter + 1) * OPERANDS / 4; operand++) begin
+      if ((y_tree ? y_negated(operand) : x_negated(operand)) == 1'b1) begin
         count++;
       end
     end
@@ -107,11 +108,11 @@ module marker_corr #(
       logic signed [QUARTER_BITS-1:0] y_sum;
       x_sum = QUARTER_BITS'(negated_count(quarter, 1'b0));
       y_sum = QUARTER_BITS'(negated_count(quarter, 1'b1));
-      for (int op = quarter * OPERANDS / 4; op < (quarter + 1) * OPERANDS / 4; op++) begin
+      for (int operand = quarter * OPERANDS / 4; operand < (quarter + 1) * OPERANDS / 4; operand++) begin
         logic signed [QUARTER_BITS-1:0] value;
-        value = (op % 2 == 0) ? QUARTER_BITS'(signed'(shift_i[op / 2])) : QUARTER_BITS'(signed'(shift_q[op / 2]));
-        x_sum = x_sum + (x_negated(op) ? ~value : value);
-        y_sum = y_sum + (y_negated(op) ? ~value : value);
+        value = (operand % 2 == 0) ? QUARTER_BITS'(signed'(shift_i[operand / 2])) : QUARTER_BITS'(signed'(shift_q[operand / 2]));
+        x_sum = x_sum + (x_negated(operand) ? ~value : value);
+        y_sum = y_sum + (y_negated(operand) ? ~value : value);
       end
       x_quarter_next[quarter] = x_sum;
       y_quarter_next[quarter] = y_sum;

@@ -45,13 +45,12 @@ module marker_lock (
   logic [3:0]  miss_count;
 
   // Stall counter in cycles, the upper bits in units of 16. The stall is
-  // taken in the 16 * stall_limit-th idle cycle, and a limit of 0 turns the
-  // check off.
+  // taken in the 16 * stall_limit-th cycle without a symbol.
   logic [19:0] idle_count;
   logic        stall_done;
   logic        stall;
 
-  assign stall = !sym_valid && !stall_done && (stall_limit != 16'd0) && (idle_count[19:4] == stall_limit - 16'd1) && (idle_count[3:0] == 4'd15);
+  assign stall = !sym_valid && !stall_done && (idle_count[19:4] == stall_limit - 16'd1) && (idle_count[3:0] == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
