@@ -1,0 +1,33 @@
+# Tool commands of the make flow
+
+THREADS := 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Placement and routing
+PNR := laypnr
+pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Equivalence, also as the target eqcheck
+EQCHECK := eqcheck
+EQCHECK_WALL := 600
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+equivalence_run = EQCHECK_WALL=$(EQCHECK_WALL) sh $(EQUIVALENCE_SCRIPT) $(1) $(2)
+
+.PHONY: eqcheck
+eqcheck: equivalence
+
+# Simulation
+SIM := poppy
+
+# Pictures, with the open tool because the router draws none
+IMAGE := openroad
+image_run = QT_QPA_PLATFORM=offscreen $(IMAGE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Sign-off
+SIGNOFF := signoff
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version
