@@ -1,0 +1,15 @@
+# Global placement, timing driven
+
+source flow/settings/place.tcl
+source flow/open.tcl
+
+set_dont_use $env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $env(FLOW_OUT).odb

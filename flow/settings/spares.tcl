@@ -1,0 +1,21 @@
+# One spare group, 16 cells
+set spare_group {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_and2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_buf_2
+}
+set spare_tie sg13g2_tielo
+
+# Share of the standard-cell area, and the farthest a cell may lie from a group
+set spare_share 0.02
+set spare_reach 200.0
+set spare_pitch 250.0
+
+# Extra groups beside these registers
+set spare_anchors {
+  {*u_combiner*weight*}
+  {*u_combiner*enable*}
+  {*u_reg_file*status*}
+}
