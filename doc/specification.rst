@@ -206,11 +206,11 @@ tracker:
 4. loads the weights (or the path's override), and the phases delivered with
    them, into the combiner, together with the frame's first beat.
 
-Steps 1 and 2 are taken once, after the last beat of the previous combined
-frame has issued (at a start, in the cycle of the starting stamp). A pairing
-recorded between the last beat of one combined frame and the first beat of
-the next may join at either frame start, and the testbench's stimulus keeps
-pairings out of that interval.
+Steps 1 and 2 are taken once, in the cycle after the last beat of the
+previous combined frame issues (at a start, in the cycle of the starting
+stamp). A pairing, lock loss or enable change after that cycle takes effect
+at the following combined frame start, even while this one still waits for
+data or weights.
 
 **Drop at once.** A path that is disabled, reaches its stall limit or
 overruns leaves the aligned set at once, without waiting for a combined
