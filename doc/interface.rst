@@ -104,8 +104,9 @@ Address  Name             Access  Reset        Fields
 0x0C     ``WEIGHT0``      RO      0x0000       [5:0] weight in use, [13:8] last measured, path 0
 0x0D     ``WEIGHT1``      RO      0x0000       as above, path 1
 0x0E     ``WEIGHT2``      RO      0x0000       as above, path 2
-0x0F     ``DELAY0``       RO      0x0000       [12:0] buffered symbols (write minus read
-                                               address, modulo 8192), 0 when not aligned
+0x0F     ``DELAY0``       RO      0x0000       [12:0] buffered symbols (four times the write
+                                               count minus the read address, modulo 8192),
+                                               0 when not aligned
 0x10     ``DELAY1``       RO      0x0000       as above, path 1
 0x11     ``DELAY2``       RO      0x0000       as above, path 2
 0x12     ``PHASE``        RO      0x0000       [1:0], [3:2], [5:4] phase of the last hit, paths 0 to 2

@@ -204,7 +204,8 @@ tracker:
    Newer: the weight is no longer held, because the read lags the writes by
    more than a frame, and the path is dropped;
 4. loads the weights (or the path's override), and the phases delivered with
-   them, into the combiner, together with the frame's first beat.
+   them, into the combiner, together with the frame's first beat. A path
+   that is not aligned gets weight 0 and phase 0.
 
 Steps 1 and 2 are taken once, in the cycle after the last beat of the
 previous combined frame issues (at a start, in the cycle of the starting
@@ -278,9 +279,10 @@ Output
 Beat k of the combined stream carries combined symbols 4k to 4k+3. Symbol j
 of the beat (0 is the earliest) is in ``dec_data[10j+9:10j]``, I in the low
 five bits and Q in the high five bits. ``dec_frame_start`` is high on the
-first beat of each combined frame. The output queue holds twelve beats behind
-a registered output stage, and a beat that arrives at an empty queue passes
-into the empty output register in the next cycle.
+first beat of each combined frame. The output queue holds twelve beats, as
+many as there are credits, eleven in its storage and one in the registered
+output stage. A beat that arrives at an empty queue passes into the empty
+output register in the next cycle.
 
 Pipeline
 --------
@@ -380,8 +382,8 @@ Signals between units are registered at their source unless noted.
    multiplies, sums, round and saturate. Writes beats into ``out_fifo``.
 
 ``out_fifo``
-   Twelve-beat queue and the output register; returns a credit for each beat
-   taken by the decoder.
+   Eleven-beat storage and the output register, twelve beats in all;
+   returns a credit for each beat taken by the decoder.
 
 ``reg_port``, ``reg_file``
    The ``clk_reg`` handshake and crossing, and the registers in ``clk_core``.
