@@ -1,0 +1,172 @@
+"""Unit checks of the reference model (pytest, or run directly)."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import divcomb_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+
+def rotate(i, q, phase):
+    for _ in range(phase):
+        i, q = -q, i
+    return i, q
+
+
+# correlator
+
+def peaks_of(stream, marker_match, threshold):
+    window = [(0, 0)] * marker_match
+    found = []
+    for index, symbol in enumerate(stream):
+        window = window[1:] + [symbol]
+        phase, metric = model.hypothesis(*model.correlate(window, marker_match))
+        if metric >= threshold:
+            found.append((index, phase))
+    return found
+
+
+def check_peak(phase, marker_match, expected_index, expected_phase):
+    rng = random.Random(phase * 100 + marker_match)
+    data = [(rng.choice((-5, 5)), rng.choice((-5, 5))) for _ in range(100)]
+    marker = [rotate(5 * a, 5 * b, phase) for a, b in model.MARKER]
+    stream = data + marker + data[:40]
+    assert peaks_of(stream, marker_match, 7 * marker_match) == [(expected_index, expected_phase)]
+
+
+def test_peak_at_marker_end_in_each_phase():
+    for marker_match in (24, 32, 40):
+        for phase in range(4):
+            check_peak(phase, marker_match, 100 + 63, phase)
+
+
+def test_tie_prefers_lower_phase():
+    assert model.hypothesis(5, 5) == (0, 5)
+    assert model.hypothesis(-5, 5) == (1, 5)
+    assert model.hypothesis(-5, -5) == (2, 5)
+
+
+# de-rotation
+
+def check_derotation(phase, expected):
+    assert model.derotate(3, -2, phase) == expected
+
+
+def test_derotation_table():
+    for phase, expected in enumerate(((3, -2), (-2, -3), (-3, 2), (2, 3))):
+        check_derotation(phase, expected)
+    for phase in range(4):
+        for i in range(-7, 8):
+            for q in range(-7, 8):
+                assert model.derotate(*rotate(i, q, phase), phase) == (i, q)
+
+
+def test_minus_eight_reads_as_minus_seven():
+    assert model.unpack_symbol(0x88) == (-7, -7)
+    assert model.unpack_symbol(0x7F) == (-1, 7)
+
+
+# weight
+
+def frame_moments(symbols):
+    s1 = sum(abs(i) + abs(q) for i, q in symbols)
+    s2 = sum(i * i + q * q for i, q in symbols)
+    return s1, s2
+
+
+def check_weight(symbols, locked, expected):
+    assert model.frame_weight(128, *frame_moments(symbols), locked) == expected
+
+
+def test_weight_hand_worked_frame():
+    # 64 symbols (4, 4) and 64 symbols (2, -2): S1 = 768, S2 = 2560,
+    # D = 256 x 2560 - 768^2 = 65536, 4 S1^2 / D = 2359296 / 65536 = 36
+    frame = [(4, 4)] * 64 + [(2, -2)] * 64
+    assert frame_moments(frame) == (768, 2560)
+    check_weight(frame, True, 36)
+    check_weight(frame, False, 0)
+    check_weight([(3, -3)] * 128, True, 63)
+    check_weight([(5, 5)] * 127 + [(4, 5)], True, 63)
+
+
+# round and saturate
+
+ROUNDING = [
+    (0, 15, 15), (0, 16, 15), (0, -16, -16), (0, -17, -16), (0, 1323, 15), (0, -1323, -16),
+    (5, 15, 0), (5, 16, 1), (5, -16, 0), (5, -17, -1), (5, 48, 2), (5, 495, 15), (5, 496, 15),
+    (5, -497, -16), (5, -1323, -16),
+    (10, 511, 0), (10, 512, 1), (10, -512, 0), (10, -513, -1), (10, 1323, 1), (10, -1323, -1),
+]
+
+
+def check_rounding(shift, total, expected):
+    assert model.round_saturate(total, shift) == expected
+
+
+def test_round_half_up_and_saturate():
+    for shift, total, expected in ROUNDING:
+        check_rounding(shift, total, expected)
+
+
+def test_out_shift_write_stores_ten():
+    for data, stored in ((11, 10), (15, 10), (0xFFF5, 5), (10, 10), (0, 0)):
+        assert model.stored_value(model.OUT_SHIFT, data) == stored
+
+
+# word offsets
+
+def check_word_select(offset, expected):
+    words = (0x03020100, 0x07060504)
+    assert model.beat_from_words(words, offset) == expected
+
+
+def test_word_select():
+    for offset in range(4):
+        check_word_select(offset, [offset + k for k in range(4)])
+
+
+def offset_case(offset_a, offset_b, lead):
+    """sat0 and sat1 carry the same noise-free frames, their stamps at word offsets offset_a and offset_b."""
+    run = make_cases.Run("offsets", 7 + 4 * offset_a + offset_b, 32, 128)
+    run.registers = run.configure(frame_len=128, corr_thresh=4 * 32, max_skew=14, lock_cfg=0x22, out_shift=0)
+    run.registers += [(0x08, 0x41), (0x09, 0x41), (0x0A, 0x40)]
+    tx = make_cases.Transmitter(run.rng, 128, 128 * 8)
+    reference = make_cases.Timing(4, 500 + 40 * 4)
+    for p, offset in ((0, offset_a), (1, offset_b)):
+        timing = make_cases.Timing(4, 500 + (lead * 4 if p else 0))
+        run.stream(p, tx, 0, len(tx.symbols), timing, 3, 0.0, 0, blank=(0, 1, 2) if p else (), pad=60 + offset)
+    run.stream(2, tx, 0, len(tx.symbols), reference, 3, 0.0, 0, pad=61)
+    return run, tx
+
+
+def check_offsets(offset_a, offset_b, lead, shift_b=0):
+    run, tx = offset_case(offset_a, offset_b, lead)
+    if shift_b:
+        run.targets[1] = run.targets[1][shift_b:]
+    result = make_cases.finish(run)
+    log = result.segments[0].logs[0]
+    both = [load[0] for load in log.loads if {0, 1} <= load[3]]
+    assert both, "sat1 never joined"
+    combined = [beat.data for beat in log.beats if beat.issue >= both[0]]
+    assert len(combined) > 40
+    for data in combined:
+        for lane in range(4):
+            i = data >> (10 * lane) & 0x1F
+            q = data >> (10 * lane + 5) & 0x1F
+            # weights 1 + 1 on equal symbols of amplitude 3 give exactly +-6
+            assert {i, q} <= {6, 32 - 6}, f"lane {lane} of beat {data:010x} mixes different symbols"
+
+
+def test_sixteen_word_offset_pairs():
+    for offset_a in range(4):
+        for offset_b in range(4):
+            check_offsets(offset_a, offset_b, (offset_a + offset_b) % 5)
+
+
+if __name__ == "__main__":
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_"):
+            function()
+            print("passed", name)
