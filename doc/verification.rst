@@ -22,7 +22,47 @@ again.
 The model refuses (raises an error) where the outcome would hang on a few
 cycles of timing, such as a pairing within 32 cycles of the window's edge or
 a join within 32 cycles of a combined frame start, so every committed case
-has one outcome.
+has one outcome. ``model/test_model.py`` checks the model itself (run it
+with pytest or directly).
+
+The generator takes ``--marker-match N`` (24 to 40) and must be run again
+with the synthesized value. The twelve runs take about 423,000 ``clk_core``
+cycles together and the largest case is about 550 kB.
+
+What the model covers
+~~~~~~~~~~~~~~~~~~~~~
+
+The model is exact for the data the testbench compares: every combined beat,
+its frame-start flag, and the value of every register read it keeps. Inside,
+it follows each path's correlator, lock unit and estimator symbol by symbol
+at the pipeline offsets of the specification (peak at edge a+5, lock decision
+at edge a+6), and then steps the delay tracker, the buffers, the issue
+conditions, the credits and the output register cycle by cycle. Stamps, lock
+states, weights, phases, joins, drops, overruns and weight loads all come out
+of that replay.
+
+Where the specification leaves a latency open, the model brackets it. The
+estimator is replayed twice, delivering a locked frame's weight 7 and 70
+cycles after the boundary symbol, and both replays must give the same beats.
+A register write may take effect anywhere in its 40 cycles plus a margin of
+32 on either side, and every decision or beat in that span must come out the
+same for the old and the new value. The model also refuses a read whose value
+changes within 32 cycles before or 72 cycles after its start, and the
+generator leaves such reads out. A beat is a latency sample only in the
+first segment, when it is not the first beat of a combined frame, issues in
+the cycle its data allow, follows the previous beat by at least 9 cycles,
+finds the output register empty and no aligned path writing in that cycle,
+and the decoder is ready for 16 cycles on either side.
+
+The model does not cover the register port's handshake timing, the clock
+domain crossing or the exact cycle in which an access is performed. It
+places every access within a 72-cycle span and leaves the handshake itself
+to the testbench's own checks (for example, ``reg_ack`` never rising during
+a core reset). It also does not cover SRAM contents that were never written,
+scan, or the B1 revision's immediate zeroing on a loss of lock. It assumes
+``ready`` rises 3 cycles after ``rst_core_n`` is released, and so gives no
+latency samples after a core reset. Cycle-exact issue times are predicted
+but only checked through the latency samples.
 
 Case files
 ----------
@@ -78,8 +118,9 @@ its read value is not compared. The model gives such an access, and any write
 whose 40-cycle window holds a core reset, no effect on the outcome (it writes
 the value the register holds either way).
 
-A line of ``expect.hex`` whose bits [47:44] are 0xF is a segment mark, and
-the end word is the only all-ones line. The first segment starts at the top
+A line of ``expect.hex`` whose bits [47:44] are 0xF is a segment mark, with
+the cycle of its core reset in [79:48], and the end word is the only
+all-ones line. The first segment starts at the top
 of the file, and every core reset event opens a new segment behind its own
 mark, in order. The testbench compares every beat that it receives, in
 order, with the current segment. At a core reset it discards the rest of the
