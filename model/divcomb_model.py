@@ -375,9 +375,6 @@ class PathData:
     def words_written(self, cycle):
         return bisect.bisect_right(self.word_ready, cycle)
 
-    def symbols_accepted(self, cycle):
-        return bisect.bisect_right(self.accepted, cycle - 1)
-
 
 def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sample_allowed):
     """Cycle-by-cycle delay tracker for one segment, with the estimator taking `latency` cycles."""
@@ -521,6 +518,8 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
             check_frame_start(state["frame_from"])
             if state["waiting"]:
                 log.weight_waits += 1
+            for p in range(3):
+                weights[p] = phases[p] = 0
             for p in aligned:
                 override = registers.single(WEIGHT_OVR[p], cycle, what="weight override load")
                 weights[p] = override & 0x3F if override & 0x40 else held[p].weight
@@ -902,9 +901,7 @@ def register_value(segment, log, address, cycle):
         p = DELAY.index(address)
         if p not in aligned:
             return 0
-        written = segment.paths[p].symbols_accepted(cycle)
-        if written % 4:
-            return -1
+        written = 4 * segment.paths[p].words_written(cycle)
         return (written - last_before(log.read_changes[p], cycle, 0)) % DELAY_SPACE
     if address == PHASE:
         value = 0
