@@ -33,7 +33,9 @@ PY
 
 lib_list=$(printf "'%s', " $LIB_SLOW)
 cat > "$work/job.yaml" <<YAML
-input_paths: [['ref/ref.v', 'ref/ref.v.boxes'], ['net/net.v', 'ref/ref.v.boxes']]
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${lib_list%, }]
@@ -45,11 +47,12 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['st']
 budget_wall_s: ${EQCHECK_WALL}
+threads: ${THREADS}
 report_json: 'report.json'
 YAML
 
 cd "$work"
-eqcheck --config job.yaml --threads "$THREADS" > eqcheck.log 2>&1 || {
+eqcheck --config job.yaml > eqcheck.log 2>&1 || {
   status=$?
   tail -20 eqcheck.log
   echo "eqcheck: exit $status, not proved equal"

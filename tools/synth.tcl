@@ -15,6 +15,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Optimized flat, with each cell grouped into its unit so that it can be counted
+set_keep_hierarchy -all -across
+set_flatten_separator .
+
 # Sources
 read_rtl -top $env(TOP) {*}$env(RTL)
 link_design $env(TOP)
@@ -23,14 +27,14 @@ foreach sdc $env(SDC) {
 }
 
 synthesize -stages $env(SYNTH_STAGES)
-write_netlist $env(SYNTH_NETLIST)
+write_netlist -flat -paths $env(SYNTH_NETLIST)
 report_cell_usage > $env(SYNTH_REPORT)
 report_checks -path_count 20 >> $env(SYNTH_REPORT)
 
 # Cells by unit, from the first level of each flattened name
 set counts [dict create]
 foreach cell [get_cells *] {
-  set unit [lindex [split [get_full_name $cell] .] 0]
+  set unit [lindex [split [get_full_name $cell] ./] 0]
   if {![string match u_* $unit]} {
     set unit (top)
   }
