@@ -140,10 +140,12 @@ cases:
 signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
 
+# Checks of every landing. Detailed placement takes seconds, so the floorplan check
+# and the early sign-off read the legal placement.
 ci: ci-flow
-	$(MAKE) check-floorplan CHECKED=$(B)/7_chains.odb
 	$(MAKE) equivalence
-	$(MAKE) early PLACED_DEF=$(B)/7_chains.def
+	$(MAKE) check-floorplan
+	$(MAKE) early
 	$(MAKE) signoff-ci
 
 versions:

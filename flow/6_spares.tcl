@@ -92,13 +92,29 @@ proc farthest {cells places} {
   }
   return [list $worst $where]
 }
-# Groups are aimed 20 um inside the reach, as legalization moves their cells
+# Groups are aimed 20 um inside the reach, as legalization moves their cells. Further
+# groups go to the cells farthest from one until the spares reach their share.
 while 1 {
   lassign [farthest $cells $places] worst where
   if {$worst <= $spare_reach - 20.0} {
     break
   }
   lappend places $where
+}
+set group_area 0.0
+foreach name $spare_group {
+  set master [[ord::get_db] findMaster $name]
+  set group_area [expr {$group_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+while {[llength $places] * $group_area < $spare_share * $cell_area} {
+  lappend places [lindex [farthest $cells $places] 1]
 }
 
 # Nets that the spares use
@@ -156,13 +172,6 @@ foreach inst $dont_touch {
 }
 global_connect
 
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![string match spare_* [$inst getName]]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-}
 puts [format "spares: %d groups, %.0f um2, %.2f %% of the standard-cell area" \
   $group $spare_area [expr {100 * $spare_area / $cell_area}]]
 puts [format "spares: farthest cell %.1f um from a group before legalization" [lindex [farthest $cells $places] 0]]

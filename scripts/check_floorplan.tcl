@@ -5,6 +5,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
 source flow/settings/place.tcl
 source flow/settings/pdn.tcl
+source flow/settings/spares.tcl
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
@@ -239,28 +240,32 @@ proc clock_port {inst} {
   }
   return ""
 }
-# The next scan input or scan_out behind a net, through the buffers that repair adds
+# The next scan input or scan_out behind a net, through the buffers and inverter pairs
+# that repair adds
 proc scan_loads {net chain} {
-  set nets [list $net]
+  set queue [list $net 0]
   set next ""
   set reached 0
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
     if {$net eq "NULL"} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      if {[$bterm getName] eq "scan_out\[$chain\]" && !$inverted} {
         set reached 1
       }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SCD" && $master eq $::scan_flop} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && $master eq $::scan_flop && !$inverted} {
         set next $inst
-      } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend queue [[$inst findITerm X] getNet] $inverted
+      } elseif {$pin eq "A" && [regexp {^sg13g2_inv} $master]} {
+        lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
       }
     }
   }
@@ -320,6 +325,46 @@ dict for {name seen} $flops {
   }
 }
 check [expr {$spares > 0}] "spare flops chained ($spares)"
+
+# Spares: groups of the planned cells, every other cell within reach of a group
+set groups [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+    dict lappend groups $group [list $x $y [$master getName]]
+  } else {
+    lappend cells [list $x $y]
+  }
+}
+set incomplete 0
+set centres {}
+dict for {group members} $groups {
+  if {[lsort [lmap member $members {lindex $member 2}]] ne [lsort $spare_group]} {
+    incr incomplete
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+check [expr {[dict size $groups] > 0 && $incomplete == 0}] "[dict size $groups] spare groups of [llength $spare_group] cells ($incomplete differ)"
+set farthest 0.0
+foreach cell $cells {
+  lassign $cell x y
+  set best 1e12
+  foreach centre $centres {
+    lassign $centre cx cy
+    set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
+  }
+  set farthest [expr {max($farthest, $best)}]
+}
+check [expr {$farthest <= $spare_reach}] [format "every cell within %.0f um of a spare group (farthest %.1f um)" $spare_reach $farthest]
 
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"

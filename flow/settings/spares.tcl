@@ -13,9 +13,10 @@ set spare_share 0.02
 set spare_reach 200.0
 set spare_pitch 250.0
 
-# Extra groups beside these registers
+# Extra groups beside the combiner's weight and path enable registers and the
+# status register's sticky flags
 set spare_anchors {
-  {*u_combiner*weight*}
-  {*u_combiner*enable*}
-  {*u_reg_file*status*}
+  {u_combiner.weight*}
+  {u_combiner.en_q*}
+  {u_reg_file.lock_lost_flags*}
 }
