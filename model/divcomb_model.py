@@ -1,11 +1,4 @@
-"""Reference model of the diversity combiner, at the level of symbols, frames and beats.
-
-The model takes the accepted-symbol cycles from the stimulus and replays the
-front end of each path symbol by symbol, then steps the delay tracker, the
-buffers and the output queue cycle by cycle with the pipeline latencies of the
-specification. Where an outcome would depend on fewer than MARGIN cycles of
-timing that the specification leaves open, it raises ModelError.
-"""
+"""Reference model of the diversity combiner, at the level of symbols, frames and beats."""
 
 import bisect
 import heapq
