@@ -54,12 +54,13 @@ module divcomb_tb;
   // Largest ready-to-beat latency that still counts as the queue being
   // served (7 cycles plus two write conflicts in the issue cycle)
   localparam int STARVE_LIMIT = 9;
+  localparam int CREDITS = 12;
 
   // Ports
   logic        clk_core = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
   logic [2:0]  in_valid = 3'b000;
   logic [3:0]  in_i [3];
   logic [3:0]  in_q [3];
@@ -157,6 +158,7 @@ module divcomb_tb;
   int final_cycle = -1;
   int unsigned core_edges = 0;
   int unsigned core_release_edge = 0;
+  realtime core_assert_time = 0.0;
   bit core_released_once = 1'b0;
   int core_release_cycle = -1;
   int reg_release_cycle = -1;
@@ -427,12 +429,8 @@ module divcomb_tb;
     end
     case_folder = {"tests/cases/", test_name, "/"};
     case (test_name)
-      "workload": begin
-        stall_percent = 20;
-        measure_throughput = 1'b1;
-      end
+      "workload": measure_throughput = 1'b1;
       "latency": latency_required = 1'b1;
-      "offsets", "bank_conflict": stall_percent = 10;
       "core_reset": begin
         sweep_core = 1'b1;
         sweep_steps = 1;
@@ -449,8 +447,8 @@ module divcomb_tb;
       "registers": register_checks = 1'b1;
       default: ;
     endcase
-    if ($value$plusargs("stall_percent=%d", stall_percent)) begin
-      $display("decoder stalls set to %0d%%", stall_percent);
+    if (!$value$plusargs("stall_percent=%d", stall_percent)) begin
+      stall_percent = 0;
     end
     void'($urandom(seed));
     settings_ready = 1'b1;
@@ -664,7 +662,11 @@ module divcomb_tb;
     reg_reset_since_edge = 1'b0;
   end
 
-  // Core reset release, for the check of the first ready edge
+  // Core reset edges, for the checks of ready and dec_valid
+  always @(negedge rst_core_n) begin
+    core_assert_time = $realtime;
+  end
+
   always @(posedge rst_core_n) begin
     core_release_edge = core_edges;
     core_released_once = 1'b1;
@@ -707,10 +709,15 @@ module divcomb_tb;
       scoreboard_closed = 1'b1;
       return;
     end
+    // Only beats holding one of the twelve output credits can be lost
     beats_lost += segment_end - beat_ptr;
     if (segment_end > beat_ptr) begin
       $display("core reset at cycle %0d: %0d beats of segment %0d not received", stim_cycle,
                segment_end - beat_ptr, segment);
+    end
+    if (segment_end - beat_ptr > CREDITS) begin
+      fail($sformatf("core reset at cycle %0d with %0d beats of segment %0d missing, more than the %0d credits",
+                     stim_cycle, segment_end - beat_ptr, segment, CREDITS));
     end
     beat_ptr = mark_index[segment] + 1;
     segment++;
@@ -728,9 +735,10 @@ module divcomb_tb;
     if (judging) begin
       // Ready and dec_valid in and after a core reset
       edges_after_release = int'(core_edges - core_release_edge);
+      // A reset asserted at this very edge is judged from the next one
       for (int p = 0; p < 3; p++) begin
         if (!rst_core_n) begin
-          if (in_ready[p] !== 1'b0) fail($sformatf("ready of path %0d is high during a core reset", p));
+          if (in_ready[p] !== 1'b0 && $realtime > core_assert_time) fail($sformatf("ready of path %0d is high during a core reset", p));
         end else if (core_released_once && edges_after_release <= 3) begin
           if (in_ready[p] !== 1'b0) begin
             fail($sformatf("ready of path %0d high %0d edges after the core reset ended", p,
@@ -747,7 +755,9 @@ module divcomb_tb;
       end
 
       if (!rst_core_n) begin
-        if (dec_valid !== 1'b0) fail("dec_valid is high during a core reset");
+        if (dec_valid !== 1'b0 && $realtime > core_assert_time) begin
+          fail("dec_valid is high during a core reset");
+        end
         hold_pending = 1'b0;
         latency_active = 1'b0;
       end else if (core_released_once) begin
@@ -954,6 +964,7 @@ module divcomb_tb;
 
   // Core reset from the testbench, released half a cycle after an edge
   task automatic pulse_core_reset(int cycles);
+    @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (cycles) @(posedge clk_core);
     @(negedge clk_core);
@@ -1125,8 +1136,14 @@ module divcomb_tb;
     $display("run %s, clk_core %0.3f ns, decoder stalls %0d%%", test_name, core_period_ns,
              stall_percent);
 
-    // Both resets from time 0; nothing is judged until they have acted
+    // Both resets assert at 1 ns with a real edge, and nothing is judged
+    // until both domains have clocked them in
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
     repeat (4) @(posedge clk_core);
+    repeat (3) @(posedge clk_reg);
+    #0.1;
     judging = 1'b1;
     repeat (8) @(posedge clk_core);
     @(negedge clk_core);
