@@ -5,11 +5,11 @@ THREADS := 4
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
 # Placement and routing
 PNR := laypnr
-pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # Equivalence, also as the target eqcheck
 EQCHECK := eqcheck
