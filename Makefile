@@ -28,7 +28,9 @@ LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # Design
-RTL := rtl/divcomb_pkg.sv $(filter-out rtl/divcomb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(if $(wildcard design.json),\
+         $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
+         rtl/divcomb_pkg.sv $(filter-out rtl/divcomb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SDC_HELPER_DIR := /opt/signoff
