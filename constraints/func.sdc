@@ -1,5 +1,6 @@
 # Functional mode of divcomb
-# The flow may read a copy of this file from its results folder.
+
+# Shared files, beside this one unless the flow reads a copy from elsewhere
 if {[info exists ::env(CONSTRAINTS_DIR)]} {
     set constraints $::env(CONSTRAINTS_DIR)
 } else {
@@ -16,12 +17,17 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode is off in operation, so resets pass their synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Ports
-set sat_delay 3.9
-set ofdm_delay 4.8
-set dec_delay 4.3
-set reg_delay 16.0
-set reset_delay 0.0
+# Interfaces: external delay in ns, driving cell, load in pF
+set sat_budget {3.9 sg13g2_buf_4 0.010}
+set ofdm_budget {4.8 sg13g2_buf_2 0.050}
+set dec_budget {4.3 sg13g2_buf_4 0.010}
+set reg_budget {16.0 sg13g2_buf_2 0.030}
+
+# Scan ports: share of their clock's period, driving cell, load in pF
+set scan_budget {0.4 sg13g2_buf_4 0.020}
+
+# Resets are asynchronous, and the crossings file bounds them.
+set reset_budget {0.0 sg13g2_buf_4}
 source [file join $constraints divcomb_ports.sdc]
 
 # Exceptions

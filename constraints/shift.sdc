@@ -1,5 +1,6 @@
 # Scan shift mode of divcomb
-# The flow may read a copy of this file from its results folder.
+
+# Shared files, beside this one unless the flow reads a copy from elsewhere
 if {[info exists ::env(CONSTRAINTS_DIR)]} {
     set constraints $::env(CONSTRAINTS_DIR)
 } else {
@@ -18,12 +19,14 @@ set_case_analysis 1 [get_ports scan_mode]
 # The tester holds both resets released during shift, or the chains would clear.
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
-# Ports, 40% of the period everywhere
-set sat_delay [expr {0.4 * $core_period}]
-set ofdm_delay [expr {0.4 * $core_period}]
-set dec_delay [expr {0.4 * $core_period}]
-set reg_delay [expr {0.4 * $reg_period}]
-set reset_delay [expr {0.4 * $core_period}]
+# The tester drives and loads every pin alike, with 40% of the period outside.
+set test_delay [expr {0.4 * $core_period}]
+set sat_budget [list $test_delay sg13g2_buf_4 0.020]
+set ofdm_budget [list $test_delay sg13g2_buf_4 0.020]
+set dec_budget [list $test_delay sg13g2_buf_4 0.020]
+set reg_budget [list [expr {0.4 * $reg_period}] sg13g2_buf_4 0.020]
+set scan_budget {0.4 sg13g2_buf_4 0.020}
+set reset_budget [list $test_delay sg13g2_buf_4]
 source [file join $constraints divcomb_ports.sdc]
 
 # Exceptions
