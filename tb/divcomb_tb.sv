@@ -225,6 +225,8 @@ module divcomb_tb;
   bit   reg_reset_since_edge = 1'b0;
   int   accesses_done = 0;
   int   accesses_given_up = 0;
+  int   accesses_after_reset = 0;
+  int   symbols_after_reset = 0;
 
   // Error reporting
   function automatic void fail(string message);
@@ -245,6 +247,8 @@ module divcomb_tb;
     finished = 1'b1;
     $display("beats received %0d of %0d, lost to core resets %0d, register accesses %0d (%0d given up)",
              beats_received, beat_total, beats_lost, accesses_done, accesses_given_up);
+    $display("accesses started in the first clk_reg cycle after a reset %0d, core resets of the case ended with a symbol presented %0d of %0d",
+             accesses_after_reset, symbols_after_reset, core_resets_seen);
     if (latency_samples > 0) begin
       $display("latency samples %0d, smallest %0d, largest %0d cycles", latency_samples, latency_min,
                latency_max);
@@ -617,9 +621,11 @@ module divcomb_tb;
       if (master_state == MASTER_IDLE) begin
         if (queue_tail > queue_head) begin
           start_next_access();
+          if (post_reset_access) accesses_after_reset++;
         end else if (post_reset_access && judging && !register_event_due(64)) begin
           void'(enqueue_access(1'b0, ADDR_ID, 16'h0000, CHECK_EQUAL, ID_VALUE, ID_VALUE));
           start_next_access();
+          accesses_after_reset++;
         end
       end
       post_reset_access = 1'b0;
@@ -904,6 +910,9 @@ module divcomb_tb;
         end else begin
           in_valid[p] = 1'b0;
         end
+      end
+      if (cycle == core_release_cycle && in_valid != 3'b000) begin
+        symbols_after_reset++;
       end
     end else if (stimulus_done) begin
       in_valid = 3'b000;
