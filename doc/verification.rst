@@ -92,7 +92,9 @@ presented one after another. A symbol is presented (``valid`` high) from the
 cycle after the previous symbol of the path was accepted, plus its idle
 cycles, and stays presented until it is accepted. The first symbol counts its
 idle cycles from cycle 0. ``dec_ready`` is high except where an event pulls it
-low.
+low, or where a run's plusarg ``+stall_percent=N`` adds random stalls of one
+to four cycles, starting in N percent of the cycles (no run does by
+default).
 
 ============  ==========================================================
 Event kind    Action at the event's cycle c
@@ -169,3 +171,53 @@ Run                Purpose
 ``registers``      Every register: reset values, read and write, write 1 to
                    clear, unmapped addresses.
 =================  ============================================================
+
+Testbench checks
+----------------
+
+Besides comparing the beats, the testbench checks the rules of the interface
+document directly in every run:
+
+* Every ``ready`` is low during a core reset, is first high in the cycle
+  after the third ``clk_core`` edge that follows the release of
+  ``rst_core_n``, and stays high.
+* ``dec_valid`` is low during a core reset, and a stalled beat keeps
+  ``dec_valid``, ``dec_data`` and ``dec_frame_start``.
+* ``reg_ack`` never rises during either reset or without a request, never
+  falls while ``reg_req`` is high, falls within 32 ``clk_reg`` cycles after
+  ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
+  outside a core reset.
+* A core reset loses at most twelve beats, the number of output credits.
+* The decoder never waits on an empty output while a latency sample has been
+  able to issue for 9 cycles or more.
+
+Every run reads all registers and six unmapped addresses at their reset
+values before the stimulus (``CORR_THRESH`` must be 7 times a value from 24
+to 40). After every reset, the testbench starts a register access in the
+first ``clk_reg`` cycle after the reset pin is released: the next queued
+access, or a read of ``ID`` when the case has no access due within 64
+cycles.
+
+After their case files, the reset runs apply resets during a write of
+``MAX_SKEW`` at each of the four handshake phases (request waiting,
+acknowledged with the request high, request dropped with the acknowledge
+high, both low) and read the register back in the first ``clk_reg`` cycle
+after the reset. ``core_reset`` and ``reg_reset`` do this once per phase
+with their own reset, and ``reset_sweep`` with both resets at eight instants
+across one ``clk_reg`` period. After a core reset, a write acknowledged
+before it reads back the reset value and any other write its new value.
+After a ``clk_reg`` reset, a write that the reset cut reads back the old or
+the new value, and an acknowledged one the new value. The ``registers`` run
+then writes every register with four patterns and every ``OUT_SHIFT`` value
+on a quiet core, checks masks, clipping, read-only registers and unmapped
+addresses, and checks every reset value again after a core reset.
+
+``ready_to_beat_cycles`` is measured at each latency sample in whose cycle
+``dec_ready`` is high and ``dec_valid`` low, up to the cycle in which
+``dec_valid`` rises. ``cycles_per_symbol`` is counted between the second and
+the last combined frame start of the workload run. A watchdog fails a run
+that has not ended about 30,000 cycles after its end event.
+
+``tb/bench.f`` lists the sources for the simulator, with the PDK's SRAM model
+(``FUNCTIONAL`` defined) and a behavioural model of the clock gate cell in
+``tb/models/``.
