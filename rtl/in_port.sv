@@ -40,11 +40,11 @@ module in_port (
     end
   end
 
-  // Symbol address, all ones in reset so that the first symbol gets 0
+  // Symbol address, counted behind the input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_addr <= '1;
-    end else if (accept) begin
+      sym_addr <= 17'd0;
+    end else if (sym_valid) begin
       sym_addr <= sym_addr + 17'd1;
     end
   end
