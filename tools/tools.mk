@@ -11,6 +11,11 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 PNR := laypnr
 pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# Clock tree, routing and the routed repair, with more threads and the router's hooks
+ROUTE_THREADS := 8
+FLOW_HOOKS := tools/hooks
+route_run = FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) -threads $(ROUTE_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
 # Equivalence, also as the target eqcheck
 EQCHECK := eqcheck
 EQCHECK_WALL := 600
