@@ -1,4 +1,4 @@
-# divcomb: synthesis, floorplan, power grid, scan and placement
+# divcomb: synthesis, floorplan, power grid, scan, placement, clock tree and routing
 #
 # A stage is redone when the content of its inputs changes: each stage has a
 # file of input hashes that is rewritten only when a hash differs.
@@ -26,6 +26,8 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT)/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(KIT)/libs.ref/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # Design
 RTL := $(if $(wildcard design.json),\
@@ -37,13 +39,14 @@ SDC_HELPER_DIR := /opt/signoff
 DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* \
             sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
 
-export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW RTL SDC \
+export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_FAST RTL SDC \
        SDC_HELPER_DIR DONT_USE
 
-.PHONY: all synth floorplan place ci-flow check-floorplan equivalence early picture \
-        bench cases ci signoff-ci versions clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan equivalence \
+        early picture picture-routed clock-report signoff-slack signoff bench cases ci \
+        signoff-ci versions clean-flow FORCE
 
-all: place
+all: gds
 
 # Stage input hashes, with the variables that the stages read: $(call hashed,NAME,FILES)
 FLOW_VARIABLES = $(foreach name,THREADS TOP TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW SDC DONT_USE,$(name)=$($(name)))
@@ -90,6 +93,41 @@ $(B)/%.v: $(B)/%.odb ;
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/8_place_detail.odb
 
+# Stages after placement, timed at the slow and fast corners: $(call late_stage,NAME,INPUT,OUTPUT,MORE_INPUTS)
+LATE_COMMON := flow/open_corners.tcl flow/hooks.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl) \
+               $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES)
+define late_stage
+$(eval $(call hashed,$(1),$(2) flow/$(1).tcl $(LATE_COMMON) $(4)))
+$(B)/$(3).odb: $(B)/$(1).sum
+	FLOW_IN=$(2) FLOW_OUT=$(B)/$(3) $$(call route_run,flow/$(1).tcl,$(B)/$(1).log)
+endef
+
+$(eval $(call late_stage,9_cts,$(B)/8_place_detail.odb,9_cts,flow/settings/cts.tcl flow/settings/place.tcl))
+$(eval $(call late_stage,10_route,$(B)/9_cts.odb,10_route,flow/settings/route.tcl flow/settings/place.tcl))
+$(eval $(call late_stage,11_eco,$(B)/10_route.odb,final,flow/settings/cts.tcl flow/settings/route.tcl))
+
+# GDS from the final DEF, with the cells' own layouts
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/$(SRAM).gds
+$(B)/final.gds: $(B)/final.def flow/stream_gds.py $(GDS_CELLS)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(GDS_CELLS)" \
+	  -rd def_file=$< -rd out=$@ -r flow/stream_gds.py > $(B)/stream_gds.log 2>&1 \
+	  || { tail -20 $(B)/stream_gds.log; rm -f $@; exit 1; }
+	tail -1 $(B)/stream_gds.log
+
+cts: $(B)/9_cts.odb
+route: $(B)/10_route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+
+# Clock skew, insertion delay and SRAM clock lead (CLOCKED picks the database)
+CLOCKED ?= $(B)/final.odb
+clock-report: $(CLOCKED)
+	FLOW_IN=$(CLOCKED) CLOCK_REPORT=$(B)/clock_report.rpt \
+	  $(call route_run,flow/clock_report.tcl,$(B)/clock_report.log) \
+	  || { grep -E '^(FAIL|Error)' $(B)/clock_report.log; exit 1; }
+	cat $(B)/clock_report.rpt | sed -n '1,20p'
+
 # Flow of every landing: through global placement and chain stitching, then the
 # constraint, macro and supply checks on that database in every mode
 MODE_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
@@ -133,6 +171,14 @@ doc/layout_placed.png: $(B)/8_place_detail.def flow/picture.tcl
 
 picture: doc/layout_placed.png
 
+# Picture of the routed layout
+doc/layout_routed.png: $(B)/final.def flow/picture.tcl
+	FLOW_IN=$(B)/final.def PICTURE=$(B)/layout_routed.png \
+	  $(call image_run,flow/picture.tcl,$(B)/picture_routed.log)
+	convert $(B)/layout_routed.png -colors 64 PNG8:$@
+
+picture-routed: doc/layout_routed.png
+
 # Testbench and directed cases
 bench:
 	@echo "bench: the testbench's command is not written yet"; $(SIM) --version; exit 1
@@ -151,6 +197,20 @@ ci: ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) signoff-ci
+
+# Slack and limits of the routed layout, between layouts
+signoff-slack: $(B)/final.def
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff_slack
+
+# Whole sign-off: every stage to GDS, the sign-off command and the project's own
+# checks. Each runs even when one before it fails.
+signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
