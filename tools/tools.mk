@@ -28,6 +28,12 @@ eqcheck: equivalence
 # Simulation
 SIM := poppy
 
+# Gate-level runs with the kit's cell models, four-state and without their timing
+# checks; the SRAM model's functional view: $(call gate_sim_run,FILE_LIST,TOP,LOG,PLUSARGS)
+GATE_SIM_WALL := 180
+gate_sim_run = timeout $(GATE_SIM_WALL) $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(THREADS) \
+               -f $(1) --top $(2) $(4) > $(3) 2>&1
+
 # Pictures, with the open tool because the router draws none
 IMAGE := openroad
 image_run = QT_QPA_PLATFORM=offscreen $(IMAGE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
