@@ -219,3 +219,166 @@ clean-flow:
 	rm -rf $(B)
 
 FORCE:
+
+# Own gate-level checks
+#
+# Scan shift through every chain, and unknown outputs after reset, on a gate-level
+# netlist (GATE_NETLIST picks it, $(B)/final.v once routed). A self-test passes only
+# when its check passes on the netlist and fails on a copy with a known fault.
+
+G := build/gate
+GATE_NETLIST ?= $(B)/8_place_detail.v
+CELL_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/libs.ref/sg13g2_sram/verilog/$(SRAM).v
+XPROP_CASE := tests/cases/latency/
+XPROP_CYCLES := 30000
+SCAN_FAULTS := scan-cut scan-swap
+
+.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest
+
+$(G):
+	mkdir -p $@
+
+# File list of the models, a netlist and a testbench: $(call gate_list,NETLIST,TESTBENCH,LIST)
+gate_list = printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(1) $(2) > $(3)
+
+# Chain lengths traced in the netlist, then a pseudo-random pattern through every chain
+scan-sim: $(GATE_NETLIST) | $(G)
+	tclsh scripts/scan_chains.tcl $(GATE_NETLIST) $(G)/scan_chains.f
+	$(call gate_list,$(GATE_NETLIST),tb/gate/scan_shift_tb.sv,$(G)/scan_sim.f)
+	$(call gate_sim_run,$(G)/scan_sim.f,scan_shift_tb,$(G)/scan_sim.log,-f $(G)/scan_chains.f) \
+	  || { grep 'scan_shift_tb\|SCAN SHIFT' $(G)/scan_sim.log || tail -20 $(G)/scan_sim.log; exit 1; }
+	grep 'scan_shift_tb: chain\|SCAN SHIFT' $(G)/scan_sim.log
+
+# Each faulty copy must fail the chain trace, and fail the shift against the intact lengths
+scan-sim-selftest: scan-sim
+	for fault in $(SCAN_FAULTS); do \
+	  tclsh scripts/netlist_fault.tcl $(GATE_NETLIST) $$fault $(G)/$$fault.v || exit 1; \
+	  tclsh scripts/scan_chains.tcl $(G)/$$fault.v $(G)/$$fault.chains.f > $(G)/$$fault.chains.log; \
+	  grep -q ' faults in ' $(G)/$$fault.chains.log \
+	    || { echo "scan-sim-selftest: the chain trace missed $$fault"; exit 1; }; \
+	  grep -v ', [0-9]* flops$$' $(G)/$$fault.chains.log; \
+	  $(call gate_list,$(G)/$$fault.v,tb/gate/scan_shift_tb.sv,$(G)/$$fault.f); \
+	  $(call gate_sim_run,$(G)/$$fault.f,scan_shift_tb,$(G)/$$fault.log,-f $(G)/scan_chains.f); \
+	  grep -q '^SCAN SHIFT FAIL' $(G)/$$fault.log \
+	    || { echo "scan-sim-selftest: the shift missed $$fault"; tail -20 $(G)/$$fault.log; exit 1; }; \
+	  grep -o 'scan_shift_tb: chain .* unknown$$\|SCAN SHIFT FAIL.*' $(G)/$$fault.log; \
+	done
+	@echo "scan-sim-selftest: every fault seen ($(SCAN_FAULTS))"
+
+# Functional mode from the unknown start, both resets, then a case's registers and symbols
+xprop-sim: $(GATE_NETLIST) | $(G)
+	$(call gate_list,$(GATE_NETLIST),tb/gate/xprop_tb.sv,$(G)/xprop_sim.f)
+	$(call gate_sim_run,$(G)/xprop_sim.f,xprop_tb,$(G)/xprop_sim.log,+case=$(XPROP_CASE) +cycles=$(XPROP_CYCLES)) \
+	  || { grep 'xprop_tb\|XPROP' $(G)/xprop_sim.log || tail -20 $(G)/xprop_sim.log; exit 1; }
+	grep 'xprop_tb\|XPROP' $(G)/xprop_sim.log
+
+xprop-sim-selftest: xprop-sim
+	tclsh scripts/netlist_fault.tcl $(GATE_NETLIST) reset-float $(G)/reset-float.v
+	$(call gate_list,$(G)/reset-float.v,tb/gate/xprop_tb.sv,$(G)/reset-float.f)
+	$(call gate_sim_run,$(G)/reset-float.f,xprop_tb,$(G)/reset-float.log,+case=$(XPROP_CASE) +cycles=$(XPROP_CYCLES)); \
+	  grep -q '^XPROP FAIL' $(G)/reset-float.log \
+	    || { echo "xprop-sim-selftest: the floating reset was missed"; tail -20 $(G)/reset-float.log; exit 1; }
+	grep '^xprop_tb: .* cycles, \|^XPROP FAIL' $(G)/reset-float.log
+	@echo "xprop-sim-selftest: the floating reset was seen"
+
+# Revision B1
+#
+# The ECO patch applies to a copy of the frozen sources, and B1's layout is A0's
+# routed database with spare cells rewired by the ECO script.
+B1 := build/b1
+B1_DESIGN := eco/divcomb_b1.json
+B1_SOURCES = $(shell git ls-files rtl tb model tests design.json 'doc/*.rst')
+B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
+B1_START ?= $(B)/final.odb
+
+.PHONY: b1-src b1-bench b1-synth b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
+
+$(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
+	rm -rf $(B1)/src
+	mkdir -p $(B1)/src
+	cp --parents $(B1_SOURCES) $(B1)/src
+	patch -p1 -s -d $(B1)/src < eco/b1.patch
+	touch $@
+
+b1-src: $(B1)/src.ok
+
+# Testbench runs of the design description on the patched copy, in Verilator
+$(B1)/verilator/Vdivcomb_tb: $(B1)/src.ok
+	sed -E 's#^(rtl|tb)/#$(B1)/src/\1/#' $(B1)/src/tb/bench.f > $(B1)/bench.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module divcomb_tb \
+	  -f $(B1)/bench.f -Mdir $(B1)/verilator -j $(THREADS) > $(B1)/verilator.log 2>&1 \
+	  || { tail -20 $(B1)/verilator.log; exit 1; }
+
+b1-bench: $(B1)/verilator/Vdivcomb_tb
+	python3 -c 'import json; d = json.load(open("$(B1_DESIGN)")); \
+	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \
+	  $< $$plusargs > $(B1)/bench_$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(B1)/bench_$$name.log && ! grep -q 'BENCH FAIL' $(B1)/bench_$$name.log; then \
+	    echo "b1-bench: $$name passed"; \
+	  else \
+	    echo "b1-bench: $$name failed"; grep -m 5 'ERROR\|BENCH' $(B1)/bench_$$name.log; exit 1; \
+	  fi; \
+	done
+
+# Synthesis of the patched RTL, the reference of B1's equivalence check
+$(B1)/synth.v: $(B1)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW) $(SDC_FILES)
+	rm -rf $(B1)/synth_stages
+	RTL="$(B1_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(B1)/synth_stages SYNTH_REPORT=$(B1)/synth.rpt \
+	SYNTH_UNITS=$(B1)/synth_units.txt $(call synth_run,$(B1)/synth.log)
+
+b1-synth: $(B1)/synth.v
+
+# The ECO on A0's routed database, and a trial on the placed one
+$(B1)/final.odb: $(B1_START) eco/b1_eco.tcl flow/open_corners.tcl flow/hooks.tcl flow/settings/place.tcl \
+                 flow/settings/route.tcl $(SDC_FILES)
+	mkdir -p $(B1)
+	FLOW_IN=$(B1_START) FLOW_OUT=$(B1)/final B1_CLOCKED=1 $(call pnr_run,eco/b1_eco.tcl,$(B1)/b1_eco.log)
+	grep -E '^b1: (change [12] uses|[0-9]+ markers|limits)' $(B1)/b1_eco.log
+	cat $(B1)/final_timing.rpt | sed -n '1,10p'
+
+$(B1)/final.def: $(B1)/final.odb ;
+$(B1)/final.v: $(B1)/final.odb ;
+
+b1-eco: $(B1)/final.odb
+
+b1-eco-placed: $(B)/8_place_detail.odb
+	mkdir -p $(B1)/placed
+	FLOW_IN=$< FLOW_OUT=$(B1)/placed/b1 B1_CLOCKED=0 $(call pnr_run,eco/b1_eco.tcl,$(B1)/placed/b1_eco.log)
+	grep -E '^b1: change [12] uses' $(B1)/placed/b1_eco.log
+	cat $(B1)/placed/b1_timing.rpt | sed -n '1,10p'
+
+# B1's GDS, and the XOR with A0's on the layers through Contact
+$(B1)/final.gds: $(B1)/final.def flow/stream_gds.py $(GDS_CELLS)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(GDS_CELLS)" \
+	  -rd def_file=$< -rd out=$@ -r flow/stream_gds.py > $(B1)/stream_gds.log 2>&1 \
+	  || { tail -20 $(B1)/stream_gds.log; rm -f $@; exit 1; }
+	tail -1 $(B1)/stream_gds.log
+
+b1-gds: $(B1)/final.gds
+
+$(B1)/xor.txt: $(B)/final.gds $(B1)/final.gds scripts/base_layer_xor.py
+	klayout -b -r scripts/base_layer_xor.py -rd a=$(B)/final.gds -rd b=$(B1)/final.gds \
+	  -rd properties=$(KIT)/libs.tech/klayout/tech/sg13g2.lyp -rd stream_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  -rd report=$@.new -rd threads=$(THREADS) > $(B1)/xor.log 2>&1 \
+	  || { tail -20 $(B1)/xor.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+b1-xor: $(B1)/xor.txt
+
+b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
+	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS)
+
+# Spare cell map of a database (SPARED picks it), and its short copy in doc/
+SPARED ?= $(B1)/final.odb
+spare-map: $(SPARED)
+	mkdir -p $(B1)
+	FLOW_IN=$(SPARED) SPARE_MAP=$(B1)/spare_map.txt SPARE_DOC=doc/spare_map.rst \
+	  $(call pnr_run,scripts/spare_map.tcl,$(B1)/spare_map.log)
+	tail -1 $(B1)/spare_map.log

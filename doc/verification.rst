@@ -221,3 +221,37 @@ that has not ended about 30,000 cycles after its end event.
 ``tb/bench.f`` lists the sources for the simulator, with the PDK's SRAM model
 (``FUNCTIONAL`` defined) and a behavioural model of the clock gate cell in
 ``tb/models/``.
+
+Gate-level checks
+-----------------
+
+Two short simulations run on the gate-level netlist with the kit's cell
+models and the SRAM's functional model, in four states and without timing.
+``make scan-sim`` and ``make xprop-sim`` take the placed netlist, and
+``GATE_NETLIST`` names another (the routed ``build/flow/final.v``). Each
+takes a few seconds.
+
+The scan shift run holds ``scan_en`` and ``scan_mode`` high and both resets
+released, runs both clocks at 40 ns, and shifts a pseudo-random sequence into
+every chain. The chain lengths are traced in the netlist from ``scan_in[c]``
+through the scan inputs, buffers and inverter pairs to ``scan_out[c]``. The
+trace fails when a chain does not reach its own ``scan_out`` or a scan flop
+is in no chain or in two. Once a chain has filled, its ``scan_out`` must
+repeat its ``scan_in`` exactly one chain length later, with no unknown bit,
+for 201 edges.
+
+The four-state run starts from an unknown state in functional mode, with
+both resets asserted from time 0. After their release it makes the register
+writes of the ``latency`` case and presents its three symbol streams, for
+30,000 ``clk_core`` cycles. From the fifth cycle after each reset ends,
+every ``ready``, ``dec_valid``, ``dec_frame_start`` and ``scan_out`` is judged
+in every ``clk_core`` cycle and ``reg_ack`` in every ``clk_reg`` cycle, and
+none may be unknown or undriven. ``dec_data`` must be known whenever
+``dec_valid`` is high, and ``reg_rdata`` at every read's ``reg_ack``. The run
+must see at least one beat.
+
+``make scan-sim-selftest`` and ``make xprop-sim-selftest`` pass only when the
+check passes on the netlist and fails on a copy with a known fault. For scan
+these are a scan input left open and two scan inputs swapped, and each copy
+must fail both the trace and the shift against the intact chain lengths. For
+the four-state run the root of the largest reset tree loses its driver.
