@@ -1,5 +1,5 @@
 # Floorplan and scan targets on a placed database: utilization, keep-out, pin sides,
-# macro orientation, chains and routing layers
+# macro orientation, chains, routing layers and spares
 
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
@@ -365,6 +365,19 @@ foreach cell $cells {
   set farthest [expr {max($farthest, $best)}]
 }
 check [expr {$farthest <= $spare_reach}] [format "every cell within %.0f um of a spare group (farthest %.1f um)" $spare_reach $farthest]
+
+# Spare area against the other cells, counted as for the utilization
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set other_area [expr {$cell_area - $spare_area}]
+check [expr {$spare_area >= $spare_share * $other_area}] \
+  [format "spare cells %.0f um2, %.2f %% of the other cells' %.0f um2 (at least %.0f %%)" \
+    $spare_area [expr {100 * $spare_area / $other_area}] $other_area [expr {100 * $spare_share}]]
 
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"
