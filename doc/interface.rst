@@ -166,4 +166,6 @@ Full scan with eight chains: chains 0 to 6 hold ``clk_core`` flops and chain
 7 the ``clk_reg`` flops. ``scan_en`` high shifts every chain by one bit per
 clock edge from ``scan_in[c]`` to ``scan_out[c]``; clock gates pass the clock
 while ``scan_en`` is high. In functional mode ``scan_en`` and ``scan_mode``
-are held low. The SRAMs are not covered by scan.
+are held low, and each ``scan_out`` follows the last flop of its chain. That
+flop has a reset, so ``scan_out`` is never unknown once a reset has been
+applied. The SRAMs are not covered by scan.
