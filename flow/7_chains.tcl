@@ -95,11 +95,39 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [loop_order $reg_flops]
 
-# A chain that would end on a synchronizer's first stage ends on the nearest other flop
+# A flop whose reset pin is tied inactive, through buffers and inverters, has no reset
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    switch -glob [[$driver getMaster] getName] {
+      sg13g2_tiehi { return [expr {!$inverted}] }
+      sg13g2_tielo { return $inverted }
+      sg13g2_buf_* {}
+      sg13g2_inv_* { set inverted [expr {!$inverted}] }
+      default { return 0 }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A chain that would end on a synchronizer's first stage, or on a flop without a
+# reset, ends on the nearest other flop
 set checked {}
 foreach order $chains {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $sync_first_stage [[lindex $order $index 0] getName]]} {
+    set candidate [lindex $order $index 0]
+    if {![string match $sync_first_stage [$candidate getName]] && ![reset_tied $candidate]} {
       break
     }
   }
