@@ -28,6 +28,9 @@ eqcheck: equivalence
 # Simulation
 SIM := poppy
 
+# Testbench runs in the simulator: $(call bench_run,FILE_LIST,TOP,LOG,PLUSARGS)
+bench_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(4) > $(3) 2>&1
+
 # Gate-level runs with the kit's cell models, four-state and without their timing
 # checks; the SRAM model's functional view: $(call gate_sim_run,FILE_LIST,TOP,LOG,PLUSARGS)
 GATE_SIM_WALL := 180
