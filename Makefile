@@ -180,11 +180,23 @@ doc/layout_routed.png: $(B)/final.def flow/picture.tcl
 picture-routed: doc/layout_routed.png
 
 # Testbench and directed cases
+# Each run of the design description, judged by its last line
 bench:
-	@echo "bench: the testbench's command is not written yet"; $(SIM) --version; exit 1
+	mkdir -p build/tb
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  $(call bench_run,tb/bench.f,divcomb_tb,build/tb/$$name.log,$$plusargs +period_ns=9.615) || true; \
+	  if [ "$$(grep -v '^- ' build/tb/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench: $$name passed"; \
+	  else \
+	    echo "bench: $$name failed"; tail -5 build/tb/$$name.log; exit 1; \
+	  fi; \
+	done
 
 cases:
-	@echo "cases: the model's case generator is not written yet"; python3 --version; exit 1
+	python3 model/test_model.py
+	python3 model/make_cases.py
 
 # Sign-off groups of every landing
 signoff-ci:
