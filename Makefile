@@ -306,7 +306,7 @@ B1_SOURCES = $(shell git ls-files rtl tb model tests design.json 'doc/*.rst')
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B)/final.odb
 
-.PHONY: b1-src b1-bench b1-synth b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
+.PHONY: b1-src b1-bench b1-synth b1-equivalence b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
 
 $(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
 	rm -rf $(B1)/src
@@ -339,11 +339,18 @@ b1-bench: $(B1)/verilator/Vdivcomb_tb
 
 # Synthesis of the patched RTL, the reference of B1's equivalence check
 $(B1)/synth.v: $(B1)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW) $(SDC_FILES)
-	rm -rf $(B1)/synth_stages
-	RTL="$(B1_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(B1)/synth_stages SYNTH_REPORT=$(B1)/synth.rpt \
+	rm -rf $(B1)/1_synth_stages
+	RTL="$(B1_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(B1)/1_synth_stages SYNTH_REPORT=$(B1)/synth.rpt \
 	SYNTH_UNITS=$(B1)/synth_units.txt $(call synth_run,$(B1)/synth.log)
 
 b1-synth: $(B1)/synth.v
+
+# B1's routed netlist against the patched RTL, with the patched synthesis as hints
+$(B1)/equivalence.ok: $(B1)/final.v $(B1)/synth.v $(EQUIVALENCE_SCRIPT) tools/tools.mk
+	RTL="$(B1_RTL)" $(call equivalence_run,$(B1)/final.v,$(B1)/equivalence)
+	touch $@
+
+b1-equivalence: $(B1)/equivalence.ok
 
 # The ECO on A0's routed database, and a trial on the placed one
 $(B1)/final.odb: $(B1_START) eco/b1_eco.tcl flow/open_corners.tcl flow/hooks.tcl flow/settings/place.tcl \
