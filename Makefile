@@ -220,8 +220,8 @@ signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) scan-sim GATE_NETLIST=$(B)/final.v || status=1; \
+	$(MAKE) xprop-sim GATE_NETLIST=$(B)/final.v || status=1; \
 	exit $$status
 
 versions:
