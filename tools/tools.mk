@@ -41,7 +41,10 @@ gate_sim_run = timeout $(GATE_SIM_WALL) $(SIM) sim -nospecify +define+FUNCTIONAL
 IMAGE := openroad
 image_run = QT_QPA_PLATFORM=offscreen $(IMAGE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
+# GDS merge from DEF, with the open tool
+STREAM := klayout
+
 # Sign-off
 SIGNOFF := signoff
 
-TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version; $(STREAM) -v
