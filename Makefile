@@ -109,7 +109,7 @@ $(eval $(call late_stage,11_eco,$(B)/10_route.odb,final,flow/settings/cts.tcl fl
 # GDS from the final DEF, with the cells' own layouts
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/$(SRAM).gds
 $(B)/final.gds: $(B)/final.def flow/stream_gds.py $(GDS_CELLS)
-	klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(GDS_CELLS)" \
 	  -rd def_file=$< -rd out=$@ -r flow/stream_gds.py > $(B)/stream_gds.log 2>&1 \
 	  || { tail -20 $(B)/stream_gds.log; rm -f $@; exit 1; }
