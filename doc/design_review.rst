@@ -60,8 +60,9 @@ Findings on the plan
      - A0 ANDs every weight bit with a per-path enable flop beside the weight
        registers. B1 rewires only that flop's D input to enable AND lock, a
        whole-cycle path, with three and2 spares and at most three buffers.
-     - ECO draft on the first routed database (spares, routes and slack it
-       needs), and the B1 bench. Not run yet.
+     - B1 ECO on the routed database: three and2 spares within 220 um of
+       the enable flops and no buffer, at least 7.2 ns of setup slack on
+       the rewired D inputs. The B1 bench's ``lock_phases`` run.
    * - R5
      - At the plan's cell count the keep-out edge lies at 1,450 um and the
        third north macro, ending at 1,470 um, overlaps it.
@@ -128,7 +129,9 @@ Findings on the plan
      - Minor
      - Zeroing starts with the first beat that enters the multiply stage one
        cycle after the loss of lock is registered.
-     - B1 bench. Not written yet.
+     - B1 bench, ``lock_phases``: beats issue exactly at the first cycle
+       that zeroes one lost path and the last that keeps another, so a
+       zeroing one cycle early or late fails the run.
 
 Findings on the specification
 -----------------------------
@@ -215,7 +218,8 @@ found, all fixed in the specification before the RTL was finished:
        tap that B1's sticky flag needs.
      - Minor
      - The overrun pulse is registered and the register drops the path.
-     - B1 ECO draft. Not run yet.
+     - B1 ECO on the routed database sets the flags from the registered
+       pulse, and B1's routed netlist is proved equal to the patched RTL.
    * - D10
      - An OFDM burst of more than about 1,000 symbols leaves a gap over the
        default stall limit, so the path loses lock between bursts.
