@@ -411,3 +411,72 @@ Limits on the input
   least 4.
 * ``FRAME_LEN``: 128 to 32764, a multiple of 4. Other values are not
   supported.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized from the synthesized netlist so that
+utilization is 53%. Utilization is the standard-cell area (with scan flops,
+clock gates and spares, without fill, decap or tie cells) plus the macro
+area, over the core area less the keep-out, at placement before the clock
+tree. With 24,325 synthesized cells (about 0.475 mm2 with scan flops and
+spares) and 0.841 mm2 of SRAMs, this gives a die of 2031.84 x 1354.50 um
+and a core of 2011.68 x 1330.56 um. The keep-out for the chip's poly-fuse
+bank is a square of one third of the outline height (451.68 x 454.86 um on
+the site grid) at the north-east corner. It is a hard placement blockage
+with routing blockages on Metal1 to Metal3, and the rows stop at its edges.
+
+The six SRAMs (416.64 x 336.46 um each) stand in two rows that face a
+central channel about 615 um tall, one column per path: sat0, sat1 and ofdm
+from west to east. The north row holds the even words in R0 orientation
+(pins down), the south row the odd words in MX (pins up). The rows are
+packed from the west with 20 um gaps, and a 100 um corridor between the
+sat1 and ofdm columns takes the north pins. The north row ends at x =
+1399.7 um, 180 um short of the keep-out edge, so no pair had to move south
+(the script moves one if fewer than 40 um remain).
+
+========================  ==================================================
+Edge                      Pins
+========================  ==================================================
+West                      ``sat0_*``, ``sat1_*``
+South                     ``ofdm_*``
+East                      ``dec_*``
+North, in the corridor    ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*``
+========================  ==================================================
+
+Each ``buf_ctrl`` sits between its two SRAMs, and its capture flops line the
+SRAM pin edges. The satellite front ends sit in the channel by their
+columns, the OFDM front end in the south-east region beside its pins, the
+tracker and registers at the channel's centre below the pin corridor, and
+the combiner and output queue in the east region below the keep-out. The
+three read buses run east along the channel.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5
+straps over the SRAMs that pick up their Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 straps at a 50.4 um pitch,
+which are the block's supply pins. Nothing is drawn on TopMetal2.
+
+Spare cells take 2% of the standard-cell area, in groups of 16 cells (two
+scan flops, and2, nand2, nor2, or2, a21oi, o21ai, mux2, xor2, five
+inverters and a buffer) spread so that every cell lies within 200 um of a
+group, with extra groups beside the combiner's weight and enable registers
+and the status register. Their inputs are tied, and their flops are clocked
+by ``clk_core``, reset by the core reset and chained.
+
+Clocking
+--------
+
+``clk_core`` enters in the pin corridor and is built as a balanced tree over
+the channel and the east region. The SRAM clocks are scheduled about 0.4 ns
+ahead of the register sinks, because the SRAM's clock-to-output of up to
+7.55 ns at the slow corner leaves little of the cycle for the capture flop
+beside it, while the address and data inputs have several nanoseconds to
+spare. ``clk_reg`` has a small tree at the register block. Clock gates
+(sg13g2_slgcp_1) sit in front of the correlator shift registers, the
+estimator accumulators, the packer lanes, the SRAM capture flops and the
+output queue. Their test enable is ``scan_en``.
+
+Full scan uses sg13g2_sdfrbpq_1 flops in eight chains: chains 0 to 6 are
+balanced over the ``clk_core`` flops and stitched by location after global
+placement, chain 7 holds the ``clk_reg`` flops. No chain ends on a
+synchronizer's first stage or on a flop without a reset.
