@@ -981,6 +981,27 @@ module divcomb_tb;
     repeat (8) @(posedge clk_core);
   endtask
 
+  // All 256 addresses on a quiet core, where only ID and the read-write
+  // registers are nonzero, so an unmapped address that decodes as a mapped one
+  // reads that register's value
+  task automatic check_every_address(bit written, logic [15:0] pattern, logic [15:0] threshold);
+    logic [15:0] expected;
+    for (int address = 0; address < 256; address++) begin
+      if (address == int'(ADDR_ID)) begin
+        expected = ID_VALUE;
+      end else if (address > 10) begin
+        expected = 16'h0000;
+      end else if (written) begin
+        expected = stored_value(8'(address), pattern);
+      end else if (address == int'(ADDR_CORR_THRESH)) begin
+        expected = threshold;
+      end else begin
+        expected = reset_value(8'(address));
+      end
+      expect_register(8'(address), expected);
+    end
+  endtask
+
   // Read, write, masks and clipping of every register, on a quiet core
   task automatic check_register_behaviour();
     logic [15:0] patterns [4] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
@@ -991,6 +1012,7 @@ module divcomb_tb;
     pulse_core_reset(8);
     check_reset_values();
     register_access(1'b0, ADDR_CORR_THRESH, 16'h0, CHECK_THRESH, 16'h0, 16'h0, threshold, given_up);
+    check_every_address(1'b0, 16'h0000, threshold);
 
     // Read-write registers
     foreach (patterns[n]) begin
@@ -1001,6 +1023,7 @@ module divcomb_tb;
         expect_register(8'(address), stored_value(8'(address), patterns[n]));
       end
     end
+    check_every_address(1'b1, patterns[3], threshold);
 
     // OUT_SHIFT clips at 10
     for (int shift = 0; shift < 16; shift++) begin
