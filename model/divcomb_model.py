@@ -9,6 +9,7 @@ MARKER_B = 0xAA6774B1BDAD9238
 MARKER = [(-1 if (MARKER_A >> k) & 1 else 1, -1 if (MARKER_B >> k) & 1 else 1) for k in range(64)]
 
 MARGIN = 32
+PAIR_MARGIN = 2
 WRITE_WINDOW = 40
 ACCESS_SPAN = 72
 READY_AFTER_RESET = 3
@@ -437,7 +438,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
 
     def record_pairing(q, a, cycle, stamp_q, stamp_a, gap):
         width = 16 * registers.single(MAX_SKEW, cycle, what="pairing window")
-        if abs(gap - width) < MARGIN:
+        if abs(gap - width) < PAIR_MARGIN:
             raise ModelError(f"stamps of paths {a} and {q} {gap} cycles apart at {cycle}, window {width}")
         if gap < width:
             pairings[q] = (cycle, a, stamp_q - stamp_a)

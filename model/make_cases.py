@@ -244,6 +244,25 @@ def run_offsets(args):
         lead = (number % 5) * (1 if number % 4 < 2 else -1)
         last = number == len(combos) - 1
         cycle = offset_segment(run, cycle, pair, reference, offsets, lead, 10 if last else 8, last)
+
+    # Each path in turn as the anchor, with one that pairs and one 52 symbols
+    # late, whose stamps are 208 and 304 cycles from the anchor's and so
+    # outside the 160-cycle window on both sides. That path never pairs. The
+    # noise keeps every weight below 63.
+    for anchor in range(3):
+        run.core_reset(cycle, 8)
+        start = post_reset_config(run, cycle + 8, max_skew=10)
+        delays = [52, 52, 52]
+        delays[anchor] = 0
+        if anchor < 2:
+            delays[2] = 9
+        traffic(run, start, 6, delays=delays, burst=0, noise=1.6)
+        cycle = last_target(run) + 8
+
+    # Paths 1 and 2 pair 12 and 13 cycles inside the window's edge
+    run.core_reset(cycle, 8)
+    start = post_reset_config(run, cycle + 8, max_skew=10)
+    traffic(run, start, 6, delays=(0, 37, 36.75), burst=0, noise=1.6)
     return run
 
 
@@ -259,11 +278,11 @@ def run_bank_conflict(args):
 
 
 def traffic(run, start, frames, period=4, delays=(0, 9, 21), phases=(1, 2, 3), burst=16, blank=None, until=None,
-            pad=0):
+            pad=0, amplitude=5, noise=0.8):
     tx = Transmitter(run.rng, run.frame_len, run.frame_len * frames)
     for p in range(3):
         timing = Timing(period, start + delays[p] * period, burst=burst if p == 2 else 0)
-        run.stream(p, tx, p, len(tx.symbols), timing, 5, 0.8, phases[p],
+        run.stream(p, tx, p, len(tx.symbols), timing, amplitude, noise, phases[p],
                    blank=(blank or {}).get(p, ()), until=until, pad=pad)
     return tx
 
@@ -394,6 +413,22 @@ def run_lock_phases(args):
     for cycle in range(3000, last_target(run) - 500, 900):
         run.read(cycle, model.PHASE)
         run.read(cycle + 70, model.STATUS)
+
+    # Marker metric on the threshold. Every path sees a noise-free marker, so
+    # its peak is exactly 2 * MARKER_MATCH * 5 in the phase it is rotated to.
+    # At that threshold every path locks, after six hits, and one above it
+    # none does, so a metric off by any amount in either direction changes
+    # the lock.
+    peak = 2 * args.marker_match * 5
+    cycle = last_target(run) + 8
+    for above in (0, 1):
+        for rotation in range(4):
+            run.core_reset(cycle, 8)
+            start = post_reset_config(run, cycle + 8, lock_cfg=0x26 if above == 0 else 0x22)
+            run.write(cycle + 200, model.CORR_THRESH, peak + above)
+            traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
+                    amplitude=5, noise=0.0)
+            cycle = last_target(run) + 8
     return run
 
 
@@ -445,14 +480,20 @@ def run_registers(args):
         run.write(cycle, address, value)
         cycle += 64
     start = cycle + 200
-    traffic(run, start, 14, blank={1: (9, 10, 11)})
-    for read_at in range(start + 2500, last_target(run) - 300, 450):
+    traffic(run, start, 48, blank={1: (9, 10, 11)})
+    for read_at in range(start + 2500, start + 128 * 4 * 14 - 200, 450):
         for k, address in enumerate((model.STATUS, model.WEIGHT[0], model.WEIGHT[1], model.WEIGHT[2],
                                      model.PHASE, model.DELAY[0], model.DELAY[1], model.DELAY[2])):
             run.read(read_at + 50 * k, address)
     clear_at = start + 128 * 4 * 12 + 200
     run.write(clear_at, model.STATUS, 0x01C0)
     run.read(clear_at + 100, model.STATUS)
+
+    # Every address while the status registers are nonzero, so that an
+    # unmapped address that decodes as one of them is seen
+    sweep = start + 128 * 4 * 14
+    for address in range(256):
+        run.read(sweep + 64 * address, address)
     return run
 
 
