@@ -131,7 +131,7 @@ set dont_touch {}
 foreach place $places {
   lassign $place gx gy
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare_${group}_tie]
-  set tie_net [odb::dbNet_create $block spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L_LO] connect $tie_net
   lappend dont_touch $tie
   set index 0
