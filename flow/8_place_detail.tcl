@@ -6,9 +6,6 @@ source flow/open.tcl
 set_dont_use $env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# A buffer at every port that switches, so that the port sees one known cell
-buffer_ports -inputs -outputs
-
 # Repair before the clock tree: slew, load and fanout (scan_en gets its tree here),
 # then setup
 estimate_parasitics -placement
