@@ -1,0 +1,20 @@
+Layout runs
+===========
+
+Each row is one build of the flow from synthesis to GDS. WNS and TNS are setup
+at the slow corner and hold is the worst hold slack (the fast corner), all on
+extracted wires as the flow's last stage reports them. Overflow is that of the
+global route, DRC the router's markers after detailed routing. Area is the
+standard-cell and macro area without fill, with its share of the core.
+
+===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
+Run  Commit   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)             Record
+===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
+r01  43b71d2  GDS         +1.613    0.000     +0.072    0         0      1,352,029 (51 %)       ``r01_first_route.rst``
+r02  47aa852  sign-off    +1.652    0.000     +0.071    0         0      1,352,817 (51 %)       ``r02_port_buffers.rst``
+r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a                    ``r03_sram_clock_lead.rst``
+r04  448682b  GDS         +1.642    0.000     +0.085    0         0      1,352,439 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
+===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
+
+Run r03 built the clock tree without the SRAM clock lead, to see the clock
+report fail, and went no further. Its figures are on placed wires.
