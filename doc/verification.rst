@@ -20,14 +20,15 @@ are committed and say so in their first line; ``make cases`` writes them
 again.
 
 The model refuses (raises an error) where the outcome would hang on a few
-cycles of timing, such as a pairing within 32 cycles of the window's edge or
-a join within 32 cycles of a combined frame start, so every committed case
-has one outcome. ``model/test_model.py`` checks the model itself (run it
+cycles of timing, such as a join within 32 cycles of a combined frame start,
+so every committed case has one outcome. A pairing depends only on the
+cycles of two stamps that pass through the same pipeline, so the model
+refuses one only within 2 cycles of the window's edge. ``model/test_model.py`` checks the model itself (run it
 with pytest or directly).
 
 The generator takes ``--marker-match N`` (24 to 40) and must be run again
-with the synthesized value. The twelve runs take about 423,000 ``clk_core``
-cycles together and the largest case is about 550 kB.
+with the synthesized value. The twelve runs take about 487,000 ``clk_core``
+cycles together and the largest case is about 640 kB.
 
 What the model covers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +150,10 @@ Run                Purpose
 ``offsets``        Equal delays over all 16 pairs of word offsets, leads of 0
                    to 4 symbols, OFDM bursting as reference and as
                    non-reference, and the reference path's input stopping
-                   (design review R1).
+                   (design review R1). Each path as the anchor beside a path
+                   whose stamps fall outside the window on both sides and
+                   never pair, and two pairings 12 and 13 cycles inside the
+                   window's edge.
 ``bank_conflict``  Writes and reads forced onto the same bank on each path in
                    turn, bursting and nominal (R2).
 ``core_reset``     ``rst_core_n`` alone in mid-traffic and during register
@@ -165,11 +169,16 @@ Run                Purpose
 ``out_shift``      Full-scale inputs at ``OUT_SHIFT`` 0, 5 and 10, and a write
                    of 11 or more (R10).
 ``lock_phases``    Lock acquisition and loss in all four phases, stall limit,
-                   path enable and weight override.
+                   path enable and weight override. Then every path in every
+                   phase with a noise-free marker whose peak metric equals
+                   ``CORR_THRESH`` (all paths lock) and is one below it (none
+                   locks), so a metric that is off by any amount changes the
+                   lock.
 ``overrun``        A decoder stall long enough to overrun, the path's drop and
                    later join, and a path whose input stops (underrun held off).
 ``registers``      Every register: reset values, read and write, write 1 to
-                   clear, unmapped addresses.
+                   clear, and all 256 addresses read during traffic, when
+                   the status registers are nonzero.
 =================  ============================================================
 
 Testbench checks
@@ -210,7 +219,10 @@ After a ``clk_reg`` reset, a write that the reset cut reads back the old or
 the new value, and an acknowledged one the new value. The ``registers`` run
 then writes every register with four patterns and every ``OUT_SHIFT`` value
 on a quiet core, checks masks, clipping, read-only registers and unmapped
-addresses, and checks every reset value again after a core reset.
+addresses, and checks every reset value again after a core reset. It reads
+all 256 addresses twice on the quiet core, at the reset values and after a
+pattern has been written to every read-write register, so that an unmapped
+address decoded as a mapped one is seen.
 
 ``ready_to_beat_cycles`` is measured at each latency sample in whose cycle
 ``dec_ready`` is high and ``dec_valid`` low, up to the cycle in which
@@ -255,3 +267,36 @@ check passes on the netlist and fails on a copy with a known fault. For scan
 these are a scan input left open and two scan inputs swapped, and each copy
 must fail both the trace and the shift against the intact chain lengths. For
 the four-state run the root of the largest reset tree loses its driver.
+
+Mutants that no test reaches
+----------------------------
+
+These mutants survive every run, and we know of no test within the
+specification that could catch them. They are a weakness of the design or
+of its specification, not a waiver.
+
+* The combiner's phase registers without reset. They load in the same cycle
+  as the weights, which reset to zero, and no beat issues before a stream's
+  first load, so a phase kept through a reset only multiplies a weight of 0.
+* The estimator's pending stamp with one output bit inverted. The bit is fed
+  back through the flop's hold path, so it comes out right when the stamp is
+  delivered, 31 held cycles after the load. The tracker's compare with the
+  pending stamp is redundant, because while a computation is pending the last
+  delivered weight is always older than the read address, which holds the
+  tracker anyway.
+* The request synchronizer's output stuck at 0 in the clearing of
+  ``done_level``. The core then performs an access several times within its
+  handshake. Only a write of 1 to ``STATUS`` or a read of a changing status
+  register could show it, and both land within the 40 cycles that the
+  specification leaves open for an access.
+* The estimator's start condition inverted for the phase it holds. The phase
+  can change only at a hit, which comes at least a frame or a stall limit
+  (64 cycles or more) after a locked boundary, later than the 32 cycles of
+  the computation.
+* The estimator's start condition stuck at 1 for the frame length it holds.
+  It shows only when ``FRAME_LEN`` changes within 32 cycles after a locked
+  boundary, and a write's 40-cycle latency makes such a case ambiguous.
+* A write strobe (``wr_now``) of a buffer without reset. Every ready is low in
+  a core reset, so the strobe clears at the first clock edge of the reset.
+  At most it writes word 0 during the reset, which is written again before
+  any read.
