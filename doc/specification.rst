@@ -21,11 +21,17 @@ Parameter
 =================  =======  ==========  ==========================================
 Name               Default  Range       Meaning
 =================  =======  ==========  ==========================================
-``MARKER_MATCH``   32       24 to 40    Marker symbols matched by each correlator
+``MARKER_MATCH``   40       24 to 40    Marker symbols matched by each correlator
 =================  =======  ==========  ==========================================
 
-The value is fixed by the first synthesis (see the run records) and is the
-same for all three paths.
+The value is the same for all three paths. The plan set it at 32 and left
+the first synthesis to move it within 24 to 40 towards the hand-off sheet's
+estimate of 32,000 cells. At 32 the block synthesized to 24,325 cells and
+at 40 to 25,614, so 40 comes nearest, and it is also the stronger
+detector. The planned size is therefore corrected to about 25,600
+synthesized cells (about 29,000 placed, with scan flops, spares and port
+buffers). Only the correlators grow with the parameter, by about 160
+cells per path for each two more matched symbols.
 
 Soft symbols
 ------------

@@ -546,7 +546,7 @@ def summary(run, result):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--marker-match", type=int, default=32, choices=range(24, 41), metavar="24..40")
+    parser.add_argument("--marker-match", type=int, default=40, choices=range(24, 41), metavar="24..40")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()

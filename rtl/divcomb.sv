@@ -1,6 +1,6 @@
 // Diversity combiner top level
 module divcomb #(
-  parameter int MARKER_MATCH = 32
+  parameter int MARKER_MATCH = 40
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
