@@ -200,7 +200,7 @@ cases:
 
 # Sign-off groups of every landing
 signoff-ci:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Checks of every landing. Detailed placement takes seconds, so the floorplan check
 # and the early sign-off read the legal placement.
