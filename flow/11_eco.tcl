@@ -61,5 +61,15 @@ close $file
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -group_path_count 5 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# SRAM paths by corner: hold into the inputs, setup from A_DOUT to the capture flops
+set sram_cells [get_cells -filter "ref_name == $sram_master" *]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+set sram_outputs [get_pins -of_objects $sram_cells -filter "name =~ $sram_data_pins"]
+foreach corner {slow fast} {
+  report_checks -path_delay min -to $sram_inputs -scene $corner >> $report
+  report_checks -path_delay max -to $sram_inputs -scene $corner >> $report
+  report_checks -path_delay max -through $sram_outputs -scene $corner >> $report
+}
 report_design_area >> $report
 report_design_area
