@@ -183,7 +183,10 @@ unconstrained endpoints and exceptions that match nothing, and checks that
 every exception has a reason. The first such run failed in ``shift``, where
 the OFDM and register port inputs still had their functional drivers and the
 decoder outputs 10 fF, and the mode files now state drivers and loads by
-mode. The crossing check passes on the globally placed netlist with the
+mode. On the first routed layout with extracted wires, the sign-off checks of the
+constraints, of slack and of the clocks pass in both modes at all three
+corners, with a worst setup slack of +1.45 ns and a worst hold slack of
++0.063 ns, and the crossing check passes on the routed netlist with the
 entries of the sign-off configuration.
 
 OpenSTA's ``check_setup`` is clean in all three modes on the synthesized and
