@@ -168,10 +168,21 @@ foreach order $chains {
     set previous [output_net $inst]
   }
 
+  # The chain's end reaches its port through a buffer of its own, in place of the tie
+  # cell that held the output low
   set port [$block findBTerm scan_out\[$chain\]]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
     $port disconnect
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_${chain}_buffer]
+  set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+  $buffer setLocation {*}[[lindex $order end 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  if {$tied ne "NULL"} {
     foreach iterm [$tied getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
@@ -182,7 +193,6 @@ foreach order $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $port connect $previous
 
   set length 0.0
   set last {}
@@ -195,6 +205,8 @@ foreach order $chains {
   puts [format "chains: chain %d, %d flops, %.0f um, ends on %s" $chain [llength $order] $length [[lindex $order end 0] getName]]
   incr chain
 }
+
+global_connect
 
 write_db $env(FLOW_OUT).odb
 write_def $env(FLOW_OUT).def
