@@ -298,44 +298,51 @@ xprop-sim-selftest: xprop-sim
 
 # Revision B1
 #
-# The ECO patch applies to a copy of the frozen sources, and B1's layout is A0's
-# routed database with spare cells rewired by the ECO script.
+# The ECO patch holds the hand-written B1 changes. It applies to a copy of the
+# frozen sources, where the copy's own generator then writes B1's cases, and B1's
+# layout is A0's routed database with spare cells rewired by the ECO script.
 B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
-B1_SOURCES = $(shell git ls-files rtl tb model tests design.json 'doc/*.rst')
+B1_SOURCES = $(shell git ls-files rtl tb model design.json 'doc/*.rst')
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B)/final.odb
 
 .PHONY: b1-src b1-bench b1-synth b1-equivalence b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
 
+# A patch that no longer applies stops here, before any case is written
 $(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
-	rm -rf $(B1)/src
+	rm -rf $(B1)/src $@
 	mkdir -p $(B1)/src
 	cp --parents $(B1_SOURCES) $(B1)/src
-	patch -p1 -s -d $(B1)/src < eco/b1.patch
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(B1)/src < eco/b1.patch > $(B1)/patch.log 2>&1 \
+	  || { cat $(B1)/patch.log; echo "b1-src: eco/b1.patch does not apply to the A0 sources" >&2; exit 1; }
+	python3 $(B1)/src/model/test_model.py > $(B1)/cases.log 2>&1 \
+	  || { tail -20 $(B1)/cases.log; echo "b1-src: the patched model fails its own checks" >&2; exit 1; }
+	python3 $(B1)/src/model/make_cases.py --out $(B1)/src/tests/cases >> $(B1)/cases.log 2>&1 \
+	  || { tail -20 $(B1)/cases.log; echo "b1-src: the patched generator wrote no cases" >&2; exit 1; }
+	tail -1 $(B1)/cases.log
 	touch $@
 
 b1-src: $(B1)/src.ok
 
-# Testbench runs of the design description on the patched copy, in Verilator
-$(B1)/verilator/Vdivcomb_tb: $(B1)/src.ok
+# Testbench runs of B1's design description on the patched copy, each judged by its last line
+b1-bench: $(B1)/src.ok
 	sed -E 's#^(rtl|tb)/#$(B1)/src/\1/#' $(B1)/src/tb/bench.f > $(B1)/bench.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module divcomb_tb \
-	  -f $(B1)/bench.f -Mdir $(B1)/verilator -j $(THREADS) > $(B1)/verilator.log 2>&1 \
-	  || { tail -20 $(B1)/verilator.log; exit 1; }
-
-b1-bench: $(B1)/verilator/Vdivcomb_tb
 	python3 -c 'import json; d = json.load(open("$(B1_DESIGN)")); \
-	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' | \
+	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(B1)/bench_runs.txt
+	passed=0; total=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \
-	  $< $$plusargs > $(B1)/bench_$$name.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(B1)/bench_$$name.log && ! grep -q 'BENCH FAIL' $(B1)/bench_$$name.log; then \
-	    echo "b1-bench: $$name passed"; \
+	  total=$$((total + 1)); \
+	  $(call bench_run,$(B1)/bench.f,divcomb_tb,$(B1)/bench_$$name.log,$$plusargs) || true; \
+	  if [ "$$(grep -v '^- ' $(B1)/bench_$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "b1-bench: $$name passed"; \
 	  else \
-	    echo "b1-bench: $$name failed"; grep -m 5 'ERROR\|BENCH' $(B1)/bench_$$name.log; exit 1; \
+	    echo "b1-bench: $$name failed"; tail -5 $(B1)/bench_$$name.log; \
 	  fi; \
-	done
+	done < $(B1)/bench_runs.txt; \
+	echo "b1-bench: $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
 
 # Synthesis of the patched RTL, the reference of B1's equivalence check
 $(B1)/synth.v: $(B1)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW) $(SDC_FILES)
@@ -373,7 +380,7 @@ b1-eco-placed: $(B)/8_place_detail.odb
 
 # B1's GDS, and the XOR with A0's on the layers through Contact
 $(B1)/final.gds: $(B1)/final.def flow/stream_gds.py $(GDS_CELLS)
-	klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(GDS_CELLS)" \
 	  -rd def_file=$< -rd out=$@ -r flow/stream_gds.py > $(B1)/stream_gds.log 2>&1 \
 	  || { tail -20 $(B1)/stream_gds.log; rm -f $@; exit 1; }
@@ -391,8 +398,9 @@ $(B1)/xor.txt: $(B)/final.gds $(B1)/final.gds scripts/base_layer_xor.py
 
 b1-xor: $(B1)/xor.txt
 
+# Whole sign-off of B1, in a folder of its own
 b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
-	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) --out $(B1)/signoff
 
 # Spare cell map of a database (SPARED picks it), and its short copy in doc/
 SPARED ?= $(B1)/final.odb
