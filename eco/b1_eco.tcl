@@ -382,10 +382,17 @@ for {set p 0} {$p < 3} {incr p} {
 set word_place [mean [lmap flop $word_flops {centre $flop}]]
 set flag_place [centre [register "u_reg_file.lock_lost_flags\[0\]"]]
 
-# Write strobe of the status register, as used by the lock-lost clears
-set status_write [nearest_net $tables [expr {$select_table & $access_table & $write_table}] $flag_place 3]
+# Write strobe of the status register, as used by the lock-lost clears. Synthesis
+# may keep only its complement, and a spare inverter then gives the strobe.
+set strobe_table [expr {$select_table & $access_table & $write_table}]
+set status_write [nearest_net $tables $strobe_table $flag_place 3]
 if {$status_write eq ""} {
-  error "b1: no net holds the status write strobe"
+  set status_write_n [nearest_net $tables [expr {~$strobe_table & $mask}] $flag_place]
+  if {$status_write_n eq ""} {
+    error "b1: no net holds the status write strobe or its complement"
+  }
+  set status_write [gate 2 sg13g2_inv_1 "status write strobe" [centre [driver $status_write_n]] \
+    [list A $status_write_n] b1_status_write]
 }
 
 # Read strobe: access to the status register, from a net of A0 or from spare
