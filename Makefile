@@ -305,7 +305,7 @@ B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
 B1_SOURCES = $(shell git ls-files rtl tb model design.json 'doc/*.rst')
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
-B1_START ?= $(B)/final.odb
+B1_START ?= $(B1)/a0/final.odb
 
 .PHONY: b1-src b1-bench b1-synth b1-equivalence b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
 
@@ -359,6 +359,12 @@ $(B1)/equivalence.ok: $(B1)/final.v $(B1)/synth.v $(EQUIVALENCE_SCRIPT) tools/to
 
 b1-equivalence: $(B1)/equivalence.ok
 
+# A copy of A0's routed layout is B1's start, so that a rebuild of A0 during B1's
+# sign-off cannot change the start that its frozen check compares against
+$(B1)/a0/final.%: $(B)/final.%
+	mkdir -p $(B1)/a0
+	cp $< $@
+
 # The ECO on A0's routed database, and a trial on the placed one
 $(B1)/final.odb: $(B1_START) eco/b1_eco.tcl flow/open_corners.tcl flow/hooks.tcl flow/settings/place.tcl \
                  flow/settings/route.tcl $(SDC_FILES)
@@ -388,8 +394,8 @@ $(B1)/final.gds: $(B1)/final.def flow/stream_gds.py $(GDS_CELLS)
 
 b1-gds: $(B1)/final.gds
 
-$(B1)/xor.txt: $(B)/final.gds $(B1)/final.gds scripts/base_layer_xor.py
-	klayout -b -r scripts/base_layer_xor.py -rd a=$(B)/final.gds -rd b=$(B1)/final.gds \
+$(B1)/xor.txt: $(B1)/a0/final.gds $(B1)/final.gds scripts/base_layer_xor.py
+	klayout -b -r scripts/base_layer_xor.py -rd a=$(B1)/a0/final.gds -rd b=$(B1)/final.gds \
 	  -rd properties=$(KIT)/libs.tech/klayout/tech/sg13g2.lyp -rd stream_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map \
 	  -rd report=$@.new -rd threads=$(THREADS) > $(B1)/xor.log 2>&1 \
 	  || { tail -20 $(B1)/xor.log; rm -f $@.new; exit 1; }
@@ -399,7 +405,7 @@ $(B1)/xor.txt: $(B)/final.gds $(B1)/final.gds scripts/base_layer_xor.py
 b1-xor: $(B1)/xor.txt
 
 # Whole sign-off of B1, in a folder of its own
-b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
+b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/a0/final.def $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
 	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) --out $(B1)/signoff
 
 # Spare cell map of a database (SPARED picks it), and its short copy in doc/

@@ -15,7 +15,7 @@ gds = "$layout.gds"
 # A metal-only change: every cell, pin and clock tree cell stays where A0 put it,
 # and nothing changes on the layers through Contact
 [frozen]
-start = "build/flow/final.def"
+start = "build/b1/a0/final.def"
 keep = ["pins", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["GatPoly", "Cont"]
 
