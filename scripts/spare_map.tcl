@@ -96,12 +96,21 @@ foreach cell [dict get $groups [lindex [lsort -integer [dict keys $groups]] 0]] 
   dict incr masters [lindex $cell 2]
 }
 set kinds [lmap {master count} $masters {expr {$count > 1 ? "$count $master" : $master}}]
-puts $doc "The block holds [dict size $groups] spare groups of [llength [lindex [dict values $groups] 0]] cells each:"
-puts $doc "[join $kinds {, }]. Gate inputs are tied low, and the flops are clocked by"
-puts $doc "``clk_core``, reset by the core reset and chained. Positions are the mean of the"
-puts $doc "cells' lower-left corners in micrometres. A cell is in use once an input that was"
-puts $doc "tied is driven, as the metal-only revision B1 does. The full list of cells with"
-puts $doc "their places is written to the build folder as ``spare_map.txt``."
+set text "The block holds [dict size $groups] spare groups of [llength [lindex [dict values $groups] 0]] cells each:\
+  [join $kinds {, }]. Gate inputs are tied low, and the flops are clocked by ``clk_core``, reset by the core\
+  reset and chained. Positions are the mean of the cells' lower-left corners in micrometres. A cell is in use\
+  once an input that was tied is driven, as the metal-only revision B1 does. The full list of cells with\
+  their places is written to the build folder as ``spare_map.txt``."
+set line ""
+foreach word $text {
+  if {[string length "$line $word"] > 80} {
+    puts $doc $line
+    set line $word
+  } else {
+    set line [string trim "$line $word"]
+  }
+}
+puts $doc $line
 puts $doc ""
 set rule "=====  ========  ========  =====  ====  =================================================="
 puts $doc $rule
