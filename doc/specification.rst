@@ -11,9 +11,7 @@ and 2 for ``sat0``, ``sat1`` and ``ofdm``, in that order everywhere.
 The block is flat, runs on ``clk_core`` at 104 MHz (9.615 ns, sixteen times
 the nominal symbol rate of 6.5 Msymbol/s) and on ``clk_reg`` at 25 MHz for
 the register port. It holds six 1024x32 single-port SRAMs, two per path.
-What is seen at the ports and registers is specified in the interface
-document. This document gives the function, the pipeline and the unit
-boundaries.
+Ports, registers and resets are specified in the document Interface.
 
 Parameter
 ---------
@@ -24,14 +22,12 @@ Name               Default  Range       Meaning
 ``MARKER_MATCH``   40       24 to 40    Marker symbols matched by each correlator
 =================  =======  ==========  ==========================================
 
-The value is the same for all three paths. The plan set it at 32 and left
-the first synthesis to move it within 24 to 40 towards the hand-off sheet's
-estimate of 32,000 cells. At 32 the block synthesized to 24,325 cells and
-at 40 to 25,614, so 40 comes nearest, and it is also the stronger
-detector. The planned size is therefore corrected to about 25,600
-synthesized cells (about 29,000 placed, with scan flops, spares and port
-buffers). Only the correlators grow with the parameter, by about 160
-cells per path for each two more matched symbols.
+The value is the same for all three paths. It was chosen by the first
+synthesis (run r00), which counted 24,325 cells at 32 and 25,614 at 40.
+The hand-off sheet estimates 32,000 cells, so 40 comes nearest, and it is
+also the stronger detector. The planned size is therefore about 25,600
+synthesized cells. Only the correlators grow with the parameter, by about
+110 cells per path for each two more matched symbols.
 
 Soft symbols
 ------------
@@ -180,10 +176,10 @@ The delay tracker keeps an aligned set, a 17-bit read symbol address
 advance by four symbols with every issued beat, aligned or not.
 
 **Start.** When no path is aligned, the first locked stamp of an enabled path
-p starts a new combined stream: p becomes aligned, ``rd_p`` is set to its
-stamp, and the next beat is the first of a combined frame. When two paths
-give a locked stamp in the same cycle, the lower index starts the stream and
-the other pairs at once (below).
+p starts a new combined stream. p becomes aligned, ``rd_p`` is set to its
+stamp, and the next beat is the first of a combined frame. Every enabled
+path that gives a locked stamp in that same cycle starts with it in the same
+way.
 
 **Pairing.** An enabled, locked path q that is not aligned joins at a later
 combined frame. Its locked stamps are paired with those of the anchor, the
@@ -214,7 +210,7 @@ tracker:
    that is not aligned gets weight 0 and phase 0.
 
 Steps 1 and 2 are taken once, in the cycle after the last beat of the
-previous combined frame issues (at a start, in the cycle of the starting
+previous combined frame issues (at a start, in the cycle after the starting
 stamp). A pairing, lock loss or enable change after that cycle takes effect
 at the following combined frame start, even while this one still waits for
 data or weights.
@@ -285,10 +281,10 @@ Output
 Beat k of the combined stream carries combined symbols 4k to 4k+3. Symbol j
 of the beat (0 is the earliest) is in ``dec_data[10j+9:10j]``, I in the low
 five bits and Q in the high five bits. ``dec_frame_start`` is high on the
-first beat of each combined frame. The output queue holds twelve beats, as
-many as there are credits, eleven in its storage and one in the registered
-output stage. A beat that arrives at an empty queue passes into the empty
-output register in the next cycle.
+first beat of each combined frame. The output queue has eleven entries and
+the output register, so it holds twelve beats, one for each credit. A beat
+that arrives at an empty queue passes into a free output register in the
+next cycle.
 
 Pipeline
 --------
@@ -361,9 +357,11 @@ Signals between units are registered at their source unless noted.
    ``q_stamp``, ``q_phase`` for the estimator, at edge a+6.
 
 ``quality_est``
-   Moment accumulators (clock gated), sequential multiply and divide.
-   Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``, ``wt_stamp[16:0]``,
-   ``wt_phase[1:0]`` held after the pulse, ``pend``, ``pend_stamp[16:0]``.
+   Moment accumulators (clock gated), sequential multiply and divide. A
+   locked frame's weight is delivered 33 cycles after its boundary symbol
+   leaves the lock unit. Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``,
+   ``wt_stamp[16:0]``, ``wt_phase[1:0]`` held after the pulse, ``pend``,
+   ``pend_stamp[16:0]``.
 
 ``buf_ctrl``
    Word packer and write registers, SRAM port muxes for its two
@@ -388,8 +386,8 @@ Signals between units are registered at their source unless noted.
    multiplies, sums, round and saturate. Writes beats into ``out_fifo``.
 
 ``out_fifo``
-   Eleven-beat storage and the output register, twelve beats in all;
-   returns a credit for each beat taken by the decoder.
+   Eleven clock-gated entries and the output register, twelve beats in
+   all. Returns a credit in the cycle after each beat taken by the decoder.
 
 ``reg_port``, ``reg_file``
    The ``clk_reg`` handshake and crossing, and the registers in ``clk_core``.
@@ -404,8 +402,9 @@ Limits on the input
 -------------------
 
 * Differential delay between any two paths: below ``16 * MAX_SKEW`` cycles,
-  below half a frame, and below 7,900 symbols (the buffer less 36 words of
-  queue and pipeline margin and 2040-word overrun threshold).
+  below half a frame, and below 7,900 symbols. The last bound keeps the
+  backlog under the overrun threshold of 2040 words with 36 words to spare
+  for the queue and the pipeline.
 * ``MAX_SKEW``: below half a frame in symbol periods.
 * Decoder stalls: while a stall lasts, the earliest path's backlog grows by
   its input rate. An aligned path that reaches 2040 unread words overruns.
@@ -424,22 +423,38 @@ Floorplan
 The outline is a 3:2 rectangle sized from the synthesized netlist so that
 utilization is 53%. Utilization is the standard-cell area (with scan flops,
 clock gates and spares, without fill, decap or tie cells) plus the macro
-area, over the core area less the keep-out, at placement before the clock
-tree. With 24,325 synthesized cells (about 0.475 mm2 with scan flops and
-spares) and 0.841 mm2 of SRAMs, this gives a die of 2031.84 x 1354.50 um
-and a core of 2011.68 x 1330.56 um. The keep-out for the chip's poly-fuse
-bank is a square of one third of the outline height (451.68 x 454.86 um on
-the site grid) at the north-east corner. It is a hard placement blockage
-with routing blockages on Metal1 to Metal3, and the rows stop at its edges.
+area, over the core area less the keep-out. The keep-out for the chip's
+poly-fuse bank is a square of one third of the outline height at the
+north-east corner. It is a hard placement blockage with routing blockages
+on Metal1 to Metal3, and the rows stop at its edges.
+
+In run r05 the outline follows from 25,614 synthesized cells:
+
+=================================  ==========================================
+Item                               Run r05
+=================================  ==========================================
+Standard cells with scan flops     489,806 um2, plus 9,796 um2 of spares
+SRAMs                              841,096 um2
+Die                                2048.64 x 1365.84 um
+Core                               2028.48 x 1341.90 um
+Keep-out (on the site grid)        455.52 x 458.64 um, from x = 1593.12 um
+                                   and y = 907.20 um
+Utilization, floorplan estimate    53.13%
+Utilization, placed                53.76%
+=================================  ==========================================
+
+The placed figure includes the port buffers and the repair buffers of
+placement.
 
 The six SRAMs (416.64 x 336.46 um each) stand in two rows that face a
-central channel about 615 um tall, one column per path: sat0, sat1 and ofdm
-from west to east. The north row holds the even words in R0 orientation
-(pins down), the south row the odd words in MX (pins up). The rows are
-packed from the west with 20 um gaps, and a 100 um corridor between the
-sat1 and ofdm columns takes the north pins. The north row ends at x =
-1399.7 um, 180 um short of the keep-out edge, so no pair had to move south
-(the script moves one if fewer than 40 um remain).
+central channel about 626 um tall, one column per path, with sat0, sat1 and
+ofdm from west to east. The north row holds the even words in R0
+orientation (pins down), the south row the odd words in MX (pins up). The
+rows are packed from the west with 20 um gaps, and a 100 um corridor
+between the sat1 and ofdm columns takes the north pins. If the north row
+ends less than 40 um from the keep-out, the floorplan moves the ofdm pair to
+the south row. In run r05 the north row ends at x = 1399.68 um, 193 um
+short of the keep-out, so no pair moved.
 
 ========================  ==================================================
 Edge                      Pins
@@ -479,10 +494,13 @@ ahead of the register sinks, because the SRAM's clock-to-output of up to
 beside it, while the address and data inputs have several nanoseconds to
 spare. ``clk_reg`` has a small tree at the register block. Clock gates
 (sg13g2_slgcp_1) sit in front of the correlator shift registers, the
-estimator accumulators, the packer lanes, the SRAM capture flops and the
-output queue. Their test enable is ``scan_en``.
+estimator accumulators and arithmetic registers, the packer lanes, the SRAM
+capture flops, the tracker's weight and phase loads, the combiner's weight
+and phase registers, and the output queue entries. Their test enable is
+``scan_en``.
 
-Full scan uses sg13g2_sdfrbpq_1 flops in eight chains: chains 0 to 6 are
+Full scan uses sg13g2_sdfrbpq_1 flops in eight chains. Chains 0 to 6 are
 balanced over the ``clk_core`` flops and stitched by location after global
-placement, chain 7 holds the ``clk_reg`` flops. No chain ends on a
-synchronizer's first stage or on a flop without a reset.
+placement, and chain 7 holds the ``clk_reg`` flops. No chain ends on a
+synchronizer's first stage or on a flop without a reset, and each chain
+ends on a buffer of its own at its ``scan_out`` port.
