@@ -1,8 +1,10 @@
 Interface
 =========
 
-This is what a user of ``divcomb`` sees at its ports and registers. It is
-written to verify from. Function and pipeline are in the specification.
+``divcomb`` has three symbol inputs and a decoder output on ``clk_core``, a
+register port on ``clk_reg``, a reset for each clock and the scan ports.
+Function and pipeline are given in the document Diversity combiner
+specification.
 
 Ports
 -----
@@ -39,13 +41,13 @@ Port                Dir  Width  Clock       Meaning
 Symbol inputs
 -------------
 
-Each path is a valid/ready stream: a symbol is transferred at a rising edge
-of ``clk_core`` at which ``valid`` and ``ready`` are both high. The block
-accepts one symbol per cycle on every path. ``ready`` comes from a flop; it
-is low while the core is in reset and rises at the first edge after the
-reset ends, then stays high. The code -8 on I or Q is taken as -7. A symbol
-is never refused while ``ready`` is high, so input back-pressure never
-happens in operation.
+Each path is a valid/ready stream. A symbol is transferred at a rising edge
+of ``clk_core`` at which ``valid`` and ``ready`` are both high, and the
+block accepts one symbol per cycle on every path. ``ready`` comes from a
+flop. It is low while the core is in reset, rises at the first edge after
+the synchronized reset ends (the third ``clk_core`` edge after
+``rst_core_n`` rises), and then stays high, so there is no input
+back-pressure in operation. The code -8 on I or Q is taken as -7.
 
 Decoder output
 --------------
@@ -60,23 +62,22 @@ low in core reset.
 Register port
 -------------
 
-A four-phase handshake on ``clk_reg``. The master raises ``reg_req`` with
-``reg_addr``, ``reg_wdata`` and ``reg_write`` stable, and holds them until
-``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata`` valid for
-a read, once the access has been performed in ``clk_core``. The master then
-drops ``reg_req``, and the block drops ``reg_ack``. Inside, the request level
-passed to the core falls as soon as ``reg_ack`` rises, so the core performs
-each access exactly once. ``reg_ack`` stays high until ``reg_req`` falls,
-and falls only after the core has seen the request end, so a new request can
-start as soon as ``reg_ack`` is low. An access
-takes about six ``clk_reg`` cycles. A request is taken on a rising edge of
-``reg_req`` seen by the block, so a request that is held high through a
-``clk_reg`` reset is not taken until it falls and rises again.
+The port uses a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_addr``, ``reg_wdata`` and ``reg_write`` stable, and
+holds them until ``reg_ack`` rises. The block raises ``reg_ack``, with
+``reg_rdata`` valid for a read, once the access has been performed in
+``clk_core``. The master then drops ``reg_req``, and the block drops
+``reg_ack``. Inside, the request level passed to the core falls as soon as
+``reg_ack`` rises, so the core performs each access once. ``reg_ack`` falls
+only after ``reg_req`` has fallen and the core has seen the request end,
+and a new request can start as soon as ``reg_ack`` is low. A whole
+handshake takes about six ``clk_reg`` cycles.
 
-Accesses to one address are performed in the order of the requests, one at a
-time. A register write and a hardware update of the same register in the
-same ``clk_core`` cycle are resolved as stated in the table (for the status
-register, a hardware set wins over a write of 1).
+A request is taken on a rising edge of ``reg_req`` seen by the block, so a
+request that is held high through a ``clk_reg`` reset is not taken until it
+falls and rises again. Accesses are performed one at a time, in the order of
+the requests. In ``STATUS`` a hardware set wins over a write of 1 in the
+same ``clk_core`` cycle.
 
 Registers
 ---------
@@ -90,11 +91,11 @@ Address  Name             Access  Reset        Fields
 0x00     ``ID``           RO      0xDC01       Block identifier
 0x01     ``CTRL``         RW      0x0007       [2:0] path enable, bit p for path p
 0x02     ``FRAME_LEN``    RW      0x4000       [15:2] frame length in symbols (128 to 32764), [1:0] read 0
-0x03     ``CORR_THRESH``  RW      7 x N        [9:0] correlator threshold (N = ``MARKER_MATCH``)
+0x03     ``CORR_THRESH``  RW      0x0118       [9:0] correlator threshold, reset 7 x ``MARKER_MATCH``
 0x04     ``LOCK_CFG``     RW      0x0033       [3:0] ``ACQ_HITS``, [7:4] ``LOSS_MISSES``
 0x05     ``MAX_SKEW``     RW      0x0800       [12:0] pairing window in units of 16 cycles
 0x06     ``STALL_LIMIT``  RW      0x0400       [15:0] stall limit in units of 16 cycles
-0x07     ``OUT_SHIFT``    RW      0x0006       [3:0] output shift, 0 to 10; 11 to 15 store 10
+0x07     ``OUT_SHIFT``    RW      0x0006       [3:0] output shift, 0 to 10 (11 to 15 store 10)
 0x08     ``WEIGHT_OVR0``  RW      0x0000       [6] override enable, [5:0] weight, path 0
 0x09     ``WEIGHT_OVR1``  RW      0x0000       as above, path 1
 0x0A     ``WEIGHT_OVR2``  RW      0x0000       as above, path 2
@@ -114,7 +115,7 @@ Address  Name             Access  Reset        Fields
 
 A configuration register takes effect as follows. ``CTRL`` zeroes a
 disabled path from the next beat that enters the multiply stage, and the
-path is dropped at the next combined frame start. ``FRAME_LEN``,
+path leaves the aligned set at once. ``FRAME_LEN``,
 ``LOCK_CFG`` and ``STALL_LIMIT`` act on the next decision that reads them.
 ``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
 the next beat that is rounded. Weight overrides are loaded at the next
@@ -128,15 +129,15 @@ Resets
 ------
 
 Both resets assert asynchronously and end synchronously, each in its own
-clock domain through two flops. In test mode (``scan_mode`` high) the raw
-reset pins drive the flops directly.
+clock domain through two flops. ``rst_core_n`` also has a synchronizer in
+``clk_reg`` for the register port. In test mode (``scan_mode`` high) the
+raw reset pins drive the flops directly.
 
-``rst_core_n`` alone resets the whole datapath and the register file: every
+``rst_core_n`` alone resets the whole datapath and the register file. Every
 register returns to its reset value, the buffers' pointers, lock states,
-aligned set and output queue are cleared, ``dec_valid`` and every ``ready``
-are low. ``ready`` rises at the first ``clk_core`` edge after the
-synchronized reset ends. SRAM contents are not cleared and are never read
-before they are written again. On the register port, the ``clk_reg`` copy of
+aligned set and output queue are cleared, and ``dec_valid`` and every
+``ready`` are low. SRAM contents are not cleared and are never read before
+they are written again. On the register port, the ``clk_reg`` copy of
 the handshake's done level is cleared by the core reset too (synchronized
 into ``clk_reg``), so ``reg_ack`` never rises while the core is in reset. An
 access not yet acknowledged when the core reset asserts is performed after
@@ -144,7 +145,7 @@ the reset ends, on the reset register values, and acknowledged then. An
 access that was acknowledged before the reset is not performed again, and
 ``reg_ack`` stays high until ``reg_req`` falls.
 
-``rst_reg_n`` alone resets the ``clk_reg`` side of the register port:
+``rst_reg_n`` alone resets the ``clk_reg`` side of the register port.
 ``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored
 until the reset has ended and ``reg_req`` has been seen low. A request raised
 in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is taken. The core side
@@ -162,10 +163,10 @@ port by not taking ``reg_req`` (``clk_reg`` reset) or not raising
 Scan
 ----
 
-Full scan with eight chains: chains 0 to 6 hold ``clk_core`` flops and chain
-7 the ``clk_reg`` flops. ``scan_en`` high shifts every chain by one bit per
-clock edge from ``scan_in[c]`` to ``scan_out[c]``; clock gates pass the clock
-while ``scan_en`` is high. In functional mode ``scan_en`` and ``scan_mode``
-are held low, and each ``scan_out`` follows the last flop of its chain. That
-flop has a reset, so ``scan_out`` is never unknown once a reset has been
-applied. The SRAMs are not covered by scan.
+The block has full scan in eight chains. Chains 0 to 6 hold ``clk_core``
+flops and chain 7 the ``clk_reg`` flops. With ``scan_en`` high every chain
+shifts by one bit per clock edge from ``scan_in[c]`` to ``scan_out[c]``, and
+the clock gates pass the clock. In functional mode ``scan_en`` and
+``scan_mode`` are held low, and each ``scan_out`` follows the last flop of
+its chain through a buffer. That flop has a reset, so ``scan_out`` is never
+unknown once a reset has been applied. The SRAMs are not covered by scan.
