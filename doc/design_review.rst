@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the hand-off requirements before design work
-began. Each finding below names the case that failed, how serious it was,
-what was changed, and the bench run or flow run that shows the fix. Bench
-runs are the ``+test=NAME`` runs of the verification plan. A row whose
-covering run has not passed yet says so.
+Each finding below names the case that failed, how serious it was, what was
+changed, and the test or run that covers the fix. Bench runs are the
+``+test=NAME`` runs of the Verification plan, and runs r00 to r05 are
+those of the run records.
+A row whose covering run has not passed yet says so.
 
 Findings on the plan
 --------------------
@@ -28,8 +28,8 @@ Findings on the plan
      - Serious
      - A beat issues only when every aligned path has written the word that
        holds its last symbol. Reads wait for data, so a read never passes its
-       write pointer. A path silent for ``STALL_LIMIT`` loses lock and is
-       dropped at the next combined frame start.
+       write pointer. A path silent for ``16 * STALL_LIMIT`` cycles loses
+       lock and leaves the aligned set at once.
      - ``offsets``: all 16 pairs of word offsets, leads of 0 to 4 symbols,
        OFDM bursting as reference and non-reference, reference input stopped.
    * - R2
@@ -60,9 +60,10 @@ Findings on the plan
      - A0 ANDs every weight bit with a per-path enable flop beside the weight
        registers. B1 rewires only that flop's D input to enable AND lock, a
        whole-cycle path, with three and2 spares and at most three buffers.
-     - B1 ECO on the routed database: three and2 spares within 220 um of
-       the enable flops and no buffer, at least 7.2 ns of setup slack on
-       the rewired D inputs. The B1 bench's ``lock_phases`` run.
+     - ``make b1-eco`` on A0's routed database uses three and2 spares, the
+       farthest 202 um from its enable flop, and no buffer, with at least
+       6.9 ns of setup slack on the rewired D inputs. ``make b1-bench``,
+       run ``lock_phases``.
    * - R5
      - At the plan's cell count the keep-out edge lies at 1,450 um and the
        third north macro, ending at 1,470 um, overlaps it.
@@ -70,7 +71,8 @@ Findings on the plan
      - The floorplan script packs the north row from the west with halo gaps
        and a 100 um pin corridor, checks at least 40 um of clearance, and
        moves one pair south before utilization would drop below 53%.
-     - Floorplan check in CI, which reports the clearance.
+     - ``make check-floorplan`` reports the clearance (193 um in run r05,
+       no pair moved).
    * - R6
      - A bursting OFDM path accepts three frame symbols during the three
        correlator stages, so a stamp taken from the write address at the peak
@@ -87,8 +89,9 @@ Findings on the plan
        is recounted (``dec_valid`` 7 cycles after the issue cycle), the queue
        holds twelve beats with a pass-through into an empty output register,
        and the latency figure is defined in the specification.
-     - ``latency`` prints ``ready_to_beat_cycles``; ``workload`` checks that
-       the decoder never waits on an emptied queue while data are buffered.
+     - ``latency`` prints ``ready_to_beat_cycles`` (7). ``workload`` checks
+       that the decoder never waits on an emptied queue while data are
+       buffered.
    * - R8
      - 7.55 x 1.05 + 0.30 + 0.15 is 8.38 ns, not 8.08, and the capture
        flop's setup is 0.31 ns. Hold at the SRAM inputs reaches 1.4 ns at the
@@ -96,9 +99,10 @@ Findings on the plan
      - Minor
      - Corrected budgets, the early SRAM clock made a checked part of the
        budget, and hold padding counted in the area.
-     - Placed and routed timing of the SRAM capture and input paths at both
-       corners, and the clock script's check of the SRAM clock lead. Placed
-       timing only so far.
+     - Routed timing of the SRAM capture and input paths at both corners
+       in run r05 (read to capture +1.61 ns at the slow corner, input hold
+       +0.09 ns at the fast corner). ``make clock-report`` fails an SRAM
+       clock lead under 0.3 ns slow or 0.15 ns fast (run r03).
    * - R9
      - A bursting OFDM reference reaches its combined frame start before its
        divider has finished, so it loads the weight of frame k-1 or k-2
@@ -120,18 +124,18 @@ Findings on the plan
      - The unit table adds to about 23,200 cells, not 22,000, and only the
        correlators grow with ``MARKER_MATCH``.
      - Minor
-     - Estimate restated; ``MARKER_MATCH`` is set by the first synthesis
-       within 24 to 40, and the planned size corrected if the count misses.
-     - First synthesis, cells by unit, in the run records.
+     - Estimate restated. The first synthesis set ``MARKER_MATCH`` to 40
+       and the planned size was corrected to about 25,600 cells.
+     - Run r00 (first synthesis, cells by unit).
    * - R12
      - "Next combined beat" was undefined for B1: beats in the pipeline and
        up to twelve queued beats still carry the lost path.
      - Minor
      - Zeroing starts with the first beat that enters the multiply stage one
        cycle after the loss of lock is registered.
-     - B1 bench, ``lock_phases``: beats issue exactly at the first cycle
-       that zeroes one lost path and the last that keeps another, so a
-       zeroing one cycle early or late fails the run.
+     - ``make b1-bench``, run ``lock_phases``. Beats issue at the first
+       cycle that zeroes one lost path and the last that keeps another, so
+       a zeroing one cycle early or late fails the run.
 
 Findings on the specification
 -----------------------------
@@ -140,12 +144,12 @@ The specification departs from the plan in six places: both banks are read
 for every beat, the input port has no second skid entry, the decoder's
 ready feeds the output stage directly, a stream starts with the first locked
 path and the others join later, a path whose frame-start weight is gone is
-dropped, and the register map and weight formula are fixed. These were
-reviewed in the same way by working cases through them. The issue-to-SRAM
-path (about 7.0 ns with derates), the decoder ready path (about 6.3 ns),
-throughput with OFDM bursting (beats in 3 cycles of 4), the 7-cycle latency
-and every sum and counter width were recomputed without a fault. The faults
-found, all fixed in the specification before the RTL was finished:
+dropped, and the register map and weight formula are fixed. Working cases
+through these changes found the faults below, all fixed in the
+specification before the RTL was finished. The estimates made then for the
+issue-to-SRAM path (about 7.0 ns with derates) and the decoder ready path
+(about 6.3 ns) rest on the plan's wire estimates. The routed figures are in
+the document Timing constraints.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +189,9 @@ found, all fixed in the specification before the RTL was finished:
        loaded.
      - Minor
      - 17-bit stamps (D3), and ``FRAME_LEN`` limited to 32,764.
-     - ``registers`` (reset values); analysis.
+     - ``registers`` checks the ``FRAME_LEN`` reset value and field. No run
+       uses frames of 16,384 symbols, so the stamp width at that length
+       rests on the width argument alone.
    * - D5
      - A decoder stall longer than a frame drops every path at the next
        frame start, which the limits did not say.
@@ -218,8 +224,9 @@ found, all fixed in the specification before the RTL was finished:
        tap that B1's sticky flag needs.
      - Minor
      - The overrun pulse is registered and the register drops the path.
-     - B1 ECO on the routed database sets the flags from the registered
-       pulse, and B1's routed netlist is proved equal to the patched RTL.
+     - ``make b1-eco`` sets the flags from the registered pulse, and
+       ``make b1-equivalence`` found B1's routed netlist equivalent to the
+       patched RTL.
    * - D10
      - An OFDM burst of more than about 1,000 symbols leaves a gap over the
        default stall limit, so the path loses lock between bursts.
