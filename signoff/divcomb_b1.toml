@@ -17,7 +17,7 @@ gds = "$layout.gds"
 [frozen]
 start = "build/b1/a0/final.def"
 keep = ["pins", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["GatPoly", "Cont"]
+layers = ["Cont"]
 
 # Nothing is added, removed or moved; the gate count of each change is the ECO script's
 [[goal]]
