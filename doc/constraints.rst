@@ -99,8 +99,9 @@ Internal budgets
 ----------------
 
 The tightest paths inside the block are those around the SRAMs, whose clock
-to ``A_DOUT`` is 7.25 to 7.55 ns at the slow corner. With the figures of the
-design review (finding R8) they are:
+to ``A_DOUT`` is 7.25 to 7.55 ns at the slow corner. The planned budgets
+below are estimates from the figures of finding R8 in the document Design
+review. The routed figures are under Checks.
 
 =====================================  =================================================
 Path                                   Budget at the slow corner
@@ -170,45 +171,44 @@ Case analysis on ``scan_en``,  Selects the mode, as described under Clocks.
 ``scan_mode`` and the resets
 =============================  ==========================================================
 
-The bound of 9.6 ns is the specification's longest bound on a crossing or an
-asynchronous input. The bounds ignore clock latency, because the two clock
-trees have no fixed relation.
+The bound of 9.6 ns is one ``clk_core`` period. The bounds ignore clock
+latency, because the two clock trees have no fixed relation.
 
 Checks
 ------
 
 Every landing runs the sign-off tool's early check on the placed layout in
-both modes, which holds the constraints to the specification's limits, finds
-unconstrained endpoints and exceptions that match nothing, and checks that
-every exception has a reason. The first such run failed in ``shift``, where
-the OFDM and register port inputs still had their functional drivers and the
-decoder outputs 10 fF, and the mode files now state drivers and loads by
-mode. On the first routed layout with extracted wires, the sign-off checks of the
-constraints, of slack and of the clocks pass in both modes at all three
-corners, with a worst setup slack of +1.45 ns and a worst hold slack of
-+0.063 ns, and the crossing check passes on the routed netlist with the
-entries of the sign-off configuration.
+both modes (``make early``). It holds the constraints to the specification's
+limits, finds unconstrained endpoints and exceptions that match nothing, and
+checks that every exception has a reason. The first such run failed in
+``shift``, where the OFDM and register port inputs still had their
+functional drivers and the decoder outputs 10 fF, and the mode files now
+state drivers and loads by mode. OpenSTA's ``check_setup`` is clean in all
+three modes on the placed layout of run r05 (``make ci-flow``).
 
-OpenSTA's ``check_setup`` is clean in all three modes on the synthesized and
-the placed netlist. After detailed placement, with wires estimated from
-placement, ideal clocks and the slow corner, the worst paths in ``func`` were:
+On the routed layout of run r05 with extracted wires, the sign-off slack and
+electrical checks pass in both modes at all three corners. The worst
+figures in ``func`` were:
 
-==========================================  ===========  =========
-Paths                                       Setup slack  Hold slack
-==========================================  ===========  =========
-``clk_core``, SRAM read data to capture     +1.30 ns     \
-Satellite inputs, ``sat*_ready``            +1.74 ns,    +0.37 ns
-                                            +4.81 ns
-OFDM inputs, ``ofdm_ready``                 +2.06 ns,    +0.57 ns
-                                            +3.51 ns
-``dec_ready``, decoder outputs              +2.62 ns,    +0.36 ns
-                                            +4.43 ns
-Register port inputs, outputs               +21.7 ns,    +0.29 ns
-                                            +23.0 ns
-Crossing (``clk_reg`` to ``clk_core``)      +4.58 ns     \
-Reset inputs to their synchronizers         +9.27 ns     \
-SRAM inputs (before hold repair)            \            -0.48 ns
-==========================================  ===========  =========
+=====================  ===========  ===========  ==================================
+Check                  Slow         Fast         Worst path (slow, or fast for hold)
+=====================  ===========  ===========  ==================================
+Setup                  +1.605 ns    +3.857 ns    quality estimator's divider
+Output setup           +3.631 ns    +4.181 ns    ``ofdm_ready``
+Hold                   +0.282 ns    +0.063 ns    packer lane to SRAM ``A_DIN``
+Recovery               +3.211 ns    +6.955 ns    core reset to a correlator flop
+Removal                +0.638 ns    +0.226 ns    core reset copy in ``clk_reg``
+=====================  ===========  ===========  ==================================
 
-The SRAM input hold is left to the flow's hold repair, as the internal
-budgets above plan.
+The final timing report of the same run gives the SRAM paths:
+
+=====================================  ==========  ==========
+Path                                   Slow        Fast
+=====================================  ==========  ==========
+SRAM ``A_DOUT`` to capture flop        +1.61 ns    +6.48 ns
+Read issue to the SRAM inputs          +4.66 ns    +7.42 ns
+Hold at the SRAM inputs                +0.26 ns    +0.09 ns
+=====================================  ==========  ==========
+
+The SRAM input hold is met by the flow's hold repair, as the internal
+budgets plan.
