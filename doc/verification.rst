@@ -3,8 +3,7 @@ Verification plan
 
 The top-level testbench ``tb/divcomb_tb.sv`` drives all ports of ``divcomb``
 from case files that the reference model writes, and checks every beat that
-reaches the decoder against the model, in order. It was written from the
-specification and the interface document, not from the RTL.
+reaches the decoder against the model, in order.
 
 Reference model
 ---------------
@@ -23,12 +22,13 @@ The model refuses (raises an error) where the outcome would hang on a few
 cycles of timing, such as a join within 32 cycles of a combined frame start,
 so every committed case has one outcome. A pairing depends only on the
 cycles of two stamps that pass through the same pipeline, so the model
-refuses one only within 2 cycles of the window's edge. ``model/test_model.py`` checks the model itself (run it
-with pytest or directly).
+refuses one only within 2 cycles of the window's edge.
+``model/test_model.py`` checks the model itself (run it with pytest or
+directly).
 
-The generator takes ``--marker-match N`` (24 to 40) and must be run again
-with the synthesized value. The twelve runs take about 487,000 ``clk_core``
-cycles together and the largest case is about 640 kB.
+The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
+value of the RTL. The twelve runs take about 487,000 ``clk_core`` cycles
+together and the largest case is about 640 kB.
 
 What the model covers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -136,8 +136,10 @@ a core reset is a latency sample.
 Runs
 ----
 
-At most twelve runs, under 40 seconds together in Verilator. Each prints
-``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the reason.
+There are at most twelve runs, which must finish within 40 seconds
+together. Each prints ``BENCH PASS`` as its last line, or ``BENCH FAIL``
+with the reason. Every run with latency samples prints
+``FIGURE ready_to_beat_cycles``, the largest over its samples.
 
 =================  ============================================================
 Run                Purpose
@@ -145,8 +147,8 @@ Run                Purpose
 ``workload``       All three paths at the nominal rate plus 1 %, OFDM in bursts
                    of one symbol per cycle, decoder stalls. Prints
                    ``FIGURE cycles_per_symbol``. Gives the activity for power.
-``latency``        Decoder always ready, paths at the nominal rate. Prints
-                   ``FIGURE ready_to_beat_cycles`` (largest over the samples).
+``latency``        Decoder always ready, paths at the nominal rate, for the
+                   ``ready_to_beat_cycles`` figure.
 ``offsets``        Equal delays over all 16 pairs of word offsets, leads of 0
                    to 4 symbols, OFDM bursting as reference and as
                    non-reference, and the reference path's input stopping
