@@ -9,34 +9,34 @@ specification.
 Ports
 -----
 
-==================  ===  =====  ==========  =======================================
-Port                Dir  Width  Clock       Meaning
-==================  ===  =====  ==========  =======================================
-``clk_core``        in   1                  Core clock, 104 MHz
-``clk_reg``         in   1                  Register clock, 25 MHz, asynchronous
-``rst_core_n``      in   1      async       Core reset, active low
-``rst_reg_n``       in   1      async       Register port reset, active low
-``sat0_valid``      in   1      clk_core    Symbol valid, satellite path 0
-``sat0_ready``      out  1      clk_core    Symbol ready
-``sat0_i``          in   4      clk_core    Soft I, two's complement
-``sat0_q``          in   4      clk_core    Soft Q
-``sat1_*``          \    \      clk_core    As ``sat0_*``, satellite path 1
-``ofdm_*``          \    \      clk_core    As ``sat0_*``, terrestrial path
-``dec_valid``       out  1      clk_core    Beat valid to the decoder
-``dec_ready``       in   1      clk_core    Decoder ready
-``dec_data``        out  40     clk_core    Four combined symbols
-``dec_frame_start`` out  1      clk_core    First beat of a combined frame
-``reg_req``         in   1      clk_reg     Request
-``reg_ack``         out  1      clk_reg     Acknowledge
-``reg_write``       in   1      clk_reg     1 for a write
-``reg_addr``        in   8      clk_reg     Register address
-``reg_wdata``       in   16     clk_reg     Write data
-``reg_rdata``       out  16     clk_reg     Read data, valid with ``reg_ack``
-``scan_en``         in   1      \           Scan shift enable
-``scan_mode``       in   1      \           Test mode (reset bypass)
-``scan_in``         in   8      \           Chain inputs
-``scan_out``        out  8      \           Chain outputs (0 until stitched)
-==================  ===  =====  ==========  =======================================
+====================  ===  =====  ==========  =======================================
+Port                  Dir  Width  Clock       Meaning
+====================  ===  =====  ==========  =======================================
+``clk_core``          in   1                  Core clock, 104 MHz
+``clk_reg``           in   1                  Register clock, 25 MHz, asynchronous
+``rst_core_n``        in   1      async       Core reset, active low
+``rst_reg_n``         in   1      async       Register port reset, active low
+``sat0_valid``        in   1      clk_core    Symbol valid, satellite path 0
+``sat0_ready``        out  1      clk_core    Symbol ready
+``sat0_i``            in   4      clk_core    Soft I, two's complement
+``sat0_q``            in   4      clk_core    Soft Q
+``sat1_*``            \    \      clk_core    As ``sat0_*``, satellite path 1
+``ofdm_*``            \    \      clk_core    As ``sat0_*``, terrestrial path
+``dec_valid``         out  1      clk_core    Beat valid to the decoder
+``dec_ready``         in   1      clk_core    Decoder ready
+``dec_data``          out  40     clk_core    Four combined symbols
+``dec_frame_start``   out  1      clk_core    First beat of a combined frame
+``reg_req``           in   1      clk_reg     Request
+``reg_ack``           out  1      clk_reg     Acknowledge
+``reg_write``         in   1      clk_reg     1 for a write
+``reg_addr``          in   8      clk_reg     Register address
+``reg_wdata``         in   16     clk_reg     Write data
+``reg_rdata``         out  16     clk_reg     Read data, valid with ``reg_ack``
+``scan_en``           in   1      \           Scan shift enable
+``scan_mode``         in   1      \           Test mode (reset bypass)
+``scan_in``           in   8      \           Chain inputs
+``scan_out``          out  8      \           Chain outputs (0 until stitched)
+====================  ===  =====  ==========  =======================================
 
 Symbol inputs
 -------------

@@ -134,8 +134,8 @@ Quality and weight
 Over every frame the estimator sums, over the n = 2 FL components of the
 frame's symbols,
 
-* S1 = sum(|I| + |Q|) and
-* S2 = sum(I^2 + Q^2).
+* ``S1 = sum(|I| + |Q|)`` and
+* ``S2 = sum(I^2 + Q^2)``.
 
 At each boundary it delivers the frame's weight::
 

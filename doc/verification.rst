@@ -72,20 +72,20 @@ Each run ``NAME`` has a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
 Lines are hexadecimal words, the first line of each file is a ``//``
 comment, and a word of all ones ends a list.
 
-=============  =====  =========================================================
-File           Width  Content
-=============  =====  =========================================================
-``regs.hex``   24     Register writes before the stimulus: address [23:16],
-                      data [15:0]
-``sat0.hex``   32     Path 0 symbols in order: [31:8] idle cycles before the
-``sat1.hex``          symbol is presented, [7:0] the symbol (Q [7:4], I [3:0])
+==============  =====  =========================================================
+File            Width  Content
+==============  =====  =========================================================
+``regs.hex``    24     Register writes before the stimulus: address [23:16],
+                       data [15:0]
+``sat0.hex``    32     Path 0 symbols in order: [31:8] idle cycles before the
+``sat1.hex``           symbol is presented, [7:0] the symbol (Q [7:4], I [3:0])
 ``ofdm.hex``
-``expect.hex`` 80     Expected beats in order: [79:48] earliest issue cycle
-                      (all ones where the beat is not a latency sample),
-                      [40] frame start, [39:0] data
-``events.hex`` 64     Timed actions in cycle order: [63:56] kind, [55:24]
-                      cycle, [23:0] argument (kinds below)
-=============  =====  =========================================================
+``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
+                       (all ones where the beat is not a latency sample),
+                       [40] frame start, [39:0] data
+``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
+                       cycle, [23:0] argument (kinds below)
+==============  =====  =========================================================
 
 Cycle 0 is the first ``clk_core`` cycle of the stimulus, after the register
 writes of ``regs.hex`` have been acknowledged. The symbols of a path are
