@@ -2,9 +2,9 @@ Revision B1 against the A0 sources: the path enable flop takes enable AND lock, 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -78,6 +78,11 @@
- same ``clk_core`` cycle are resolved as stated in the table (for the status
- register, a hardware set wins over a write of 1).
+@@ -79,6 +79,11 @@
+ the requests. In ``STATUS`` a hardware set wins over a write of 1 in the
+ same ``clk_core`` cycle.
  
 +The status register's sticky flags are set by a loss of lock (bits 8:6) and
 +by a buffer overrun of an aligned path (bits 11:9). A flag stays set until a
@@ -14,7 +14,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Registers
  ---------
  
-@@ -99,8 +104,8 @@
+@@ -100,8 +105,8 @@
  0x09     ``WEIGHT_OVR1``  RW      0x0000       as above, path 1
  0x0A     ``WEIGHT_OVR2``  RW      0x0000       as above, path 2
  0x0B     ``STATUS``       RO/W1C  0x0000       [2:0] locked, [5:3] aligned, [8:6] lock lost
@@ -25,23 +25,23 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x0C     ``WEIGHT0``      RO      0x0000       [5:0] weight in use, [13:8] last measured, path 0
  0x0D     ``WEIGHT1``      RO      0x0000       as above, path 1
  0x0E     ``WEIGHT2``      RO      0x0000       as above, path 2
-@@ -114,7 +119,11 @@
+@@ -115,7 +120,11 @@
  
  A configuration register takes effect as follows. ``CTRL`` zeroes a
  disabled path from the next beat that enters the multiply stage, and the
--path is dropped at the next combined frame start. ``FRAME_LEN``,
-+path is dropped at the next combined frame start. A path that loses lock is
-+zeroed in the same way, from the first beat that enters the multiply stage
-+one cycle after the loss of lock is registered (the beat issued two cycles
-+before the lock level falls, see the specification's pipeline), while beats
-+already further on are sent unchanged. ``FRAME_LEN``,
+-path leaves the aligned set at once. ``FRAME_LEN``,
++path leaves the aligned set at once. A path that loses lock is zeroed in the
++same way, from the first beat that enters the multiply stage one cycle after
++the loss of lock is registered (the beat issued two cycles before the lock
++level falls, see the specification's pipeline), while beats already further
++on are sent unchanged. ``FRAME_LEN``,
  ``LOCK_CFG`` and ``STALL_LIMIT`` act on the next decision that reads them.
  ``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
  the next beat that is rounded. Weight overrides are loaded at the next
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -224,7 +224,9 @@
+@@ -220,7 +220,9 @@
  frame start, and contributes zeros from the next issued beat. Otherwise a
  stopped input would hold the output for good. A path that loses lock through
  missed markers keeps delivering symbols and is dropped at the next combined
@@ -52,7 +52,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  When the aligned set becomes empty the stream stops, pending pairings are
  discarded, and the next start begins a new combined frame.
-@@ -253,8 +255,8 @@
+@@ -249,8 +251,8 @@
  drops the path from the aligned set. The write itself holds the beat in its
  cycle, and the eight spare words keep the words of the next beats intact, so
  the cycle of delay does no harm. The path can join again at a later frame.
@@ -63,7 +63,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  **Underrun.** Reads wait for data, so a read never passes its own write
  pointer. A path whose input stops holds the output until its stall limit
-@@ -273,9 +275,16 @@
+@@ -269,9 +271,16 @@
      out   = min(15, max(-16, r))                        (5-bit signed)
  
  Every weight bit is ANDed with a per-path enable flop beside the weight
@@ -87,12 +87,12 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -27,7 +27,7 @@
- with pytest or directly).
+ directly).
  
- The generator takes ``--marker-match N`` (24 to 40) and must be run again
--with the synthesized value. The twelve runs take about 487,000 ``clk_core``
-+with the synthesized value. The twelve runs take about 493,000 ``clk_core``
- cycles together and the largest case is about 640 kB.
+ The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
+-value of the RTL. The twelve runs take about 487,000 ``clk_core`` cycles
++value of the RTL. The twelve runs take about 493,000 ``clk_core`` cycles
+ together and the largest case is about 640 kB.
  
  What the model covers
 @@ -60,7 +60,8 @@
@@ -117,13 +117,13 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  
 @@ -82,6 +84,7 @@
  ``ofdm.hex``
- ``expect.hex`` 80     Expected beats in order: [79:48] earliest issue cycle
-                       (all ones where the beat is not a latency sample),
-+                      [41] first beat zeroed after a loss of lock,
-                       [40] frame start, [39:0] data
- ``events.hex`` 64     Timed actions in cycle order: [63:56] kind, [55:24]
-                       cycle, [23:0] argument (kinds below)
-@@ -173,9 +176,14 @@
+ ``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
+                        (all ones where the beat is not a latency sample),
++                       [41] first beat zeroed after a loss of lock,
+                        [40] frame start, [39:0] data
+ ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
+                        cycle, [23:0] argument (kinds below)
+@@ -175,9 +178,14 @@
                     phase with a noise-free marker whose peak metric equals
                     ``CORR_THRESH`` (all paths lock) and is one below it (none
                     locks), so a metric that is off by any amount changes the
@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -197,6 +205,8 @@
+@@ -199,6 +207,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
