@@ -303,7 +303,7 @@ xprop-sim-selftest: xprop-sim
 # layout is A0's routed database with spare cells rewired by the ECO script.
 B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
-B1_SOURCES = $(shell git ls-files rtl tb model design.json 'doc/*.rst')
+B1_SOURCES = $(filter-out doc/spare_map.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B1)/a0/final.odb
 
