@@ -13,8 +13,11 @@ Run  Commit   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (u
 r01  43b71d2  GDS         +1.613    0.000     +0.072    0         0      1,352,029 (51 %)       ``r01_first_route.rst``
 r02  47aa852  sign-off    +1.652    0.000     +0.071    0         0      1,352,817 (51 %)       ``r02_port_buffers.rst``
 r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a                    ``r03_sram_clock_lead.rst``
-r04  448682b  GDS         +1.642    0.000     +0.085    0         0      1,352,439 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
+r04  448682b  sign-off    +1.475    0.000     +0.066    0         0      1,379,062 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
+r05  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r05_scan_out_buffers.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
-report fail, and went no further. Its figures are on placed wires.
+report fail, and went no further. Its figures are on placed wires. From r04 on
+the RTL holds 25,600 cells (MARKER_MATCH of 40) in place of 24,400, and r04's
+row is the rebuild that the second whole sign-off judged.
