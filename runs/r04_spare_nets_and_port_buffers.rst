@@ -16,6 +16,9 @@ The port buffers of detailed placement stand at the die edge, and the spare
 stage had placed its groups before they existed. They are now added before
 global placement, so the spare stage sees them like any other cell.
 
+The figures below are from the first build with both changes, on the RTL of
+24,400 cells. The rebuild on the larger RTL is in the table of runs.
+
 =============================  ============  ============
 Figure                         r02           r04
 =============================  ============  ============
