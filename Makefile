@@ -415,3 +415,57 @@ spare-map: $(SPARED)
 	FLOW_IN=$(SPARED) SPARE_MAP=$(B1)/spare_map.txt SPARE_DOC=doc/spare_map.rst \
 	  $(call pnr_run,scripts/spare_map.tcl,$(B1)/spare_map.log)
 	tail -1 $(B1)/spare_map.log
+
+# Hand-off views
+#
+# The final layout's GDS, abstract LEF and netlist, its SPEF and timing model at
+# each corner, and the SDC of each mode. Each corner's model is written in a
+# session of its own from constraints without set_driving_cell, because the model
+# counts the clock port's driving cell into every arc.
+
+V := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(KIT)/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+VIEW_LIBS_slow := $(LIB_SLOW)
+VIEW_LIBS_typical := $(LIB_TYPICAL)
+VIEW_LIBS_fast := $(LIB_FAST)
+VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).v \
+              $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).lib $(V)/$(TOP)_$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(V)/$(TOP)_$(mode).sdc)
+
+.PHONY: views
+
+$(V) $(V)/model_sdc:
+	mkdir -p $@
+
+$(V)/$(TOP).gds: $(B)/final.gds | $(V)
+	cp $< $@
+
+$(V)/$(TOP).lef: $(B)/final.odb flow/views_abstract.tcl | $(V)
+	FLOW_IN=$< VIEW_LEF=$@ VIEW_NETLIST=$(V)/$(TOP).v \
+	  $(call pnr_run,flow/views_abstract.tcl,$(V)/abstract.log)
+
+$(V)/$(TOP).v: $(V)/$(TOP).lef ;
+
+# Constraints of the models: every constraint file without its set_driving_cell lines
+MODEL_SDC := $(patsubst constraints/%,$(V)/model_sdc/%,$(SDC_FILES))
+$(MODEL_SDC): $(V)/model_sdc/%: constraints/% | $(V)/model_sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# SPEF and functional timing model, one corner a session
+$(VIEW_CORNERS:%=$(V)/$(TOP)_%.lib): $(V)/$(TOP)_%.lib: $(B)/final.odb flow/views_corner.tcl $(MODEL_SDC) \
+                                     $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) | $(V)
+	FLOW_IN=$< VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(V)/$(TOP)_$*.spef VIEW_SDC=$(V)/model_sdc/func.sdc \
+	  VIEW_LIBRARY=$(TOP)_$* VIEW_LIBERTY=$@ $(call pnr_run,flow/views_corner.tcl,$(V)/corner_$*.log)
+
+$(VIEW_CORNERS:%=$(V)/$(TOP)_%.spef): $(V)/$(TOP)_%.spef: $(V)/$(TOP)_%.lib ;
+
+# Each mode's constraints as the timer reads them behind the clock tree
+$(VIEW_MODES:%=$(V)/$(TOP)_%.sdc): $(V)/$(TOP)_%.sdc: constraints/%.sdc $(V)/$(TOP)_slow.spef \
+                                   flow/views_sdc.tcl $(SDC_FILES)
+	FLOW_IN=$(B)/final.odb VIEW_SPEF=$(V)/$(TOP)_slow.spef VIEW_SDC=$< VIEW_OUT=$@ \
+	  $(call pnr_run,flow/views_sdc.tcl,$(V)/sdc_$*.log)
+
+views: $(VIEW_FILES)
