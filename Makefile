@@ -419,9 +419,9 @@ spare-map: $(SPARED)
 # Hand-off views
 #
 # The final layout's GDS, abstract LEF and netlist, its SPEF and timing model at
-# each corner, and the SDC of each mode. Each corner's model is written in a
-# session of its own from constraints without set_driving_cell, because the model
-# counts the clock port's driving cell into every arc.
+# each corner, and the SDC of each mode, checked once written. Each corner's model
+# is written in a session of its own from constraints without set_driving_cell,
+# because the model counts the clock port's driving cell into every arc.
 
 V := build/views
 VIEW_CORNERS := slow typical fast
@@ -468,4 +468,26 @@ $(VIEW_MODES:%=$(V)/$(TOP)_%.sdc): $(V)/$(TOP)_%.sdc: constraints/%.sdc $(V)/$(T
 	FLOW_IN=$(B)/final.odb VIEW_SPEF=$(V)/$(TOP)_slow.spef VIEW_SDC=$< VIEW_OUT=$@ \
 	  $(call pnr_run,flow/views_sdc.tcl,$(V)/sdc_$*.log)
 
-views: $(VIEW_FILES)
+# The abstract read back beside the cells, and each model and SPEF onto the netlist.
+# A check passes only when its log has a PASS line, so one that cannot run fails.
+VIEW_CHECK_LEF := openroad -threads $(THREADS) -no_splash -exit
+VIEW_CHECK_TIMING := sta -no_splash -exit
+VIEW_CHECKS := $(V)/check_lef.ok $(VIEW_CORNERS:%=$(V)/check_%.ok)
+
+$(V)/check_lef.ok: $(V)/$(TOP).lef $(V)/$(TOP).v flow/views_check_lef.tcl
+	VIEW_LEF=$(V)/$(TOP).lef VIEW_NETLIST=$(V)/$(TOP).v \
+	  $(VIEW_CHECK_LEF) flow/views_check_lef.tcl > $(V)/check_lef.log 2>&1 || true
+	grep -q '^PASS' $(V)/check_lef.log || { tail -5 $(V)/check_lef.log; exit 1; }
+	grep '^views:' $(V)/check_lef.log
+	touch $@
+
+$(VIEW_CORNERS:%=$(V)/check_%.ok): $(V)/check_%.ok: $(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef $(V)/$(TOP).v \
+                                   flow/views_check_timing.tcl
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIBERTY=$(V)/$(TOP)_$*.lib VIEW_LIBRARY=$(TOP)_$* \
+	  VIEW_NETLIST=$(V)/$(TOP).v VIEW_SPEF=$(V)/$(TOP)_$*.spef \
+	  $(VIEW_CHECK_TIMING) flow/views_check_timing.tcl > $(V)/check_$*.log 2>&1 || true
+	grep -q '^PASS' $(V)/check_$*.log || { tail -5 $(V)/check_$*.log; exit 1; }
+	grep '^views:' $(V)/check_$*.log
+	touch $@
+
+views: $(VIEW_FILES) $(VIEW_CHECKS)
