@@ -1,10 +1,16 @@
 Integration notes
 =================
 
-``divcomb`` is a hardened block. The flow writes its GDS, its routed DEF
-and netlist, and the SDC of each mode is in the repository. The flow does
-not yet write an abstract LEF or a Liberty model of the block. Ports,
-registers and resets are specified in the document Interface.
+``divcomb`` is a hardened block. ``make views`` writes its hand-off views
+from the final layout into ``build/views``: the GDS, an abstract LEF with
+the pins on their layers and the routed metal as obstructions, the routed
+netlist, a SPEF and a Liberty timing model at each of the slow, typical
+and fast corners, and the SDC of each mode (func and shift) as the timer
+reads it once the clock tree is built. The timing models describe the
+functional mode and leave out the driving cells of the ports, which the
+chip supplies. The platform's extraction rules hold one process model, so
+the three SPEF files carry the same wire values. Ports, registers and
+resets are specified in the document Interface.
 
 Placement at the chip level
 ---------------------------
