@@ -76,6 +76,10 @@ set core_width [expr {round(($aspect_ratio * ($core_height + 2 * $core_margin) -
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
+# The outline is fixed at RTL freeze, and the one the netlist gives is only reported
+puts [format "floorplan: the netlist gives %.2f x %.2f um" $die_width $die_height]
+lassign $frozen_outline die_width die_height
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -1,4 +1,5 @@
-# Outline
+# Outline, fixed at RTL freeze to what 53% utilization gave the frozen netlist
+set frozen_outline {2048.64 1365.84}
 set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 10.08
