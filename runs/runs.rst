@@ -15,6 +15,7 @@ r02  47aa852  sign-off    +1.652    0.000     +0.071    0         0      1,352,8
 r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a                    ``r03_sram_clock_lead.rst``
 r04  448682b  sign-off    +1.475    0.000     +0.066    0         0      1,379,062 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
 r05  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r05_scan_out_buffers.rst``
+r06  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r06_whole_signoff.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
