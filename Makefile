@@ -216,12 +216,17 @@ signoff-slack: $(B)/final.def
 
 # Whole sign-off: every stage to GDS, the sign-off command and the project's own
 # checks. Each runs even when one before it fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Revision B1 follows A0, from
+# A0's routed database, and the hand-off views come last.
+SIGNOFF_FLAGS ?=
 signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --out build/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-sim GATE_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) xprop-sim GATE_NETLIST=$(B)/final.v || status=1; \
+	$(MAKE) b1-signoff || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 versions:
