@@ -10,6 +10,7 @@ standard-cell and macro area without fill, with its share of the core.
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 Run  Commit   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)             Record
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
+r00  78c1e0f  synthesis   n/a       n/a       n/a       n/a       n/a    25,614 cells at 40     ``r00_first_synthesis.rst``
 r01  43b71d2  GDS         +1.613    0.000     +0.072    0         0      1,352,029 (51 %)       ``r01_first_route.rst``
 r02  47aa852  sign-off    +1.652    0.000     +0.071    0         0      1,352,817 (51 %)       ``r02_port_buffers.rst``
 r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a                    ``r03_sram_clock_lead.rst``
