@@ -17,9 +17,14 @@ r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a    
 r04  448682b  sign-off    +1.475    0.000     +0.066    0         0      1,379,062 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
 r05  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r05_scan_out_buffers.rst``
 r06  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r06_whole_signoff.rst``
+b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1a_eco_on_r05.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
 report fail, and went no further. Its figures are on placed wires. From r04 on
 the RTL holds 25,600 cells (MARKER_MATCH of 40) in place of 24,400, and r04's
 row is the rebuild that the second whole sign-off judged.
+
+Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
+is the sign-off's, and its DRC count is that of the router after the
+incremental route.
