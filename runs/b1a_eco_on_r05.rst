@@ -111,12 +111,12 @@ Sign-off
 --------
 
 The whole sign-off of B1 (``make b1-signoff``, 4 threads) started once A0's own
-sign-off had ended. Its first 27 groups passed every item: lock, design, size,
+sign-off had ended. Its first 26 groups passed every item: lock, design, size,
 structure, crossings, placement, antenna, grid, equiv, frozen, parasitics,
 electrical, corners, slack, bench, constrained, exceptions, clocks, sdc, macros,
-lvs, routing, coverage, power and ir. The bench measured the same figures as
+lvs, routing, coverage, power, ir and gatesim. The bench measured the same figures as
 A0's (15.84 cycles per symbol, 7 cycles from ready to beat).
 
-When this record was written, gatesim, rtl, mutants and drc were still
+When this record was written, rtl, mutants and drc were still
 running, so B1 has no verdict yet. A0's last run failed its rtl check on the
 pairing of the correlator registers, which B1 shares.
