@@ -117,6 +117,20 @@ electrical, corners, slack, bench, constrained, exceptions, clocks, sdc, macros,
 lvs, routing, coverage, power, ir and gatesim. The bench measured the same figures as
 A0's (15.84 cycles per symbol, 7 cycles from ready to beat).
 
-When this record was written, rtl, mutants and drc were still
-running, so B1 has no verdict yet. A0's last run failed its rtl check on the
-pairing of the correlator registers, which B1 shares.
+DRC passed. The rtl check failed one item:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2708 s
+         fail registers: 93 of 3324 registers' next states differ from the RTL:
+              u_marker_corr_ofdm.i_quarter[0], ... and 88 more
+
+Ninety of them are the correlator registers that A0's own rtl check cannot
+pair. The other three are ``u_reg_file.rd_word[9]`` to ``[11]``, because the
+overrun flags that feed them are the spare flops ``spare_22_0``,
+``spare_9_0`` and ``spare_8_0``, which a metal-only change cannot rename to
+``u_reg_file.overrun_flags``. The equivalence check against the patched
+synthesis proves those flops. Listing the flags under ``[[retimed]]`` in B1's
+sign-off file, so that the read word rests on the random runs, is the next
+step and has not been tried. Mutants had not finished when this record was
+written, so B1 has no verdict yet.
