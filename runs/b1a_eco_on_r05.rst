@@ -125,8 +125,8 @@ DRC passed. The rtl check failed one item:
          fail registers: 93 of 3324 registers' next states differ from the RTL:
               u_marker_corr_ofdm.i_quarter[0], ... and 88 more
 
-Ninety of them are the correlator registers that A0's own rtl check cannot
-pair. The other three are ``u_reg_file.rd_word[9]`` to ``[11]``, because the
+Ninety of them are correlator registers that A0's rtl check also failed to
+pair on the r05 layout. The other three are ``u_reg_file.rd_word[9]`` to ``[11]``, because the
 overrun flags that feed them are the spare flops ``spare_22_0``,
 ``spare_9_0`` and ``spare_8_0``, which a metal-only change cannot rename to
 ``u_reg_file.overrun_flags``. The equivalence check against the patched
