@@ -132,5 +132,10 @@ overrun flags that feed them are the spare flops ``spare_22_0``,
 ``u_reg_file.overrun_flags``. The equivalence check against the patched
 synthesis proves those flops. Listing the flags under ``[[retimed]]`` in B1's
 sign-off file, so that the read word rests on the random runs, is the next
-step and has not been tried. Mutants had not finished when this record was
-written, so B1 has no verdict yet.
+step and has not been tried. Mutants and goals passed too, and the record
+check failed because runs/signoff.csv holds no row for B1 yet:
+
+.. code-block:: text
+
+   SIGNOFF FAIL divcomb_b1 (not signed off): 29 passed; failed: rtl, record;
+   not applicable: rebuilt, levels, faults
