@@ -411,7 +411,7 @@ b1-xor: $(B1)/xor.txt
 
 # Whole sign-off of B1, in a folder of its own
 b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/a0/final.def $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
-	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) --out $(B1)/signoff
+	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B1)/signoff
 
 # Spare cell map of a database (SPARED picks it), and its short copy in doc/
 SPARED ?= $(B1)/final.odb
