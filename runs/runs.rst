@@ -17,6 +17,7 @@ r03  47aa852  clock tree  +2.03     0.000     +0.10     n/a       n/a    n/a    
 r04  448682b  sign-off    +1.475    0.000     +0.066    0         0      1,379,062 (51 %)       ``r04_spare_nets_and_port_buffers.rst``
 r05  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r05_scan_out_buffers.rst``
 r06  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r06_whole_signoff.rst``
+r07  749454e  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r07_clean_signoff.rst``
 b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1a_eco_on_r05.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
