@@ -54,4 +54,10 @@ Mutants caught, all, control (%)  93.3, 80.0
 DRC, LVS, router markers          pass, pass, 0
 ================================  ===================
 
-The sign-off took 45 minutes, DRC with the extra rules being 2,679 s of it.
+The sign-off took 45 minutes, DRC with the extra rules being 2,679 s of it,
+and the whole ``make signoff`` 67 minutes. Its B1 part was stopped by hand
+after 17 minutes: that checkout's B1 configuration predates the pairing of
+the overrun flags in the RTL check (commit 424748a), so it could only have
+repeated run b1a's miss, and B1 was signed off from the later commit instead
+(run b1b). The hand-off views were then written and their checks passed, so
+``make signoff`` ended with an error only for the stopped B1 step.
