@@ -19,6 +19,7 @@ r05  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,9
 r06  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r06_whole_signoff.rst``
 r07  749454e  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r07_clean_signoff.rst``
 b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1a_eco_on_r05.rst``
+b1b  424748a  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1b_signoff.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -29,3 +30,7 @@ row is the rebuild that the second whole sign-off judged.
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
 incremental route.
+
+``runs/signoff.csv`` holds the figures that the record check compares
+against. It is written by ``make signoff SIGNOFF_FLAGS=--record`` (A0, run
+r07) and by B1's sign-off with ``--record`` (run b1b).
