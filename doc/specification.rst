@@ -131,31 +131,41 @@ is the winning phase of the last hit, and it is reported with each boundary.
 Quality and weight
 ------------------
 
-Over every frame the estimator sums, over the n = 2 FL components of the
-frame's symbols,
+The estimator measures each frame over its quality window, which is every
+symbol of the frame except the 64 marker symbols that close it, so the
+window holds m = FL - 64 symbols. Over the n = 2m components of the window it
+sums
 
 * ``S1 = sum(|I| + |Q|)`` and
 * ``S2 = sum(I^2 + Q^2)``.
 
-At each boundary it delivers the frame's weight::
+For each frame it delivers the weight::
 
-    D = 2 FL S2 - S1^2
+    D = 2m S2 - S1^2
     weight = 0                              for a frame that is not locked
     weight = 63                             for a locked frame with D <= 0
     weight = min(63, floor(4 S1^2 / D))     otherwise
 
-4 S1^2 / D is four times the estimated signal-to-noise ratio. The weight is
-delivered with the boundary's stamp and the phase of the last hit. A frame
-that is not locked delivers 0 in the cycle after its boundary, without a
-computation. A locked frame's weight is computed sequentially and delivered
-at most 64 cycles after the boundary symbol leaves the lock unit. The
-estimator holds the last delivered weight, its stamp and phase, and whether
-a computation is pending and for which stamp. S1 needs 19 bits, S2 22 bits
-and the products 38 bits at the largest FL. Locked boundaries are at least
-FL (128 or more) symbols apart, and a boundary that is not locked can follow
-a locked one only after a stall of at least ``16 * STALL_LIMIT`` cycles, so a
-boundary never arrives while a computation is pending (``STALL_LIMIT`` is at
-least 4).
+4 S1^2 / D is four times the estimated signal-to-noise ratio. The window
+ends at the symbol that lies FL - 64 symbols after the previous boundary. If
+the unit is in ``LOCK`` there, the estimator starts a sequential computation,
+which takes 32 cycles. The 64 marker symbols take at least 64 cycles, so the
+result is always ready when the boundary arrives, even when the marker comes
+at one symbol per cycle. Every frame's weight is delivered in the cycle
+after its boundary symbol leaves the lock unit (7 cycles after the boundary
+symbol was accepted), with the boundary's stamp and the phase of the last
+hit: the computed weight for a locked frame, 0 for any other. The estimator
+holds the last delivered weight, its stamp and phase. S1 needs 19 bits, S2
+22 bits and the products 38 bits at the largest FL.
+
+The window leaves the marker out for latency's sake. A weight that waited for
+the whole frame would hold the next combined frame start for the 32 cycles
+of the computation whenever the latest path bursts its marker at one symbol
+per cycle, which breaks the decoder latency requirement. The marker
+symbols are known and of constant amplitude, so leaving them out takes no
+useful measurement away. ``FRAME_LEN`` must not be written while a path is
+locked, since a frame then has no defined window, and its weight is not
+specified.
 
 Buffers
 -------
@@ -201,8 +211,8 @@ tracker:
 2. adds each paired path (step above);
 3. compares, for every aligned path, the stamp of its last delivered weight
    with ``rd_p`` (signed). Equal: that weight is the one of the frame that
-   has just ended. Older, or a computation pending for ``rd_p``: the tracker
-   waits (a path later than the others has not reached the boundary yet).
+   has just ended. Older: the tracker waits (a path later than the others
+   has not reached the boundary yet).
    Newer: the weight is no longer held, because the read lags the writes by
    more than a frame, and the path is dropped;
 4. loads the weights (or the path's override), and the phases delivered with
@@ -323,9 +333,12 @@ Output register, ``dec_valid``      edge i+7
 The decoder latency figure counts from the first cycle in which
 ``dec_ready`` is high, ``dec_valid`` is low, and every aligned path holds the
 beat (the cycle in which it could issue) to the cycle in which ``dec_valid``
-rises. Without write contention and outside a weight wait this is 7 cycles,
-against the requirement of 8. A write of an aligned path in the issue cycle
-adds one cycle.
+rises. Without write contention this is 7 cycles, against the requirement
+of 8. A write of an aligned path in the issue cycle adds one cycle. At a
+combined frame start whose latest path sends the first word of the frame at
+one symbol per cycle, the weight reaches the tracker in the cycle in which
+the data are ready, and the tracker's registered frame-start decision adds
+one cycle, which makes 8.
 
 Units
 -----
@@ -353,15 +366,17 @@ Signals between units are registered at their source unless noted.
    ``locked`` (level), ``lock_lost`` (pulse), ``stalled`` (pulse when the
    stall limit is reached), ``phase[1:0]`` (last hit), the locked-stamp
    event ``stamp_valid``/``stamp[16:0]``, and per evaluated
-   symbol ``q_valid``, ``q_i``, ``q_q``, ``q_boundary``, ``q_locked_frame``,
-   ``q_stamp``, ``q_phase`` for the estimator, at edge a+6.
+   symbol ``q_valid``, ``q_i``, ``q_q``, ``q_boundary``, ``q_window``
+   (the symbol is in the quality window of a locked frame), ``q_window_end``,
+   ``q_locked_frame``, ``q_stamp``, ``q_phase`` for the estimator, at edge
+   a+6.
 
 ``quality_est``
-   Moment accumulators (clock gated), sequential multiply and divide. A
-   locked frame's weight is delivered 33 cycles after its boundary symbol
-   leaves the lock unit. Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``,
-   ``wt_stamp[16:0]``, ``wt_phase[1:0]`` held after the pulse, ``pend``,
-   ``pend_stamp[16:0]``.
+   Moment accumulators (clock gated) over the quality window, sequential
+   multiply and divide started at the window's end. Every weight is
+   delivered in the cycle after its boundary symbol leaves the lock unit.
+   Outputs ``wt_valid`` (pulse), ``wt_value[5:0]``, ``wt_stamp[16:0]``,
+   ``wt_phase[1:0]`` held after the pulse.
 
 ``buf_ctrl``
    Word packer and write registers, SRAM port muxes for its two

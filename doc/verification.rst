@@ -42,16 +42,14 @@ conditions, the credits and the output register cycle by cycle. Stamps, lock
 states, weights, phases, joins, drops, overruns and weight loads all come out
 of that replay.
 
-Where the specification leaves a latency open, the model brackets it. The
-estimator is replayed twice, delivering a locked frame's weight 7 and 70
-cycles after the boundary symbol, and both replays must give the same beats.
-A register write may take effect anywhere in its 40 cycles plus a margin of
+Every weight reaches the tracker 7 cycles after its boundary symbol was
+accepted, as the specification fixes it. Where the specification leaves a
+latency open, the model brackets it. A register write may take effect anywhere in its 40 cycles plus a margin of
 32 on either side, and every decision or beat in that span must come out the
 same for the old and the new value. The model also refuses a read whose value
 changes within 32 cycles before or 72 cycles after its start, and the
 generator leaves such reads out. A beat is a latency sample only in the
-first segment, when it is not the first beat of a combined frame, issues in
-the cycle its data allow, follows the previous beat by at least 9 cycles,
+first segment, when it issues in the cycle its data allow, follows the previous beat by at least 9 cycles,
 finds the output register empty and no aligned path writing in that cycle,
 and the decoder is ready for 16 cycles on either side.
 
@@ -280,12 +278,6 @@ of its specification, not a waiver.
 * The combiner's phase registers without reset. They load in the same cycle
   as the weights, which reset to zero, and no beat issues before a stream's
   first load, so a phase kept through a reset only multiplies a weight of 0.
-* The estimator's pending stamp with one output bit inverted. The bit is fed
-  back through the flop's hold path, so it comes out right when the stamp is
-  delivered, 31 held cycles after the load. The tracker's compare with the
-  pending stamp is redundant, because while a computation is pending the last
-  delivered weight is always older than the read address, which holds the
-  tracker anyway.
 * The request synchronizer's output stuck at 0 in the clearing of
   ``done_level``. The core then performs an access several times within its
   handshake. Only a write of 1 to ``STATUS`` or a read of a changing status

@@ -19,8 +19,7 @@ BUFFER_WORDS = 2048
 OVERRUN_WORDS = 2040
 CREDITS = 12
 HUNT, VERIFY, LOCK = "HUNT", "VERIFY", "LOCK"
-LATENCY_FAST = 7
-LATENCY_SLOW = 70
+WEIGHT_LATENCY = 7
 
 # event kinds
 EV_WRITE = 0x01
@@ -91,9 +90,10 @@ def hypothesis(x, y):
 
 
 def frame_weight(frame_len, s1, s2, locked):
+    """Weight of a frame whose quality window (all but the closing marker) gave s1 and s2."""
     if not locked:
         return 0
-    denominator = 2 * frame_len * s2 - s1 * s1
+    denominator = 2 * (frame_len - 64) * s2 - s1 * s1
     if denominator <= 0:
         return 63
     return min(63, (4 * s1 * s1) // denominator)
@@ -256,11 +256,16 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
         if peak:
             result.peaks.append((index, cycle, hit_phase, metric))
 
-        # lock unit
-        s1 += abs(i) + abs(q)
-        s2 += i * i + q * q
+        # lock unit, and the estimator's window of all but the last 64 symbols of a locked frame
         count += 1
         decision = cycle + 5
+        if state == LOCK:
+            frame_lens = registers.possible(FRAME_LEN, decision, decision)
+            if len(frame_lens) != 1:
+                raise ModelError(f"FRAME_LEN written during a locked frame at cycle {decision}")
+            if count <= max(frame_lens) - 64:
+                s1 += abs(i) + abs(q)
+                s2 += i * i + q * q
         seen = cycle + 6
         boundary = False
         locked_frame = False
@@ -337,7 +342,6 @@ class Beat:
 
 @dataclass
 class TrackerLog:
-    latency: int
     beats: list = field(default_factory=list)
     aligned_changes: list = field(default_factory=list)
     read_changes: list = field(default_factory=lambda: [[], [], []])
@@ -370,9 +374,9 @@ class PathData:
         return bisect.bisect_right(self.word_ready, cycle)
 
 
-def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sample_allowed):
-    """Cycle-by-cycle delay tracker for one segment, with the estimator taking `latency` cycles."""
-    log = TrackerLog(latency)
+def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allowed):
+    """Cycle-by-cycle delay tracker for one segment."""
+    log = TrackerLog()
     events = {}
 
     def add(cycle, item):
@@ -384,9 +388,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
         for cycle, level, reason in path.front.lock_changes:
             add(cycle, ("lock", p, level, reason))
         for boundary in path.front.boundaries:
-            if boundary.locked_frame:
-                add(boundary.cycle + 7, ("pend", p, boundary))
-            add(boundary.cycle + delivery(boundary, latency), ("deliver", p, boundary))
+            add(boundary.cycle + delivery(boundary), ("deliver", p, boundary))
         for cycle in path.front.stalls:
             add(cycle, ("stall", p))
         for first, last in path.front.unsure_stalls:
@@ -412,7 +414,6 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
     lost_since = [False, False, False]
     last_stamp = [None, None, None]
     held = [None, None, None]
-    pending = [None, None, None]
     weights = [0, 0, 0]
     phases = [0, 0, 0]
     pairings = {}
@@ -524,7 +525,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
         for p in aligned:
             check_read(paths[p], read[p], cycle, p)
         data = beat_data(paths, aligned, read, weights, phases, registers, cycle)
-        sample = (sample_allowed and not frame_start and earliest == cycle
+        sample = (sample_allowed and earliest == cycle
                   and earliest - state["last_issue"] >= 9
                   and state["leave_edge"] <= earliest
                   and not any(earliest in paths[p].write_cycles for p in aligned)
@@ -563,12 +564,8 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
                 raise ModelError(f"aligned path {p} idles within {MARGIN} cycles of its stall limit at {cycle}")
             elif kind == "disable":
                 drop_at_once(p, cycle, "disable", item[2])
-            elif kind == "pend":
-                pending[p] = item[2]
             elif kind == "deliver":
                 held[p] = item[2]
-                if pending[p] is item[2]:
-                    pending[p] = None
             elif kind == "write" and p in aligned:
                 unread = item[2] - read[p] // 4
                 if unread >= OVERRUN_WORDS:
@@ -658,8 +655,9 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, latency, sa
     return log
 
 
-def delivery(boundary, latency):
-    return latency if boundary.locked_frame else LATENCY_FAST
+def delivery(boundary):
+    """Cycles from the boundary symbol's acceptance to the weight reaching the tracker."""
+    return WEIGHT_LATENCY
 
 
 def check_read(path, position, cycle, p):
@@ -795,28 +793,19 @@ def run(case, skip_unsure_reads=False):
             front = front_end(symbols, accepted, segment.end, segment.registers, case.marker_match)
             segment.paths.append(PathData(symbols, accepted, front))
 
-    # tracker at both ends of the estimator latency
+    # tracker
     expect = []
     for number, segment in enumerate(segments):
         low = [(c, n) for c, n in ready_low if c < segment.end and c + n > segment.start]
-        fast = tracker(segment.paths, segment.start, segment.end, segment.registers, low, LATENCY_FAST, number == 0)
-        slow = tracker(segment.paths, segment.start, segment.end, segment.registers, low, LATENCY_SLOW, number == 0)
-        fast_beats = [(beat.frame_start, beat.data) for beat in fast.beats]
-        slow_beats = [(beat.frame_start, beat.data) for beat in slow.beats]
-        if fast_beats != slow_beats:
-            first = next((k for k, (a, b) in enumerate(zip(fast_beats, slow_beats)) if a != b),
-                         min(len(fast_beats), len(slow_beats)))
-            raise ModelError(f"segment {number} depends on the estimator latency from beat {first}")
-        segment.logs = [fast, slow]
+        log = tracker(segment.paths, segment.start, segment.end, segment.registers, low, number == 0)
+        segment.logs = [log]
         if number > 0:
             expect.append(("mark", core_resets[number - 1][0]))
-        for beat_fast, beat_slow in zip(fast.beats, slow.beats):
-            sample = beat_fast.sample and beat_slow.sample and beat_fast.earliest == beat_slow.earliest
-            expect.append(("beat", beat_fast.earliest if sample else None, beat_fast.frame_start, beat_fast.data))
+        for beat in log.beats:
+            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data))
         if number == len(segments) - 1:
-            for log in segment.logs:
-                if log.beats and log.beats[-1].leave > run_end - MARGIN:
-                    raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")
+            if log.beats and log.beats[-1].leave > run_end - MARGIN:
+                raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")
 
     filled = []
     for kind, cycle, arg in events:
@@ -888,7 +877,7 @@ def register_value(segment, log, address, cycle):
     if address in WEIGHT:
         p = WEIGHT.index(address)
         in_use = last_before([(when, weights[p]) for when, weights, _, _ in log.loads], cycle, 0)
-        measured = last_before([(b.cycle + delivery(b, log.latency), b.weight)
+        measured = last_before([(b.cycle + delivery(b), b.weight)
                                 for b in segment.paths[p].front.boundaries], cycle, 0)
         return in_use | measured << 8
     if address in DELAY:

@@ -534,7 +534,7 @@ def summary(run, result):
     beats = sum(1 for item in result.expect if item[0] == "beat")
     samples = sum(1 for item in result.expect if item[0] == "beat" and item[1] is not None)
     end = max(cycle for kind, cycle, _ in result.events if kind == model.EV_END)
-    logs = [log for segment in result.segments for log in segment.logs[1:]]
+    logs = [log for segment in result.segments for log in segment.logs]
     joins = sum(len(log.joins) for log in logs)
     drops = sum(len(log.drops) for log in logs)
     overruns = sum(len(log.overruns) for log in logs)

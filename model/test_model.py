@@ -77,7 +77,8 @@ def frame_moments(symbols):
 
 
 def check_weight(symbols, locked, expected):
-    assert model.frame_weight(128, *frame_moments(symbols), locked) == expected
+    # a 192-symbol frame has a window of 128 symbols ahead of its closing marker
+    assert model.frame_weight(192, *frame_moments(symbols), locked) == expected
 
 
 def test_weight_hand_worked_frame():

@@ -22,8 +22,6 @@ module delay_tracker (
   input  logic [2:0][5:0]  wt_value,
   input  logic [2:0][16:0] wt_stamp,
   input  logic [2:0][1:0]  wt_phase,
-  input  logic [2:0]       pend,
-  input  logic [2:0][16:0] pend_stamp,
   input  logic [2:0]       wr_now,
   input  logic [2:0][14:0] wr_count,
   input  logic             credit_return,
@@ -125,12 +123,10 @@ module delay_tracker (
 
   for (genvar p = 0; p < 3; p++) begin : gen_weight
     logic [16:0] stamp_order;
-    logic        pend_match;
 
     assign stamp_order    = wt_stamp[p] - rd_addr[p];
-    assign pend_match     = pend[p] & (pend_stamp[p] == rd_addr[p]);
-    assign weight_wait[p] = member[p] & (stamp_order[16] | pend_match);
-    assign weight_drop[p] = member[p] & ~stamp_order[16] & (stamp_order != 17'd0) & ~pend_match;
+    assign weight_wait[p] = member[p] & stamp_order[16];
+    assign weight_drop[p] = member[p] & ~stamp_order[16] & (stamp_order != 17'd0);
   end
 
   // Aligned set, pairs and lock losses

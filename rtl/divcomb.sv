@@ -140,6 +140,8 @@ module divcomb #(
   logic [2:0][3:0]  q_i;
   logic [2:0][3:0]  q_q;
   logic [2:0]       q_boundary;
+  logic [2:0]       q_window;
+  logic [2:0]       q_window_end;
   logic [2:0]       q_locked_frame;
   logic [2:0][16:0] q_stamp;
   logic [2:0][1:0]  q_phase;
@@ -147,8 +149,6 @@ module divcomb #(
   logic [2:0][5:0]  wt_value;
   logic [2:0][16:0] wt_stamp;
   logic [2:0][1:0]  wt_phase;
-  logic [2:0]       pend;
-  logic [2:0][16:0] pend_stamp;
 
   logic [2:0]       wr_now;
   logic [2:0][14:0] wr_count;
@@ -215,6 +215,8 @@ module divcomb #(
     .q_i            (q_i[0]),
     .q_q            (q_q[0]),
     .q_boundary     (q_boundary[0]),
+    .q_window       (q_window[0]),
+    .q_window_end   (q_window_end[0]),
     .q_locked_frame (q_locked_frame[0]),
     .q_stamp        (q_stamp[0]),
     .q_phase        (q_phase[0])
@@ -229,6 +231,8 @@ module divcomb #(
     .q_i            (q_i[0]),
     .q_q            (q_q[0]),
     .q_boundary     (q_boundary[0]),
+    .q_window       (q_window[0]),
+    .q_window_end   (q_window_end[0]),
     .q_locked_frame (q_locked_frame[0]),
     .q_stamp        (q_stamp[0]),
     .q_phase        (q_phase[0]),
@@ -236,8 +240,6 @@ module divcomb #(
     .wt_value       (wt_value[0]),
     .wt_stamp       (wt_stamp[0]),
     .wt_phase       (wt_phase[0]),
-    .pend           (pend[0]),
-    .pend_stamp     (pend_stamp[0]),
     .meas_weight    (meas_weight[0])
   );
 
@@ -315,6 +317,8 @@ module divcomb #(
     .q_i            (q_i[1]),
     .q_q            (q_q[1]),
     .q_boundary     (q_boundary[1]),
+    .q_window       (q_window[1]),
+    .q_window_end   (q_window_end[1]),
     .q_locked_frame (q_locked_frame[1]),
     .q_stamp        (q_stamp[1]),
     .q_phase        (q_phase[1])
@@ -329,6 +333,8 @@ module divcomb #(
     .q_i            (q_i[1]),
     .q_q            (q_q[1]),
     .q_boundary     (q_boundary[1]),
+    .q_window       (q_window[1]),
+    .q_window_end   (q_window_end[1]),
     .q_locked_frame (q_locked_frame[1]),
     .q_stamp        (q_stamp[1]),
     .q_phase        (q_phase[1]),
@@ -336,8 +342,6 @@ module divcomb #(
     .wt_value       (wt_value[1]),
     .wt_stamp       (wt_stamp[1]),
     .wt_phase       (wt_phase[1]),
-    .pend           (pend[1]),
-    .pend_stamp     (pend_stamp[1]),
     .meas_weight    (meas_weight[1])
   );
 
@@ -415,6 +419,8 @@ module divcomb #(
     .q_i            (q_i[2]),
     .q_q            (q_q[2]),
     .q_boundary     (q_boundary[2]),
+    .q_window       (q_window[2]),
+    .q_window_end   (q_window_end[2]),
     .q_locked_frame (q_locked_frame[2]),
     .q_stamp        (q_stamp[2]),
     .q_phase        (q_phase[2])
@@ -429,6 +435,8 @@ module divcomb #(
     .q_i            (q_i[2]),
     .q_q            (q_q[2]),
     .q_boundary     (q_boundary[2]),
+    .q_window       (q_window[2]),
+    .q_window_end   (q_window_end[2]),
     .q_locked_frame (q_locked_frame[2]),
     .q_stamp        (q_stamp[2]),
     .q_phase        (q_phase[2]),
@@ -436,8 +444,6 @@ module divcomb #(
     .wt_value       (wt_value[2]),
     .wt_stamp       (wt_stamp[2]),
     .wt_phase       (wt_phase[2]),
-    .pend           (pend[2]),
-    .pend_stamp     (pend_stamp[2]),
     .meas_weight    (meas_weight[2])
   );
 
@@ -484,8 +490,6 @@ module divcomb #(
     .wt_value         (wt_value),
     .wt_stamp         (wt_stamp),
     .wt_phase         (wt_phase),
-    .pend             (pend),
-    .pend_stamp       (pend_stamp),
     .wr_now           (wr_now),
     .wr_count         (wr_count),
     .credit_return    (credit_return),

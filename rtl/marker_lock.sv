@@ -1,8 +1,9 @@
 // Marker lock of one path. We follow the correlator output symbol by symbol
 // in HUNT, VERIFY and LOCK, count symbols since the last frame boundary and
 // test for a peak where the next marker is expected. Each evaluated symbol is
-// passed on to the estimator with its boundary and locked-frame flags, and a
-// path that accepts no symbol for 16 * stall_limit cycles drops to HUNT.
+// passed on to the estimator with its boundary, quality-window and
+// locked-frame flags, and a path that accepts no symbol for 16 * stall_limit
+// cycles drops to HUNT.
 module marker_lock (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,6 +28,8 @@ module marker_lock (
   output logic [3:0]  q_i,
   output logic [3:0]  q_q,
   output logic        q_boundary,
+  output logic        q_window,
+  output logic        q_window_end,
   output logic        q_locked_frame,
   output logic [16:0] q_stamp,
   output logic [1:0]  q_phase
@@ -164,6 +167,13 @@ module marker_lock (
     end
   end
 
+  // Quality window. It ends 64 symbols before the expected marker end, so
+  // the estimator has the weight ready when the boundary arrives, even when
+  // the marker comes at one symbol per cycle.
+  logic [15:0] window_len;
+
+  assign window_len = frame_len - 16'd64;
+
   // Symbols to the estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,6 +181,8 @@ module marker_lock (
       q_i            <= 4'd0;
       q_q            <= 4'd0;
       q_boundary     <= 1'b0;
+      q_window       <= 1'b0;
+      q_window_end   <= 1'b0;
       q_locked_frame <= 1'b0;
       q_stamp        <= 17'd0;
     end else begin
@@ -178,6 +190,8 @@ module marker_lock (
       q_i            <= ev_i;
       q_q            <= ev_q;
       q_boundary     <= !stall && boundary;
+      q_window       <= (state == LOCK) && (symbol_count <= window_len);
+      q_window_end   <= ev_valid && (state == LOCK) && (symbol_count == window_len);
       q_locked_frame <= !stall && boundary && (state == LOCK) && (state_next == LOCK);
       q_stamp        <= ev_stamp;
     end

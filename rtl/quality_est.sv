@@ -1,9 +1,11 @@
 // Quality estimator of one path. We sum S1 = |I| + |Q| and S2 = I^2 + Q^2
-// over every frame in clock-gated accumulators. At the boundary of a locked
-// frame the totals move to a sequential unit that forms S1^2 and FL * S2 by
-// shift and add, then D = 2 FL S2 - S1^2, and divides 4 S1^2 by D one
-// quotient bit per cycle to get the weight, saturated at 63. A frame that is
-// not locked gets the weight 0 at once.
+// over the quality window of every frame, which ends 64 symbols before the
+// marker that closes the frame, in clock-gated accumulators. At the window's
+// end in a locked frame a sequential unit forms S1^2 and m * S2 (m window
+// symbols) by shift and add, then D = 2 m S2 - S1^2, and divides 4 S1^2 by
+// D one quotient bit per cycle. It finishes while the marker arrives, so the
+// weight leaves with the boundary: the quotient saturated at 63 for a locked
+// frame, and 0 for a frame that is not locked.
 module quality_est (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +15,8 @@ module quality_est (
   input  logic [3:0]  q_i,
   input  logic [3:0]  q_q,
   input  logic        q_boundary,
+  input  logic        q_window,
+  input  logic        q_window_end,
   input  logic        q_locked_frame,
   input  logic [16:0] q_stamp,
   input  logic [1:0]  q_phase,
@@ -20,8 +24,6 @@ module quality_est (
   output logic [5:0]  wt_value,
   output logic [16:0] wt_stamp,
   output logic [1:0]  wt_phase,
-  output logic        pend,
-  output logic [16:0] pend_stamp,
   output logic [5:0]  meas_weight
 );
 
@@ -54,7 +56,7 @@ module quality_est (
 
   assign s1_total = s1_sum + 20'(s1_term);
   assign s2_total = s2_sum + 23'(s2_term);
-  assign start    = q_valid & q_boundary;
+  assign start    = q_valid & q_window_end;
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -70,7 +72,7 @@ module quality_est (
     end else if (q_boundary) begin
       s1_sum <= 20'd0;
       s2_sum <= 23'd0;
-    end else begin
+    end else if (q_window) begin
       s1_sum <= s1_total;
       s2_sum <= s2_total;
     end
@@ -79,14 +81,13 @@ module quality_est (
   // Sequencer
   stage_t     stage;
   logic [4:0] step;
-  logic [1:0] job_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= IDLE;
       step  <= 5'd0;
     end else if (start) begin
-      stage <= q_locked_frame ? MULTIPLY : IDLE;
+      stage <= MULTIPLY;
       step  <= 5'd0;
     end else begin
       case (stage)
@@ -114,7 +115,8 @@ module quality_est (
   end
 
   // Arithmetic registers, clock gated while idle. The numerator holds S1^2
-  // and then the division remainder, the denominator FL * S2 and then D.
+  // and then the division remainder, the denominator m * S2 and then D. The
+  // quotient holds the result until the next window ends.
   logic        work_clk;
   logic [47:0] numerator;
   logic [40:0] denominator;
@@ -147,7 +149,7 @@ module quality_est (
       numerator     <= {28'd0, s1_total};
       denominator   <= {18'd0, s2_total};
       s1_factor     <= s1_total;
-      length_factor <= frame_len;
+      length_factor <= frame_len - 16'd64;
     end else begin
       case (stage)
         MULTIPLY: begin
@@ -170,38 +172,25 @@ module quality_est (
     end
   end
 
-  // Delivery
-  logic not_positive;
+  // Delivery at the boundary
+  logic       not_positive;
+  logic [5:0] weight;
 
   assign not_positive = denominator[40] | (denominator == 41'd0);
+  assign weight       = (not_positive | quotient[6]) ? 6'd63 : quotient[5:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wt_valid   <= 1'b0;
-      wt_value   <= 6'd0;
-      wt_stamp   <= 17'd0;
-      wt_phase   <= 2'd0;
-      pend       <= 1'b0;
-      pend_stamp <= 17'd0;
-      job_phase  <= 2'd0;
-    end else begin
       wt_valid <= 1'b0;
-      if (start) begin
-        pend       <= q_locked_frame;
-        pend_stamp <= q_stamp;
-        job_phase  <= q_phase;
-        if (!q_locked_frame) begin
-          wt_valid <= 1'b1;
-          wt_value <= 6'd0;
-          wt_stamp <= q_stamp;
-          wt_phase <= q_phase;
-        end
-      end else if (stage == FINISH) begin
-        pend     <= 1'b0;
-        wt_valid <= 1'b1;
-        wt_value <= (not_positive | quotient[6]) ? 6'd63 : quotient[5:0];
-        wt_stamp <= pend_stamp;
-        wt_phase <= job_phase;
+      wt_value <= 6'd0;
+      wt_stamp <= 17'd0;
+      wt_phase <= 2'd0;
+    end else begin
+      wt_valid <= q_valid & q_boundary;
+      if (q_valid && q_boundary) begin
+        wt_value <= q_locked_frame ? weight : 6'd0;
+        wt_stamp <= q_stamp;
+        wt_phase <= q_phase;
       end
     end
   end
