@@ -208,7 +208,11 @@ tracker:
 
 1. drops each aligned path that is disabled, not locked, or has lost lock
    since the previous combined frame start;
-2. adds each paired path (step above);
+2. adds each paired path (step above) whose buffer holds fewer than 2040
+   unread words from its new read address. A paired path at or over that
+   count stays paired and waits for a later combined frame start, because
+   after an overrun and a long decoder stall its read address can lie more
+   than the buffer behind its writes, and its words there are overwritten;
 3. compares, for every aligned path, the stamp of its last delivered weight
    with ``rd_p`` (signed). Equal: that weight is the one of the frame that
    has just ended. Older: the tracker waits (a path later than the others
@@ -258,7 +262,8 @@ written and unread (write count minus the word count of ``rd_p``, signed),
 the path overruns. The overrun pulse is registered, and the registered pulse
 drops the path from the aligned set. The write itself holds the beat in its
 cycle, and the eight spare words keep the words of the next beats intact, so
-the cycle of delay does no harm. The path can join again at a later frame.
+the cycle of delay does no harm. The path can join again at a later frame,
+once its backlog has fallen below the overrun threshold (step 2).
 The registered pulse is also the tap for the later revision's sticky
 overrun flag.
 

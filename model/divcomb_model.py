@@ -348,6 +348,7 @@ class TrackerLog:
     loads: list = field(default_factory=list)
     overruns: list = field(default_factory=list)
     joins: list = field(default_factory=list)
+    refusals: list = field(default_factory=list)
     drops: list = field(default_factory=list)
     starts: list = field(default_factory=list)
     write_stalls: int = 0
@@ -467,6 +468,9 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 continue
             if aligned and a != anchor():
                 raise ModelError(f"anchor changed between the pairing and the join of path {q}")
+            if paths[q].words_written(cycle) - (read[a] + offset) // 4 >= OVERRUN_WORDS:
+                log.refusals.append((cycle, q))
+                continue
             aligned.add(q)
             read[q] = read[a] + offset
             note_read(cycle, q)

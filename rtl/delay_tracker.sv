@@ -50,6 +50,7 @@ module delay_tracker (
   logic [2:0][16:0]  pair_offset;
   logic [2:0]        pair_load;
   logic [2:0]        row_sync;
+  logic [2:0]        room;
   logic [2:0][16:0]  last_stamp;
   logic [2:0][16:0]  age;
 
@@ -118,7 +119,7 @@ module delay_tracker (
   assign frame_eval   = running & frame_next & ~issue;
   assign rejoin       = frame_eval & frame_first;
   assign drop_now     = ~cfg_enable | stalled | overrun;
-  assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now)) : (aligned & ~drop_now);
+  assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
   assign member_final = member & ~weight_drop;
 
   for (genvar p = 0; p < 3; p++) begin : gen_weight
@@ -307,6 +308,11 @@ module delay_tracker (
     assign unread      = wr_count[p] - rd_addr[p][16:2];
     assign unread_next = unread + {14'd0, wr_now[p]};
     assign offset_zero = (rd_addr[p][1:0] == 2'd0);
+
+    // A paired path joins only below the overrun threshold. After an
+    // overrun and a long decoder stall its read address can lie beyond the
+    // buffer, and its first beats would carry overwritten words.
+    assign room[p] = $signed(unread) < 15'sd2040;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
