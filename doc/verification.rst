@@ -27,7 +27,7 @@ refuses one only within 2 cycles of the window's edge.
 directly).
 
 The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
-value of the RTL. The twelve runs take about 487,000 ``clk_core`` cycles
+value of the RTL. The twelve runs take about 503,000 ``clk_core`` cycles
 together and the largest case is about 640 kB.
 
 What the model covers
@@ -145,8 +145,11 @@ Run                Purpose
 ``workload``       All three paths at the nominal rate plus 1 %, OFDM in bursts
                    of one symbol per cycle, decoder stalls. Prints
                    ``FIGURE cycles_per_symbol``. Gives the activity for power.
-``latency``        Decoder always ready, paths at the nominal rate, for the
-                   ``ready_to_beat_cycles`` figure.
+``latency``        Decoder always ready. The paths run at the nominal rate for
+                   14 frames, then OFDM, the latest path, bursts at one symbol
+                   per cycle across eight frame boundaries, each burst holding
+                   the closing marker and the next frame's first words. Gives
+                   the ``ready_to_beat_cycles`` figure.
 ``offsets``        Equal delays over all 16 pairs of word offsets, leads of 0
                    to 4 symbols, OFDM bursting as reference and as
                    non-reference, and the reference path's input stopping
@@ -180,6 +183,19 @@ Run                Purpose
                    clear, and all 256 addresses read during traffic, when
                    the status registers are nonzero.
 =================  ============================================================
+
+The last beat of a combined frame needs the word that holds the boundary
+symbol, and the first beat of the next frame needs a word only four symbols
+later. In a burst at one symbol per cycle that first beat follows the last
+one by 4 cycles, which is too soon for a latency sample. Six of the eight
+bursts of the ``latency`` run therefore pause for 5 to 12 cycles after the
+boundary symbol's word, and their frame starts are latency samples without
+write contention (the generator fails if one is not). The other two run
+straight through, so the weight reaches the tracker in the cycle in which
+the data are ready. Those two frame starts are checked for their data and
+weights but give no latency sample. A weight that came about 40 cycles
+after the boundary would hold a paused frame start long enough to fail the
+testbench's check that the decoder never waits on an empty output.
 
 Testbench checks
 ----------------

@@ -190,15 +190,74 @@ def run_workload(args):
     return run
 
 
+class BoundaryBurst:
+    """Arrival cycle of broadcast symbol n from `base` on, in bursts of 32 symbols at one per cycle.
+
+    Every fourth burst holds the last 16 marker symbols of a frame and the first 16 symbols of the
+    next. pauses maps a frame to the idle cycles that its burst takes after frame position `split`.
+    """
+
+    def __init__(self, period, offset, base, frame_len, pauses, split):
+        self.period = period
+        self.offset = offset
+        self.base = base
+        self.frame_len = frame_len
+        self.pauses = pauses
+        self.split = split
+
+    def cycle(self, n):
+        relative = n - self.base + 16
+        end = self.base + 32 * (relative // 32 + 1) - 16
+        arrival = math.floor(end * self.period + self.offset) + relative % 32
+        frame, position = divmod(n, self.frame_len)
+        if self.split < position < 80:
+            arrival += self.pauses.get(frame, 0)
+        return arrival
+
+
 def run_latency(args):
     run = Run("latency", 102, args.marker_match, 128)
     run.registers = run.configure(frame_len=128, max_skew=20, lock_cfg=0x22)
     tx = Transmitter(run.rng, 128, 128 * 14)
     count = len(tx.symbols)
+    ofdm_first = 2
+    ofdm_offset = 30 + 12 * 16 + 9
     run.stream(0, tx, 1, count, Timing(16, 30), 5, 0.8, 0)
     run.stream(1, tx, 0, count, Timing(16, 30 + 7 * 16 + 5), 5, 1.0, 1)
-    run.stream(2, tx, 2, count, Timing(16, 30 + 12 * 16 + 9), 6, 0.6, 2)
+    run.stream(2, tx, ofdm_first, count, Timing(16, ofdm_offset), 6, 0.6, 2)
+
+    # OFDM, still the latest path, then bursts its closing marker and the next frame's first words.
+    # The last beat of a combined frame needs the word that ends the marker, so a frame start can be
+    # a latency sample only if its own word completes 9 or more cycles later. The burst therefore
+    # pauses after that word, and two frames without a pause give the tightest weight timing. More
+    # noise keeps the weights of these frames below 63, so a weight from the wrong window shows.
+    bursting = 8
+    pauses = {14: 5, 15: 0, 16: 7, 17: 5, 18: 0, 19: 9, 20: 5, 21: 12}
+    tx.symbols += Transmitter(run.rng, 128, 128 * bursting).symbols
+    total = len(tx.symbols)
+    split = ((63 - ofdm_first) | 3) + ofdm_first
+    run.stream(0, tx, count, total, Timing(16, 30), 5, 1.6, 0)
+    run.stream(1, tx, count, total, Timing(16, 30 + 7 * 16 + 5), 5, 1.8, 1)
+    burst = BoundaryBurst(16, ofdm_offset, count, 128, pauses, split)
+    run.stream(2, tx, count, total, burst, 5, 2.0, 2)
+    check_frame_start_samples(run, burst, pauses)
     return run
+
+
+def check_frame_start_samples(run, burst, pauses):
+    """Fails unless the frame start of every bursting frame with a pause is a latency sample."""
+    log = finish(run).segments[0].logs[0]
+    first_burst = burst.cycle(burst.base)
+    starts = [beat for beat in log.beats if beat.frame_start]
+    bursting = [beat for beat in starts if beat.issue > first_burst]
+    samples = sum(beat.sample for beat in starts)
+    bursting_samples = sum(beat.sample for beat in bursting)
+    paused = sum(1 for pause in pauses.values() if pause)
+    weights = [weight for cycle, loaded, *_ in log.loads if cycle > bursting[0].issue for weight in loaded]
+    print(f"latency        frame starts {len(starts)}, latency samples among them {samples}, "
+          f"in OFDM bursts {bursting_samples} of {len(bursting)}, their weights {min(weights)} to {max(weights)}")
+    if bursting_samples < paused:
+        raise model.ModelError(f"only {bursting_samples} of the {paused} frame starts after a pause are latency samples")
 
 
 def post_reset_config(run, cycle, frame_len=128, max_skew=14, lock_cfg=0x22, stall_limit=None):
