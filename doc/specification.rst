@@ -339,11 +339,15 @@ The decoder latency figure counts from the first cycle in which
 ``dec_ready`` is high, ``dec_valid`` is low, and every aligned path holds the
 beat (the cycle in which it could issue) to the cycle in which ``dec_valid``
 rises. Without write contention this is 7 cycles, against the requirement
-of 8. A write of an aligned path in the issue cycle adds one cycle. At a
-combined frame start whose latest path sends the first word of the frame at
-one symbol per cycle, the weight reaches the tracker in the cycle in which
-the data are ready, and the tracker's registered frame-start decision adds
-one cycle, which makes 8.
+of 8. A write of an aligned path in the issue cycle adds one cycle. The
+count holds at combined frame starts too, because every weight reaches the
+tracker 7 cycles after its boundary symbol was accepted, no later than the
+first word of the new frame. Where the latest path sends the closing marker
+and the first word of the new frame in one burst at one symbol per cycle,
+the weight arrives in the cycle in which that word is ready, and the
+tracker's registered frame-start decision issues the beat one cycle later.
+The previous beat then left only 4 cycles before, so the decoder is not
+waiting on an empty queue.
 
 Units
 -----
