@@ -299,13 +299,6 @@ of its specification, not a waiver.
   handshake. Only a write of 1 to ``STATUS`` or a read of a changing status
   register could show it, and both land within the 40 cycles that the
   specification leaves open for an access.
-* The estimator's start condition inverted for the phase it holds. The phase
-  can change only at a hit, which comes at least a frame or a stall limit
-  (64 cycles or more) after a locked boundary, later than the 32 cycles of
-  the computation.
-* The estimator's start condition stuck at 1 for the frame length it holds.
-  It shows only when ``FRAME_LEN`` changes within 32 cycles after a locked
-  boundary, and a write's 40-cycle latency makes such a case ambiguous.
 * A write strobe (``wr_now``) of a buffer without reset. Every ready is low in
   a core reset, so the strobe clears at the first clock edge of the reset.
   At most it writes word 0 during the reset, which is written again before
