@@ -57,6 +57,9 @@ class Run:
         self.targets = [[], [], []]
         self.events = []
         self.notes = []
+        self.received = [{}, {}, {}]
+        self.rotations = [[], [], []]
+        self.blanked = [set(), set(), set()]
 
     def configure(self, **values):
         addresses = {"ctrl": model.CTRL, "frame_len": model.FRAME_LEN, "corr_thresh": model.CORR_THRESH,
@@ -70,6 +73,8 @@ class Run:
         pad random symbols go ahead of the first one, which moves the path's stamps by pad.
         """
         start = timing.cycle(first)
+        self.rotations[p].append((first, phase))
+        self.blanked[p].update(blank)
         for k in range(pad):
             i = clamp(round(amplitude * self.rng.choice((-1, 1)) + self.rng.gauss(0, noise)))
             q = clamp(round(amplitude * self.rng.choice((-1, 1)) + self.rng.gauss(0, noise)))
@@ -87,6 +92,7 @@ class Run:
                 q = clamp(round(amplitude * b + self.rng.gauss(0, noise)))
             if until is None or timing.cycle(n) < until:
                 self.targets[p].append((timing.cycle(n), (q & 0xF) << 4 | (i & 0xF)))
+                self.received[p][n] = (timing.cycle(n), model.unpack_symbol((q & 0xF) << 4 | (i & 0xF)))
 
     def write(self, cycle, address, data):
         self.events.append((model.EV_WRITE, cycle, address << 16 | data & 0xFFFF))
@@ -497,8 +503,344 @@ def run_registers(args):
     return run
 
 
+# Properties of the combined output, from the transmitted symbols alone
+#
+# The model follows the same rules as the RTL and could repeat a fault in
+# them, so the review runs also hold the model's beats against what was
+# sent: every beat must be the weighted sum of some set of paths, each at the
+# symbol that the transmitter sent at that position, with frame starts
+# exactly one frame apart.
+
+class PropertyError(Exception):
+    pass
+
+
+class Review:
+    """What the transmitted symbols say about every combined beat of a run.
+
+    inside and outside map a path to broadcast ranges (first, last) in which
+    it must or must not contribute. A beat counts for inside when all its
+    symbols lie in the range, and for outside when any does.
+    """
+
+    def __init__(self, tx, weights, shift, inside=None, outside=None, leave=(), sign_skip=(), reach=None):
+        self.tx = tx
+        self.weights = weights
+        self.shift = shift
+        self.inside = inside or {}
+        self.outside = outside or {}
+        self.leave = set(leave)
+        self.sign_skip = list(sign_skip)
+        self.reach = reach
+
+
+def review_run(name, seed, args, frame_len, weights, shift, **registers):
+    run = Run(name, seed, args.marker_match, frame_len)
+    run.registers = run.configure(frame_len=frame_len, out_shift=shift, **registers)
+    run.registers += [(model.WEIGHT_OVR[p], 0x40 | weight) for p, weight in enumerate(weights)]
+    return run
+
+
+def span(run, first, last):
+    """Broadcast symbols of combined frames first to last - 1 (a frame starts after its marker)."""
+    return first * run.frame_len + 64, last * run.frame_len + 64
+
+
+def last_whole_word(run, p, before):
+    """Broadcast index of the last symbol of path p that completes a word, among those sent before a cycle."""
+    cycles = sorted(cycle for cycle, _ in run.targets[p])
+    count = sum(1 for cycle in cycles if cycle < before)
+    last = cycles[4 * (count // 4) - 1]
+    return next(n for n, (cycle, _) in run.received[p].items() if cycle == last)
+
+
+def frame_phase(run, p, frame):
+    """Rotation of the last marker that path p received clearly, up to the marker of this frame."""
+    for f in range(frame, -1, -1):
+        if f in run.blanked[p]:
+            continue
+        n = f * run.frame_len + 63
+        rotations = [phase for first, phase in run.rotations[p] if first <= n]
+        return rotations[-1] if rotations else 0
+    return 0
+
+
+def unpack_beat(data):
+    symbols = []
+    for lane in range(4):
+        i = data >> (10 * lane) & 0x1F
+        q = data >> (10 * lane + 5) & 0x1F
+        symbols.append((i - 32 if i >= 16 else i, q - 32 if q >= 16 else q))
+    return symbols
+
+
+def weighted_sum(run, review, members, n):
+    """Combined symbol of broadcast position n from the listed paths, or None if one never received it."""
+    total_i = total_q = 0
+    for p in members:
+        if n not in run.received[p]:
+            return None
+        i, q = run.received[p][n][1]
+        for _ in range(frame_phase(run, p, (n - 64) // run.frame_len)):
+            i, q = q, -i
+        total_i += review.weights[p] * i
+        total_q += review.weights[p] * q
+    half = (1 << review.shift) >> 1
+    return tuple(max(-16, min(15, (total + half) >> review.shift)) for total in (total_i, total_q))
+
+
+SETS = [tuple(p for p in range(3) if mask >> p & 1) for mask in range(1, 8)]
+
+
+def matching_sets(run, review, symbols, first):
+    return [members for members in SETS
+            if all(weighted_sum(run, review, members, first + k) == symbols[k] for k in range(4))]
+
+
+def check_review(run, result, review):
+    def fail(message):
+        raise PropertyError(f"run {run.name}: {message}")
+
+    if any(item[0] == "mark" for item in result.expect):
+        fail("a review run has one segment")
+    beats = [(item[2], unpack_beat(item[3])) for item in result.expect]
+    if not beats:
+        fail("no combined beat")
+    per_frame = run.frame_len // 4
+
+    # The first beat starts a combined frame, so it holds the first symbols after a marker
+    if not beats[0][0]:
+        fail("the first beat is not a frame start")
+    head = beats[:per_frame]
+    scores = []
+    for frame in range(len(review.tx.symbols) // run.frame_len):
+        first = frame * run.frame_len + 64
+        scores.append((sum(bool(matching_sets(run, review, symbols, first + 4 * b))
+                           for b, (_, symbols) in enumerate(head)), frame))
+    score, frame = max(scores)
+    if score < len(head):
+        fail(f"no transmitted frame matches the first combined frame (best frame {frame}, "
+             f"{score} of {len(head)} beats)")
+    base = frame * run.frame_len + 64
+
+    # Frame starts exactly one frame apart, and every beat the sum of paths in step
+    status = [[], [], []]
+    for b, (frame_start, symbols) in enumerate(beats):
+        first = base + 4 * b
+        if frame_start != (b % per_frame == 0):
+            fail(f"beat {b} (symbols {first} to {first + 3}) has frame start {int(frame_start)}, "
+                 f"expected one every {per_frame} beats")
+        sets = matching_sets(run, review, symbols, first)
+        if not sets:
+            fail(f"beat {b} (symbols {first} to {first + 3}) is no weighted sum of the paths' symbols "
+                 f"sent at those positions: a path is out of step or a symbol is repeated or lost "
+                 f"(got {symbols})")
+        for p in range(3):
+            inside = [p in members for members in sets]
+            status[p].append(True if all(inside) else False if not any(inside) else None)
+        for k, (i, q) in enumerate(symbols):
+            n = first + k
+            if any(low <= n < high for low, high in review.sign_skip):
+                continue
+            a, bq = review.tx.symbols[n]
+            if (i > 0) - (i < 0) != a or (q > 0) - (q < 0) != bq:
+                fail(f"beat {b}, symbol {n}: combined ({i}, {q}) does not carry the transmitted signs ({a}, {bq})")
+
+    # Where each path contributes
+    for p in range(3):
+        for low, high in review.inside.get(p, ()):
+            for b in range(len(beats)):
+                first = base + 4 * b
+                if low <= first and first + 3 < high and status[p][b] is False:
+                    fail(f"path {p} missing from beat {b} (symbols {first} to {first + 3}), "
+                         f"inside its range {low} to {high}")
+        for low, high in review.outside.get(p, ()):
+            for b in range(len(beats)):
+                first = base + 4 * b
+                if first + 3 >= low and first < high and status[p][b] is True:
+                    fail(f"path {p} contributes to beat {b} (symbols {first} to {first + 3}), "
+                         f"outside its range {low} to {high}")
+
+        # A path joins only at a frame start, and leaves between frame starts only if allowed
+        known = None
+        since = 0
+        for b, level in enumerate(status[p]):
+            if level is None:
+                continue
+            if known is not None and level != known:
+                starts = [k for k in range(since + 1, b + 1) if k % per_frame == 0]
+                if level and not starts:
+                    fail(f"path {p} joins at beat {b}, which is not a frame start")
+                if not level and not starts and p not in review.leave:
+                    fail(f"path {p} leaves at beat {b}, between frame starts")
+            known = level
+            since = b
+
+    last = base + 4 * len(beats) - 1
+    if review.reach is not None and last < review.reach:
+        fail(f"the output stops at symbol {last}, before {review.reach}")
+    return f"{len(beats)} beats from symbol {base} to {last} follow the transmitter"
+
+
+# review runs
+
+NOMINAL_FAST = 2
+
+
+def run_rejoin_silent(args):
+    run = review_run("rejoin_silent", 201, args, 8192, (6, 5, 20), 4, max_skew=440, lock_cfg=0x11, stall_limit=0x40)
+    count = 8192 * 7 + 256
+    tx = Transmitter(run.rng, 8192, count + 3100)
+    start = 40
+    ofdm = Timing(NOMINAL_FAST, start + 3000 * NOMINAL_FAST)
+    until = ofdm.cycle(count - 1) + 1
+    run.stream(0, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start), 5, 0.6, 1, pad=3, until=until)
+    run.stream(1, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start + 9 * NOMINAL_FAST), 5, 0.6, 2, pad=2, until=until)
+
+    # OFDM 3,000 symbols late and silent for 1,000 symbols in frame 3, past the stall limit
+    gap = (3 * 8192 + 2000, 3 * 8192 + 3000)
+    run.stream(2, tx, 0, gap[0], ofdm, 5, 0.6, 3, pad=1)
+    run.stream(2, tx, gap[1], count, ofdm, 5, 0.6, 3)
+    dropped = last_whole_word(run, 2, ofdm.cycle(gap[0])) + 1
+    review = Review(tx, (6, 5, 20), 4,
+                    inside={0: [span(run, 0, 8)], 1: [span(run, 1, 8)],
+                            2: [(span(run, 1, 2)[0], dropped), span(run, 5, 8)]},
+                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1), (dropped, span(run, 5, 5)[0])]},
+                    leave=(2,), reach=count - 8)
+    return run, review
+
+
+def run_rejoin_blanked(args):
+    run = review_run("rejoin_blanked", 202, args, 8192, (6, 5, 20), 4, max_skew=440, lock_cfg=0x11)
+    count = 8192 * 7 + 256
+    tx = Transmitter(run.rng, 8192, count + 3100)
+    start = 40
+    ofdm = Timing(NOMINAL_FAST, start + 3000 * NOMINAL_FAST)
+    until = ofdm.cycle(count - 1) + 1
+    run.stream(0, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start), 5, 0.6, 0, pad=1, until=until)
+    run.stream(1, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start + 9 * NOMINAL_FAST), 5, 0.6, 3, pad=3, until=until)
+
+    # OFDM 3,000 symbols late loses lock on a blanked marker. It is the latest
+    # path, so the frame ends a few cycles after its marker is missed; a
+    # decoder stall over that marker puts the loss of lock clearly ahead of
+    # the combined frame start.
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(3,))
+    run.decoder_stall(ofdm.cycle(3 * 8192 + 63) - 200, 400)
+    review = Review(tx, (6, 5, 20), 4,
+                    inside={0: [span(run, 0, 8)], 1: [span(run, 1, 8)], 2: [span(run, 1, 3), span(run, 5, 8)]},
+                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1), span(run, 3, 5)]},
+                    sign_skip=[(3 * 8192, 3 * 8192 + 64)], reach=count - 8)
+    return run, review
+
+
+def run_phase_slip(args):
+    run = review_run("phase_slip", 203, args, 8192, (40, 4, 4), 4, max_skew=440, lock_cfg=0x11)
+    count = 8192 * 5 + 256
+    tx = Transmitter(run.rng, 8192, count + 3100)
+    start = 40
+
+    # sat0 leads by 3,000 symbols and slips by 90 degrees 500 symbols before frame 2 ends
+    slip = 3 * 8192 + 64 - 500
+    sat0 = Timing(NOMINAL_FAST, start)
+    ofdm = Timing(NOMINAL_FAST, start + 3004 * NOMINAL_FAST)
+    until = ofdm.cycle(count - 1) + 1
+    run.stream(0, tx, 0, slip, sat0, 5, 0.5, 1, pad=2)
+    run.stream(0, tx, slip, len(tx.symbols), sat0, 5, 0.5, 2, until=until)
+    run.stream(1, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start + 3000 * NOMINAL_FAST), 5, 0.6, 0, pad=1, until=until)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 3)
+    review = Review(tx, (40, 4, 4), 4,
+                    inside={0: [span(run, 0, 6)], 1: [span(run, 1, 6)], 2: [span(run, 1, 6)]},
+                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1)]},
+                    sign_skip=[(slip, span(run, 3, 3)[0])], reach=count - 8)
+    return run, review
+
+
+def run_silent_path(args):
+    run = review_run("silent_path", 204, args, 512, (40, 6, 5), 4, max_skew=14, lock_cfg=0x22, stall_limit=0x20)
+    tx = Transmitter(run.rng, 512, 512 * 12)
+    count = len(tx.symbols)
+    start = 20
+
+    # sat0, the earliest path and the anchor, stops mid-frame with two symbols of a word sent
+    stop = 6 * 512 + 250
+    sat0 = Timing(4, start)
+    run.stream(0, tx, 0, stop, sat0, 4, 0.5, 2)
+    run.stream(1, tx, 0, count, Timing(4, start + 21 * 4), 5, 0.6, 1)
+    run.stream(2, tx, 0, count, Timing(4, start + 9 * 4, burst=16), 5, 0.6, 3)
+    dropped = last_whole_word(run, 0, sat0.cycle(stop)) + 1
+    review = Review(tx, (40, 6, 5), 4,
+                    inside={0: [(span(run, 1, 1)[0], dropped)], 1: [span(run, 2, 13)], 2: [span(run, 2, 13)]},
+                    outside={0: [(dropped, count)], 1: [span(run, 1, 2)], 2: [span(run, 1, 2)]},
+                    leave=(0,), reach=count - 8)
+    return run, review
+
+
+def run_overrun_rejoin(args):
+    run = review_run("overrun_rejoin", 205, args, 8192, (4, 40, 4), 4, max_skew=100, lock_cfg=0x11)
+    count = 8192 * 5 + 256
+    tx = Transmitter(run.rng, 8192, count + 3100)
+    start = 40
+    ofdm = Timing(NOMINAL_FAST, start + 250 * NOMINAL_FAST)
+    until = ofdm.cycle(count - 1) + 1
+    run.stream(1, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start), 5, 0.6, 2, pad=1, until=until)
+    run.stream(0, tx, 0, len(tx.symbols), Timing(NOMINAL_FAST, start + 200 * NOMINAL_FAST), 5, 0.6, 0, pad=2, until=until)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(0,))
+
+    # A decoder stall in frame 1 until sat1, the earliest path, overruns
+    # (sat0, 50 words behind, would overrun about 400 cycles later)
+    stall_start = start + (8192 + 2000) * NOMINAL_FAST
+    overrun, path = first_overrun(run, stall_start, 16300)
+    if path != 1:
+        raise model.ModelError(f"path {path} overruns first")
+    run.decoder_stall(stall_start, overrun + 40 - stall_start)
+    review = Review(tx, (4, 40, 4), 4,
+                    inside={0: [span(run, 1, 6)], 1: [span(run, 0, 1), span(run, 3, 6)], 2: [span(run, 2, 6)]},
+                    outside={0: [span(run, 0, 1)], 1: [span(run, 2, 3)], 2: [span(run, 0, 2)]},
+                    leave=(1,), reach=count - 8)
+    return run, review
+
+
+def first_overrun(run, stall_start, length):
+    """Cycle of the first overrun under a decoder stall of the given length, from a replay."""
+    probe = Run(run.name, 0, run.marker_match, run.frame_len)
+    probe.registers, probe.targets = run.registers, run.targets
+    probe.events = [event for event in run.events if event[0] != model.EV_END]
+    probe.decoder_stall(stall_start, length)
+    probe.end(last_target(run) + 20000)
+    result = model.run(probe.case(), skip_unsure_reads=True)
+    return min(result.segments[0].logs[0].overruns)
+
+
+def run_lock_loss_override(args):
+    run = review_run("lock_loss_override", 206, args, 512, (63, 6, 5), 5, max_skew=20, lock_cfg=0x11)
+    tx = Transmitter(run.rng, 512, 512 * 11)
+    count = len(tx.symbols)
+    start = 20
+
+    # sat0 leads with weight override 63 and misses markers 5 and 6
+    run.stream(0, tx, 0, count, Timing(4, start), 5, 0.6, 3, blank=(5, 6))
+    run.stream(1, tx, 0, count, Timing(4, start + 40 * 4), 5, 0.6, 0)
+    run.stream(2, tx, 0, count, Timing(4, start + 60 * 4, burst=16), 5, 0.6, 2)
+    review = Review(tx, (63, 6, 5), 5,
+                    inside={0: [span(run, 0, 5), span(run, 7, 12)], 1: [span(run, 1, 12)], 2: [span(run, 1, 12)]},
+                    outside={0: [span(run, 5, 7)], 1: [span(run, 0, 1)], 2: [span(run, 0, 1)]},
+                    sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
+    return run, review
+
+
+def run_ack_reset(args):
+    run = Run("ack_reset", 207, args.marker_match, 128)
+    run.registers = run.configure(frame_len=128, max_skew=14, lock_cfg=0x22)
+    traffic(run, 20, 6)
+    return run
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
+
+# Directed runs of the second list, outside the sign-off bench
+REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
+               run_lock_loss_override, run_ack_reset]
 
 
 # case files
@@ -551,12 +893,15 @@ def main():
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()
     total = 0
-    for builder in RUNS:
+    for builder in RUNS + REVIEW_RUNS:
         name = builder.__name__[4:]
         if args.only and name not in args.only:
             continue
-        run = builder(args)
+        built = builder(args)
+        run, review = built if isinstance(built, tuple) else (built, None)
         result = finish(run)
+        if review is not None:
+            print(f"{name}: {check_review(run, result, review)}")
         write_case(os.path.join(args.out, name), run, result)
         total += max(cycle for kind, cycle, _ in result.events if kind == model.EV_END)
         print(summary(run, result))
