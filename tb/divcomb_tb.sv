@@ -46,6 +46,7 @@ module divcomb_tb;
   localparam int MASTER_IDLE = 0;
   localparam int MASTER_WAIT_ACK = 1;
   localparam int MASTER_WAIT_DROP = 2;
+  localparam int MASTER_HOLD = 3;
 
   // Handshake limits in clk_reg cycles
   localparam int ACCESS_LIMIT = 64;
@@ -122,6 +123,7 @@ module divcomb_tb;
   int    sweep_steps = 0;
   bit    sweep_core = 1'b0;
   bit    sweep_reg = 1'b0;
+  bit    sweep_held = 1'b0;
   bit    register_checks = 1'b0;
   bit    measure_throughput = 1'b0;
   bit    latency_required = 1'b0;
@@ -208,6 +210,7 @@ module divcomb_tb;
   logic [15:0] queue_expect [QUEUE_DEPTH];
   logic [15:0] queue_alt    [QUEUE_DEPTH];
   int          queue_ticket [QUEUE_DEPTH];
+  bit          queue_hold   [QUEUE_DEPTH];
   int queue_head = 0;
   int queue_tail = 0;
   int tickets_issued = 0;
@@ -217,6 +220,7 @@ module divcomb_tb;
 
   // Register master state
   int   master_state = MASTER_IDLE;
+  bit   hold_release = 1'b0;
   int   current_slot = 0;
   bit   post_reset_access = 1'b0;
   int   access_cycles = 0;
@@ -449,6 +453,7 @@ module divcomb_tb;
         sweep_steps = 8;
       end
       "registers": register_checks = 1'b1;
+      "ack_reset": sweep_held = 1'b1;
       default: ;
     endcase
     if (!$value$plusargs("stall_percent=%d", stall_percent)) begin
@@ -518,10 +523,19 @@ module divcomb_tb;
     queue_expect[slot] = expected;
     queue_alt[slot] = alternate;
     queue_ticket[slot] = tickets_issued;
+    queue_hold[slot] = 1'b0;
     ticket_given_up[tickets_issued % QUEUE_DEPTH] = 1'b0;
     tickets_issued++;
     queue_tail++;
     return tickets_issued - 1;
+  endfunction
+
+  // A write whose request stays high after reg_ack until hold_release is set
+  function automatic int enqueue_held_write(logic [7:0] address, logic [15:0] data);
+    int ticket;
+    ticket = enqueue_access(1'b1, address, data, CHECK_NONE, 16'h0, 16'h0);
+    queue_hold[(queue_tail - 1) % QUEUE_DEPTH] = 1'b1;
+    return ticket;
   endfunction
 
   function automatic void check_read(int slot, logic [15:0] value);
@@ -572,7 +586,7 @@ module divcomb_tb;
         ticket_given_up[queue_ticket[current_slot] % QUEUE_DEPTH] = 1'b1;
         tickets_done++;
         accesses_given_up++;
-      end else if (master_state == MASTER_WAIT_DROP) begin
+      end else if (master_state == MASTER_WAIT_DROP || master_state == MASTER_HOLD) begin
         tickets_done++;
         accesses_done++;
       end
@@ -587,9 +601,13 @@ module divcomb_tb;
             if (!queue_write[current_slot] && judging) begin
               check_read(current_slot, reg_rdata);
             end
-            reg_req <= 1'b0;
-            master_state = MASTER_WAIT_DROP;
-            drop_cycles = 0;
+            if (queue_hold[current_slot]) begin
+              master_state = MASTER_HOLD;
+            end else begin
+              reg_req <= 1'b0;
+              master_state = MASTER_WAIT_DROP;
+              drop_cycles = 0;
+            end
           end else begin
             if (rst_core_n) begin
               access_cycles++;
@@ -598,6 +616,13 @@ module divcomb_tb;
               fail($sformatf("no reg_ack %0d clk_reg cycles after the request to 0x%02h",
                              ACCESS_LIMIT, queue_addr[current_slot]));
             end
+          end
+        end
+        MASTER_HOLD: begin
+          if (hold_release) begin
+            reg_req <= 1'b0;
+            master_state = MASTER_WAIT_DROP;
+            drop_cycles = 0;
           end
         end
         MASTER_WAIT_DROP: begin
@@ -1139,6 +1164,87 @@ module divcomb_tb;
     $display("reset sweep: %0d resets across the handshake phases", iteration);
   endtask
 
+  // A short core reset while a write of CTRL keeps its request high, at each
+  // clk_core offset from the request's rise (the write still in flight) and
+  // from reg_ack's rise (the write done). The request stays high through the
+  // reset and falls eight clk_reg cycles after the access is acknowledged.
+  // A write acknowledged before the reset must leave CTRL at its reset value,
+  // and one not yet acknowledged is performed after the reset.
+  task automatic held_reset(bit after_ack, int offset, ref int repeated, ref int redone);
+    int ticket;
+    bit acknowledged;
+    logic [15:0] expected;
+    logic [15:0] value;
+    bit given_up;
+
+    wait_register_port_idle();
+    @(posedge clk_reg);
+    #1.0;
+    hold_release = 1'b0;
+    ticket = enqueue_held_write(ADDR_CTRL, 16'h0006);
+    if (after_ack) begin
+      wait (reg_ack === 1'b1);
+    end else begin
+      wait (reg_req === 1'b1);
+    end
+    repeat (offset) @(posedge clk_core);
+    @(negedge clk_core);
+    acknowledged = reg_ack === 1'b1;
+    if (after_ack && !acknowledged) begin
+      fail("reg_ack fell while the request was held high");
+    end
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    if (reg_req !== 1'b1) begin
+      fail("the held request fell before the core reset ended");
+    end
+    while (master_state != MASTER_HOLD && !finished) begin
+      @(posedge clk_reg);
+      #0.1;
+    end
+    repeat (8) @(posedge clk_reg);
+    #1.0;
+    hold_release = 1'b1;
+    while (tickets_done <= ticket && !finished) begin
+      @(posedge clk_reg);
+      #0.1;
+    end
+    hold_release = 1'b0;
+
+    expected = acknowledged ? reset_value(ADDR_CTRL) : 16'h0006;
+    register_access(1'b0, ADDR_CTRL, 16'h0, CHECK_NONE, 16'h0, 16'h0, value, given_up);
+    if (value !== expected) begin
+      fail($sformatf("CTRL reads 0x%04h after a core reset %0d clk_core cycles after %s, expected 0x%04h",
+                     value, offset, after_ack ? "reg_ack rose" : "the request rose", expected));
+    end
+    if (acknowledged && value === 16'h0006) repeated++;
+    if (!acknowledged && value === 16'h0006) redone++;
+    if (value !== reset_value(ADDR_CTRL)) begin
+      write_register(ADDR_CTRL, reset_value(ADDR_CTRL));
+    end
+  endtask
+
+  task automatic sweep_held_resets();
+    int repeated;
+    int redone;
+    int points;
+    repeated = 0;
+    redone = 0;
+    points = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      held_reset(1'b0, offset, repeated, redone);
+      points++;
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      held_reset(1'b1, offset, repeated, redone);
+      points++;
+    end
+    $display("held request sweep: %0d core resets, %0d writes performed after the reset, %0d acknowledged writes repeated",
+             points, redone, repeated);
+  endtask
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -1224,6 +1330,9 @@ module divcomb_tb;
     end
     if (sweep_steps > 0) begin
       sweep_resets();
+    end
+    if (sweep_held) begin
+      sweep_held_resets();
     end
     wait_register_port_idle();
     repeat (4) @(posedge clk_core);
