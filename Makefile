@@ -43,7 +43,7 @@ export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB
        SDC_HELPER_DIR DONT_USE
 
 .PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan equivalence \
-        early picture picture-routed clock-report signoff-slack signoff bench cases ci \
+        early picture picture-routed clock-report signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
 all: gds
@@ -193,6 +193,28 @@ bench:
 	    echo "bench: $$name failed"; tail -5 build/tb/$$name.log; exit 1; \
 	  fi; \
 	done
+	$(MAKE) review-bench
+
+# Directed runs of the design's second reading, outside the sign-off bench.
+# Every run goes even when one before it fails, and a run that hangs fails.
+REVIEW_RUNS := rejoin_silent rejoin_blanked phase_slip silent_path overrun_rejoin lock_loss_override ack_reset
+REVIEW_TIMEOUT := 120
+
+review-bench:
+	mkdir -p build/tb
+	failed=0; total=0; \
+	for name in $(REVIEW_RUNS); do \
+	  start=$$(date +%s%N); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,tb/bench.f,divcomb_tb,build/tb/review_$$name.log,+test=$$name +period_ns=9.615) || true; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + took)); \
+	  if [ "$$(grep -v '^- ' build/tb/review_$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "review-bench: $$name passed ($$took ms)"; \
+	  else \
+	    echo "review-bench: $$name failed ($$took ms)"; tail -5 build/tb/review_$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "review-bench: $$failed failed, $$total ms in all"; \
+	[ $$failed -eq 0 ]
 
 cases:
 	python3 model/test_model.py
@@ -209,6 +231,7 @@ ci: ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) signoff-ci
+	$(MAKE) review-bench
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
