@@ -775,8 +775,8 @@ def run_silent_path(args):
     return run, review
 
 
-def run_overrun_rejoin(args):
-    run = review_run("overrun_rejoin", 205, args, 8192, (4, 40, 4), 4, max_skew=100, lock_cfg=0x11)
+def run_overrun_rejoin(args, name="overrun_rejoin", seed=205, backlog_stall=0):
+    run = review_run(name, seed, args, 8192, (4, 40, 4), 4, max_skew=100, lock_cfg=0x11)
     count = 8192 * 5 + 256
     tx = Transmitter(run.rng, 8192, count + 3100)
     start = 40
@@ -793,11 +793,20 @@ def run_overrun_rejoin(args):
     if path != 1:
         raise model.ModelError(f"path {path} overruns first")
     run.decoder_stall(stall_start, overrun + 40 - stall_start)
+
+    # A second stall just before the reads reach frame 3, where sat1 rejoins
+    if backlog_stall:
+        run.decoder_stall(start + (200 + 3 * 8192 + 63) * NOMINAL_FAST - 200, backlog_stall)
     review = Review(tx, (4, 40, 4), 4,
                     inside={0: [span(run, 1, 6)], 1: [span(run, 0, 1), span(run, 3, 6)], 2: [span(run, 2, 6)]},
                     outside={0: [span(run, 0, 1)], 1: [span(run, 2, 3)], 2: [span(run, 0, 2)]},
                     leave=(1,), reach=count - 8)
     return run, review
+
+
+def run_rejoin_backlog(args):
+    # sat1 rejoins with 2,032 unread words, the most for which the model has one outcome
+    return run_overrun_rejoin(args, "rejoin_backlog", 205, 16030)
 
 
 def first_overrun(run, stall_start, length):
@@ -840,7 +849,7 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
-               run_lock_loss_override, run_ack_reset]
+               run_rejoin_backlog, run_lock_loss_override, run_ack_reset]
 
 
 # case files
