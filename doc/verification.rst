@@ -183,6 +183,79 @@ Run                Purpose
                    the status registers are nonzero.
 =================  ============================================================
 
+Directed runs outside the sign-off bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second list of runs covers joins, drops and resets that need long frames
+or long stalls. ``make review-bench`` runs them, and ``make bench`` and
+``make ci`` call it. They use the same testbench and case files, each
+finishes within about a second in the simulator (about 6 seconds for the
+list), and a run that passes two minutes fails. The paths run at one symbol
+per 2 or 4 cycles to keep the runs short, and every weight is set by its
+override, so the combined values do not depend on the estimator.
+
+======================  ============================================================
+Run                     Purpose
+======================  ============================================================
+``rejoin_silent``       ``FRAME_LEN`` 8192, OFDM 3,000 symbols behind sat0 and sat1
+                        (``MAX_SKEW`` 440). OFDM joins at the second combined
+                        frame, stops for 1,000 symbols past the stall limit, is
+                        dropped at once, locks again and joins at a later combined
+                        frame start, and the output holds until its data arrive.
+``rejoin_blanked``      As ``rejoin_silent``, but OFDM loses lock on a blanked
+                        marker and is dropped at the next combined frame start. A
+                        decoder stall over that marker puts the loss of lock well
+                        ahead of the frame start.
+``phase_slip``          ``FRAME_LEN`` 8192, sat0 leads by 3,000 symbols with weight
+                        override 40 and slips by 90 degrees 500 symbols before its
+                        frame ends. Only the symbols between the slip and the next
+                        marker may lose their signs.
+``silent_path``         sat0 (override 40) stops mid-frame with half a word sent.
+                        It is dropped at its stall limit, the output resumes, and
+                        no later beat carries sat0.
+``overrun_rejoin``      ``FRAME_LEN`` 8192, sat1 earliest with override 40. A
+                        decoder stall overruns sat1, which keeps its lock, stays
+                        out of the next combined frame and rejoins the one after.
+``rejoin_backlog``      As ``overrun_rejoin`` with a second stall, so that sat1
+                        rejoins with 2,032 unread words, the most for which the
+                        model has one outcome.
+``lock_loss_override``  sat0 leads with override 63 and misses two markers. It is
+                        zero from the next combined frame start, although its
+                        override is set, and returns with its override after it
+                        locks again.
+``ack_reset``           A short case, then the held-request sweep described below.
+======================  ============================================================
+
+The model follows the same rules as the RTL, so it could repeat a fault in
+them. For every run of this list except ``ack_reset``, the generator
+therefore also holds the model's beats against the transmitted symbols and
+stops with an error when one of these fails:
+
+* The first beat starts a combined frame, and frame starts come exactly
+  ``FRAME_LEN / 4`` beats apart. The first frame fixes which transmitted
+  frame the stream starts at, and beat k then carries the symbols sent four
+  times k later, so no symbol can appear twice or be lost.
+* Every beat is the rounded, weighted sum of some set of paths, each taken at
+  the same transmitted position and de-rotated by the phase of the marker
+  that opened its frame.
+* A path enters that set only at a frame start, and leaves between frame
+  starts only where the run allows (a stall or an overrun). Each run also
+  names the frames in which a path must be in or out of the set.
+* The signs of every combined I and Q equal those of the transmitted symbol,
+  outside the windows that the run names (a phase slip, or markers blanked
+  on the dominant path).
+* The stream reaches the last symbols that every path sent.
+
+The ``ack_reset`` run writes ``CTRL`` = 6 and keeps ``reg_req`` high after
+``reg_ack`` rises. A core reset of four cycles starts at each ``clk_core``
+offset from 0 to 27 after the request rises, and from 0 to 23 after
+``reg_ack`` rises. The request stays high through the reset and falls eight
+``clk_reg`` cycles after the access is acknowledged. ``CTRL`` is then read
+back. A write acknowledged before the reset asserted must read 0x0007, and
+one not yet acknowledged must have been performed after the reset and read
+0x0006. The handshake checks below apply throughout, so ``reg_ack`` must
+also stay high over the reset while the request is held.
+
 Testbench checks
 ----------------
 
