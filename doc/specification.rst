@@ -195,8 +195,12 @@ way.
 combined frame. Its locked stamps are paired with those of the anchor, the
 aligned path with the lowest index. Two stamps pair when they arrive within
 ``W = 16 * MAX_SKEW`` cycles of each other, in either order. The pairing
-records the offset ``S_q - S_anchor`` (modulo 131072). At the next combined
-frame start, q becomes aligned with ``rd_q = rd_anchor + offset``. Because
+records the offset ``S_q - S_anchor`` (modulo 131072), and q's read address
+becomes ``rd_q = rd_anchor + offset`` two cycles after the later of the two
+stamps. From then on ``rd_q`` advances with every beat like all read
+addresses, and at the next combined frame start q becomes aligned with it.
+The anchor of the pairing therefore decides ``rd_q``, even when a path with
+a lower index joins at the same frame start and becomes the anchor. Because
 both stamps are frame starts of their own paths and every path's frames are
 FL long, this points q at the frame that matches the combined frame. Pairing
 is unambiguous only while the differential delay between paths stays below W

@@ -466,8 +466,6 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
         for q, (when, a, offset) in sorted(pairings.items()):
             if q in aligned or not locked[q] or not enabled(q, cycle):
                 continue
-            if aligned and a != anchor():
-                raise ModelError(f"anchor changed between the pairing and the join of path {q}")
             if paths[q].words_written(cycle) - (read[a] + offset) // 4 >= OVERRUN_WORDS:
                 log.refusals.append((cycle, q))
                 continue
