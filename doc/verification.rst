@@ -208,37 +208,47 @@ list), and a run that passes two minutes fails. The paths run at one symbol
 per 2 or 4 cycles to keep the runs short, and every weight is set by its
 override, so the combined values do not depend on the estimator.
 
-======================  ============================================================
-Run                     Purpose
-======================  ============================================================
-``rejoin_silent``       ``FRAME_LEN`` 8192, OFDM 3,000 symbols behind sat0 and sat1
-                        (``MAX_SKEW`` 440). OFDM joins at the second combined
-                        frame, stops for 1,000 symbols past the stall limit, is
-                        dropped at once, locks again and joins at a later combined
-                        frame start, and the output holds until its data arrive.
-``rejoin_blanked``      As ``rejoin_silent``, but OFDM loses lock on a blanked
-                        marker and is dropped at the next combined frame start. A
-                        decoder stall over that marker puts the loss of lock well
-                        ahead of the frame start.
-``phase_slip``          ``FRAME_LEN`` 8192, sat0 leads by 3,000 symbols with weight
-                        override 40 and slips by 90 degrees 500 symbols before its
-                        frame ends. Only the symbols between the slip and the next
-                        marker may lose their signs.
-``silent_path``         sat0 (override 40) stops mid-frame with half a word sent.
-                        It is dropped at its stall limit, the output resumes, and
-                        no later beat carries sat0.
-``overrun_rejoin``      ``FRAME_LEN`` 8192, sat1 earliest with override 40. A
-                        decoder stall overruns sat1, which keeps its lock, stays
-                        out of the next combined frame and rejoins the one after.
-``rejoin_backlog``      As ``overrun_rejoin`` with a second stall, so that sat1
-                        rejoins with 2,032 unread words, the most for which the
-                        model has one outcome.
-``lock_loss_override``  sat0 leads with override 63 and misses two markers. It is
-                        zero from the next combined frame start, although its
-                        override is set, and returns with its override after it
-                        locks again.
-``ack_reset``           A short case, then the held-request sweep described below.
-======================  ============================================================
+=========================  ============================================================
+Run                        Purpose
+=========================  ============================================================
+``rejoin_silent``          ``FRAME_LEN`` 8192, OFDM 3,000 symbols behind sat0 and sat1
+                           (``MAX_SKEW`` 440). OFDM joins at the second combined
+                           frame, stops for 1,000 symbols past the stall limit, is
+                           dropped at once, locks again and joins at a later combined
+                           frame start, and the output holds until its data arrive.
+``rejoin_blanked``         As ``rejoin_silent``, but OFDM loses lock on a blanked
+                           marker and is dropped at the next combined frame start. A
+                           decoder stall over that marker puts the loss of lock well
+                           ahead of the frame start.
+``phase_slip``             ``FRAME_LEN`` 8192, sat0 leads by 3,000 symbols with weight
+                           override 40 and slips by 90 degrees 500 symbols before its
+                           frame ends. Only the symbols between the slip and the next
+                           marker may lose their signs.
+``silent_path``            sat0 (override 40) stops mid-frame with half a word sent.
+                           It is dropped at its stall limit, the output resumes, and
+                           no later beat carries sat0.
+``overrun_rejoin``         ``FRAME_LEN`` 8192, sat1 earliest with override 40. A
+                           decoder stall overruns sat1, which keeps its lock, stays
+                           out of the next combined frame and rejoins the one after.
+``rejoin_backlog``         As ``overrun_rejoin`` with a second stall, so that sat1
+                           rejoins with 2,032 unread words, the most for which the
+                           model has one outcome.
+``rejoin_beyond_buffer``   ``FRAME_LEN`` 10240, longer than the buffer, with sat1
+                           (override 40) 4,000 symbols ahead of sat0 and OFDM
+                           (``MAX_SKEW`` 560). A long decoder stall overruns sat1,
+                           which keeps its lock and pairs again while the reads are
+                           still in the frame before. At the next combined frame
+                           start sat1 has 2,092 unread words and its weight is still
+                           held, but its join is refused. It joins one frame later
+                           with 1,013. The generator checks the refusal and the join.
+``rejoin_at_threshold``    As ``rejoin_beyond_buffer`` with a shorter stall, so that
+                           sat1 is refused with exactly 2,040 unread words.
+``lock_loss_override``     sat0 leads with override 63 and misses two markers. It is
+                           zero from the next combined frame start, although its
+                           override is set, and returns with its override after it
+                           locks again.
+``ack_reset``              A short case, then the held-request sweep described below.
+=========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in
 them. For every run of this list except ``ack_reset``, the generator

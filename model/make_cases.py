@@ -868,6 +868,69 @@ def run_rejoin_backlog(args):
     return run_overrun_rejoin(args, "rejoin_backlog", 205, 16030)
 
 
+def run_rejoin_beyond_buffer(args, name="rejoin_beyond_buffer", lead=11960, refused_words=None):
+    frame = 10240
+    lag = 4000
+    run = review_run(name, 208, args, frame, (4, 40, 4), 4, max_skew=560, lock_cfg=0x11)
+    count = 3 * frame + 64 + 1500
+    tx = Transmitter(run.rng, frame, count + lag + 100)
+    start = 40
+    sat1 = Timing(NOMINAL_FAST, start)
+    sat0 = Timing(NOMINAL_FAST, start + lag * NOMINAL_FAST)
+    ofdm = Timing(NOMINAL_FAST, start + (lag + 50) * NOMINAL_FAST)
+    until = ofdm.cycle(count - 1) + 1
+    run.stream(1, tx, 0, len(tx.symbols), sat1, 5, 0.6, 2, pad=1, until=until)
+    run.stream(0, tx, 0, len(tx.symbols), sat0, 5, 0.6, 0, pad=2, until=until)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, pad=3)
+
+    # A decoder stall holds the reads 4,300 symbols before frame 2. sat1,
+    # 4,000 symbols ahead of sat0, overruns shortly before sat0's marker of
+    # frame 2, so the two pair again with the reads still in frame 1. The
+    # stall lasts until sat1's writes lie `lead` symbols ahead of the reads
+    # (sat0's backlog about 1,980 words at 11,960), so at the frame start
+    # sat1's new read address is more than the buffer behind its writes.
+    held = 2 * frame + 64 - 4300
+    stall_start = ofdm.cycle(held)
+    overrun, path = first_overrun(run, stall_start, 40000)
+    if path != 1:
+        raise model.ModelError(f"path {path} overruns first")
+    stall_end = sat1.cycle(held + lead)
+    run.decoder_stall(stall_start, stall_end - stall_start)
+    review = Review(tx, (4, 40, 4), 4,
+                    inside={0: [span(run, 1, 4)], 1: [span(run, 0, 1), span(run, 3, 4)], 2: [span(run, 1, 4)]},
+                    outside={0: [span(run, 0, 1)], 1: [span(run, 2, 3)], 2: [span(run, 0, 1)]},
+                    leave=(1,), reach=count - 8)
+    check_refused_join(run, overrun, refused_words)
+    return run, review
+
+
+def run_rejoin_at_threshold(args):
+    # sat1 is refused with exactly 2,040 unread words. The 2,040th is written
+    # three cycles before the frame start and the next five cycles after it,
+    # so the count holds if the frame start moves by up to three cycles.
+    return run_rejoin_beyond_buffer(args, "rejoin_at_threshold", 11750, 2040)
+
+
+def check_refused_join(run, overrun, refused_words=None):
+    """Fails unless sat1 is refused at the first frame start after its overrun and joins at a later one."""
+    result = finish(run)
+    log = result.segments[0].logs[0]
+    sat1 = result.segments[0].paths[1]
+    refused = [cycle for cycle, p in log.refusals if p == 1 and cycle > overrun]
+    joined = [(cycle, position) for cycle, p, position in log.joins if p == 1 and cycle > overrun]
+    if not refused:
+        raise model.ModelError("no join of sat1 is refused after its overrun")
+    if not joined or joined[0][0] < refused[0]:
+        raise model.ModelError("sat1 does not join after the refused join")
+    stamp = max(stamp for cycle, stamp in sat1.front.locked_stamps if cycle < refused[0])
+    refused_unread = sat1.words_written(refused[0]) - stamp // 4
+    joined_unread = sat1.words_written(joined[0][0]) - joined[0][1] // 4
+    if refused_words is not None and refused_unread != refused_words:
+        raise model.ModelError(f"sat1 is refused with {refused_unread} unread words, not {refused_words}")
+    print(f"{run.name}: sat1 overruns at cycle {overrun}, is refused at cycle {refused[0]} with "
+          f"{refused_unread} unread words and joins at cycle {joined[0][0]} with {joined_unread}")
+
+
 def first_overrun(run, stall_start, length):
     """Cycle of the first overrun under a decoder stall of the given length, from a replay."""
     probe = Run(run.name, 0, run.marker_match, run.frame_len)
@@ -908,7 +971,8 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
-               run_rejoin_backlog, run_lock_loss_override, run_ack_reset]
+               run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
+               run_lock_loss_override, run_ack_reset]
 
 
 # case files
