@@ -200,7 +200,8 @@ becomes ``rd_q = rd_anchor + offset`` two cycles after the later of the two
 stamps. From then on ``rd_q`` advances with every beat like all read
 addresses, and at the next combined frame start q becomes aligned with it.
 The anchor of the pairing therefore decides ``rd_q``, even when a path with
-a lower index joins at the same frame start and becomes the anchor. Because
+a lower index joins at the same frame start and becomes the anchor. A later
+pair of stamps replaces the pairing, and a loss of lock of q discards it. Because
 both stamps are frame starts of their own paths and every path's frames are
 FL long, this points q at the frame that matches the combined frame. Pairing
 is unambiguous only while the differential delay between paths stays below W

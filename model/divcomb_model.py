@@ -463,17 +463,20 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
             if not enabled(p, cycle) or not locked[p] or lost_since[p]:
                 aligned.discard(p)
                 log.drops.append((cycle, p, "frame start"))
+        kept = {}
         for q, (when, a, offset) in sorted(pairings.items()):
             if q in aligned or not locked[q] or not enabled(q, cycle):
                 continue
             if paths[q].words_written(cycle) - (read[a] + offset) // 4 >= OVERRUN_WORDS:
                 log.refusals.append((cycle, q))
+                kept[q] = pairings[q]
                 continue
             aligned.add(q)
             read[q] = read[a] + offset
             note_read(cycle, q)
             log.joins.append((cycle, q, read[q]))
         pairings.clear()
+        pairings.update(kept)
         for p in range(3):
             lost_since[p] = False
         note_aligned(cycle)
@@ -560,6 +563,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                     lost_since[p] = True
                     if (p in aligned or p in pairings) and item[3] != "stall":
                         sensitive.append((cycle, "lock loss", p))
+                    pairings.pop(p, None)
             elif kind == "stall":
                 drop_at_once(p, cycle, "stall")
             elif kind == "unsure stall" and p in aligned:
