@@ -233,3 +233,100 @@ the document Timing constraints.
      - Minor
      - The limits tie the longest input gap to ``STALL_LIMIT``.
      - ``workload`` (bursts within the limit).
+
+Findings of the second reading
+------------------------------
+
+A second reading of the plan and the requirements, after layout, raised
+six cases. Each was turned into a directed run or a change of an existing
+run and run on the design as it stood. Five held for the specification as
+already written, and one (S4) failed and was fixed in the RTL. A seventh
+fault (S7) was found while the runs for S5 were built. The directed runs
+also hold the model's beats against the transmitted symbols, so that a
+fault shared by the model and the RTL would still show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - sat0 and sat1 stream, and OFDM, 3,000 symbols later, locks again
+       after a blockage. Starting each path at its own stamp would send
+       3,000 symbols twice under a second frame start, and starting OFDM
+       alone would combine it out of step.
+     - Serious
+     - None needed. A pairing sets OFDM's read address from the anchor's
+       and the stamp offset, so at the join the reads wait for OFDM's data
+       and the satellites' symbols buffer meanwhile. Nothing is repeated.
+     - ``rejoin_silent`` (OFDM silent past its stall limit) and
+       ``rejoin_blanked`` (OFDM misses a marker), both at ``FRAME_LEN``
+       8192. Both pass.
+   * - S2
+     - sat0 leads by 3,000 symbols and slips by 90 degrees 500 symbols
+       before its frame ends. A phase applied as soon as the next marker
+       is seen would turn the 2,500 buffered symbols before the slip.
+     - Serious
+     - None needed. The phase travels with the weight and its stamp and is
+       loaded at the combined frame start, after the buffer read.
+     - ``phase_slip``: only the symbols between the slip and the marker
+       lose their signs. Passes.
+   * - S3
+     - sat0 (weight 40) stops mid-frame. Keeping it in the lockstep reads
+       would stop the output, and dropping it with its last word held
+       would add that word at full weight for the rest of the frame.
+     - Serious
+     - None needed. A stall drops the path at once (D1), and a path that is
+       not aligned contributes zeros to every later beat. A path that loses
+       lock through missed markers is read until the next combined frame
+       start, as the specification states.
+     - ``silent_path``: sat0 is in every beat up to its last whole word
+       and in none after. Passes.
+   * - S4
+     - OFDM, the latest path, bursts its marker and the next frame's first
+       word at one symbol per cycle. The frame start waited for the
+       weight, whose division began at the boundary, and the first beat
+       left about 33 cycles after its data were ready, against 8.
+     - Serious
+     - The quality window ends 64 symbols before the closing marker, so
+       the division ends while the marker arrives and every weight leaves
+       with its boundary. The pending-stamp compare went away.
+     - ``latency``: eight bursting frame boundaries, six of them latency
+       samples, all at 7 cycles. The RTL before the fix gave 33 and failed
+       the run.
+   * - S5
+     - sat1 overruns but keeps lock, or sat0 with an override of 63 loses
+       lock. A weight load of all three paths at the next frame start would
+       give each its weight again before it is aligned.
+     - Serious
+     - None needed. Only a path that is aligned after steps 1 and 2 gets
+       its weight or override, any other gets 0, and a path that is not
+       aligned contributes zeros.
+     - ``overrun_rejoin``, ``rejoin_backlog`` and ``lock_loss_override``.
+       All pass.
+   * - S6
+     - A write of ``CTRL`` is acknowledged while ``reg_req`` stays high, and
+       a short core reset follows. A request level still high after the
+       reset would make the core perform the write again.
+     - Minor
+     - None needed. The request level falls in the cycle that raises
+       ``reg_ack`` (D7), and a new request needs ``reg_ack`` and the done
+       level low.
+     - ``ack_reset``: 52 core resets from the request to 23 cycles after
+       ``reg_ack``. No acknowledged write is repeated. Passes.
+   * - S7
+     - With ``FRAME_LEN`` 10240, sat1 overruns in a long decoder stall,
+       pairs again and joins with 2,054 unread words. Its read address lies
+       beyond the buffer, its weight still matches, and five beats carried
+       overwritten words at weight 40 until its next write overran again.
+     - Serious
+     - A paired path joins only with fewer than 2040 unread words, and
+       otherwise waits for a later combined frame start.
+     - ``rejoin_beyond_buffer`` (join refused at 2,092 unread words) and
+       ``rejoin_at_threshold`` (refused at exactly 2,040), both joining a
+       frame later with 1,013. Both pass, and both failed on the RTL before
+       the fix (7 and 10 beats of overwritten words).
