@@ -249,7 +249,9 @@ signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-sim GATE_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) xprop-sim GATE_NETLIST=$(B)/final.v || status=1; \
+	$(MAKE) review-bench || status=1; \
 	$(MAKE) b1-signoff || status=1; \
+	$(MAKE) b1-bench || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -354,11 +356,12 @@ $(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
 
 b1-src: $(B1)/src.ok
 
-# Testbench runs of B1's design description on the patched copy, each judged by its last line
+# Testbench runs of B1's design description and the directed runs on the patched copy, each judged by its last line
 b1-bench: $(B1)/src.ok
 	sed -E 's#^(rtl|tb)/#$(B1)/src/\1/#' $(B1)/src/tb/bench.f > $(B1)/bench.f
 	python3 -c 'import json; d = json.load(open("$(B1_DESIGN)")); \
 	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(B1)/bench_runs.txt
+	for name in $(REVIEW_RUNS); do echo "+test=$$name +cases=$(B1)/src/tests/cases/ +period_ns=9.615"; done >> $(B1)/bench_runs.txt
 	passed=0; total=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \

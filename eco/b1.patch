@@ -1,7 +1,7 @@
 Revision B1 against the A0 sources: the path enable flop takes enable AND lock, sticky overrun flags in STATUS[11:9]
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-20 04:11:17.000000000 +0000
++++ b/doc/interface.rst	2026-12-20 04:14:24.000000000 +0000
 @@ -79,6 +79,11 @@
  the requests. In ``STATUS`` a hardware set wins over a write of 1 in the
  same ``clk_core`` cycle.
@@ -39,9 +39,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
  the next beat that is rounded. Weight overrides are loaded at the next
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst
-+++ b/doc/specification.rst
-@@ -220,7 +220,9 @@
+--- a/doc/specification.rst	2026-12-20 04:11:17.000000000 +0000
++++ b/doc/specification.rst	2026-12-20 04:14:24.000000000 +0000
+@@ -239,7 +239,9 @@
  frame start, and contributes zeros from the next issued beat. Otherwise a
  stopped input would hold the output for good. A path that loses lock through
  missed markers keeps delivering symbols and is dropped at the next combined
@@ -52,10 +52,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  When the aligned set becomes empty the stream stops, pending pairings are
  discarded, and the next start begins a new combined frame.
-@@ -249,8 +251,8 @@
- drops the path from the aligned set. The write itself holds the beat in its
+@@ -269,8 +271,8 @@
  cycle, and the eight spare words keep the words of the next beats intact, so
- the cycle of delay does no harm. The path can join again at a later frame.
+ the cycle of delay does no harm. The path can join again at a later frame,
+ once its backlog has fallen below the overrun threshold (step 2).
 -The registered pulse is also the tap for the later revision's sticky
 -overrun flag.
 +The registered pulse also sets the path's sticky overrun flag in the status
@@ -63,7 +63,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  **Underrun.** Reads wait for data, so a read never passes its own write
  pointer. A path whose input stops holds the output until its stall limit
-@@ -269,9 +271,16 @@
+@@ -289,9 +291,16 @@
      out   = min(15, max(-16, r))                        (5-bit signed)
  
  Every weight bit is ANDed with a per-path enable flop beside the weight
@@ -84,18 +84,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  at ``OUT_SHIFT`` = 10, which fits 12 bits.
  
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst
-+++ b/doc/verification.rst
+--- a/doc/verification.rst	2026-12-20 04:11:17.000000000 +0000
++++ b/doc/verification.rst	2026-12-20 04:14:24.000000000 +0000
 @@ -27,7 +27,7 @@
  directly).
  
  The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
--value of the RTL. The twelve runs take about 487,000 ``clk_core`` cycles
-+value of the RTL. The twelve runs take about 493,000 ``clk_core`` cycles
+-value of the RTL. The twelve runs take about 503,000 ``clk_core`` cycles
++value of the RTL. The twelve runs take about 510,000 ``clk_core`` cycles
  together and the largest case is about 640 kB.
  
  What the model covers
-@@ -60,7 +60,8 @@
+@@ -58,7 +58,8 @@
  places every access within a 72-cycle span and leaves the handshake itself
  to the testbench's own checks (for example, ``reg_ack`` never rising during
  a core reset). It also does not cover SRAM contents that were never written,
@@ -105,7 +105,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``ready`` rises 3 cycles after ``rst_core_n`` is released, and so gives no
  latency samples after a core reset. Cycle-exact issue times are predicted
  but only checked through the latency samples.
-@@ -68,7 +69,8 @@
+@@ -66,7 +67,8 @@
  Case files
  ----------
  
@@ -115,7 +115,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Lines are hexadecimal words, the first line of each file is a ``//``
  comment, and a word of all ones ends a list.
  
-@@ -82,6 +84,7 @@
+@@ -80,6 +82,7 @@
  ``ofdm.hex``
  ``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
                         (all ones where the beat is not a latency sample),
@@ -123,7 +123,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
                         [40] frame start, [39:0] data
  ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
                         cycle, [23:0] argument (kinds below)
-@@ -175,9 +178,14 @@
+@@ -176,9 +179,14 @@
                     phase with a noise-free marker whose peak metric equals
                     ``CORR_THRESH`` (all paths lock) and is one below it (none
                     locks), so a metric that is off by any amount changes the
@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -199,6 +207,8 @@
+@@ -296,6 +304,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
@@ -149,18 +149,18 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
    able to issue for 9 cycles or more.
  
 diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
---- a/model/divcomb_model.py
-+++ b/model/divcomb_model.py
-@@ -21,6 +21,8 @@
+--- a/model/divcomb_model.py	2026-12-20 04:11:17.000000000 +0000
++++ b/model/divcomb_model.py	2026-12-20 04:14:24.000000000 +0000
+@@ -20,6 +20,8 @@
+ CREDITS = 12
  HUNT, VERIFY, LOCK = "HUNT", "VERIFY", "LOCK"
- LATENCY_FAST = 7
- LATENCY_SLOW = 70
+ WEIGHT_LATENCY = 7
 +# the enable flop of a beat issued in cycle i samples the lock level of cycle i + LOCK_SAMPLE
 +LOCK_SAMPLE = 2
  
  # event kinds
  EV_WRITE = 0x01
-@@ -333,6 +335,7 @@
+@@ -338,6 +340,7 @@
      data: int
      sample: bool
      leave: int = 0
@@ -168,13 +168,13 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  @dataclass
-@@ -523,13 +526,13 @@
+@@ -529,13 +532,13 @@
          earliest = max(earliest, state["last_issue"] + 1)
          for p in aligned:
              check_read(paths[p], read[p], cycle, p)
 -        data = beat_data(paths, aligned, read, weights, phases, registers, cycle)
 +        data, unlocked = beat_data(paths, aligned, read, weights, phases, registers, cycle)
-         sample = (sample_allowed and not frame_start and earliest == cycle
+         sample = (sample_allowed and earliest == cycle
                    and earliest - state["last_issue"] >= 9
                    and state["leave_edge"] <= earliest
                    and not any(earliest in paths[p].write_cycles for p in aligned)
@@ -184,7 +184,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          taken = first_ready(max(cycle + 7, state["leave_edge"]))
          beat.leave = taken + 1
          state["leave_edge"] = taken + 1
-@@ -670,10 +673,16 @@
+@@ -674,10 +677,16 @@
          raise ModelError(f"path {p} reads an overwritten word at cycle {cycle}")
  
  
@@ -201,7 +201,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
      results = set()
      for bits in enables:
          for shift in shifts:
-@@ -685,12 +694,12 @@
+@@ -689,12 +698,12 @@
              combined = []
              for lane in range(4):
                  symbols = [lanes[p][lane] if p in aligned else None for p in range(3)]
@@ -216,22 +216,21 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  # cases, segments and register accesses
-@@ -810,9 +819,13 @@
-         segment.logs = [fast, slow]
+@@ -807,8 +816,12 @@
+         segment.logs = [log]
          if number > 0:
              expect.append(("mark", core_resets[number - 1][0]))
 +        unlocked = frozenset()
-         for beat_fast, beat_slow in zip(fast.beats, slow.beats):
-             sample = beat_fast.sample and beat_slow.sample and beat_fast.earliest == beat_slow.earliest
--            expect.append(("beat", beat_fast.earliest if sample else None, beat_fast.frame_start, beat_fast.data))
-+            first_zeroed = bool(beat_fast.unlocked - unlocked)
-+            unlocked = beat_fast.unlocked
-+            expect.append(("beat", beat_fast.earliest if sample else None, beat_fast.frame_start, beat_fast.data,
+         for beat in log.beats:
+-            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data))
++            first_zeroed = bool(beat.unlocked - unlocked)
++            unlocked = beat.unlocked
++            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data,
 +                           first_zeroed))
          if number == len(segments) - 1:
-             for log in segment.logs:
-                 if log.beats and log.beats[-1].leave > run_end - MARGIN:
-@@ -880,10 +893,13 @@
+             if log.beats and log.beats[-1].leave > run_end - MARGIN:
+                 raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")
+@@ -875,10 +888,13 @@
          value = 0
          for p, path in enumerate(segment.paths):
              level = last_before([(when, level) for when, level, _ in path.front.lock_changes], cycle, False)
@@ -248,7 +247,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          return value
      if address in WEIGHT:
          p = WEIGHT.index(address)
-@@ -905,18 +921,19 @@
+@@ -900,18 +916,19 @@
      return 0
  
  
@@ -276,9 +275,9 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          value = 0 if cleared_after else 1
      return value
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py
-+++ b/model/make_cases.py
-@@ -429,9 +429,65 @@
+--- a/model/make_cases.py	2026-12-20 04:11:17.000000000 +0000
++++ b/model/make_cases.py	2026-12-20 04:14:24.000000000 +0000
+@@ -494,9 +494,65 @@
              traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
                      amplitude=5, noise=0.0)
              cycle = last_target(run) + 8
@@ -313,7 +312,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        found = []
 +        for p, lag in ((0, model.LOCK_SAMPLE), (1, model.LOCK_SAMPLE + 1)):
 +            losses = [when for when, level, _ in segment.paths[p].front.lock_changes if not level]
-+            issues = {beat.issue for beat in segment.logs[0].beats} & {beat.issue for beat in segment.logs[1].beats}
++            issues = {beat.issue for beat in segment.logs[0].beats}
 +            found.append(bool(losses) and losses[0] - lag in issues)
 +        return found, [item[3] for item in result.expect if item[0] == "beat"]
 +
@@ -344,7 +343,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def run_overrun(args):
      run = Run("overrun", 111, args.marker_match, 256)
      run.registers = run.configure(frame_len=256, max_skew=25, lock_cfg=0x22, stall_limit=0x20)
-@@ -450,6 +506,16 @@
+@@ -515,6 +571,16 @@
      overrun = min(cycle for cycle, p in result.segments[0].logs[0].overruns)
      run.decoder_stall(stall_start, overrun + 40 - stall_start)
      run.read(overrun + 2000, model.STATUS)
@@ -361,7 +360,35 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return run
  
  
-@@ -523,9 +589,9 @@
+@@ -785,9 +851,11 @@
+     # the combined frame start.
+     run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(3,))
+     run.decoder_stall(ofdm.cycle(3 * 8192 + 63) - 200, 400)
++    # B1 zeroes OFDM from the beat after its loss of lock, inside the backlog of the stall
+     review = Review(tx, (6, 5, 20), 4,
+-                    inside={0: [span(run, 0, 8)], 1: [span(run, 1, 8)], 2: [span(run, 1, 3), span(run, 5, 8)]},
+-                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1), span(run, 3, 5)]},
++                    inside={0: [span(run, 0, 8)], 1: [span(run, 1, 8)],
++                            2: [(span(run, 1, 3)[0], 3 * 8192 - 256), span(run, 5, 8)]},
++                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1), span(run, 3, 5)]}, leave=(2,),
+                     sign_skip=[(3 * 8192, 3 * 8192 + 64)], reach=count - 8)
+     return run, review
+ 
+@@ -952,9 +1020,11 @@
+     run.stream(0, tx, 0, count, Timing(4, start), 5, 0.6, 3, blank=(5, 6))
+     run.stream(1, tx, 0, count, Timing(4, start + 40 * 4), 5, 0.6, 0)
+     run.stream(2, tx, 0, count, Timing(4, start + 60 * 4, burst=16), 5, 0.6, 2)
++    # B1 zeroes sat0 from the beat after its loss of lock, which lies inside its lead
+     review = Review(tx, (63, 6, 5), 5,
+-                    inside={0: [span(run, 0, 5), span(run, 7, 12)], 1: [span(run, 1, 12)], 2: [span(run, 1, 12)]},
+-                    outside={0: [span(run, 5, 7)], 1: [span(run, 0, 1)], 2: [span(run, 0, 1)]},
++                    inside={0: [(span(run, 0, 5)[0], 5 * 512 - 128), span(run, 7, 12)], 1: [span(run, 1, 12)],
++                            2: [span(run, 1, 12)]},
++                    outside={0: [span(run, 5, 7)], 1: [span(run, 0, 1)], 2: [span(run, 0, 1)]}, leave=(0,),
+                     sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
+     return run, review
+ 
+@@ -997,9 +1067,9 @@
          if item[0] == "mark":
              lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
          else:
@@ -374,8 +401,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      emit("events.hex", 64, [kind << 56 | cycle << 24 | arg for kind, cycle, arg in result.events])
  
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv
-+++ b/rtl/combiner.sv
+--- a/rtl/combiner.sv	2026-12-20 04:11:17.000000000 +0000
++++ b/rtl/combiner.sv	2026-12-20 04:14:24.000000000 +0000
 @@ -1,12 +1,14 @@
  // Combiner. We load the weights and phases with the frame-start beat and
 -// AND every weight bit with its path's enable flop, then four lanes weight,
@@ -416,8 +443,8 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      end
  
 diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
---- a/rtl/divcomb.sv
-+++ b/rtl/divcomb.sv
+--- a/rtl/divcomb.sv	2026-12-20 04:11:17.000000000 +0000
++++ b/rtl/divcomb.sv	2026-12-20 04:14:24.000000000 +0000
 @@ -114,6 +114,7 @@
      .st_locked       (locked),
      .st_aligned      (aligned),
@@ -426,7 +453,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .st_weight_used  (weight_used),
      .st_weight_meas  (meas_weight),
      .st_delay        (delay),
-@@ -458,14 +459,15 @@
+@@ -464,14 +465,15 @@
      .beat_sym    (beat_sym[2])
    );
  
@@ -444,7 +471,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
  
    delay_tracker u_delay_tracker (
      .clk              (clk_core),
-@@ -498,7 +500,7 @@
+@@ -502,7 +504,7 @@
      .wt_load          (wt_load),
      .ld_weight        (ld_weight),
      .ld_phase         (ld_phase),
@@ -453,7 +480,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .st_aligned       (aligned),
      .st_delay         (delay)
    );
-@@ -513,6 +515,7 @@
+@@ -517,6 +519,7 @@
      .rst_n            (rst_n),
      .scan_en          (scan_en),
      .cfg_enable       (cfg_enable),
@@ -462,8 +489,8 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .beat_valid       (beat_valid),
      .beat_frame_start (beat_frame_start),
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv
-+++ b/rtl/reg_file.sv
+--- a/rtl/reg_file.sv	2026-12-20 04:11:17.000000000 +0000
++++ b/rtl/reg_file.sv	2026-12-20 04:14:24.000000000 +0000
 @@ -25,6 +25,7 @@
    input  logic [2:0]  st_locked,
    input  logic [2:0]  st_aligned,
@@ -504,9 +531,9 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
        ADDR_WEIGHT1:     read_value = {2'd0, st_weight_meas[11:6], 2'd0, st_weight_used[11:6]};
        ADDR_WEIGHT2:     read_value = {2'd0, st_weight_meas[17:12], 2'd0, st_weight_used[17:12]};
 diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
---- a/tb/divcomb_tb.sv
-+++ b/tb/divcomb_tb.sv
-@@ -143,6 +143,8 @@
+--- a/tb/divcomb_tb.sv	2026-12-20 04:11:17.000000000 +0000
++++ b/tb/divcomb_tb.sv	2026-12-20 04:14:24.000000000 +0000
+@@ -145,6 +145,8 @@
    int beat_total = 0;
    int core_reset_events = 0;
    int end_cycle = -1;
@@ -515,7 +542,7 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
  
    // Verdict
    int    error_count = 0;
-@@ -249,6 +251,12 @@
+@@ -253,6 +255,12 @@
               beats_received, beat_total, beats_lost, accesses_done, accesses_given_up);
      $display("accesses started in the first clk_reg cycle after a reset %0d, core resets of the case ended with a symbol presented %0d of %0d",
               accesses_after_reset, symbols_after_reset, core_resets_seen);
@@ -528,7 +555,7 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
      if (latency_samples > 0) begin
        $display("latency samples %0d, smallest %0d, largest %0d cycles", latency_samples, latency_min,
                 latency_max);
-@@ -400,6 +408,7 @@
+@@ -404,6 +412,7 @@
          mark_count++;
        end else begin
          beat_total++;
@@ -536,7 +563,7 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
        end
      end
      for (int k = 0; k < event_count; k++) begin
-@@ -431,7 +440,10 @@
+@@ -435,7 +444,10 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -548,7 +575,7 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
      case (test_name)
        "workload": measure_throughput = 1'b1;
        "latency": latency_required = 1'b1;
-@@ -705,6 +717,7 @@
+@@ -730,6 +742,7 @@
          steady_last_beat = beats_received;
        end
      end
