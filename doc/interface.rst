@@ -119,7 +119,8 @@ path leaves the aligned set at once. ``FRAME_LEN``,
 ``LOCK_CFG`` and ``STALL_LIMIT`` act on the next decision that reads them.
 ``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
 the next beat that is rounded. Weight overrides are loaded at the next
-combined frame start.
+combined frame start. ``FRAME_LEN`` must be written only while no path is
+locked, because the quality window of a locked frame depends on it.
 
 The ``WEIGHT`` registers' weight in use is the weight loaded at the last
 combined frame start (before the path enable is applied). The last measured

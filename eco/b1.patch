@@ -1,7 +1,7 @@
 Revision B1 against the A0 sources: the path enable flop takes enable AND lock, sticky overrun flags in STATUS[11:9]
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-20 04:11:17.000000000 +0000
-+++ b/doc/interface.rst	2026-12-20 04:14:24.000000000 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -79,6 +79,11 @@
  the requests. In ``STATUS`` a hardware set wins over a write of 1 in the
  same ``clk_core`` cycle.
@@ -39,8 +39,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``CORR_THRESH`` acts on the next correlator output. ``OUT_SHIFT`` acts on
  the next beat that is rounded. Weight overrides are loaded at the next
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-20 04:11:17.000000000 +0000
-+++ b/doc/specification.rst	2026-12-20 04:14:24.000000000 +0000
+--- a/doc/specification.rst
++++ b/doc/specification.rst
 @@ -239,7 +239,9 @@
  frame start, and contributes zeros from the next issued beat. Otherwise a
  stopped input would hold the output for good. A path that loses lock through
@@ -84,8 +84,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  at ``OUT_SHIFT`` = 10, which fits 12 bits.
  
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-20 04:11:17.000000000 +0000
-+++ b/doc/verification.rst	2026-12-20 04:14:24.000000000 +0000
+--- a/doc/verification.rst
++++ b/doc/verification.rst
 @@ -27,7 +27,7 @@
  directly).
  
@@ -149,8 +149,8 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
    able to issue for 9 cycles or more.
  
 diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
---- a/model/divcomb_model.py	2026-12-20 04:11:17.000000000 +0000
-+++ b/model/divcomb_model.py	2026-12-20 04:14:24.000000000 +0000
+--- a/model/divcomb_model.py
++++ b/model/divcomb_model.py
 @@ -20,6 +20,8 @@
  CREDITS = 12
  HUNT, VERIFY, LOCK = "HUNT", "VERIFY", "LOCK"
@@ -275,8 +275,8 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          value = 0 if cleared_after else 1
      return value
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-20 04:11:17.000000000 +0000
-+++ b/model/make_cases.py	2026-12-20 04:14:24.000000000 +0000
+--- a/model/make_cases.py
++++ b/model/make_cases.py
 @@ -494,9 +494,65 @@
              traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
                      amplitude=5, noise=0.0)
@@ -401,8 +401,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      emit("events.hex", 64, [kind << 56 | cycle << 24 | arg for kind, cycle, arg in result.events])
  
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-20 04:11:17.000000000 +0000
-+++ b/rtl/combiner.sv	2026-12-20 04:14:24.000000000 +0000
+--- a/rtl/combiner.sv
++++ b/rtl/combiner.sv
 @@ -1,12 +1,14 @@
  // Combiner. We load the weights and phases with the frame-start beat and
 -// AND every weight bit with its path's enable flop, then four lanes weight,
@@ -443,8 +443,8 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      end
  
 diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
---- a/rtl/divcomb.sv	2026-12-20 04:11:17.000000000 +0000
-+++ b/rtl/divcomb.sv	2026-12-20 04:14:24.000000000 +0000
+--- a/rtl/divcomb.sv
++++ b/rtl/divcomb.sv
 @@ -114,6 +114,7 @@
      .st_locked       (locked),
      .st_aligned      (aligned),
@@ -489,8 +489,8 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .beat_valid       (beat_valid),
      .beat_frame_start (beat_frame_start),
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv	2026-12-20 04:11:17.000000000 +0000
-+++ b/rtl/reg_file.sv	2026-12-20 04:14:24.000000000 +0000
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
 @@ -25,6 +25,7 @@
    input  logic [2:0]  st_locked,
    input  logic [2:0]  st_aligned,
@@ -531,8 +531,8 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
        ADDR_WEIGHT1:     read_value = {2'd0, st_weight_meas[11:6], 2'd0, st_weight_used[11:6]};
        ADDR_WEIGHT2:     read_value = {2'd0, st_weight_meas[17:12], 2'd0, st_weight_used[17:12]};
 diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
---- a/tb/divcomb_tb.sv	2026-12-20 04:11:17.000000000 +0000
-+++ b/tb/divcomb_tb.sv	2026-12-20 04:14:24.000000000 +0000
+--- a/tb/divcomb_tb.sv
++++ b/tb/divcomb_tb.sv
 @@ -145,6 +145,8 @@
    int beat_total = 0;
    int core_reset_events = 0;
