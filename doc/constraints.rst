@@ -212,3 +212,8 @@ Hold at the SRAM inputs                +0.26 ns    +0.09 ns
 
 The SRAM input hold is met by the flow's hold repair, as the internal
 budgets plan.
+
+The layout of run r08, built from the RTL with the quality window and the
+rejoin check, keeps the same worst paths. Its sign-off gives +1.580 ns of
+setup slack at the slow corner on an estimator divider, and +0.068 ns of hold
+slack at the fast corner on a packer lane into an SRAM data input.

@@ -473,7 +473,9 @@ Utilization, placed                53.76%
 =================================  ==========================================
 
 The placed figure includes the port buffers and the repair buffers of
-placement.
+placement. The RTL of run r08 (25,632 cells, after the quality window and
+the rejoin check) fills the same outline to 53.02% at the floorplan and
+53.62% placed.
 
 The six SRAMs (416.64 x 336.46 um each) stand in two rows that face a
 central channel about 626 um tall, one column per path, with sat0, sat1 and

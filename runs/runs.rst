@@ -20,12 +20,17 @@ r06  dc0ae67  sign-off    +1.610    0.000     +0.085    0         0      1,380,9
 r07  749454e  sign-off    +1.610    0.000     +0.085    0         0      1,380,956 (51 %)       ``r07_clean_signoff.rst``
 b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1a_eco_on_r05.rst``
 b1b  424748a  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1b_signoff.rst``
+r08  f080aa4  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r08_quality_window.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
 report fail, and went no further. Its figures are on placed wires. From r04 on
 the RTL holds 25,600 cells (MARKER_MATCH of 40) in place of 24,400, and r04's
 row is the rebuild that the second whole sign-off judged.
+
+Run r08 is the first layout of the RTL with the quality window and the
+rejoin check (findings S4 and S7 of the design review), signed off from a
+clean checkout beside the locked limits.
 
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
