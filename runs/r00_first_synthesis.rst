@@ -8,19 +8,19 @@ synthesis move ``MARKER_MATCH`` within 24 to 40 to come nearest. Only the
 correlators grow with it, so 40 was synthesized next (``make synth
 B=build/synth40``, 8 s).
 
-=======================  ==========  ==========
-Unit                     N = 32      N = 40
-=======================  ==========  ==========
-``marker_corr`` (each)   about 2,210 about 2,655
-``quality_est`` (each)   about 1,720 about 1,710
-``combiner``             4,629       4,644
-``delay_tracker``        2,834       2,799
-``out_fifo``             1,150       1,153
-``buf_ctrl`` (each)      about 480   about 490
-``marker_lock`` (each)   about 417   about 420
-``reg_file``             584         563
-Whole block              24,325      25,614
-=======================  ==========  ==========
+=======================  ============  ============
+Unit                     N = 32        N = 40
+=======================  ============  ============
+``marker_corr`` (each)   about 2,210   about 2,655
+``quality_est`` (each)   about 1,720   about 1,710
+``combiner``             4,629         4,644
+``delay_tracker``        2,834         2,799
+``out_fifo``             1,150         1,153
+``buf_ctrl`` (each)      about 480     about 490
+``marker_lock`` (each)   about 417     about 420
+``reg_file``             584           563
+Whole block              24,325        25,614
+=======================  ============  ============
 
 At 40 the count is still 6,400 short of the estimate, so the parameter is
 set to its upper end and the planned size in the specification is

@@ -31,12 +31,12 @@ The output register drives ``dec_data`` directly, and most inputs go straight
 to their port registers, so these ports saw the register's own pins. Detailed
 placement now puts a buffer on every input and output before repair (run r02).
 
-========================  ============  ============
-Figure                    Flow          Sign-off
-========================  ============  ============
-Setup WNS, slow (ns)      +1.613        +1.596
-Hold WNS, fast (ns)       +0.072        +0.049
+========================  ================  ============
+Figure                    Flow              Sign-off
+========================  ================  ============
+Setup WNS, slow (ns)      +1.613            +1.596
+Hold WNS, fast (ns)       +0.072            +0.049
 Overflow                  0
 Router markers            0
 Cell area (um2)           1,352,029 (51 %)
-========================  ============  ============
+========================  ================  ============
