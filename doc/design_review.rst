@@ -3,7 +3,7 @@ Design review
 
 Each finding below names the case that failed, how serious it was, what was
 changed, and the test or run that covers the fix. Bench runs are the
-``+test=NAME`` runs of the Verification plan, and runs r00 to r05 are
+``+test=NAME`` runs of the Verification plan, and runs r00 to r08 and b1c are
 those of the run records.
 A row whose covering run has not passed yet says so.
 
@@ -61,8 +61,8 @@ Findings on the plan
        registers. B1 rewires only that flop's D input to enable AND lock, a
        whole-cycle path, with three and2 spares and at most three buffers.
      - ``make b1-eco`` on A0's routed database uses three and2 spares, the
-       farthest 202 um from its enable flop, and no buffer, with at least
-       6.9 ns of setup slack on the rewired D inputs. ``make b1-bench``,
+       farthest 205 um from its enable flop, and no buffer, with at least
+       6.8 ns of setup slack on the rewired D inputs (run b1c). ``make b1-bench``,
        run ``lock_phases``.
    * - R5
      - At the plan's cell count the keep-out edge lies at 1,450 um and the

@@ -21,6 +21,7 @@ r07  749454e  sign-off    +1.610    0.000     +0.085    0         0      1,380,9
 b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1a_eco_on_r05.rst``
 b1b  424748a  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1b_signoff.rst``
 r08  f080aa4  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r08_quality_window.rst``
+b1c  f080aa4  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1c_on_r08.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -30,7 +31,8 @@ row is the rebuild that the second whole sign-off judged.
 
 Run r08 is the first layout of the RTL with the quality window and the
 rejoin check (findings S4 and S7 of the design review), signed off from a
-clean checkout beside the locked limits.
+clean checkout beside the locked limits. Run b1c is B1 on r08's routed
+database, from the same ``make signoff``.
 
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
@@ -38,4 +40,4 @@ incremental route.
 
 ``runs/signoff.csv`` holds the figures that the record check compares
 against. It is written by ``make signoff SIGNOFF_FLAGS=--record`` (A0, run
-r07) and by B1's sign-off with ``--record`` (run b1b).
+r08) and by B1's sign-off with ``--record`` in the same run (b1c).
