@@ -248,6 +248,19 @@ Run                        Purpose
                            override is set, and returns with its override after it
                            locks again.
 ``ack_reset``              A short case, then the held-request sweep described below.
+``default_frame``          ``FRAME_LEN`` at its reset value of 16,384 (the generator
+                           fails if the run writes it), sat1 300 and OFDM 3,000 symbols
+                           behind sat0 (``MAX_SKEW`` 440). Both pair with sat0 and join
+                           at the second combined frame. Only sat0 has an override
+                           (63). sat1 and OFDM take the estimator's weights (48, and 30
+                           or 31) over windows of 16,320 symbols, which the generator
+                           computes from the received symbols, requires between 5 and
+                           60 and equal to the model's, and uses to check the
+                           properties below frame by frame. ``FRAME_LEN`` and the
+                           weights are read back in every frame. The testbench holds
+                           65,535 symbols a path, so the output covers three whole
+                           combined frames and most of a fourth, and the 17-bit symbol
+                           count does not wrap.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

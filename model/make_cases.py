@@ -5,7 +5,9 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
+import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import divcomb_model as model  # noqa: E402
@@ -966,13 +968,124 @@ def run_ack_reset(args):
     return run
 
 
+def run_default_frame(args):
+    frame = 16384
+    run = Run("default_frame", 209, args.marker_match, frame)
+    run.registers = run.configure(max_skew=440, lock_cfg=0x11)
+    run.registers.append((model.WEIGHT_OVR[0], 0x40 | 63))
+
+    # FRAME_LEN at its reset value. The testbench holds 65,535 symbols a path,
+    # so the paths take the broadcast up to just before the end of frame 3.
+    pads = (3, 2, 1)
+    count = LIST_SYMBOLS - max(pads)
+    tx = Transmitter(run.rng, frame, 4 * frame + 64)
+    start = 40
+    run.stream(0, tx, 0, count, Timing(NOMINAL_FAST, start), 5, 0.6, 1, pad=pads[0])
+    run.stream(1, tx, 0, count, Timing(NOMINAL_FAST, start + 300 * NOMINAL_FAST), 5, 1.5, 2, pad=pads[1])
+    run.stream(2, tx, 0, count, Timing(NOMINAL_FAST, start + 3000 * NOMINAL_FAST), 5, 2.0, 3, pad=pads[2])
+
+    # FRAME_LEN, status, weights and phases read back in the middle of every frame
+    for frame_number in range(4):
+        read_at = start + (frame_number * frame + 8000) * NOMINAL_FAST
+        for k, address in enumerate((model.FRAME_LEN, model.STATUS, model.WEIGHT[1], model.WEIGHT[2], model.PHASE)):
+            run.read(read_at + 64 * k, address)
+    check_no_frame_len(run)
+    for p in range(3):
+        if len(run.targets[p]) > LIST_SYMBOLS:
+            raise model.ModelError(f"path {p} sends {len(run.targets[p])} symbols, more than the testbench holds")
+
+    # sat1 and ofdm take the estimator's weights, so every combined frame is checked with its own
+    check_natural_weights(run, finish(run), tx, pads, natural=(1, 2), shift=6, override=63,
+                          inside={0: [span(run, 0, 4)], 1: [span(run, 1, 4)], 2: [span(run, 1, 4)]},
+                          outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1)]}, reach=count - 8)
+    return run
+
+
+LIST_SYMBOLS = 65535
+
+
+def check_no_frame_len(run):
+    written = [address for address, _ in run.registers]
+    written += [arg >> 16 for kind, _, arg in run.events if kind == model.EV_WRITE]
+    if model.FRAME_LEN in written:
+        raise model.ModelError(f"run {run.name} writes FRAME_LEN, which must keep its reset value")
+
+
+def window_weight(run, p, frame):
+    """Weight of the locked frame that follows marker `frame` on path p, from the received symbols."""
+    s1 = s2 = 0
+    for n in range(frame * run.frame_len + 64, (frame + 1) * run.frame_len):
+        i, q = run.received[p][n][1]
+        s1 += abs(i) + abs(q)
+        s2 += i * i + q * q
+    denominator = 2 * (run.frame_len - 64) * s2 - s1 * s1
+    weight = 63 if denominator <= 0 else min(63, 4 * s1 * s1 // denominator)
+    return weight, s1, s2, denominator
+
+
+def check_natural_weights(run, result, tx, pads, natural, shift, override, inside, outside, reach):
+    """Fails unless the natural weights match the received symbols, lie between 5 and 60, and every
+    combined frame holds check_review's properties with the weights of its own frame."""
+    if len(result.segments) != 1:
+        raise model.ModelError(f"run {run.name} has more than one segment")
+    segment = result.segments[0]
+    frames = len(tx.symbols) // run.frame_len
+    estimates = {p: [window_weight(run, p, frame) for frame in range(frames - 1)] for p in natural}
+
+    # Locked frames of the model against the received symbols
+    for p in natural:
+        locked = [boundary for boundary in segment.paths[p].front.boundaries if boundary.locked_frame]
+        if not locked:
+            raise model.ModelError(f"path {p} has no locked frame")
+        for boundary in locked:
+            frame = (boundary.index - pads[p] - 63) // run.frame_len - 1
+            weight, s1, s2, denominator = estimates[p][frame]
+            if boundary.weight != weight:
+                raise model.ModelError(f"path {p} frame {frame}: model weight {boundary.weight}, "
+                                       f"received symbols give {weight}")
+            if not 5 <= weight <= 60:
+                raise model.ModelError(f"path {p} frame {frame}: weight {weight} is not between 5 and 60")
+            print(f"{run.name}: path {p} frame {frame} weight {weight}, S1 {s1} ({s1.bit_length()} bits), "
+                  f"S2 {s2} ({s2.bit_length()} bits), D {denominator} ({denominator.bit_length()} bits)")
+
+    # Weights loaded at every combined frame start
+    loads = segment.logs[0].loads
+    if len(loads) < 4:
+        raise model.ModelError(f"only {len(loads)} combined frames")
+    for number, (cycle, weights, _, aligned) in enumerate(loads):
+        for p in natural:
+            expected = estimates[p][number - 1][0] if number else 0
+            if p in aligned and weights[p] != expected:
+                raise model.ModelError(f"combined frame {number} loads weight {weights[p]} for path {p}, "
+                                       f"not {expected}")
+
+    # check_review frame by frame, with one base that steps by a frame
+    per_frame = run.frame_len // 4
+    beats = result.expect
+    first_base = None
+    for number, first in enumerate(range(0, len(beats), per_frame)):
+        weights = [override] * 3
+        for p in natural:
+            weights[p] = estimates[p][max(number - 1, 0)][0]
+        last = first + per_frame >= len(beats)
+        review = Review(tx, weights, shift, inside, outside, reach=reach if last else None)
+        message = check_review(run, types.SimpleNamespace(expect=beats[first:first + per_frame]), review)
+        base = int(re.search(r"from symbol (\d+)", message).group(1))
+        if first_base is None:
+            first_base = base
+        if base != first_base + number * run.frame_len:
+            raise PropertyError(f"run {run.name}: combined frame {number} starts at symbol {base}, "
+                                f"not {first_base + number * run.frame_len}")
+        print(f"{run.name}: combined frame {number}, weights {weights}: {message}")
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
-               run_lock_loss_override, run_ack_reset]
+               run_lock_loss_override, run_ack_reset, run_default_frame]
 
 
 # case files
