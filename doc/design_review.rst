@@ -189,9 +189,10 @@ the document Timing constraints.
        loaded.
      - Minor
      - 17-bit stamps (D3), and ``FRAME_LEN`` limited to 32,764.
-     - ``registers`` checks the ``FRAME_LEN`` reset value and field. No run
-       uses frames of 16,384 symbols, so the stamp width at that length
-       rests on the width argument alone.
+     - ``registers`` checks the ``FRAME_LEN`` reset value and field.
+       ``default_frame`` runs nine frames of 16,384 symbols, in which every
+       path's symbol count and stamps wrap once, with two paths on the
+       estimator's weights. It passes.
    * - D5
      - A decoder stall longer than a frame drops every path at the next
        frame start, which the limits did not say.

@@ -203,10 +203,11 @@ Directed runs outside the sign-off bench
 A second list of runs covers joins, drops and resets that need long frames
 or long stalls. ``make review-bench`` runs them, and ``make bench`` and
 ``make ci`` call it. They use the same testbench and case files, each
-finishes within about a second in the simulator (about 6 seconds for the
+finishes within about a second in the simulator (about 8 seconds for the
 list), and a run that passes two minutes fails. The paths run at one symbol
-per 2 or 4 cycles to keep the runs short, and every weight is set by its
-override, so the combined values do not depend on the estimator.
+per 2 or 4 cycles to keep the runs short. Every weight is set by its
+override, so that the combined values do not depend on the estimator,
+except in ``default_frame``, which checks the estimator's weights too.
 
 =========================  ============================================================
 Run                        Purpose
@@ -257,10 +258,10 @@ Run                        Purpose
                            computes from the received symbols, requires between 5 and
                            60 and equal to the model's, and uses to check the
                            properties below frame by frame. ``FRAME_LEN`` and the
-                           weights are read back in every frame. The testbench holds
-                           65,535 symbols a path, so the output covers three whole
-                           combined frames and most of a fourth, and the 17-bit symbol
-                           count does not wrap.
+                           weights are read back in every frame. Each path sends nine
+                           frames (147,456 symbols), so its 17-bit symbol count and
+                           its stamps wrap once, and the output covers eight whole
+                           combined frames and most of a ninth.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

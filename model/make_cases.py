@@ -970,22 +970,26 @@ def run_ack_reset(args):
 
 def run_default_frame(args):
     frame = 16384
+    frames = 9
     run = Run("default_frame", 209, args.marker_match, frame)
     run.registers = run.configure(max_skew=440, lock_cfg=0x11)
     run.registers.append((model.WEIGHT_OVR[0], 0x40 | 63))
 
-    # FRAME_LEN at its reset value. The testbench holds 65,535 symbols a path,
-    # so the paths take the broadcast up to just before the end of frame 3.
+    # FRAME_LEN at its reset value, for nine frames, so that the 17-bit symbol
+    # count of every path wraps once
     pads = (3, 2, 1)
-    count = LIST_SYMBOLS - max(pads)
-    tx = Transmitter(run.rng, frame, 4 * frame + 64)
+    count = frames * frame
+    tx = Transmitter(run.rng, frame, count + 64)
     start = 40
     run.stream(0, tx, 0, count, Timing(NOMINAL_FAST, start), 5, 0.6, 1, pad=pads[0])
     run.stream(1, tx, 0, count, Timing(NOMINAL_FAST, start + 300 * NOMINAL_FAST), 5, 1.5, 2, pad=pads[1])
     run.stream(2, tx, 0, count, Timing(NOMINAL_FAST, start + 3000 * NOMINAL_FAST), 5, 2.0, 3, pad=pads[2])
+    for p in range(3):
+        if len(run.targets[p]) <= model.SYMBOL_SPACE:
+            raise model.ModelError(f"path {p} sends {len(run.targets[p])} symbols, and its symbol count does not wrap")
 
     # FRAME_LEN, status, weights and phases read back in the middle of every frame
-    for frame_number in range(4):
+    for frame_number in range(frames):
         read_at = start + (frame_number * frame + 8000) * NOMINAL_FAST
         for k, address in enumerate((model.FRAME_LEN, model.STATUS, model.WEIGHT[1], model.WEIGHT[2], model.PHASE)):
             run.read(read_at + 64 * k, address)
@@ -996,12 +1000,12 @@ def run_default_frame(args):
 
     # sat1 and ofdm take the estimator's weights, so every combined frame is checked with its own
     check_natural_weights(run, finish(run), tx, pads, natural=(1, 2), shift=6, override=63,
-                          inside={0: [span(run, 0, 4)], 1: [span(run, 1, 4)], 2: [span(run, 1, 4)]},
+                          inside={0: [span(run, 0, frames)], 1: [span(run, 1, frames)], 2: [span(run, 1, frames)]},
                           outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1)]}, reach=count - 8)
     return run
 
 
-LIST_SYMBOLS = 65535
+LIST_SYMBOLS = 262143
 
 
 def check_no_frame_len(run):

@@ -4,8 +4,8 @@
 module divcomb_tb;
 
   // Case file sizes
-  localparam int SYMBOL_DEPTH = 65536;
-  localparam int BEAT_DEPTH   = 32768;
+  localparam int SYMBOL_DEPTH = 262144;
+  localparam int BEAT_DEPTH   = 65536;
   localparam int EVENT_DEPTH  = 4096;
   localparam int WRITE_DEPTH  = 256;
   localparam int MARK_DEPTH   = 256;
