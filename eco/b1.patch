@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -296,6 +304,8 @@
+@@ -310,6 +318,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
@@ -277,7 +277,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -494,9 +494,65 @@
+@@ -496,9 +496,65 @@
              traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
                      amplitude=5, noise=0.0)
              cycle = last_target(run) + 8
@@ -343,7 +343,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def run_overrun(args):
      run = Run("overrun", 111, args.marker_match, 256)
      run.registers = run.configure(frame_len=256, max_skew=25, lock_cfg=0x22, stall_limit=0x20)
-@@ -515,6 +571,16 @@
+@@ -517,6 +573,16 @@
      overrun = min(cycle for cycle, p in result.segments[0].logs[0].overruns)
      run.decoder_stall(stall_start, overrun + 40 - stall_start)
      run.read(overrun + 2000, model.STATUS)
@@ -360,7 +360,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return run
  
  
-@@ -785,9 +851,11 @@
+@@ -787,9 +853,11 @@
      # the combined frame start.
      run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(3,))
      run.decoder_stall(ofdm.cycle(3 * 8192 + 63) - 200, 400)
@@ -374,7 +374,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(3 * 8192, 3 * 8192 + 64)], reach=count - 8)
      return run, review
  
-@@ -952,9 +1020,11 @@
+@@ -954,9 +1022,11 @@
      run.stream(0, tx, 0, count, Timing(4, start), 5, 0.6, 3, blank=(5, 6))
      run.stream(1, tx, 0, count, Timing(4, start + 40 * 4), 5, 0.6, 0)
      run.stream(2, tx, 0, count, Timing(4, start + 60 * 4, burst=16), 5, 0.6, 2)
@@ -388,7 +388,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
      return run, review
  
-@@ -997,9 +1067,9 @@
+@@ -1114,9 +1184,9 @@
          if item[0] == "mark":
              lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
          else:
