@@ -20,6 +20,7 @@ OVERRUN_WORDS = 2040
 CREDITS = 12
 HUNT, VERIFY, LOCK = "HUNT", "VERIFY", "LOCK"
 WEIGHT_LATENCY = 7
+ISSUE_TO_OUTPUT = 7
 
 # event kinds
 EV_WRITE = 0x01
@@ -423,7 +424,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
     near_overrun = {}
     credit_returns = []
     state = {"streaming": False, "position": 0, "frame_from": None, "last_issue": -100,
-             "leave_edge": 0, "waiting": False}
+             "leave_edge": 0, "waiting": False, "decided": None, "last_sample": False}
 
     def note_aligned(cycle):
         log.aligned_changes.append((cycle, frozenset(aligned)))
@@ -449,6 +450,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
     def stop_stream(cycle):
         state["streaming"] = False
         state["frame_from"] = None
+        state["decided"] = None
         aligned.clear()
         pairings.clear()
         for when, kind, p in sensitive:
@@ -459,6 +461,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
     def begin_frame(cycle):
         # steps 1 and 2 of a combined frame start
         state["frame_from"] = cycle
+        state["decided"] = None
         for p in sorted(aligned):
             if not enabled(p, cycle) or not locked[p] or lost_since[p]:
                 aligned.discard(p)
@@ -530,19 +533,24 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
         for p in aligned:
             check_read(paths[p], read[p], cycle, p)
         data = beat_data(paths, aligned, read, weights, phases, registers, cycle)
-        sample = (sample_allowed and earliest == cycle
-                  and earliest - state["last_issue"] >= 9
-                  and state["leave_edge"] <= earliest
+        # Earlier beats may still be in flight, but must leave the output register in time. The
+        # previous issue bounds this one, so it must have been checked too or lie well before.
+        registered = frame_start and state["decided"] == earliest and cycle == earliest + 1
+        sample = (sample_allowed and (earliest == cycle or registered)
+                  and (state["last_sample"] or earliest - state["last_issue"] >= 9)
+                  and state["leave_edge"] <= earliest + ISSUE_TO_OUTPUT
                   and not any(earliest in paths[p].write_cycles for p in aligned)
                   and all(decoder_ready(c) for c in range(earliest - 16, earliest + 17)))
         beat = Beat(cycle, earliest, frame_start, data, sample)
-        taken = first_ready(max(cycle + 7, state["leave_edge"]))
+        taken = first_ready(max(cycle + ISSUE_TO_OUTPUT, state["leave_edge"]))
         beat.leave = taken + 1
         state["leave_edge"] = taken + 1
         heapq.heappush(credit_returns, taken + 2)
         log.beats.append(beat)
         state["last_issue"] = cycle
         state["waiting"] = False
+        state["decided"] = None
+        state["last_sample"] = sample
         for p in range(3):
             read[p] += 4
         for p in aligned:
@@ -619,6 +627,13 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
         while credit_returns and credit_returns[0] <= cycle:
             heapq.heappop(credit_returns)
 
+        # The frame-start decision is registered, so the beat issues at the earliest in the cycle
+        # after the one in which the frame began and every weight was in.
+        if (state["streaming"] and state["position"] == 0 and state["decided"] is None
+                and state["frame_from"] is not None and cycle >= state["frame_from"]
+                and all(held[p] is not None and held[p].stamp >= read[p] for p in aligned)):
+            state["decided"] = cycle
+
         # issue
         if state["streaming"] and len(credit_returns) < CREDITS:
             data_ready = all(word_written(p, (read[p] + 3) // 4, cycle) for p in aligned)
@@ -643,6 +658,8 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 if not aligned:
                     check_frame_start(state["frame_from"])
                     stop_stream(cycle)
+                    issue = False
+                if state["decided"] is None or state["decided"] >= cycle:
                     issue = False
             if issue:
                 issue_beat(cycle)
@@ -808,7 +825,8 @@ def run(case, skip_unsure_reads=False):
         if number > 0:
             expect.append(("mark", core_resets[number - 1][0]))
         for beat in log.beats:
-            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data))
+            count = beat.issue - beat.earliest + ISSUE_TO_OUTPUT
+            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data, count))
         if number == len(segments) - 1:
             if log.beats and log.beats[-1].leave > run_end - MARGIN:
                 raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")

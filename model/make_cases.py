@@ -226,17 +226,18 @@ def run_latency(args):
     run.registers = run.configure(frame_len=128, max_skew=20, lock_cfg=0x22)
     tx = Transmitter(run.rng, 128, 128 * 14)
     count = len(tx.symbols)
-    ofdm_first = 2
+    ofdm_first = 4
     ofdm_offset = 30 + 12 * 16 + 9
     run.stream(0, tx, 1, count, Timing(16, 30), 5, 0.8, 0)
     run.stream(1, tx, 0, count, Timing(16, 30 + 7 * 16 + 5), 5, 1.0, 1)
     run.stream(2, tx, ofdm_first, count, Timing(16, ofdm_offset), 6, 0.6, 2)
 
     # OFDM, still the latest path, then bursts its closing marker and the next frame's first words.
-    # The last beat of a combined frame needs the word that ends the marker, so a frame start can be
-    # a latency sample only if its own word completes 9 or more cycles later. The burst therefore
-    # pauses after that word, and two frames without a pause give the tightest weight timing. More
-    # noise keeps the weights of these frames below 63, so a weight from the wrong window shows.
+    # It starts 4 symbols into the frame, so its boundary symbol ends a word. In the two bursts
+    # without a pause the first word of the new frame is then ready in the cycle in which the weight
+    # reaches the tracker, the tightest weight timing. The other bursts pause after the boundary
+    # symbol's word. More noise keeps the weights of these frames below 63, so a weight from the
+    # wrong window shows.
     bursting = 8
     pauses = {14: 5, 15: 0, 16: 7, 17: 5, 18: 0, 19: 9, 20: 5, 21: 12}
     tx.symbols += Transmitter(run.rng, 128, 128 * bursting).symbols
@@ -251,19 +252,28 @@ def run_latency(args):
 
 
 def check_frame_start_samples(run, burst, pauses):
-    """Fails unless the frame start of every bursting frame with a pause is a latency sample."""
-    log = finish(run).segments[0].logs[0]
+    """Fails unless every bursting frame start is a latency sample, and those without a pause get
+    their last weight in the cycle in which their data are ready."""
+    result = finish(run)
+    log = result.segments[0].logs[0]
     first_burst = burst.cycle(burst.base)
     starts = [beat for beat in log.beats if beat.frame_start]
     bursting = [beat for beat in starts if beat.issue > first_burst]
     samples = sum(beat.sample for beat in starts)
     bursting_samples = sum(beat.sample for beat in bursting)
-    paused = sum(1 for pause in pauses.values() if pause)
+    deliveries = sorted(boundary.cycle + model.delivery(boundary)
+                        for path in result.segments[0].paths for boundary in path.front.boundaries)
+    tight = sum(1 for beat in bursting if beat.earliest in deliveries)
+    unbroken = sum(1 for pause in pauses.values() if not pause)
     weights = [weight for cycle, loaded, *_ in log.loads if cycle > bursting[0].issue for weight in loaded]
     print(f"latency        frame starts {len(starts)}, latency samples among them {samples}, "
-          f"in OFDM bursts {bursting_samples} of {len(bursting)}, their weights {min(weights)} to {max(weights)}")
-    if bursting_samples < paused:
-        raise model.ModelError(f"only {bursting_samples} of the {paused} frame starts after a pause are latency samples")
+          f"in OFDM bursts {bursting_samples} of {len(bursting)}, weight in the data's cycle {tight}, "
+          f"their weights {min(weights)} to {max(weights)}")
+    if bursting_samples < len(pauses):
+        raise model.ModelError(f"only {bursting_samples} of the {len(pauses)} bursting frame starts are latency samples")
+    if tight < unbroken:
+        raise model.ModelError(f"only {tight} of the {unbroken} frame starts without a pause get their weight "
+                               f"in the cycle in which their data are ready")
 
 
 def post_reset_config(run, cycle, frame_len=128, max_skew=14, lock_cfg=0x22, stall_limit=None):
@@ -997,9 +1007,12 @@ def write_case(directory, run, result):
         if item[0] == "mark":
             lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
         else:
-            _, earliest, frame_start, data = item
+            _, earliest, frame_start, data, count = item
+            added = 0 if earliest is None else count - model.ISSUE_TO_OUTPUT
+            if added not in (0, 1):
+                raise model.ModelError(f"latency sample at cycle {earliest} counts {count} cycles")
             earliest = 0xFFFFFFFF if earliest is None else earliest
-            lines.append(earliest << 48 | int(frame_start) << 40 | data)
+            lines.append(earliest << 48 | added << 41 | int(frame_start) << 40 | data)
     emit("expect.hex", 80, lines)
     emit("events.hex", 64, [kind << 56 | cycle << 24 | arg for kind, cycle, arg in result.events])
 
