@@ -55,6 +55,8 @@ module divcomb_tb;
   // Largest ready-to-beat latency that still counts as the queue being
   // served (7 cycles plus two write conflicts in the issue cycle)
   localparam int STARVE_LIMIT = 9;
+  localparam int PLAIN_LATENCY = 7;
+  localparam int LATENCY_REPORTS = 20;
   localparam int CREDITS = 12;
 
   // Ports
@@ -187,10 +189,11 @@ module divcomb_tb;
   logic ready_seen [3];
   int  starve_reported = -1;
 
-  // Latency samples
-  bit latency_active = 1'b0;
-  int latency_start = 0;
-  int latency_beat = 0;
+  // Latency samples, by beat index
+  bit latency_started [BEAT_DEPTH];
+  int latency_next = 0;
+  int latency_skipped = 0;
+  int latency_reported = 0;
   int latency_samples = 0;
   int latency_max = 0;
   int latency_min = 0;
@@ -257,7 +260,11 @@ module divcomb_tb;
       $display("latency samples %0d, smallest %0d, largest %0d cycles", latency_samples, latency_min,
                latency_max);
       $display("FIGURE ready_to_beat_cycles %0d", latency_max);
-    end else if (latency_required && error_count == 0) begin
+    end
+    if (latency_skipped > 0) begin
+      $display("latency samples not measured, decoder not ready throughout: %0d", latency_skipped);
+    end
+    if (latency_samples == 0 && latency_required && error_count == 0) begin
       fail("no latency sample was taken");
     end
     if (measure_throughput) begin
@@ -497,6 +504,10 @@ module divcomb_tb;
 
   function automatic int issue_cycle(int index);
     return int'(expect_list[index][79:48]);
+  endfunction
+
+  function automatic int expected_latency(int index);
+    return PLAIN_LATENCY + int'(expect_list[index][41]);
   endfunction
 
   function automatic bit register_event_due(int window);
@@ -753,7 +764,7 @@ module divcomb_tb;
     beat_ptr = mark_index[segment] + 1;
     segment++;
     segment_end = (segment < mark_count) ? mark_index[segment] : expect_end;
-    latency_active = 1'b0;
+    latency_next = beat_ptr;
   endfunction
 
   // Output and input monitors, sampled at the edge that ends each cycle
@@ -790,7 +801,6 @@ module divcomb_tb;
           fail("dec_valid is high during a core reset");
         end
         hold_pending = 1'b0;
-        latency_active = 1'b0;
       end else if (core_released_once) begin
         if ($isunknown(dec_valid) || (dec_valid && $isunknown({dec_data, dec_frame_start}))) begin
           fail("dec_valid or the beat is unknown");
@@ -808,20 +818,51 @@ module divcomb_tb;
         hold_frame_start = dec_frame_start;
 
         // Ready to beat
-        if (latency_active && dec_valid) begin
+        // A sample starts in its earliest cycle and ends in the first cycle in which dec_valid is
+        // high with its own beat, which may follow earlier beats without a gap.
+        if (dec_valid && beat_ptr < segment_end && latency_started[beat_ptr]) begin
           int latency;
-          latency = cycle - latency_start;
-          latency_active = 1'b0;
+          latency = cycle - issue_cycle(beat_ptr);
+          latency_started[beat_ptr] = 1'b0;
           if (latency_samples == 0 || latency > latency_max) latency_max = latency;
           if (latency_samples == 0 || latency < latency_min) latency_min = latency;
           latency_samples++;
+          if (latency > PLAIN_LATENCY && latency_reported < LATENCY_REPORTS) begin
+            latency_reported++;
+            $display("latency sample beat %0d (frame start %0b): %0d cycles, earliest cycle %0d", beat_ptr - segment,
+                     dec_frame_start, latency, issue_cycle(beat_ptr));
+          end
+          if (latency != expected_latency(beat_ptr)) begin
+            fail($sformatf("latency sample beat %0d: %0d cycles from cycle %0d, expected %0d", beat_ptr - segment,
+                           latency, issue_cycle(beat_ptr), expected_latency(beat_ptr)));
+          end
         end
-        if (running && !stimulus_done && !latency_active && beat_ptr < segment_end
-            && is_latency_sample(beat_ptr) && issue_cycle(beat_ptr) == cycle && dec_ready
-            && !dec_valid) begin
-          latency_active = 1'b1;
-          latency_start = cycle;
-          latency_beat = beat_ptr;
+        if (running && !stimulus_done) begin
+          while (latency_next < segment_end
+                 && (!is_latency_sample(latency_next) || issue_cycle(latency_next) < cycle)) begin
+            latency_next++;
+          end
+          if (latency_next < segment_end && issue_cycle(latency_next) == cycle) begin
+            if (beat_ptr > latency_next || (beat_ptr == latency_next && dec_valid)) begin
+              fail($sformatf("beat %0d at the output by cycle %0d, its earliest cycle", latency_next - segment,
+                             cycle));
+            end else if (dec_ready) begin
+              latency_started[latency_next] = 1'b1;
+            end else begin
+              latency_skipped++;
+            end
+            latency_next++;
+          end
+        end
+
+        // Random decoder stalls hold earlier beats, so samples in flight are given up
+        if (!dec_ready) begin
+          for (int k = beat_ptr; k < latency_next; k++) begin
+            if (latency_started[k]) begin
+              latency_started[k] = 1'b0;
+              latency_skipped++;
+            end
+          end
         end
 
         // The queue must not run dry while a beat is available
