@@ -89,7 +89,7 @@ Findings on the plan
        is recounted (``dec_valid`` 7 cycles after the issue cycle), the queue
        holds twelve beats with a pass-through into an empty output register,
        and the latency figure is defined in the specification.
-     - ``latency`` prints ``ready_to_beat_cycles`` (7). ``workload`` checks
+     - ``latency`` prints ``ready_to_beat_cycles`` (8). ``workload`` checks
        that the decoder never waits on an emptied queue while data are
        buffered.
    * - R8
@@ -295,9 +295,9 @@ fault shared by the model and the RTL would still show.
      - The quality window ends 64 symbols before the closing marker, so
        the division ends while the marker arrives and every weight leaves
        with its boundary. The pending-stamp compare went away.
-     - ``latency``: eight bursting frame boundaries, six of them latency
-       samples, all at 7 cycles. The RTL before the fix gave 33 and failed
-       the run.
+     - ``latency``: eight bursting frame boundaries, all latency samples,
+       six at 7 cycles and the two without a pause at 8. The RTL before the
+       fix gave 33 and failed the run.
    * - S5
      - sat1 overruns but keeps lock, or sat0 with an override of 63 loses
        lock. A weight load of all three paths at the next frame start would

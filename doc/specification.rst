@@ -253,7 +253,9 @@ discarded, and the next start begins a new combined frame.
   written (the write count is ahead of that word's count, signed);
 * no aligned path writes in that cycle (a beat reads both banks of every
   aligned path);
-* at a combined frame start, the weights of step 3 are in.
+* at a combined frame start, steps 1 and 2 were taken and the weights of
+  step 3 were in by the previous cycle (the frame-start decision is
+  registered).
 
 An issued beat reads, for every aligned path, the word ``w = rd_p / 4`` and
 the word ``w + 1`` (one from each bank), and takes the four symbols starting
@@ -340,19 +342,22 @@ Round and saturate into the queue   edge i+6
 Output register, ``dec_valid``      edge i+7
 ==================================  ===========================================
 
-The decoder latency figure counts from the first cycle in which
-``dec_ready`` is high, ``dec_valid`` is low, and every aligned path holds the
-beat (the cycle in which it could issue) to the cycle in which ``dec_valid``
-rises. Without write contention this is 7 cycles, against the requirement
-of 8. A write of an aligned path in the issue cycle adds one cycle. The
-count holds at combined frame starts too, because every weight reaches the
-tracker 7 cycles after its boundary symbol was accepted, no later than the
-first word of the new frame. Where the latest path sends the closing marker
-and the first word of the new frame in one burst at one symbol per cycle,
-the weight arrives in the cycle in which that word is ready, and the
-tracker's registered frame-start decision issues the beat one cycle later.
-The previous beat then left only 4 cycles before, so the decoder is not
-waiting on an empty queue.
+The decoder latency figure of a beat counts from the first cycle in which
+``dec_ready`` is high and the beat could issue (every aligned path holds it
+and the beat before it has issued) to the first cycle in which ``dec_valid``
+is high with that beat, whether or not earlier beats are still in flight.
+Without write contention this is 7 cycles, against the requirement of 8. A
+write of an aligned path in the issue cycle adds one cycle. The frame-start
+decision (steps 1 to 3) is registered, so where it falls in the cycle in
+which the first beat of the frame could issue, the beat issues one cycle
+later and counts 8 cycles. This happens where the latest path sends the
+closing marker and the first word of the new frame in one burst at one symbol
+per cycle, because every weight reaches the tracker 7 cycles after its
+boundary symbol was accepted, and that is the cycle in which the word is
+ready when the boundary symbol ends a word. It also happens where the new
+frame's data are ready in the cycle after the previous frame's last beat
+issues, the cycle of steps 1 and 2. Otherwise the weights are in earlier and
+the count is 7.
 
 Units
 -----

@@ -48,10 +48,31 @@ latency open, the model brackets it. A register write may take effect anywhere i
 32 on either side, and every decision or beat in that span must come out the
 same for the old and the new value. The model also refuses a read whose value
 changes within 32 cycles before or 72 cycles after its start, and the
-generator leaves such reads out. A beat is a latency sample only in the
-first segment, when it issues in the cycle its data allow, follows the previous beat by at least 9 cycles,
-finds the output register empty and no aligned path writing in that cycle,
-and the decoder is ready for 16 cycles on either side.
+generator leaves such reads out.
+
+The earliest cycle e of a beat is the first cycle in which every aligned
+path holds its words and the beat before it has issued. The frame-start
+decision is registered, so the model issues the first beat of a combined
+frame no sooner than the cycle after the one in which the frame began (the
+cycle after the previous frame's last issue) and every weight was in. A beat
+is a latency sample when all of the following hold:
+
+* it is in the first segment;
+* the model issues it in cycle e, or, at a combined frame start whose
+  decision falls in cycle e, in cycle e+1;
+* no aligned path writes in cycle e;
+* the beat before it is a latency sample itself or issued 9 or more cycles
+  before cycle e (after a path is dropped at once the design can issue a few
+  cycles later than the model, so e must not rest on an unchecked issue);
+* the beat before it leaves the output register at edge e+7 or earlier, so
+  the output is free for this beat although earlier beats may still be in
+  flight;
+* the decoder is ready from cycle e-16 to cycle e+16.
+
+Its count runs from cycle e to the first cycle in which ``dec_valid`` is
+high with that beat, so a late issue shows as a late ``dec_valid``. The
+model predicts 7 cycles, or 8 where the frame-start decision falls in
+cycle e.
 
 The model does not cover the register port's handshake timing, the clock
 domain crossing or the exact cycle in which an access is performed. It
@@ -80,6 +101,7 @@ File            Width  Content
 ``ofdm.hex``
 ``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
                        (all ones where the beat is not a latency sample),
+                       [41] the count is 8 cycles rather than 7,
                        [40] frame start, [39:0] data
 ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
                        cycle, [23:0] argument (kinds below)
@@ -187,15 +209,15 @@ Run                Purpose
 The last beat of a combined frame needs the word that holds the boundary
 symbol, and the first beat of the next frame needs a word only four symbols
 later. In a burst at one symbol per cycle that first beat follows the last
-one by 4 cycles, which is too soon for a latency sample. Six of the eight
-bursts of the ``latency`` run therefore pause for 5 to 12 cycles after the
-boundary symbol's word, and their frame starts are latency samples without
-write contention (the generator fails if one is not). The other two run
-straight through, so the weight reaches the tracker in the cycle in which
-the data are ready. Those two frame starts are checked for their data and
-weights but give no latency sample. A weight that came about 40 cycles
-after the boundary would hold a paused frame start long enough to fail the
-testbench's check that the decoder never waits on an empty output.
+one by 4 cycles. OFDM starts 4 symbols into the frame, so its boundary
+symbol ends a word. Six of the eight bursts of the ``latency`` run pause for
+5 to 12 cycles after that word. The other two run straight through, so the
+weight reaches the tracker in the cycle in which the data are ready. All
+eight frame starts are latency samples without write contention, and the
+generator fails if one is not or if the two unbroken bursts lose their
+weight timing. A weight that came about 40 cycles after the boundary would
+hold a paused frame start long enough to fail the testbench's check that the
+decoder never waits on an empty output.
 
 Directed runs outside the sign-off bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,11 +345,16 @@ all 256 addresses twice on the quiet core, at the reset values and after a
 pattern has been written to every read-write register, so that an unmapped
 address decoded as a mapped one is seen.
 
-``ready_to_beat_cycles`` is measured at each latency sample in whose cycle
-``dec_ready`` is high and ``dec_valid`` low, up to the cycle in which
-``dec_valid`` rises. ``cycles_per_symbol`` is counted between the second and
-the last combined frame start of the workload run. A watchdog fails a run
-that has not ended about 30,000 cycles after its end event.
+``ready_to_beat_cycles`` is the count of the latency sample rule, taken at
+every sample. The testbench keeps a flag per beat, starts the count in the
+beat's earliest cycle and ends it when that beat, known by the order of
+arrival, is first presented with ``dec_valid``. It fails when a count
+differs from the model's, or when a sample's beat is presented by its
+earliest cycle, and prints every count above 7. Under random decoder stalls
+a sample whose decoder is not ready throughout is left out.
+``cycles_per_symbol`` is counted between the second and the last combined
+frame start of the workload run. A watchdog fails a run that has not ended
+about 30,000 cycles after its end event.
 
 ``tb/bench.f`` lists the sources for the simulator, with the PDK's SRAM model
 (``FUNCTIONAL`` defined) and a behavioural model of the clock gate cell in
