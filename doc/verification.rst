@@ -27,7 +27,7 @@ refuses one only within 2 cycles of the window's edge.
 directly).
 
 The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
-value of the RTL. The twelve runs take about 503,000 ``clk_core`` cycles
+value of the RTL. The twelve runs take about 519,000 ``clk_core`` cycles
 together and the largest case is about 640 kB.
 
 What the model covers
