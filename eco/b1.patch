@@ -52,7 +52,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  When the aligned set becomes empty the stream stops, pending pairings are
  discarded, and the next start begins a new combined frame.
-@@ -269,8 +271,8 @@
+@@ -271,8 +273,8 @@
  cycle, and the eight spare words keep the words of the next beats intact, so
  the cycle of delay does no harm. The path can join again at a later frame,
  once its backlog has fallen below the overrun threshold (step 2).
@@ -63,7 +63,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  **Underrun.** Reads wait for data, so a read never passes its own write
  pointer. A path whose input stops holds the output until its stall limit
-@@ -289,9 +291,16 @@
+@@ -291,9 +293,16 @@
      out   = min(15, max(-16, r))                        (5-bit signed)
  
  Every weight bit is ANDed with a per-path enable flop beside the weight
@@ -90,12 +90,12 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  directly).
  
  The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
--value of the RTL. The twelve runs take about 503,000 ``clk_core`` cycles
-+value of the RTL. The twelve runs take about 510,000 ``clk_core`` cycles
+-value of the RTL. The twelve runs take about 519,000 ``clk_core`` cycles
++value of the RTL. The twelve runs take about 526,000 ``clk_core`` cycles
  together and the largest case is about 640 kB.
  
  What the model covers
-@@ -58,7 +58,8 @@
+@@ -79,7 +79,8 @@
  places every access within a 72-cycle span and leaves the handshake itself
  to the testbench's own checks (for example, ``reg_ack`` never rising during
  a core reset). It also does not cover SRAM contents that were never written,
@@ -105,7 +105,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``ready`` rises 3 cycles after ``rst_core_n`` is released, and so gives no
  latency samples after a core reset. Cycle-exact issue times are predicted
  but only checked through the latency samples.
-@@ -66,7 +67,8 @@
+@@ -87,7 +88,8 @@
  Case files
  ----------
  
@@ -115,15 +115,15 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Lines are hexadecimal words, the first line of each file is a ``//``
  comment, and a word of all ones ends a list.
  
-@@ -80,6 +82,7 @@
+@@ -101,6 +103,7 @@
  ``ofdm.hex``
  ``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
                         (all ones where the beat is not a latency sample),
-+                       [41] first beat zeroed after a loss of lock,
++                       [42] first beat zeroed after a loss of lock,
+                        [41] the count is 8 cycles rather than 7,
                         [40] frame start, [39:0] data
  ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
-                        cycle, [23:0] argument (kinds below)
-@@ -176,9 +179,14 @@
+@@ -198,9 +201,14 @@
                     phase with a noise-free marker whose peak metric equals
                     ``CORR_THRESH`` (all paths lock) and is one below it (none
                     locks), so a metric that is off by any amount changes the
@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -310,6 +318,8 @@
+@@ -332,6 +340,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
@@ -157,10 +157,10 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  WEIGHT_LATENCY = 7
 +# the enable flop of a beat issued in cycle i samples the lock level of cycle i + LOCK_SAMPLE
 +LOCK_SAMPLE = 2
+ ISSUE_TO_OUTPUT = 7
  
  # event kinds
- EV_WRITE = 0x01
-@@ -338,6 +340,7 @@
+@@ -339,6 +341,7 @@
      data: int
      sample: bool
      leave: int = 0
@@ -168,23 +168,25 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  @dataclass
-@@ -529,13 +532,13 @@
+@@ -532,7 +535,7 @@
          earliest = max(earliest, state["last_issue"] + 1)
          for p in aligned:
              check_read(paths[p], read[p], cycle, p)
 -        data = beat_data(paths, aligned, read, weights, phases, registers, cycle)
 +        data, unlocked = beat_data(paths, aligned, read, weights, phases, registers, cycle)
-         sample = (sample_allowed and earliest == cycle
-                   and earliest - state["last_issue"] >= 9
-                   and state["leave_edge"] <= earliest
+         # Earlier beats may still be in flight, but must leave the output register in time. The
+         # previous issue bounds this one, so it must have been checked too or lie well before.
+         registered = frame_start and state["decided"] == earliest and cycle == earliest + 1
+@@ -541,7 +544,7 @@
+                   and state["leave_edge"] <= earliest + ISSUE_TO_OUTPUT
                    and not any(earliest in paths[p].write_cycles for p in aligned)
                    and all(decoder_ready(c) for c in range(earliest - 16, earliest + 17)))
 -        beat = Beat(cycle, earliest, frame_start, data, sample)
 +        beat = Beat(cycle, earliest, frame_start, data, sample, unlocked=unlocked)
-         taken = first_ready(max(cycle + 7, state["leave_edge"]))
+         taken = first_ready(max(cycle + ISSUE_TO_OUTPUT, state["leave_edge"]))
          beat.leave = taken + 1
          state["leave_edge"] = taken + 1
-@@ -674,10 +677,16 @@
+@@ -691,10 +694,16 @@
          raise ModelError(f"path {p} reads an overwritten word at cycle {cycle}")
  
  
@@ -201,7 +203,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
      results = set()
      for bits in enables:
          for shift in shifts:
-@@ -689,12 +698,12 @@
+@@ -706,12 +715,12 @@
              combined = []
              for lane in range(4):
                  symbols = [lanes[p][lane] if p in aligned else None for p in range(3)]
@@ -216,21 +218,22 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  # cases, segments and register accesses
-@@ -807,8 +816,12 @@
+@@ -824,9 +833,13 @@
          segment.logs = [log]
          if number > 0:
              expect.append(("mark", core_resets[number - 1][0]))
 +        unlocked = frozenset()
          for beat in log.beats:
--            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data))
 +            first_zeroed = bool(beat.unlocked - unlocked)
 +            unlocked = beat.unlocked
-+            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data,
+             count = beat.issue - beat.earliest + ISSUE_TO_OUTPUT
+-            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data, count))
++            expect.append(("beat", beat.earliest if beat.sample else None, beat.frame_start, beat.data, count,
 +                           first_zeroed))
          if number == len(segments) - 1:
              if log.beats and log.beats[-1].leave > run_end - MARGIN:
                  raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")
-@@ -875,10 +888,13 @@
+@@ -893,10 +906,13 @@
          value = 0
          for p, path in enumerate(segment.paths):
              level = last_before([(when, level) for when, level, _ in path.front.lock_changes], cycle, False)
@@ -247,7 +250,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          return value
      if address in WEIGHT:
          p = WEIGHT.index(address)
-@@ -900,18 +916,19 @@
+@@ -918,18 +934,19 @@
      return 0
  
  
@@ -277,7 +280,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -496,9 +496,65 @@
+@@ -506,9 +506,65 @@
              traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
                      amplitude=5, noise=0.0)
              cycle = last_target(run) + 8
@@ -343,7 +346,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def run_overrun(args):
      run = Run("overrun", 111, args.marker_match, 256)
      run.registers = run.configure(frame_len=256, max_skew=25, lock_cfg=0x22, stall_limit=0x20)
-@@ -517,6 +573,16 @@
+@@ -527,6 +583,16 @@
      overrun = min(cycle for cycle, p in result.segments[0].logs[0].overruns)
      run.decoder_stall(stall_start, overrun + 40 - stall_start)
      run.read(overrun + 2000, model.STATUS)
@@ -360,7 +363,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return run
  
  
-@@ -787,9 +853,11 @@
+@@ -797,9 +863,11 @@
      # the combined frame start.
      run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(3,))
      run.decoder_stall(ofdm.cycle(3 * 8192 + 63) - 200, 400)
@@ -374,7 +377,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(3 * 8192, 3 * 8192 + 64)], reach=count - 8)
      return run, review
  
-@@ -954,9 +1022,11 @@
+@@ -964,9 +1032,11 @@
      run.stream(0, tx, 0, count, Timing(4, start), 5, 0.6, 3, blank=(5, 6))
      run.stream(1, tx, 0, count, Timing(4, start + 40 * 4), 5, 0.6, 0)
      run.stream(2, tx, 0, count, Timing(4, start + 60 * 4, burst=16), 5, 0.6, 2)
@@ -388,15 +391,18 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
      return run, review
  
-@@ -1114,9 +1184,9 @@
+@@ -1124,12 +1194,12 @@
          if item[0] == "mark":
              lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
          else:
--            _, earliest, frame_start, data = item
-+            _, earliest, frame_start, data, first_zeroed = item
+-            _, earliest, frame_start, data, count = item
++            _, earliest, frame_start, data, count, first_zeroed = item
+             added = 0 if earliest is None else count - model.ISSUE_TO_OUTPUT
+             if added not in (0, 1):
+                 raise model.ModelError(f"latency sample at cycle {earliest} counts {count} cycles")
              earliest = 0xFFFFFFFF if earliest is None else earliest
--            lines.append(earliest << 48 | int(frame_start) << 40 | data)
-+            lines.append(earliest << 48 | int(first_zeroed) << 41 | int(frame_start) << 40 | data)
+-            lines.append(earliest << 48 | added << 41 | int(frame_start) << 40 | data)
++            lines.append(earliest << 48 | int(first_zeroed) << 42 | added << 41 | int(frame_start) << 40 | data)
      emit("expect.hex", 80, lines)
      emit("events.hex", 64, [kind << 56 | cycle << 24 | arg for kind, cycle, arg in result.events])
  
@@ -533,7 +539,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
 --- a/tb/divcomb_tb.sv
 +++ b/tb/divcomb_tb.sv
-@@ -145,6 +145,8 @@
+@@ -147,6 +147,8 @@
    int beat_total = 0;
    int core_reset_events = 0;
    int end_cycle = -1;
@@ -542,7 +548,7 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
  
    // Verdict
    int    error_count = 0;
-@@ -253,6 +255,12 @@
+@@ -256,6 +258,12 @@
               beats_received, beat_total, beats_lost, accesses_done, accesses_given_up);
      $display("accesses started in the first clk_reg cycle after a reset %0d, core resets of the case ended with a symbol presented %0d of %0d",
               accesses_after_reset, symbols_after_reset, core_resets_seen);
@@ -555,15 +561,15 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
      if (latency_samples > 0) begin
        $display("latency samples %0d, smallest %0d, largest %0d cycles", latency_samples, latency_min,
                 latency_max);
-@@ -404,6 +412,7 @@
+@@ -411,6 +419,7 @@
          mark_count++;
        end else begin
          beat_total++;
-+        zeroed_total += int'(expect_list[k][41]);
++        zeroed_total += int'(expect_list[k][42]);
        end
      end
      for (int k = 0; k < event_count; k++) begin
-@@ -435,7 +444,10 @@
+@@ -442,7 +451,10 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -575,11 +581,11 @@ diff -ruN a/tb/divcomb_tb.sv b/tb/divcomb_tb.sv
      case (test_name)
        "workload": measure_throughput = 1'b1;
        "latency": latency_required = 1'b1;
-@@ -730,6 +742,7 @@
+@@ -741,6 +753,7 @@
          steady_last_beat = beats_received;
        end
      end
-+    zeroed_checked += int'(expected[41]);
++    zeroed_checked += int'(expected[42]);
      beat_ptr++;
      beats_received++;
    endfunction
