@@ -22,6 +22,7 @@ b1a  d1d6f67  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,9
 b1b  424748a  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,956 (51 %)       ``b1b_signoff.rst``
 r08  f080aa4  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r08_quality_window.rst``
 b1c  f080aa4  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1c_on_r08.rst``
+r09  7a37313  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r09_latency_samples.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -32,7 +33,9 @@ row is the rebuild that the second whole sign-off judged.
 Run r08 is the first layout of the RTL with the quality window and the
 rejoin check (findings S4 and S7 of the design review), signed off from a
 clean checkout beside the locked limits. Run b1c is B1 on r08's routed
-database, from the same ``make signoff``.
+database, from the same ``make signoff``. Run r09 signed off the same
+layout again with the testbench's per-beat latency samples and the
+``default_frame`` run.
 
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
