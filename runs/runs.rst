@@ -23,6 +23,7 @@ b1b  424748a  sign-off    +1.605    0.000     +0.063    n/a       0      1,380,9
 r08  f080aa4  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r08_quality_window.rst``
 b1c  f080aa4  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1c_on_r08.rst``
 r09  7a37313  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r09_latency_samples.rst``
+b1d  7a37313  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1d_on_r09.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -35,7 +36,7 @@ rejoin check (findings S4 and S7 of the design review), signed off from a
 clean checkout beside the locked limits. Run b1c is B1 on r08's routed
 database, from the same ``make signoff``. Run r09 signed off the same
 layout again with the testbench's per-beat latency samples and the
-``default_frame`` run.
+``default_frame`` run, and b1d is B1 in that run.
 
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
@@ -43,4 +44,5 @@ incremental route.
 
 ``runs/signoff.csv`` holds the figures that the record check compares
 against. It is written by ``make signoff SIGNOFF_FLAGS=--record`` (A0, run
-r08) and by B1's sign-off with ``--record`` in the same run (b1c).
+r08, and again r09) and by B1's sign-off with ``--record`` in the same run
+(b1c, and again b1d).
