@@ -89,7 +89,7 @@ Layout checks
 The router rerouted the 49 touched nets and ended with 0 markers (17 after its
 first pass) and 0 antenna violations. Slew, capacitance and fanout limits were
 met. The frozen check found 0 cells added, removed, resized or moved, and 53
-nets rerouted. B1's routed netlist is equivalent to the patched RTL (eqcheck,
+nets rerouted. B1's routed netlist is equivalent to the patched RTL (the equivalence checker,
 scan_en held at 0). The base-layer XOR against A0's GDS found no difference on
 the 9 layers below Metal1 (Activ, GatPoly, Cont, pSD, NWell, the SRAM and
 digital boundary layers, text and the diode recognition layer). A copy of B1's
