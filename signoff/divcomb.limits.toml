@@ -92,3 +92,9 @@ max = 16.0
 [[goal]]
 figure = "bench_max_ready_to_beat_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 2048.64 x 1365.84 um, 3:2, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2798000
+max = 2798250
