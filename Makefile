@@ -450,8 +450,9 @@ spare-map: $(SPARED)
 
 # Hand-off views
 #
-# The final layout's GDS, abstract LEF and netlist, its SPEF and timing model at
-# each corner, and the SDC of each mode, checked once written. Each corner's model
+# Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at
+# each corner and the SDC of each mode, written from its final layout into a
+# folder of its own and checked once written. Each corner's model
 # is written in a session of its own from constraints without set_driving_cell,
 # because the model counts the clock port's driving cell into every arc.
 
@@ -463,63 +464,80 @@ LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_slow := $(LIB_SLOW)
 VIEW_LIBS_typical := $(LIB_TYPICAL)
 VIEW_LIBS_fast := $(LIB_FAST)
-VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).v \
-              $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).lib $(V)/$(TOP)_$(corner).spef) \
-              $(foreach mode,$(VIEW_MODES),$(V)/$(TOP)_$(mode).sdc)
 
-.PHONY: views
+# A check passes only when its log has a PASS line, so one that cannot run fails
+VIEW_CHECK_LEF := openroad -threads $(THREADS) -no_splash -exit
+VIEW_CHECK_TIMING := sta -no_splash -exit
 
-$(V) $(V)/model_sdc:
+.PHONY: views views-a0 views-b1
+
+$(V)/model_sdc:
 	mkdir -p $@
-
-$(V)/$(TOP).gds: $(B)/final.gds | $(V)
-	cp $< $@
-
-$(V)/$(TOP).lef: $(B)/final.odb flow/views_abstract.tcl | $(V)
-	FLOW_IN=$< VIEW_LEF=$@ VIEW_NETLIST=$(V)/$(TOP).v \
-	  $(call pnr_run,flow/views_abstract.tcl,$(V)/abstract.log)
-
-$(V)/$(TOP).v: $(V)/$(TOP).lef ;
 
 # Constraints of the models: every constraint file without its set_driving_cell lines
 MODEL_SDC := $(patsubst constraints/%,$(V)/model_sdc/%,$(SDC_FILES))
 $(MODEL_SDC): $(V)/model_sdc/%: constraints/% | $(V)/model_sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# SPEF and functional timing model, one corner a session
-$(VIEW_CORNERS:%=$(V)/$(TOP)_%.lib): $(V)/$(TOP)_%.lib: $(B)/final.odb flow/views_corner.tcl $(MODEL_SDC) \
-                                     $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) | $(V)
-	FLOW_IN=$< VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(V)/$(TOP)_$*.spef VIEW_SDC=$(V)/model_sdc/func.sdc \
-	  VIEW_LIBRARY=$(TOP)_$* VIEW_LIBERTY=$@ $(call pnr_run,flow/views_corner.tcl,$(V)/corner_$*.log)
+# One revision's views and checks: $(call views,FOLDER,REVISION,DATABASE,GDS)
+define views
+$(V)/$(1):
+	mkdir -p $$@
 
-$(VIEW_CORNERS:%=$(V)/$(TOP)_%.spef): $(V)/$(TOP)_%.spef: $(V)/$(TOP)_%.lib ;
+$(V)/$(1)/$(TOP).gds: $(4) | $(V)/$(1)
+	cp $$< $$@
+
+$(V)/$(1)/$(TOP).lef: $(3) flow/views_abstract.tcl | $(V)/$(1)
+	FLOW_IN=$(3) VIEW_LEF=$$@ VIEW_NETLIST=$(V)/$(1)/$(TOP).v \
+	  $$(call pnr_run,flow/views_abstract.tcl,$(V)/$(1)/abstract.log)
+
+$(V)/$(1)/$(TOP).v: $(V)/$(1)/$(TOP).lef ;
+
+# SPEF and functional timing model, one corner a session
+$(VIEW_CORNERS:%=$(V)/$(1)/$(TOP)_%.lib): $(V)/$(1)/$(TOP)_%.lib: $(3) flow/views_corner.tcl $(MODEL_SDC) \
+    $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) | $(V)/$(1)
+	FLOW_IN=$(3) VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SPEF=$(V)/$(1)/$(TOP)_$$*.spef VIEW_SDC=$(V)/model_sdc/func.sdc \
+	  VIEW_LIBRARY=$(TOP)_$$* VIEW_LIBERTY=$$@ $$(call pnr_run,flow/views_corner.tcl,$(V)/$(1)/corner_$$*.log)
+
+$(VIEW_CORNERS:%=$(V)/$(1)/$(TOP)_%.spef): $(V)/$(1)/$(TOP)_%.spef: $(V)/$(1)/$(TOP)_%.lib ;
 
 # Each mode's constraints as the timer reads them behind the clock tree
-$(VIEW_MODES:%=$(V)/$(TOP)_%.sdc): $(V)/$(TOP)_%.sdc: constraints/%.sdc $(V)/$(TOP)_slow.spef \
-                                   flow/views_sdc.tcl $(SDC_FILES)
-	FLOW_IN=$(B)/final.odb VIEW_SPEF=$(V)/$(TOP)_slow.spef VIEW_SDC=$< VIEW_OUT=$@ \
-	  $(call pnr_run,flow/views_sdc.tcl,$(V)/sdc_$*.log)
+$(VIEW_MODES:%=$(V)/$(1)/$(TOP)_%.sdc): $(V)/$(1)/$(TOP)_%.sdc: constraints/%.sdc $(V)/$(1)/$(TOP)_slow.spef \
+    flow/views_sdc.tcl $(SDC_FILES)
+	FLOW_IN=$(3) VIEW_SPEF=$(V)/$(1)/$(TOP)_slow.spef VIEW_SDC=$$< VIEW_OUT=$$@ \
+	  $$(call pnr_run,flow/views_sdc.tcl,$(V)/$(1)/sdc_$$*.log)
 
-# The abstract read back beside the cells, and each model and SPEF onto the netlist.
-# A check passes only when its log has a PASS line, so one that cannot run fails.
-VIEW_CHECK_LEF := openroad -threads $(THREADS) -no_splash -exit
-VIEW_CHECK_TIMING := sta -no_splash -exit
-VIEW_CHECKS := $(V)/check_lef.ok $(VIEW_CORNERS:%=$(V)/check_%.ok)
+# The abstract read back beside the cells, and each model and SPEF onto the netlist
+$(V)/$(1)/check_lef.ok: $(V)/$(1)/$(TOP).lef $(V)/$(1)/$(TOP).v flow/views_check_lef.tcl
+	VIEW_LEF=$(V)/$(1)/$(TOP).lef VIEW_NETLIST=$(V)/$(1)/$(TOP).v \
+	  $(VIEW_CHECK_LEF) flow/views_check_lef.tcl > $(V)/$(1)/check_lef.log 2>&1 || true
+	grep -q '^PASS' $(V)/$(1)/check_lef.log || { tail -5 $(V)/$(1)/check_lef.log; exit 1; }
+	sed -n 's/^views:/views-$(1):/p' $(V)/$(1)/check_lef.log
+	touch $$@
 
-$(V)/check_lef.ok: $(V)/$(TOP).lef $(V)/$(TOP).v flow/views_check_lef.tcl
-	VIEW_LEF=$(V)/$(TOP).lef VIEW_NETLIST=$(V)/$(TOP).v \
-	  $(VIEW_CHECK_LEF) flow/views_check_lef.tcl > $(V)/check_lef.log 2>&1 || true
-	grep -q '^PASS' $(V)/check_lef.log || { tail -5 $(V)/check_lef.log; exit 1; }
-	grep '^views:' $(V)/check_lef.log
-	touch $@
+$(VIEW_CORNERS:%=$(V)/$(1)/check_%.ok): $(V)/$(1)/check_%.ok: $(V)/$(1)/$(TOP)_%.lib $(V)/$(1)/$(TOP)_%.spef \
+    $(V)/$(1)/$(TOP).v flow/views_check_timing.tcl
+	VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_LIBERTY=$(V)/$(1)/$(TOP)_$$*.lib VIEW_LIBRARY=$(TOP)_$$* \
+	  VIEW_NETLIST=$(V)/$(1)/$(TOP).v VIEW_SPEF=$(V)/$(1)/$(TOP)_$$*.spef \
+	  $(VIEW_CHECK_TIMING) flow/views_check_timing.tcl > $(V)/$(1)/check_$$*.log 2>&1 || true
+	grep -q '^PASS' $(V)/$(1)/check_$$*.log || { tail -5 $(V)/$(1)/check_$$*.log; exit 1; }
+	sed -n 's/^views:/views-$(1):/p' $(V)/$(1)/check_$$*.log
+	touch $$@
 
-$(VIEW_CORNERS:%=$(V)/check_%.ok): $(V)/check_%.ok: $(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef $(V)/$(TOP).v \
-                                   flow/views_check_timing.tcl
-	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIBERTY=$(V)/$(TOP)_$*.lib VIEW_LIBRARY=$(TOP)_$* \
-	  VIEW_NETLIST=$(V)/$(TOP).v VIEW_SPEF=$(V)/$(TOP)_$*.spef \
-	  $(VIEW_CHECK_TIMING) flow/views_check_timing.tcl > $(V)/check_$*.log 2>&1 || true
-	grep -q '^PASS' $(V)/check_$*.log || { tail -5 $(V)/check_$*.log; exit 1; }
-	grep '^views:' $(V)/check_$*.log
-	touch $@
+views-$(1): $(V)/$(1)/$(TOP).gds $(V)/$(1)/$(TOP).lef $(V)/$(1)/$(TOP).v \
+    $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).lib $(V)/$(1)/$(TOP)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(V)/$(1)/$(TOP)_$(mode).sdc) \
+    $(V)/$(1)/check_lef.ok $(VIEW_CORNERS:%=$(V)/$(1)/check_%.ok)
+endef
 
-views: $(VIEW_FILES) $(VIEW_CHECKS)
+$(eval $(call views,a0,A0,$(B)/final.odb,$(B)/final.gds))
+$(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
+
+# B1's base layers against A0's, as the XOR reported them
+$(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
+	grep -q '^PASS' $< || { tail -3 $<; exit 1; }
+	cp $< $@
+
+views-b1: $(V)/b1/base_layer_xor.txt
+
+views: views-a0 views-b1
