@@ -469,7 +469,7 @@ VIEW_LIBS_fast := $(LIB_FAST)
 VIEW_CHECK_LEF := openroad -threads $(THREADS) -no_splash -exit
 VIEW_CHECK_TIMING := sta -no_splash -exit
 
-.PHONY: views views-a0 views-b1
+.PHONY: views views-a0 views-b1 views-lef-selftest
 
 $(V)/model_sdc:
 	mkdir -p $@
@@ -540,4 +540,25 @@ $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
 
 views-b1: $(V)/b1/base_layer_xor.txt
 
-views: views-a0 views-b1
+# B1's pins and outline against A0's. Obstructions may differ, because B1 reroutes.
+$(V)/compare_lef.ok: $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef > $(V)/compare_lef.log 2>&1 || true
+	grep '^PASS' $(V)/compare_lef.log || { cat $(V)/compare_lef.log; exit 1; }
+	touch $@
+
+# Each faulty copy of B1's LEF must fail the comparison with A0's
+LEF_FAULTS := pin-moved pin-removed size-changed
+views-lef-selftest: $(V)/compare_lef.ok
+	mkdir -p $(V)/lef_selftest
+	for fault in $(LEF_FAULTS); do \
+	  python3 scripts/lef_fault.py $(V)/b1/$(TOP).lef $$fault $(V)/lef_selftest/$$fault.lef || exit 1; \
+	  if python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/lef_selftest/$$fault.lef \
+	       > $(V)/lef_selftest/$$fault.log 2>&1; then \
+	    echo "views-lef-selftest: the comparison passed $$fault"; cat $(V)/lef_selftest/$$fault.log; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(V)/lef_selftest/$$fault.log \
+	    || { echo "views-lef-selftest: no verdict on $$fault"; cat $(V)/lef_selftest/$$fault.log; exit 1; }; \
+	done
+	@echo "views-lef-selftest: every fault seen ($(LEF_FAULTS))"
+
+views: views-a0 views-b1 $(V)/compare_lef.ok views-lef-selftest
