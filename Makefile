@@ -334,11 +334,11 @@ xprop-sim-selftest: xprop-sim
 # layout is A0's routed database with spare cells rewired by the ECO script.
 B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
-B1_SOURCES = $(filter-out doc/spare_map.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
+B1_SOURCES = $(filter-out doc/spare_map.rst doc/spare_map_a0.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B1)/a0/final.odb
 
-.PHONY: b1-src b1-bench b1-synth b1-equivalence b1-eco b1-eco-placed b1-gds b1-xor b1-signoff spare-map
+.PHONY: b1-src b1-bench b1-synth b1-equivalence b1-eco b1-eco-placed b1-gds b1-xor b1-signoff
 
 # A patch that no longer applies stops here, before any case is written
 $(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
@@ -440,19 +440,11 @@ b1-xor: $(B1)/xor.txt
 b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/a0/final.def $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
 	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B1)/signoff
 
-# Spare cell map of a database (SPARED picks it), and its short copy in doc/
-SPARED ?= $(B1)/final.odb
-spare-map: $(SPARED)
-	mkdir -p $(B1)
-	FLOW_IN=$(SPARED) SPARE_MAP=$(B1)/spare_map.txt SPARE_DOC=doc/spare_map.rst \
-	  $(call pnr_run,scripts/spare_map.tcl,$(B1)/spare_map.log)
-	tail -1 $(B1)/spare_map.log
-
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at
-# each corner and the SDC of each mode, written from its final layout into a
-# folder of its own and checked once written. Each corner's model
+# each corner, the SDC of each mode and its spare cell map, written from its final
+# layout into a folder of its own and checked once written. Each corner's model
 # is written in a session of its own from constraints without set_driving_cell,
 # because the model counts the clock port's driving cell into every arc.
 
@@ -469,7 +461,7 @@ VIEW_LIBS_fast := $(LIB_FAST)
 VIEW_CHECK_LEF := openroad -threads $(THREADS) -no_splash -exit
 VIEW_CHECK_TIMING := sta -no_splash -exit
 
-.PHONY: views views-a0 views-b1 views-lef-selftest
+.PHONY: views views-a0 views-b1 views-lef-selftest spare-map
 
 $(V)/model_sdc:
 	mkdir -p $@
@@ -507,6 +499,14 @@ $(VIEW_MODES:%=$(V)/$(1)/$(TOP)_%.sdc): $(V)/$(1)/$(TOP)_%.sdc: constraints/%.sd
 	FLOW_IN=$(3) VIEW_SPEF=$(V)/$(1)/$(TOP)_slow.spef VIEW_SDC=$$< VIEW_OUT=$$@ \
 	  $$(call pnr_run,flow/views_sdc.tcl,$(V)/$(1)/sdc_$$*.log)
 
+# Spare groups and the cells in use, with the short copy that make spare-map puts in doc/
+$(V)/$(1)/spare_map.txt: $(3) scripts/spare_map.tcl | $(V)/$(1)
+	FLOW_IN=$(3) SPARE_REVISION=$(2) SPARE_MAP=$$@ SPARE_DOC=$(V)/$(1)/spare_map.rst \
+	  $$(call pnr_run,scripts/spare_map.tcl,$(V)/$(1)/spare_map.log)
+	grep '^spare_map: $(2) has' $(V)/$(1)/spare_map.log
+
+$(V)/$(1)/spare_map.rst: $(V)/$(1)/spare_map.txt ;
+
 # The abstract read back beside the cells, and each model and SPEF onto the netlist
 $(V)/$(1)/check_lef.ok: $(V)/$(1)/$(TOP).lef $(V)/$(1)/$(TOP).v flow/views_check_lef.tcl
 	VIEW_LEF=$(V)/$(1)/$(TOP).lef VIEW_NETLIST=$(V)/$(1)/$(TOP).v \
@@ -526,7 +526,7 @@ $(VIEW_CORNERS:%=$(V)/$(1)/check_%.ok): $(V)/$(1)/check_%.ok: $(V)/$(1)/$(TOP)_%
 
 views-$(1): $(V)/$(1)/$(TOP).gds $(V)/$(1)/$(TOP).lef $(V)/$(1)/$(TOP).v \
     $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).lib $(V)/$(1)/$(TOP)_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(V)/$(1)/$(TOP)_$(mode).sdc) \
+    $(foreach mode,$(VIEW_MODES),$(V)/$(1)/$(TOP)_$(mode).sdc) $(V)/$(1)/spare_map.txt \
     $(V)/$(1)/check_lef.ok $(VIEW_CORNERS:%=$(V)/$(1)/check_%.ok)
 endef
 
@@ -562,3 +562,8 @@ views-lef-selftest: $(V)/compare_lef.ok
 	@echo "views-lef-selftest: every fault seen ($(LEF_FAULTS))"
 
 views: views-a0 views-b1 $(V)/compare_lef.ok views-lef-selftest
+
+# Short copies of both spare maps in doc/, which are committed
+spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt
+	cp $(V)/a0/spare_map.rst doc/spare_map_a0.rst
+	cp $(V)/b1/spare_map.rst doc/spare_map.rst

@@ -1,4 +1,4 @@
-# Spare cell map of a placed or routed database: every group, its cells and their places
+# Spare cell map of a placed or routed database: every group, its cells, their places and their use
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
@@ -7,6 +7,7 @@ read_db $env(FLOW_IN)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set revision $env(SPARE_REVISION)
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -48,6 +49,85 @@ proc in_use {inst} {
   return 0
 }
 
+# Registers and ports that a spare in use drives, through logic and through spare
+# flops in use. Scan and reset inputs are not followed, so the chain through the
+# spare flops does not count as a use.
+proc driven {inst} {
+  set found {}
+  set queue [list $inst]
+  set seen [dict create $inst 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend found [$bterm getName]
+      }
+      foreach load [$net getITerms] {
+        set next [$load getInst]
+        if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] in {SCD SCE RESET_B}
+            || [dict exists $seen $next]} {
+          continue
+        }
+        dict set seen $next 1
+        set master [$next getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          if {[regexp {^spare_\d+_\d+$} [$next getName]]} {
+            lappend queue $next
+          } else {
+            lappend found [register_name $next]
+          }
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# RTL name of a register as synthesis wrote it (name, then $ and the flop kind)
+proc register_name {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> name
+  return $name
+}
+
+# Registers that the changes of B1 rewire
+set change_registers {
+  u_combiner.en_q 1
+  u_reg_file.rd_word 2
+}
+proc change_of {registers} {
+  set changes {}
+  foreach register $registers {
+    regsub {\[\d+\]$} $register {} base
+    lappend changes [expr {[dict exists $::change_registers $base] ? [dict get $::change_registers $base] : "?"}]
+  }
+  set changes [lsort -unique $changes]
+  return [expr {[llength $changes] == 1 ? $changes : "?"}]
+}
+
+# Register bits in short form, u_reg_file.rd_word[9,10]
+proc short_list {registers} {
+  set bits [dict create]
+  foreach register $registers {
+    if {[regexp {^(.*)\[(\d+)\]$} $register -> base bit]} {
+      dict lappend bits $base $bit
+    } else {
+      dict set bits $register {}
+    }
+  }
+  set names {}
+  dict for {base list} $bits {
+    lappend names [expr {[llength $list] ? "$base\[[join [lsort -integer $list] ,]\]" : $base}]
+  }
+  return [join $names ", "]
+}
+
 # Groups from the cell names spare_GROUP_INDEX
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -55,52 +135,123 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend groups $group [list $index [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [in_use $inst]]
+  set busy [in_use $inst]
+  set registers [expr {$busy ? [driven $inst] : {}}]
+  set change [expr {$busy ? [change_of $registers] : ""}]
+  dict lappend groups $group [list $index [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $busy \
+    $change $registers]
 }
 if {[dict size $groups] == 0} {
   error "spare_map: no spare cells in $env(FLOW_IN)"
 }
 
-# Full table
+# The mix of masters that most groups have; a group with another mix is listed
+proc mix {cells} {
+  return [lsort [lmap cell $cells {lindex $cell 2}]]
+}
+set mixes [dict create]
+dict for {group cells} $groups {
+  dict incr mixes [mix $cells]
+}
+set common ""
+dict for {masters count} $mixes {
+  if {$common eq "" || $count > [dict get $mixes $common]} {
+    set common $masters
+  }
+}
+
+# Full table, then the groups by state
 set full [open $env(SPARE_MAP) w]
-puts $full [format "%-6s %-14s %-18s %9s %9s %s" group instance master x_um y_um use]
+puts $full "Spare cells of revision $revision in $env(FLOW_IN)"
+puts $full ""
+puts $full [format "%-6s %-14s %-18s %9s %9s %-4s %-6s %s" group instance master x_um y_um use change drives]
 set rows {}
+set free_groups {}
+set used_groups {}
+set odd_groups {}
+set unknown {}
+set change_counts [dict create]
 foreach group [lsort -integer [dict keys $groups]] {
   set cells [lsort -integer -index 0 [dict get $groups $group]]
   set xs 0.0
   set ys 0.0
   set used {}
   foreach cell $cells {
-    lassign $cell index name master x y busy
-    puts $full [format "%-6s %-14s %-18s %9.2f %9.2f %s" $group $name $master $x $y [expr {$busy ? "used" : "free"}]]
+    lassign $cell index name master x y busy change registers
+    puts $full [format "%-6s %-14s %-18s %9.2f %9.2f %-4s %-6s %s" $group $name $master $x $y \
+      [expr {$busy ? "used" : "free"}] [expr {$busy ? $change : "-"}] [expr {$busy ? [short_list $registers] : "-"}]]
     set xs [expr {$xs + $x}]
     set ys [expr {$ys + $y}]
     if {$busy} {
-      lappend used "$name ([string map {sg13g2_ ""} $master])"
+      lappend used "$name ([string map {sg13g2_ ""} $master], change $change)"
+      dict incr change_counts $change
+      if {$change eq "?"} {
+        lappend unknown $name
+      }
     }
   }
   set count [llength $cells]
+  if {[mix $cells] ne $common} {
+    lappend odd_groups $group
+  }
+  if {[llength $used]} {
+    lappend used_groups $group
+  } else {
+    lappend free_groups $group
+  }
   lappend rows [list $group [expr {$xs / $count}] [expr {$ys / $count}] $count [expr {$count - [llength $used]}] $used]
 }
+puts $full ""
+puts $full "free groups ([llength $free_groups]): [join $free_groups { }]"
+puts $full "groups in use ([llength $used_groups]): [join $used_groups { }]"
+foreach change [lsort [dict keys $change_counts]] {
+  puts $full "change $change: [dict get $change_counts $change] cells"
+}
+puts $full "groups with another mix of cells ([llength $odd_groups]): [join $odd_groups { }]"
+puts $full "cells in use that serve no known change ([llength $unknown]): [join $unknown { }]"
 close $full
 
 # Short copy for the documents
 set doc [open $env(SPARE_DOC) w]
 puts $doc ".. Generated by scripts/spare_map.tcl (make spare-map) from $env(FLOW_IN); do not edit."
 puts $doc ""
-puts $doc "Spare cell map"
-puts $doc "=============="
+set title "Spare cell map of revision $revision"
+puts $doc $title
+puts $doc [string repeat = [string length $title]]
 puts $doc ""
 set masters [dict create]
-foreach cell [dict get $groups [lindex [lsort -integer [dict keys $groups]] 0]] {
-  dict incr masters [lindex $cell 2]
+dict for {group cells} $groups {
+  if {[mix $cells] eq $common} {
+    foreach cell [lsort -integer -index 0 $cells] {
+      dict incr masters [lindex $cell 2]
+    }
+    break
+  }
 }
 set kinds [lmap {master count} $masters {expr {$count > 1 ? "$count $master" : $master}}]
-set text "The block holds [dict size $groups] spare groups of [llength [lindex [dict values $groups] 0]] cells each:\
-  [join $kinds {, }]. Gate inputs are tied low, and the flops are clocked by ``clk_core``, reset by the core\
-  reset and chained. Positions are the mean of the cells' lower-left corners in micrometres. A cell is in use\
-  once an input that was tied is driven, as the metal-only revision B1 does. The full list of cells with\
-  their places is written to the build folder as ``spare_map.txt``."
+set text "The block holds [dict size $groups] spare groups.\
+  [expr {[llength $odd_groups] ? "[expr {[dict size $groups] - [llength $odd_groups]}] of them hold" : "Every group holds"}]\
+  [llength $common] cells: [join $kinds {, }]. Gate inputs are tied low, and the flops are\
+  clocked by ``clk_core``, reset by the core reset and chained. Positions are the mean of the cells'\
+  lower-left corners in micrometres. A cell is in use once an input that was tied is driven, as the\
+  metal-only revision B1 does. Its change is found from the registers that it drives: change 1 rewires\
+  the path enables (``u_combiner.en_q``) and change 2 adds the overrun flags read through\
+  ``u_reg_file.rd_word``."
+if {[llength $used_groups] == 0} {
+  append text " No cell is in use, so all [llength $free_groups] groups are free."
+} else {
+  set uses [lmap change [lsort [dict keys $change_counts]] {expr {"change $change uses [dict get $change_counts $change] cells"}}]
+  set uses [join $uses " and "]
+  append text " Of the [dict size $groups] groups, [llength $used_groups] have cells in use and\
+    [llength $free_groups] are free. [string toupper [string index $uses 0]][string range $uses 1 end]."
+}
+if {[llength $odd_groups]} {
+  append text " Groups [join $odd_groups {, }] hold another mix of cells."
+}
+if {[llength $unknown]} {
+  append text " Cells [join $unknown {, }] are in use but drive no register of either change."
+}
+append text " The full list of cells with their places is written beside the hand-off views as ``spare_map.txt``."
 set line ""
 foreach word $text {
   if {[string length "$line $word"] > 80} {
@@ -112,7 +263,7 @@ foreach word $text {
 }
 puts $doc $line
 puts $doc ""
-set rule "=====  ========  ========  =====  ====  =================================================="
+set rule "=====  ========  ========  =====  ====  =================================================================="
 puts $doc $rule
 puts $doc [format "%-5s  %-8s  %-8s  %-5s  %-4s  %s" Group "x (um)" "y (um)" Cells Free "In use"]
 puts $doc $rule
@@ -124,4 +275,6 @@ foreach row $rows {
 puts $doc $rule
 close $doc
 
-puts "spare_map: [dict size $groups] groups written to $env(SPARE_MAP) and $env(SPARE_DOC)"
+puts "spare_map: $revision has [dict size $groups] groups, [llength $free_groups] free, [llength $used_groups] in use,\
+  [llength $odd_groups] with another mix, [llength $unknown] cells of no known change"
+puts "spare_map: written to $env(SPARE_MAP) and $env(SPARE_DOC)"
