@@ -240,8 +240,9 @@ signoff-slack: $(B)/final.def
 
 # Whole sign-off: every stage to GDS, the sign-off command and the project's own
 # checks. Each runs even when one before it fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Revision B1 follows A0, from
-# A0's routed database, and the hand-off views come last.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and reaches B1's sign-off
+# through the recursive make. Revision B1 follows A0, from A0's routed database,
+# and the hand-off views of both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
 signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	status=0; \
