@@ -67,8 +67,8 @@ module marker_corr #(
 
   // Shift register, newest symbol at MATCH-1
   logic        gated_clk;
-  logic [3:0]  shift_i [MATCH];
-  logic [3:0]  shift_q [MATCH];
+  logic [MATCH-1:0][3:0] shift_i;
+  logic [MATCH-1:0][3:0] shift_q;
   logic [16:0] shift_addr;
 
   clock_gate u_shift_gate (
@@ -80,10 +80,8 @@ module marker_corr #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < MATCH; j++) begin
-        shift_i[j] <= 4'd0;
-        shift_q[j] <= 4'd0;
-      end
+      shift_i    <= '0;
+      shift_q    <= '0;
       shift_addr <= 17'd0;
     end else begin
       for (int j = 0; j < MATCH - 1; j++) begin
@@ -96,11 +94,12 @@ module marker_corr #(
     end
   end
 
-  // Quarter sums
-  logic signed [QUARTER_BITS-1:0] x_quarter_next [4];
-  logic signed [QUARTER_BITS-1:0] y_quarter_next [4];
-  logic signed [QUARTER_BITS-1:0] x_quarter [4];
-  logic signed [QUARTER_BITS-1:0] y_quarter [4];
+  // Quarter sums. They are signed, but an element of a packed array reads as
+  // unsigned, so each use casts it back.
+  logic [3:0][QUARTER_BITS-1:0] x_quarter_next;
+  logic [3:0][QUARTER_BITS-1:0] y_quarter_next;
+  logic [3:0][QUARTER_BITS-1:0] x_quarter;
+  logic [3:0][QUARTER_BITS-1:0] y_quarter;
 
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
@@ -136,19 +135,15 @@ module marker_corr #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        x_quarter[quarter] <= '0;
-        y_quarter[quarter] <= '0;
-      end
+      x_quarter     <= '0;
+      y_quarter     <= '0;
       valid_quarter <= 1'b0;
       stamp_quarter <= 17'd0;
       i_quarter     <= 4'd0;
       q_quarter     <= 4'd0;
     end else begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        x_quarter[quarter] <= x_quarter_next[quarter];
-        y_quarter[quarter] <= y_quarter_next[quarter];
-      end
+      x_quarter     <= x_quarter_next;
+      y_quarter     <= y_quarter_next;
       valid_quarter <= valid_shift;
       stamp_quarter <= shift_addr + 17'd1;
       i_quarter     <= shift_i[MATCH - 1];
@@ -173,8 +168,10 @@ module marker_corr #(
       i_total     <= 4'd0;
       q_total     <= 4'd0;
     end else begin
-      x_total     <= TOTAL_BITS'(x_quarter[0]) + TOTAL_BITS'(x_quarter[1]) + TOTAL_BITS'(x_quarter[2]) + TOTAL_BITS'(x_quarter[3]);
-      y_total     <= TOTAL_BITS'(y_quarter[0]) + TOTAL_BITS'(y_quarter[1]) + TOTAL_BITS'(y_quarter[2]) + TOTAL_BITS'(y_quarter[3]);
+      x_total     <= TOTAL_BITS'(signed'(x_quarter[0])) + TOTAL_BITS'(signed'(x_quarter[1]))
+                   + TOTAL_BITS'(signed'(x_quarter[2])) + TOTAL_BITS'(signed'(x_quarter[3]));
+      y_total     <= TOTAL_BITS'(signed'(y_quarter[0])) + TOTAL_BITS'(signed'(y_quarter[1]))
+                   + TOTAL_BITS'(signed'(y_quarter[2])) + TOTAL_BITS'(signed'(y_quarter[3]));
       valid_total <= valid_quarter;
       stamp_total <= stamp_quarter;
       i_total     <= i_quarter;
