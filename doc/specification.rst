@@ -29,6 +29,12 @@ also the stronger detector. The planned size is therefore about 25,600
 synthesized cells. Only the correlators grow with the parameter, by about
 110 cells per path for each two more matched symbols.
 
+The specification's limits set ``cells`` to 64,000, twice the hand-off
+sheet's estimate. That entry is a ceiling on the synthesized count, not the
+planned size. Synthesis settings alone move the count by about half, and
+the ceiling leaves room for that, while the size check sets no lower bound.
+The planned size stays the 25,600 cells derived above.
+
 Soft symbols
 ------------
 
