@@ -439,10 +439,18 @@ foreach path $path_names p {0 1 2} {
   set flag_place [mean [list [centre $overrun_flop] [centre $word_flop] [centre [driver $status_write]]]]
   lassign [take_group 2 {{sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_and2_1 sg13g2_or2_1}} $target $flag_place] \
     flag_flop nand and or
+  # The spare keeps its instance name, so its output net takes the RTL register's
+  # name, by which the RTL check pairs the flop
+  set flag_name "u_reg_file.overrun_flags\\\[$p\\\]"
+  if {[$block findNet $flag_name] ne "NULL"} {
+    error "b1: a net $flag_name is already in the database"
+  }
   set flag [[$flag_flop findITerm Q] getNet]
   if {$flag eq "NULL"} {
-    set flag [new_net b1_overrun_flag_$p]
+    set flag [new_net $flag_name]
     [$flag_flop findITerm Q] connect $flag
+  } else {
+    $flag rename $flag_name
   }
   lappend touched $flag
   set clear_n [wire_gate $nand [list A $status_write B $wdata] b1_overrun_clear_n_$p]

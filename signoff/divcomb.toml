@@ -63,7 +63,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and their chains are swapped in and stitched after the floorplan and global placement, and scan_en is 0 in operation"
 
-# Correlator arrays
-[[retimed]]
-registers = ["u_marker_corr_*.shift_i*", "u_marker_corr_*.shift_q*", "u_marker_corr_*.x_quarter*", "u_marker_corr_*.y_quarter*"]
-reason = "the correlator's shift register and quarter sums are unpacked arrays, which synthesis names with the element and bit indices and the RTL reader with one flat index, so the check cannot pair them by name; the equivalence check proves the routed netlist's registers equal to the synthesized netlist's, and the random runs cover what these registers feed"

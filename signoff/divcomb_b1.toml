@@ -84,7 +84,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and their chains are swapped in and stitched after the floorplan and global placement, and scan_en is 0 in operation"
 
-# Correlator arrays and the overrun flags in spare flops
-[[retimed]]
-registers = ["u_marker_corr_*.shift_i*", "u_marker_corr_*.shift_q*", "u_marker_corr_*.x_quarter*", "u_marker_corr_*.y_quarter*", "u_reg_file.overrun_flags*"]
-reason = "the correlator's shift register and quarter sums are unpacked arrays, which synthesis names with the element and bit indices and the RTL reader with one flat index; the overrun flags stand in spare scan flops, which a metal-only change cannot rename. The check cannot pair either by name. The equivalence check proves the routed netlist equal to the patched synthesis, and the random runs cover what these registers feed"
