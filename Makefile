@@ -260,21 +260,26 @@ signoff-slack: $(B)/final.def
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff_slack
 
 # Whole sign-off: every stage to GDS, the sign-off command and the project's own
-# checks. Each runs even when one before it fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and reaches B1's sign-off
-# through the recursive make. Revision B1 follows A0, from A0's routed database,
-# and the hand-off views of both revisions with their checks come last.
+# checks, each step timed. Each runs even when one before it fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and "--release --record" applies
+# the release bars too; the flags reach B1's sign-off through the recursive make.
+# Revision B1 follows A0, from A0's routed database, and the hand-off views of
+# both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
+SIGNOFF_STEPS := gds a0-signoff clock-report scan-sim xprop-sim review-bench packed-equivalence-selftest \
+                 b1-signoff b1-bench views
+
+.PHONY: a0-signoff
+a0-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) scan-sim GATE_NETLIST=$(B)/final.v || status=1; \
-	$(MAKE) xprop-sim GATE_NETLIST=$(B)/final.v || status=1; \
-	$(MAKE) review-bench || status=1; \
-	$(MAKE) b1-signoff || status=1; \
-	$(MAKE) b1-bench || status=1; \
-	$(MAKE) views || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) $$step GATE_NETLIST=$(B)/final.v; then result=passed; else result=failed; status=1; fi; \
+	  echo "signoff step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
 	exit $$status
 
 versions:
