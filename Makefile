@@ -261,8 +261,9 @@ signoff-slack: $(B)/final.def
 
 # Whole sign-off: every stage to GDS, the sign-off command and the project's own
 # checks, each step timed. Each runs even when one before it fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and "--release --record" applies
-# the release bars too; the flags reach B1's sign-off through the recursive make.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
+# the release bars, which compare the figures with that record, so a release run
+# follows a recorded one. The flags reach B1's sign-off through the recursive make.
 # Revision B1 follows A0, from A0's routed database, and the hand-off views of
 # both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
