@@ -47,4 +47,4 @@ STREAM := klayout
 # Sign-off
 SIGNOFF := signoff
 
-TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version; $(STREAM) -v
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version; $(STREAM) -v; yosys -V
