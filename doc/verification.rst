@@ -408,6 +408,28 @@ these are a scan input left open and two scan inputs swapped, and each copy
 must fail both the trace and the shift against the intact chain lengths. For
 the four-state run the root of the largest reset tree loses its driver.
 
+Checks of later changes
+-----------------------
+
+The correlator's shift register and quarter sums became packed arrays after
+RTL freeze, so that sign-off's RTL check pairs their registers by name.
+``make packed-equivalence`` proves the new ``marker_corr`` equal to the one
+before (commit ``08feea2``) at a ``MARKER_MATCH`` of 40, register by register
+and output by output, with the old flat bit names mapped to the new index.
+The earlier RTL numbers element 0 from the top of the flat vector and the new
+one from the bottom, so a proof without that map fails. In
+``make packed-equivalence-selftest`` a copy of the new RTL with one sign cast
+dropped must fail the proof. Both run in ``make signoff``. The whole bench
+and the directed runs passed on the new RTL, and the flow's equivalence
+check proved the stitched netlist equal to it (run r10).
+
+``make views`` compares B1's abstract with A0's (``scripts/compare_lef.py``).
+Pin names, directions, uses, every pin shape with its layer, and the SIZE,
+CLASS, FOREIGN, ORIGIN, SYMMETRY and SITE lines must agree, and the
+obstructions may differ. ``make views-lef-selftest`` feeds it three faulty
+copies of B1's abstract (a pin shape moved, a pin removed, the size changed),
+and each must fail.
+
 Mutants that no test reaches
 ----------------------------
 
