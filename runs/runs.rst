@@ -24,6 +24,8 @@ r08  f080aa4  sign-off    +1.623    0.000     +0.077    0         0      1,378,0
 b1c  f080aa4  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1c_on_r08.rst``
 r09  7a37313  sign-off    +1.623    0.000     +0.077    0         0      1,378,039 (51 %)       ``r09_latency_samples.rst``
 b1d  7a37313  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1d_on_r09.rst``
+r10  a6b1a03  sign-off    +1.677    0.000     +0.084    0         0      1,375,555 (51 %)       ``r10_packed_correlator.rst``
+b1e  a6b1a03  sign-off    +1.679    0.000     +0.079    n/a       0      1,375,555 (51 %)       ``r10_packed_correlator.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -38,11 +40,17 @@ database, from the same ``make signoff``. Run r09 signed off the same
 layout again with the testbench's per-beat latency samples and the
 ``default_frame`` run, and b1d is B1 in that run.
 
+Run r10 is the layout of the RTL with packed correlator arrays, signed off
+from a clean checkout with ``--record``, so that every register pairs in
+the RTL check. Run b1e is B1 on r10's routed database, from the same
+``make signoff``.
+
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
 incremental route.
 
 ``runs/signoff.csv`` holds the figures that the record check compares
-against. It is written by ``make signoff SIGNOFF_FLAGS=--record`` (A0, run
-r08, and again r09) and by B1's sign-off with ``--record`` in the same run
-(b1c, and again b1d).
+against, and that a release run must meet. It is written by
+``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
+B1's sign-off with ``--record`` in the same run (b1c, b1d and b1e). The
+committed copy is that of r10 and b1e.
