@@ -1,16 +1,54 @@
 Integration notes
 =================
 
-``divcomb`` is a hardened block. ``make views`` writes its hand-off views
-from the final layout into ``build/views``: the GDS, an abstract LEF with
-the pins on their layers and the routed metal as obstructions, the routed
-netlist, a SPEF and a Liberty timing model at each of the slow, typical
-and fast corners, and the SDC of each mode (func and shift) as the timer
-reads it once the clock tree is built. The timing models describe the
-functional mode and leave out the driving cells of the ports, which the
-chip supplies. The platform's extraction rules hold one process model, so
-the three SPEF files carry the same wire values. Ports, registers and
-resets are specified in the document Interface.
+``divcomb`` is a hardened block with two revisions. A0 is the first
+tape-out, and B1 is a metal-only respin of it, taped out from its own masks.
+``make views`` writes the hand-off views of both from their final layouts,
+A0's into ``build/views/a0`` and B1's into ``build/views/b1``, with the same
+file names in each, and checks them. The timing models describe the
+functional mode and leave out the driving cells of the ports, which the chip
+supplies. Each corner's model and SPEF is written in a session of its own.
+The platform's extraction rules hold one process model, so the three SPEF
+files carry the same wire values. Ports, registers and resets are specified
+in the document Interface.
+
+Hand-off items
+--------------
+
+Each item below exists once per revision. The folder is ``build/views/a0``
+or ``build/views/b1``, except for the routed databases, which stay in the
+build folders named in the table. The run that checked them is the release
+run, r11 for A0 and b1f for B1, recorded in ``runs/r11_release_1_0.rst``.
+
+=============================  ==============================  ======================  =====================================
+Item                           File                            Make target             Check
+=============================  ==============================  ======================  =====================================
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r11
+                               ``final.def``
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1f
+                               ``final.def``
+GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
+Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
+                                                                                       port a pin
+Routed netlist                 ``divcomb.v``                   ``make views``          read with the LEF and each model
+SPEF, slow, typical, fast      ``divcomb_<corner>.spef``       ``make views``          every loaded driver has parasitics
+Liberty, slow, typical, fast   ``divcomb_<corner>.lib``        ``make views``          read by the timer, pins equal the
+                                                                                       ports bit by bit
+SDC, ``func`` and ``shift``    ``divcomb_<mode>.sdc``          ``make views``          written by the timer from the
+                                                                                       signed-off constraints
+Spare-cell map                 ``spare_map.txt``               ``make views``          own script, every group classified
+                                                                                       (short copies in ``doc/``)
+Base-layer XOR, B1 only        ``base_layer_xor.txt``          ``make b1-xor``         0 of 9 layers below Metal1 differ
+B1's pins and outline          ``build/views/``                ``make views``          equal to A0's, with a self-test
+                               ``compare_lef.log``
+=============================  ==============================  ======================  =====================================
+
+The short copies of the spare maps are ``doc/spare_map_a0.rst`` (all 40
+groups free) and ``doc/spare_map.rst`` (B1, with the cells of each change).
+The LEF comparison holds B1 to A0's pin names, directions, uses, every pin
+shape with its layer, and the SIZE, CLASS and FOREIGN lines. Only the
+obstructions may differ, since B1 reroutes metal. Neither abstract has an
+ORIGIN line, so the origin is at 0, 0.
 
 Placement at the chip level
 ---------------------------
@@ -30,11 +68,21 @@ Placement at the chip level
 Supplies
 --------
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS),
-50.4 um apart. TopMetal2 is left to the chip. The chip must connect every
-strap. The block's static IR drop limit is 3% per rail at the block pins.
-The chip's own grid drop adds to it, and the chip's budget must leave room
-for both.
+The block's supply pins are its vertical TopMetal1 straps, 40 for VDD and
+40 for VSS, 2.2 um wide and 50.4 um apart for each net (VDD from x = 22.58
+um, VSS from x = 47.78 um). TopMetal2 is left to the chip. The static IR
+limit is 3% of the supply per rail, and sign-off measured 0.036% on VDD
+and 0.030% on VSS for the block's own grid in run r11, fed at every strap.
+That leaves about 2.96% of the limit to the chip's grid. The figure holds only if the chip connects every one of the
+80 straps, because a strap that is left open moves the feed points further
+from the cells under it.
+
+Fill and density
+----------------
+
+The block's GDS holds the kit's filler cells in every free row site, and no
+metal fill on any layer. The kit's density rules were not run on the block.
+The chip's own fill and density check must cover the block's area.
 
 Clocks and resets
 -----------------
@@ -48,18 +96,38 @@ given under Resets in the document Interface.
 Test
 ----
 
-Full scan with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-timed at 25 MHz with 40% of the period as the external budget. ``scan_mode``
-must be high during test, so that the raw reset pins drive the flops. The
-six SRAMs are not covered by scan, and their BIST pins are tied off inside
-the block.
+The block has full scan in eight chains, timed at 25 MHz with 40% of the
+period as the external budget. During test ``scan_mode`` must be high, so
+that the raw reset pins drive the flops, and ``scan_en`` selects shift. In
+operation both are held low. The chains of run r11 are:
 
-Revisions
----------
+=====  ============  =====  ==============  ===================
+Chain  Clock         Flops  Input           Output
+=====  ============  =====  ==============  ===================
+0-6    ``clk_core``  639    ``scan_in[c]``  ``scan_out[c]``
+7      ``clk_reg``   53     ``scan_in[7]``  ``scan_out[7]``
+=====  ============  =====  ==============  ===================
 
-A0 is the first tape-out. B1 is a metal-only respin of A0 that zeroes a
-path's weight from the next combined beat once it loses marker lock and
-adds sticky overrun flags in ``STATUS[11:9]``. All layers through Contact
-must be identical between A0 and B1. The base-layer comparison of the two
-GDS files (``make b1-xor``) found no difference on the 9 layers below
-Metal1.
+The spare flops are in chains 0 to 6 as well, so a chain has the same length
+in A0 and B1. The six SRAMs are not covered by scan. Their BIST pins
+(``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied
+low inside the block, and ``A_BM`` and ``A_DLY`` are tied high, each bit by
+its own tie cell. The chip cannot reach them.
+
+Differences between A0 and B1
+-----------------------------
+
+The two revisions have the same ports, pins and outline, and the same cells
+in the same places. B1 changes two things, both visible only through the
+register port:
+
+* A path that loses marker lock is zeroed from the next combined beat,
+  where A0 keeps it in until the next combined frame start.
+* ``STATUS[11:9]`` holds sticky buffer-overrun flags, one per path, cleared
+  by a write of 1. In A0 these bits read 0.
+
+B1's Interface document (the patched copy that ``make b1-src`` writes) gives
+the flags under Register port and the STATUS row and the timing of the lock
+zeroing under Registers. Software that runs on both revisions must not rely
+on ``STATUS[11:9]`` reading 0.

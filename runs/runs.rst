@@ -26,6 +26,8 @@ r09  7a37313  sign-off    +1.623    0.000     +0.077    0         0      1,378,0
 b1d  7a37313  sign-off    +1.579    0.000     +0.067    n/a       0      1,378,039 (51 %)       ``b1d_on_r09.rst``
 r10  a6b1a03  sign-off    +1.677    0.000     +0.084    0         0      1,375,555 (51 %)       ``r10_packed_correlator.rst``
 b1e  a6b1a03  sign-off    +1.679    0.000     +0.079    n/a       0      1,375,555 (51 %)       ``r10_packed_correlator.rst``
+r11  3531b18  release     +1.677    0.000     +0.084    0         0      1,375,555 (51 %)       ``r11_release_1_0.rst``
+b1f  3531b18  release     +1.679    0.000     +0.079    n/a       0      1,375,555 (51 %)       ``r11_release_1_0.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -43,7 +45,8 @@ layout again with the testbench's per-beat latency samples and the
 Run r10 is the layout of the RTL with packed correlator arrays, signed off
 from a clean checkout with ``--record``, so that every register pairs in
 the RTL check. Run b1e is B1 on r10's routed database, from the same
-``make signoff``.
+``make signoff``. Runs r11 and b1f are release 1.0: the same layout built
+again from commit ``3531b18`` and signed off under the release bars.
 
 Run b1a is revision B1, the metal-only ECO on r05's routed database. Its slack
 is the sign-off's, and its DRC count is that of the router after the
