@@ -38,7 +38,7 @@ SDC, ``func`` and ``shift``    ``divcomb_<mode>.sdc``          ``make views``   
                                                                                        signed-off constraints
 Spare-cell map                 ``spare_map.txt``               ``make views``          own script, every group classified
                                                                                        (short copies in ``doc/``)
-Base-layer XOR, B1 only        ``base_layer_xor.txt``          ``make b1-xor``         0 of 9 layers below Metal1 differ
+Base-layer XOR, B1 only        ``base_layer_xor.txt``          ``make views``          0 of 9 layers below Metal1 differ
 B1's pins and outline          ``build/views/``                ``make views``          equal to A0's, with a self-test
                                ``compare_lef.log``
 =============================  ==============================  ======================  =====================================
