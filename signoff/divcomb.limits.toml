@@ -98,3 +98,9 @@ max = 8
 figure = "die_area_um2"
 min = 2798000
 max = 2798250
+
+# Release 1.1 power budget: typical corner, functional mode, the workload run,
+# about 30% below release 1.0's 15.29 mW
+[[goal]]
+figure = "power_mw"
+max = 10.7
