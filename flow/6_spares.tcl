@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-while {[llength $places] * $group_area < $spare_share * $cell_area} {
+while {[llength $places] * $group_area < $spare_share * $spare_growth * $cell_area} {
   lappend places [lindex [farthest $cells $places] 1]
 }
 

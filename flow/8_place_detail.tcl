@@ -6,6 +6,70 @@ source flow/open.tcl
 set_dont_use $env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Core reset tree. Synthesis leaves the reset net buffered in long chains, so we
+# remove its buffers and let the tree builder cluster the reset pins as it would
+# clock sinks. Its upper nets get the clocks' wider spacing against coupled
+# glitches. Its cells and nets are kept out of repair, which else takes the
+# buffers down to the smallest size wherever recovery has slack and strings
+# buffers on the long upper nets against coupling. The tree builder makes the
+# clocks propagated, which they are not before their own trees.
+source flow/settings/reset.tcl
+set stage_q [get_pins -of_objects [get_cells $reset_sync_stage] -filter {direction == output}]
+set reset_root ""
+foreach pin [get_pins -of_objects [get_nets -of_objects $stage_q] -filter {direction == input}] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match sg13g2_buf_* [get_property $cell ref_name]] && ![get_property $cell is_sequential]} {
+    set reset_root [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]]
+  }
+}
+if {$reset_root eq ""} {
+  error "reset: no reset multiplexer behind $reset_sync_stage"
+}
+set reset_nets [list $reset_root]
+set old_buffers {}
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  foreach iterm [[lindex $reset_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend old_buffers [$inst getName]
+    lappend reset_nets [[$inst findITerm X] getNet]
+  }
+}
+if {[llength $old_buffers]} {
+  remove_buffers {*}$old_buffers
+}
+puts "reset: [llength $old_buffers] buffers removed, [llength [$reset_root getITerms]] pins on [$reset_root getName]"
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [$reset_root getName] -buf_list $reset_buffers -root_buf $reset_root_buffer \
+  -sink_clustering_size $reset_cluster_size -apply_ndr half -no_timing
+set reset_nets [list $reset_root]
+set reset_cells {}
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  set net [lindex $reset_nets $index]
+  $net setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend reset_cells $inst
+      lappend reset_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set count 0
+foreach inst $reset_cells {
+  $inst rename ${reset_prefix}_$count
+  [[$inst findITerm X] getNet] rename ${reset_prefix}_net_$count
+  incr count
+}
+set_dont_touch [get_cells ${reset_prefix}_*]
+set_dont_touch [lmap net $reset_nets {get_nets [$net getName]}]
+unset_propagated_clock [all_clocks]
+puts "reset: [llength $reset_cells] tree buffers on [llength $reset_nets] nets"
+detailed_placement -max_displacement $max_displacement
+
 # Repair before the clock tree: slew, load and fanout (scan_en gets its tree here),
 # then setup
 estimate_parasitics -placement

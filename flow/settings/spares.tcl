@@ -8,8 +8,12 @@ set spare_group {
 }
 set spare_tie sg13g2_tielo
 
-# Share of the standard-cell area, and the farthest a cell may lie from a group
+# Share of the standard-cell area, and the farthest a cell may lie from a group.
+# The other cells grow after placement by the clock tree and repair (3 % in
+# release 1.0's layout, whose spares ended at 1.97 %), so the spare stage sizes
+# the groups for 6 % more.
 set spare_share 0.02
+set spare_growth 1.06
 set spare_reach 200.0
 set spare_pitch 250.0
 
