@@ -42,7 +42,8 @@ DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* \
 export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_FAST RTL SDC \
        SDC_HELPER_DIR DONT_USE
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan equivalence \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan \
+        final-floorplan-selftest equivalence \
         early picture picture-routed clock-report signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
@@ -84,7 +85,7 @@ $(eval $(call stage,4_pdn,$(B)/3_scan.odb,flow/settings/pdn.tcl $(SDC_FILES)))
 $(eval $(call stage,5_place_global,$(B)/4_pdn.odb,flow/settings/place.tcl $(SDC_FILES)))
 $(eval $(call stage,6_spares,$(B)/5_place_global.odb,flow/settings/spares.tcl flow/settings/scan.tcl $(SDC_FILES)))
 $(eval $(call stage,7_chains,$(B)/6_spares.odb,flow/settings/scan.tcl $(SDC_FILES)))
-$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl $(SDC_FILES)))
+$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl flow/settings/reset.tcl $(SDC_FILES)))
 
 # DEF and netlists are written beside a stage's database
 $(B)/%.def: $(B)/%.odb ;
@@ -149,6 +150,25 @@ check-floorplan: $(CHECKED)
 	FLOW_IN=$(CHECKED) $(call pnr_run,scripts/check_floorplan.tcl,$(B)/check_floorplan.log) \
 	  || { grep -E '^(FAIL|Error|check_floorplan)' $(B)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|^check_floorplan' $(B)/check_floorplan.log
+
+# The same check on the final layout, whose clock tree and repair buffers add to
+# the cells that the spares are counted against, and on a copy of it with one
+# logic cell moved out of reach of every spare group, which must fail
+final-floorplan: $(B)/final.odb
+	$(MAKE) check-floorplan CHECKED=$(B)/final.odb
+	cp $(B)/check_floorplan.log $(B)/final_floorplan.log
+
+final-floorplan-selftest: $(B)/final.odb
+	FLOW_IN=$(B)/final.odb FLOW_OUT=$(B)/floorplan_fault.odb \
+	  $(call pnr_run,scripts/floorplan_fault.tcl,$(B)/floorplan_fault.log)
+	grep floorplan_fault: $(B)/floorplan_fault.log
+	if FLOW_IN=$(B)/floorplan_fault.odb $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	     > $(B)/floorplan_fault_check.log 2>&1; then \
+	  echo "final-floorplan-selftest: a logic cell out of reach passed"; exit 1; \
+	fi
+	grep -q '^FAIL every cell within' $(B)/floorplan_fault_check.log
+	grep '^FAIL every cell within' $(B)/floorplan_fault_check.log
+	echo "final-floorplan-selftest: a logic cell out of reach fails the check"
 
 # Equivalence of the last netlist of the ci flow with the RTL
 $(eval $(call hashed,equivalence,$(B)/7_chains.v $(B)/1_synth.v $(RTL) $(EQUIVALENCE_SCRIPT) tools/tools.mk))
@@ -238,6 +258,27 @@ review-bench:
 	echo "review-bench: $$failed failed, $$total ms in all"; \
 	[ $$failed -eq 0 ]
 
+# SRAM reads and writes per macro in the workload run, for the RTL of release 1.0
+# (RELEASE_1_0) and for this one
+RELEASE_1_0 := 3531b18
+SRAM_COUNT := build/sram
+sram-accesses:
+	mkdir -p $(SRAM_COUNT)/release_1_0/rtl
+	for file in $$(git show $(RELEASE_1_0):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	  git show $(RELEASE_1_0):$$file > $(SRAM_COUNT)/release_1_0/$$file; \
+	done
+	for rtl in release_1_0 current; do \
+	  if [ $$rtl = current ]; then prefix=; else prefix=$(SRAM_COUNT)/release_1_0/; fi; \
+	  { grep -v '^rtl/\|divcomb_tb.sv' tb/bench.f; \
+	    for file in $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do \
+	      [ $$rtl = current ] && echo $$file || echo $${prefix}$$file; done; \
+	    echo tb/sram_access_count.sv; echo tb/divcomb_tb.sv; } > $(SRAM_COUNT)/$$rtl.f; \
+	  $(call bench_run,$(SRAM_COUNT)/$$rtl.f,divcomb_tb,$(SRAM_COUNT)/$$rtl.log,+test=workload +period_ns=9.615); \
+	  grep -q '^BENCH PASS' $(SRAM_COUNT)/$$rtl.log || { echo "sram-accesses: the workload run failed on $$rtl"; exit 1; }; \
+	  [ $$(grep -c '^sram access' $(SRAM_COUNT)/$$rtl.log) -eq 6 ] || { echo "sram-accesses: not six counts on $$rtl"; exit 1; }; \
+	  sed -n "s/^sram access divcomb_tb.dut.\(u_buf_ctrl_[a-z0-9]*.u_sram_[a-z]*\).u_access_count:/sram-accesses: $$rtl \1/p" $(SRAM_COUNT)/$$rtl.log; \
+	done
+
 cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
@@ -267,8 +308,8 @@ signoff-slack: $(B)/final.def
 # Revision B1 follows A0, from A0's routed database, and the hand-off views of
 # both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := gds a0-signoff clock-report scan-sim xprop-sim review-bench packed-equivalence-selftest \
-                 b1-signoff b1-bench views
+SIGNOFF_STEPS := gds a0-signoff final-floorplan final-floorplan-selftest clock-report scan-sim xprop-sim \
+                 review-bench packed-equivalence-selftest b1-signoff b1-bench views
 
 .PHONY: a0-signoff
 a0-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v

@@ -142,6 +142,82 @@ foreach corner {slow fast} {
   }
 }
 
+# Tree cells by level and cell, from each clock port through buffers and gates.
+# A cell below a clock gate stops with it.
+foreach clock {clk_core clk_reg} {
+  set counts [dict create]
+  set todo [list [list [[$block findBTerm $clock] getNet] 0 0]]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net level gated
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        dict incr counts [list [expr {$level + 1}] [expr {$gated ? "gated" : "free"}] $master]
+        lappend todo [list [[$inst findITerm X] getNet] [expr {$level + 1}] $gated]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        dict incr counts [list [expr {$level + 1}] [expr {$gated ? "gated" : "free"}] $master]
+        lappend todo [list [[$inst findITerm GCLK] getNet] [expr {$level + 1}] 1]
+      }
+    }
+  }
+  lappend lines ""
+  lappend lines "$clock tree cells by level (free: clocked every cycle, gated: below a clock gate)"
+  lappend lines [format "  %5s %-6s %-18s %6s" level branch cell count]
+  set total 0
+  foreach key [lsort -index 0 -integer [lsort -index 2 [dict keys $counts]]] {
+    lassign $key level branch master
+    lappend lines [format "  %5d %-6s %-18s %6d" $level $branch $master [dict get $counts $key]]
+    incr total [dict get $counts $key]
+  }
+  lappend lines "  $total cells"
+}
+
+# Core reset tree: arrival at the reset pins after the synchronizer's clock edge,
+# and the recovery and removal slack of the asynchronous checks
+source flow/settings/reset.tcl
+set reset_stage [get_cells $reset_sync_stage]
+set reset_pins {}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_full_name $cell] ne [get_full_name $reset_stage] && ![string match u_reset_sync_* [get_full_name $cell]]} {
+    lappend reset_pins $pin
+  }
+}
+lappend lines ""
+lappend lines [format "%-10s %-6s %6s %10s %10s %10s %12s %12s" "core reset" corner pins "min (ns)" "mean (ns)" "max (ns)" "recovery" "removal"]
+foreach corner {slow fast} {
+  set clock_time [mean [arrival [get_pins -of_objects $reset_stage -filter "is_clock"] $corner clk_core]]
+  set delays {}
+  foreach pin $reset_pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      lappend delays [expr {($early + $late) / 2.0 - $clock_time}]
+    }
+  }
+  if {[llength $delays] < [llength $reset_pins] / 2} {
+    lappend failures "core reset: [llength $delays] of [llength $reset_pins] reset pins timed at $corner"
+    continue
+  }
+  set slacks {}
+  foreach kind {max min} {
+    with_output_to_variable text {report_checks -path_delay $kind -path_group asynchronous -scenes $corner -format end -digits 3}
+    if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+      lappend failures "core reset: no $kind asynchronous check at $corner"
+      set slack nan
+    } elseif {$slack < 0} {
+      lappend failures "core reset: $kind asynchronous slack $slack ns at $corner"
+    }
+    lappend slacks $slack
+  }
+  lappend lines [format "%-10s %-6s %6d %10.3f %10.3f %10.3f %12s %12s" "" $corner [llength $delays] \
+    [tcl::mathfunc::min {*}$delays] [mean $delays] [tcl::mathfunc::max {*}$delays] {*}$slacks]
+}
+
 # Path skew as the timer reports it
 lappend lines ""
 foreach corner {slow fast} {

@@ -1,5 +1,5 @@
-# Floorplan and scan targets on a placed database: utilization, keep-out, pin sides,
-# macro orientation, chains, routing layers and spares
+# Floorplan and scan targets on a placed or final database: utilization, keep-out,
+# pin sides, macro orientation, chains, routing layers and spares
 
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
@@ -327,11 +327,18 @@ dict for {name seen} $flops {
 check [expr {$spares > 0}] "spare flops chained ($spares)"
 
 # Spares: groups of the planned cells, every other cell within reach of a group
+# Physical-only cells (fill, decap and taps) need no spare within reach
 set groups [dict create]
 set cells {}
+set physical 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    continue
+  }
+  if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+      || [string match sg13g2_decap_* [$master getName]] || [string match sg13g2_fill_* [$master getName]]} {
+    incr physical
     continue
   }
   set box [$inst getBBox]
@@ -340,7 +347,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
     dict lappend groups $group [list $x $y [$master getName]]
   } else {
-    lappend cells [list $x $y]
+    lappend cells [list $x $y [$inst getName]]
   }
 }
 set incomplete 0
@@ -355,16 +362,21 @@ dict for {group members} $groups {
 }
 check [expr {[dict size $groups] > 0 && $incomplete == 0}] "[dict size $groups] spare groups of [llength $spare_group] cells ($incomplete differ)"
 set farthest 0.0
+set farthest_cell ""
 foreach cell $cells {
-  lassign $cell x y
+  lassign $cell x y name
   set best 1e12
   foreach centre $centres {
     lassign $centre cx cy
     set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
   }
-  set farthest [expr {max($farthest, $best)}]
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_cell $name
+  }
 }
-check [expr {$farthest <= $spare_reach}] [format "every cell within %.0f um of a spare group (farthest %.1f um)" $spare_reach $farthest]
+check [expr {$farthest <= $spare_reach}] [format "every cell within %.0f um of a spare group (farthest %.1f um, %s, %d physical-only cells left out)" \
+  $spare_reach $farthest $farthest_cell $physical]
 
 # Spare area against the other cells, counted as for the utilization
 set spare_area 0.0
