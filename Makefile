@@ -179,6 +179,46 @@ packed-equivalence-selftest: packed-equivalence
 	fi
 	echo "packed-equivalence-selftest: a dropped sign cast fails the proof"
 
+# Power by class, unit, clock gate and tree level, from a sign-off run's power
+# report and activity on its netlist (POWER_RUN and NETLIST pick them)
+POWER_RUN ?= build/signoff/$(TOP)
+NETLIST ?= $(B)/final.v
+POWER_SOURCE ?= the sign-off power report in $(POWER_RUN)
+POWER_TITLE ?= Power by class and unit
+POWER_SELFTEST := build/power_selftest
+POWER_TABLE = python3 scripts/power_table.py --power $(1) --activity $(2) --netlist $(NETLIST) --report $(3)
+
+.PHONY: power-table power-table-selftest
+power-table:
+	$(call POWER_TABLE,$(POWER_RUN)/power/instances.tsv,$(POWER_RUN)/activity/activity.tcl,$(POWER_RUN)/report.json) \
+	  --source "$(POWER_SOURCE)" --title "$(POWER_TITLE)" --out build/power_table.rst
+
+# A flop row dropped from the power report, the report's total raised by 1%, and
+# the activity of one clock pin dropped: each must fail the table
+power-table-selftest: power-table
+	mkdir -p $(POWER_SELFTEST)
+	awk -F'\t' '$$2 ~ /sdfrbpq/ && !done { done = 1; next } 1' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_SELFTEST)/row-removed.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.01; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(POWER_SELFTEST)/total-raised.json
+	awk '/\.CLK\)"/ && !done { done = 1; next } 1' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_SELFTEST)/clock-unknown.tcl
+	for fault in row-removed total-raised clock-unknown; do \
+	  power=$(POWER_RUN)/power/instances.tsv; activity=$(POWER_RUN)/activity/activity.tcl; report=$(POWER_RUN)/report.json; \
+	  case $$fault in \
+	    row-removed) power=$(POWER_SELFTEST)/$$fault.tsv ;; \
+	    total-raised) report=$(POWER_SELFTEST)/$$fault.json ;; \
+	    clock-unknown) activity=$(POWER_SELFTEST)/$$fault.tcl ;; \
+	  esac; \
+	  if $(call POWER_TABLE,$$power,$$activity,$$report) --out $(POWER_SELFTEST)/$$fault.rst \
+	       > $(POWER_SELFTEST)/$$fault.log 2>&1; then \
+	    echo "power-table-selftest: the table passed $$fault"; exit 1; \
+	  fi; \
+	  grep 'FAIL' $(POWER_SELFTEST)/$$fault.log \
+	    || { echo "power-table-selftest: no verdict on $$fault"; cat $(POWER_SELFTEST)/$$fault.log; exit 1; }; \
+	done
+	@echo "power-table-selftest: every fault seen (row-removed total-raised clock-unknown)"
+
 # Constraints and taps of the placed layout (PLACED_DEF picks the layout)
 PLACED_DEF ?= $(B)/8_place_detail.def
 early: $(PLACED_DEF)
