@@ -546,3 +546,60 @@ balanced over the ``clk_core`` flops and stitched by location after global
 placement, and chain 7 holds the ``clk_reg`` flops. No chain ends on a
 synchronizer's first stage or on a flop without a reset, and each chain
 ends on a buffer of its own at its ``scan_out`` port.
+
+Power
+-----
+
+Release 1.1 must draw at most 10.7 mW at the typical corner in functional
+mode during the testbench's workload run, as sign-off measures it: the
+final netlist with extracted parasitics, with the activity of the workload
+run simulated on that netlist. Release 1.0 drew 15.29 mW in the same run
+(run r11).
+
+Most of that power goes to flops that are clocked far more often than they
+load. In release 1.0 the 2,150 ``clk_core`` flops without a clock gate draw
+8.90 mW, 4.14 uW each, while a gated flop draws 0.27 uW. The clock tree
+buffers draw 4.35 mW and the six SRAMs 0.91 mW. The document Power of
+release 1.0 gives these figures by class, unit, clock gate and tree level.
+
+Release 1.1 therefore gates every register bank that loads on a symbol, a
+beat, a frame or a register write, which is 1,793 of the 2,150 flops. A
+gate's enable is the bank's whole load condition, for example a symbol or a
+stall for the lock state. These flops stay clocked every cycle:
+
+* the valid and flag flops,
+* the counters that count cycles (the lock units' idle counters and the
+  tracker's stamp ages) and the estimator's step counter and state during
+  its sequential computation,
+* the combiner's per-path enables and rounding settings, which follow the
+  configuration every cycle,
+* the register file's read word, sticky lock-lost flags and synchronizers,
+  the reset synchronizers and every ``clk_reg`` flop,
+* the spare flops.
+
+The flops that revision B1 rewires are among them, so B1 can still be made
+in metal on the new base.
+
+Each unit's budget is its release 1.0 power less 2.56 uW for every flop
+that becomes gated. That is two thirds of the 3.87 uW that gating saves on
+a flop, and the rest is left for the new gates and their enable logic. A
+unit's power includes its share of the clock tree buffers above its flops
+and SRAMs. Savings in the clock tree and the SRAMs are not counted in the
+budget. Rows ending in ``_*`` hold the three paths together.
+
+=========================================  ===========  ========  ========
+Unit                                       Flops gated  1.0 (mW)  1.1 (mW)
+=========================================  ===========  ========  ========
+``u_in_port_*``                                     75      0.47      0.28
+``u_marker_corr_*``                                513      3.80      2.49
+``u_marker_lock_*``                                210      1.78      1.24
+``u_quality_est_*``                                 75      0.77      0.57
+``u_buf_ctrl_*`` with the SRAMs                    159      2.15      1.74
+``u_delay_tracker``                                240      1.94      1.33
+``u_combiner``                                     380      2.60      1.63
+``u_out_fifo``                                      52      0.40      0.27
+``u_reg_file``                                      89      0.69      0.46
+``u_reg_port`` and the top level                     0      0.15      0.15
+Spare cells                                          0      0.54      0.54
+Total                                            1,793     15.29     10.70
+=========================================  ===========  ========  ========
