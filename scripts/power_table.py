@@ -132,7 +132,7 @@ def read_netlist(path):
     parser = Parser(lex(text, path), path)
     netlist = Netlist()
 
-    # header
+    # Header
     if parser.peek()[1] != "module":
         raise InputError(f"{path}: does not begin with a module")
     while parser.take()[1] != ";":
@@ -146,7 +146,7 @@ def read_netlist(path):
         if keyword == "module":
             raise InputError(f"{path}: holds more than one module, a flat netlist is expected")
 
-        # declarations
+        # Declarations
         if keyword in ("input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"):
             span = None
             if parser.peek()[1] == "[":
@@ -172,7 +172,7 @@ def read_netlist(path):
             assigns.extend(zip(target, source))
             continue
 
-        # instances
+        # Instances
         cell = keyword
         if parser.peek()[1] == "#":
             depth = 0
@@ -203,7 +203,7 @@ def read_netlist(path):
         parser.take(";")
         netlist.instances[instance] = (cell, pins)
 
-    # drivers and loads
+    # Drivers and loads
     def drive(net, driver):
         if net in netlist.drivers:
             raise InputError(f"{path}: net {net} has two drivers, {netlist.drivers[net]} and {driver}")
