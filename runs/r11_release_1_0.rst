@@ -97,3 +97,20 @@ report. The doc copies of both spare maps were taken from this run.
 Not run or not checked here: the kit's extra DRC rules (run r10 instead),
 its density rules (never), and a direct proof of the netlists before and
 after the packed arrays (undecided in r10).
+
+Later finding: spares on the final layout
+-----------------------------------------
+
+The floorplan check had only been run on the placed database, where the
+spares were 2.03 % of the other cells. Run on this release's final
+database it fails twice::
+
+   FAIL every cell within 200 um of a spare group (farthest 395.6 um)
+   FAIL spare cells 10233 um2, 1.97 % of the other cells' 519051 um2 (at least 2 %)
+
+The clock tree and repair buffers grow the other cells after placement, so
+release 1.0 misses the 2 % spare share on its final layout. The farthest
+cells were 2,641 filler cells in the empty east rows, and no logic cell
+was beyond 200 um (165 um at most). Release 1.1 sizes the spares for the
+growth after placement, leaves physical-only cells out of the reach, and
+runs the check on the final database as a step of ``make signoff``.
