@@ -194,6 +194,7 @@ module divcomb #(
   marker_lock u_marker_lock_sat0 (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),
@@ -296,6 +297,7 @@ module divcomb #(
   marker_lock u_marker_lock_sat1 (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),
@@ -398,6 +400,7 @@ module divcomb #(
   marker_lock u_marker_lock_ofdm (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),

@@ -7,6 +7,7 @@
 module marker_lock (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] frame_len,
   input  logic [3:0]  acq_hits,
   input  logic [3:0]  loss_misses,
@@ -114,8 +115,18 @@ module marker_lock (
     end
   end
 
-  // State, counters and phase
-  always_ff @(posedge clk or negedge rst_n) begin
+  // State, counters and phase. The stall comes in a cycle without a
+  // symbol, so their gate opens on either.
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (ev_valid | stall),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= HUNT;
       symbol_count <= 16'd0;
@@ -156,14 +167,28 @@ module marker_lock (
       lock_lost   <= 1'b0;
       stalled     <= 1'b0;
       stamp_valid <= 1'b0;
-      stamp       <= 17'd0;
     end else begin
       lock_lost   <= (state == LOCK) && (stall || (state_next != LOCK));
       stalled     <= stall;
       stamp_valid <= !stall && boundary && (state_next == LOCK);
-      if (boundary) begin
-        stamp <= ev_stamp;
-      end
+    end
+  end
+
+  // Stamp of the last boundary
+  logic stamp_clk;
+
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp <= 17'd0;
+    end else if (boundary) begin
+      stamp <= ev_stamp;
     end
   end
 
