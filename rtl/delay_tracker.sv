@@ -164,20 +164,40 @@ module delay_tracker (
   // Frame position and weight readiness
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_next  <= 1'b0;
       frame_first <= 1'b0;
       frame_ready <= 1'b0;
-      beats_left  <= 14'd0;
     end else begin
       frame_ready <= frame_eval & (|member_final) & ~(|weight_wait);
       if (start) begin
-        frame_next  <= 1'b1;
         frame_first <= 1'b1;
       end else if (issue) begin
-        frame_next  <= ~frame_next & (beats_left == 14'd1);
         frame_first <= ~frame_next & (beats_left == 14'd1);
       end else begin
         frame_first <= 1'b0;
+      end
+    end
+  end
+
+  // Stream registers that move with a beat, and the credits, which also
+  // move with a returned one
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (start | issue | credit_return),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_next <= 1'b0;
+      beats_left <= 14'd0;
+    end else begin
+      if (start) begin
+        frame_next <= 1'b1;
+      end else if (issue) begin
+        frame_next <= ~frame_next & (beats_left == 14'd1);
       end
       if (issue) begin
         beats_left <= frame_next ? (frame_words - 14'd1) : (beats_left - 14'd1);
@@ -186,7 +206,7 @@ module delay_tracker (
   end
 
   // Credits of the output queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'd12;
     end else begin
@@ -258,7 +278,17 @@ module delay_tracker (
     assign load_addr  = start ? stamp[p] : (anchor_addr + pair_offset[p]);
     assign load_step  = start ? stamp[p] : (anchor_step + pair_offset[p]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Offset to the anchor
+    logic offset_clk;
+
+    clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (pair_request[p]),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_offset[p] <= 17'd0;
       end else if (pair_request[p]) begin
@@ -268,11 +298,27 @@ module delay_tracker (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rd_addr[p]     <= 17'd0;
-        rd_row_even[p] <= 10'd0;
-        row_sync[p]    <= 1'b0;
+        row_sync[p] <= 1'b0;
       end else begin
         row_sync[p] <= load[p];
+      end
+    end
+
+    // Address and even row, clocked on a load, the row sync or a beat
+    logic address_clk;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (load[p] | row_sync[p] | issue),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_addr[p]     <= 17'd0;
+        rd_row_even[p] <= 10'd0;
+      end else begin
         if (load[p]) begin
           rd_addr[p] <= issue ? load_step : load_addr;
         end else if (issue) begin
@@ -289,14 +335,30 @@ module delay_tracker (
     assign rd_row_odd[p] = rd_addr[p][12:3];
     assign rd_shift[p]   = rd_addr[p][2:0];
 
-    // Last locked stamp and its age
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Last locked stamp and its age. The age counts every cycle between
+    // stamps, so it keeps the free-running clock.
+    logic stamp_clk;
+
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (stamp_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
       if (!rst_n) begin
         last_stamp[p] <= 17'd0;
-        age[p]        <= '1;
       end else if (stamp_valid[p]) begin
         last_stamp[p] <= stamp[p];
-        age[p]        <= 17'd0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        age[p] <= '1;
+      end else if (stamp_valid[p]) begin
+        age[p] <= 17'd0;
       end else if (age[p] != '1) begin
         age[p] <= age[p] + 17'd1;
       end
