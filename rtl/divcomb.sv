@@ -95,6 +95,7 @@ module divcomb #(
   ) u_reg_file (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .req_level       (req_level),
     .req_write       (req_write),
     .req_addr        (req_addr),

@@ -6,6 +6,7 @@ module reg_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_level,
   input  logic        req_write,
   input  logic [7:0]  req_addr,
@@ -62,60 +63,90 @@ module reg_file #(
     end
   end
 
-  // Configuration registers
+  // Configuration registers, each behind a gate on its own decoded write
+  logic [ADDR_WEIGHT_OVR2:ADDR_CTRL] cfg_write;
+  logic [ADDR_WEIGHT_OVR2:ADDR_CTRL] cfg_clk;
+
+  for (genvar a = int'(ADDR_CTRL); a <= int'(ADDR_WEIGHT_OVR2); a++) begin : gen_cfg
+    assign cfg_write[a] = write && (req_addr == 8'(a));
+
+    clock_gate u_cfg_gate (
+      .clk         (clk),
+      .enable      (cfg_write[a]),
+      .test_enable (scan_en),
+      .gated_clk   (cfg_clk[a])
+    );
+  end
+
   logic [15:2] frame_len_field;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk[ADDR_CTRL] or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable      <= RESET_ENABLE;
+      cfg_enable <= RESET_ENABLE;
+    end else if (cfg_write[ADDR_CTRL]) begin
+      cfg_enable <= req_wdata[2:0];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_FRAME_LEN] or negedge rst_n) begin
+    if (!rst_n) begin
       frame_len_field <= RESET_FRAME_LEN[15:2];
+    end else if (cfg_write[ADDR_FRAME_LEN]) begin
+      frame_len_field <= req_wdata[15:2];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_CORR_THRESH] or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_corr_thresh <= RESET_CORR_THRESH;
+    end else if (cfg_write[ADDR_CORR_THRESH]) begin
+      cfg_corr_thresh <= req_wdata[9:0];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_LOCK_CFG] or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_acq_hits    <= RESET_ACQ_HITS;
       cfg_loss_misses <= RESET_LOSS_MISSES;
-      cfg_max_skew    <= RESET_MAX_SKEW;
+    end else if (cfg_write[ADDR_LOCK_CFG]) begin
+      cfg_acq_hits    <= req_wdata[3:0];
+      cfg_loss_misses <= req_wdata[7:4];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_MAX_SKEW] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_max_skew <= RESET_MAX_SKEW;
+    end else if (cfg_write[ADDR_MAX_SKEW]) begin
+      cfg_max_skew <= req_wdata[12:0];
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_STALL_LIMIT] or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_stall_limit <= RESET_STALL_LIMIT;
-      cfg_out_shift   <= RESET_OUT_SHIFT;
-      cfg_ovr_en      <= 3'b000;
-      cfg_ovr_weight  <= 18'd0;
-    end else if (write) begin
-      case (req_addr)
-        ADDR_CTRL: begin
-          cfg_enable <= req_wdata[2:0];
-        end
-        ADDR_FRAME_LEN: begin
-          frame_len_field <= req_wdata[15:2];
-        end
-        ADDR_CORR_THRESH: begin
-          cfg_corr_thresh <= req_wdata[9:0];
-        end
-        ADDR_LOCK_CFG: begin
-          cfg_acq_hits    <= req_wdata[3:0];
-          cfg_loss_misses <= req_wdata[7:4];
-        end
-        ADDR_MAX_SKEW: begin
-          cfg_max_skew <= req_wdata[12:0];
-        end
-        ADDR_STALL_LIMIT: begin
-          cfg_stall_limit <= req_wdata;
-        end
-        ADDR_OUT_SHIFT: begin
-          cfg_out_shift <= (req_wdata[3:0] > MAX_OUT_SHIFT) ? MAX_OUT_SHIFT : req_wdata[3:0];
-        end
-        ADDR_WEIGHT_OVR0: begin
-          cfg_ovr_en[0]         <= req_wdata[6];
-          cfg_ovr_weight[5:0]   <= req_wdata[5:0];
-        end
-        ADDR_WEIGHT_OVR1: begin
-          cfg_ovr_en[1]         <= req_wdata[6];
-          cfg_ovr_weight[11:6]  <= req_wdata[5:0];
-        end
-        ADDR_WEIGHT_OVR2: begin
-          cfg_ovr_en[2]         <= req_wdata[6];
-          cfg_ovr_weight[17:12] <= req_wdata[5:0];
-        end
-        default: begin
-        end
-      endcase
+    end else if (cfg_write[ADDR_STALL_LIMIT]) begin
+      cfg_stall_limit <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge cfg_clk[ADDR_OUT_SHIFT] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_out_shift <= RESET_OUT_SHIFT;
+    end else if (cfg_write[ADDR_OUT_SHIFT]) begin
+      cfg_out_shift <= (req_wdata[3:0] > MAX_OUT_SHIFT) ? MAX_OUT_SHIFT : req_wdata[3:0];
+    end
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : gen_override
+    always_ff @(posedge cfg_clk[ADDR_WEIGHT_OVR0 + p] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_ovr_en[p]            <= 1'b0;
+        cfg_ovr_weight[6*p +: 6] <= 6'd0;
+      end else if (cfg_write[ADDR_WEIGHT_OVR0 + p]) begin
+        cfg_ovr_en[p]            <= req_wdata[6];
+        cfg_ovr_weight[6*p +: 6] <= req_wdata[5:0];
+      end
     end
   end
 
@@ -163,10 +194,28 @@ module reg_file #(
     endcase
   end
 
-  // Read word, held for the crossing
+  // Read word, held for the crossing. Bits 11:9 keep the free-running clock
+  // with the access in their D input, because revision B1's metal change ORs
+  // its overrun flags into those D inputs.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (access) begin
+      rd_word[15:12] <= read_value[15:12];
+      rd_word[8:0]   <= read_value[8:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (access) begin
-      rd_word <= read_value;
+      rd_word[11:9] <= read_value[11:9];
     end
   end
 
