@@ -163,6 +163,7 @@ module divcomb #(
   in_port u_in_port_sat0 (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sat0_valid),
     .in_i      (sat0_i),
     .in_q      (sat0_q),
@@ -266,6 +267,7 @@ module divcomb #(
   in_port u_in_port_sat1 (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sat1_valid),
     .in_i      (sat1_i),
     .in_q      (sat1_q),
@@ -369,6 +371,7 @@ module divcomb #(
   in_port u_in_port_ofdm (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (ofdm_valid),
     .in_i      (ofdm_i),
     .in_q      (ofdm_q),

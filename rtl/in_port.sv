@@ -2,6 +2,7 @@
 module in_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [3:0]  in_i,
   input  logic [3:0]  in_q,
@@ -29,19 +30,41 @@ module in_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
-      sym_i     <= 4'd0;
-      sym_q     <= 4'd0;
     end else begin
       sym_valid <= accept;
-      if (accept) begin
-        sym_i <= (in_i == 4'b1000) ? 4'b1001 : in_i;
-        sym_q <= (in_q == 4'b1000) ? 4'b1001 : in_q;
-      end
+    end
+  end
+
+  logic symbol_clk;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_i <= 4'd0;
+      sym_q <= 4'd0;
+    end else if (accept) begin
+      sym_i <= (in_i == 4'b1000) ? 4'b1001 : in_i;
+      sym_q <= (in_q == 4'b1000) ? 4'b1001 : in_q;
     end
   end
 
   // Symbol address, counted behind the input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (sym_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_addr <= 17'd0;
     end else if (sym_valid) begin
