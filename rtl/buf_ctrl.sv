@@ -55,7 +55,16 @@ module buf_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (wr_now),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_count <= 15'd0;
     end else if (wr_now) begin
