@@ -57,8 +57,17 @@ module out_fifo (
     assign entry[k] = entry_word;
   end
 
-  // Indexes and count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Indexes, count and output word move only when a beat arrives or leaves
+  logic move_clk;
+
+  clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      (comb_valid | pop),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= 4'd0;
       read_index  <= 4'd0;
@@ -88,20 +97,26 @@ module out_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid       <= 1'b0;
-      dec_frame_start <= 1'b0;
-      dec_data        <= 40'd0;
-      credit_return   <= 1'b0;
+      dec_valid     <= 1'b0;
+      credit_return <= 1'b0;
     end else begin
       if (output_free) begin
         dec_valid <= ~queue_empty | comb_valid;
-        if (!queue_empty) begin
-          {dec_frame_start, dec_data} <= head;
-        end else if (comb_valid) begin
-          {dec_frame_start, dec_data} <= {comb_frame_start, comb_data};
-        end
       end
       credit_return <= dec_valid & dec_ready;
+    end
+  end
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_frame_start <= 1'b0;
+      dec_data        <= 40'd0;
+    end else if (output_free) begin
+      if (!queue_empty) begin
+        {dec_frame_start, dec_data} <= head;
+      end else if (comb_valid) begin
+        {dec_frame_start, dec_data} <= {comb_frame_start, comb_data};
+      end
     end
   end
 
