@@ -78,11 +78,20 @@ module quality_est (
     end
   end
 
-  // Sequencer
+  // Sequencer. Its gate, shared with the arithmetic registers below, is open
+  // from the window's end until the sequencer is idle again.
   stage_t     stage;
   logic [4:0] step;
+  logic       work_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (start | (stage != IDLE)),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= IDLE;
       step  <= 5'd0;
@@ -117,7 +126,6 @@ module quality_est (
   // Arithmetic registers, clock gated while idle. The numerator holds S1^2
   // and then the division remainder, the denominator m * S2 and then D. The
   // quotient holds the result until the next window ends.
-  logic        work_clk;
   logic [47:0] numerator;
   logic [40:0] denominator;
   logic [19:0] s1_factor;
@@ -130,13 +138,6 @@ module quality_est (
   assign square_partial  = {1'b0, numerator[39:20]} + (numerator[0] ? {1'b0, s1_factor} : 21'd0);
   assign product_partial = {1'b0, denominator[38:23]} + (denominator[0] ? {1'b0, length_factor} : 17'd0);
   assign trial           = {1'b0, numerator} - {3'b000, denominator[39:0], 6'd0};
-
-  clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (start | (stage != IDLE)),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
-  );
 
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,16 +183,29 @@ module quality_est (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wt_valid <= 1'b0;
+    end else begin
+      wt_valid <= q_valid & q_boundary;
+    end
+  end
+
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (q_valid & q_boundary),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wt_value <= 6'd0;
       wt_stamp <= 17'd0;
       wt_phase <= 2'd0;
-    end else begin
-      wt_valid <= q_valid & q_boundary;
-      if (q_valid && q_boundary) begin
-        wt_value <= q_locked_frame ? weight : 6'd0;
-        wt_stamp <= q_stamp;
-        wt_phase <= q_phase;
-      end
+    end else if (q_valid && q_boundary) begin
+      wt_value <= q_locked_frame ? weight : 6'd0;
+      wt_stamp <= q_stamp;
+      wt_phase <= q_phase;
     end
   end
 
