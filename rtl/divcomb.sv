@@ -76,6 +76,7 @@ module divcomb #(
     .rst_reg_n  (rst_reg_n),
     .rst_core_n (rst_core_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

@@ -9,6 +9,7 @@ module reg_port (
   input  logic        rst_reg_n,
   input  logic        rst_core_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -81,7 +82,16 @@ module reg_port (
   end
 
   // Held words, qualified by the request level
-  always_ff @(posedge clk_reg) begin
+  logic words_clk;
+
+  clock_gate u_words_gate (
+    .clk         (clk_reg),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (start) begin
       req_write <= reg_write;
       req_addr  <= reg_addr;
@@ -107,13 +117,28 @@ module reg_port (
   // Acknowledge and read data
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 16'd0;
+      reg_ack <= 1'b0;
     end else if (finish) begin
-      reg_ack   <= 1'b1;
-      reg_rdata <= rd_word;
+      reg_ack <= 1'b1;
     end else if (!reg_req && !done_sync) begin
       reg_ack <= 1'b0;
+    end
+  end
+
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk_reg),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= 16'd0;
+    end else if (finish) begin
+      reg_rdata <= rd_word;
     end
   end
 
