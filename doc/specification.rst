@@ -534,12 +534,74 @@ the channel and the east region. The SRAM clocks are scheduled about 0.4 ns
 ahead of the register sinks, because the SRAM's clock-to-output of up to
 7.55 ns at the slow corner leaves little of the cycle for the capture flop
 beside it, while the address and data inputs have several nanoseconds to
-spare. ``clk_reg`` has a small tree at the register block. Clock gates
-(sg13g2_slgcp_1) sit in front of the correlator shift registers, the
-estimator accumulators and arithmetic registers, the packer lanes, the SRAM
-capture flops, the tracker's weight and phase loads, the combiner's weight
-and phase registers, and the output queue entries. Their test enable is
-``scan_en``.
+spare. ``clk_reg`` has a small tree at the register block.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank that loads only on a symbol, a beat, a frame boundary or
+a register access sits behind a clock gate (``clock_gate``, one
+sg13g2_slgcp_1). The gate's enable is the bank's whole load condition, that
+is every condition under which the bank can change, so each register holds
+exactly the value it would hold on the free-running clock. Where a bank has
+several load conditions, the enable is their OR, and the ``if`` in the bank's
+own code stays as it is. The test enable of every gate is ``scan_en``, so
+scan shift clocks every flop.
+
+The gated banks, with flops per instance, are:
+
+==================  ===========================================  =======  ========================================
+Unit                Bank                                         Flops    Enable
+==================  ===========================================  =======  ========================================
+``in_port``         Symbol register (``sym_i``, ``sym_q``)       8        ``in_valid`` and ``in_ready``
+\                   Symbol address                               17       ``sym_valid``
+``marker_corr``     Shift register and its address               337      ``sym_valid``
+``marker_lock``     State, symbol, hit and miss counts, phase    28       ``ev_valid`` or the stall
+\                   Stamp of the last boundary                   17       boundary
+``quality_est``     Moment accumulators                          43       ``q_valid``
+\                   Sequencer and arithmetic registers           140      window end, or sequencer not idle
+\                   Weight, stamp and phase delivered            25       ``q_valid`` and ``q_boundary``
+``buf_ctrl``        Packer lanes (one gate each)                 4 x 8    ``sym_valid`` with the lane's offset
+\                   SRAM capture flops (one gate per bank)       2 x 32   read one cycle earlier
+\                   Write count                                  15       ``wr_now``
+``delay_tracker``   Weights and phases to load                   24       frame evaluation
+\                   Beat count, frame position, credits          19       start, issue or returned credit
+\                   Read address and even row, per path          27       load, row sync of the path, or issue
+\                   Pair offset, per path                        17       pair request of the path
+\                   Last locked stamp, per path                  17       locked stamp of the path
+``combiner``        Weights and phases                           24       ``wt_load``
+``out_fifo``        Entries (one gate each)                      11 x 41  ``comb_valid`` at the write index
+\                   Indexes, count and output word               53       ``comb_valid`` or a pop
+``reg_file``        Each configuration register                  3-16     write to its own address
+\                   Read word except bits 11:9                   13       access
+``reg_port``        Held request words (``clk_reg``)             25       start of a request
+\                   Read data (``clk_reg``)                      16       finish of a request
+==================  ===========================================  =======  ========================================
+
+In all, 3,075 of the 4,446 synthesized flops are gated, behind 82 gates.
+Registers whose input follows another signal every cycle keep the
+free-running clock. These are the pipeline stages of the correlator, the
+lock unit, the tracker and the combiner lanes, the tracker's aligned set,
+pairing and lock-loss flags, which react to a drop or a loss of lock in any
+cycle, its buffered-symbol counts for the status registers, the
+synchronizers, and two counters: the lock unit's idle counter with its stall
+flag and the tracker's stamp age, which count every cycle without a symbol
+or a stamp. The lock unit's gate opens on the stall as well as on a symbol,
+because the stall is taken in a cycle without a symbol and must still send
+the path to HUNT. The register file's sticky lock-lost flags and
+``done_level`` also stay on the free-running clock.
+
+The flops that revision B1's metal change rewires or reads keep release
+1.0's clocking. These are the combiner's per-path enable flops ``en_q``,
+bits 11:9 of the register file's read word, the tracker's registered
+overrun pulses and the spare flops, which are all on ``clk_core`` itself.
+B1 sets ``en_q`` from the enable bit AND the lock level. A loss of lock is
+no register write, so a gated enable flop would miss it. B1 ORs the status
+read of its overrun flags into the D inputs of the read word's bits 11:9.
+Its change was made and timed with these flops on ``clk_core`` and the
+access as an enable in their D input, so they stay that way. The spare
+flops that hold B1's overrun flags are set by a pulse in any cycle and must
+see every edge.
 
 Full scan uses sg13g2_sdfrbpq_1 flops in eight chains. Chains 0 to 6 are
 balanced over the ``clk_core`` flops and stitched by location after global
