@@ -76,6 +76,7 @@ module divcomb #(
     .rst_reg_n  (rst_reg_n),
     .rst_core_n (rst_core_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -95,6 +96,7 @@ module divcomb #(
   ) u_reg_file (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .req_level       (req_level),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -162,6 +164,7 @@ module divcomb #(
   in_port u_in_port_sat0 (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sat0_valid),
     .in_i      (sat0_i),
     .in_q      (sat0_q),
@@ -194,6 +197,7 @@ module divcomb #(
   marker_lock u_marker_lock_sat0 (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),
@@ -264,6 +268,7 @@ module divcomb #(
   in_port u_in_port_sat1 (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sat1_valid),
     .in_i      (sat1_i),
     .in_q      (sat1_q),
@@ -296,6 +301,7 @@ module divcomb #(
   marker_lock u_marker_lock_sat1 (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),
@@ -366,6 +372,7 @@ module divcomb #(
   in_port u_in_port_ofdm (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (ofdm_valid),
     .in_i      (ofdm_i),
     .in_q      (ofdm_q),
@@ -398,6 +405,7 @@ module divcomb #(
   marker_lock u_marker_lock_ofdm (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_len      (cfg_frame_len),
     .acq_hits       (cfg_acq_hits),
     .loss_misses    (cfg_loss_misses),
