@@ -258,9 +258,10 @@ def read_power(path):
                 except ValueError as error:
                     raise InputError(f"{path}:{number}: {error}") from error
                 values = (internal, switching, leakage, total)
-                if not all(math.isfinite(value) and value >= 0 for value in values):
+                # Liberty's internal power may be slightly negative, as on the antenna diodes
+                if not all(math.isfinite(value) for value in values) or min(switching, leakage) < 0:
                     raise InputError(f"{path}:{number}: negative or non-finite power for {instance}")
-                if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
+                if abs(internal + switching + leakage - total) > 1e-6 * abs(total) + 1e-15:
                     raise InputError(f"{path}:{number}: total of {instance} is not the sum of its parts")
                 if not instance or not cell:
                     raise InputError(f"{path}:{number}: empty instance or cell name")
