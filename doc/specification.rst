@@ -556,6 +556,9 @@ Unit                Bank                                         Flops    Enable
 ``in_port``         Symbol register (``sym_i``, ``sym_q``)       8        ``in_valid`` and ``in_ready``
 \                   Symbol address                               17       ``sym_valid``
 ``marker_corr``     Shift register and its address               337      ``sym_valid``
+\                   Quarter sums and symbol                      80       ``valid_shift``
+\                   Totals and symbol                            30       ``valid_quarter``
+\                   Phase and symbol of the event                10       ``valid_total``
 ``marker_lock``     State, symbol, hit and miss counts, phase    28       ``ev_valid`` or the stall
 \                   Stamp of the last boundary                   17       boundary
 ``quality_est``     Moment accumulators                          43       ``q_valid``
@@ -578,18 +581,30 @@ Unit                Bank                                         Flops    Enable
 \                   Read data (``clk_reg``)                      16       finish of a request
 ==================  ===========================================  =======  ========================================
 
-In all, 3,075 of the 4,446 synthesized flops are gated, behind 82 gates.
+In all, 3,435 of the 4,446 synthesized flops are gated, behind 91 gates.
+
+The correlator's pipeline stages are gated although their D inputs follow
+the stage before them in every cycle. The shift register changes only on a
+symbol, so the quarter sums can change only in the cycle after that load,
+when ``valid_shift`` is set, and each later stage only in the cycle after the
+stage before it loaded. Every gated stage therefore holds release 1.0's value
+in every cycle. The valid flags, ``ev_peak`` and the three stamps stay on the
+free-running clock. The first stamp is the shift register's address plus
+one, so it loads 1 in the first cycle after reset, before any symbol. A gate
+on ``valid_shift`` would hold its reset value of 0 there, and the two later
+stamps copy it.
+
 Registers whose input follows another signal every cycle keep the
-free-running clock. These are the pipeline stages of the correlator, the
-lock unit, the tracker and the combiner lanes, the tracker's aligned set,
-pairing and lock-loss flags, which react to a drop or a loss of lock in any
-cycle, its buffered-symbol counts for the status registers, the
-synchronizers, and two counters: the lock unit's idle counter with its stall
-flag and the tracker's stamp age, which count every cycle without a symbol
-or a stamp. The lock unit's gate opens on the stall as well as on a symbol,
-because the stall is taken in a cycle without a symbol and must still send
-the path to HUNT. The register file's sticky lock-lost flags and
-``done_level`` also stay on the free-running clock.
+free-running clock. These are the pipeline stages of the lock unit, the
+tracker and the combiner lanes, the tracker's aligned set, pairing and
+lock-loss flags, which react to a drop or a loss of lock in any cycle, its
+buffered-symbol counts for the status registers, the synchronizers, and two
+counters: the lock unit's idle counter with its stall flag and the tracker's
+stamp age, which count every cycle without a symbol or a stamp. The lock
+unit's gate opens on the stall as well as on a symbol, because the stall is
+taken in a cycle without a symbol and must still send the path to HUNT. The
+register file's sticky lock-lost flags and ``done_level`` also stay on the
+free-running clock.
 
 The flops that revision B1's metal change rewires or reads keep release
 1.0's clocking. These are the combiner's per-path enable flops ``en_q``,

@@ -3,7 +3,9 @@
 // last MATCH marker symbols to give X and Y, first as four quarter sums and
 // then as totals. The largest of X, Y, -X and -Y picks the phase, and a peak
 // is flagged when it reaches the threshold. The symbol and its address travel
-// beside the sums, so the stamp is the address after the peak symbol.
+// beside the sums, so the stamp is the address after the peak symbol. The
+// sums, phase and symbol of each stage are clocked only in the cycle after
+// the stage before them loaded.
 module marker_corr #(
   parameter int MATCH = 32
 ) (
@@ -133,21 +135,41 @@ module marker_corr #(
     end
   end
 
+  // Valid flag and stamp on the free-running clock. The stamp is loaded with 1
+  // in the first cycle after reset, before any symbol, so a gate on the valid
+  // flag would hold its reset value of 0 there. Its copies in the next two
+  // stages stay ungated for the same reason.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_quarter     <= '0;
-      y_quarter     <= '0;
       valid_quarter <= 1'b0;
       stamp_quarter <= 17'd0;
-      i_quarter     <= 4'd0;
-      q_quarter     <= 4'd0;
     end else begin
-      x_quarter     <= x_quarter_next;
-      y_quarter     <= y_quarter_next;
       valid_quarter <= valid_shift;
       stamp_quarter <= shift_addr + 17'd1;
-      i_quarter     <= shift_i[MATCH - 1];
-      q_quarter     <= shift_q[MATCH - 1];
+    end
+  end
+
+  // Quarter sums and symbol, loaded the cycle after the shift register
+  logic quarter_clk;
+
+  clock_gate u_quarter_gate (
+    .clk         (clk),
+    .enable      (valid_shift),
+    .test_enable (scan_en),
+    .gated_clk   (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_quarter <= '0;
+      y_quarter <= '0;
+      i_quarter <= 4'd0;
+      q_quarter <= 4'd0;
+    end else begin
+      x_quarter <= x_quarter_next;
+      y_quarter <= y_quarter_next;
+      i_quarter <= shift_i[MATCH - 1];
+      q_quarter <= shift_q[MATCH - 1];
     end
   end
 
@@ -161,21 +183,37 @@ module marker_corr #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_total     <= '0;
-      y_total     <= '0;
       valid_total <= 1'b0;
       stamp_total <= 17'd0;
-      i_total     <= 4'd0;
-      q_total     <= 4'd0;
     end else begin
-      x_total     <= TOTAL_BITS'(signed'(x_quarter[0])) + TOTAL_BITS'(signed'(x_quarter[1]))
-                   + TOTAL_BITS'(signed'(x_quarter[2])) + TOTAL_BITS'(signed'(x_quarter[3]));
-      y_total     <= TOTAL_BITS'(signed'(y_quarter[0])) + TOTAL_BITS'(signed'(y_quarter[1]))
-                   + TOTAL_BITS'(signed'(y_quarter[2])) + TOTAL_BITS'(signed'(y_quarter[3]));
       valid_total <= valid_quarter;
       stamp_total <= stamp_quarter;
-      i_total     <= i_quarter;
-      q_total     <= q_quarter;
+    end
+  end
+
+  // Totals and symbol
+  logic total_clk;
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (valid_quarter),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_total <= '0;
+      y_total <= '0;
+      i_total <= 4'd0;
+      q_total <= 4'd0;
+    end else begin
+      x_total <= TOTAL_BITS'(signed'(x_quarter[0])) + TOTAL_BITS'(signed'(x_quarter[1]))
+               + TOTAL_BITS'(signed'(x_quarter[2])) + TOTAL_BITS'(signed'(x_quarter[3]));
+      y_total <= TOTAL_BITS'(signed'(y_quarter[0])) + TOTAL_BITS'(signed'(y_quarter[1]))
+               + TOTAL_BITS'(signed'(y_quarter[2])) + TOTAL_BITS'(signed'(y_quarter[3]));
+      i_total <= i_quarter;
+      q_total <= q_quarter;
     end
   end
 
@@ -216,15 +254,31 @@ module marker_corr #(
     if (!rst_n) begin
       ev_valid <= 1'b0;
       ev_peak  <= 1'b0;
-      ev_phase <= 2'd0;
       ev_stamp <= 17'd0;
-      ev_i     <= 4'd0;
-      ev_q     <= 4'd0;
     end else begin
       ev_valid <= valid_total;
       ev_peak  <= valid_total & (11'(best_metric) >= 11'(corr_thresh));
-      ev_phase <= best_phase;
       ev_stamp <= stamp_total;
+    end
+  end
+
+  // Phase and symbol
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (valid_total),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_phase <= 2'd0;
+      ev_i     <= 4'd0;
+      ev_q     <= 4'd0;
+    end else begin
+      ev_phase <= best_phase;
       ev_i     <= i_total;
       ev_q     <= q_total;
     end
