@@ -59,7 +59,7 @@ module buf_ctrl (
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (wr_now),
+    .enable      (wr_now | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

@@ -28,7 +28,7 @@ module combiner (
 
   clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (wt_load),
+    .enable      (wt_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
   );

@@ -184,7 +184,7 @@ module delay_tracker (
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (start | issue | credit_return),
+    .enable      (start | issue | credit_return | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -220,7 +220,7 @@ module delay_tracker (
 
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (frame_eval),
+    .enable      (frame_eval | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -283,7 +283,7 @@ module delay_tracker (
 
     clock_gate u_offset_gate (
       .clk         (clk),
-      .enable      (pair_request[p]),
+      .enable      (pair_request[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (offset_clk)
     );
@@ -309,7 +309,7 @@ module delay_tracker (
 
     clock_gate u_address_gate (
       .clk         (clk),
-      .enable      (load[p] | row_sync[p] | issue),
+      .enable      (load[p] | row_sync[p] | issue | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
     );
@@ -341,7 +341,7 @@ module delay_tracker (
 
     clock_gate u_stamp_gate (
       .clk         (clk),
-      .enable      (stamp_valid[p]),
+      .enable      (stamp_valid[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (stamp_clk)
     );

@@ -39,7 +39,7 @@ module in_port (
 
   clock_gate u_symbol_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (symbol_clk)
   );
@@ -59,7 +59,7 @@ module in_port (
 
   clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (sym_valid),
+    .enable      (sym_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );

@@ -75,7 +75,7 @@ module marker_corr #(
 
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (sym_valid),
+    .enable      (sym_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -154,7 +154,7 @@ module marker_corr #(
 
   clock_gate u_quarter_gate (
     .clk         (clk),
-    .enable      (valid_shift),
+    .enable      (valid_shift | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (quarter_clk)
   );
@@ -196,7 +196,7 @@ module marker_corr #(
 
   clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (valid_quarter),
+    .enable      (valid_quarter | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
@@ -267,7 +267,7 @@ module marker_corr #(
 
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (valid_total),
+    .enable      (valid_total | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );

@@ -121,7 +121,7 @@ module marker_lock (
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (ev_valid | stall),
+    .enable      (ev_valid | stall | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
@@ -179,7 +179,7 @@ module marker_lock (
 
   clock_gate u_stamp_gate (
     .clk         (clk),
-    .enable      (boundary),
+    .enable      (boundary | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (stamp_clk)
   );

@@ -62,7 +62,7 @@ module out_fifo (
 
   clock_gate u_move_gate (
     .clk         (clk),
-    .enable      (comb_valid | pop),
+    .enable      (comb_valid | pop | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (move_clk)
   );

@@ -60,7 +60,7 @@ module quality_est (
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
-    .enable      (q_valid),
+    .enable      (q_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
   );
@@ -86,7 +86,7 @@ module quality_est (
 
   clock_gate u_work_gate (
     .clk         (clk),
-    .enable      (start | (stage != IDLE)),
+    .enable      (start | (stage != IDLE) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
@@ -192,7 +192,7 @@ module quality_est (
 
   clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (q_valid & q_boundary),
+    .enable      ((q_valid & q_boundary) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
   );

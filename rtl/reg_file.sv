@@ -72,7 +72,7 @@ module reg_file #(
 
     clock_gate u_cfg_gate (
       .clk         (clk),
-      .enable      (cfg_write[a]),
+      .enable      (cfg_write[a] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (cfg_clk[a])
     );

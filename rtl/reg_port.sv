@@ -129,7 +129,7 @@ module reg_port (
 
   clock_gate u_rdata_gate (
     .clk         (clk_reg),
-    .enable      (finish),
+    .enable      (finish | ~reg_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
