@@ -83,9 +83,11 @@ $(eval $(call stage,2_floorplan,$(B)/1_synth.v,flow/settings/floorplan.tcl flow/
 $(eval $(call stage,3_scan,$(B)/2_floorplan.odb,flow/settings/scan.tcl $(SDC_FILES)))
 $(eval $(call stage,4_pdn,$(B)/3_scan.odb,flow/settings/pdn.tcl $(SDC_FILES)))
 $(eval $(call stage,5_place_global,$(B)/4_pdn.odb,flow/settings/place.tcl $(SDC_FILES)))
-$(eval $(call stage,6_spares,$(B)/5_place_global.odb,flow/settings/spares.tcl flow/settings/scan.tcl $(SDC_FILES)))
+$(eval $(call stage,6_spares,$(B)/5_place_global.odb,flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/reset.tcl \
+  flow/reset_root.tcl $(SDC_FILES)))
 $(eval $(call stage,7_chains,$(B)/6_spares.odb,flow/settings/scan.tcl $(SDC_FILES)))
-$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl flow/settings/reset.tcl $(SDC_FILES)))
+$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl flow/settings/reset.tcl flow/reset_root.tcl \
+  $(SDC_FILES)))
 
 # DEF and netlists are written beside a stage's database
 $(B)/%.def: $(B)/%.odb ;

@@ -2,7 +2,9 @@
 
 source flow/settings/spares.tcl
 source flow/settings/scan.tcl
+source flow/settings/reset.tcl
 source flow/open.tcl
+source flow/reset_root.tcl
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -26,7 +28,6 @@ proc in_rows {x y} {
 
 # Cells to be covered
 set cells {}
-set resets [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
@@ -34,12 +35,6 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend cells [list [um [expr {$x + [$master getWidth] / 2}]] [um [expr {$y + [$master getHeight] / 2}]]]
-  if {[$master getName] eq $scan_flop} {
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net ne "NULL"} {
-      dict incr resets [$net getName]
-    }
-  }
 }
 
 # Group places: a grid over the rows, one beside each group of anchor registers,
@@ -119,8 +114,7 @@ while {[llength $places] * $group_area < $spare_share * $spare_growth * $cell_ar
 
 # Nets that the spares use
 set clock [[$block findBTerm $core_clock] getNet]
-set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
-set reset [$block findNet $reset]
+set reset [reset_root $reset_sync_stage]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 # Groups: two rows of cells around each place, left to the detailed placer to legalize

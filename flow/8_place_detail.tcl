@@ -14,17 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # buffers on the long upper nets against coupling. The tree builder makes the
 # clocks propagated, which they are not before their own trees.
 source flow/settings/reset.tcl
-set stage_q [get_pins -of_objects [get_cells $reset_sync_stage] -filter {direction == output}]
-set reset_root ""
-foreach pin [get_pins -of_objects [get_nets -of_objects $stage_q] -filter {direction == input}] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match sg13g2_buf_* [get_property $cell ref_name]] && ![get_property $cell is_sequential]} {
-    set reset_root [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]]
-  }
-}
-if {$reset_root eq ""} {
-  error "reset: no reset multiplexer behind $reset_sync_stage"
-}
+source flow/reset_root.tcl
+set reset_root [reset_root $reset_sync_stage]
 set reset_nets [list $reset_root]
 set old_buffers {}
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {

@@ -378,6 +378,47 @@ foreach cell $cells {
 check [expr {$farthest <= $spare_reach}] [format "every cell within %.0f um of a spare group (farthest %.1f um, %s, %d physical-only cells left out)" \
   $spare_reach $farthest $farthest_cell $physical]
 
+# Spare flops on the core reset, through buffers, and spread over its leaves
+set spare_flops 0
+set on_core_reset 0
+set reset_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [[$inst getMaster] getName] ne $scan_flop} {
+    continue
+  }
+  incr spare_flops
+  set net [[$inst findITerm RESET_B] getNet]
+  dict incr reset_leaves [$net getName]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set core 0
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal] && [string match u_reset_sync_core.stage2* [[$source getInst] getName]]} {
+          set core 1
+        }
+      }
+    }
+  }
+  incr on_core_reset $core
+}
+check [expr {$spare_flops > 0 && $on_core_reset == $spare_flops && [dict size $reset_leaves] > 1}] \
+  "spare flops on the core reset ($on_core_reset of $spare_flops, over [dict size $reset_leaves] reset nets)"
+
 # Spare area against the other cells, counted as for the utilization
 set spare_area 0.0
 foreach inst [$block getInsts] {

@@ -9,11 +9,11 @@ set spare_group {
 set spare_tie sg13g2_tielo
 
 # Share of the standard-cell area, and the farthest a cell may lie from a group.
-# The other cells grow after placement by the clock tree and repair (3 % in
-# release 1.0's layout, whose spares ended at 1.97 %), so the spare stage sizes
-# the groups for 6 % more.
+# The other cells grow after placement by the clock and reset trees and repair
+# (3 % in release 1.0's layout, whose spares ended at 1.97 %, and 5 % with the
+# planned reset tree), so the spare stage sizes the groups for 10 % more.
 set spare_share 0.02
-set spare_growth 1.06
+set spare_growth 1.10
 set spare_reach 200.0
 set spare_pitch 250.0
 
