@@ -525,8 +525,9 @@ def main():
     reported = figures["power_mw"] * 1e-3
     if abs(total - reported) > TOLERANCE * reported:
         raise InputError(f"the classes add up to {total * 1e3:.3f} mW, the report gives {reported * 1e3:.3f} mW")
-    if watts(physical) > 1e-9:
-        raise InputError(f"physical cells draw {watts(physical) * 1e9:.3f} nW, expected none")
+    # Fill draws nothing, and the antenna diodes only leak, a few pW each
+    if watts(physical) > 1e-6 * reported:
+        raise InputError(f"physical cells draw {watts(physical) * 1e9:.3f} nW, more than their leakage")
 
     # Flop rates: clock pulses and Q changes per clk_core cycle
     clock_rate = {name: rate(name, "CLK") / core_rate for name in flops}
