@@ -536,6 +536,22 @@ ahead of the register sinks, because the SRAM's clock-to-output of up to
 beside it, while the address and data inputs have several nanoseconds to
 spare. ``clk_reg`` has a small tree at the register block.
 
+The tree aims at a clock-pin slew of 0.16 ns at the slow corner, which keeps
+the pins at about 105 ps at the typical corner, within sign-off's 150 ps.
+The tree builder's own aim of about 0.09 ns drove buf_8 and buf_16 cells
+down to the leaves, and in release 1.0 the always running leaves alone drew
+2.3 mW. Each clock gate sits at the root of its own subtree, so every buffer
+below it stops with it. The leaves drive at most 8 pins, the fanout limit of
+the kit's Liberty.
+
+The core reset is planned like a clock. Its root is the multiplexer behind
+the core synchronizer, and a tree of sized buffers, at most 8 pins a
+buffer, reaches the 3,770 reset pins in six levels. Repair leaves the tree
+alone, so the latest reset pin sees the release of the reset under 2 ns
+after the synchronizer's clock edge at the slow corner, where release 1.0's
+chains of small buffers took 5.2 ns. The spare flops hang on this tree by
+location, like every other reset pin.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -582,6 +598,10 @@ Unit                Bank                                         Flops    Enable
 ==================  ===========================================  =======  ========================================
 
 In all, 3,435 of the 4,446 synthesized flops are gated, behind 91 gates.
+A gate whose bank has an asynchronous reset also opens while that reset is
+asserted (``~rst_n`` in its enable). The silicon resets the flops without a
+clock either way, but a two-state simulator sees no falling reset edge at
+time zero, and the bank must still take its reset value at a clock edge.
 
 The correlator's pipeline stages are gated although their D inputs follow
 the stage before them in every cycle. The shift register changes only on a
@@ -627,56 +647,42 @@ ends on a buffer of its own at its ``scan_out`` port.
 Power
 -----
 
-Release 1.1 must draw at most 10.7 mW at the typical corner in functional
-mode during the testbench's workload run, as sign-off measures it: the
-final netlist with extracted parasitics, with the activity of the workload
-run simulated on that netlist. Release 1.0 drew 15.29 mW in the same run
-(run r11).
+The block must draw at most 10.7 mW at the typical corner in functional
+mode during the testbench's workload run, as sign-off measures it: the final
+netlist with extracted parasitics, and the activity of the workload run
+simulated on that netlist. Release 1.0 drew 15.29 mW in that run (run r11).
 
-Most of that power goes to flops that are clocked far more often than they
-load. In release 1.0 the 2,150 ``clk_core`` flops without a clock gate draw
-8.90 mW, 4.14 uW each, while a gated flop draws 0.27 uW. The clock tree
-buffers draw 4.35 mW and the six SRAMs 0.91 mW. The document Power of
-release 1.0 gives these figures by class, unit, clock gate and tree level.
+Most of it went to flops clocked far more often than they load. Release
+1.0's 2,150 ``clk_core`` flops without a clock gate drew 8.90 mW, 4.14 uW
+each, against 0.27 uW for a gated flop, and the clock tree buffers drew
+4.35 mW, mostly in the always running leaves. The document Power of release
+1.0 gives these figures by class, unit, gate and tree level. Release 1.1
+therefore gates every bank whose load condition is rarer than every cycle
+(see Clock gating), which stops the tree below each gate too, and builds the
+tree with smaller buffers (see Clocking).
 
-Release 1.1 therefore gates every register bank that loads on a symbol, a
-beat, a frame or a register write, which is 1,793 of the 2,150 flops. A
-gate's enable is the bank's whole load condition, for example a symbol or a
-stall for the lock state. These flops stay clocked every cycle:
+The budget is split by unit below. A unit's power includes its gates, its
+SRAMs and its share of the clock tree above its flops, each tree buffer
+shared evenly among the flops and SRAMs below it. The split is the gated
+layout's own figure for each unit (run r15, 9.66 mW in all) scaled up to the
+budget, which keeps about 10 % in hand in every row. The combiner, whose
+lane pipeline stays on the free-running clock, carries the largest share.
+Rows ending in ``_*`` hold the three paths together.
 
-* the valid and flag flops,
-* the counters that count cycles (the lock units' idle counters and the
-  tracker's stamp ages) and the estimator's step counter and state during
-  its sequential computation,
-* the combiner's per-path enables and rounding settings, which follow the
-  configuration every cycle,
-* the register file's read word, sticky lock-lost flags and synchronizers,
-  the reset synchronizers and every ``clk_reg`` flop,
-* the spare flops.
+=======================================  ========  ==========
+Unit                                     1.0 (mW)  Budget (mW)
+=======================================  ========  ==========
+``u_in_port_*``                              0.47        0.14
+``u_marker_corr_*``                          3.80        2.32
+``u_marker_lock_*``                          1.78        1.17
+``u_quality_est_*``                          0.77        0.21
+``u_buf_ctrl_*`` with the SRAMs              2.15        2.13
+``u_delay_tracker``                          1.94        0.92
+``u_combiner``                               2.60        2.76
+``u_out_fifo``                               0.40        0.14
+``u_reg_file`` and ``u_reg_port``            0.79        0.17
+Spare cells and the reset synchronizer       0.55        0.70
+Other logic at the top                       0.04        0.04
+Total                                       15.29       10.70
+=======================================  ========  ==========
 
-The flops that revision B1 rewires are among them, so B1 can still be made
-in metal on the new base.
-
-Each unit's budget is its release 1.0 power less 2.56 uW for every flop
-that becomes gated. That is two thirds of the 3.87 uW that gating saves on
-a flop, and the rest is left for the new gates and their enable logic. A
-unit's power includes its share of the clock tree buffers above its flops
-and SRAMs. Savings in the clock tree and the SRAMs are not counted in the
-budget. Rows ending in ``_*`` hold the three paths together.
-
-=========================================  ===========  ========  ========
-Unit                                       Flops gated  1.0 (mW)  1.1 (mW)
-=========================================  ===========  ========  ========
-``u_in_port_*``                                     75      0.47      0.28
-``u_marker_corr_*``                                513      3.80      2.49
-``u_marker_lock_*``                                210      1.78      1.24
-``u_quality_est_*``                                 75      0.77      0.57
-``u_buf_ctrl_*`` with the SRAMs                    159      2.15      1.74
-``u_delay_tracker``                                240      1.94      1.33
-``u_combiner``                                     380      2.60      1.63
-``u_out_fifo``                                      52      0.40      0.27
-``u_reg_file``                                      89      0.69      0.46
-``u_reg_port`` and the top level                     0      0.15      0.15
-Spare cells                                          0      0.54      0.54
-Total                                            1,793     15.29     10.70
-=========================================  ===========  ========  ========
