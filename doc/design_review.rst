@@ -331,3 +331,75 @@ fault shared by the model and the RTL would still show.
        ``rejoin_at_threshold`` (refused at exactly 2,040), both joining a
        frame later with 1,013. Both pass, and both failed on the RTL before
        the fix (7 and 10 beats of overwritten words).
+
+Findings on the release 1.1 power plan
+--------------------------------------
+
+The plan gates every register bank that loads less often than every cycle,
+places each gate at the root of its subtree, builds the clock tree for
+power, enables the SRAMs only on a real access and plans the core reset
+tree. Each finding below has its check, and the release runs are r16 and
+b1g (record) and r17 and b1h (release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The combiner's per-path enable flops follow ``cfg_enable`` every
+       cycle. Gated on the register write, they would miss a re-enable, and
+       B1's change, which sets them from enable AND lock, could no longer be
+       made in metal because a loss of lock is no register write.
+     - Serious
+     - A gate's enable is the bank's whole load condition, and registers
+       whose D follows another signal every cycle stay on the free-running
+       clock. The flops that B1 rewires or reads (``en_q``, bits 11:9 of
+       the read word, the overrun pulses, the spare flops) keep release
+       1.0's clocking, as the specification's Clock gating section states.
+     - ``make gating-equivalence``: every register, SRAM input and output
+       of the gated RTL equals release 1.0's RTL. Its self-test drops the
+       marker lock's stall term and must fail. B1's ECO on the new base,
+       its equivalence check and its 23 bench runs (b1g, b1h).
+   * - P2
+     - Gated on writes, the register file would miss the one-cycle loss
+       pulse of the sticky lock-lost flags, and a read would return the
+       word of the last write.
+     - Serious
+     - Each configuration register is gated on its own decoded write, the
+       read word (bits 11:9 aside) on the access. The sticky flags,
+       ``done_level`` and the synchronizers stay on the free-running clock.
+     - ``make gating-equivalence``, and the bench runs ``registers``,
+       ``lock_phases`` and ``overrun``.
+   * - P3
+     - A satellite stops sending. If the lock state were gated on the
+       symbol alone, the stall, taken in a cycle without a symbol, would
+       never send the path to HUNT.
+     - Serious
+     - The lock state's gate opens on a symbol or the stall, and the idle
+       counter with its stall flag stays on the free-running clock.
+     - ``make gating-equivalence`` (its self-test drops exactly this term),
+       and the directed runs ``silent_path``, ``rejoin_silent`` and
+       ``rejoin_blanked``.
+   * - P4
+     - The plan raised the clock tree's leaf fanout, but the kit's Liberty
+       limits every output to a fanout of 8.
+     - Minor
+     - Leaves keep at most 8 pins. The saving comes from gates at the roots
+       of their subtrees and from a slew aim of 0.16 ns at the slow
+       corner, which lets the tree use smaller buffers.
+     - The power tables of release 1.0 and 1.1 by class, with tree buffers
+       by level and size (``make power-table``, runs r11 and r17), and
+       sign-off's electrical check (fanout 8, no miss).
+   * - P5
+     - The SRAM data inputs hold by +0.21 ns at the slow corner against a
+       0.80 ns Liberty hold, and the new tree moves these clocks.
+     - Serious
+     - Hold is repaired at both corners with the SRAM inputs' wider margin
+       after the new tree, and the SRAM clock lead is kept.
+     - Sign-off's slack check at the slow, typical and fast corners, and
+       ``make clock-report`` with the SRAM lead at both corners (r16, r17).
