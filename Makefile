@@ -350,8 +350,9 @@ signoff-slack: $(B)/final.def
 # Revision B1 follows A0, from A0's routed database, and the hand-off views of
 # both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := gds a0-signoff final-floorplan final-floorplan-selftest clock-report scan-sim xprop-sim \
-                 review-bench packed-equivalence-selftest b1-signoff b1-bench views
+SIGNOFF_STEPS := gds a0-signoff final-floorplan final-floorplan-selftest clock-report power-table-selftest \
+                 scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
+                 gating-equivalence-selftest b1-signoff b1-bench views
 
 .PHONY: a0-signoff
 a0-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
