@@ -179,6 +179,35 @@ packed-equivalence-selftest: packed-equivalence
 	fi
 	echo "packed-equivalence-selftest: a dropped sign cast fails the proof"
 
+# Every register of the gated RTL against release 1.0's, and the same proof on
+# a copy whose marker lock state gate has lost its stall term, which must fail
+GATING_BASE := 3531b18
+GATING := build/gating
+GATING_OLD = $(shell git show $(GATING_BASE):design.json | \
+               python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+GATING_PROOF = python3 scripts/gating_equivalence.py --old $(addprefix $(GATING)/old/,$(GATING_OLD)) \
+               --new $(1) --work $(2) --timeout 1800
+
+.PHONY: gating-equivalence gating-equivalence-selftest
+gating-equivalence:
+	rm -rf $(GATING)/old
+	for file in $(GATING_OLD); do \
+	  mkdir -p $(GATING)/old/$$(dirname $$file) && git show $(GATING_BASE):$$file > $(GATING)/old/$$file; \
+	done
+	$(call GATING_PROOF,$(RTL),$(GATING)/proof)
+
+gating-equivalence-selftest: gating-equivalence
+	rm -rf $(GATING)/selftest
+	for file in $(RTL); do mkdir -p $(GATING)/selftest/$$(dirname $$file) && cp $$file $(GATING)/selftest/$$file; done
+	sed '/u_state_gate (/,/);/s/(ev_valid | stall)/(ev_valid)/' rtl/marker_lock.sv > $(GATING)/selftest/rtl/marker_lock.sv
+	! cmp -s rtl/marker_lock.sv $(GATING)/selftest/rtl/marker_lock.sv
+	if $(call GATING_PROOF,$(addprefix $(GATING)/selftest/,$(RTL)),$(GATING)/selftest/proof) \
+	     | tee $(GATING)/selftest/proof.out; then \
+	  echo "gating-equivalence-selftest: a lock gate without its stall term passed"; exit 1; \
+	fi
+	grep -q '^gating-equivalence: unproven u_marker_lock_sat0.state ' $(GATING)/selftest/proof.out
+	echo "gating-equivalence-selftest: a lock gate without its stall term fails the proof"
+
 # Constraints and taps of the placed layout (PLACED_DEF picks the layout)
 PLACED_DEF ?= $(B)/8_place_detail.def
 early: $(PLACED_DEF)
