@@ -216,11 +216,14 @@ sram = old["modules"][SRAM]
 combined = {"creator": old["creator"], "modules": {"gold": designs["old"], "gate": designs["new"], SRAM: sram}}
 (work / "pair.json").write_text(json.dumps(combined))
 
-# Pairing, then the proof
+# Pairing, then the proof. Depth 1 takes the bulk at once. A stage gated on
+# the valid flag of the stage before it matches a free-running one only with
+# the cycle before in view, so what is left gets depth 4.
 code, text, log = yosys(
     f"read_json {work / 'pair.json'}\nequiv_make gold gate equiv\nhierarchy -top equiv\n"
     f"write_json {work / 'points.json'}\n"
-    "cutpoint -blackbox -noscopeinfo\nasync2sync\nequiv_simple -seq 2\nequiv_induct -seq 1\nequiv_status -assert\n", "proof")
+    "cutpoint -blackbox -noscopeinfo\nasync2sync\nequiv_simple -seq 2\n"
+    "equiv_induct -seq 1\nequiv_induct -seq 4\nequiv_status -assert\n", "proof")
 status = re.findall(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
 found = re.search(r"Found (\d+) \$equiv cells", text)
 
