@@ -67,7 +67,7 @@ module buf_ctrl (
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_count <= 15'd0;
-    end else if (wr_now) begin
+    end else begin
       wr_count <= wr_count + 15'd1;
     end
   end

@@ -291,7 +291,7 @@ module delay_tracker (
     always_ff @(posedge offset_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_offset[p] <= 17'd0;
-      end else if (pair_request[p]) begin
+      end else begin
         pair_offset[p] <= last_stamp[p] - anchor_stamp;
       end
     end
@@ -349,7 +349,7 @@ module delay_tracker (
     always_ff @(posedge stamp_clk or negedge rst_n) begin
       if (!rst_n) begin
         last_stamp[p] <= 17'd0;
-      end else if (stamp_valid[p]) begin
+      end else begin
         last_stamp[p] <= stamp[p];
       end
     end

@@ -48,7 +48,7 @@ module in_port (
     if (!rst_n) begin
       sym_i <= 4'd0;
       sym_q <= 4'd0;
-    end else if (accept) begin
+    end else begin
       sym_i <= (in_i == 4'b1000) ? 4'b1001 : in_i;
       sym_q <= (in_q == 4'b1000) ? 4'b1001 : in_q;
     end
@@ -67,7 +67,7 @@ module in_port (
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_addr <= 17'd0;
-    end else if (sym_valid) begin
+    end else begin
       sym_addr <= sym_addr + 17'd1;
     end
   end

@@ -138,7 +138,7 @@ module marker_lock (
       symbol_count <= 16'd0;
       hit_count    <= 4'd0;
       miss_count   <= 4'd0;
-    end else if (ev_valid) begin
+    end else begin
       state <= state_next;
       if (boundary) begin
         symbol_count <= 16'd1;
@@ -187,7 +187,7 @@ module marker_lock (
   always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp <= 17'd0;
-    end else if (boundary) begin
+    end else begin
       stamp <= ev_stamp;
     end
   end

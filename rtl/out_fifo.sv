@@ -114,7 +114,7 @@ module out_fifo (
     end else if (output_free) begin
       if (!queue_empty) begin
         {dec_frame_start, dec_data} <= head;
-      end else if (comb_valid) begin
+      end else begin
         {dec_frame_start, dec_data} <= {comb_frame_start, comb_data};
       end
     end

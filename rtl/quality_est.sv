@@ -202,7 +202,7 @@ module quality_est (
       wt_value <= 6'd0;
       wt_stamp <= 17'd0;
       wt_phase <= 2'd0;
-    end else if (q_valid && q_boundary) begin
+    end else begin
       wt_value <= q_locked_frame ? weight : 6'd0;
       wt_stamp <= q_stamp;
       wt_phase <= q_phase;

@@ -83,7 +83,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_CTRL] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= RESET_ENABLE;
-    end else if (cfg_write[ADDR_CTRL]) begin
+    end else begin
       cfg_enable <= req_wdata[2:0];
     end
   end
@@ -91,7 +91,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_FRAME_LEN] or negedge rst_n) begin
     if (!rst_n) begin
       frame_len_field <= RESET_FRAME_LEN[15:2];
-    end else if (cfg_write[ADDR_FRAME_LEN]) begin
+    end else begin
       frame_len_field <= req_wdata[15:2];
     end
   end
@@ -99,7 +99,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_CORR_THRESH] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_corr_thresh <= RESET_CORR_THRESH;
-    end else if (cfg_write[ADDR_CORR_THRESH]) begin
+    end else begin
       cfg_corr_thresh <= req_wdata[9:0];
     end
   end
@@ -108,7 +108,7 @@ module reg_file #(
     if (!rst_n) begin
       cfg_acq_hits    <= RESET_ACQ_HITS;
       cfg_loss_misses <= RESET_LOSS_MISSES;
-    end else if (cfg_write[ADDR_LOCK_CFG]) begin
+    end else begin
       cfg_acq_hits    <= req_wdata[3:0];
       cfg_loss_misses <= req_wdata[7:4];
     end
@@ -117,7 +117,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_MAX_SKEW] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_max_skew <= RESET_MAX_SKEW;
-    end else if (cfg_write[ADDR_MAX_SKEW]) begin
+    end else begin
       cfg_max_skew <= req_wdata[12:0];
     end
   end
@@ -125,7 +125,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_STALL_LIMIT] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_stall_limit <= RESET_STALL_LIMIT;
-    end else if (cfg_write[ADDR_STALL_LIMIT]) begin
+    end else begin
       cfg_stall_limit <= req_wdata;
     end
   end
@@ -133,7 +133,7 @@ module reg_file #(
   always_ff @(posedge cfg_clk[ADDR_OUT_SHIFT] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_out_shift <= RESET_OUT_SHIFT;
-    end else if (cfg_write[ADDR_OUT_SHIFT]) begin
+    end else begin
       cfg_out_shift <= (req_wdata[3:0] > MAX_OUT_SHIFT) ? MAX_OUT_SHIFT : req_wdata[3:0];
     end
   end
@@ -143,7 +143,7 @@ module reg_file #(
       if (!rst_n) begin
         cfg_ovr_en[p]            <= 1'b0;
         cfg_ovr_weight[6*p +: 6] <= 6'd0;
-      end else if (cfg_write[ADDR_WEIGHT_OVR0 + p]) begin
+      end else begin
         cfg_ovr_en[p]            <= req_wdata[6];
         cfg_ovr_weight[6*p +: 6] <= req_wdata[5:0];
       end
@@ -207,10 +207,8 @@ module reg_file #(
   );
 
   always_ff @(posedge word_clk) begin
-    if (access) begin
-      rd_word[15:12] <= read_value[15:12];
-      rd_word[8:0]   <= read_value[8:0];
-    end
+    rd_word[15:12] <= read_value[15:12];
+    rd_word[8:0]   <= read_value[8:0];
   end
 
   always_ff @(posedge clk) begin

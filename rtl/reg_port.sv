@@ -92,11 +92,9 @@ module reg_port (
   );
 
   always_ff @(posedge words_clk) begin
-    if (start) begin
-      req_write <= reg_write;
-      req_addr  <= reg_addr;
-      req_wdata <= reg_wdata;
-    end
+    req_write <= reg_write;
+    req_addr  <= reg_addr;
+    req_wdata <= reg_wdata;
   end
 
   // Request level, dropped when the acknowledge rises
@@ -137,7 +135,7 @@ module reg_port (
   always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= 16'd0;
-    end else if (finish) begin
+    end else begin
       reg_rdata <= rd_word;
     end
   end
