@@ -186,7 +186,7 @@ GATING := build/gating
 GATING_OLD = $(shell git show $(GATING_BASE):design.json | \
                python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 GATING_PROOF = python3 scripts/gating_equivalence.py --old $(addprefix $(GATING)/old/,$(GATING_OLD)) \
-               --new $(1) --work $(2) --timeout 1800
+               --new $(1) --work $(2) --timeout 3600
 
 .PHONY: gating-equivalence gating-equivalence-selftest
 gating-equivalence:

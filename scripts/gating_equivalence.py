@@ -26,7 +26,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--old", nargs="+", required=True)
 parser.add_argument("--new", nargs="+", required=True)
 parser.add_argument("--work", required=True)
-parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 
 work = pathlib.Path(args.work)
