@@ -430,6 +430,58 @@ obstructions may differ. ``make views-lef-selftest`` feeds it three faulty
 copies of B1's abstract (a pin shape moved, a pin removed, the size changed),
 and each must fail.
 
+Clock gates of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 puts register banks behind clock gates and keeps each bank's
+``always_ff`` body. ``make gating-equivalence`` proves that every register of
+the current RTL holds the same value as the register of the same name in
+release 1.0 (commit ``3531b18``, its own file list) in every cycle, so a gated
+bank may load only in cycles in which the release 1.0 register would change.
+Both designs are flattened with Yosys, with the SRAM macro and ``clock_gate``
+kept as black boxes, and paired by register name (``equiv_make``,
+``equiv_simple``, ``equiv_induct``). The script is
+``scripts/gating_equivalence.py``.
+
+Before the pairing, every register clocked by a gate's ``gated_clk`` becomes an
+enable register on the gate's ``clk``, with ``enable | test_enable`` as its
+enable, and the gates are removed. Where one gate clocks another, the
+enables are ANDed. The transform is exact because ``sg13g2_slgcp_1`` holds
+its enable in a latch through the high phase of the clock. A rising edge
+reaches the register when the enable sampled at that edge is 1, as in an
+enable flop. Both designs go through the same transform, since release 1.0
+already has 40 gates. A gated clock that reaches anything but the rising edge
+of a register (an SRAM clock, logic, a port) stops the proof.
+
+``scan_en`` and ``scan_mode`` are tied to 0 in both designs, so the proof
+covers functional mode only. Scan is left to the gate-level scan shift run.
+
+The compared points are the following:
+
+=================  ===============  ================================================
+Point              Count            Pairing
+=================  ===============  ================================================
+Register bits      4,446            By flattened name. A register of either design
+                                    without a partner fails the proof.
+SRAM input pins    6 x 158          Each macro is one cell shared by both designs,
+                                    and its read data is one free input to both.
+Outputs            70 bits          By port name.
+=================  ===============  ================================================
+
+The induction runs at depth 1 and then at depth 4 for the points left over.
+A bank gated on the valid flag of the stage before it equals a free-running
+one only with the cycle before in view, as in the correlator's quarter sums.
+The proof passes only when every point is proven. An unpaired register, an
+unproven point, a Yosys error, an unreadable result or a run longer than
+3,600 s fails it. Release 1.0 against itself proves 10,740 points in about
+5 minutes, and the gated RTL with the correlator stages needed about 22.
+
+``make gating-equivalence-selftest`` copies the RTL, drops the stall term
+from the enable of the marker lock's state gate (``u_state_gate``), and
+passes only when the proof fails with the lock's ``state`` among the unproven
+registers. Without that term a stall no longer returns a silent path to
+HUNT.
+
 Mutants that no test reaches
 ----------------------------
 
