@@ -242,7 +242,8 @@ power-table-selftest: power-table
 	@echo "power-table-selftest: every fault seen (row-removed total-raised clock-unknown)"
 
 # Every register of the gated RTL against release 1.0's, and the same proof on
-# a copy whose marker lock state gate has lost its stall term, which must fail
+# a copy whose marker lock state gate has lost its stall term, which must fail.
+# The two proofs take about 40 minutes, so they run beside make signoff, not in it.
 GATING_BASE := 3531b18
 GATING := build/gating
 GATING_OLD = $(shell git show $(GATING_BASE):design.json | \
@@ -381,7 +382,7 @@ signoff-slack: $(B)/final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := gds a0-signoff final-floorplan final-floorplan-selftest clock-report power-table-selftest \
                  scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 gating-equivalence-selftest b1-signoff b1-bench views
+                 b1-signoff b1-bench views
 
 .PHONY: a0-signoff
 a0-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
