@@ -482,6 +482,31 @@ passes only when the proof fails with the lock's ``state`` among the unproven
 registers. Without that term a stall no longer returns a silent path to
 HUNT.
 
+Other checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` writes the power of a sign-off run by class, unit, clock
+gate and tree level from sign-off's own power report, its activity and the
+final netlist (``scripts/power_table.py``). The classes must add up to the
+report's total within 0.1 %, and every instance of the report must be in the
+netlist and the reverse. ``make power-table-selftest`` feeds it a report with
+one flop row removed, a total raised by 1 % and an activity file without one
+clock pin, and passes only when each of the three fails.
+
+``make final-floorplan`` runs the floorplan check on the final database as a
+step of ``make signoff``, because the clock and reset trees and repair add
+cells after placement. Fill, decap and tap cells are left out of the spare
+reach, and the check says how many. It also traces every spare flop's reset
+through buffers to the core synchronizer. ``make final-floorplan-selftest``
+moves one logic inverter to the row spot farthest from every spare group
+(398 um) and passes only when the check fails there.
+
+``make sram-accesses`` counts the reads and writes of each SRAM in the
+workload run, with a counter bound into the SRAM wrapper, for release 1.0's
+RTL and the current one. Both give the same counts, per path 1,711 to 1,775
+reads and 927 to 928 writes of each macro in 119,568 cycles, because the
+chip enable was already raised only for a write or an issued read.
+
 Mutants that no test reaches
 ----------------------------
 
@@ -501,3 +526,19 @@ of its specification, not a waiver.
   a core reset, so the strobe clears at the first clock edge of the reset.
   At most it writes word 0 during the reset, which is written again before
   any read.
+
+Sign-off draws its mutants from the RTL, so the gated RTL of release 1.1
+gets another sample than release 1.0. It catches 28 of 30 and 17 of 20
+(release 1.0: 29 and 18). Beside the two above that still survive, three
+are new, and they remain a listed miss:
+
+* The correlator's phase choice with bit 0 of ``best_phase`` inverted after
+  its reset to 0. No run has a noise-free marker whose best phase ties at
+  the first one compared.
+* The lock unit's ``loss_reached`` with bit 0 of ``miss_count + 1`` stuck at
+  1. It differs only for an odd ``LOSS_MISSES`` of 3 or more, which no run
+  sets while a path loses lock.
+* The estimator's ``start`` stuck at 1 where the length factor loads. Under
+  the sequencer's gate this reloads ``FRAME_LEN - 64`` during a computation,
+  which differs only when ``FRAME_LEN`` is written within the 30 cycles of a
+  weight computation, and no run does that.
