@@ -532,13 +532,14 @@ gets another sample than release 1.0. It catches 28 of 30 and 17 of 20
 (release 1.0: 29 and 18). Beside the two above that still survive, three
 are new, and they remain a listed miss:
 
-* The correlator's phase choice with bit 0 of ``best_phase`` inverted after
-  its reset to 0. No run has a noise-free marker whose best phase ties at
-  the first one compared.
+* The correlator's phase choice (``marker_corr``, line 243) with bit 0 of
+  ``best_phase`` inverted after its reset to 0. It was not analyzed further.
 * The lock unit's ``loss_reached`` with bit 0 of ``miss_count + 1`` stuck at
-  1. It differs only for an odd ``LOSS_MISSES`` of 3 or more, which no run
-  sets while a path loses lock.
+  1. By its arithmetic it ends lock one missed marker early only for an odd
+  ``LOSS_MISSES`` of 3 or more.
 * The estimator's ``start`` stuck at 1 where the length factor loads. Under
-  the sequencer's gate this reloads ``FRAME_LEN - 64`` during a computation,
-  which differs only when ``FRAME_LEN`` is written within the 30 cycles of a
-  weight computation, and no run does that.
+  the sequencer's gate this reloads ``FRAME_LEN - 64`` in every step of a
+  computation, which changes a weight only when ``FRAME_LEN`` is written
+  within the 30 cycles of that computation.
+
+No run was written for them in this release.
