@@ -180,22 +180,26 @@ $(B)/equivalence.ok: $(B)/equivalence.sum
 
 equivalence: $(B)/equivalence.ok
 
-# The correlator's packed arrays against the unpacked RTL of the commit before
-# them, and the same proof on a copy with one sign cast dropped, which must fail
+# The correlator's packed arrays of release 1.0 against the unpacked RTL of the
+# commit before them, and the same proof on a copy with one sign cast dropped,
+# which must fail. The gating proof carries the packed correlator on from
+# release 1.0 to the current RTL.
 PACKED_BASE := 08feea2
+PACKED_TOP := 3531b18
 PACKED := build/packed
 PACKED_PROOF = python3 scripts/packed_equivalence.py $(PACKED)/marker_corr_unpacked.sv $(1) \
-               rtl/divcomb_pkg.sv rtl/clock_gate.sv $(2)
+               $(PACKED)/divcomb_pkg.sv $(PACKED)/clock_gate.sv $(2)
 
 .PHONY: packed-equivalence packed-equivalence-selftest
 packed-equivalence:
 	mkdir -p $(PACKED)
 	git show $(PACKED_BASE):rtl/marker_corr.sv > $(PACKED)/marker_corr_unpacked.sv
-	$(call PACKED_PROOF,rtl/marker_corr.sv,$(PACKED)/proof)
+	for file in marker_corr divcomb_pkg clock_gate; do git show $(PACKED_TOP):rtl/$$file.sv > $(PACKED)/$$file.sv; done
+	$(call PACKED_PROOF,$(PACKED)/marker_corr.sv,$(PACKED)/proof)
 
 packed-equivalence-selftest: packed-equivalence
-	sed "0,/TOTAL_BITS'(signed'(x_quarter\[2\]))/s//TOTAL_BITS'(x_quarter[2])/" rtl/marker_corr.sv > $(PACKED)/marker_corr_unsigned.sv
-	! cmp -s rtl/marker_corr.sv $(PACKED)/marker_corr_unsigned.sv
+	sed "0,/TOTAL_BITS'(signed'(x_quarter\[2\]))/s//TOTAL_BITS'(x_quarter[2])/" $(PACKED)/marker_corr.sv > $(PACKED)/marker_corr_unsigned.sv
+	! cmp -s $(PACKED)/marker_corr.sv $(PACKED)/marker_corr_unsigned.sv
 	if $(call PACKED_PROOF,$(PACKED)/marker_corr_unsigned.sv,$(PACKED)/selftest); then \
 	  echo "packed-equivalence-selftest: a dropped sign cast passed"; exit 1; \
 	fi
