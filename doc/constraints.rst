@@ -213,6 +213,23 @@ Hold at the SRAM inputs                +0.26 ns    +0.09 ns
 The SRAM input hold is met by the flow's hold repair, as the internal
 budgets plan.
 
+Release 1.1 gates most register banks, builds the clock tree for a slower
+slew and plans the core reset tree, with the same constraints. On its record
+run r16 the worst figures in ``func`` were:
+
+=====================  ===========  ===========  ==================================
+Check                  Slow         Fast         Worst path (slow, or fast for hold)
+=====================  ===========  ===========  ==================================
+Setup                  +1.629 ns    +3.994 ns    quality estimator's multiply step
+Hold                   +0.247 ns    +0.074 ns    packer lane to SRAM ``A_DIN``
+Recovery               +6.857 ns    +8.318 ns    core reset to a correlator flop
+Removal                +0.630 ns    +0.221 ns    core reset copy in ``clk_reg``
+=====================  ===========  ===========  ==================================
+
+The eleven exceptions did not change, but they now cover 568 endpoints
+against 526 in release 1.0, as sign-off counts them. The endpoints that were
+added were not traced one by one.
+
 The layout of run r08, built from the RTL with the quality window and the
 rejoin check, keeps the same worst paths. Its sign-off gives +1.580 ns of
 setup slack at the slow corner on an estimator divider, and +0.068 ns of hold

@@ -1,8 +1,13 @@
 Integration notes
 =================
 
-``divcomb`` is a hardened block with two revisions. A0 is the first
-tape-out, and B1 is a metal-only respin of it, taped out from its own masks.
+``divcomb`` is a hardened block with two revisions. A0 is the base-layer
+layout, and B1 is a metal-only respin of it, taped out from its own masks.
+Release 1.1 has a new base-layer layout with clock gating and a planned
+reset tree, so its revisions are called 1.1-A0 and 1.1-B1, and release
+1.0's are 1.0-A0 and 1.0-B1. The two releases have the same ports, pins,
+outline and function. Their masks differ on every layer. These notes are
+those of release 1.1.
 ``make views`` writes the hand-off views of both from their final layouts,
 A0's into ``build/views/a0`` and B1's into ``build/views/b1``, with the same
 file names in each, and checks them. The timing models describe the
@@ -18,14 +23,15 @@ Hand-off items
 Each item below exists once per revision. The folder is ``build/views/a0``
 or ``build/views/b1``, except for the routed databases, which stay in the
 build folders named in the table. The run that checked them is the release
-run, r11 for A0 and b1f for B1, recorded in ``runs/r11_release_1_0.rst``.
+run, r17 for 1.1-A0 and b1h for 1.1-B1, recorded in
+``runs/r16_release_1_1.rst``.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r11
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r17
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1f
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1h
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -43,7 +49,7 @@ B1's pins and outline          ``build/views/``                ``make views``   
                                ``compare_lef.log``
 =============================  ==============================  ======================  =====================================
 
-The short copies of the spare maps are ``doc/spare_map_a0.rst`` (all 40
+The short copies of the spare maps are ``doc/spare_map_a0.rst`` (all 43
 groups free) and ``doc/spare_map.rst`` (B1, with the cells of each change).
 The LEF comparison holds B1 to A0's pin names, directions, uses, every pin
 shape with its layer, and the SIZE, CLASS and FOREIGN lines. Only the
@@ -71,9 +77,10 @@ Supplies
 The block's supply pins are its vertical TopMetal1 straps, 40 for VDD and
 40 for VSS, 2.2 um wide and 50.4 um apart for each net (VDD from x = 22.58
 um, VSS from x = 47.78 um). TopMetal2 is left to the chip. The static IR
-limit is 3% of the supply per rail, and sign-off measured 0.036% on VDD
-and 0.030% on VSS for the block's own grid in run r11, fed at every strap.
-That leaves about 2.96% of the limit to the chip's grid. The figure holds only if the chip connects every one of the
+limit is 3% of the supply per rail, and sign-off measured 0.041% on VDD
+and 0.030% on VSS for the block's own grid in run r17, fed at every strap,
+at the workload run's 9.84 mW. That leaves about 2.96% of the limit to the
+chip's grid. The figure holds only if the chip connects every one of the
 80 straps, because a strap that is left open moves the feed points further
 from the cells under it.
 
@@ -91,7 +98,10 @@ Clocks and resets
 other, and the block synchronizes everything that crosses. Both resets may
 be asserted asynchronously and are released inside the block through
 two-flop synchronizers. Either reset may be applied alone, with the effect
-given under Resets in the document Interface.
+given under Resets in the document Interface. Inside the block the core
+reset reaches its 3,722 pins through a planned tree in under 2 ns at the
+slow corner. Clock gates keep their test enable on ``scan_en``, so the
+clock reaches every flop in shift.
 
 Test
 ----
@@ -99,12 +109,13 @@ Test
 The block has full scan in eight chains, timed at 25 MHz with 40% of the
 period as the external budget. During test ``scan_mode`` must be high, so
 that the raw reset pins drive the flops, and ``scan_en`` selects shift. In
-operation both are held low. The chains of run r11 are:
+operation both are held low. The chains of run r17 are:
 
 =====  ============  =====  ==============  ===================
 Chain  Clock         Flops  Input           Output
 =====  ============  =====  ==============  ===================
-0-6    ``clk_core``  639    ``scan_in[c]``  ``scan_out[c]``
+0      ``clk_core``  639    ``scan_in[0]``  ``scan_out[0]``
+1-6    ``clk_core``  640    ``scan_in[c]``  ``scan_out[c]``
 7      ``clk_reg``   53     ``scan_in[7]``  ``scan_out[7]``
 =====  ============  =====  ==============  ===================
 
