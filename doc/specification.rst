@@ -560,8 +560,9 @@ a register access sits behind a clock gate (``clock_gate``, one
 sg13g2_slgcp_1). The gate's enable is the bank's whole load condition, that
 is every condition under which the bank can change, so each register holds
 exactly the value it would hold on the free-running clock. Where a bank has
-several load conditions, the enable is their OR, and the ``if`` in the bank's
-own code stays as it is. The test enable of every gate is ``scan_en``, so
+several load conditions, the enable is their OR. Where the enable is the
+bank's only condition, the body loads without an ``if`` of its own, since
+under the gate that ``if`` could never be false. The test enable of every gate is ``scan_en``, so
 scan shift clocks every flop.
 
 The gated banks, with flops per instance, are:
