@@ -28,6 +28,14 @@ r10  a6b1a03  sign-off    +1.677    0.000     +0.084    0         0      1,375,5
 b1e  a6b1a03  sign-off    +1.679    0.000     +0.079    n/a       0      1,375,555 (51 %)       ``r10_packed_correlator.rst``
 r11  3531b18  release     +1.677    0.000     +0.084    0         0      1,375,555 (51 %)       ``r11_release_1_0.rst``
 b1f  3531b18  release     +1.679    0.000     +0.079    n/a       0      1,375,555 (51 %)       ``r11_release_1_0.rst``
+r12  52dcaa3  power       +1.616    0.000     +0.066    0         0      1,387,439 (51 %)       ``r12_power_recovery.rst``
+r13  6a354ae  power       +1.619    0.000     +0.084    0         0      n/a                    ``r12_power_recovery.rst``
+r14  6fc0441  power       +1.661    0.000     +0.087    0         0      n/a                    ``r12_power_recovery.rst``
+r15  9e66c7a  sign-off    +1.643    0.000     +0.077    0         0      1,389,089 (51 %)       ``r12_power_recovery.rst``
+r16  0871f5a  sign-off    +1.637    0.000     +0.086    0         0      1,380,750 (51 %)       ``r16_release_1_1.rst``
+b1g  0871f5a  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r16_release_1_1.rst``
+r17  8dd2c62  release     +1.637    0.000     +0.086    0         0      1,380,750 (51 %)       ``r16_release_1_1.rst``
+b1h  8dd2c62  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r16_release_1_1.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -55,5 +63,10 @@ incremental route.
 ``runs/signoff.csv`` holds the figures that the record check compares
 against, and that a release run must meet. It is written by
 ``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
-B1's sign-off with ``--record`` in the same run (b1c, b1d and b1e). The
-committed copy is that of r10 and b1e.
+B1's sign-off with ``--record`` in the same run (b1c, b1d, b1e and b1g). The
+committed copy is that of r16 and b1g, release 1.1's record run.
+
+Runs r12 to r15 are the power recovery of release 1.1, each judged by
+sign-off's power check on the routed layout, and r16 (with b1g) and r17
+(with b1h) are release 1.1's record and release runs. Commits of r12 to r14
+name the change that the layout was built for.
