@@ -55,11 +55,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
+# The keep-out is a third of the height, unless the settings give its size
+proc keepout_sides {height} {
+  if {[llength $::keepout_size]} {
+    return $::keepout_size
+  }
+  set side [expr {$::keepout_share * $height}]
+  return [list $side $side]
+}
 proc free_area {height} {
-  global aspect_ratio core_margin keepout_share
+  global aspect_ratio core_margin
   set width [expr {$aspect_ratio * $height}]
-  set side [expr {$keepout_share * $height - $core_margin}]
-  return [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $side * $side}]
+  lassign [keepout_sides $height] keepout_width keepout_height
+  set inside [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
+  return [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $inside}]
 }
 set low 100.0
 set high 10000.0
@@ -78,7 +87,9 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 
 # The outline is fixed at RTL freeze, and the one the netlist gives is only reported
 puts [format "floorplan: the netlist gives %.2f x %.2f um" $die_width $die_height]
-lassign $frozen_outline die_width die_height
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -97,9 +108,9 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Keep-out square at the north-east corner, on the site and row grid
-set keepout_side [expr {$keepout_share * $die_height}]
-set keepout_x [expr {$core_x0 + [snap [expr {$die_width - $keepout_side - $core_x0}] $site_width]}]
-set keepout_y [expr {$core_y0 + [snap [expr {$die_height - $keepout_side - $core_y0}] $row_height]}]
+lassign [keepout_sides $die_height] keepout_width keepout_height
+set keepout_x [expr {$core_x0 + [snap [expr {$die_width - $keepout_width - $core_x0}] $site_width]}]
+set keepout_y [expr {$core_y0 + [snap [expr {$die_height - $keepout_height - $core_y0}] $row_height]}]
 set keepout [list $keepout_x $keepout_y $die_width $die_height]
 set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout_dbu

@@ -6,6 +6,9 @@ source flow/settings/scan.tcl
 source flow/settings/place.tcl
 source flow/settings/pdn.tcl
 source flow/settings/spares.tcl
+if {[info exists env(FLOW_VARIANT)]} {
+  source flow/settings/$env(FLOW_VARIANT).tcl
+}
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
@@ -40,8 +43,9 @@ set die_height [um [$die dy]]
 check [expr {abs($die_width / $die_height - $aspect_ratio) < 0.01}] \
   [format "outline %.2f x %.2f um is %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Keep-out: a hard blockage at the north-east corner, at least H/3 on a side, with
-# Metal1 to Metal3 blocked and no row, cell, pin or wire of those layers inside it
+# Keep-out: a hard blockage at the north-east corner, at least the size that the
+# settings give (else H/3 on a side), with Metal1 to Metal3 blocked and no row,
+# cell, pin or wire of those layers inside it
 set keepout ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -51,11 +55,20 @@ foreach blockage [$block getBlockages] {
 }
 check [expr {$keepout ne ""}] "hard placement blockage at the north-east corner"
 if {$keepout ne ""} {
-  set side [expr {$keepout_share * $die_height}]
+  if {[llength $keepout_size]} {
+    lassign $keepout_size wanted_width wanted_height
+    set wanted [format "the fuse bank's %.2f x %.2f um" $wanted_width $wanted_height]
+  } else {
+    set wanted_width [expr {$keepout_share * $die_height}]
+    set wanted_height $wanted_width
+    set wanted [format "H/3 = %.2f um" $wanted_width]
+  }
   set width [um [$keepout dx]]
   set height [um [$keepout dy]]
-  check [expr {$width >= $side - 0.01 && $height >= $side - 0.01 && $width < $side + 4 && $height < $side + 4}] \
-    [format "keep-out %.2f x %.2f um against H/3 = %.2f um" $width $height $side]
+  check [expr {$width >= $wanted_width - 0.01 && $height >= $wanted_height - 0.01
+               && $width < $wanted_width + 4 && $height < $wanted_height + 4}] \
+    [format "keep-out %.2f x %.2f um at x %.2f, y %.2f against %s" $width $height \
+      [um [$keepout xMin]] [um [$keepout yMin]] $wanted]
   foreach name $keepout_layers {
     set blocked 0
     foreach obstruction [$block getObstructions] {
@@ -123,7 +136,7 @@ if {$keepout ne ""} {
   set free [expr {$free - [um [expr {[$core xMax] - [$keepout xMin]}]] * [um [expr {[$core yMax] - [$keepout yMin]}]]}]
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
-check [expr {$utilization >= 100 * $target_utilization - 0.5 && $utilization <= 100 * $target_utilization + 5}] \
+check [expr {$utilization >= 100 * ($target_utilization - $utilization_below) && $utilization <= 100 * $target_utilization + 5}] \
   [format "utilization %.2f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
     $utilization $cell_area $macro_area $free]
 
@@ -136,9 +149,11 @@ foreach inst [$block getInsts] {
 }
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set north_end 0
+set south_count 0
 foreach inst $macros {
   set box [$inst getBBox]
   set north [expr {[$box yMin] > $middle}]
+  incr south_count [expr {!$north}]
   set wanted [expr {$north ? "R0" : "MX"}]
   check [expr {[$inst getOrient] eq $wanted}] "macro [$inst getName] in the [expr {$north ? "north" : "south"}] row is [$inst getOrient]"
   if {$north && [$box xMax] > $north_end} {
@@ -146,6 +161,8 @@ foreach inst $macros {
   }
 }
 check [expr {[llength $macros] == 6}] "six macros ([llength $macros])"
+check [expr {$south_count == $south_row_size}] \
+  "$south_count macros in the south row and [expr {[llength $macros] - $south_count}] in the north row (south row of $south_row_size planned)"
 if {$keepout ne ""} {
   set clearance [um [expr {[$keepout xMin] - $north_end}]]
   check [expr {$clearance >= $keepout_clearance}] [format "north row ends %.1f um from the keep-out" $clearance]

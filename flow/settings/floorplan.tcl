@@ -1,9 +1,11 @@
 # Outline, fixed at RTL freeze to what 53% utilization gave the frozen netlist
 set frozen_outline {2048.64 1365.84}
 set target_utilization 0.53
+set utilization_below 0.005
 set aspect_ratio 1.5
 set core_margin 10.08
 set keepout_share [expr {1.0 / 3.0}]
+set keepout_size {}
 set site_name CoreSite
 
 # Cells left out of the utilization
@@ -15,6 +17,7 @@ set macro_halo 20.0
 set pin_corridor 100.0
 set keepout_clearance 40.0
 set path_names {sat0 sat1 ofdm}
+set south_row_size 3
 
 # Pins by edge
 set west_ports {sat0_* sat1_*}
