@@ -13,7 +13,20 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 TOP := divcomb
+
+# Sign-off level: the released base (divcomb, revisions A0 and B1), or the compact
+# derivative (LEVEL=divcomb_compact), which lays out B1's patched RTL in an outline
+# of its own with the settings in flow/settings/compact.tcl, in a build tree of its own
+LEVEL ?= divcomb
+CONFIG := signoff/$(LEVEL).toml
+ifeq ($(LEVEL),divcomb)
 B := build/flow
+else ifeq ($(LEVEL),divcomb_compact)
+B := build/compact/flow
+FLOW_VARIANT := compact
+else
+$(error LEVEL is divcomb or divcomb_compact, not $(LEVEL))
+endif
 
 # Kit
 PDK_ROOT ?= /opt/pdk
@@ -33,6 +46,10 @@ LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 RTL := $(if $(wildcard design.json),\
          $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
          rtl/divcomb_pkg.sv $(filter-out rtl/divcomb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+ifdef FLOW_VARIANT
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/divcomb_b1.json"))["files"]))')
+FLOW_COMMON_VARIANT := flow/settings/$(FLOW_VARIANT).tcl
+endif
 SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SDC_HELPER_DIR := /opt/signoff
@@ -41,9 +58,12 @@ DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* \
 
 export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_FAST RTL SDC \
        SDC_HELPER_DIR DONT_USE
+ifdef FLOW_VARIANT
+export FLOW_VARIANT
+endif
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan \
-        final-floorplan-selftest equivalence \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report \
+        final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
@@ -60,7 +80,7 @@ endef
 $(B):
 	mkdir -p $@
 
-FLOW_COMMON := flow/open.tcl tools/tools.mk
+FLOW_COMMON := flow/open.tcl tools/tools.mk $(FLOW_COMMON_VARIANT)
 
 # Synthesis
 $(eval $(call hashed,1_synth,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW)))
@@ -98,7 +118,7 @@ place: $(B)/8_place_detail.odb
 
 # Stages after placement, timed at the slow and fast corners: $(call late_stage,NAME,INPUT,OUTPUT,MORE_INPUTS)
 LATE_COMMON := flow/open_corners.tcl flow/hooks.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl) \
-               $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES)
+               $(LIB_SLOW) $(LIB_FAST) $(SDC_FILES) $(FLOW_COMMON_VARIANT)
 define late_stage
 $(eval $(call hashed,$(1),$(2) flow/$(1).tcl $(LATE_COMMON) $(4)))
 $(B)/$(3).odb: $(B)/$(1).sum
@@ -153,6 +173,13 @@ check-floorplan: $(CHECKED)
 	  || { grep -E '^(FAIL|Error|check_floorplan)' $(B)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|^check_floorplan' $(B)/check_floorplan.log
 
+# Cell area of each unit by region, and each region's density (REGIONED picks the database)
+REGIONED ?= $(B)/8_place_detail.odb
+region-report: $(REGIONED)
+	FLOW_IN=$(REGIONED) REGION_REPORT=$(basename $(REGIONED))_regions.rpt \
+	  $(call pnr_run,scripts/region_report.tcl,$(B)/region_report.log)
+	cat $(basename $(REGIONED))_regions.rpt
+
 # The same check on the final layout, whose clock tree and repair buffers add to
 # the cells that the spares are counted against, and on a copy of it with one
 # logic cell moved out of reach of every spare group, which must fail
@@ -171,6 +198,19 @@ final-floorplan-selftest: $(B)/final.odb
 	grep -q '^FAIL every cell within' $(B)/floorplan_fault_check.log
 	grep '^FAIL every cell within' $(B)/floorplan_fault_check.log
 	echo "final-floorplan-selftest: a logic cell out of reach fails the check"
+
+# The check on a copy whose keep-out is cut back to a third of the outline's
+# height, which must fail where the settings give the fuse bank's own size
+keepout-selftest: $(CHECKED)
+	FLOW_IN=$(CHECKED) FLOW_OUT=$(B)/keepout_fault $(call pnr_run,scripts/keepout_fault.tcl,$(B)/keepout_fault.log)
+	grep keepout_fault: $(B)/keepout_fault.log
+	if FLOW_IN=$(B)/keepout_fault.odb $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	     > $(B)/keepout_fault_check.log 2>&1; then \
+	  echo "keepout-selftest: a third-of-height keep-out passed"; exit 1; \
+	fi
+	grep -q '^FAIL keep-out ' $(B)/keepout_fault_check.log
+	grep '^FAIL' $(B)/keepout_fault_check.log
+	echo "keepout-selftest: a third-of-height keep-out fails the check"
 
 # Equivalence of the last netlist of the ci flow with the RTL
 $(eval $(call hashed,equivalence,$(B)/7_chains.v $(B)/1_synth.v $(RTL) $(EQUIVALENCE_SCRIPT) tools/tools.mk))
@@ -278,7 +318,7 @@ gating-equivalence-selftest: gating-equivalence
 # Constraints and taps of the placed layout (PLACED_DEF picks the layout)
 PLACED_DEF ?= $(B)/8_place_detail.def
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(B)/early
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(B)/early
 
 # Picture of the placed layout
 doc/layout_placed.png: $(B)/8_place_detail.def flow/picture.tcl
@@ -371,10 +411,15 @@ ci: ci-flow
 	$(MAKE) early
 	$(MAKE) signoff-ci
 	$(MAKE) review-bench
+	$(MAKE) LEVEL=divcomb_compact ci-flow
+	$(MAKE) LEVEL=divcomb_compact equivalence
+	$(MAKE) LEVEL=divcomb_compact check-floorplan
+	$(MAKE) LEVEL=divcomb_compact keepout-selftest
+	$(MAKE) LEVEL=divcomb_compact early
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) --only slack,electrical --out build/signoff_slack
+	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) --only slack,electrical --out $(B)/signoff_slack
 
 # Whole sign-off: every stage to GDS, the sign-off command and the project's own
 # checks, each step timed. Each runs even when one before it fails.
@@ -501,6 +546,9 @@ $(B1)/src.ok: eco/b1.patch $(B1_SOURCES)
 	touch $@
 
 b1-src: $(B1)/src.ok
+
+# The compact derivative builds from the same patched copy
+$(B1)/src/%: $(B1)/src.ok ;
 
 # Testbench runs of B1's design description and the directed runs on the patched copy, each judged by its last line
 b1-bench: $(B1)/src.ok

@@ -16,6 +16,9 @@ set_clock_latency -$sram_clock_lead $sram_clock_pins
 # Trees of clk_core and clk_reg
 set clock_tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew]
+if {[llength $clock_ndr]} {
+  lappend clock_tree_options -apply_ndr $clock_ndr
+}
 run_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
 

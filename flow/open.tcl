@@ -1,5 +1,10 @@
 # Libraries, the previous stage and the constraints
 
+# A derivative's own values, over the common settings that the stage has read
+if {[info exists env(FLOW_VARIANT)]} {
+  source flow/settings/$env(FLOW_VARIANT).tcl
+}
+
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
 read_lef $env(SRAM_LEF)

@@ -4,6 +4,11 @@
 
 source flow/hooks.tcl
 
+# A derivative's own values, over the common settings that the stage has read
+if {[info exists env(FLOW_VARIANT)]} {
+  source flow/settings/$env(FLOW_VARIANT).tcl
+}
+
 define_corners slow fast
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)

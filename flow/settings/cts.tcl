@@ -10,6 +10,10 @@ set clock_max_skew 0.15
 # corner, with smaller buffers and about a fifth less tree power.
 set clock_max_slew 0.16
 
+# Non-default rule (double spacing) on the tree's upper levels, when given: none,
+# root_only, half or full. Unset, the tree builder's own choice stands.
+set clock_ndr {}
+
 # SRAM clocks lead the register sinks, which gives the read path its margin
 set sram_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set sram_clock_pin A_CLK

@@ -5,5 +5,8 @@ set clock_layers Metal3-Metal5
 # Global placement
 set place_density 0.55
 
+# Units held to a region of the floorplan: name, box in um, instance patterns
+set unit_regions {}
+
 # Detailed placement and repair
 set max_displacement 200

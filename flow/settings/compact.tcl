@@ -1,0 +1,32 @@
+# Compact derivative: the values that differ from release 1.1's layout, by stage
+
+# Floorplan: 65% starting utilization, and the fuse bank's own square at the
+# north-east corner, whatever the outline
+set frozen_outline {1861.44 1241.10}
+set target_utilization 0.65
+set utilization_below 0.0
+set keepout_size {455.52 458.64}
+set south_row_size 4
+
+# Regions of the floorplan for the placed report, in um: the channel west and in
+# the centre, the north-middle beside the two north macros, the east region below
+# the keep-out and the strip by the south pins
+set floorplan_regions {
+  west_channel   {10.08 387.80 903.36 849.40}
+  centre_channel {903.36 387.80 1405.92 849.40}
+  north_middle   {903.36 849.40 1405.92 1228.50}
+  east_region    {1405.92 387.80 1851.36 782.46}
+  south_strip    {1756.32 11.34 1851.36 387.80}
+}
+
+# Placement. The OFDM front end fills the north-middle, because the east region
+# has room for the combiner and output queue only, and its port registers stay
+# by the south pins.
+set unit_regions {
+  ofdm_front_end {903.36 849.40 1405.92 1228.50} {u_marker_corr_ofdm.* u_marker_lock_ofdm.* u_quality_est_ofdm.*}
+  ofdm_port      {1756.32 11.34 1851.36 387.80} {u_in_port_ofdm.*}
+}
+
+# Clock tree: the clk_core levels above the leaves get double spacing, as the
+# core reset tree's upper levels do
+set clock_ndr half
