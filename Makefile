@@ -62,7 +62,7 @@ ifdef FLOW_VARIANT
 export FLOW_VARIANT
 endif
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report congestion-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
@@ -179,6 +179,12 @@ region-report: $(REGIONED)
 	FLOW_IN=$(REGIONED) REGION_REPORT=$(basename $(REGIONED))_regions.rpt \
 	  $(call pnr_run,scripts/region_report.tcl,$(B)/region_report.log)
 	cat $(basename $(REGIONED))_regions.rpt
+
+# Global-route use of each layer by region, from the routed database's guides
+congestion-report: $(B)/10_route.odb
+	FLOW_IN=$(B)/10_route.odb CONGESTION_REPORT=$(B)/10_route_regions.rpt \
+	  $(call pnr_run,scripts/congestion_regions.tcl,$(B)/congestion_regions.log)
+	cat $(B)/10_route_regions.rpt
 
 # The same check on the final layout, whose clock tree and repair buffers add to
 # the cells that the spares are counted against, and on a copy of it with one
@@ -460,7 +466,7 @@ FORCE:
 # netlist (GATE_NETLIST picks it, $(B)/final.v once routed). A self-test passes only
 # when its check passes on the netlist and fails on a copy with a known fault.
 
-G := build/gate
+G := $(if $(FLOW_VARIANT),build/$(FLOW_VARIANT)/gate,build/gate)
 GATE_NETLIST ?= $(B)/8_place_detail.v
 CELL_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -642,7 +648,7 @@ b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/a0/final.def $(B1)/final.def $(B1)/
 # is written in a session of its own from constraints without set_driving_cell,
 # because the model counts the clock port's driving cell into every arc.
 
-V := build/views
+V := $(if $(FLOW_VARIANT),build/$(FLOW_VARIANT)/views,build/views)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -724,8 +730,12 @@ views-$(1): $(V)/$(1)/$(TOP).gds $(V)/$(1)/$(TOP).lef $(V)/$(1)/$(TOP).v \
     $(V)/$(1)/check_lef.ok $(VIEW_CORNERS:%=$(V)/$(1)/check_%.ok)
 endef
 
+ifdef FLOW_VARIANT
+$(eval $(call views,$(FLOW_VARIANT),$(LEVEL),$(B)/final.odb,$(B)/final.gds))
+else
 $(eval $(call views,a0,A0,$(B)/final.odb,$(B)/final.gds))
 $(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
+endif
 
 # B1's base layers against A0's, as the XOR reported them
 $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1

@@ -160,6 +160,19 @@ proc output_net {inst} {
 set chain 0
 foreach order $chains {
   set previous [port_net scan_in\[$chain\]]
+
+  # Where the settings ask, the chain starts behind a buffer of its own, because a
+  # first flop near its port gets no repair buffer
+  if {[llength $scan_in_buffer]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_buffer] scan_in_${chain}_buffer]
+    set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[[lindex $order 0 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+
   foreach entry $order {
     set inst [lindex $entry 0]
     set input [$inst findITerm SCD]

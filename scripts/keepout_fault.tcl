@@ -23,10 +23,10 @@ if {$keepout eq ""} {
   error "keepout_fault: no keep-out at the north-east corner"
 }
 set side [expr {round($keepout_share * [$die dy])}]
-set old [$keepout getBBox]
+set box [$keepout getBBox]
+set old [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
 odb::dbBlockage_destroy $keepout
 odb::dbBlockage_create $block [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]
-puts [format "keepout_fault: keep-out %.2f x %.2f um cut to %.2f um square" \
-  [expr {[$old dx] / double($dbu)}] [expr {[$old dy] / double($dbu)}] [expr {$side / double($dbu)}]]
+puts [format "keepout_fault: keep-out %.2f x %.2f um cut to %.2f um square" {*}$old [expr {$side / double($dbu)}]]
 
 write_db $env(FLOW_OUT).odb

@@ -30,3 +30,6 @@ set unit_regions {
 # Clock tree: the clk_core levels above the leaves get double spacing, as the
 # core reset tree's upper levels do
 set clock_ndr half
+
+# Scan: a chain can start beside its port, so each gets a buffer of its own
+set scan_in_buffer sg13g2_buf_1

@@ -29,3 +29,13 @@ set pin_layer_vertical Metal4
 
 # Keep-out layers
 set keepout_layers {Metal1 Metal2 Metal3}
+
+# Regions of the floorplan for the placed and congestion reports, in um: the
+# channel west of the ofdm column and in it, the east region below the keep-out
+# and the south-east beside the OFDM pins
+set floorplan_regions {
+  west_channel   {10.08 387.80 903.36 974.14}
+  centre_channel {903.36 387.80 1419.68 974.14}
+  east_region    {1419.68 387.80 2038.56 907.20}
+  south_east     {1419.68 11.34 2038.56 387.80}
+}

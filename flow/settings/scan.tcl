@@ -10,5 +10,9 @@ set reg_clock clk_reg
 set chain_band 40.0
 set scan_out_buffer sg13g2_buf_1
 
+# Buffer at each chain's start, or none. Release 1.1's chain starts all took a
+# repair buffer, and its layout stays as signed off.
+set scan_in_buffer {}
+
 # A chain must not end on the first stage of a synchronizer
 set sync_first_stage {*stage1*}
