@@ -44,7 +44,8 @@ export THREADS TOP KIT PLATFORM_DIR SRAM TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB
 
 .PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan \
         final-floorplan-selftest equivalence \
-        early picture picture-routed clock-report signoff-slack signoff bench review-bench cases ci \
+        early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
+        coupling-share-selftest signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
 all: gds
@@ -130,6 +131,59 @@ clock-report: $(CLOCKED)
 	  $(call route_run,flow/clock_report.tcl,$(B)/clock_report.log) \
 	  || { grep -E '^(FAIL|Error)' $(B)/clock_report.log; exit 1; }
 	cat $(B)/clock_report.rpt | sed -n '1,20p'
+
+# Coupling gate on a saved database: no core reset tree net and no clk_core net above
+# the leaves flagged by the router's coupling estimate (COUPLED picks the database)
+COUPLED ?= $(B)/final.odb
+coupling-gate: $(COUPLED)
+	FLOW_IN=$(COUPLED) $(call route_run,flow/coupling_check.tcl,$(B)/coupling_gate.log)
+	grep -E '^(coupling:|flagged|PASS)' $(B)/coupling_gate.log
+
+# The gate must fail on release 1.1-A0's routed database and name reset_tree_net_1
+A0_ROUTED ?= $(B)/final.odb
+coupling-gate-selftest: $(A0_ROUTED)
+	if FLOW_IN=$(A0_ROUTED) FLOW_HOOKS=$(FLOW_HOOKS) \
+	     $(PNR) -threads $(ROUTE_THREADS) -no_splash -exit flow/coupling_check.tcl \
+	     > $(B)/coupling_gate_selftest.log 2>&1; then \
+	  echo "coupling-gate-selftest: A0's routed database passed"; exit 1; \
+	fi
+	grep -E '^(flagged|FAIL)' $(B)/coupling_gate_selftest.log
+	grep -q '^flagged reset_tree_net_1 reset ' $(B)/coupling_gate_selftest.log \
+	  || { echo "coupling-gate-selftest: reset_tree_net_1 not flagged"; tail -5 $(B)/coupling_gate_selftest.log; exit 1; }
+	echo "coupling-gate-selftest: A0's routed database fails the gate at reset_tree_net_1"
+
+# Coupling share of the gate's nets from extraction: the router's SPEF of COUPLED with
+# couplings kept, or another SPEF of the same layout given as SHARE_SPEF. SHARE_RUN
+# names the run in the table.
+SHARE_SPEF ?=
+SHARE_RUN ?= $(COUPLED)
+COUPLING_SPEF = $(or $(SHARE_SPEF),$(B)/coupling.spef)
+SHARE_TABLE = python3 scripts/coupling_share.py --nets $(B)/coupling_nets.tsv --run "$(SHARE_RUN)"
+
+coupling-share: $(COUPLED)
+	FLOW_IN=$(COUPLED) COUPLING_NETS=$(B)/coupling_nets.tsv \
+	  $(call pnr_run,flow/coupling_nets.tcl,$(B)/coupling_nets.log)
+	$(if $(SHARE_SPEF),,FLOW_IN=$(COUPLED) COUPLING_SPEF=$(B)/coupling.spef \
+	  $(call route_run,flow/coupling_spef.tcl,$(B)/coupling_spef.log))
+	$(SHARE_TABLE) --spef $(COUPLING_SPEF) > $(B)/coupling_share.txt || { cat $(B)/coupling_share.txt; exit 1; }
+	grep '^coupling_share:' $(B)/coupling_share.txt
+
+# A copy of the SPEF without reset_tree_net_1, and an empty one: each must fail the table
+coupling-share-selftest: coupling-share
+	mkdir -p $(B)/coupling_selftest
+	awk '$$2 == "reset_tree_net_1" && $$1 ~ /^\*[0-9]+$$/ { key = $$1; next } \
+	     $$1 == "*D_NET" && $$2 == key { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  $(COUPLING_SPEF) > $(B)/coupling_selftest/net-removed.spef
+	! cmp -s $(COUPLING_SPEF) $(B)/coupling_selftest/net-removed.spef
+	: > $(B)/coupling_selftest/empty.spef
+	for fault in net-removed empty; do \
+	  if $(SHARE_TABLE) --spef $(B)/coupling_selftest/$$fault.spef > $(B)/coupling_selftest/$$fault.log 2>&1; then \
+	    echo "coupling-share-selftest: the table passed $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(B)/coupling_selftest/$$fault.log \
+	    || { echo "coupling-share-selftest: no verdict on $$fault"; cat $(B)/coupling_selftest/$$fault.log; exit 1; }; \
+	done
+	@echo "coupling-share-selftest: every fault seen (net-removed empty)"
 
 # Flow of every landing: through global placement and chain stitching, then the
 # constraint, macro and supply checks on that database in every mode
