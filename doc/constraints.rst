@@ -234,3 +234,145 @@ The layout of run r08, built from the RTL with the quality window and the
 rejoin check, keeps the same worst paths. Its sign-off gives +1.580 ns of
 setup slack at the slow corner on an estimator divider, and +0.068 ns of hold
 slack at the fast corner on a packer lane into an SRAM data input.
+
+Coupling on the reset and clock trees
+-------------------------------------
+
+A glitch on the asynchronous core reset clears about 3,700 flops, and one on
+the upper ``clk_core`` tree clocks whole subtrees. Before detailed routing we
+therefore hold these nets to the router's coupling estimate: no net of the core
+reset tree and no ``clk_core`` net above the leaves may be flagged. The guarded
+nets are found from the tree structure, not by name.
+
+==============  ==========================================================  =================
+Tree            Guarded nets                                                1.1-A0
+==============  ==========================================================  =================
+Core reset      The root net, driven by the multiplexer behind              779 nets, levels
+                ``u_reset_sync_core.stage2``, and every net behind a        0 to 6
+                buffer fed from it
+``clk_core``    Nets reached from the ``clk_core`` port through buffers,    266 nets, levels
+                inverters and clock gates that drive at least one buffer    0 to 7
+                or inverter of the tree
+==============  ==========================================================  =================
+
+A net's level counts the tree cells between the root net and the net. On
+1.1-A0 the multiplexer output ``_0940_`` is level 0, ``reset_tree_net_0``
+behind the root buffer is level 1, and ``reset_tree_net_1``, which takes the
+reset from there to the five buffers of level 3, is level 2. A ``clk_core``
+net is a leaf when it drives only register clock pins, clock gates and SRAM
+clock pins. A gated clock net that drives buffers is above the leaves like any
+other. The inverters behind some reset leaves feed clock gate enables and do
+not belong to the reset tree.
+
+The router's repair of slew and load rates each net ahead of a set or reset
+pin by how far switching neighbours may move it, as a share of the supply, and
+flags the nets that it cannot cure. The reset tree is kept out of repair, so
+its flagged nets stay flagged. The gate runs this repair in a trial that is
+undone, prints a line for each flagged net and fails when a guarded net is
+among them. The estimate is made at the platform's wire values, because under
+the kit's extraction rules it flags no net of 1.1-A0. The gate leaves the
+design as it was. On 1.1-A0's clock tree database after global routing, the
+DEF, the route guides and the worst slacks were the same before and after it.
+
+In the route stage the gate is called after global routing, before any other
+repair in the same session:
+
+.. code-block:: tcl
+
+   source flow/coupling_gate.tcl
+   coupling_gate global_routing
+
+``make coupling-gate`` runs it on a saved database (``COUPLED``, by default the
+final one), with parasitics from the placement, because a saved database holds
+no current global routes. ``make coupling-gate-selftest`` passes only when the
+gate fails on 1.1-A0's routed database and names ``reset_tree_net_1``.
+
+Three limits of the estimate shape the gate:
+
+* The router names only the worst of several flagged nets, with their count.
+  The unnamed ones fail the gate too, so the nets are cured one at a time.
+* The router names a flagged net once a session, so the gate refuses a second
+  call in one session.
+* The estimate rates no clock net. With the clock nets of 1.1-A0 set to signal
+  nets and their buffers cut to ``sg13g2_buf_1``, no clock net was flagged.
+  The gate lists the ``clk_core`` nets as unrated, and the coupling share
+  below follows them.
+
+On run r16 the gate fails at one net:
+
+=====================================  =============  ======================  ==========
+Database of r16                        Parasitics     Flagged                 Estimate
+=====================================  =============  ======================  ==========
+Routed (``final.odb``)                 Placement      ``reset_tree_net_1``    0.71
+Clock tree (``9_cts.odb``), after the  Global routes  ``reset_tree_net_1``    0.62
+route stage's global routing
+=====================================  =============  ======================  ==========
+
+The estimate grows with the length of the net and falls with the strength of
+its driver and the space and layer of its wire. ``reset_tree_net_1`` is
+1,595 um long and is driven by the largest buffer (``sg13g2_buf_16``). A
+``sg13g2_buf_8`` or ``sg13g2_buf_4`` in its place raised the estimate from the
+placement of the routed database from 0.71 to 0.72 and 0.74. Its wire already carries the tree builder's rule,
+0.44 um to 0.56 um of spacing on Metal2 to Metal5 against 0.21 um. We tried one
+change at a time on this net before the route stage's global routing:
+
+=======================================  ================
+Change on ``reset_tree_net_1``           Estimate
+=======================================  ================
+None, the tree builder's rule            0.62, flagged
+Minimum spacing                          0.65, flagged
+Three times the minimum spacing          0.62, flagged
+Four times the minimum spacing           not flagged
+Twice the width and twice the spacing    not flagged
+Metal4 and Metal5 only                   not flagged
+Metal5 only                              not flagged
+=======================================  ================
+
+A flagged net is thus cured by four times the minimum spacing, a wider wire
+with wider spacing, or the upper layers. Only the estimate from global routes
+sees spacing and layers, so a cure is judged in the route stage. Whether the
+Metal5 route ran beside a supply strap was not checked.
+
+``make coupling-share`` extracts the routed database with its couplings and
+prints, for every guarded net, its length and its coupling capacitance as a
+share of its total. ``SHARE_SPEF`` reads another SPEF of the same layout, and
+``SHARE_RUN`` names the run in the table. It is a figure, not a check, but it
+fails when a guarded net is missing from the SPEF or nothing can be read, and
+``make coupling-share-selftest`` shows both. The upper nets of r16, with the
+share in sign-off's typical SPEF beside the router's:
+
+==============================  ======  ===========  ==========  ==========  =======  ========
+Net                             Level   Length (um)  Total (fF)  Coupling    Share    Sign-off
+                                                                 (fF)                 share
+==============================  ======  ===========  ==========  ==========  =======  ========
+``_0940_``                      0       57           6.8         4.2         63%      0%
+``reset_tree_net_0``            1       300          26.1        11.2        43%      0%
+``reset_tree_net_1``            2       1,595        165.3       98.0        59%      0%
+``reset_tree_net_2`` to ``_6``  3       221 to 580   22.9 to     11.6 to     51% to   0%
+                                                     61.0        43.7        74%
+``clk_core``                    0       852          82.3        50.5        61%      0%
+``clknet_0_clk_core``           1       1,023        111.9       75.9        68%      0%
+``clknet_leaf_0_clk_core``      2       1,426        137.7       71.8        52%      0%
+Whole reset tree, 779 nets      0 to 6               10,088      6,303       62%      16%
+``clk_core`` above the leaves,  0 to 7               6,290       3,930       62%      1.3%
+266 nets
+==============================  ======  ===========  ==========  ==========  =======  ========
+
+The router's extraction is asked for the couplings by pairs of nets over all
+layers. Without that it gives about half as much, 31% on ``reset_tree_net_1``
+and 37% over the reset tree, and it couples ``reset_tree_net_1`` to 96 nets
+instead of 671.
+
+The two extractions disagree on exactly these nets. The router's puts about
+60% of every guarded net's capacitance into coupling, at every level.
+Sign-off's, which is OpenROAD's extractor with the kit's pattern rules, finds
+no coupling on any net of reset levels 0 to 3 and almost none on the upper
+``clk_core`` nets, while its total capacitances are within 5% of the router's.
+The same extractor run again on r16's DEF with a coupling threshold of
+0.001 fF, against sign-off's 0.1 fF, wrote the same SPEF, so the zeros do not
+come from the threshold. We have not traced the cause. The router's figure is
+the larger one, and it is the one that ``make coupling-share`` prints.
+
+The gate has not yet run inside the route stage. Its use there was reproduced
+by a script with the route stage's commands up to global routing, on r16's
+clock tree database. The compact derivative has not been run.
