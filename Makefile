@@ -127,7 +127,8 @@ $(B)/$(3).odb: $(B)/$(1).sum
 endef
 
 $(eval $(call late_stage,9_cts,$(B)/8_place_detail.odb,9_cts,flow/settings/cts.tcl flow/settings/place.tcl))
-$(eval $(call late_stage,10_route,$(B)/9_cts.odb,10_route,flow/settings/route.tcl flow/settings/place.tcl))
+$(eval $(call late_stage,10_route,$(B)/9_cts.odb,10_route,flow/settings/route.tcl flow/settings/place.tcl \
+  flow/coupling_gate.tcl flow/settings/coupling.tcl flow/settings/reset.tcl flow/reset_root.tcl))
 $(eval $(call late_stage,11_eco,$(B)/10_route.odb,final,flow/settings/cts.tcl flow/settings/route.tcl))
 
 # GDS from the final DEF, with the cells' own layouts

@@ -14,6 +14,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $env(FLOW_OUT)_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Coupling gate, where the settings ask for it: no reset tree net and no clk_core
+# net above the leaves open to coupling before detailed routing
+if {$coupling_gate} {
+  source flow/coupling_gate.tcl
+  coupling_gate global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -33,3 +33,6 @@ set clock_ndr half
 
 # Scan: a chain can start beside its port, so each gets a buffer of its own
 set scan_in_buffer sg13g2_buf_1
+
+# Routing: the coupling gate stops the stage before detailed routing
+set coupling_gate 1
