@@ -280,13 +280,22 @@ PLACED_DEF ?= $(B)/8_place_detail.def
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(B)/early
 
-# Picture of the placed layout
-doc/layout_placed.png: $(B)/8_place_detail.def flow/picture.tcl
-	FLOW_IN=$(B)/8_place_detail.def PICTURE=$(B)/layout_placed.png \
-	  $(call image_run,flow/picture.tcl,$(B)/picture.log)
-	convert $(B)/layout_placed.png -colors 64 PNG8:$@
+# Placed cells coloured by unit, with a legend. The variables draw any other layout, for
+# example a routed DEF, or a floorplan with a file of named boxes (name x0 y0 x1 y1 in um).
+PICTURE_DEF ?= $(B)/8_place_detail.def
+PICTURE_OUT ?= doc/layout_placed.png
+PICTURE_TITLE ?= 1.1-A0 placed, run r16
+PICTURE_REGIONS ?=
+PICTURE_LOG = $(B)/$(basename $(notdir $(PICTURE_OUT))).log
+$(PICTURE_OUT): $(PICTURE_DEF) $(PICTURE_REGIONS) flow/picture_units.py | $(B)
+	python3 flow/picture_units.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --title '$(PICTURE_TITLE)' $(if $(PICTURE_REGIONS),--regions $(PICTURE_REGIONS)) \
+	  --out $(B)/$(notdir $(PICTURE_OUT)) > $(PICTURE_LOG) 2>&1 || { tail -5 $(PICTURE_LOG); exit 1; }
+	grep -q '^picture: [1-9][0-9]* cells drawn$$' $(PICTURE_LOG) || { tail -5 $(PICTURE_LOG); exit 1; }
+	convert $(B)/$(notdir $(PICTURE_OUT)) -strip -define png:exclude-chunks=date,time -colors 64 PNG8:$@
+	tail -1 $(PICTURE_LOG)
 
-picture: doc/layout_placed.png
+picture: $(PICTURE_OUT)
 
 # Picture of the routed layout
 doc/layout_routed.png: $(B)/final.def flow/picture.tcl

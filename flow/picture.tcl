@@ -1,4 +1,4 @@
-# Picture of the placed layout, from its DEF
+# Picture of a layout with its power grid and wires, from its DEF
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
