@@ -37,7 +37,7 @@ GATE_SIM_WALL := 180
 gate_sim_run = timeout $(GATE_SIM_WALL) $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(THREADS) \
                -f $(1) --top $(2) $(4) > $(3) 2>&1
 
-# Pictures, with the open tool because the router draws none
+# Routed picture, with the open tool because the router draws none
 IMAGE := openroad
 image_run = QT_QPA_PLATFORM=offscreen $(IMAGE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
@@ -47,4 +47,5 @@ STREAM := klayout
 # Sign-off
 SIGNOFF := signoff
 
-TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version; $(STREAM) -v; yosys -V
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(EQCHECK) --version; $(SIM) --version; $(IMAGE) -version; $(STREAM) -v; yosys -V; \
+                python3 -c 'import klayout; print("KLayout Python module", klayout.__version__)'; convert -version | head -1
