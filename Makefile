@@ -384,9 +384,21 @@ early: $(PLACED_DEF)
 # Placed cells coloured by unit, with a legend. The variables draw any other layout, for
 # example a routed DEF, or a floorplan with a file of named boxes (name x0 y0 x1 y1 in um).
 PICTURE_DEF ?= $(B)/8_place_detail.def
+ifdef FLOW_VARIANT
+PICTURE_OUT ?= doc/layout_$(FLOW_VARIANT)_placed.png
+PICTURE_TITLE ?= $(LEVEL) placed
+PICTURE_REGIONS ?= $(B)/regions.txt
+else
 PICTURE_OUT ?= doc/layout_placed.png
 PICTURE_TITLE ?= 1.1-A0 placed, run r16
 PICTURE_REGIONS ?=
+endif
+
+# The floorplan's regions as the settings give them
+$(B)/regions.txt: flow/settings/floorplan.tcl $(FLOW_COMMON_VARIANT) | $(B)
+	echo 'source flow/settings/floorplan.tcl; $(if $(FLOW_VARIANT),source $(FLOW_COMMON_VARIANT);) \
+	  foreach {name box} $$floorplan_regions { puts "[string map {_ { }} $$name] $$box" }' | tclsh > $@
+	[ -s $@ ]
 PICTURE_LOG = $(B)/$(basename $(notdir $(PICTURE_OUT))).log
 $(PICTURE_OUT): $(PICTURE_DEF) $(PICTURE_REGIONS) flow/picture_units.py | $(B)
 	python3 flow/picture_units.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
