@@ -507,24 +507,46 @@ signoff-slack: $(B)/final.def
 # checks, each step timed. Each runs even when one before it fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
-# follows a recorded one. The flags reach B1's sign-off through the recursive make.
-# Revision B1 follows A0, from A0's routed database, and the hand-off views of
-# both revisions with their checks come last.
+# follows a recorded one. The flags reach every level's sign-off through the
+# recursive make. The base level and the compact derivative run side by side, each
+# with its log in build/. On the base level, revision B1 follows A0 from A0's routed
+# database, and the hand-off views of both revisions with their checks come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := gds a0-signoff final-floorplan final-floorplan-selftest clock-report power-table-selftest \
-                 scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 b1-signoff b1-bench views
+SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
+                 power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
+                 coupling-gate-selftest coupling-share b1-signoff b1-bench views
+COMPACT_STEPS := gds level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
+                 coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim views-compact
 
-.PHONY: a0-signoff
-a0-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged
+level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
+	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
-signoff:
+a0-signoff: level-signoff
+
+# Release 1.1-A0's routed DEF and netlist against the digests of its record run r16
+a0-unchanged: $(B)/final.def $(B)/final.v
+	sha256sum --check runs/r16_final.sha256
+
+# One level's steps (STEPS)
+signoff-steps:
 	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) $$step GATE_NETLIST=$(B)/final.v; then result=passed; else result=failed; status=1; fi; \
 	  echo "signoff step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+signoff:
+	mkdir -p build
+	status=0; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" > build/signoff_divcomb.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
+	wait $$base || status=1; \
+	wait $$compact || status=1; \
+	for level in divcomb divcomb_compact; do \
+	  grep -h '^signoff step\|^SIGNOFF ' build/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
 
