@@ -62,7 +62,7 @@ ifdef FLOW_VARIANT
 export FLOW_VARIANT
 endif
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report congestion-report \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report congestion-report budget-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
         coupling-share-selftest signoff-slack signoff bench review-bench cases ci \
@@ -234,6 +234,12 @@ region-report: $(REGIONED)
 	FLOW_IN=$(REGIONED) REGION_REPORT=$(basename $(REGIONED))_regions.rpt \
 	  $(call pnr_run,scripts/region_report.tcl,$(B)/region_report.log)
 	cat $(basename $(REGIONED))_regions.rpt
+
+# Worst setup slack of each budgeted path class on the routed layout
+budget-report: $(B)/final.odb
+	FLOW_IN=$(B)/final.odb BUDGET_REPORT=$(B)/budget_paths.rpt \
+	  $(call route_run,scripts/budget_paths.tcl,$(B)/budget_paths.log)
+	cat $(B)/budget_paths.rpt
 
 # Global-route use of each layer by region, from the routed database's guides
 congestion-report: $(B)/10_route.odb

@@ -161,15 +161,21 @@ set chain 0
 foreach order $chains {
   set previous [port_net scan_in\[$chain\]]
 
-  # Where the settings ask, the chain starts behind a buffer of its own, because a
-  # first flop near its port gets no repair buffer
+  # Where the settings ask, the chain starts behind a port buffer of its own, placed
+  # inside the core by the pin and kept from repair, which takes out a buffer that
+  # no limit needs
   if {[llength $scan_in_buffer]} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_buffer] scan_in_${chain}_buffer]
     set net [odb::dbNet_create $block scan_in_${chain}_buffered]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[[lindex $order 0 0] getLocation]
+    set pin [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     set previous $net
   }
 
