@@ -403,3 +403,117 @@ b1g (record) and r17 and b1h (release).
        after the new tree, and the SRAM clock lead is kept.
      - Sign-off's slack check at the slow, typical and fast corners, and
        ``make clock-report`` with the SRAM lead at both corners (r16, r17).
+
+Findings on the release 1.2 compact derivative plan
+---------------------------------------------------
+
+The derivative lays out B1's function at 65% starting utilization in a
+smaller outline, with the same fuse keep-out and four macros south. The
+runs are c01 to c03 of the derivative and the release runs named in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 1,868 x 1,245 um the flow's keep-out is a third of the height,
+       415 x 418 um from x = 1,453 um. The three-macro north row then ends
+       53 um clear, the ofdm pair stays north, and a band about 40 um wide
+       keeps rows and Metal1 to Metal3 wiring under the fuse bank, while the
+       floorplan check measures a third of the height and passes.
+     - Serious
+     - The derivative's settings give the bank's own size (455.52 x
+       458.64 um), and the outline solve, blockage, macro-row decision and
+       floorplan check use it. The north row clears the keep-out by 6.2 um
+       only, so the ofdm pair moves south.
+     - ``make LEVEL=divcomb_compact check-floorplan`` on the placed
+       database: the 455.52 x 458.64 um square at x = 1,405.92 um, no row,
+       cell or supply wire inside, four macros south (runs c02, c03). Its
+       self-test, ``keepout-selftest``, cuts the keep-out to a third of the
+       height (413.70 um) on the same outline and fails, in CI.
+   * - C2
+     - The derivative had no level of its own. Built in place it would
+       overwrite 1.1-A0's database and move B1's ECO onto it, fail A0's
+       outline goal and 53% window, and fail equivalence against the
+       unpatched RTL.
+     - Serious
+     - A third level ``divcomb_compact`` with the locked limits, B1's
+       patched design description and cases, no frozen table, its own
+       build tree (``build/compact``), settings and record rows, chosen by
+       ``make LEVEL=divcomb_compact``. CI runs its flow to global
+       placement, its equivalence check against the patched copy and its
+       early sign-off.
+     - ``signoff lock``; CI; ``make signoff`` with SIGNOFF PASS on all
+       three levels and the step ``a0-unchanged``, which holds 1.1-A0's
+       routed DEF and netlist to run r16's digests.
+   * - C3
+     - In the smaller outline the ofdm odd macro fills the south-east. The
+       east region keeps 0.18 mm2, which the combiner and output queue fill
+       to 60%, and the OFDM front end would take it past 100%, so the placer
+       would spill them into the channel centre.
+     - Serious
+     - The specification budgets every region by area and density, and
+       global placement holds the OFDM front end to the north-middle region
+       and its port registers to the south strip by the pins.
+     - ``make LEVEL=divcomb_compact region-report`` (each unit's cell area
+       by region, every region at 51 to 52%) and ``congestion-report``
+       (global-route use by layer: the channel centre and the east region at
+       or below 1.1-A0's channel centre on Metal1 to Metal4), runs c03 and
+       r16.
+   * - C4
+     - The core reset tree already had double spacing on its upper levels,
+       and the router's estimate still flagged ``reset_tree_net_1`` open to
+       coupling in release 1.1. A glitch on that net clears about 3,700
+       flops.
+     - Serious
+     - The router's coupling estimate is a gate of the route stage, after
+       global routing: no core reset tree net and no ``clk_core`` net above
+       the leaves may be flagged. The ``clk_core`` tree's upper half of
+       levels gets double spacing. The estimate rates no clock net, which
+       the gate reports, so the clock half of the gate has nothing to
+       judge.
+     - ``make coupling-gate-selftest``: the gate fails on 1.1-A0's routed
+       database at ``reset_tree_net_1``. The derivative's route stage passes
+       the gate (566 reset tree nets, none flagged, run c03), and its tree
+       repair completes with the rule. ``make coupling-share`` gives the
+       coupling share of the guarded nets for both layouts (document
+       Constraints).
+
+Findings on a withdrawn 125 MHz grade
+-------------------------------------
+
+A second speed grade at 8.0 ns on the same layout was withdrawn for two
+functional faults. No work follows, and the specification's Faster grades
+section says why a faster grade needs a register-map change or larger
+memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``latency`` run, OFDM latest and bursting through its closing
+       marker: one more correlator register moves the weight, the frame
+       start and the beat by a cycle each, and the ready-to-beat figure
+       becomes 9 against the limit of 8.
+     - Serious
+     - None: the grade is withdrawn.
+     - Specification, Faster grades.
+   * - G2
+     - ``MAX_SKEW`` counts 13 bits of 16 cycles, so the pairing window is
+       1.048 ms at 8.0 ns, and OFDM 7,000 symbols late pairs at 104 MHz but
+       never at 125 MHz.
+     - Serious
+     - None: a faster grade needs a wider ``MAX_SKEW`` or larger buffers.
+     - Specification, Faster grades.

@@ -687,3 +687,193 @@ Other logic at the top                       0.04        0.04
 Total                                       15.29       10.70
 =======================================  ========  ==========
 
+
+Compact derivative
+------------------
+
+A derivative chip takes the block in a smaller outline. The compact
+derivative is a layout of its own, signed off as the level
+``divcomb_compact``, beside the released revisions 1.1-A0 and 1.1-B1, which
+stay as they are. It carries B1's function in its base layers: its netlist is
+synthesized from the RTL with B1's patch applied to a copy, as B1's
+equivalence reference already is, so ``rtl/`` does not change. Clocks, modes,
+port budgets, SRAMs, spares, supply, routing layers, power, throughput and
+latency are release 1.1's. Only the floorplan differs. ``make
+LEVEL=divcomb_compact`` builds it in ``build/compact/`` with the settings of
+``flow/settings/compact.tcl`` over the common ones, so that a build of the
+derivative never touches 1.1-A0's database.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is a 3:2 rectangle sized for a starting utilization of 65%, by
+the definition under Floorplan. The fuse bank is the same bank, so the
+keep-out is the same absolute square as in 1.1-A0: 455.52 x 458.64 um at the
+north-east corner, which is a third of 1.1-A0's height on the site and row
+grid. It does not scale with the outline. A third of the compact outline's
+height would be a 413.70 um square, and rows, rails and Metal1 to Metal3
+wiring would run under the bank in a band about 42 um wide. The derivative's
+settings give the square's size, and the outline solve, the blockage, the
+macro-row decision and the floorplan check all use it. The check's self-test
+cuts the keep-out back to a third of the height on the same outline and must
+fail.
+
+The solve subtracts the keep-out's share of the core and gives the outline
+below for B1's synthesized netlist (24,878 cells, run c03). The die height
+falls on the row grid so that the keep-out's lower edge does too, and the
+square comes out exact.
+
+=================================  =========================  =========================
+Item                               1.1-A0 (run r16)           Compact (run c03)
+=================================  =========================  =========================
+Standard cells with scan flops     481,965 um2                482,493 um2
+Spares, planned                    9,639 um2                  9,650 um2
+SRAMs                              841,096 um2                841,096 um2
+Die                                2048.64 x 1365.84 um       1861.44 x 1241.10 um
+Die area                           2,798,114 um2              2,310,213 um2
+Core                               2028.48 x 1341.90 um       1841.28 x 1217.16 um
+Keep-out                           455.52 x 458.64 um from    455.52 x 458.64 um from
+                                   x 1593.12, y 907.20        x 1405.92, y 782.46
+Utilization, floorplan estimate    52.82%                     65.28%
+Utilization, placed                53.72%                     66.41%
+=================================  =========================  =========================
+
+Macros
+~~~~~~
+
+The north row of release 1.1 (sat0, sat1 and ofdm even words, with the 100 um
+pin corridor after sat1) ends at x = 1399.68 um. In the compact outline that
+is 6.2 um short of the keep-out, against the 40 um that the floorplan keeps,
+so the ofdm pair moves to the south row. Four macros stand south, in MX (pins
+up): sat0 odd, sat1 odd, ofdm even and ofdm odd, from x = 29.76 to
+1756.32 um. Two stand north, in R0 (pins down): sat0 even and sat1 even,
+ending at x = 883.20 um.
+
+Three macros north without the corridor would also end clear of the
+keep-out, at x = 1320.00 um, but the 65 north pins would then have only the
+66 um between that row's halo and the keep-out, at the block's corner, and the
+OFDM front end would keep no room by its pins either way. Four south and two
+north leave the north edge between x = 903 and 1,386 um to the pins, and
+free a north-middle region of 0.19 mm2 for logic. The channel between the
+rows is 462 um tall between the halos (release 1.1: 586 um), and the keep-out
+reaches 67 um into its east end. Each path's buffer controller still sits
+between its two macros: sat0 and sat1 in the channel above their south
+macros and below their north ones, ofdm in the channel above its two south
+macros.
+
+Regions
+~~~~~~~
+
+The smaller outline takes most of the area east and south-east of the
+columns, where release 1.1 placed the combiner, the output queue and most of
+the OFDM front end. The ofdm odd macro now fills the south-east. The floorplan is therefore budgeted by region. The
+table gives each region's row area and the units it is planned for, with
+the cell area that placement put there (run c03, ``make LEVEL=divcomb_compact
+region-report``, cells and the flow's buffers by unit name).
+
+====================  ==================  =========  ===================================  ==========  =======
+Region                Box (um)            Rows       Units                                Cells       Density
+                                          (um2)                                           (um2)
+====================  ==================  =========  ===================================  ==========  =======
+West channel          x 10 to 903,        408,568    sat0 and sat1 front ends and ports,  212,962     52.1%
+                      y 388 to 849                   their buffer controllers
+Centre channel        x 903 to 1,406,     231,208    delay tracker, registers, ofdm       117,765     50.9%
+                      y 388 to 849                   buffer controller, part of the
+                                                     combiner
+North-middle          x 903 to 1,406,     190,520    OFDM front end (correlator, lock,    96,916      50.9%
+                      y 849 to 1,229                 quality)
+East region           x 1,406 to 1,851,   175,227    combiner, output queue               89,938      51.3%
+                      y 388 to 782
+South strip           x 1,756 to 1,851,   28,189     OFDM port registers                  2,928       10.4%
+                      y 11 to 388
+====================  ==================  =========  ===================================  ==========  =======
+
+The combiner and the output queue (0.10 mm2) alone fill 59% of the east
+region's rows, and the OFDM front end (0.09 mm2) would take it past 100%, so
+it goes to the north-middle region, beside the tracker and below the pin
+corridor. Global placement holds the OFDM correlator, lock unit and quality
+estimator to that region, and the OFDM port registers (``u_in_port_ofdm``)
+to the south strip. The regions bind global placement only. Legalization
+would treat them as fences and push spares, tree buffers and repair buffers
+out of them, so they are dropped before the spare stage. The combiner
+spills more than a third of its cells into the centre channel, next to
+the buffer controllers whose read data it takes. Every region ends at about
+51% density, which is release 1.1's centre channel.
+
+The OFDM pins enter past the south row, in the 55 um of the south edge
+between the ofdm odd macro's halo and the corner (x = 1,776 to 1,831 um). The
+port registers stand there, so the 4.8 ns input budget meets a short wire,
+and their registered outputs reach the front end in the north-middle (about
+1.3 mm between the units' centres) and the ofdm buffer controller (about
+0.5 mm) in a whole cycle. No register
+is added: the skid buffer's output registers are that hop.
+
+Timing budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of release 1.1 hold, and the derivative adds two long paths. The
+table gives the worst routed setup slack at the slow corner of each class,
+for 1.1-A0 and the derivative (``make budget-report``, runs r16 and c03).
+
+====================================  ============  ============
+Path class                            1.1-A0 (ns)   Compact (ns)
+====================================  ============  ============
+SRAM read to capture flop             +1.659        +1.606
+Capture flop to combiner              +3.777        +3.599
+Read issue to SRAM inputs             +4.994        +4.790
+OFDM port registers to front end      +3.517        +4.369
+OFDM front end to tracker             +3.890        +3.744
+Correlator tree stage                 +2.987        +2.521
+Quality estimator                     +1.637        +1.474
+Combiner to output queue              +6.835        +6.585
+Satellite inputs                      +4.323        +4.191
+OFDM inputs                           +3.255        +3.282
+Decoder outputs                       +4.200        +4.096
+====================================  ============  ============
+
+The sat0 read data run about 1.3 mm from their capture flops to the
+combiner's centre, inside the 1,500 um of that budget, and the read issue
+reaches the sat0 macros over about 1,000 um of the channel, as in release
+1.1. The OFDM hop of 1.3 mm has a whole cycle, and the front end's results
+reach the tracker from the north-middle over about 500 um. These lengths are
+between the units' cell centres in run c03.
+
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.1. The ``clk_core`` tree is asked for
+double spacing on its upper half of levels, as the core reset tree already
+is, and the repair after the tree completes with the rule in place. The
+router's coupling estimate is a gate of the route stage, after global
+routing and before detailed routing: no net of the core reset tree may be
+flagged, and no ``clk_core`` net above the leaves. A flagged net gets wider
+spacing or moves to Metal5 beside a supply strap. The estimate rates only
+nets ahead of set or reset pins, so the clock nets are never rated, and the
+gate says so in its log. The same gate fails on 1.1-A0's routed database,
+where it flags ``reset_tree_net_1``. The document Constraints gives the gate
+and the coupling share of the guarded nets in both layouts.
+
+Faster grades
+-------------
+
+A faster grade of this block, with ``clk_core`` above 104 MHz, is not a
+grade of the same design: it needs a register-map change or larger
+memories, and it changes the decoder latency. Two things bind it.
+
+The pairing window is counted in cycles. ``MAX_SKEW`` is 13 bits in units of
+16 cycles, so the window is at most 131,056 cycles. At 104 MHz that is
+1.260 ms, the buffer span of 8,192 symbols at 6.5 Msymbol/s. At 125 MHz it
+is 1.048 ms, so an OFDM path 7,000 symbols (1.077 ms) behind the satellites
+pairs at 104 MHz and never pairs at 125 MHz. Counted per symbol instead, a
+faster clock runs more cycles per symbol, and 8,192 buffered symbols span
+1.05 ms at 16 cycles a symbol. Either reading needs a wider ``MAX_SKEW``
+(the testbench masks it to 13 bits) or larger buffers.
+
+The decoder latency at frame starts runs through the correlator, lock,
+estimator and tracker, not only from the SRAM read. In the latency run the
+OFDM path is the latest and bursts through its closing marker: its weight
+reaches the tracker 7 cycles after the boundary symbol, the beat issues one
+cycle later, and ``dec_valid`` rises 8 cycles after that decision. One more
+register in the correlator tree, which a shorter period would need, moves
+the weight, the frame start and the beat by one cycle each, and the figure
+becomes 9 against the limit of 8.
