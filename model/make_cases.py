@@ -69,10 +69,11 @@ class Run:
                      "out_shift": model.OUT_SHIFT}
         return [(addresses[name], value) for name, value in values.items()]
 
-    def stream(self, p, tx, first, last, timing, amplitude, noise, phase, blank=(), pad=0, until=None):
+    def stream(self, p, tx, first, last, timing, amplitude, noise, phase, blank=(), pad=0, until=None, tilt=False):
         """Path p receives broadcast symbols first..last-1, rotated by phase * 90 degrees.
 
-        pad random symbols go ahead of the first one, which moves the path's stamps by pad.
+        pad random symbols go ahead of the first one, which moves the path's stamps by pad. tilt turns
+        the symbols by another 45 degrees onto the axes, with amplitude as their length.
         """
         start = timing.cycle(first)
         self.rotations[p].append((first, phase))
@@ -90,6 +91,8 @@ class Run:
             else:
                 for _ in range(phase):
                     a, b = -b, a
+                if tilt:
+                    a, b = (a - b) / 2, (a + b) / 2
                 i = clamp(round(amplitude * a + self.rng.gauss(0, noise)))
                 q = clamp(round(amplitude * b + self.rng.gauss(0, noise)))
             if until is None or timing.cycle(n) < until:
@@ -468,6 +471,111 @@ def run_out_shift(args):
     return run
 
 
+def replay(run, events=None):
+    """The model's result for the run so far, ending well after its last symbol."""
+    probe = Run(run.name, 0, run.marker_match, run.frame_len)
+    probe.registers, probe.targets = run.registers, run.targets
+    probe.events = [event for event in (run.events if events is None else events) if event[0] != model.EV_END]
+    probe.end(last_target(run) + 3000)
+    return model.run(probe.case(), skip_unsure_reads=True)
+
+
+def beats_of(result):
+    return [item[3] for item in result.expect if item[0] == "beat"]
+
+
+def phase_tie_segment(run, cycle):
+    """Noise-free symbols turned 45 degrees off the four hypotheses, so that X and Y of every marker
+    have equal magnitude and the choice between them rests on the tie rule alone. Each path slips by
+    90 degrees twice and so meets all three outcomes of the tie (phase 0, 1 and 2). Returns the cycle
+    after the segment."""
+    run.core_reset(cycle, 8)
+    start = post_reset_config(run, cycle + 8)
+    run.write(start - 128, model.OUT_SHIFT, 3)
+    tx = Transmitter(run.rng, 128, 128 * 10)
+    count = len(tx.symbols)
+    edges = (4 * 128 + 100, 7 * 128 + 100)
+    for p, delay in enumerate((0, 9, 21)):
+        timing = Timing(4, start + delay * 4, burst=16 if p == 2 else 0)
+        for k, (first, last) in enumerate(zip((p,) + edges, edges + (count,))):
+            run.stream(p, tx, first, last, timing, 7, 0.0, (p + k) % 3, tilt=True)
+    for frame in (3, 6, 9):
+        run.read(start + (frame * 128 + 40) * 4, model.PHASE)
+
+    # Every peak must be a tie, every path must take each outcome, and a tie choice with bit 0
+    # inverted on any one path must change the beats
+    result = replay(run)
+    segment = result.segments[-1]
+    for p, path in enumerate(segment.paths):
+        for index, _, phase, _ in path.front.peaks:
+            x, y = model.correlate(path.symbols[index + 1 - run.marker_match:index + 1], run.marker_match)
+            if abs(x) != abs(y):
+                raise model.ModelError(f"path {p} peaks without a tie at symbol {index} (X {x}, Y {y})")
+        if {phase for _, phase in path.front.hits} != {0, 1, 2}:
+            raise model.ModelError(f"path {p} does not meet every outcome of the tie")
+    beats = beats_of(result)
+    for p in range(3):
+        if beats_of(inverted_tie_replay(run, p)) == beats:
+            raise model.ModelError(f"an inverted tie choice on path {p} gives the same beats")
+    return last_target(run) + 8
+
+
+def inverted_tie_replay(run, inverted):
+    """A replay in which one path's correlator inverts bit 0 of the phase chosen at a tie."""
+    hypothesis, front_end = model.hypothesis, model.front_end
+    calls = []
+
+    def inverted_hypothesis(x, y):
+        phase, metric = hypothesis(x, y)
+        return (phase ^ 1 if abs(x) == abs(y) else phase), metric
+
+    # the model runs the front ends of paths 0, 1 and 2 in turn, segment by segment
+    def path_front_end(*args):
+        model.hypothesis = inverted_hypothesis if len(calls) % 3 == inverted else hypothesis
+        calls.append(None)
+        try:
+            return front_end(*args)
+        finally:
+            model.hypothesis = hypothesis
+
+    model.front_end = path_front_end
+    try:
+        return replay(run)
+    finally:
+        model.front_end = front_end
+
+
+def short_miss_segment(run, cycle):
+    """LOSS_MISSES 3, and each path in turn misses two markers in a row and keeps its lock, where a
+    loss one miss early (as with a LOSS_MISSES of 2) would drop it. OFDM, the latest path, misses last,
+    and a decoder stall over its second missed marker puts such a loss well ahead of the combined
+    frame start. Returns the cycle after the segment."""
+    run.core_reset(cycle, 8)
+    start = post_reset_config(run, cycle + 8, lock_cfg=0x32)
+    traffic(run, start, 13, phases=(3, 1, 0), blank={0: (2, 3), 1: (6, 7), 2: (10, 11)})
+    ofdm = Timing(4, start + 21 * 4, burst=16)
+    run.decoder_stall(ofdm.cycle(11 * 128 + 63) - 200, 400)
+    run.read(start + (12 * 128 + 40) * 4, model.STATUS)
+
+    def loss_after_two(event):
+        kind, when, arg = event
+        if kind == model.EV_WRITE and when > cycle and arg == model.LOCK_CFG << 16 | 0x32:
+            return kind, when, model.LOCK_CFG << 16 | 0x22
+        return event
+
+    result = replay(run)
+    emulated = replay(run, [loss_after_two(event) for event in run.events])
+    dropped = {p for _, p, reason in emulated.segments[-1].logs[0].drops if reason == "frame start"}
+    for p in range(3):
+        kept = [level for _, level, _ in result.segments[-1].paths[p].front.lock_changes]
+        lost = [level for _, level, _ in emulated.segments[-1].paths[p].front.lock_changes]
+        if kept != [True] or False not in lost or p not in dropped:
+            raise model.ModelError(f"path {p} locks {kept} with LOSS_MISSES 3 and {lost} with 2")
+    if beats_of(emulated) == beats_of(result):
+        raise model.ModelError("a loss of lock one miss early gives the same beats")
+    return last_target(run) + 8
+
+
 def run_lock_phases(args):
     run = Run("lock_phases", 110, args.marker_match, 128)
     run.registers = run.configure(frame_len=128, max_skew=14, lock_cfg=0x22, stall_limit=0x20)
@@ -490,6 +598,10 @@ def run_lock_phases(args):
     for cycle in range(3000, last_target(run) - 500, 900):
         run.read(cycle, model.PHASE)
         run.read(cycle + 70, model.STATUS)
+
+    # Phase ties and misses one short of the loss count, each in a segment of its own
+    cycle = phase_tie_segment(run, last_target(run) + 8)
+    short_miss_segment(run, cycle)
 
     # Marker metric on the threshold. Every path sees a noise-free marker, so
     # its peak is exactly 2 * MARKER_MATCH * 5 in the phase it is rotated to.
