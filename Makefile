@@ -355,6 +355,33 @@ sram-accesses:
 	  sed -n "s/^sram access divcomb_tb.dut.\(u_buf_ctrl_[a-z0-9]*.u_sram_[a-z]*\).u_access_count:/sram-accesses: $$rtl \1/p" $(SRAM_COUNT)/$$rtl.log; \
 	done
 
+# Sign-off's surviving mutants of release 1.1 against the runs written for them, as MUTANT:RUN.
+# Each run must pass on the RTL and fail on a copy with the mutant; a run that hangs or cannot
+# be built on the copy fails the target.
+MUTANT_RUNS := corr_tie:lock_phases lock_loss:lock_phases
+MUTANT_DIR := build/mutant_cases
+MUTANT_TIMEOUT := 120
+
+.PHONY: mutant-cases
+mutant-cases:
+	mkdir -p $(MUTANT_DIR)
+	failed=0; \
+	for entry in $(MUTANT_RUNS); do \
+	  mutant=$${entry%%:*}; test=$${entry#*:}; out=$(MUTANT_DIR)/$$mutant; \
+	  python3 scripts/mutant_copy.py $$mutant $$out || exit 1; \
+	  timeout $(MUTANT_TIMEOUT) $(call bench_run,tb/bench.f,divcomb_tb,$$out/rtl_$$test.log,+test=$$test +period_ns=9.615) || true; \
+	  timeout $(MUTANT_TIMEOUT) $(call bench_run,$$out/bench.f,divcomb_tb,$$out/mutant_$$test.log,+test=$$test +period_ns=9.615) || true; \
+	  intact=$$(grep -v '^- ' $$out/rtl_$$test.log | tail -n 1); \
+	  mutated=$$(grep -v '^- ' $$out/mutant_$$test.log | tail -n 1); \
+	  echo "mutant-cases: $$mutant, run $$test on the RTL: $$intact"; \
+	  echo "mutant-cases: $$mutant, run $$test on the mutant: $$mutated"; \
+	  grep -m 2 '^ERROR' $$out/mutant_$$test.log | sed 's/^/mutant-cases:   /'; \
+	  if [ "$$intact" != "BENCH PASS" ] || [ "$${mutated#BENCH FAIL}" = "$$mutated" ]; then \
+	    echo "mutant-cases: $$mutant is not caught by $$test"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# Copy of the RTL with one surviving mutant of sign-off's draw, and the testbench file list for it
+import os
+import sys
+
+# Each mutant is a parameter of its module, set on the one instance that sign-off mutated, so the
+# other paths keep the intact logic. Every edit must match exactly once.
+MUTANTS = {
+    "corr_tie": [
+        ("rtl/marker_corr.sv",
+         "  parameter int MATCH = 32\n) (",
+         "  parameter int MATCH = 32,\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("rtl/marker_corr.sv",
+         "        best_phase = 2'd2;\n      end\n",
+         "        best_phase = 2'd2;\n      end\n      best_phase[0] = best_phase[0] ^ MUTANT;\n"),
+        ("rtl/divcomb.sv",
+         "    .MATCH (MARKER_MATCH)\n  ) u_marker_corr_sat1 (",
+         "    .MATCH (MARKER_MATCH),\n    .MUTANT (1'b1)\n  ) u_marker_corr_sat1 ("),
+    ],
+    "lock_loss": [
+        ("rtl/marker_lock.sv",
+         "module marker_lock (",
+         "module marker_lock #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("rtl/marker_lock.sv",
+         "assign loss_reached = ({1'b0, miss_count} + 5'd1 >= {1'b0, loss_misses});",
+         "assign loss_reached = ((({1'b0, miss_count} + 5'd1) | {4'd0, MUTANT}) >= {1'b0, loss_misses});"),
+        ("rtl/divcomb.sv",
+         "  marker_lock u_marker_lock_ofdm (",
+         "  marker_lock #(.MUTANT(1'b1)) u_marker_lock_ofdm ("),
+    ],
+}
+
+if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
+    sys.exit(f"usage: mutant_copy.py {'|'.join(MUTANTS)} OUT_DIR")
+name, out = sys.argv[1:]
+
+# Sources of the testbench's file list
+with open("tb/bench.f") as handle:
+    lines = handle.read().splitlines()
+sources = {line: open(line).read() for line in lines if line.startswith("rtl/")}
+
+for path, old, new in MUTANTS[name]:
+    count = sources[path].count(old)
+    if count != 1:
+        sys.exit(f"mutant_copy.py: {name}: {count} matches in {path} for {old!r}")
+    sources[path] = sources[path].replace(old, new)
+
+os.makedirs(os.path.join(out, "rtl"), exist_ok=True)
+for path, text in sources.items():
+    with open(os.path.join(out, path), "w") as handle:
+        handle.write(text)
+with open(os.path.join(out, "bench.f"), "w") as handle:
+    for line in lines:
+        handle.write((os.path.join(out, line) if line in sources else line) + "\n")
+print(f"mutant_copy.py: {name} written to {out}")
