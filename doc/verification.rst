@@ -27,7 +27,7 @@ refuses one only within 2 cycles of the window's edge.
 directly).
 
 The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
-value of the RTL. The twelve runs take about 519,000 ``clk_core`` cycles
+value of the RTL. The twelve runs take about 532,000 ``clk_core`` cycles
 together and the largest case is about 640 kB.
 
 What the model covers
@@ -194,7 +194,12 @@ Run                Purpose
 ``out_shift``      Full-scale inputs at ``OUT_SHIFT`` 0, 5 and 10, and a write
                    of 11 or more (R10).
 ``lock_phases``    Lock acquisition and loss in all four phases, stall limit,
-                   path enable and weight override. Then every path in every
+                   path enable and weight override. A segment of noise-free
+                   symbols turned 45 degrees off the phase hypotheses, so that
+                   X and Y of every marker are equal in magnitude and each path
+                   takes all three outcomes of the tie rule. A segment with
+                   ``LOSS_MISSES`` 3 in which each path in turn misses two
+                   markers in a row and stays locked. Then every path in every
                    phase with a noise-free marker whose peak metric equals
                    ``CORR_THRESH`` (all paths lock) and is one below it (none
                    locks), so a metric that is off by any amount changes the
@@ -528,18 +533,97 @@ of its specification, not a waiver.
   any read.
 
 Sign-off draws its mutants from the RTL, so the gated RTL of release 1.1
-gets another sample than release 1.0. It catches 28 of 30 and 17 of 20
-(release 1.0: 29 and 18). Beside the two above that still survive, three
-are new, and they remain a listed miss:
+gets another sample than release 1.0. In release 1.1's record run it caught
+28 of 30 and 17 of 20 (release 1.0: 29 and 18). Beside the two above that
+still survive, three were new. Two of them are now caught by segments of the
+``lock_phases`` run, described in the next section. The third remains a
+listed miss:
 
-* The correlator's phase choice (``marker_corr``, line 243) with bit 0 of
-  ``best_phase`` inverted after its reset to 0. It was not analyzed further.
-* The lock unit's ``loss_reached`` with bit 0 of ``miss_count + 1`` stuck at
-  1. By its arithmetic it ends lock one missed marker early only for an odd
-  ``LOSS_MISSES`` of 3 or more.
-* The estimator's ``start`` stuck at 1 where the length factor loads. Under
-  the sequencer's gate this reloads ``FRAME_LEN - 64`` in every step of a
-  computation, which changes a weight only when ``FRAME_LEN`` is written
-  within the 30 cycles of that computation.
+* The estimator's ``start`` stuck at 1 where the length factor loads
+  (``u_quality_est_sat1``). The length factor is then reloaded from
+  ``FRAME_LEN`` in every step of a computation rather than once at its
+  start. The 23 multiply steps after the window's end use it, so a weight
+  changes only when ``FRAME_LEN`` changes within them. The window ends only
+  while the path is in ``LOCK``, and the path cannot leave ``LOCK`` within
+  those steps: its next boundary is 64 symbols away, a stall needs 64 cycles
+  without a symbol at the smallest ``STALL_LIMIT`` of 4, and a core reset
+  clears the estimator. Even a stall there, with a ``STALL_LIMIT`` below 4,
+  would make the frame one that is not locked, whose weight is 0 whatever
+  the computation gives. The specification forbids a write of ``FRAME_LEN``
+  while a path is locked and leaves that frame's weight unspecified, and the
+  model refuses such a write. No case within the specification can therefore
+  tell this mutant from the RTL.
 
-No run was written for them in this release.
+Runs for the surviving mutants of release 1.1
+---------------------------------------------
+
+Two segments of ``lock_phases`` were written for two mutants that survived
+release 1.1's draw. Sign-off takes twelve bench runs at most, and the bench
+already has twelve, so they joined an existing run, each after a core reset
+of its own. Sign-off mutated one instance each, and both segments reach every
+path, so the same change on another path is caught too. The generator
+replays each segment in the model with the mutant's rule and stops with an
+error unless the beats change.
+
+**Tie of the phase choice** (``marker_corr``, line 243, in
+``u_marker_corr_sat1``). The mutant inverts bit 0 of the phase chosen when X
+and Y are equal in magnitude, so a tie goes to phase 1, 0 or 3 instead of 0, 1
+or 2. No earlier run ties at a peak, because a clean marker in any of the four
+phases gives X or Y near 0. In the tie segment every symbol is noise-free and
+turned 45 degrees onto the axes (components of 0 and 7 in magnitude), so every
+marker gives X and Y of magnitude 7 x ``MARKER_MATCH``, which equals the
+threshold at its reset value. Each path slips by 90 degrees twice and so takes
+all three outcomes of the tie. The weights come out at 4 and ``OUT_SHIFT`` is
+3, so a wrong phase changes the combined symbols, and ``PHASE`` is read in
+three frames. The generator requires every peak of the segment to be a tie,
+every path to take phases 0, 1 and 2, and the beats to change when any one
+path inverts bit 0 of its tie choice.
+
+**Loss count** (``marker_lock``, line 81, in ``u_marker_lock_ofdm``). Bit 0
+of ``miss_count + 1`` stuck at 1 loses lock at the second missed marker
+instead of the third when ``LOSS_MISSES`` is 3. In the miss segment
+``LOCK_CFG`` is 0x32 (``LOSS_MISSES`` 3), and sat0, sat1 and OFDM in turn
+miss two markers in a row (frames 2 and 3, 6 and 7, 10 and 11) and stay
+locked. A loss at the second miss would drop the path at the next combined
+frame start, and its lost flag would show in a read of ``STATUS`` at the end
+of the segment. OFDM is the latest path, so its loss would fall within a
+few cycles of the combined frame start, where the model has no single
+outcome. A decoder stall over its second missed marker moves the frame start
+well after it. The generator replays the segment with ``LOSS_MISSES`` 2, which
+acts as the mutant does for a count of 3, and requires every path to lose
+lock and be dropped there, and the beats to change.
+
+``make mutant-cases`` writes a copy of the RTL with each mutant
+(``scripts/mutant_copy.py``). The mutant is a parameter of its module that
+only the instance that sign-off mutated sets. The target runs ``lock_phases``
+on the RTL and on the copy, and fails unless the RTL passes and the copy
+fails (a hang or a copy that does not build fails the target too). Run
+with the case files of commit ``1a33f09``, before the two segments, both
+mutants pass.
+
+==========  =======================  ==================  =========================
+Mutant      ``lock_phases`` before   RTL, now            Mutant, now
+==========  =======================  ==================  =========================
+corr_tie    BENCH PASS               BENCH PASS          BENCH FAIL, beat 815
+lock_loss   BENCH PASS               BENCH PASS          BENCH FAIL, beat 1374
+==========  =======================  ==================  =========================
+
+The first check to fire on each copy::
+
+    corr_tie   beat 815 (segment 1 beat 32) at cycle 15210: expected data 0x02d60b0160
+               frame start 1, got 0x21cfdc90fd frame start 1 (10 errors)
+    lock_loss  beat 1374 (segment 2 beat 320) at cycle 25526: expected data 0x839ef84271
+               frame start 1, got 0xaa96aadaf7 frame start 1 (10 errors)
+
+The tie copy fails at the first beat that carries the weights, the first of
+the second combined frame of the segment. The loss copy fails at the first
+combined frame start after OFDM's second miss, from which OFDM is left out.
+With ``MUTANT_RUNS="corr_tie:workload lock_loss:overrun"``, runs that do not
+reach the mutants, both copies pass and the target fails, as it must.
+
+Sign-off's bench and mutants groups were then run on these cases (``signoff
+run signoff/divcomb.toml --only bench,mutants -j 4 --out build/so_mutants``).
+The bench passed, and the draw held the same 30 and 20 mutants as release
+1.1's record run. It caught 30 of 30 and 17 of 20, both mutants above by
+``test=lock_phases``. The three survivors are the two of the first list and
+the estimator's ``start``.

@@ -90,8 +90,8 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  directly).
  
  The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
--value of the RTL. The twelve runs take about 519,000 ``clk_core`` cycles
-+value of the RTL. The twelve runs take about 526,000 ``clk_core`` cycles
+-value of the RTL. The twelve runs take about 532,000 ``clk_core`` cycles
++value of the RTL. The twelve runs take about 539,000 ``clk_core`` cycles
  together and the largest case is about 640 kB.
  
  What the model covers
