@@ -36,6 +36,10 @@ r16  0871f5a  sign-off    +1.637    0.000     +0.086    0         0      1,380,7
 b1g  0871f5a  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r16_release_1_1.rst``
 r17  8dd2c62  release     +1.637    0.000     +0.086    0         0      1,380,750 (51 %)       ``r16_release_1_1.rst``
 b1h  8dd2c62  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r16_release_1_1.rst``
+c01  n/a      GDS         +1.574    0.000     +0.081    0         0      n/a                    ``c01_compact_derivative.rst``
+c02  fafebed  GDS         +1.498    0.000     +0.069    0         0      n/a                    ``c01_compact_derivative.rst``
+c03  893e843  sign-off    +1.474    0.000     +0.080    0         0      1,381,858 (62 %)       ``c01_compact_derivative.rst``
+c04  8d2a5c9  GDS         +1.495    0.000     +0.072    0         0      1,378,338 (62 %)       ``c01_compact_derivative.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -70,3 +74,9 @@ Runs r12 to r15 are the power recovery of release 1.1, each judged by
 sign-off's power check on the routed layout, and r16 (with b1g) and r17
 (with b1h) are release 1.1's record and release runs. Commits of r12 to r14
 name the change that the layout was built for.
+
+Runs c01 to c04 are the compact derivative of release 1.2 (level
+``divcomb_compact``), built with ``make LEVEL=divcomb_compact`` into
+``build/compact``. Its area share is of its own, smaller core. c01 was built
+from the working tree before ``fafebed`` and c03 from the state of
+``893e843`` with the chain-start buffers of ``4156889``.
