@@ -373,6 +373,32 @@ The same extractor run again on r16's DEF with a coupling threshold of
 come from the threshold. We have not traced the cause. The router's figure is
 the larger one, and it is the one that ``make coupling-share`` prints.
 
-The gate has not yet run inside the route stage. Its use there was reproduced
-by a script with the route stage's commands up to global routing, on r16's
-clock tree database. The compact derivative has not been run.
+The compact derivative runs the gate in its route stage (the setting
+``coupling_gate``). Release 1.1-A0 keeps its layout of record, so its route
+stage does not. In run c04 the gate passed on the global routes: none of the
+566 reset tree nets was flagged, and the 232 ``clk_core`` nets above the
+leaves stayed unrated. The same gate on c04's routed database, with
+parasitics from the placement, passed too. The derivative's reset tree is
+shorter at the top, because its channel is: ``reset_tree_net_1`` is 679 um
+long against 1,595 um in 1.1-A0. Its coupling shares are close to 1.1-A0's:
+
+==============================  ======  ===========  ==========  ==========  =======  ========
+Net of c04                      Level   Length (um)  Total (fF)  Coupling    Share    Sign-off
+                                                                 (fF)                 share
+==============================  ======  ===========  ==========  ==========  =======  ========
+``_0935_``                      0       107          11.3        7.0         62%      0%
+``reset_tree_net_0``            1       1,032        102.3       53.3        52%      0%
+``reset_tree_net_1`` to ``_3``  2       679 to       66.9 to     40.2 to     60% to   0%
+                                        1,055        108.4       65.0        69%
+``clk_core``                    0       952          96.5        61.0        63%      0%
+``clknet_0_clk_core``           1       2,111        207.3       106.9       52%      0%
+Whole reset tree, 566 nets      0 to 6               9,356       5,748       61%      16%
+``clk_core`` above the leaves,  0 to 7               5,708       3,547       62%      1.2%
+232 nets
+==============================  ======  ===========  ==========  ==========  =======  ========
+
+The sign-off share is that of sign-off's typical SPEF of the same layout
+(``signoff run --only parasitics``). Both layouts therefore leave the same
+open question: the router's extraction puts about 60% of every upper tree
+net's capacitance into coupling and sign-off's puts almost none, and no
+crosstalk analysis was run to settle it.

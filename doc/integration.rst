@@ -142,3 +142,52 @@ B1's Interface document (the patched copy that ``make b1-src`` writes) gives
 the flags under Register port and the STATUS row and the timing of the lock
 zeroing under Registers. Software that runs on both revisions must not rely
 on ``STATUS[11:9]`` reading 0.
+
+Compact derivative
+------------------
+
+The compact derivative (sign-off level ``divcomb_compact``, release 1.2) is
+a third base layout for a derivative chip with less room. It has B1's
+function in its base layers, 1.1-A0's ports and pins by edge, and its own,
+smaller outline and masks. ``make LEVEL=divcomb_compact views`` (part of
+``make signoff``) writes its views into ``build/compact/views/compact``,
+with the same file names and checks as A0's: GDS, abstract LEF, routed
+netlist, SPEF and Liberty at the slow, typical and fast corners, SDC of
+each mode, and the spare-cell map. Its routed database is
+``build/compact/flow/final.odb`` and ``final.def``.
+
+=========================  ============================  ============================
+Item                       1.1-A0                        Compact derivative
+=========================  ============================  ============================
+Function                   A0 (lock loss zeroed at the   B1 (lock loss zeroed from the
+                           next frame, ``STATUS[11:9]``  next beat, sticky overrun
+                           reads 0)                      flags in ``STATUS[11:9]``)
+Die                        2048.64 x 1365.84 um          1861.44 x 1241.10 um
+Fuse keep-out              455.52 x 458.64 um at the     the same square, from
+                           north-east corner, from       x = 1405.92 um,
+                           x = 1593.12 um, y = 907.20    y = 782.46 um
+West pins (satellites)     y = 664 to 703 um             y = 569 to 683 um
+South pins (OFDM)          x = 1,420 to 1,429 um         x = 1,777 to 1,786 um
+East pins (decoder)        y = 613 to 782 um             y = 593 to 749 um
+North pins                 x = 884 to 983 um, in a       x = 884 to 1,382 um, west
+                           100 um corridor               of the keep-out
+Supply straps (TopMetal1)  40 VDD and 40 VSS             37 VDD and 36 VSS
+Ports                      140                           140, same names
+=========================  ============================  ============================
+
+The straps keep 1.1-A0's pitch of 50.4 um for each net, VDD from x = 22.58 um
+and VSS from x = 47.78 um, 2.2 um wide and running the full height of the
+core. The keep-out allows no cells and no Metal1 to Metal3, as in 1.1-A0, and
+the fuse bank's programming pad sits beside it in the chip. The OFDM pins
+enter in the 55 um between the south macro row and the corner, so the
+demapper's wires reach the block at its south-east corner.
+
+The test view is that of 1.1-A0: eight chains, 640 or 641 ``clk_core`` flops
+in chains 0 to 6 and 53 ``clk_reg`` flops in chain 7, with the same ports.
+Each chain input of the derivative enters through a buffer of its own beside
+its pin. The SRAM BIST pins are tied off as in 1.1-A0. The derivative has
+spare cells as A0 does (43 groups, all free), so a metal-only change can
+follow it the way B1 follows A0.
+
+The static IR drop, power and timing figures of the derivative, from its
+sign-off, stand in the README beside 1.1-A0's.

@@ -719,12 +719,12 @@ cuts the keep-out back to a third of the height on the same outline and must
 fail.
 
 The solve subtracts the keep-out's share of the core and gives the outline
-below for B1's synthesized netlist (24,878 cells, run c03). The die height
+below for B1's synthesized netlist (24,878 cells, runs c02 to c04). The die height
 falls on the row grid so that the keep-out's lower edge does too, and the
 square comes out exact.
 
 =================================  =========================  =========================
-Item                               1.1-A0 (run r16)           Compact (run c03)
+Item                               1.1-A0 (run r16)           Compact (run c04)
 =================================  =========================  =========================
 Standard cells with scan flops     481,965 um2                482,493 um2
 Spares, planned                    9,639 um2                  9,650 um2
@@ -768,21 +768,21 @@ The smaller outline takes most of the area east and south-east of the
 columns, where release 1.1 placed the combiner, the output queue and most of
 the OFDM front end. The ofdm odd macro now fills the south-east. The floorplan is therefore budgeted by region. The
 table gives each region's row area and the units it is planned for, with
-the cell area that placement put there (run c03, ``make LEVEL=divcomb_compact
+the cell area that placement put there (run c04, ``make LEVEL=divcomb_compact
 region-report``, cells and the flow's buffers by unit name).
 
 ====================  ==================  =========  ===================================  ==========  =======
 Region                Box (um)            Rows       Units                                Cells       Density
                                           (um2)                                           (um2)
 ====================  ==================  =========  ===================================  ==========  =======
-West channel          x 10 to 903,        408,568    sat0 and sat1 front ends and ports,  212,962     52.1%
+West channel          x 10 to 903,        408,568    sat0 and sat1 front ends and ports,  212,956     52.1%
                       y 388 to 849                   their buffer controllers
-Centre channel        x 903 to 1,406,     231,208    delay tracker, registers, ofdm       117,765     50.9%
+Centre channel        x 903 to 1,406,     231,208    delay tracker, registers, ofdm       117,874     51.0%
                       y 388 to 849                   buffer controller, part of the
                                                      combiner
-North-middle          x 903 to 1,406,     190,520    OFDM front end (correlator, lock,    96,916      50.9%
+North-middle          x 903 to 1,406,     190,520    OFDM front end (correlator, lock,    96,949      50.9%
                       y 849 to 1,229                 quality)
-East region           x 1,406 to 1,851,   175,227    combiner, output queue               89,938      51.3%
+East region           x 1,406 to 1,851,   175,227    combiner, output queue               89,992      51.4%
                       y 388 to 782
 South strip           x 1,756 to 1,851,   28,189     OFDM port registers                  2,928       10.4%
                       y 11 to 388
@@ -813,22 +813,22 @@ Timing budgets of the derivative
 
 The budgets of release 1.1 hold, and the derivative adds two long paths. The
 table gives the worst routed setup slack at the slow corner of each class,
-for 1.1-A0 and the derivative (``make budget-report``, runs r16 and c03).
+for 1.1-A0 and the derivative (``make budget-report``, runs r16 and c04).
 
 ====================================  ============  ============
 Path class                            1.1-A0 (ns)   Compact (ns)
 ====================================  ============  ============
-SRAM read to capture flop             +1.659        +1.606
-Capture flop to combiner              +3.777        +3.599
-Read issue to SRAM inputs             +4.994        +4.790
-OFDM port registers to front end      +3.517        +4.369
-OFDM front end to tracker             +3.890        +3.744
-Correlator tree stage                 +2.987        +2.521
-Quality estimator                     +1.637        +1.474
-Combiner to output queue              +6.835        +6.585
-Satellite inputs                      +4.323        +4.191
-OFDM inputs                           +3.255        +3.282
-Decoder outputs                       +4.200        +4.096
+SRAM read to capture flop             +1.659        +1.637
+Capture flop to combiner              +3.777        +3.506
+Read issue to SRAM inputs             +4.994        +4.739
+OFDM port registers to front end      +3.517        +4.372
+OFDM front end to tracker             +3.890        +3.894
+Correlator tree stage                 +2.987        +2.541
+Quality estimator                     +1.637        +1.495
+Combiner to output queue              +6.835        +6.556
+Satellite ports, both ways            +4.323        +4.220
+OFDM ports, both ways                 +3.255        +3.246
+Decoder ports, both ways              +2.529        +1.934
 ====================================  ============  ============
 
 The sat0 read data run about 1.3 mm from their capture flops to the
@@ -836,7 +836,7 @@ combiner's centre, inside the 1,500 um of that budget, and the read issue
 reaches the sat0 macros over about 1,000 um of the channel, as in release
 1.1. The OFDM hop of 1.3 mm has a whole cycle, and the front end's results
 reach the tracker from the north-middle over about 500 um. These lengths are
-between the units' cell centres in run c03.
+between the units' cell centres in run c03, whose placement c04 keeps.
 
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
@@ -849,7 +849,8 @@ routing and before detailed routing: no net of the core reset tree may be
 flagged, and no ``clk_core`` net above the leaves. A flagged net gets wider
 spacing or moves to Metal5 beside a supply strap. The estimate rates only
 nets ahead of set or reset pins, so the clock nets are never rated, and the
-gate says so in its log. The same gate fails on 1.1-A0's routed database,
+gate says so in its log. The derivative passes it in its route stage (run
+c04: none of 566 reset tree nets flagged). The same gate fails on 1.1-A0's routed database,
 where it flags ``reset_tree_net_1``. The document Constraints gives the gate
 and the coupling share of the guarded nets in both layouts.
 
