@@ -47,6 +47,37 @@ foreach row [$block getRows] {
   }
 }
 
+# Where every row spot lies within reach, as in the compact derivative, the
+# farthest spot of the core outside the keep-out (macro halos and corners
+# included) on the same grid
+if {$best <= $spare_reach * $dbu} {
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && ![$blockage isSoft]} {
+      set keepout $box
+    }
+  }
+  for {set x [$core xMin]} {$x < [$core xMax] - 20 * $dbu} {incr x [expr {20 * $dbu}]} {
+    for {set y [$core yMin]} {$y < [$core yMax] - 20 * $dbu} {incr y [expr {20 * $dbu}]} {
+      if {$keepout ne "" && $x >= [$keepout xMin] - 20 * $dbu && $y >= [$keepout yMin] - 20 * $dbu} {
+        continue
+      }
+      set near 1e18
+      foreach centre $centres {
+        lassign $centre cx cy
+        set near [expr {min($near, hypot($x - $cx, $y - $cy))}]
+      }
+      if {$near > $best} {
+        set best $near
+        set spot [list $x $y]
+      }
+    }
+  }
+}
+
 # One inverter of the logic, not a spare
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_inv_1" && ![string match spare_* [$inst getName]]} {
