@@ -908,9 +908,18 @@ views-lef-selftest: $(V)/compare_lef.ok
 	done
 	@echo "views-lef-selftest: every fault seen ($(LEF_FAULTS))"
 
+ifdef FLOW_VARIANT
+views: views-$(FLOW_VARIANT)
+else
 views: views-a0 views-b1 $(V)/compare_lef.ok views-lef-selftest
+endif
 
 # Short copies of both spare maps in doc/, which are committed
+ifdef FLOW_VARIANT
+spare-map: $(V)/$(FLOW_VARIANT)/spare_map.txt
+	cp $(V)/$(FLOW_VARIANT)/spare_map.rst doc/spare_map_$(FLOW_VARIANT).rst
+else
 spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt
 	cp $(V)/a0/spare_map.rst doc/spare_map_a0.rst
 	cp $(V)/b1/spare_map.rst doc/spare_map.rst
+endif
