@@ -627,3 +627,17 @@ The bench passed, and the draw held the same 30 and 20 mutants as release
 1.1's record run. It caught 30 of 30 and 17 of 20, both mutants above by
 ``test=lock_phases``. The three survivors are the two of the first list and
 the estimator's ``start``.
+
+Mutants of the compact derivative
+---------------------------------
+
+The compact derivative is signed off on B1's patched RTL with B1's cases, so
+sign-off draws its sample from that RTL. In the record run of release 1.2 its
+draw held the same 30 and 20 mutants as 1.1-A0's, at the same places, and
+both levels caught 30 of 30 and 17 of 20 (runs r18 and c05). The two
+``lock_phases`` segments above reach B1's copy too, because B1's generator
+writes them into its own cases. The derivative's three survivors are those
+of 1.1-A0: the request synchronizer's output in the clearing of
+``done_level`` and the buffer write strobe without reset, both in the first
+list of this section, and the estimator's ``start``, which no case within
+the specification can reach. No further run was written for them.
