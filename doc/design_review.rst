@@ -409,7 +409,7 @@ Findings on the release 1.2 compact derivative plan
 
 The derivative lays out B1's function at 65% starting utilization in a
 smaller outline, with the same fuse keep-out and four macros south. The
-runs are c01 to c03 of the derivative and the release runs named in the
+runs are c01 to c05 of the derivative and the release runs named in the
 README.
 
 .. list-table::
@@ -434,7 +434,7 @@ README.
        only, so the ofdm pair moves south.
      - ``make LEVEL=divcomb_compact check-floorplan`` on the placed
        database: the 455.52 x 458.64 um square at x = 1,405.92 um, no row,
-       cell or supply wire inside, four macros south (runs c02, c03). Its
+       cell or supply wire inside, four macros south (runs c02 to c05). Its
        self-test, ``keepout-selftest``, cuts the keep-out to a third of the
        height (413.70 um) on the same outline and fails, in CI.
    * - C2
@@ -450,8 +450,9 @@ README.
        placement, its equivalence check against the patched copy and its
        early sign-off.
      - ``signoff lock``; CI; ``make signoff`` with SIGNOFF PASS on all
-       three levels and the step ``a0-unchanged``, which holds 1.1-A0's
-       routed DEF and netlist to run r16's digests.
+       three levels (record run r18, b1i and c05) and the step
+       ``a0-unchanged``, which holds 1.1-A0's routed DEF and netlist to run
+       r16's digests.
    * - C3
      - In the smaller outline the ofdm odd macro fills the south-east. The
        east region keeps 0.18 mm2, which the combiner and output queue fill
@@ -479,9 +480,9 @@ README.
        the gate reports, so the clock half of the gate has nothing to
        judge.
      - ``make coupling-gate-selftest``: the gate fails on 1.1-A0's routed
-       database at ``reset_tree_net_1``. The derivative's route stage passes
-       the gate (566 reset tree nets, none flagged, run c03), and its tree
-       repair completes with the rule. ``make coupling-share`` gives the
+       database at ``reset_tree_net_1`` (r18). The derivative's route stage
+       passes the gate (566 reset tree nets, none flagged, runs c03 to c05),
+       and its tree repair completes with the rule. ``make coupling-share`` gives the
        coupling share of the guarded nets for both layouts (document
        Constraints).
 
