@@ -843,7 +843,10 @@ Clock and reset trees
 
 The trees are built as in release 1.1. The ``clk_core`` tree is asked for
 double spacing on its upper half of levels, as the core reset tree already
-is, and the repair after the tree completes with the rule in place. The
+is, and the repair after the tree completes with the rule in place. In
+1.1-A0 the tree builder had given levels 0 to 4 of ``clk_core`` the same
+rule unasked. The derivative's settings ask for it, and levels 0 to 3 of its
+tree carry it (22 nets, run c04), like levels 0 to 3 of its reset tree. The
 router's coupling estimate is a gate of the route stage, after global
 routing and before detailed routing: no net of the core reset tree may be
 flagged, and no ``clk_core`` net above the leaves. A flagged net gets wider
