@@ -40,6 +40,9 @@ c01  n/a      GDS         +1.574    0.000     +0.081    0         0      n/a    
 c02  fafebed  GDS         +1.498    0.000     +0.069    0         0      n/a                    ``c01_compact_derivative.rst``
 c03  893e843  sign-off    +1.474    0.000     +0.080    0         0      1,381,858 (62 %)       ``c01_compact_derivative.rst``
 c04  8d2a5c9  GDS         +1.495    0.000     +0.072    0         0      1,378,338 (62 %)       ``c01_compact_derivative.rst``
+r18  2ce606c  sign-off    +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r18_release_1_2.rst``
+b1i  2ce606c  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r18_release_1_2.rst``
+c05  2ce606c  sign-off    +1.480    0.000     +0.070    0         0      1,378,338 (62 %)       ``r18_release_1_2.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -68,7 +71,8 @@ incremental route.
 against, and that a release run must meet. It is written by
 ``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
 B1's sign-off with ``--record`` in the same run (b1c, b1d, b1e and b1g). The
-committed copy is that of r16 and b1g, release 1.1's record run.
+committed copy is that of r18, b1i and c05, release 1.2's record run, in
+which 1.1-A0's and 1.1-B1's rows came out as in r16 and b1g.
 
 Runs r12 to r15 are the power recovery of release 1.1, each judged by
 sign-off's power check on the routed layout, and r16 (with b1g) and r17

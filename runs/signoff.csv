@@ -31,3 +31,19 @@ divcomb_b1,setup_slack_ns,1.62942
 divcomb_b1,synth_cells,24872
 divcomb_b1,timed_endpoints,22565
 divcomb_b1,wire_length_um,1.4501e+06
+divcomb_compact,bench_cycles,118311
+divcomb_compact,bench_cycles_per_symbol,15.84
+divcomb_compact,bench_ready_to_beat_cycles,7
+divcomb_compact,cell_area_um2,537242
+divcomb_compact,core_area_um2,2.24113e+06
+divcomb_compact,die_area_um2,2.31023e+06
+divcomb_compact,excepted_endpoints,580
+divcomb_compact,exceptions,11
+divcomb_compact,hold_slack_ns,0.069854
+divcomb_compact,max_delays_ns,9.6
+divcomb_compact,period_ns,9.615
+divcomb_compact,power_mw,9.62719
+divcomb_compact,setup_slack_ns,1.47952
+divcomb_compact,synth_cells,24872
+divcomb_compact,timed_endpoints,22574
+divcomb_compact,wire_length_um,1.40676e+06
