@@ -7,7 +7,8 @@ Release 1.1 has a new base-layer layout with clock gating and a planned
 reset tree, so its revisions are called 1.1-A0 and 1.1-B1, and release
 1.0's are 1.0-A0 and 1.0-B1. The two releases have the same ports, pins,
 outline and function. Their masks differ on every layer. These notes are
-those of release 1.1.
+those of release 1.2, which keeps 1.1-A0 and 1.1-B1 as released and adds a
+compact derivative for another chip (last section).
 ``make views`` writes the hand-off views of both from their final layouts,
 A0's into ``build/views/a0`` and B1's into ``build/views/b1``, with the same
 file names in each, and checks them. The timing models describe the
@@ -22,16 +23,17 @@ Hand-off items
 
 Each item below exists once per revision. The folder is ``build/views/a0``
 or ``build/views/b1``, except for the routed databases, which stay in the
-build folders named in the table. The run that checked them is the release
-run, r17 for 1.1-A0 and b1h for 1.1-B1, recorded in
-``runs/r16_release_1_1.rst``.
+build folders named in the table. The run that checked them is release
+1.2's release run, r19 for 1.1-A0 and b1j for 1.1-B1, recorded in
+``runs/r18_release_1_2.rst``. Their layouts are those of release 1.1's runs
+r17 and b1h.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r17
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r19
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1h
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1j
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -190,4 +192,5 @@ spare cells as A0 does (43 groups, all free), so a metal-only change can
 follow it the way B1 follows A0.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.1-A0's.
+sign-off, stand in the README beside 1.1-A0's. The run that checked its
+views and database is c06, release 1.2's release run.

@@ -19,7 +19,9 @@ All three levels end in SIGNOFF PASS:
    SIGNOFF PASS divcomb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The base level rebuilt 1.1-A0's routed DEF and netlist equal to r16's
-(``a0-unchanged``: both digests OK), so r18 is r16's layout. The derivative
+(``a0-unchanged``: both digests OK), so r18 is r16's layout, and B1's ECO
+on it gave b1g's routed DEF and netlist byte for byte (compared by hand
+with r16's build). The derivative
 rebuilt c04's routed DEF and netlist byte for byte, so c05 is c04's layout.
 The run took 102 minutes. The steps of each level:
 
@@ -109,3 +111,56 @@ supply``) and passed on the derivative's (0 of 566 reset tree nets). The
 coupling share of the guarded nets in the router's extraction is 62.5% for
 both trees of 1.1-A0 and 61.4% (reset) and 62.1% (``clk_core``) for the
 derivative.
+
+Release run: r19, b1j and c06
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``0a52800``,
+which holds the record above and the mended self-test. Every step of both
+levels passed, and all three levels end in SIGNOFF PASS with the record
+check met (18 of 18 figures within 2% of ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed DEF and netlist of each level equal those of the record run: r19
+is r18 (and r16), c06 is c05 (and c04), and b1j is b1i (and b1g). As in
+release 1.1, sign-off runs only the kit's main DRC rules for a release of
+over 10,000 cells, and the extra rules passed on the same layouts in r18,
+b1i and c05. The run took 52 minutes.
+
+.. code-block:: text
+
+   divcomb: signoff step gds passed in 100 s
+   divcomb: signoff step a0-unchanged passed in 2 s
+   divcomb: signoff step level-signoff passed in 1107 s
+   divcomb: signoff step final-floorplan passed in 5 s
+   divcomb: signoff step final-floorplan-selftest passed in 3 s
+   divcomb: signoff step clock-report passed in 5 s
+   divcomb: signoff step power-table-selftest passed in 31 s
+   divcomb: signoff step scan-sim passed in 13 s
+   divcomb: signoff step xprop-sim passed in 6 s
+   divcomb: signoff step review-bench passed in 13 s
+   divcomb: signoff step sram-accesses passed in 3 s
+   divcomb: signoff step packed-equivalence-selftest passed in 129 s
+   divcomb: signoff step coupling-gate-selftest passed in 5 s
+   divcomb: signoff step coupling-share passed in 7 s
+   divcomb: signoff step b1-signoff passed in 1576 s
+   divcomb: signoff step b1-bench passed in 31 s
+   divcomb: signoff step views passed in 103 s
+   divcomb_compact: signoff step gds passed in 566 s
+   divcomb_compact: signoff step level-signoff passed in 985 s
+   divcomb_compact: signoff step final-floorplan passed in 5 s
+   divcomb_compact: signoff step final-floorplan-selftest passed in 3 s
+   divcomb_compact: signoff step keepout-selftest passed in 1 s
+   divcomb_compact: signoff step clock-report passed in 6 s
+   divcomb_compact: signoff step coupling-gate passed in 4 s
+   divcomb_compact: signoff step coupling-share passed in 8 s
+   divcomb_compact: signoff step region-report passed in 1 s
+   divcomb_compact: signoff step congestion-report passed in 3 s
+   divcomb_compact: signoff step scan-sim passed in 11 s
+   divcomb_compact: signoff step xprop-sim passed in 4 s
+   divcomb_compact: signoff step views-compact passed in 58 s

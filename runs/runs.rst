@@ -43,6 +43,9 @@ c04  8d2a5c9  GDS         +1.495    0.000     +0.072    0         0      1,378,3
 r18  2ce606c  sign-off    +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r18_release_1_2.rst``
 b1i  2ce606c  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r18_release_1_2.rst``
 c05  2ce606c  sign-off    +1.480    0.000     +0.070    0         0      1,378,338 (62 %)       ``r18_release_1_2.rst``
+r19  0a52800  release     +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r18_release_1_2.rst``
+b1j  0a52800  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r18_release_1_2.rst``
+c06  0a52800  release     +1.480    0.000     +0.070    0         0      1,378,338 (62 %)       ``r18_release_1_2.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -81,6 +84,8 @@ name the change that the layout was built for.
 
 Runs c01 to c04 are the compact derivative of release 1.2 (level
 ``divcomb_compact``), built with ``make LEVEL=divcomb_compact`` into
-``build/compact``. Its area share is of its own, smaller core. c01 was built
+``build/compact``. Runs r18, b1i and c05 are release 1.2's record run, and
+r19, b1j and c06 its release run, each one ``make signoff`` of all three
+levels. Its area share is of its own, smaller core. c01 was built
 from the working tree before ``fafebed`` and c03 from the state of
 ``893e843`` with the chain-start buffers of ``4156889``.
