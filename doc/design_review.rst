@@ -465,8 +465,8 @@ README.
      - ``make LEVEL=divcomb_compact region-report`` (each unit's cell area
        by region, every region at 51 to 52%) and ``congestion-report``
        (global-route use by layer: the channel centre and the east region at
-       or below 1.1-A0's channel centre on Metal1 to Metal4), runs c03 and
-       r16.
+       or below 1.1-A0's channel centre on Metal1 to Metal4), runs c04 and
+       r16 (``doc/regions_compact.rst``, ``doc/regions_a0.rst``).
    * - C4
      - The core reset tree already had double spacing on its upper levels,
        and the router's estimate still flagged ``reset_tree_net_1`` open to
