@@ -783,6 +783,132 @@ b1-xor: $(B1)/xor.txt
 b1-signoff: $(B1)/src.ok $(B1)/synth.v $(B1)/a0/final.def $(B1)/final.def $(B1)/final.gds $(B1)/xor.txt
 	$(SIGNOFF) run signoff/divcomb_b1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B1)/signoff
 
+# Revision B2
+#
+# A second patch, applied after B1's to a copy, holds every source change of the
+# mute bits, and B2's layout is B1's routed database with more spare cells rewired
+# by its own ECO script. The mute run is outside sign-off's bench, which takes
+# twelve runs, all of them B1's.
+B2 := build/b2
+B2_DESIGN := eco/divcomb_b2.json
+B2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B2_DESIGN)"))["files"]))')
+B2_START ?= $(B2)/b1/final.odb
+B2_RUNS := $(REVIEW_RUNS) mute
+
+.PHONY: b2-src b2-bench b2-synth b2-equivalence b2-eco b2-gds b2-xor b2-signoff b2-floorplan b2-scan-sim b2-xprop-sim
+
+$(B2)/src.ok: eco/b1.patch eco/b2.patch $(B1_SOURCES)
+	rm -rf $(B2)/src $@
+	mkdir -p $(B2)/src
+	cp --parents $(B1_SOURCES) $(B2)/src
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(B2)/src < eco/b1.patch > $(B2)/patch.log 2>&1 \
+	  || { cat $(B2)/patch.log; echo "b2-src: eco/b1.patch does not apply to the A0 sources" >&2; exit 1; }
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(B2)/src < eco/b2.patch >> $(B2)/patch.log 2>&1 \
+	  || { cat $(B2)/patch.log; echo "b2-src: eco/b2.patch does not apply after eco/b1.patch" >&2; exit 1; }
+	python3 $(B2)/src/model/test_model.py > $(B2)/cases.log 2>&1 \
+	  || { tail -20 $(B2)/cases.log; echo "b2-src: the patched model fails its own checks" >&2; exit 1; }
+	python3 $(B2)/src/model/make_cases.py --out $(B2)/src/tests/cases >> $(B2)/cases.log 2>&1 \
+	  || { tail -20 $(B2)/cases.log; echo "b2-src: the patched generator wrote no cases" >&2; exit 1; }
+	tail -1 $(B2)/cases.log
+	touch $@
+
+b2-src: $(B2)/src.ok
+
+$(B2)/src/%: $(B2)/src.ok ;
+
+# B2's design description, the directed runs and the mute run on the doubly patched
+# copy, each judged by its last line. The mute run reads the cycle of each CTRL write
+# from the register file, so it alone is built with MUTE_PROBE.
+b2-bench: $(B2)/src.ok
+	sed -E 's#^(rtl|tb)/#$(B2)/src/\1/#' $(B2)/src/tb/bench.f > $(B2)/bench.f
+	python3 -c 'import json; d = json.load(open("$(B2_DESIGN)")); \
+	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(B2)/bench_runs.txt
+	for name in $(B2_RUNS); do echo "+test=$$name +cases=$(B2)/src/tests/cases/ +period_ns=9.615"; done >> $(B2)/bench_runs.txt
+	passed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \
+	  probe=; [ $$name = mute ] && probe=+define+MUTE_PROBE; \
+	  total=$$((total + 1)); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,$(B2)/bench.f,divcomb_tb,$(B2)/bench_$$name.log,$$probe $$plusargs) || true; \
+	  if [ "$$(grep -v '^- ' $(B2)/bench_$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "b2-bench: $$name passed"; \
+	  else \
+	    echo "b2-bench: $$name failed"; tail -5 $(B2)/bench_$$name.log; \
+	  fi; \
+	done < $(B2)/bench_runs.txt; \
+	echo "b2-bench: $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
+
+# Synthesis of the doubly patched RTL, the reference of B2's equivalence check
+$(B2)/synth.v: $(B2)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(LIB_SLOW) $(SDC_FILES)
+	rm -rf $(B2)/1_synth_stages
+	RTL="$(B2_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(B2)/1_synth_stages SYNTH_REPORT=$(B2)/synth.rpt \
+	SYNTH_UNITS=$(B2)/synth_units.txt $(call synth_run,$(B2)/synth.log)
+
+b2-synth: $(B2)/synth.v
+
+$(B2)/equivalence.ok: $(B2)/final.v $(B2)/synth.v $(EQUIVALENCE_SCRIPT) tools/tools.mk
+	RTL="$(B2_RTL)" $(call equivalence_run,$(B2)/final.v,$(B2)/equivalence)
+	touch $@
+
+b2-equivalence: $(B2)/equivalence.ok
+
+# Copies of B1's routed layout and A0's GDS are B2's start and XOR reference
+$(B2)/b1/final.%: $(B1)/final.%
+	mkdir -p $(B2)/b1
+	cp $< $@
+
+$(B2)/a0/final.gds: $(B)/final.gds
+	mkdir -p $(B2)/a0
+	cp $< $@
+
+$(B2)/final.odb: $(B2_START) eco/b2_eco.tcl flow/open_corners.tcl flow/hooks.tcl flow/settings/place.tcl \
+                 flow/settings/route.tcl $(SDC_FILES)
+	mkdir -p $(B2)
+	FLOW_IN=$(B2_START) FLOW_OUT=$(B2)/final $(call pnr_run,eco/b2_eco.tcl,$(B2)/b2_eco.log)
+	grep -E '^b2: (change 3 uses|[0-9]+ markers|[0-9]+ nets touched|limits)' $(B2)/b2_eco.log
+	sed -n '1,12p' $(B2)/final_timing.rpt
+
+$(B2)/final.def: $(B2)/final.odb ;
+$(B2)/final.v: $(B2)/final.odb ;
+
+b2-eco: $(B2)/final.odb
+
+$(B2)/final.gds: $(B2)/final.def flow/stream_gds.py $(GDS_CELLS)
+	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(GDS_CELLS)" \
+	  -rd def_file=$< -rd out=$@ -r flow/stream_gds.py > $(B2)/stream_gds.log 2>&1 \
+	  || { tail -20 $(B2)/stream_gds.log; rm -f $@; exit 1; }
+	tail -1 $(B2)/stream_gds.log
+
+b2-gds: $(B2)/final.gds
+
+# Base layers through Contact against release 1.1-A0's
+$(B2)/xor.txt: $(B2)/a0/final.gds $(B2)/final.gds scripts/base_layer_xor.py
+	klayout -b -r scripts/base_layer_xor.py -rd a=$(B2)/a0/final.gds -rd b=$(B2)/final.gds \
+	  -rd properties=$(KIT)/libs.tech/klayout/tech/sg13g2.lyp -rd stream_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  -rd report=$@.new -rd threads=$(THREADS) > $(B2)/xor.log 2>&1 \
+	  || { tail -20 $(B2)/xor.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+b2-xor: $(B2)/xor.txt
+
+b2-signoff: $(B2)/src.ok $(B2)/synth.v $(B2)/b1/final.def $(B2)/final.def $(B2)/final.gds $(B2)/xor.txt
+	$(SIGNOFF) run signoff/divcomb_b2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B2)/signoff
+
+# Floorplan and scan targets, scan shift and the four-state run on B2's final layout
+b2-floorplan: $(B2)/final.odb
+	FLOW_IN=$(B2)/final.odb $(call pnr_run,scripts/check_floorplan.tcl,$(B2)/check_floorplan.log) \
+	  || { grep -E '^(FAIL|Error|check_floorplan)' $(B2)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)|^check_floorplan' $(B2)/check_floorplan.log
+
+b2-scan-sim: $(B2)/final.v
+	$(MAKE) scan-sim GATE_NETLIST=$(B2)/final.v G=$(B2)/gate
+
+b2-xprop-sim: $(B2)/final.v
+	$(MAKE) xprop-sim GATE_NETLIST=$(B2)/final.v G=$(B2)/gate XPROP_CASE=$(B2)/src/tests/cases/latency/
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at

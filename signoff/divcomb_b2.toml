@@ -1,0 +1,86 @@
+# Sign-off of revision B2: B1's routed database with more spare cells rewired in metal
+include = "signoff/divcomb.limits.toml"
+name = "divcomb_b2"
+design = "eco/divcomb_b2.json"
+
+[vars]
+layout = "build/b2/final"
+
+# The patched RTL's own synthesis is the reference for equivalence
+[files]
+synth = "build/b2/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# A metal-only change on B1: every cell, pin and clock tree cell stays where B1
+# (and so A0) put it, and nothing changes on the layers through Contact
+[frozen]
+start = "build/b2/b1/final.def"
+keep = ["pins", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Cont"]
+
+# Nothing is added, removed or moved; the gate count of each change is the ECO script's
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Alignment buffers
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_file.done_level"]
+reason = "the request level enters clk_core and the done level returns to clk_reg, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_addr", "u_reg_port.req_wdata", "u_reg_port.req_write"]
+reason = "held from before the request level rises until it falls, and read in clk_core only while the synchronized request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rd_word"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held from before the done level rises, and taken into reg_rdata only when the synchronized done level meets the request level"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reg_port.u_core_reset.stage1", "u_reg_port.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through a synchronizer in clk_core, and through one in clk_reg that clears the returning done level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_port.u_reg_reset.stage1", "u_reg_port.u_reg_reset.stage2"]
+modes = ["func"]
+reason = "the register port reset asserts at once and is released through a synchronizer in clk_reg"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and their chains are swapped in and stitched after the floorplan and global placement, and scan_en is 0 in operation"
+
