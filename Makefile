@@ -553,25 +553,37 @@ signoff-slack: $(B)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
 # follows a recorded one. The flags reach every level's sign-off through the
-# recursive make. The base level and the compact derivative run side by side, each
-# with its log in build/. On the base level, revision B1 follows A0 from A0's routed
-# database, and the hand-off views of both revisions with their checks come last.
+# recursive make. The compact derivative starts at once. A0's layout and B1's ECO
+# are built first, then A0 with B1 after it and revision B2 run side by side with
+# the derivative, each with its log in build/. B2 starts from B1's routed database,
+# so it waits for B1's ECO, and the hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PREP := gds b1-eco model-sdc
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 coupling-gate-selftest coupling-share b1-signoff b1-bench views
-COMPACT_STEPS := gds level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
-                 coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim views-compact
+                 coupling-gate-selftest coupling-share b1-unchanged b1-signoff b1-bench views
+B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
+            b2-xprop-sim views-b2-handoff
+COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
+                 clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
+                 views-compact
 
-.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged
+.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 a0-signoff: level-signoff
 
-# Release 1.1-A0's routed DEF and netlist against the digests of its record run r16
+# The released layouts' routed DEF and netlist against the digests of the runs that
+# made them: release 1.1-A0's run r16, 1.1-B1's b1g and the derivative's c04
 a0-unchanged: $(B)/final.def $(B)/final.v
 	sha256sum --check runs/r16_final.sha256
+
+b1-unchanged: $(B1)/final.def $(B1)/final.v
+	sha256sum --check runs/b1g_final.sha256
+
+compact-unchanged: $(B)/final.def $(B)/final.v
+	sha256sum --check runs/c04_final.sha256
 
 # One level's steps (STEPS)
 signoff-steps:
@@ -586,11 +598,14 @@ signoff-steps:
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" > build/signoff_divcomb.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_PREP)" > build/signoff_divcomb.log 2>&1 || status=1; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" >> build/signoff_divcomb.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B2_STEPS)" > build/signoff_divcomb_b2.log 2>&1 & b2=$$!; \
 	wait $$base || status=1; \
+	wait $$b2 || status=1; \
 	wait $$compact || status=1; \
-	for level in divcomb divcomb_compact; do \
+	for level in divcomb divcomb_b2 divcomb_compact; do \
 	  grep -h '^signoff step\|^SIGNOFF ' build/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
@@ -674,7 +689,7 @@ xprop-sim-selftest: xprop-sim
 # layout is A0's routed database with spare cells rewired by the ECO script.
 B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
-B1_SOURCES = $(filter-out doc/spare_map.rst doc/spare_map_a0.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
+B1_SOURCES = $(filter-out doc/spare_map.rst doc/spare_map_a0.rst doc/spare_map_b2.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B1)/a0/final.odb
 
@@ -1004,7 +1019,11 @@ $(eval $(call views,$(FLOW_VARIANT),$(LEVEL),$(B)/final.odb,$(B)/final.gds))
 else
 $(eval $(call views,a0,A0,$(B)/final.odb,$(B)/final.gds))
 $(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
+$(eval $(call views,b2,B2,$(B2)/final.odb,$(B2)/final.gds))
 endif
+
+.PHONY: model-sdc views-b2-handoff
+model-sdc: $(MODEL_SDC)
 
 # B1's base layers against A0's, as the XOR reported them
 $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
@@ -1013,11 +1032,25 @@ $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
 
 views-b1: $(V)/b1/base_layer_xor.txt
 
+$(V)/b2/base_layer_xor.txt: $(B2)/xor.txt | $(V)/b2
+	grep -q '^PASS' $< || { tail -3 $<; exit 1; }
+	cp $< $@
+
+views-b2: $(V)/b2/base_layer_xor.txt
+
 # B1's pins and outline against A0's. Obstructions may differ, because B1 reroutes.
 $(V)/compare_lef.ok: $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef > $(V)/compare_lef.log 2>&1 || true
 	grep '^PASS' $(V)/compare_lef.log || { cat $(V)/compare_lef.log; exit 1; }
 	touch $@
+
+# B2's pins and outline against A0's
+$(V)/compare_lef_b2.ok: $(V)/a0/$(TOP).lef $(V)/b2/$(TOP).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/b2/$(TOP).lef > $(V)/compare_lef_b2.log 2>&1 || true
+	grep '^PASS' $(V)/compare_lef_b2.log || { cat $(V)/compare_lef_b2.log; exit 1; }
+	touch $@
+
+views-b2-handoff: views-b2 $(V)/compare_lef_b2.ok
 
 # Each faulty copy of B1's LEF must fail the comparison with A0's
 LEF_FAULTS := pin-moved pin-removed size-changed
@@ -1045,7 +1078,8 @@ ifdef FLOW_VARIANT
 spare-map: $(V)/$(FLOW_VARIANT)/spare_map.txt
 	cp $(V)/$(FLOW_VARIANT)/spare_map.rst doc/spare_map_$(FLOW_VARIANT).rst
 else
-spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt
+spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt $(V)/b2/spare_map.txt
 	cp $(V)/a0/spare_map.rst doc/spare_map_a0.rst
 	cp $(V)/b1/spare_map.rst doc/spare_map.rst
+	cp $(V)/b2/spare_map.rst doc/spare_map_b2.rst
 endif

@@ -83,7 +83,8 @@ Registers
 ---------
 
 Sixteen-bit registers in ``clk_core``, at word addresses. Unlisted
-addresses read 0 and ignore writes. Bits not listed read 0.
+addresses read 0 and ignore writes. Bits not listed read 0, and software
+must write them as 0, because a later revision can give them a meaning.
 
 =======  ===============  ======  ===========  ==================================================
 Address  Name             Access  Reset        Fields
