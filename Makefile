@@ -420,7 +420,7 @@ $(B)/regions.txt: flow/settings/floorplan.tcl $(FLOW_COMMON_VARIANT) | $(B)
 PICTURE_LOG = $(B)/$(basename $(notdir $(PICTURE_OUT))).log
 $(PICTURE_OUT): $(PICTURE_DEF) $(PICTURE_REGIONS) flow/picture_units.py | $(B)
 	python3 flow/picture_units.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-	  --title '$(PICTURE_TITLE)' $(if $(PICTURE_REGIONS),--regions $(PICTURE_REGIONS)) \
+	  --title '$(PICTURE_TITLE)' --name $(LEVEL) $(if $(PICTURE_REGIONS),--regions $(PICTURE_REGIONS)) \
 	  --out $(B)/$(notdir $(PICTURE_OUT)) > $(PICTURE_LOG) 2>&1 || { tail -5 $(PICTURE_LOG); exit 1; }
 	grep -q '^picture: [1-9][0-9]* cells drawn$$' $(PICTURE_LOG) || { tail -5 $(PICTURE_LOG); exit 1; }
 	convert $(B)/$(notdir $(PICTURE_OUT)) -strip -define png:exclude-chunks=date,time -colors 64 PNG8:$@

@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with every master's size")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--title", default="")
+    parser.add_argument("--name", help="design name in the subtitle, the DEF's own by default")
     parser.add_argument("--regions", help="text file of regions to outline, one a line: name x0 y0 x1 y1 (um)")
     parser.add_argument("--width", type=int, default=1400, help="image width in pixels")
     args = parser.parse_args()
@@ -312,7 +313,7 @@ def main():
 
     # Title
     title_bottom = die.top + MARGIN * pixel
-    subtitle = "%s, die %.2f x %.2f um, %s cells" % (design, die.width(), die.height(), format(drawn, ","))
+    subtitle = "%s, die %.2f x %.2f um, %s cells" % (args.name or design, die.width(), die.height(), format(drawn, ","))
     label(subtitle, die.left, title_bottom + (TEXT_SIZE + 2) * pixel, TEXT_SIZE)
     if args.title:
         label(args.title, die.left, title_bottom + (TEXT_SIZE + TITLE_SIZE + 10) * pixel, TITLE_SIZE,
