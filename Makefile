@@ -531,7 +531,8 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Checks of every landing. Detailed placement takes seconds, so the floorplan check
-# and the early sign-off read the legal placement.
+# and the early sign-off read the legal placement. Revision B2's bench runs last, on
+# the copy with both patches and the cases of its own model.
 ci: ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
@@ -543,6 +544,7 @@ ci: ci-flow
 	$(MAKE) LEVEL=divcomb_compact check-floorplan
 	$(MAKE) LEVEL=divcomb_compact keepout-selftest
 	$(MAKE) LEVEL=divcomb_compact early
+	$(MAKE) b2-bench
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
@@ -553,15 +555,16 @@ signoff-slack: $(B)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
 # follows a recorded one. The flags reach every level's sign-off through the
-# recursive make. The compact derivative starts at once. A0's layout and B1's ECO
-# are built first, then A0 with B1 after it and revision B2 run side by side with
-# the derivative, each with its log in build/. B2 starts from B1's routed database,
-# so it waits for B1's ECO, and the hand-off views of each revision come last.
+# recursive make. The compact derivative starts at once. A0's layout, B1's ECO and
+# A0's abstract are built first, then A0, B1 and B2 run side by side with the
+# derivative, each with its log in build/. B2 starts from B1's routed database, so
+# it waits for B1's ECO, and the hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PREP := gds b1-eco model-sdc
+SIGNOFF_PREP := gds b1-eco model-sdc views-a0-lef
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 coupling-gate-selftest coupling-share b1-unchanged b1-signoff b1-bench views
+                 coupling-gate-selftest coupling-share
+B1_STEPS := b1-unchanged b1-signoff b1-bench views
 B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
             b2-xprop-sim views-b2-handoff
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
@@ -601,11 +604,13 @@ signoff:
 	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_PREP)" > build/signoff_divcomb.log 2>&1 || status=1; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" >> build/signoff_divcomb.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B1_STEPS)" > build/signoff_divcomb_b1.log 2>&1 & b1=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B2_STEPS)" > build/signoff_divcomb_b2.log 2>&1 & b2=$$!; \
 	wait $$base || status=1; \
+	wait $$b1 || status=1; \
 	wait $$b2 || status=1; \
 	wait $$compact || status=1; \
-	for level in divcomb divcomb_b2 divcomb_compact; do \
+	for level in divcomb divcomb_b1 divcomb_b2 divcomb_compact; do \
 	  grep -h '^signoff step\|^SIGNOFF ' build/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
@@ -1022,8 +1027,9 @@ $(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
 $(eval $(call views,b2,B2,$(B2)/final.odb,$(B2)/final.gds))
 endif
 
-.PHONY: model-sdc views-b2-handoff
+.PHONY: model-sdc views-a0-lef views-b2-handoff
 model-sdc: $(MODEL_SDC)
+views-a0-lef: $(V)/a0/$(TOP).lef
 
 # B1's base layers against A0's, as the XOR reported them
 $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
