@@ -815,7 +815,8 @@ B2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B2_DE
 B2_START ?= $(B2)/b1/final.odb
 B2_RUNS := $(REVIEW_RUNS) mute
 
-.PHONY: b2-src b2-bench b2-synth b2-equivalence b2-eco b2-gds b2-xor b2-signoff b2-floorplan b2-scan-sim b2-xprop-sim
+.PHONY: b2-src b2-bench b2-synth b2-equivalence b2-eco b2-gds b2-xor b2-signoff b2-mute-late b2-floorplan \
+        b2-scan-sim b2-xprop-sim
 
 $(B2)/src.ok: eco/b1.patch eco/b2.patch $(B1_SOURCES)
 	rm -rf $(B2)/src $@
@@ -916,6 +917,23 @@ b2-xor: $(B2)/xor.txt
 
 b2-signoff: $(B2)/src.ok $(B2)/synth.v $(B2)/b1/final.def $(B2)/final.def $(B2)/final.gds $(B2)/xor.txt
 	$(SIGNOFF) run signoff/divcomb_b2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B2)/signoff
+
+# The mute run on the doubly patched RTL, and on a copy whose mute reaches the enable
+# flop one cycle late, which must fail. A run that hangs or cannot be built fails.
+MUTE_RUN = +define+MUTE_PROBE +test=mute +cases=$(B2)/src/tests/cases/ +period_ns=9.615
+
+b2-mute-late: $(B2)/src.ok
+	rm -rf $(B2)/mute_late
+	python3 scripts/mutant_copy.py --source $(B2)/src mute_late $(B2)/mute_late
+	sed -E 's#^(rtl|tb)/#$(B2)/src/\1/#' $(B2)/src/tb/bench.f > $(B2)/mute_late/rtl.f
+	timeout $(REVIEW_TIMEOUT) $(call bench_run,$(B2)/mute_late/rtl.f,divcomb_tb,$(B2)/mute_late/rtl.log,$(MUTE_RUN)) || true
+	timeout $(REVIEW_TIMEOUT) $(call bench_run,$(B2)/mute_late/bench.f,divcomb_tb,$(B2)/mute_late/mutant.log,$(MUTE_RUN)) || true
+	intact=$$(grep -v '^- ' $(B2)/mute_late/rtl.log | tail -n 1); \
+	mutated=$$(grep -v '^- ' $(B2)/mute_late/mutant.log | tail -n 1); \
+	echo "b2-mute-late: mute run on the RTL: $$intact"; \
+	echo "b2-mute-late: mute run on the late mute: $$mutated"; \
+	grep -m 2 '^ERROR' $(B2)/mute_late/mutant.log | sed 's/^/b2-mute-late:   /'; \
+	[ "$$intact" = "BENCH PASS" ] && [ "$${mutated#BENCH FAIL}" != "$$mutated" ]
 
 # Floorplan and scan targets, scan shift and the four-state run on B2's final layout
 b2-floorplan: $(B2)/final.odb

@@ -28,16 +28,32 @@ MUTANTS = {
          "  marker_lock u_marker_lock_ofdm (",
          "  marker_lock #(.MUTANT(1'b1)) u_marker_lock_ofdm ("),
     ],
+    # Revision B2's copy: the mute bit reaches the enable flop through one more register
+    "mute_late": [
+        ("rtl/combiner.sv",
+         "  logic [2:0]      en_q;\n",
+         "  logic [2:0]      en_q;\n  logic [2:0]      mute_late;\n\n"
+         "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      mute_late <= 3'b000;\n"
+         "    end else begin\n      mute_late <= cfg_mute;\n    end\n  end\n"),
+        ("rtl/combiner.sv",
+         "cfg_enable[p] & locked[p] & ~cfg_mute[p]",
+         "cfg_enable[p] & locked[p] & ~mute_late[p]"),
+    ],
 }
 
-if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
-    sys.exit(f"usage: mutant_copy.py {'|'.join(MUTANTS)} OUT_DIR")
-name, out = sys.argv[1:]
+# The sources are those of the testbench's file list under SOURCE_DIR, the checkout by default
+arguments = sys.argv[1:]
+source = "."
+if len(arguments) == 4 and arguments[0] == "--source":
+    source = arguments[1]
+    arguments = arguments[2:]
+if len(arguments) != 2 or arguments[0] not in MUTANTS:
+    sys.exit(f"usage: mutant_copy.py [--source SOURCE_DIR] {'|'.join(MUTANTS)} OUT_DIR")
+name, out = arguments
 
-# Sources of the testbench's file list
-with open("tb/bench.f") as handle:
+with open(os.path.join(source, "tb/bench.f")) as handle:
     lines = handle.read().splitlines()
-sources = {line: open(line).read() for line in lines if line.startswith("rtl/")}
+sources = {line: open(os.path.join(source, line)).read() for line in lines if line.startswith("rtl/")}
 
 for path, old, new in MUTANTS[name]:
     count = sources[path].count(old)
@@ -51,5 +67,9 @@ for path, text in sources.items():
         handle.write(text)
 with open(os.path.join(out, "bench.f"), "w") as handle:
     for line in lines:
-        handle.write((os.path.join(out, line) if line in sources else line) + "\n")
+        if line in sources:
+            line = os.path.join(out, line)
+        elif line.startswith("tb/") and source != ".":
+            line = os.path.join(source, line)
+        handle.write(line + "\n")
 print(f"mutant_copy.py: {name} written to {out}")
