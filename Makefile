@@ -65,7 +65,7 @@ endif
 .PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report region-doc congestion-report budget-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
-        coupling-share-selftest signoff-slack signoff bench review-bench cases ci \
+        coupling-share-selftest coupling-compare coupling-compare-selftest signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
 all: gds
@@ -205,6 +205,37 @@ coupling-share-selftest: coupling-share
 	    || { echo "coupling-share-selftest: no verdict on $$fault"; cat $(B)/coupling_selftest/$$fault.log; exit 1; }; \
 	done
 	@echo "coupling-share-selftest: every fault seen (net-removed empty)"
+
+# Capacitance of chosen nets in two extractions of one layout, by default the router's
+# SPEF with its couplings (make coupling-share) against sign-off's typical one
+COMPARE_FIRST ?= $(B)/coupling.spef
+COMPARE_SECOND ?= build/signoff/$(LEVEL)/parasitics/typ_1p20V_25C.spef
+COMPARE_LABELS ?= router sign-off
+COMPARE_NETS ?= reset_tree_net_1 clknet_0_clk_core
+compare_table = python3 scripts/coupling_compare.py $(1) $(2) --labels $(COMPARE_LABELS) --nets $(COMPARE_NETS)
+
+coupling-compare:
+	$(call compare_table,$(COMPARE_FIRST),$(COMPARE_SECOND)) > $(B)/coupling_compare.txt \
+	  || { cat $(B)/coupling_compare.txt; exit 1; }
+	cat $(B)/coupling_compare.txt
+
+# A copy of the second SPEF without the first net and one with an unknown unit: each must fail
+COMPARE_FAULTS := $(B)/coupling_compare_selftest
+coupling-compare-selftest:
+	mkdir -p $(COMPARE_FAULTS)
+	awk -v net='$(firstword $(COMPARE_NETS))' '$$2 == net && $$1 ~ /^\*[0-9]+$$/ { key = $$1; next } \
+	     $$1 == "*D_NET" && $$2 == key { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  $(COMPARE_SECOND) > $(COMPARE_FAULTS)/net-removed.spef
+	! cmp -s $(COMPARE_SECOND) $(COMPARE_FAULTS)/net-removed.spef
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 XF/' $(COMPARE_SECOND) > $(COMPARE_FAULTS)/unit-unknown.spef
+	for fault in net-removed unit-unknown; do \
+	  if $(call compare_table,$(COMPARE_FIRST),$(COMPARE_FAULTS)/$$fault.spef) > $(COMPARE_FAULTS)/$$fault.log 2>&1; then \
+	    echo "coupling-compare-selftest: the comparison passed $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(COMPARE_FAULTS)/$$fault.log \
+	    || { echo "coupling-compare-selftest: no verdict on $$fault"; cat $(COMPARE_FAULTS)/$$fault.log; exit 1; }; \
+	done
+	@echo "coupling-compare-selftest: every fault seen (net-removed unit-unknown)"
 
 # Flow of every landing: through global placement and chain stitching, then the
 # constraint, macro and supply checks on that database in every mode
@@ -563,7 +594,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PREP := gds b1-eco model-sdc views-a0-lef
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 coupling-gate-selftest coupling-share
+                 coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
 B1_STEPS := b1-unchanged b1-signoff b1-bench views
 B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
             b2-xprop-sim views-b2-handoff

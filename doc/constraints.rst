@@ -370,8 +370,8 @@ no coupling on any net of reset levels 0 to 3 and almost none on the upper
 ``clk_core`` nets, while its total capacitances are within 5% of the router's.
 The same extractor run again on r16's DEF with a coupling threshold of
 0.001 fF, against sign-off's 0.1 fF, wrote the same SPEF, so the zeros do not
-come from the threshold. We have not traced the cause. The router's figure is
-the larger one, and it is the one that ``make coupling-share`` prints.
+come from the threshold. The next section gives the cause. The router's figure
+is the larger one, and it is the one that ``make coupling-share`` prints.
 
 The compact derivative runs the gate in its route stage (the setting
 ``coupling_gate``). Release 1.1-A0 keeps its layout of record, so its route
@@ -401,4 +401,190 @@ The sign-off share is that of sign-off's typical SPEF of the same layout
 (``signoff run --only parasitics``). Both layouts therefore leave the same
 open question: the router's extraction puts about 60% of every upper tree
 net's capacitance into coupling and sign-off's puts almost none, and no
-crosstalk analysis was run to settle it.
+crosstalk analysis was run to settle it. The next section compares the two
+extractions net by net and estimates the glitch that the larger figure
+allows.
+
+Coupling in the router's and sign-off's extractions
+---------------------------------------------------
+
+The router's extraction and sign-off's extraction of one layout agree on the
+total capacitance of the guarded nets, but the router puts about 60% of it into
+coupling and sign-off almost none. We compared the two on ``reset_tree_net_1``
+and on ``clknet_0_clk_core``, the ``clk_core`` net of level 1. Every figure in
+this section is from run r19's routed layout of 1.1-A0, which is equal to
+r16's. Sign-off's figures are those of its typical corner, because the router's
+extraction has no corner.
+
+``make coupling-compare`` reads two SPEF files of one layout (``COMPARE_FIRST``
+and ``COMPARE_SECOND``, by default the router's and sign-off's typical one) and
+prints, for the nets in ``COMPARE_NETS``, the total, ground and coupling
+capacitance in each file with the largest neighbours. It converts both files to
+fF and fails when a net is missing from either file, a file cannot be read or
+its capacitance unit is unknown. ``make coupling-compare-selftest`` shows a
+missing net and an unknown unit.
+
+``reset_tree_net_1`` (level 2, 1,595 um):
+
+===========================  ======================  ======================
+Figure                       Router                  Sign-off, typical
+===========================  ======================  ======================
+Total capacitance            165.3 fF                162.8 fF
+Ground capacitance           67.4 fF                 162.8 fF
+Coupling capacitance         98.0 fF                 0
+Neighbours with coupling     650                     none (68 at 0 fF)
+Largest neighbour            ``_1025_``, 6.4 fF      none
+===========================  ======================  ======================
+
+``clknet_0_clk_core`` (level 1, 1,023 um):
+
+===========================  ======================  ======================
+Figure                       Router                  Sign-off, typical
+===========================  ======================  ======================
+Total capacitance            111.9 fF                110.5 fF
+Ground capacitance           36.0 fF                 110.5 fF
+Coupling capacitance         75.9 fF                 0
+Neighbours with coupling     440                     none (54 at 0 fF)
+Largest neighbour            ``_0612_``, 15.8 fF     none
+===========================  ======================  ======================
+
+The ten largest neighbours of ``reset_tree_net_1`` are listed with the glitch
+estimate below. Those of ``clknet_0_clk_core`` after ``_0612_`` are ``_0614_``
+(5.5 fF) and lane 2's ``_0667_`` (5.0 fF) and ``_0669_`` (4.4 fF).
+
+Why they differ
+~~~~~~~~~~~~~~~
+
+Sign-off's extractor takes coupling from the kit's pattern rules. On Metal2 to
+Metal5 those rules give coupling to a neighbour on the same layer only at their
+smallest spacing, 0.21 um, where it is about 0.12 fF per um of parallel run.
+From 0.42 um on the coupling column of every table is zero, and all the
+capacitance to the neighbour stands in the ground column. Metal1 has no
+coupling at any spacing. The extractor
+interpolates between table rows, and it counts capacitance to wires on other
+layers as ground. A neighbour therefore couples in sign-off's extraction only
+where it runs on the next track.
+
+Both nets carry the tree builder's double spacing (0.44 um on Metal3 and
+Metal5, 0.56 um on Metal2 and Metal4). We measured the routed layout.
+``reset_tree_net_1`` runs 1,156 um on Metal5, 410 um on Metal4 and 27 um lower,
+and no neighbour on the same layer comes closer than 0.64 um, except for 0.1 um
+of run at 0.43 um. ``clknet_0_clk_core`` (819 um on Metal5, 199 um on Metal4)
+has none closer than 0.64 um. Every neighbour of both nets lies where the rules
+hold no coupling, so sign-off writes each of them with 0 fF and puts the
+capacitance to ground. The double-spaced levels (reset levels 0 to 3,
+``clk_core`` levels 0 to 4) get under 0.1% of their capacitance as coupling
+in sign-off's extraction, and the sign-off shares of the whole trees come from
+the levels below them.
+
+An ordinary net shows the rule at work. ``_1025_`` has 234 um of run beside a
+neighbour on the next Metal3 or Metal5 track (0.22 um) and 165 um on the next
+Metal2 or Metal4 track (0.28 um). The rules interpolated at those spacings give
+39.2 fF, and sign-off's extraction holds 38.8 fF.
+
+The threshold is not the cause. Sign-off extracts with a coupling threshold of
+0.1 fF, and the same extractor run on r19's layout at 0.001 fF wrote the same
+capacitance on every net.
+
+The router's extraction reads the same rules file but keeps coupling to
+neighbours at wider spacings. Asked for same-layer coupling only, it gives
+``reset_tree_net_1`` 50.7 fF to 91 nets. The share table asks it for
+couplings by pairs of nets over all layers, which also turns the capacitance to
+crossing wires above and below into couplings, and that gives 98.0 fF to
+650 nets. The total stays 165.3 fF in every case. At sign-off's threshold of
+0.1 fF it still gives 73.9 fF. For ``clknet_0_clk_core`` the same-layer figure
+is 41.4 fF against 75.9 fF over all layers.
+
+Neither figure is the physical one. A wire 0.64 um from its neighbour still
+couples to it, so sign-off's zero is too low, and the router counts every
+crossing wire as an aggressor, which is high. No field solver was run to settle
+it.
+
+Sign-off's timing reads sign-off's own extraction, the slow corner's at the
+slow corner and the fast corner's at the fast one. The three corners come from
+one extraction, with the capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one and the resistance the same in all three. The timer takes
+every coupling as capacitance to ground at full value and makes no crosstalk
+analysis. Only the totals matter to sign-off's timing, therefore, and these are
+within 2% of the router's on both nets.
+
+Glitch on reset_tree_net_1 (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In operation the core reset is deasserted, so ``reset_tree_net_1`` is held
+high by its ``sg13g2_buf_16`` and a falling neighbour can pull it down towards
+the five ``sg13g2_buf_4`` of level 3. We took the router's couplings, the larger
+figure, and the ten largest neighbours, which hold 40.2 of its 98.0 fF. Their
+falling slews (20% to 80%) are those at the driver pin, the fastest point of
+each net, from a session of the open timer on r19's layout with sign-off's slow
+and fast parasitics, the slow and fast Liberty and the functional constraints.
+
+=================================================  ========  ======================  ========  ========
+Neighbour                                          Coupling  Driver                  Fall,     Fall,
+                                                   (fF)                              slow      fast
+=================================================  ========  ======================  ========  ========
+``_1025_``                                         6.36      ``sg13g2_inv_2``        0.618 ns  0.212 ns
+``u_combiner.gen_lane[2].u_lane.product_q[25]``    5.29      ``sg13g2_sdfrbpq_1``    0.152 ns  0.058 ns
+``u_combiner.gen_lane[2].u_lane.product_q[26]``    5.26      ``sg13g2_sdfrbpq_1``    0.203 ns  0.075 ns
+``u_marker_corr_sat1.shift_q[138]``                4.23      ``sg13g2_sdfrbpq_1``    0.189 ns  0.072 ns
+``_0427_``                                         4.13      ``sg13g2_sdfrbpq_1``    0.564 ns  0.198 ns
+``_0579_``                                         3.65      ``sg13g2_sdfrbpq_1``    0.399 ns  0.144 ns
+``u_combiner._133_``                               3.22      ``sg13g2_nand2_1``      0.352 ns  0.137 ns
+``net2207``                                        3.17      ``sg13g2_buf_8``        0.084 ns  0.031 ns
+``_0586_``                                         2.49      ``sg13g2_sdfrbpq_1``    0.410 ns  0.142 ns
+``u_combiner.gen_lane[0].u_lane._0689_``           2.43      ``sg13g2_a22oi_1``      0.510 ns  0.196 ns
+=================================================  ========  ======================  ========  ========
+
+The buffer's holding resistance is the slope of its rise delay against load in
+the Liberty tables divided by ln 2, 0.39 kOhm at the slow corner and
+0.16 kOhm at the fast one. We used two first-order forms. The charge-sharing
+bound, V = Vdd Cc / Ctotal, holds for a victim that nobody drives. The driven
+form adds V = R Cc dV/dt over the neighbours, with dV/dt = 0.6 Vdd / slew, and
+is capped by the bound. With the wire included, R is the driver's resistance
+plus the wire resistance shared by the coupling point and the receiver, summed
+over the couplings (Devgan's metric), taken at the worst receiver
+(``reset_tree_5``).
+
+A DC sweep of the kit's transistor netlist of ``sg13g2_buf_4`` in ngspice puts
+its upper unity-gain input at 0.573 V (slow models, 1.08 V, 125 C) and
+0.709 V (fast models, 1.32 V, -40 C), just above its switching point of 0.562
+and 0.693 V. The net must therefore dip by about 0.51 V or 0.61 V before a
+receiver starts to switch.
+
+=========================================================  ===============  ===============
+Estimate (all aggressors falling at the same instant)      Slow, 1.08 V     Fast, 1.32 V
+=========================================================  ===============  ===============
+Charge sharing, ten largest neighbours                     263 mV           321 mV
+Charge sharing, all 650 neighbours                         640 mV           782 mV
+Driven, holding resistance only                            43 mV            57 mV
+Driven, with the router's wire resistance                  64 mV            125 mV
+Driven, with the wire resistance scaled to sign-off's      90 mV            212 mV
+Dip at which a receiver starts to switch                   507 mV           611 mV
+=========================================================  ===============  ===============
+
+The driven estimates reach at most 35% of the dip that a receiver needs, and
+the charge-sharing bound of the ten largest neighbours stays below it too.
+Only the bound with all 650 neighbours falling in the same instant exceeds it,
+and that bound assumes that the buffer does not hold the net.
+
+These are estimates, not an analysis. They leave out timing windows (six of
+the ten are flop outputs launched on the same ``clk_core`` edge, so their
+alignment is possible), the logic that decides whether a neighbour falls at
+all, the Miller effect, the nonlinear driver, and the receivers' noise
+immunity, which would filter a pulse as short as these ramps (0.1 to 1 ns).
+The DC threshold makes the comparison pessimistic.
+
+What stays open:
+
+* No crosstalk or noise analysis of the guarded nets was run, in the flow or in
+  sign-off.
+* Which extraction is nearer the silicon is not known, because no field solver
+  was run.
+* The router's wire resistance of ``reset_tree_net_1`` is 814 Ohm over the net,
+  and sign-off's is 1,846 Ohm. We have not traced the difference, and the last
+  driven row above uses sign-off's.
+* No estimate was made for ``clknet_0_clk_core`` or the other guarded nets. On a
+  clock net coupling moves delay and adds jitter rather than a glitch, and no
+  figure for that exists.
+* Sign-off's slow and fast parasitics scale the capacitance and not the
+  resistance.
