@@ -111,6 +111,18 @@ proc change_of {registers} {
   return [expr {[llength $changes] == 1 ? $changes : "?"}]
 }
 
+# Change 3 of revision B2 drives the same registers as both changes of B1, so its
+# cells are known by the nets that its ECO creates instead
+proc change_3 {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [regexp {^(b2_|u_reg_file\.cfg_mute)} [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Register bits in short form, u_reg_file.rd_word[9,10]
 proc short_list {registers} {
   set bits [dict create]
@@ -137,7 +149,13 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set busy [in_use $inst]
   set registers [expr {$busy ? [driven $inst] : {}}]
-  set change [expr {$busy ? [change_of $registers] : ""}]
+  if {!$busy} {
+    set change ""
+  } elseif {$revision eq "B2" && [change_3 $inst]} {
+    set change 3
+  } else {
+    set change [change_of $registers]
+  }
   dict lappend groups $group [list $index [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $busy \
     $change $registers]
 }
@@ -237,11 +255,18 @@ set text "The block holds [dict size $groups] spare groups.\
   metal-only revision B1 does. Its change is found from the registers that it drives: change 1 rewires\
   the path enables (``u_combiner.en_q``) and change 2 adds the overrun flags read through\
   ``u_reg_file.rd_word``."
+if {$revision eq "B2"} {
+  set text [string map {"revision B1 does" "revisions B1 and B2 do"} $text]
+  append text " Change 3 adds the mute bits, which reach both the path enables and the read\
+    word, so a cell of change 3 is known instead by its output net, which the ECO of B2 names\
+    ``b2_*`` or ``u_reg_file.cfg_mute``. Cells of B1 (nets ``b1_*`` and\
+    ``u_reg_file.overrun_flags``) keep the change of their registers."
+}
 if {[llength $used_groups] == 0} {
   append text " No cell is in use, so all [llength $free_groups] groups are free."
 } else {
   set uses [lmap change [lsort [dict keys $change_counts]] {expr {"change $change uses [dict get $change_counts $change] cells"}}]
-  set uses [join $uses " and "]
+  set uses [expr {[llength $uses] > 2 ? "[join [lrange $uses 0 end-1] {, }] and [lindex $uses end]" : [join $uses " and "]}]
   append text " Of the [dict size $groups] groups, [llength $used_groups] have cells in use and\
     [llength $free_groups] are free. [string toupper [string index $uses 0]][string range $uses 1 end]."
 }
@@ -249,7 +274,8 @@ if {[llength $odd_groups]} {
   append text " Groups [join $odd_groups {, }] hold another mix of cells."
 }
 if {[llength $unknown]} {
-  append text " Cells [join $unknown {, }] are in use but drive no register of either change."
+  append text " Cells [join $unknown {, }] are in use but drive no register of\
+    [expr {$revision eq "B2" ? "any" : "either"}] change."
 }
 append text " The full list of cells with their places is written beside the hand-off views as ``spare_map.txt``."
 set line ""
