@@ -65,7 +65,7 @@ endif
 .PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report region-doc congestion-report budget-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
-        coupling-share-selftest signoff-slack signoff bench review-bench cases ci \
+        coupling-share-selftest coupling-compare coupling-compare-selftest signoff-slack signoff bench review-bench cases ci \
         signoff-ci versions clean-flow FORCE
 
 all: gds
@@ -205,6 +205,37 @@ coupling-share-selftest: coupling-share
 	    || { echo "coupling-share-selftest: no verdict on $$fault"; cat $(B)/coupling_selftest/$$fault.log; exit 1; }; \
 	done
 	@echo "coupling-share-selftest: every fault seen (net-removed empty)"
+
+# Capacitance of chosen nets in two extractions of one layout, by default the router's
+# SPEF with its couplings (make coupling-share) against sign-off's typical one
+COMPARE_FIRST ?= $(B)/coupling.spef
+COMPARE_SECOND ?= build/signoff/$(LEVEL)/parasitics/typ_1p20V_25C.spef
+COMPARE_LABELS ?= router sign-off
+COMPARE_NETS ?= reset_tree_net_1 clknet_0_clk_core
+compare_table = python3 scripts/coupling_compare.py $(1) $(2) --labels $(COMPARE_LABELS) --nets $(COMPARE_NETS)
+
+coupling-compare:
+	$(call compare_table,$(COMPARE_FIRST),$(COMPARE_SECOND)) > $(B)/coupling_compare.txt \
+	  || { cat $(B)/coupling_compare.txt; exit 1; }
+	cat $(B)/coupling_compare.txt
+
+# A copy of the second SPEF without the first net and one with an unknown unit: each must fail
+COMPARE_FAULTS := $(B)/coupling_compare_selftest
+coupling-compare-selftest:
+	mkdir -p $(COMPARE_FAULTS)
+	awk -v net='$(firstword $(COMPARE_NETS))' '$$2 == net && $$1 ~ /^\*[0-9]+$$/ { key = $$1; next } \
+	     $$1 == "*D_NET" && $$2 == key { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  $(COMPARE_SECOND) > $(COMPARE_FAULTS)/net-removed.spef
+	! cmp -s $(COMPARE_SECOND) $(COMPARE_FAULTS)/net-removed.spef
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 XF/' $(COMPARE_SECOND) > $(COMPARE_FAULTS)/unit-unknown.spef
+	for fault in net-removed unit-unknown; do \
+	  if $(call compare_table,$(COMPARE_FIRST),$(COMPARE_FAULTS)/$$fault.spef) > $(COMPARE_FAULTS)/$$fault.log 2>&1; then \
+	    echo "coupling-compare-selftest: the comparison passed $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(COMPARE_FAULTS)/$$fault.log \
+	    || { echo "coupling-compare-selftest: no verdict on $$fault"; cat $(COMPARE_FAULTS)/$$fault.log; exit 1; }; \
+	done
+	@echo "coupling-compare-selftest: every fault seen (net-removed unit-unknown)"
 
 # Flow of every landing: through global placement and chain stitching, then the
 # constraint, macro and supply checks on that database in every mode
@@ -420,7 +451,7 @@ $(B)/regions.txt: flow/settings/floorplan.tcl $(FLOW_COMMON_VARIANT) | $(B)
 PICTURE_LOG = $(B)/$(basename $(notdir $(PICTURE_OUT))).log
 $(PICTURE_OUT): $(PICTURE_DEF) $(PICTURE_REGIONS) flow/picture_units.py | $(B)
 	python3 flow/picture_units.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-	  --title '$(PICTURE_TITLE)' $(if $(PICTURE_REGIONS),--regions $(PICTURE_REGIONS)) \
+	  --title '$(PICTURE_TITLE)' --name $(LEVEL) $(if $(PICTURE_REGIONS),--regions $(PICTURE_REGIONS)) \
 	  --out $(B)/$(notdir $(PICTURE_OUT)) > $(PICTURE_LOG) 2>&1 || { tail -5 $(PICTURE_LOG); exit 1; }
 	grep -q '^picture: [1-9][0-9]* cells drawn$$' $(PICTURE_LOG) || { tail -5 $(PICTURE_LOG); exit 1; }
 	convert $(B)/$(notdir $(PICTURE_OUT)) -strip -define png:exclude-chunks=date,time -colors 64 PNG8:$@
@@ -531,7 +562,8 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Checks of every landing. Detailed placement takes seconds, so the floorplan check
-# and the early sign-off read the legal placement.
+# and the early sign-off read the legal placement. Revision B2's bench runs last, on
+# the copy with both patches and the cases of its own model.
 ci: ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
@@ -543,6 +575,7 @@ ci: ci-flow
 	$(MAKE) LEVEL=divcomb_compact check-floorplan
 	$(MAKE) LEVEL=divcomb_compact keepout-selftest
 	$(MAKE) LEVEL=divcomb_compact early
+	$(MAKE) b2-bench
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
@@ -553,25 +586,38 @@ signoff-slack: $(B)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
 # follows a recorded one. The flags reach every level's sign-off through the
-# recursive make. The base level and the compact derivative run side by side, each
-# with its log in build/. On the base level, revision B1 follows A0 from A0's routed
-# database, and the hand-off views of both revisions with their checks come last.
+# recursive make. The compact derivative starts at once. A0's layout, B1's ECO and
+# A0's abstract are built first, then A0, B1 and B2 run side by side with the
+# derivative, each with its log in build/. B2 starts from B1's routed database, so
+# it waits for B1's ECO, and the hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PREP := gds b1-eco model-sdc views-a0-lef
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
-                 coupling-gate-selftest coupling-share b1-signoff b1-bench views
-COMPACT_STEPS := gds level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
-                 coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim views-compact
+                 coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
+B1_STEPS := b1-unchanged b1-signoff b1-bench views
+B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
+            b2-xprop-sim views-b2-handoff
+COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
+                 clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
+                 views-compact
 
-.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged
+.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 a0-signoff: level-signoff
 
-# Release 1.1-A0's routed DEF and netlist against the digests of its record run r16
+# The released layouts' routed DEF and netlist against the digests of the runs that
+# made them: release 1.1-A0's run r16, 1.1-B1's b1g and the derivative's c04
 a0-unchanged: $(B)/final.def $(B)/final.v
 	sha256sum --check runs/r16_final.sha256
+
+b1-unchanged: $(B1)/final.def $(B1)/final.v
+	sha256sum --check runs/b1g_final.sha256
+
+compact-unchanged: $(B)/final.def $(B)/final.v
+	sha256sum --check runs/c04_final.sha256
 
 # One level's steps (STEPS)
 signoff-steps:
@@ -586,11 +632,16 @@ signoff-steps:
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" > build/signoff_divcomb.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_PREP)" > build/signoff_divcomb.log 2>&1 || status=1; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" >> build/signoff_divcomb.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B1_STEPS)" > build/signoff_divcomb_b1.log 2>&1 & b1=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B2_STEPS)" > build/signoff_divcomb_b2.log 2>&1 & b2=$$!; \
 	wait $$base || status=1; \
+	wait $$b1 || status=1; \
+	wait $$b2 || status=1; \
 	wait $$compact || status=1; \
-	for level in divcomb divcomb_compact; do \
+	for level in divcomb divcomb_b1 divcomb_b2 divcomb_compact; do \
 	  grep -h '^signoff step\|^SIGNOFF ' build/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
@@ -674,7 +725,7 @@ xprop-sim-selftest: xprop-sim
 # layout is A0's routed database with spare cells rewired by the ECO script.
 B1 := build/b1
 B1_DESIGN := eco/divcomb_b1.json
-B1_SOURCES = $(filter-out doc/spare_map.rst doc/spare_map_a0.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
+B1_SOURCES = $(filter-out doc/spare_map.rst doc/spare_map_a0.rst doc/spare_map_b2.rst,$(shell git ls-files rtl tb model design.json 'doc/*.rst'))
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))')
 B1_START ?= $(B1)/a0/final.odb
 
@@ -795,7 +846,8 @@ B2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B2_DE
 B2_START ?= $(B2)/b1/final.odb
 B2_RUNS := $(REVIEW_RUNS) mute
 
-.PHONY: b2-src b2-bench b2-synth b2-equivalence b2-eco b2-gds b2-xor b2-signoff b2-floorplan b2-scan-sim b2-xprop-sim
+.PHONY: b2-src b2-bench b2-synth b2-equivalence b2-eco b2-gds b2-xor b2-signoff b2-mute-late b2-floorplan \
+        b2-scan-sim b2-xprop-sim
 
 $(B2)/src.ok: eco/b1.patch eco/b2.patch $(B1_SOURCES)
 	rm -rf $(B2)/src $@
@@ -896,6 +948,23 @@ b2-xor: $(B2)/xor.txt
 
 b2-signoff: $(B2)/src.ok $(B2)/synth.v $(B2)/b1/final.def $(B2)/final.def $(B2)/final.gds $(B2)/xor.txt
 	$(SIGNOFF) run signoff/divcomb_b2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B2)/signoff
+
+# The mute run on the doubly patched RTL, and on a copy whose mute reaches the enable
+# flop one cycle late, which must fail. A run that hangs or cannot be built fails.
+MUTE_RUN = +define+MUTE_PROBE +test=mute +cases=$(B2)/src/tests/cases/ +period_ns=9.615
+
+b2-mute-late: $(B2)/src.ok
+	rm -rf $(B2)/mute_late
+	python3 scripts/mutant_copy.py --source $(B2)/src mute_late $(B2)/mute_late
+	sed -E 's#^(rtl|tb)/#$(B2)/src/\1/#' $(B2)/src/tb/bench.f > $(B2)/mute_late/rtl.f
+	timeout $(REVIEW_TIMEOUT) $(call bench_run,$(B2)/mute_late/rtl.f,divcomb_tb,$(B2)/mute_late/rtl.log,$(MUTE_RUN)) || true
+	timeout $(REVIEW_TIMEOUT) $(call bench_run,$(B2)/mute_late/bench.f,divcomb_tb,$(B2)/mute_late/mutant.log,$(MUTE_RUN)) || true
+	intact=$$(grep -v '^- ' $(B2)/mute_late/rtl.log | tail -n 1); \
+	mutated=$$(grep -v '^- ' $(B2)/mute_late/mutant.log | tail -n 1); \
+	echo "b2-mute-late: mute run on the RTL: $$intact"; \
+	echo "b2-mute-late: mute run on the late mute: $$mutated"; \
+	grep -m 2 '^ERROR' $(B2)/mute_late/mutant.log | sed 's/^/b2-mute-late:   /'; \
+	[ "$$intact" = "BENCH PASS" ] && [ "$${mutated#BENCH FAIL}" != "$$mutated" ]
 
 # Floorplan and scan targets, scan shift and the four-state run on B2's final layout
 b2-floorplan: $(B2)/final.odb
@@ -1004,7 +1073,12 @@ $(eval $(call views,$(FLOW_VARIANT),$(LEVEL),$(B)/final.odb,$(B)/final.gds))
 else
 $(eval $(call views,a0,A0,$(B)/final.odb,$(B)/final.gds))
 $(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
+$(eval $(call views,b2,B2,$(B2)/final.odb,$(B2)/final.gds))
 endif
+
+.PHONY: model-sdc views-a0-lef views-b2-handoff
+model-sdc: $(MODEL_SDC)
+views-a0-lef: $(V)/a0/$(TOP).lef
 
 # B1's base layers against A0's, as the XOR reported them
 $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
@@ -1013,11 +1087,25 @@ $(V)/b1/base_layer_xor.txt: $(B1)/xor.txt | $(V)/b1
 
 views-b1: $(V)/b1/base_layer_xor.txt
 
+$(V)/b2/base_layer_xor.txt: $(B2)/xor.txt | $(V)/b2
+	grep -q '^PASS' $< || { tail -3 $<; exit 1; }
+	cp $< $@
+
+views-b2: $(V)/b2/base_layer_xor.txt
+
 # B1's pins and outline against A0's. Obstructions may differ, because B1 reroutes.
 $(V)/compare_lef.ok: $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef > $(V)/compare_lef.log 2>&1 || true
 	grep '^PASS' $(V)/compare_lef.log || { cat $(V)/compare_lef.log; exit 1; }
 	touch $@
+
+# B2's pins and outline against A0's
+$(V)/compare_lef_b2.ok: $(V)/a0/$(TOP).lef $(V)/b2/$(TOP).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(V)/a0/$(TOP).lef $(V)/b2/$(TOP).lef > $(V)/compare_lef_b2.log 2>&1 || true
+	grep '^PASS' $(V)/compare_lef_b2.log || { cat $(V)/compare_lef_b2.log; exit 1; }
+	touch $@
+
+views-b2-handoff: views-b2 $(V)/compare_lef_b2.ok
 
 # Each faulty copy of B1's LEF must fail the comparison with A0's
 LEF_FAULTS := pin-moved pin-removed size-changed
@@ -1045,7 +1133,8 @@ ifdef FLOW_VARIANT
 spare-map: $(V)/$(FLOW_VARIANT)/spare_map.txt
 	cp $(V)/$(FLOW_VARIANT)/spare_map.rst doc/spare_map_$(FLOW_VARIANT).rst
 else
-spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt
+spare-map: $(V)/a0/spare_map.txt $(V)/b1/spare_map.txt $(V)/b2/spare_map.txt
 	cp $(V)/a0/spare_map.rst doc/spare_map_a0.rst
 	cp $(V)/b1/spare_map.rst doc/spare_map.rst
+	cp $(V)/b2/spare_map.rst doc/spare_map_b2.rst
 endif
