@@ -377,11 +377,11 @@ proc clock_gate_of {flop} {
   return ""
 }
 
-# Wire fingerprint of every signal net, to count the nets whose metal changed
+# Wire fingerprint of every signal and clock net, to count the nets whose metal changed
 proc wiring {} {
   set wires [dict create]
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set wire [$net getWire]
