@@ -597,7 +597,7 @@ SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
 B1_STEPS := b1-unchanged b1-signoff b1-bench views
 B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
-            b2-xprop-sim views-b2-handoff
+            b2-xprop-sim views-b2
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
@@ -609,12 +609,9 @@ level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 a0-signoff: level-signoff
 
 # The released layouts' routed DEF and netlist against the digests of the runs that
-# made them: release 1.1-A0's run r16, 1.1-B1's b1g and the derivative's c04
+# made them: release 1.1-A0's run r16 and the derivative's c04 (1.1-B1's b1g below)
 a0-unchanged: $(B)/final.def $(B)/final.v
 	sha256sum --check runs/r16_final.sha256
-
-b1-unchanged: $(B1)/final.def $(B1)/final.v
-	sha256sum --check runs/b1g_final.sha256
 
 compact-unchanged: $(B)/final.def $(B)/final.v
 	sha256sum --check runs/c04_final.sha256
@@ -803,6 +800,10 @@ $(B1)/final.def: $(B1)/final.odb ;
 $(B1)/final.v: $(B1)/final.odb ;
 
 b1-eco: $(B1)/final.odb
+
+# Release 1.1-B1's routed DEF and netlist against the digests of its record run b1g
+b1-unchanged: $(B1)/final.def $(B1)/final.v
+	sha256sum --check runs/b1g_final.sha256
 
 b1-eco-placed: $(B)/8_place_detail.odb
 	mkdir -p $(B1)/placed
@@ -1076,7 +1077,7 @@ $(eval $(call views,b1,B1,$(B1)/final.odb,$(B1)/final.gds))
 $(eval $(call views,b2,B2,$(B2)/final.odb,$(B2)/final.gds))
 endif
 
-.PHONY: model-sdc views-a0-lef views-b2-handoff
+.PHONY: model-sdc views-a0-lef views-b2
 model-sdc: $(MODEL_SDC)
 views-a0-lef: $(V)/a0/$(TOP).lef
 
@@ -1091,7 +1092,7 @@ $(V)/b2/base_layer_xor.txt: $(B2)/xor.txt | $(V)/b2
 	grep -q '^PASS' $< || { tail -3 $<; exit 1; }
 	cp $< $@
 
-views-b2: $(V)/b2/base_layer_xor.txt
+views-b2: $(V)/b2/base_layer_xor.txt $(V)/compare_lef_b2.ok
 
 # B1's pins and outline against A0's. Obstructions may differ, because B1 reroutes.
 $(V)/compare_lef.ok: $(V)/a0/$(TOP).lef $(V)/b1/$(TOP).lef scripts/compare_lef.py
@@ -1105,7 +1106,6 @@ $(V)/compare_lef_b2.ok: $(V)/a0/$(TOP).lef $(V)/b2/$(TOP).lef scripts/compare_le
 	grep '^PASS' $(V)/compare_lef_b2.log || { cat $(V)/compare_lef_b2.log; exit 1; }
 	touch $@
 
-views-b2-handoff: views-b2 $(V)/compare_lef_b2.ok
 
 # Each faulty copy of B1's LEF must fail the comparison with A0's
 LEF_FAULTS := pin-moved pin-removed size-changed
