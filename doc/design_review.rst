@@ -486,6 +486,130 @@ README.
        coupling share of the guarded nets for both layouts (document
        Constraints).
 
+Findings on the release 1.3 revision B2 plan
+--------------------------------------------
+
+Revision B2 adds a mute bit per path in ``CTRL[6:4]`` as a metal-only respin
+of 1.1-B1. The runs are B2's ECO runs and the release runs named in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Mute bits in ``CTRL``'s gated bank load the unreset write data at the
+       edge on which the core reset synchronizer releases, because the gate
+       is open during reset, while the spare flops that hold them in the
+       netlist stay 0. The next ``CTRL`` read differs in bit 4, and the
+       decoder data through the enable flop.
+     - Serious
+     - In the second patch's RTL the mute bits are a bank of their own on
+       the free-running ``clk_core``, reset by the core reset, with the
+       ``CTRL`` write strobe as an enable. The specification lists them
+       beside B1's ungated flops.
+     - ``make b2-equivalence`` and sign-off's equivalence check on B2's
+       routed netlist against the RTL with both patches (runs b2b and b2c).
+   * - M2
+     - The host mutes sat1 and its demodulator stops. Beats wait for every
+       aligned path, so the output stops within about 64 cycles, and after
+       ``STALL_LIMIT`` sat1 is dropped and must pair again. A noisy muted
+       path that misses its markers is dropped at the next frame start.
+     - Minor
+     - None in the logic. The specification and the Interface document
+       (Path mute) and the integration notes state that the mute keeps a
+       path aligned only while it delivers symbols and keeps lock, and that
+       a path whose input will stop must be disabled.
+     - The ``mute`` run: sat0 muted with ``STALL_LIMIT`` 0x10 and its input
+       stopped holds the output from the beat of cycle 27,674 to the stall
+       drop at 27,855, with the issue cycles on both sides checked, and a
+       muted sat1 that misses two markers is dropped at the next combined
+       frame start (``make b2-bench``).
+   * - M3
+     - The model does not know the ``clk_core`` cycle in which a register
+       write is performed, so every beat near a mute write has two allowed
+       values, and a mute one or more cycles late still passes a case
+       checked against the model alone.
+     - Serious
+     - The ``mute`` run's testbench records the cycle of each ``CTRL``
+       write from the register file's write strobe (compiled with
+       ``MUTE_PROBE``), and the model gives both values of every beat that
+       the write decides with the last cycle that still reaches it. The case
+       makes beats issue in every cycle of each write's window, so the last
+       old and the first new beat are compared on both sides of the rule.
+     - ``make b2-mute-late``: the ``mute`` run passes on the RTL and fails
+       on a copy whose mute reaches the enable flop a cycle late (beat 161,
+       8 errors). A copy whose mute acts a cycle early, tried once outside
+       make, failed it too (beat 160, 9 errors).
+   * - M4
+     - B1's patch edits the model line and the specification paragraph that
+       the mute must change and applies with no fuzz, so edits in the main
+       tree stop B1's and the derivative's builds, and a mute-aware model
+       makes A0's ``registers`` case expect 0x0070 after a write of 0xFFF8.
+     - Serious
+     - Every source change of B2 (RTL, testbench copy, model, case
+       generator, cases, specification, Interface and Verification
+       documents) is the second patch ``eco/b2.patch``, applied after B1's
+       to a copy. ``rtl/``, the model, the locked testbench and A0's and B1's
+       cases do not change.
+     - ``make signoff`` (runs r20, b1k, b2c and c07): the steps ``a0-unchanged``,
+       ``b1-unchanged`` and ``compact-unchanged`` find 1.1-A0's, 1.1-B1's and
+       the derivative's routed DEF and netlist equal to those of r16, b1g and
+       c04.
+   * - M5
+     - The register map said only that unlisted bits read 0, and the
+       ``registers`` case writes 0xFFF8 to ``CTRL``. On B2 such a write mutes
+       every path, every beat is zero, and ``ID`` cannot tell B2 from B1.
+     - Serious
+     - The Interface document states on every revision that unlisted bits
+       are written as 0, and under the second patch that ``CTRL[15:7]`` and
+       ``CTRL[3]`` are written as 0 and bits 6:4 mean mute on B2 (read 0 on
+       A0 and B1). The integration notes repeat it.
+     - B2's ``registers`` run writes ``CTRL`` by the rule, reads the mute
+       bits back and mutes sat1 in traffic (sign-off's bench on B2).
+
+Findings on release 1.2
+-----------------------
+
+Two findings from reading release 1.2's repository, its records and its
+pictures. No flow was run to find them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The derivative's placed picture was titled with the base level's
+       name and drawn from run c03, not from the signed-off layout.
+     - Minor
+     - The picture takes the level's name, and it is drawn from run c06's
+       placed DEF, which is c04's layout.
+     - ``doc/layout_compact_placed.png``.
+   * - E2
+     - The router's extraction puts about 62% of the guarded nets'
+       capacitance into coupling, sign-off's 16% (reset) and about 1%
+       (``clk_core``), and the documents left it there.
+     - Minor
+     - Traced: the kit's pattern rules, which sign-off's extraction uses,
+       couple only to a neighbour at the smallest spacing, and the guarded
+       nets are double-spaced, so sign-off puts their coupling to ground.
+       Sign-off's timing reads its own extraction, whose totals are within
+       2% of the router's. A glitch estimate on ``reset_tree_net_1`` stays
+       at or below 35% of a receiver's switching dip in its driven forms.
+       No crosstalk analysis was run, which stays listed.
+     - ``make coupling-compare`` (and its self-test) on r19's layout,
+       document Constraints.
+
 Findings on a withdrawn 125 MHz grade
 -------------------------------------
 

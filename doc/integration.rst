@@ -1,17 +1,20 @@
 Integration notes
 =================
 
-``divcomb`` is a hardened block with two revisions. A0 is the base-layer
-layout, and B1 is a metal-only respin of it, taped out from its own masks.
+``divcomb`` is a hardened block with three revisions. A0 is the base-layer
+layout, B1 is a metal-only respin of it, and B2 is a metal-only respin of
+B1, each taped out from its own metal masks.
 Release 1.1 has a new base-layer layout with clock gating and a planned
 reset tree, so its revisions are called 1.1-A0 and 1.1-B1, and release
 1.0's are 1.0-A0 and 1.0-B1. The two releases have the same ports, pins,
 outline and function. Their masks differ on every layer. These notes are
-those of release 1.2, which keeps 1.1-A0 and 1.1-B1 as released and adds a
-compact derivative for another chip (last section).
-``make views`` writes the hand-off views of both from their final layouts,
-A0's into ``build/views/a0`` and B1's into ``build/views/b1``, with the same
-file names in each, and checks them. The timing models describe the
+those of release 1.3, which keeps 1.1-A0, 1.1-B1 and the compact derivative
+of release 1.2 (last section) as released and adds revision B2, a mute bit
+per path, as a metal-only respin of 1.1-B1. B2 exists for the 1.1 base only.
+``make views`` writes the hand-off views of A0 and B1 from their final
+layouts, A0's into ``build/views/a0`` and B1's into ``build/views/b1``, and
+``make views-b2`` B2's into ``build/views/b2``, with the same file
+names in each, and checks them. The timing models describe the
 functional mode and leave out the driving cells of the ports, which the chip
 supplies. Each corner's model and SPEF is written in a session of its own.
 The platform's extraction rules hold one process model, so the three SPEF
@@ -21,19 +24,21 @@ in the document Interface.
 Hand-off items
 --------------
 
-Each item below exists once per revision. The folder is ``build/views/a0``
-or ``build/views/b1``, except for the routed databases, which stay in the
-build folders named in the table. The run that checked them is release
-1.2's release run, r19 for 1.1-A0 and b1j for 1.1-B1, recorded in
-``runs/r18_release_1_2.rst``. Their layouts are those of release 1.1's runs
-r17 and b1h.
+Each item below exists once per revision. The folder is ``build/views/a0``,
+``build/views/b1`` or ``build/views/b2``, except for the routed databases,
+which stay in the build folders named in the table. The run that checked
+them is release 1.3's release run, r21 for 1.1-A0, b1l for 1.1-B1 and
+b2d for B2, recorded in ``runs/r20_release_1_3.rst``. The layouts of 1.1-A0 and
+1.1-B1 are those of release 1.1's runs r16 and b1g.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r19
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r21
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1j
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1l
+                               ``final.def``
+Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2d
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -46,13 +51,18 @@ SDC, ``func`` and ``shift``    ``divcomb_<mode>.sdc``          ``make views``   
                                                                                        signed-off constraints
 Spare-cell map                 ``spare_map.txt``               ``make views``          own script, every group classified
                                                                                        (short copies in ``doc/``)
-Base-layer XOR, B1 only        ``base_layer_xor.txt``          ``make views``          0 of 9 layers below Metal1 differ
+Base-layer XOR, B1 and B2      ``base_layer_xor.txt``          ``make views``          0 of 9 layers below Metal1 differ
+                                                                                       from A0's
 B1's pins and outline          ``build/views/``                ``make views``          equal to A0's, with a self-test
                                ``compare_lef.log``
+B2's pins and outline          ``build/views/``                ``make views-b2``       equal to A0's
+                               ``compare_lef_b2.log``
 =============================  ==============================  ======================  =====================================
 
 The short copies of the spare maps are ``doc/spare_map_a0.rst`` (all 43
-groups free) and ``doc/spare_map.rst`` (B1, with the cells of each change).
+groups free), ``doc/spare_map.rst`` (B1, with the cells of each change) and
+``doc/spare_map_b2.rst`` (B2, with the cells of all three changes and the
+groups still free).
 The LEF comparison holds B1 to A0's pin names, directions, uses, every pin
 shape with its layer, and the SIZE, CLASS and FOREIGN lines. Only the
 obstructions may differ, since B1 reroutes metal. Neither abstract has an
@@ -144,6 +154,42 @@ B1's Interface document (the patched copy that ``make b1-src`` writes) gives
 the flags under Register port and the STATUS row and the timing of the lock
 zeroing under Registers. Software that runs on both revisions must not rely
 on ``STATUS[11:9]`` reading 0.
+
+Differences between B1 and B2
+-----------------------------
+
+B2 keeps B1's two changes and adds a third, again visible only through the
+register port. ``CTRL[6:4]`` holds a mute bit per path (bit 4 + p for path
+p), cleared by the core reset, kept through a register-port reset and read
+back as written. A muted path adds zeros to the combined sum from the next
+beat that enters the multiply stage, as a disabled path does, but stays in
+the aligned set: its lock, weights, delay and status go on, it can stay the
+reference path, and clearing the bit puts its weight back from the next beat
+without a new marker or pairing. With all three paths muted the block sends
+beats of zeros at the usual rate.
+
+The mute has limits that the chip's software must respect. A muted path is
+still aligned, so the output waits for its symbols as for any other path.
+If its input stops, the output stops too, until the path's stall limit drops
+it (16,384 ``clk_core`` cycles at the reset value of ``STALL_LIMIT``), and a
+muted path that misses ``LOSS_MISSES`` markers loses lock and is dropped at
+the next combined frame start. A path whose input is about to stop must be
+disabled, not muted.
+
+Software writes ``CTRL`` as a whole, enable and mute bits together, so it
+changes one bit by a read, modify and write. On every revision it must
+write ``CTRL[15:7]`` and ``CTRL[3]`` as 0, and ``CTRL[6:4]`` as 0 unless it
+means to mute. A0 and B1 read ``CTRL[6:4]`` as 0 whatever was written, and
+``ID`` is the same on all revisions, so software tells B2 apart by writing a
+mute bit in a quiet moment and reading it back. B2's Interface document (the
+copy with both patches that ``make b2-src`` writes) gives the mute under
+Registers and Path mute. The compact derivative of release 1.2 does not carry
+change 3: its ``CTRL[6:4]`` read 0, as on B1.
+
+B2 is built from 1.1-B1's routed database. It has the same cells in the same
+places and the same base layers as 1.1-A0 and 1.1-B1, the same pins and
+outline, and the same test view: the three mute bits are spare scan flops
+that were already in the chains, so chain lengths do not change.
 
 Compact derivative
 ------------------
