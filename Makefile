@@ -72,10 +72,12 @@ all: gds
 
 # Stage input hashes, with the variables that the stages read: $(call hashed,NAME,FILES)
 FLOW_VARIABLES = $(foreach name,THREADS TOP TECH_LEF CELL_LEF SRAM_LEF LIB_SLOW SDC DONT_USE,$(name)=$($(name)))
+# Each make that reads a stage hashes its inputs into a file of its own, because
+# make signoff runs several makes on one build tree side by side
 define hashed
 $(B)/$(1).sum: $(2) FORCE | $(B)
-	@{ sha256sum $(2); echo '$$(FLOW_VARIABLES)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$$(FLOW_VARIABLES)'; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(B):
@@ -586,12 +588,12 @@ signoff-slack: $(B)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
 # follows a recorded one. The flags reach every level's sign-off through the
-# recursive make. The compact derivative starts at once. A0's layout, B1's ECO and
-# A0's abstract are built first, then A0, B1 and B2 run side by side with the
-# derivative, each with its log in build/. B2 starts from B1's routed database, so
-# it waits for B1's ECO, and the hand-off views of each revision come last.
+# recursive make. B1's patched copy, which the derivative synthesizes too, A0's
+# layout, B1's ECO and A0's abstract are built first. Then A0, B1, B2 and the
+# derivative run side by side, each with its log in build/, and no two of them
+# build the same file. The hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PREP := gds b1-eco model-sdc views-a0-lef
+SIGNOFF_PREP := b1-src gds b1-eco model-sdc views-a0-lef
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
@@ -629,8 +631,8 @@ signoff-steps:
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_PREP)" > build/signoff_divcomb.log 2>&1 || status=1; \
+	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" >> build/signoff_divcomb.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B1_STEPS)" > build/signoff_divcomb_b1.log 2>&1 & b1=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B2_STEPS)" > build/signoff_divcomb_b2.log 2>&1 & b2=$$!; \
