@@ -46,6 +46,8 @@ c05  2ce606c  sign-off    +1.480    0.000     +0.070    0         0      1,378,3
 r19  0a52800  release     +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r18_release_1_2.rst``
 b1j  0a52800  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r18_release_1_2.rst``
 c06  0a52800  release     +1.480    0.000     +0.070    0         0      1,378,338 (62 %)       ``r18_release_1_2.rst``
+b2a  4a244df  slack       +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``b2a_revision_b2.rst``
+b2b  856638a  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``b2a_revision_b2.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -89,3 +91,7 @@ r19, b1j and c06 its release run, each one ``make signoff`` of all three
 levels. Its area share is of its own, smaller core. c01 was built
 from the working tree before ``fafebed`` and c03 from the state of
 ``893e843`` with the chain-start buffers of ``4156889``.
+
+Runs b2a and b2b are revision B2 (level ``divcomb_b2``), the mute ECO on
+1.1-B1's routed database. b2a went to sign-off's slack and electrical groups,
+and b2b's whole sign-off was stopped in DRC, which the record run judged.
