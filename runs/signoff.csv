@@ -31,6 +31,22 @@ divcomb_b1,setup_slack_ns,1.62942
 divcomb_b1,synth_cells,24872
 divcomb_b1,timed_endpoints,22565
 divcomb_b1,wire_length_um,1.4501e+06
+divcomb_b2,bench_cycles,118311
+divcomb_b2,bench_cycles_per_symbol,15.84
+divcomb_b2,bench_ready_to_beat_cycles,7
+divcomb_b2,cell_area_um2,539653
+divcomb_b2,core_area_um2,2.72202e+06
+divcomb_b2,die_area_um2,2.79811e+06
+divcomb_b2,excepted_endpoints,592
+divcomb_b2,exceptions,11
+divcomb_b2,hold_slack_ns,0.073193
+divcomb_b2,max_delays_ns,9.6
+divcomb_b2,period_ns,9.615
+divcomb_b2,power_mw,9.84362
+divcomb_b2,setup_slack_ns,1.62942
+divcomb_b2,synth_cells,24849
+divcomb_b2,timed_endpoints,22571
+divcomb_b2,wire_length_um,1.45225e+06
 divcomb_compact,bench_cycles,118311
 divcomb_compact,bench_cycles_per_symbol,15.84
 divcomb_compact,bench_ready_to_beat_cycles,7
