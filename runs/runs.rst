@@ -48,6 +48,10 @@ b1j  0a52800  release     +1.629    0.000     +0.074    n/a       0      1,380,7
 c06  0a52800  release     +1.480    0.000     +0.070    0         0      1,378,338 (62 %)       ``r18_release_1_2.rst``
 b2a  4a244df  slack       +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``b2a_revision_b2.rst``
 b2b  856638a  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``b2a_revision_b2.rst``
+r20  91c6fd1  sign-off    +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+b1k  91c6fd1  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+b2c  91c6fd1  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+c07  91c6fd1  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r20_release_1_3.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -76,8 +80,9 @@ incremental route.
 against, and that a release run must meet. It is written by
 ``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
 B1's sign-off with ``--record`` in the same run (b1c, b1d, b1e and b1g). The
-committed copy is that of r18, b1i and c05, release 1.2's record run, in
-which 1.1-A0's and 1.1-B1's rows came out as in r16 and b1g.
+committed copy is that of r20, b1k, b2c and c07, release 1.3's record run,
+in which the rows of 1.1-A0, 1.1-B1 and the derivative came out as in
+release 1.2's record run and B2's rows are new.
 
 Runs r12 to r15 are the power recovery of release 1.1, each judged by
 sign-off's power check on the routed layout, and r16 (with b1g) and r17
@@ -95,3 +100,5 @@ from the working tree before ``fafebed`` and c03 from the state of
 Runs b2a and b2b are revision B2 (level ``divcomb_b2``), the mute ECO on
 1.1-B1's routed database. b2a went to sign-off's slack and electrical groups,
 and b2b's whole sign-off was stopped in DRC, which the record run judged.
+Runs r20, b1k, b2c and c07 are release 1.3's record run, one ``make
+signoff`` of all four levels side by side.
