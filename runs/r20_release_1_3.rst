@@ -153,4 +153,78 @@ Constraints::
 Release run: r21, b1l, b2d and c08
 ----------------------------------
 
-«RELEASE_SECTION»
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``81530dc``,
+which holds the record above. Every step passed, and all four levels end in
+SIGNOFF PASS with the record check met (16 of 16 figures of each level
+within 2% of ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed DEF and netlist of every level equal those of the record run
+(compared by their digests): r21 is r20 (and r16), b1l is b1k (and b1g),
+b2d is b2c, and c08 is c07 (and c04). As in release 1.2, sign-off runs only
+the kit's main DRC rules (590) for a release of over 10,000 cells, and the
+extra rules (862 in all) passed on the same layouts in the record run. The
+run took 55 minutes.
+
+.. code-block:: text
+
+   divcomb: signoff step b1-src passed in 372 s
+   divcomb: signoff step gds passed in 95 s
+   divcomb: signoff step b1-eco passed in 12 s
+   divcomb: signoff step model-sdc passed in 1 s
+   divcomb: signoff step views-a0-lef passed in 3 s
+   divcomb: signoff step gds passed in 2 s
+   divcomb: signoff step a0-unchanged passed in 3 s
+   divcomb: SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divcomb: signoff step level-signoff passed in 1443 s
+   divcomb: signoff step final-floorplan passed in 8 s
+   divcomb: signoff step final-floorplan-selftest passed in 5 s
+   divcomb: signoff step clock-report passed in 10 s
+   divcomb: signoff step power-table-selftest passed in 44 s
+   divcomb: signoff step scan-sim passed in 16 s
+   divcomb: signoff step xprop-sim passed in 13 s
+   divcomb: signoff step review-bench passed in 25 s
+   divcomb: signoff step sram-accesses passed in 7 s
+   divcomb: signoff step packed-equivalence-selftest passed in 153 s
+   divcomb: signoff step coupling-gate-selftest passed in 5 s
+   divcomb: signoff step coupling-share passed in 12 s
+   divcomb: signoff step coupling-compare passed in 6 s
+   divcomb: signoff step coupling-compare-selftest passed in 11 s
+   divcomb_b1: signoff step b1-unchanged passed in 3 s
+   divcomb_b1: SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   divcomb_b1: signoff step b1-signoff passed in 2106 s
+   divcomb_b1: signoff step b1-bench passed in 36 s
+   divcomb_b1: signoff step views passed in 115 s
+   divcomb_b2: signoff step b2-eco passed in 16 s
+   divcomb_b2: signoff step b2-gds passed in 23 s
+   divcomb_b2: signoff step b2-xor passed in 57 s
+   divcomb_b2: signoff step b2-equivalence passed in 848 s
+   divcomb_b2: SIGNOFF PASS divcomb_b2: 31 passed; not applicable: rebuilt, levels, faults
+   divcomb_b2: signoff step b2-signoff passed in 1734 s
+   divcomb_b2: signoff step b2-bench passed in 32 s
+   divcomb_b2: signoff step b2-mute-late passed in 4 s
+   divcomb_b2: signoff step b2-floorplan passed in 3 s
+   divcomb_b2: signoff step b2-scan-sim passed in 15 s
+   divcomb_b2: signoff step b2-xprop-sim passed in 5 s
+   divcomb_b2: signoff step views-b2 passed in 55 s
+   divcomb_compact: signoff step gds passed in 167 s
+   divcomb_compact: signoff step compact-unchanged passed in 4 s
+   divcomb_compact: SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divcomb_compact: signoff step level-signoff passed in 1396 s
+   divcomb_compact: signoff step final-floorplan passed in 9 s
+   divcomb_compact: signoff step final-floorplan-selftest passed in 4 s
+   divcomb_compact: signoff step keepout-selftest passed in 3 s
+   divcomb_compact: signoff step clock-report passed in 10 s
+   divcomb_compact: signoff step coupling-gate passed in 8 s
+   divcomb_compact: signoff step coupling-share passed in 12 s
+   divcomb_compact: signoff step region-report passed in 2 s
+   divcomb_compact: signoff step congestion-report passed in 5 s
+   divcomb_compact: signoff step scan-sim passed in 15 s
+   divcomb_compact: signoff step xprop-sim passed in 7 s
+   divcomb_compact: signoff step views-compact passed in 73 s

@@ -52,6 +52,10 @@ r20  91c6fd1  sign-off    +1.629    0.000     +0.074    0         0      1,380,7
 b1k  91c6fd1  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
 b2c  91c6fd1  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
 c07  91c6fd1  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r20_release_1_3.rst``
+r21  81530dc  release     +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+b1l  81530dc  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+b2d  81530dc  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
+c08  81530dc  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r20_release_1_3.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -100,5 +104,6 @@ from the working tree before ``fafebed`` and c03 from the state of
 Runs b2a and b2b are revision B2 (level ``divcomb_b2``), the mute ECO on
 1.1-B1's routed database. b2a went to sign-off's slack and electrical groups,
 and b2b's whole sign-off was stopped in DRC, which the record run judged.
-Runs r20, b1k, b2c and c07 are release 1.3's record run, one ``make
-signoff`` of all four levels side by side.
+Runs r20, b1k, b2c and c07 are release 1.3's record run, and r21, b1l, b2d
+and c08 its release run, each one ``make signoff`` of all four levels side by
+side.
