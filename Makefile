@@ -598,13 +598,13 @@ SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
 B1_STEPS := b1-unchanged b1-signoff b1-bench views
-B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
+B2_STEPS := b2-eco b2-unchanged b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
             b2-xprop-sim views-b2
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
 
-.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged compact-unchanged
+.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
@@ -928,6 +928,10 @@ $(B2)/final.def: $(B2)/final.odb ;
 $(B2)/final.v: $(B2)/final.odb ;
 
 b2-eco: $(B2)/final.odb
+
+# B2's routed DEF and netlist against the digests of its record run b2c
+b2-unchanged: $(B2)/final.def $(B2)/final.v
+	sha256sum --check runs/b2c_final.sha256
 
 $(B2)/final.gds: $(B2)/final.def flow/stream_gds.py $(GDS_CELLS)
 	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \

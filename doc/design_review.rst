@@ -573,6 +573,64 @@ README.
      - B2's ``registers`` run writes ``CTRL`` by the rule, reads the mute
        bits back and mutes sat1 in traffic (sign-off's bench on B2).
 
+Findings on the release 1.4 derivative plan
+-------------------------------------------
+
+The plan of the derivative with three 1024x64 SRAMs (one row read per
+beat with a 32-bit carry, 53% starting utilization, one macro north and
+two south) was read against the released RTL, specification and
+floorplan script and the kit's views of both macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - ``FRAME_LEN`` 16,384, sat0 aligned alone, ofdm stamped at 8,198
+       (offset 2 in word 2,049). The pair load comes 40 beats before the
+       combined frame start and sets ofdm's read address to 8,038 (word
+       2,009). A carry filled there holds word 2,009, and the first beat
+       after the join combines symbols 8,038 and 8,039 in place of 8,198
+       and 8,199, with a non-zero weight. About 3 joins in 8 are hit.
+     - Serious
+     - The carry is filled for the word of the path's first issued beat:
+       at a join in the frame evaluation cycle, which never issues, or as
+       soon as that word is written, and the path's first issue waits for
+       the fill.
+     - ``make wide-directed`` (joins on odd words with offsets 1 to 3 after
+       pair loads on odd and even words, checked against the model) and
+       ``make wide-carry-stale``, which must see a copy whose carry is
+       filled at the pair load fail.
+   * - W2
+     - OFDM bursts at one symbol per cycle and its frame starts at
+       F = 7 (mod 8), so the offset is 3 and the word odd. A fill made one
+       cycle after the start meets the write of the next word, and the
+       first issue comes two cycles later: 9 or 10 cycles from ready to
+       beat against the limit of 8.
+     - Serious
+     - The start's fill is launched in the start cycle, with the row taken
+       from the incoming stamp. The word is in the macro then for every
+       offset above 0, and the path does not write in that cycle.
+     - ``make wide-directed``: burst starts at every value of F mod 8, each
+       with its latency figure.
+   * - W3
+     - The released floorplan script looks for an even and an odd macro of
+       each path and stops on a macro without either in its name. With one
+       north macro it derives the north pin window from a second north
+       macro that does not exist, and the window comes out reversed.
+     - Serious
+     - The derivative has a floorplan step of its own, and the released
+       script does not change.
+     - The derivative's floorplan check, and ``make signoff``, whose steps
+       ``a0-unchanged``, ``b1-unchanged``, ``b2-unchanged`` and
+       ``compact-unchanged`` find the released routed DEF and netlist
+       equal to r16's, b1g's, b2c's and c04's.
+
 Findings on release 1.2
 -----------------------
 
