@@ -1,0 +1,331 @@
+Release notes
+=============
+
+The combiner is released by commit. For every release, ``make signoff``
+builds each level from a clean checkout and signs it off beside the locked
+limits twice. The record run uses ``SIGNOFF_FLAGS=--record`` and writes
+``runs/signoff.csv``, and the release run uses ``--release`` at the commit
+that holds that record and checks its figures against it. ``runs/runs.rst``
+lists every run and its record.
+
+Revision names follow the sign-off configurations. A0 is the base-layer
+layout (``divcomb``), B1 its metal-only respin (``divcomb_b1``) and B2 a
+metal-only respin of B1 (``divcomb_b2``). Release 1.1 has a new base-layer
+layout, so its revisions are called 1.1-A0 and 1.1-B1, and release 1.0's are
+1.0-A0 and 1.0-B1. Release 1.2 adds the compact derivative
+(``divcomb_compact``), a base layout of its own, and release 1.3 adds B2 on
+the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
+(``divcomb_wide``).
+
+=======  =========  ===============================  ==============================  ==================
+Release  Commit     Levels                           Record run (commit)             Release run
+=======  =========  ===============================  ==============================  ==================
+1.4      open       adds ``divcomb_wide``            open                            open
+1.3      81530dc    1.1-A0, 1.1-B1, B2, compact      r20, b1k, b2c, c07 (91c6fd1)    r21, b1l, b2d, c08
+1.2      0a52800    1.1-A0, 1.1-B1, compact          r18, b1i, c05 (2ce606c)         r19, b1j, c06
+1.1      8dd2c62    1.1-A0, 1.1-B1                   r16, b1g (0871f5a)              r17, b1h
+1.0      3531b18    1.0-A0, 1.0-B1                   r10, b1e (a6b1a03)              r11, b1f
+=======  =========  ===============================  ==============================  ==================
+
+Release 1.4
+-----------
+
+Release 1.4 adds a second derivative, level ``divcomb_wide``, with three
+1024x64 SRAMs, one per path, in place of six 1024x32 SRAMs. Its figures are
+open.
+
+Release 1.3: revision B2
+------------------------
+
+Release 1.3 adds revision B2. It is commit ``81530dc``, and all four
+levels, 1.1-A0 (``divcomb``), 1.1-B1 (``divcomb_b1``), B2 (``divcomb_b2``)
+and the compact derivative (``divcomb_compact``), are signed off there by
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside the
+locked limits. The release run is r21, b1l, b2d and c08, with SIGNOFF PASS
+on each level and every step of the run passed. The record run before it,
+with ``SIGNOFF_FLAGS=--record``, was r20, b1k, b2c and c07 at commit
+``91c6fd1``, also with every step passed, and the release rebuilt the same
+routed DEF and netlist on every level. Both runs are recorded in
+``runs/r20_release_1_3.rst``. The pending list ``tb/pending`` was empty at
+the release. In both runs the steps ``a0-unchanged``, ``b1-unchanged`` and
+``compact-unchanged`` found 1.1-A0's, 1.1-B1's and the derivative's routed
+DEF and netlist equal byte for byte to those of runs r16, b1g and c04, so
+those three stay as released.
+
+Revision B2
+~~~~~~~~~~~
+
+B2 gives the host software a mute bit per path in ``CTRL[6:4]``. A muted
+path adds zeros to the combined sum from the next beat that enters the
+multiply stage, as a disabled path does, but stays aligned, so clearing the
+bit puts it back from the next beat without waiting for a marker and a
+pairing. The per-path enable flop that B1 drives with enable AND lock now
+takes enable AND lock AND NOT mute, so the zeroing follows B1's cycle rule. A
+muted path still holds the output when its input stops and is dropped at its
+stall limit or on lost lock, so a path whose input will stop must be
+disabled, and software writes ``CTRL[15:7]`` and ``CTRL[3]`` as 0 on every
+revision (document Interface, and the integration notes). The compact
+derivative does not carry the mute.
+
+Every source change of B2 is a second patch, ``eco/b2.patch``, applied after
+B1's to a copy, and the ECO script ``eco/b2_eco.tcl`` rewires spare cells on
+1.1-B1's routed database. Three spare scan flops hold the mute bits through
+spare multiplexers on a new ``CTRL`` write strobe, an inverter and a nor2 per
+path take NOT mute into B1's enable gates, and an a21oi and an inverter per
+bit OR the mute bits into the read word at ``CTRL``'s address, 19 spare
+cells in all. Sign-off of B2 against the same locked limits as B1, with a
+``[frozen]`` table that starts from 1.1-B1's routed DEF, gives these figures
+in the record run:
+
+=========================================  ======================  ======================
+Figure                                     1.1-B1 (b1k)            B2 (b2c)
+=========================================  ======================  ======================
+Setup WNS, slow                            +1.629 ns               +1.629 ns
+Hold WNS, fast / slow                      +0.074 / +0.246 ns      +0.073 / +0.246 ns
+``shift`` mode setup, slow                 +4.61 ns                +4.65 ns
+Power, workload run, typical               9.843 mW                9.844 mW
+Static IR drop, VDD / VSS                  0.041% / 0.030%         0.041% / 0.030%
+Spare cells per change (limit 30)          3 and 19                3, 19 and 19
+Cells added, removed, moved                0, 0, 0                 0, 0, 0
+Nets rerouted against its start            53 (against 1.1-A0)     43 (against 1.1-B1)
+Base layers through Contact (XOR)          0 of 9 differ from A0   0 of 9 differ from A0
+Spare groups still free (cells free)       35 of 43 (666)          35 of 43 (647)
+Mutants caught, all / control              30 of 30 / 17 of 20     30 of 30 / 17 of 20
+Line / branch coverage                     99.73% / 98.81%         99.73% / 99.11%
+Throughput / ready to beat                 15.84 / 8 cycles        15.84 / 8 cycles
+=========================================  ======================  ======================
+
+The ECO script reported 35 nets touched and five more that its incremental
+route moved. Sign-off's frozen check counts 43 nets whose routing differs
+from 1.1-B1's routed DEF, and the three beyond the script's 40 were not
+traced. B2's new nets keep at least 4.71 ns of setup slack and 0.198 ns of
+hold slack (run b2a). The equivalence checker proves B2's routed netlist
+equal to the RTL with both patches (``make b2-equivalence``), sign-off's
+equivalence check proves it equal to that RTL's synthesis, and sign-off's
+RTL check proves 4,146 of the 4,452 next states and runs the rest at random.
+``make b2-mute-late`` shows the ``mute`` run failing on a copy whose mute
+acts one cycle late. Sign-off drew the same mutants as for 1.1-B1 and none
+lies in the mute logic, so the three survivors are the ones listed under
+Known weaknesses below. The run records are ``runs/b2a_revision_b2.rst``
+(the ECO runs) and ``runs/r20_release_1_3.rst``, and the spare map of B2 is
+``doc/spare_map_b2.rst``.
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These stand at release 1.3, listed and not fixed:
+
+* Mutants: the RTL and cases catch 30 of 30 and 17 of 20 of sign-off's
+  sample on 1.1-A0, 1.1-B1, B2 and the derivative (r20, b1k, b2c, c07),
+  where release 1.0 caught 29 and 18 of its own. Two of release 1.1's survivors
+  are now caught by two segments of the ``lock_phases`` run. They were meant
+  as new case folders and bench runs, but sign-off takes twelve bench runs
+  at most and the bench already has twelve. The third, in the estimator,
+  can only show with a write of ``FRAME_LEN`` while a path is locked, which
+  the specification forbids, so the control figure stays below release
+  1.0's (``doc/verification.rst``).
+* 1.1-A0's core reset tree keeps the router's coupling flag on
+  ``reset_tree_net_1``, because its layout stays as released, and B1 and B2
+  inherit it. The estimate never rates clock nets, so the gate's
+  ``clk_core`` half has nothing to judge. The router's extraction puts
+  about 60% of each upper tree net's capacitance into coupling and
+  sign-off's none, because the kit's pattern rules couple only at the
+  smallest spacing and these nets are double-spaced. Sign-off's timing
+  uses its own totals, within 2% of the router's. A first-order glitch
+  estimate on ``reset_tree_net_1`` reaches at most 35% of a receiver's
+  switching dip in its driven forms, and only the charge-sharing bound with
+  all 650 neighbours falling at once exceeds it. No crosstalk analysis or
+  field solver was run (``make coupling-compare``, document Constraints).
+* B2's ``mute`` run checks the cycle rule with the cycle of each ``CTRL``
+  write taken from the register file's strobe by a hierarchical reference,
+  so it runs on the RTL only, outside sign-off's bench, which is full at
+  twelve runs (``make b2-bench``). It leaves out the issue cycles of beats
+  within 400 cycles after a drop at once, where the design issues up to 2
+  cycles later than the model. Sign-off's bench reaches the mute through
+  B2's ``registers`` run, with each mute write inside a decoder stall.
+* B2's incremental route moved five nets beside its own, two of them leaf
+  nets of the core reset tree (``reset_tree_net_512`` and ``_543``), whose
+  coupling was not judged again.
+* B1's ``registers`` case checks the read-back of the ``OUT_SHIFT`` values
+  64 cycles after each write, within the window that the model leaves open,
+  so the generator drops those reads. B2's copy moves the other read-backs
+  of that case to 128 cycles, and the ``OUT_SHIFT`` ones stay dropped.
+* The gating proof covers functional mode only (``scan_en`` and
+  ``scan_mode`` at 0), and takes about 27 minutes, so it runs beside
+  ``make signoff`` rather than in it. The equivalence checker named in
+  ``tools/README.rst`` did not prove it either way.
+* The ready-to-beat latency is 8 cycles, the limit itself, at a combined
+  frame start whose latest path sends its marker and the next frame's first
+  word in one unbroken burst (the ``latency`` run).
+* In A0 a path that loses lock on missed markers while it is the latest path
+  is combined for one more whole frame, as the specification states. B1 and
+  the derivative zero it from the next beat (directed run
+  ``lock_loss_override``).
+* Sign-off's RTL check proves the next state of 4,138 of the 4,446
+  registers of 1.1-A0 in r20 (4,240 in r16 on the same layout), 4,143 of
+  4,449 of 1.1-B1 and 4,146 of 4,452 of B2. The rest, bits of the
+  correlators' quarter sums (216 in r20), the combiner lanes' sums (88) and
+  the estimators' second sums (4), are undecided and rest on its 64 random
+  runs of 20,000 cycles.
+* The three parasitic corners of sign-off come from one nominal extraction
+  deck. Their SPEF files differ only in the capacitance unit (1.12 and 0.88
+  times nominal), so wire resistance is the same at every corner, although
+  sign-off's help names the slow corner's parasitics max RC. Setup at the
+  slow corner may therefore be optimistic on long resistive wires. This was
+  read from r19's SPEF files and not taken further.
+* The static IR figure feeds each rail at every TopMetal1 pin shape (80 in
+  1.1-A0, 73 in the derivative), which the integration notes require the
+  chip to connect.
+* The kit's density rules were not run on either layout, whose GDS has no
+  metal fill.
+
+Release 1.2: the compact derivative
+-----------------------------------
+
+Release 1.2 adds the compact derivative. It is commit ``0a52800``, signed
+off in the release run r19, b1j and c06 after the record run r18, b1i and
+c05 (``runs/r18_release_1_2.rst``). 1.1-A0 and 1.1-B1 stay as released.
+
+The derivative carries B1's function in its base layers. Its netlist comes
+from the RTL with B1's patch applied to a copy, so ``rtl/`` is unchanged.
+It keeps release 1.1's clocks, port budgets, SRAMs, spares, supply and
+limits in an outline sized for 65% starting utilization, with the same
+fuse-bank keep-out (455.52 x 458.64 um, which does not scale with the
+outline). In that outline the ofdm macro pair moves to the south row, four
+macros south and two north, and the OFDM front end moves to the region that
+the third north macro leaves free (``doc/layout_compact_placed.png``). The
+specification's Compact derivative section derives the outline, the macro
+rows, the region budgets and the timing budgets.
+
+Both layouts, by sign-off's own figures in the record run unless a make
+target or stage is named (the release run's are the same):
+
+=========================================  ====================  ====================
+Figure                                     1.1-A0 (r18)          Compact (c05)
+=========================================  ====================  ====================
+Die                                        2048.64 x 1365.84 um  1861.44 x 1241.10 um
+Die area                                   2,798,114 um2         2,310,233 um2
+Utilization, floorplan stage               52.82%                65.28%
+Utilization, placed (check-floorplan)      53.72%                66.41%
+Utilization, final (final-floorplan)       54.51%                67.23%
+Setup WNS, slow                            +1.629 ns             +1.480 ns
+Hold WNS, fast / slow                      +0.074 / +0.247 ns    +0.071 / +0.201 ns
+Power, workload run, typical               9.84 mW               9.63 mW
+Static IR drop, worst rail                 0.041%                0.027%
+Spare cells, final (final-floorplan)       2.10%, 43 groups      2.11%, 43 groups
+Farthest cell from a spare group (final)   166 um                148 um
+Global route overflow (route stage)        0                     0
+Route stage's use, all layers / Metal2     12.3% / 29.3%         16.1% / 37.8%
+Wire length                                1.446 m               1.407 m
+Synthesized cells / placed cells           24,775 / 29,365       24,872 / 29,215
+Skew, ``clk_core`` slow (clock-report)     0.089 ns              0.106 ns
+Reset tree nets flagged by the gate        1 of 779              0 of 566
+=========================================  ====================  ====================
+
+The smaller outline cost 0.149 ns of setup slack, 0.017 ns of clock skew and
+a third more use of the routing layers, and nothing on the limits. The
+worst setup path is the quality estimator's multiply step in both layouts,
+now the OFDM estimator's in the denser north-middle region. Hold, IR, power
+and every port budget stay met with about the same margins, and the die is
+17% smaller. Power fell by 0.21 mW, and the clock tree's share by 0.22 mW
+(2.73 against 2.95 mW), because its wires are shorter. The global-route use
+of the derivative's channel centre and east region stays at or below
+1.1-A0's channel centre on Metal1 to Metal4 (``doc/regions_compact.rst``,
+``doc/regions_a0.rst``), and both layouts route with no overflow and no
+router marker.
+
+The router's coupling estimate is now a gate of the derivative's route
+stage. It passes there, and it fails on 1.1-A0's routed database at
+``reset_tree_net_1``, which is how that layout stays as released
+(``make coupling-gate-selftest``, document Constraints).
+
+Release 1.1: the power recovery
+-------------------------------
+
+Release 1.1 is commit ``8dd2c62``, signed off in the release run r17 and
+b1h after the record run r16 and b1g (``runs/r16_release_1_1.rst``). It
+recovered power at release 1.0's function, outline and targets. In the
+workload run at the typical corner 1.1-A0 draws 9.84 mW against the budget
+of 10.7 mW, where 1.0-A0 drew 15.29 mW (sign-off's power check, runs r16
+and r11):
+
+==================================  =========  =========  =========  =========
+Class                               1.0 cells  1.0 (mW)   1.1 cells  1.1 (mW)
+==================================  =========  =========  =========  =========
+Flops clocked every cycle           2,203      8.96       1,097      4.73
+Gated flops                         2,323      0.63       3,435      0.89
+Clock tree buffers                  739        4.35       850        2.79
+Clock gates                         40         0.07       91         0.16
+SRAMs                               6          0.91       6          0.91
+Other logic and hold buffers        24,702     0.38       23,886     0.37
+Total                                          15.29                 9.84
+==================================  =========  =========  =========  =========
+
+The saving comes from three changes, each judged with sign-off's power run
+on a routed layout (runs r12 to r15):
+
+* Every register bank that loads on a symbol, a beat, a frame or a register
+  write is behind a clock gate whose enable is the bank's whole load
+  condition, 3,435 of 4,446 flops behind 91 gates. Registers whose input
+  follows another signal every cycle, and the flops that B1 rewires, keep
+  the free-running clock. ``make gating-equivalence`` proves every register
+  of the gated RTL equal to release 1.0's in every cycle (10,740 of 10,740
+  points), and its self-test fails with the marker lock's stall term
+  dropped.
+* The clock tree aims at 0.16 ns of clock-pin slew at the slow corner, which
+  leaves smaller buffers at the leaves. The always running part of the
+  ``clk_core`` tree went from 354 buffers and 4.15 mW to 223 and 2.52 mW.
+  The gates sit at the roots of their subtrees, so 610 buffers below them
+  stop with them.
+* The core reset is a planned tree of sized buffers in six levels. Its
+  latest pin sees the release 1.98 ns after the synchronizer's clock at the
+  slow corner, where 1.0's chains of small buffers took 5.23 ns, and
+  recovery slack went from +3.43 to +6.86 ns.
+
+The SRAMs were already enabled only for a write or an issued read, and
+``make sram-accesses`` counts the same reads and writes for both releases.
+No operand isolation was added, because all combinational logic together
+draws 0.37 mW in the workload run, so there is little for it to save.
+The specification's Power section splits the budget by unit, and
+``doc/power_1_0.rst`` and ``doc/power_1_1.rst`` give the power by class,
+unit, gate and tree level.
+
+Setup slack at the slow corner is +1.629 ns, so the release gives back
+0.050 ns of release 1.0's +1.679 ns. The worst path is now the quality
+estimator's multiply step (``numerator`` to ``denominator``, both behind the
+estimator's gate as in release 1.0), and release 1.0's worst path, an SRAM
+read into its capture flop, follows at +1.643 ns. Both moved by under
+0.05 ns with the new synthesis (24,775 cells against 25,647), placement and
+tree, and no single cause was isolated. Hold is met at every corner
+(+0.074 ns at the fast corner, +0.247 ns at the slow one, whose worst path
+is a packer lane into an SRAM data input), and the SRAM clocks lead their
+capture flops by 0.43 to 0.45 ns at the slow corner and 0.18 to 0.20 ns at
+the fast one (``make clock-report``).
+
+1.1-B1 is built from 1.1-A0's routed database with three spare gates for
+the lock change and 19 for the overrun flags, as in release 1.0. Its
+sign-off found no cell added, removed or moved, 53 nets rerouted, and no
+difference on the layers through Contact (runs b1g and b1h), and it draws
+9.84 mW. The flops that B1's change rewires kept release 1.0's clocking,
+so the same ECO script serves both bases.
+
+Misses of release 1.0, found after its release, and mended in release 1.1:
+
+* The floorplan check, run on 1.0-A0's final database, fails the spare
+  share (1.97 % of the other cells' area, against 2 %) and reports filler
+  cells up to 395.6 um from a spare group. The README of 1.0 quoted the
+  placed 2.03 %. Release 1.1 sizes the spares for the cells added after
+  placement, leaves physical-only cells out of the reach, and runs the check
+  on the final database in ``make signoff`` (``make final-floorplan``, with a
+  self-test that moves a logic cell out of reach).
+* The README of 1.0 said that ``3531b18`` carries a tag ``v1.0``. The
+  landed repository holds no tags, and releases are named by commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``3531b18``. Its revisions 1.0-A0 and 1.0-B1 were
+signed off in the release run r11 and b1f after the record run r10 and b1e
+(``runs/r10_packed_correlator.rst``, ``runs/r11_release_1_0.rst``). Release
+1.1 replaced its base layout, and its figures stand beside release 1.1's
+above.
