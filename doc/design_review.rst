@@ -410,7 +410,7 @@ Findings on the release 1.2 compact derivative plan
 The derivative lays out B1's function at 65% starting utilization in a
 smaller outline, with the same fuse keep-out and four macros south. The
 runs are c01 to c05 of the derivative and the release runs named in the
-README.
+release notes.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ Findings on the release 1.3 revision B2 plan
 
 Revision B2 adds a mute bit per path in ``CTRL[6:4]`` as a metal-only respin
 of 1.1-B1. The runs are B2's ECO runs and the release runs named in the
-README.
+release notes.
 
 .. list-table::
    :header-rows: 1
