@@ -598,8 +598,8 @@ SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
 B1_STEPS := b1-unchanged b1-signoff b1-bench views
-B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late b2-floorplan b2-scan-sim \
-            b2-xprop-sim views-b2
+B2_STEPS := b2-eco eco-reroutes eco-reroutes-selftest b2-gds b2-xor b2-equivalence b2-signoff b2-bench \
+            b2-mute-late b2-floorplan b2-scan-sim b2-xprop-sim views-b2
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
@@ -980,6 +980,49 @@ b2-scan-sim: $(B2)/final.v
 
 b2-xprop-sim: $(B2)/final.v
 	$(MAKE) xprop-sim GATE_NETLIST=$(B2)/final.v G=$(B2)/gate XPROP_CASE=$(B2)/src/tests/cases/latency/
+
+# Nets whose wires the ECO changed, from its start and final DEF: every one must be a
+# net that the ECO touched or one that its log names as moved. A spare flop's output
+# net that the ECO renamed counts once here, and under both names in a comparison by
+# name (ECO_START, ECO_FINAL and ECO_LOG pick another ECO)
+ECO_START ?= $(B2)/b1/final.def
+ECO_FINAL ?= $(B2)/final.def
+ECO_LOG ?= $(B2)/b2_eco.log
+ECO_CHECK := $(B2)/eco_reroutes
+eco_reroutes_run = python3 scripts/eco_reroutes.py $(1) $(2) --log $(3)
+
+.PHONY: eco-reroutes eco-reroutes-selftest
+eco-reroutes: $(ECO_START) $(ECO_FINAL) $(ECO_LOG)
+	mkdir -p $(ECO_CHECK)
+	$(call eco_reroutes_run,$(ECO_START),$(ECO_FINAL),$(ECO_LOG)) > $(ECO_CHECK)/report.txt \
+	  || { cat $(ECO_CHECK)/report.txt; exit 1; }
+	cat $(ECO_CHECK)/report.txt
+
+# A log that leaves out its last moved net, a final DEF with one more net moved by a
+# track, and an empty final DEF: each must fail
+eco-reroutes-selftest: $(ECO_START) $(ECO_FINAL) $(ECO_LOG)
+	mkdir -p $(ECO_CHECK)
+	awk '/ other nets rerouted: / { $$2 = $$2 - 1; NF = NF - 1 } { print }' $(ECO_LOG) > $(ECO_CHECK)/log-short.log
+	! cmp -s $(ECO_LOG) $(ECO_CHECK)/log-short.log
+	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	     nets && !done && /^ *- / { name = $$2 } \
+	     nets && !done && /\+ ROUTED Metal[2-5] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ { $$6 = $$6 + 420; done = 1; \
+	       print name > "$(ECO_CHECK)/wire-shifted.net" } { print }' $(ECO_FINAL) > $(ECO_CHECK)/wire-shifted.def
+	! cmp -s $(ECO_FINAL) $(ECO_CHECK)/wire-shifted.def
+	: > $(ECO_CHECK)/def-empty.def
+	for fault in log-short wire-shifted def-empty; do \
+	  final=$(ECO_FINAL); log=$(ECO_LOG); \
+	  [ $$fault = log-short ] && log=$(ECO_CHECK)/$$fault.log; \
+	  [ $$fault = log-short ] || final=$(ECO_CHECK)/$$fault.def; \
+	  if $(call eco_reroutes_run,$(ECO_START),$$final,$$log) > $(ECO_CHECK)/$$fault.txt 2>&1; then \
+	    echo "eco-reroutes-selftest: the check passed $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(ECO_CHECK)/$$fault.txt \
+	    || { echo "eco-reroutes-selftest: no verdict on $$fault"; tail -5 $(ECO_CHECK)/$$fault.txt; exit 1; }; \
+	done
+	grep -qF "moved but not in the log: $$(cat $(ECO_CHECK)/wire-shifted.net | tr -d '\\')" $(ECO_CHECK)/wire-shifted.txt \
+	  || { echo "eco-reroutes-selftest: the shifted net is not the one named"; exit 1; }
+	@echo "eco-reroutes-selftest: every fault seen (log-short wire-shifted def-empty)"
 
 # Hand-off views
 #
