@@ -588,3 +588,56 @@ What stays open:
   figure for that exists.
 * Sign-off's slow and fast parasitics scale the capacitance and not the
   resistance.
+
+Reset leaves moved by revision B2's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B2's ECO reroutes only the nets that gain or lose a pin, but its detailed
+route moved five more nets by up to 1.5 um to clear its first pass's shorts
+and spacing faults. Two of them are reset leaves (level 6, a
+``sg13g2_buf_4`` each, no double spacing). ``reset_tree_net_512`` resets six
+flops in the register file, the tracker and the sat1 estimator.
+``reset_tree_net_543`` resets five in the combiner, among them the path
+enables ``en_q[1]`` and ``en_q[2]``.
+``make coupling-compare`` on B1's layout (run b1k) and B2's (run b2c) gives:
+
+=============================  ================  ================  ================  ================
+Figure                         ``_512``, B1      ``_512``, B2      ``_543``, B1      ``_543``, B2
+=============================  ================  ================  ================  ================
+Router, total / coupling (fF)  11.64 / 9.39      12.14 / 9.70      8.47 / 5.78       8.59 / 6.00
+Router, share                  80.7%             79.9%             68.3%             69.9%
+Sign-off typical, total /      10.81 / 4.45      11.28 / 5.09      7.61 / 2.31       7.97 / 2.52
+coupling (fF)
+Sign-off typical, share        41.1%             45.1%             30.4%             31.7%
+=============================  ================  ================  ================  ================
+
+The router's figures come from ``make coupling-share`` on each routed
+database. Unlike the double-spaced upper levels, the leaves couple in
+sign-off's extraction too, because some of their neighbours run on the next
+track, where the kit's rules hold coupling. The ECO adds at most 0.64 fF. The largest new neighbour is the write data
+bit that the ECO takes to sat0's mute multiplexer (``u_reg_file._225_``,
+0.92 fF in the router's extraction and 0.69 fF in sign-off's, on
+``reset_tree_net_512``), and the ``CTRL`` write strobe ``b2_ctrl_write``
+couples 0.23 fF and 0.18 fF to ``reset_tree_net_543``. Both switch only with
+the register port.
+
+The SPEF totals leave out pin capacitance, and each ``RESET_B`` pin of
+``sg13g2_sdfrbpq_1`` adds 5.1 fF (typical). With the pins, the
+charge-sharing bound of every neighbour falling at once on an undriven net
+is 22.7% of the supply on ``reset_tree_net_512`` and 17.6% on
+``reset_tree_net_543`` from the router's couplings (22.2% and 17.0% in B1),
+and 12.2% and 7.5% from sign-off's. These are estimates.
+
+The coupling gate cannot judge these moves. On a saved database it estimates
+from the placement, and on B1's and B2's routed databases it gave the same
+result, ``reset_tree_net_1`` flagged at 0.71 and no other net ahead of a set
+or reset pin. The ECO itself runs no estimate on its global routes. What
+stays open for the leaves:
+
+* No crosstalk or noise analysis was run on them.
+* The ``RESET_B`` threshold of the flops was not measured, so the bounds are
+  not held against a dip at which a flop resets.
+* The gate names only the worst net, ``reset_tree_net_1`` on every revision
+  of this layout, so a flagged leaf would stay unnamed behind it.
+
+The run record is ``runs/b2e_untraced_nets_and_reset_coupling.rst``.

@@ -610,6 +610,49 @@ pictures. No flow was run to find them.
      - ``make coupling-compare`` (and its self-test) on r19's layout,
        document Constraints.
 
+Findings on release 1.3
+-----------------------
+
+Two findings from reading revision B2's records against its layouts. Both
+were answered from the record run's DEFs and SPEFs, without a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3
+     - Sign-off's frozen check counts 43 nets rerouted by B2 against B1,
+       the ECO script 35 touched and 5 moved, and three nets were not
+       traced.
+     - Minor
+     - Traced: they are the output nets of the three mute flops
+       (``spare_21_0_q``, ``spare_20_0_q``, ``spare_8_0_q``), which the ECO
+       renames to ``u_reg_file.cfg_mute[0]`` to ``[2]`` and reroutes as
+       touched nets. A comparison by name counts each under both names. No
+       net was moved beyond the five that the log names, each by at most
+       1.5 um where a touched net's new wire took its place. B1's 53 are 48
+       touched, three renamed and two moved nets that its log does not name.
+     - ``make eco-reroutes`` and its self-test, in B2's sign-off steps
+       (run b2e on b2c's layout).
+   * - E4
+     - The reset leaves ``reset_tree_net_512`` and ``reset_tree_net_543``
+       were moved by B2's incremental route, and their coupling was not
+       looked at again.
+     - Minor
+     - Compared: coupling rose by at most 0.64 fF, to 79.9% and 69.9% of
+       the wire capacitance in the router's extraction and 45.1% and 31.7%
+       in sign-off's. The new neighbours are register port nets of
+       change 3. With the flops' reset pins, the charge-sharing bound is at
+       most 22.7% of the supply. No crosstalk analysis was run, and the
+       flops' reset threshold was not measured, which stays listed.
+     - ``make coupling-compare`` on b1k's and b2c's SPEFs (run b2e),
+       document Constraints.
+
 Findings on a withdrawn 125 MHz grade
 -------------------------------------
 

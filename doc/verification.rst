@@ -435,6 +435,18 @@ obstructions may differ. ``make views-lef-selftest`` feeds it three faulty
 copies of B1's abstract (a pin shape moved, a pin removed, the size changed),
 and each must fail.
 
+``make eco-reroutes`` compares an ECO's start and final DEF net by net
+(``scripts/eco_reroutes.py``, by default B2's). A net that is gone by name
+and shares a pin with exactly one new net counts as renamed, because the ECO
+gives a spare flop's output net the RTL register's name. The nets whose pins
+changed must match the log's count of touched nets, and every net whose
+wires alone changed must be named in the log's list of moved nets. It
+prints the moved nets that drive reset or clock pins, whose coupling must
+then be compared. ``make eco-reroutes-selftest`` passes only when the check
+fails on a log without its last moved net, on a final DEF with one more net
+moved by a track and on an empty DEF. B1's ECO log lists no moved nets, so
+the check runs on B2 only.
+
 Clock gates of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
