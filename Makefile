@@ -981,6 +981,80 @@ b2-scan-sim: $(B2)/final.v
 b2-xprop-sim: $(B2)/final.v
 	$(MAKE) xprop-sim GATE_NETLIST=$(B2)/final.v G=$(B2)/gate XPROP_CASE=$(B2)/src/tests/cases/latency/
 
+# Directed runs of the derivative with three 1024x64 SRAMs
+#
+# Joins after pair loads on odd and on even words (review W1), burst starts at
+# every frame start offset (W2), fills that meet a write, and overrun and underrun
+# at the span of 2,048 words. scripts/wide_cases.py writes their cases with the
+# model of the copy that runs them, so that they run on B2's copy too, which has
+# the same function. A run is judged by its last line, so one that hangs or
+# cannot be built fails.
+WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span
+WIDE_JOIN_RUNS := wide_join wide_fill
+directed_plusargs = +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
+
+.PHONY: wide-directed wide-directed-b2 wide-carry-stale
+
+# Cases of the directed runs in a patched copy: $(call directed_cases,COPY)
+define directed_cases
+$(1)/directed.ok: $(1)/src.ok scripts/wide_cases.py
+	python3 scripts/wide_cases.py --source $(1)/src > $(1)/directed_cases.log 2>&1 \
+	  || { tail -20 $(1)/directed_cases.log; echo "wide_cases.py wrote no cases into $(1)/src" >&2; exit 1; }
+	grep -E '^wide_[a-z]+ +cycles' $(1)/directed_cases.log
+	touch $$@
+endef
+
+$(eval $(call directed_cases,$(WIDE)))
+$(eval $(call directed_cases,$(B2)))
+
+# Every directed run on a copy, with the latency figures: $(call directed_runs,COPY,TARGET)
+define directed_runs
+	mkdir -p $(1)/directed
+	sed -E 's#^(rtl|tb)/#$(1)/src/\1/#' $(1)/src/tb/bench.f > $(1)/directed/bench.f
+	passed=0; total=0; \
+	for name in $(WIDE_DIRECTED_RUNS); do \
+	  total=$$((total + 1)); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,$(1)/directed/bench.f,divcomb_tb,$(1)/directed/$$name.log,$(call directed_plusargs,$(1),$$name)) || true; \
+	  verdict=$$(grep -v '^- ' $(1)/directed/$$name.log | tail -n 1); \
+	  echo "$(2): $$name: $$verdict, $$(grep -h '^FIGURE ready_to_beat_cycles' $(1)/directed/$$name.log)"; \
+	  grep -h '^latency sample beat' $(1)/directed/$$name.log | sed 's/^/$(2):   /'; \
+	  if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); else tail -5 $(1)/directed/$$name.log; fi; \
+	done; \
+	sed -n 's/^wide_start: ready to first beat/$(2): wide_start, ready to first beat in the model/p' $(1)/directed_cases.log; \
+	echo "$(2): $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
+endef
+
+wide-directed: $(WIDE)/directed.ok
+	$(call directed_runs,$(WIDE),wide-directed)
+
+wide-directed-b2: $(B2)/directed.ok
+	$(call directed_runs,$(B2),wide-directed-b2)
+
+# The join runs on the wide RTL and on a copy whose carry is filled at the pair
+# load from the loaded address instead of at the rejoin. The RTL must pass them
+# all and the copy must fail at least one.
+wide-carry-stale: $(WIDE)/directed.ok
+	rm -rf $(WIDE)/carry_stale
+	python3 scripts/mutant_copy.py --source $(WIDE)/src carry_stale $(WIDE)/carry_stale
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/carry_stale/rtl.f
+	failed=0; caught=0; \
+	for name in $(WIDE_JOIN_RUNS); do \
+	  for copy in rtl mutant; do \
+	    list=$(WIDE)/carry_stale/rtl.f; [ $$copy = mutant ] && list=$(WIDE)/carry_stale/bench.f; \
+	    timeout $(REVIEW_TIMEOUT) $(call bench_run,$$list,divcomb_tb,$(WIDE)/carry_stale/$${copy}_$$name.log,$(call directed_plusargs,$(WIDE),$$name)) || true; \
+	  done; \
+	  intact=$$(grep -v '^- ' $(WIDE)/carry_stale/rtl_$$name.log | tail -n 1); \
+	  mutated=$$(grep -v '^- ' $(WIDE)/carry_stale/mutant_$$name.log | tail -n 1); \
+	  echo "wide-carry-stale: $$name on the RTL: $$intact"; \
+	  echo "wide-carry-stale: $$name on the stale carry: $$mutated"; \
+	  grep -m 2 '^ERROR' $(WIDE)/carry_stale/mutant_$$name.log | sed 's/^/wide-carry-stale:   /'; \
+	  [ "$$intact" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  [ "$${mutated#BENCH FAIL}" != "$$mutated" ] && caught=$$((caught + 1)); \
+	done; \
+	echo "wide-carry-stale: RTL failed $$failed, stale carry caught by $$caught of $(words $(WIDE_JOIN_RUNS)) runs"; \
+	[ $$failed -eq 0 ] && [ $$caught -gt 0 ]
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at
