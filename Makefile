@@ -981,6 +981,60 @@ b2-scan-sim: $(B2)/final.v
 b2-xprop-sim: $(B2)/final.v
 	$(MAKE) xprop-sim GATE_NETLIST=$(B2)/final.v G=$(B2)/gate XPROP_CASE=$(B2)/src/tests/cases/latency/
 
+# Derivative with three 1024x64 SRAMs
+#
+# A third patch, applied after B1's and B2's to a copy, puts one 1024x64 macro per
+# path in place of the even and odd 1024x32 macros. The derivative carries B2's
+# function, so its cases are B2's and its bench runs are those of make b2-bench.
+WIDE := build/wide
+WIDE_DESIGN := eco/divcomb_wide.json
+WIDE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WIDE_DESIGN)"))["files"]))')
+
+.PHONY: wide-src wide-bench wide-synth wide-lint
+
+$(WIDE)/src.ok: eco/b1.patch eco/b2.patch eco/wide.patch $(B1_SOURCES)
+	rm -rf $(WIDE)/src $@
+	mkdir -p $(WIDE)/src
+	cp --parents $(B1_SOURCES) $(WIDE)/src
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/b1.patch > $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/b1.patch does not apply to the A0 sources" >&2; exit 1; }
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/b2.patch >> $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/b2.patch does not apply after eco/b1.patch" >&2; exit 1; }
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/wide.patch >> $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/wide.patch does not apply after eco/b2.patch" >&2; exit 1; }
+	python3 $(WIDE)/src/model/test_model.py > $(WIDE)/cases.log 2>&1 \
+	  || { tail -20 $(WIDE)/cases.log; echo "wide-src: the patched model fails its own checks" >&2; exit 1; }
+	python3 $(WIDE)/src/model/make_cases.py --out $(WIDE)/src/tests/cases >> $(WIDE)/cases.log 2>&1 \
+	  || { tail -20 $(WIDE)/cases.log; echo "wide-src: the patched generator wrote no cases" >&2; exit 1; }
+	tail -1 $(WIDE)/cases.log
+	touch $@
+
+wide-src: $(WIDE)/src.ok
+
+$(WIDE)/src/%: $(WIDE)/src.ok ;
+
+# The design description's runs, the directed runs and the mute run, as make b2-bench
+# runs them, on the derivative's copy
+wide-bench: $(WIDE)/src.ok
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/bench.f
+	python3 -c 'import json; d = json.load(open("$(WIDE_DESIGN)")); \
+	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(WIDE)/bench_runs.txt
+	for name in $(B2_RUNS); do echo "+test=$$name +cases=$(WIDE)/src/tests/cases/ +period_ns=9.615"; done >> $(WIDE)/bench_runs.txt
+	passed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \
+	  probe=; [ $$name = mute ] && probe=+define+MUTE_PROBE; \
+	  total=$$((total + 1)); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,$(WIDE)/bench.f,divcomb_tb,$(WIDE)/bench_$$name.log,$$probe $$plusargs) || true; \
+	  if [ "$$(grep -v '^- ' $(WIDE)/bench_$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "wide-bench: $$name passed"; \
+	  else \
+	    echo "wide-bench: $$name failed"; tail -5 $(WIDE)/bench_$$name.log; \
+	  fi; \
+	done < $(WIDE)/bench_runs.txt; \
+	echo "wide-bench: $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at

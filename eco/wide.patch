@@ -1,0 +1,462 @@
+Derivative with three 1024x64 SRAMs after B1's and B2's patches: one macro per path with half-row writes, one row read per beat, a 32-bit carry per path and its fill read
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -5,7 +5,7 @@
+     "rtl/clock_gate.sv",
+     "rtl/sync_2ff.sv",
+     "rtl/reset_sync.sv",
+-    "rtl/sram_1024x32.sv",
++    "rtl/sram_1024x64.sv",
+     "rtl/in_port.sv",
+     "rtl/marker_corr.sv",
+     "rtl/marker_lock.sv",
+@@ -51,7 +51,7 @@
+   },
+   "spec": "doc/specification.rst",
+   "model": "model/divcomb_model.py",
+-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist"],
++  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+   "platform": "ihp-sg13g2",
+   "flow": {"config": null, "sdc": ["constraints/flow.sdc"]},
+   "goal": null,
+diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
+--- a/rtl/buf_ctrl.sv
++++ b/rtl/buf_ctrl.sv
+@@ -1,8 +1,9 @@
+ // Buffer controller of one path. We pack four symbols into a word and
+ // register its write one cycle ahead, so the tracker sees wr_now before the
+-// SRAM samples the word, and wr_count advances at that edge. Reads come from
+-// the tracker's registered rows and its one-cycle issue. Both banks are
+-// captured beside their pins, and the next cycle picks the beat's symbols.
++// SRAM samples the word, and wr_count advances at that edge. Words are
++// written as half rows, and each beat reads one row at the tracker's row.
++// A beat that starts in the upper half of a row takes that half from the
++// carry, which keeps the upper half of the row read before it.
+ module buf_ctrl (
+   input  logic        clk,
+   input  logic        rst_n,
+@@ -12,8 +13,8 @@
+   input  logic [3:0]  sym_q,
+   input  logic [1:0]  sym_offset,
+   input  logic        rd_issue,
+-  input  logic [9:0]  rd_row_even,
+-  input  logic [9:0]  rd_row_odd,
++  input  logic        rd_fill,
++  input  logic [9:0]  rd_row,
+   input  logic [2:0]  rd_shift,
+   output logic        wr_now,
+   output logic [14:0] wr_count,
+@@ -72,44 +73,33 @@
+     end
+   end
+ 
+-  // SRAM ports, the write wins the address
+-  logic        write_even;
+-  logic        write_odd;
+-  logic        enable_even;
+-  logic        enable_odd;
+-  logic [9:0]  addr_even;
+-  logic [9:0]  addr_odd;
+-  logic [31:0] rdata_even;
+-  logic [31:0] rdata_odd;
+-
+-  assign write_even  = wr_now & ~wr_count[0];
+-  assign write_odd   = wr_now & wr_count[0];
+-  assign enable_even = write_even | rd_issue;
+-  assign enable_odd  = write_odd | rd_issue;
+-  assign addr_even   = write_even ? wr_count[10:1] : rd_row_even;
+-  assign addr_odd    = write_odd ? wr_count[10:1] : rd_row_odd;
++  // SRAM port, the write wins the address. Row r holds word 2r in its
++  // lower half and word 2r+1 in its upper half.
++  logic        enable;
++  logic [9:0]  addr;
++  logic [63:0] mask;
++  logic [63:0] rdata;
++
++  assign enable = wr_now | rd_issue | rd_fill;
++  assign addr   = wr_now ? wr_count[10:1] : rd_row;
++  assign mask   = wr_count[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+ 
+-  sram_1024x32 u_sram_even (
++  sram_1024x64 u_sram (
+     .clk    (clk),
+-    .enable (enable_even),
+-    .write  (write_even),
+-    .addr   (addr_even),
+-    .wdata  (wr_word),
+-    .rdata  (rdata_even)
++    .enable (enable),
++    .write  (wr_now),
++    .addr   (addr),
++    .mask   (mask),
++    .wdata  ({wr_word, wr_word}),
++    .rdata  (rdata)
+   );
+ 
+-  sram_1024x32 u_sram_odd (
+-    .clk    (clk),
+-    .enable (enable_odd),
+-    .write  (write_odd),
+-    .addr   (addr_odd),
+-    .wdata  (wr_word),
+-    .rdata  (rdata_odd)
+-  );
+-
+-  // Beat control, two cycles behind the issue
++  // Beat control, two cycles behind the issue. A fill read travels beside
++  // it and loads the carry without making a beat.
+   logic       read_sampled;
+   logic       read_captured;
++  logic       fill_sampled;
++  logic       fill_captured;
+   logic [2:0] shift_sampled;
+   logic [2:0] shift_captured;
+ 
+@@ -117,43 +107,49 @@
+     if (!rst_n) begin
+       read_sampled   <= 1'b0;
+       read_captured  <= 1'b0;
++      fill_sampled   <= 1'b0;
++      fill_captured  <= 1'b0;
+       shift_sampled  <= 3'd0;
+       shift_captured <= 3'd0;
+     end else begin
+       read_sampled   <= rd_issue;
+       read_captured  <= read_sampled;
++      fill_sampled   <= rd_fill;
++      fill_captured  <= fill_sampled;
+       shift_sampled  <= rd_shift;
+       shift_captured <= shift_sampled;
+     end
+   end
+ 
+-  // Read capture beside each SRAM, one gate per bank so that each sits by
+-  // its own macro
+-  logic        capture_even_clk;
+-  logic        capture_odd_clk;
+-  logic [31:0] capture_even;
+-  logic [31:0] capture_odd;
++  // Read capture beside the SRAM
++  logic        capture_clk;
++  logic [63:0] capture;
+ 
+-  clock_gate u_capture_even_gate (
++  clock_gate u_capture_gate (
+     .clk         (clk),
+-    .enable      (read_sampled),
++    .enable      (read_sampled | fill_sampled),
+     .test_enable (scan_en),
+-    .gated_clk   (capture_even_clk)
++    .gated_clk   (capture_clk)
+   );
+ 
+-  clock_gate u_capture_odd_gate (
++  always_ff @(posedge capture_clk) begin
++    capture <= rdata;
++  end
++
++  // Carry, the upper half of the last row captured. It loads at the edge at
++  // which beat_sym takes the beat, so a beat uses the row read before its own.
++  logic        carry_clk;
++  logic [31:0] carry;
++
++  clock_gate u_carry_gate (
+     .clk         (clk),
+-    .enable      (read_sampled),
++    .enable      (read_captured | fill_captured),
+     .test_enable (scan_en),
+-    .gated_clk   (capture_odd_clk)
++    .gated_clk   (carry_clk)
+   );
+ 
+-  always_ff @(posedge capture_even_clk) begin
+-    capture_even <= rdata_even;
+-  end
+-
+-  always_ff @(posedge capture_odd_clk) begin
+-    capture_odd <= rdata_odd;
++  always_ff @(posedge carry_clk) begin
++    carry <= capture[63:32];
+   end
+ 
+   // Word select and symbol alignment
+@@ -162,8 +158,8 @@
+   logic [63:0] word_pair;
+   logic [31:0] aligned_word;
+ 
+-  assign first_word   = shift_captured[2] ? capture_odd : capture_even;
+-  assign second_word  = shift_captured[2] ? capture_even : capture_odd;
++  assign first_word   = shift_captured[2] ? ((shift_captured[1:0] == 2'd0) ? capture[63:32] : carry) : capture[31:0];
++  assign second_word  = shift_captured[2] ? capture[31:0] : capture[63:32];
+   assign word_pair    = {second_word, first_word};
+   assign aligned_word = word_pair[8*shift_captured[1:0] +: 32];
+ 
+diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
+--- a/rtl/delay_tracker.sv
++++ b/rtl/delay_tracker.sv
+@@ -5,6 +5,9 @@
+ // that pairs with the anchor gets its read address two cycles after the
+ // stamps meet, then moves in lockstep with the others until it joins at the
+ // next combined frame start. Addresses are compared as signed differences.
++// A path whose first beat after it becomes aligned takes its first word from
++// the buffer's carry gets one fill read of that word's row, and no beat
++// issues until the fill is launched.
+ module delay_tracker (
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -26,8 +29,8 @@
+   input  logic [2:0][14:0] wr_count,
+   input  logic             credit_return,
+   output logic [2:0]       rd_issue,
+-  output logic [2:0][9:0]  rd_row_even,
+-  output logic [2:0][9:0]  rd_row_odd,
++  output logic [2:0]       rd_fill,
++  output logic [2:0][9:0]  rd_row,
+   output logic [2:0][2:0]  rd_shift,
+   output logic             beat_valid,
+   output logic             beat_frame_start,
+@@ -41,12 +44,15 @@
+ 
+   // Per-path state
+   logic [2:0]        aligned;
++  logic [2:0]        aligned_next;
+   logic [2:0]        paired;
+   logic [2:0]        pair_request;
+   logic [2:0]        lost;
+   logic [2:0]        avail;
+   logic [2:0][16:0]  rd_addr;
+   logic [2:0][16:0]  rd_step;
++  logic [2:0][9:0]   beat_row;
++  logic [2:0]        fill_pending;
+   logic [2:0][16:0]  pair_offset;
+   logic [2:0]        pair_load;
+   logic [2:0]        row_sync;
+@@ -61,12 +67,12 @@
+   logic [3:0]        credits;
+ 
+   // Issue. It decides from registers alone and drives the enable pins of
+-  // all six SRAMs in the same cycle.
++  // all three SRAMs in the same cycle.
+   logic running;
+   logic issue;
+ 
+   assign running = |aligned;
+-  assign issue   = running & (&(avail | ~aligned)) & (credits != 4'd0) & ~(|(wr_now & aligned)) & (~frame_next | frame_ready);
++  assign issue   = running & (&(avail | ~aligned)) & (credits != 4'd0) & ~(|(wr_now & aligned)) & (~frame_next | frame_ready) & ~(|(aligned & fill_pending));
+ 
+   assign rd_issue = {3{issue}} & aligned;
+ 
+@@ -121,6 +127,7 @@
+   assign drop_now     = ~cfg_enable | stalled | overrun;
+   assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
+   assign member_final = member & ~weight_drop;
++  assign aligned_next = start ? start_set : (frame_eval ? member_final : (aligned & ~drop_now));
+ 
+   for (genvar p = 0; p < 3; p++) begin : gen_weight
+     logic [16:0] stamp_order;
+@@ -139,13 +146,7 @@
+       pair_load    <= 3'b000;
+       lost         <= 3'b000;
+     end else begin
+-      if (start) begin
+-        aligned <= start_set;
+-      end else if (frame_eval) begin
+-        aligned <= member_final;
+-      end else begin
+-        aligned <= aligned & ~drop_now;
+-      end
++      aligned <= aligned_next;
+       if (!running) begin
+         paired <= 3'b000;
+       end else begin
+@@ -304,7 +305,9 @@
+       end
+     end
+ 
+-    // Address and even row, clocked on a load, the row sync or a beat
++    // Address and beat row, clocked on a load, the row sync or a beat. The
++    // beat row is the row of word w, or of word w+1 when the beat starts in
++    // odd word w at a non-zero offset and takes w from the carry.
+     logic address_clk;
+ 
+     clock_gate u_address_gate (
+@@ -316,8 +319,8 @@
+ 
+     always_ff @(posedge address_clk or negedge rst_n) begin
+       if (!rst_n) begin
+-        rd_addr[p]     <= 17'd0;
+-        rd_row_even[p] <= 10'd0;
++        rd_addr[p]  <= 17'd0;
++        beat_row[p] <= 10'd0;
+       end else begin
+         if (load[p]) begin
+           rd_addr[p] <= issue ? load_step : load_addr;
+@@ -325,15 +328,46 @@
+           rd_addr[p] <= rd_step[p];
+         end
+         if (row_sync[p]) begin
+-          rd_row_even[p] <= issue ? (rd_step[p][12:3] + {9'd0, rd_step[p][2]}) : (rd_addr[p][12:3] + {9'd0, rd_addr[p][2]});
+-        end else if (issue && !rd_addr[p][2]) begin
+-          rd_row_even[p] <= rd_row_even[p] + 10'd1;
++          beat_row[p] <= issue ? (rd_step[p][12:3] + {9'd0, rd_step[p][2] & ~offset_zero}) : (rd_addr[p][12:3] + {9'd0, rd_addr[p][2] & ~offset_zero});
++        end else if (issue && (rd_addr[p][2] == offset_zero)) begin
++          beat_row[p] <= beat_row[p] + 10'd1;
+         end
+       end
+     end
+ 
+-    assign rd_row_odd[p] = rd_addr[p][12:3];
+-    assign rd_shift[p]   = rd_addr[p][2:0];
++    assign rd_shift[p] = rd_addr[p][2:0];
++
++    // Carry fill. It reads the row of the path's first word: at a start in
++    // the start cycle with the incoming stamp, because the address loads only
++    // at its end, and at a join in the rejoin cycle for every candidate,
++    // before it is known whether the path joins. A fill yields to the path's
++    // write and to a pair load of its address, and one that cannot launch is
++    // kept pending for a path that is aligned in the next cycle.
++    logic [16:0] fill_addr;
++    logic [14:0] fill_unread;
++    logic        fill_need;
++    logic        fill_want;
++    logic        fill_free;
++
++    assign fill_addr   = start ? stamp[p] : rd_addr[p];
++    assign fill_unread = wr_count[p] - fill_addr[16:2];
++    assign fill_need   = fill_addr[2] & (fill_addr[1:0] != 2'd0);
++    assign fill_want   = fill_need & (start_set[p] | (rejoin & paired[p] & ~aligned[p]) | fill_pending[p]);
++    assign fill_free   = ($signed(fill_unread) > 15'sd0) & ~wr_now[p] & ~(running & load[p]);
++    assign rd_fill[p]  = fill_want & fill_free;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        fill_pending[p] <= 1'b0;
++      end else begin
++        fill_pending[p] <= fill_want & ~fill_free & aligned_next[p];
++      end
++    end
++
++    // Row to read. The selects are registers, so the row is settled early:
++    // a path that can issue reads its beat row, and any other reads the row
++    // of its fill, which is the stamp's row before a stream runs.
++    assign rd_row[p] = (running & aligned[p] & ~fill_pending[p]) ? beat_row[p] : (running ? rd_addr[p][12:3] : stamp[p][12:3]);
+ 
+     // Last locked stamp and its age. The age counts every cycle between
+     // stamps, so it keeps the free-running clock.
+diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
+--- a/rtl/divcomb.sv
++++ b/rtl/divcomb.sv
+@@ -158,8 +158,8 @@
+   logic [2:0]       wr_now;
+   logic [2:0][14:0] wr_count;
+   logic [2:0]       rd_issue;
+-  logic [2:0][9:0]  rd_row_even;
+-  logic [2:0][9:0]  rd_row_odd;
++  logic [2:0]       rd_fill;
++  logic [2:0][9:0]  rd_row;
+   logic [2:0][2:0]  rd_shift;
+   logic [2:0][31:0] beat_sym;
+ 
+@@ -259,8 +259,8 @@
+     .sym_q       (sym_q[0]),
+     .sym_offset  (sym_addr[0][1:0]),
+     .rd_issue    (rd_issue[0]),
+-    .rd_row_even (rd_row_even[0]),
+-    .rd_row_odd  (rd_row_odd[0]),
++    .rd_fill     (rd_fill[0]),
++    .rd_row      (rd_row[0]),
+     .rd_shift    (rd_shift[0]),
+     .wr_now      (wr_now[0]),
+     .wr_count    (wr_count[0]),
+@@ -363,8 +363,8 @@
+     .sym_q       (sym_q[1]),
+     .sym_offset  (sym_addr[1][1:0]),
+     .rd_issue    (rd_issue[1]),
+-    .rd_row_even (rd_row_even[1]),
+-    .rd_row_odd  (rd_row_odd[1]),
++    .rd_fill     (rd_fill[1]),
++    .rd_row      (rd_row[1]),
+     .rd_shift    (rd_shift[1]),
+     .wr_now      (wr_now[1]),
+     .wr_count    (wr_count[1]),
+@@ -467,8 +467,8 @@
+     .sym_q       (sym_q[2]),
+     .sym_offset  (sym_addr[2][1:0]),
+     .rd_issue    (rd_issue[2]),
+-    .rd_row_even (rd_row_even[2]),
+-    .rd_row_odd  (rd_row_odd[2]),
++    .rd_fill     (rd_fill[2]),
++    .rd_row      (rd_row[2]),
+     .rd_shift    (rd_shift[2]),
+     .wr_now      (wr_now[2]),
+     .wr_count    (wr_count[2]),
+@@ -506,8 +506,8 @@
+     .wr_count         (wr_count),
+     .credit_return    (credit_return),
+     .rd_issue         (rd_issue),
+-    .rd_row_even      (rd_row_even),
+-    .rd_row_odd       (rd_row_odd),
++    .rd_fill          (rd_fill),
++    .rd_row           (rd_row),
+     .rd_shift         (rd_shift),
+     .beat_valid       (beat_valid),
+     .beat_frame_start (beat_frame_start),
+diff -ruN a/rtl/sram_1024x64.sv b/rtl/sram_1024x64.sv
+--- a/rtl/sram_1024x64.sv
++++ b/rtl/sram_1024x64.sv
+@@ -0,0 +1,36 @@
++// 1024x64 single-port SRAM wrapper with bit mask
++module sram_1024x64 (
++  input  logic        clk,
++  input  logic        enable,
++  input  logic        write,
++  input  logic [9:0]  addr,
++  input  logic [63:0] mask,
++  input  logic [63:0] wdata,
++  output logic [63:0] rdata
++);
++
++  // The macro reads only with A_REN high, and a read with A_WEN high returns
++  // the written row. We drive A_REN from the registered write flag, so
++  // A_DOUT keeps the last row read until the next read. A write changes only
++  // the bits whose mask bit is high.
++  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
++    .A_CLK       (clk),
++    .A_MEN       (enable),
++    .A_WEN       (write),
++    .A_REN       (~write),
++    .A_ADDR      (addr),
++    .A_DIN       (wdata),
++    .A_DLY       (1'b1),
++    .A_DOUT      (rdata),
++    .A_BM        (mask),
++    .A_BIST_CLK  (1'b0),
++    .A_BIST_EN   (1'b0),
++    .A_BIST_MEN  (1'b0),
++    .A_BIST_WEN  (1'b0),
++    .A_BIST_REN  (1'b0),
++    .A_BIST_ADDR (10'd0),
++    .A_BIST_DIN  (64'd0),
++    .A_BIST_BM   (64'd0)
++  );
++
++endmodule
+diff -ruN a/tb/bench.f b/tb/bench.f
+--- a/tb/bench.f
++++ b/tb/bench.f
+@@ -1,12 +1,12 @@
+ +define+FUNCTIONAL
+ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
++$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+ tb/models/sg13g2_slgcp_1.v
+ rtl/divcomb_pkg.sv
+ rtl/clock_gate.sv
+ rtl/sync_2ff.sv
+ rtl/reset_sync.sv
+-rtl/sram_1024x32.sv
++rtl/sram_1024x64.sv
+ rtl/in_port.sv
+ rtl/marker_corr.sv
+ rtl/marker_lock.sv
