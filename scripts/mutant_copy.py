@@ -39,6 +39,22 @@ MUTANTS = {
          "cfg_enable[p] & locked[p] & ~cfg_mute[p]",
          "cfg_enable[p] & locked[p] & ~mute_late[p]"),
     ],
+    # The derivative's copy: the carry is filled in the pair-load cycle from the loaded address, not in the
+    # rejoin cycle, so a path's carry holds a word some beats older than its join word
+    "carry_stale": [
+        ("rtl/delay_tracker.sv",
+         "assign fill_addr   = start ? stamp[p] : rd_addr[p];",
+         "assign fill_addr   = start ? stamp[p] : ((running & load[p]) ? (issue ? load_step : load_addr) : rd_addr[p]);"),
+        ("rtl/delay_tracker.sv",
+         "(start_set[p] | (rejoin & paired[p] & ~aligned[p]) | fill_pending[p])",
+         "(start_set[p] | (running & load[p]) | fill_pending[p])"),
+        ("rtl/delay_tracker.sv",
+         "& ~wr_now[p] & ~(running & load[p]);",
+         "& ~wr_now[p];"),
+        ("rtl/delay_tracker.sv",
+         "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
+         "fill_addr[12:3]"),
+    ],
 }
 
 # The sources are those of the testbench's file list under SOURCE_DIR, the checkout by default
