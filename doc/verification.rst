@@ -512,6 +512,178 @@ RTL and the current one. Both give the same counts, per path 1,711 to 1,775
 reads and 927 to 928 writes of each macro in 119,568 cycles, because the
 chip enable was already raised only for a write or an issued read.
 
+Directed runs of the derivative with three 1024x64 SRAMs
+--------------------------------------------------------
+
+The derivative reads one 64-bit row per beat. A beat that starts in an odd
+word w at a non-zero symbol offset s takes w from a 32-bit carry, the upper
+half of the row that the path read before, so a path's first beat after it
+becomes aligned needs a fill read of its own (review W1 and W2). Four runs
+are written for the fill, the carry and the half-row writes. They run on the
+derivative's copy and on B2's copy, which has the same function, and every
+beat is compared with the model by the copy's testbench, with no probe.
+
+Their cases come from ``scripts/wide_cases.py``, which imports the model and
+the case helpers of the copy that it is given and writes the case folders
+into that copy's ``tests/cases``. The model needs no change for the
+derivative, so a generator of its own keeps the runs apart from the released
+cases and from the three patches, which a fourth patch to the copy's
+``make_cases.py`` would not. The generator also checks that each case shows
+what it is written for, and stops with an error otherwise. These checks are
+listed with each run below.
+
+==============  =================================================================
+Run             Purpose
+==============  =================================================================
+``wide_join``   Joins on odd words with s = 1, 2 and 3 after pair loads on odd
+                and on even words, and as controls a join on an even word and
+                one with s = 0 (``FRAME_LEN`` 512). sat0 starts alone, and the
+                joining paths lead it by 18 to 40 symbols, so their first
+                marker is that of frame 1. A decoder stall holds sat0's reads
+                10 to 13 beats short of frame 1 while the stamps pair, so each
+                pair load lies exactly that many beats ahead of its join. One
+                path lags by 100 symbols instead and joins a frame after its
+                pairing, before its join word is written, so its fill waits
+                for the write. The last segment is review W1's case:
+                ``FRAME_LEN`` 16,384, sat0 alone, ofdm stamps 8,198 (s = 2,
+                word 2,049) and its pair load, 40 beats ahead, sets word 2,009.
+``wide_start``  OFDM alone starts a stream eight times in the first segment,
+                once at each value of F mod 8 (F the frame start), bursting at
+                one symbol per cycle from 16 symbols before its marker end to
+                16 after it. Its input then stops and the stall limit ends the
+                stream. A second segment starts all three paths in one cycle,
+                on odd words with s = 1, 2 and 3.
+``wide_fill``   Fills that meet a write. Three starts (s = 1, 2, 3 on odd
+                words) whose path writes its start word in the start cycle,
+                because the frame's first symbols arrive after a pause, and
+                three joins whose path writes in the rejoin cycle with its
+                join word long written, so the fill waits one cycle.
+``wide_span``   All three paths start together and run for 3.2 times the
+                buffer, so every row read at the write pointer holds a word
+                written 2,048 words earlier in its other half. OFDM pauses for
+                600 cycles after an even word and after an odd word, and the
+                beats wait for the upper half of one row and the lower half of
+                the next. A second segment (``FRAME_LEN`` 8,192) overruns sat1
+                with 2,040 unread words under a decoder stall, while sat0 holds
+                2,020, and sat1 joins again at a later combined frame start.
+==============  =================================================================
+
+The generator fails unless every join lands on the word and offset planned,
+every pair load lies the planned number of beats ahead with no beat within
+two cycles of it, and a carry filled at the pair load (with the loaded word,
+or the upper half of its row) would change the first beat of every join on
+an odd word with s > 0. In ``wide_start`` each first beat must be a latency
+sample of at most 8 cycles, after a burst from the marker end on, and on an
+odd word with s > 0 the start word must be written and the path must not
+write in the start cycle. In ``wide_fill`` the write must fall in the start or
+rejoin cycle, and in ``wide_span`` each paused beat must wait for the word
+after the pause, the overrun must come at exactly 2,040 words and the rejoin
+must follow.
+
+``make wide-directed`` writes the cases and runs the four on the derivative's
+copy, and ``make wide-directed-b2`` does the same on B2's copy. Each run is
+judged by its last line, and one that hangs (120 s) or cannot be built fails.
+Writing the cases takes about 50 s, the runs about 4 s together.
+
+==============  =======  ======  ========  ========================  ===========  ===========
+Run             Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative   B2's copy
+==============  =======  ======  ========  ========================  ===========  ===========
+``wide_join``    88,787  10,475         5  7                         BENCH PASS   BENCH PASS
+``wide_start``    9,200     101         2  8                         BENCH PASS   BENCH PASS
+``wide_fill``    19,485     895         3  7                         BENCH PASS   BENCH PASS
+``wide_span``   138,749  16,914         2  7                         BENCH PASS   BENCH PASS
+==============  =======  ======  ========  ========================  ===========  ===========
+
+The joins of ``wide_join``, with the pair load's word:
+
+=======  ====  ===========  =  ==============  ===========  =========================
+Segment  Path  Join word    s  Pair load word  Beats ahead  Note
+=======  ====  ===========  =  ==============  ===========  =========================
+0        sat1  41 (odd)     1  31 (odd)        10
+0        ofdm  47 (odd)     3  37 (odd)        10
+1        sat1  43 (odd)     3  32 (even)       11
+1        ofdm  39 (odd)     1  28 (even)       11
+2        sat1  45 (odd)     2  32 (even)       13
+2        ofdm  49 (odd)     0  36 (even)       13           no fill
+3        sat1  40 (even)    2  28 (even)       12           no fill
+3        ofdm  179 (odd)    2  76 (even)       103          join word not yet written
+4        ofdm  2,049 (odd)  2  2,009 (odd)     40           review W1's case
+=======  ====  ===========  =  ==============  ===========  =========================
+
+Latency at a burst start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``wide_start`` the last marker symbol is accepted in cycle m, the stamp
+and the start come in m+6, and the count runs from the beat's earliest cycle
+to ``dec_valid``, as in the ``latency`` run. The testbench fails a sample whose
+count differs from the model's, so the run passing means that the design
+gave each count below. It prints the two counts of 8 itself (beats 11 and
+56). With F mod 8 = 7 the fill goes in m+6, while the write of word w+1 takes
+the port in m+7, and the first beat still issues in m+8.
+
+=========  =====  ======  =====  =====  ===============  =========  =======
+F mod 8    F      Word    s      Fill   Earliest cycle   Issue      Count
+=========  =====  ======  =====  =====  ===============  =========  =======
+7          79     odd     3      yes    m+8              m+8        7
+0          200    even    0      no     m+7              m+8        8
+1          321    even    1      no     m+10             m+10       7
+2          442    even    2      no     m+9              m+9        7
+3          563    even    3      no     m+8              m+8        7
+4          684    odd     0      no     m+7              m+8        8
+5          805    odd     1      yes    m+10             m+10       7
+6          926    odd     2      yes    m+9              m+9        7
+=========  =====  ======  =====  =====  ===============  =========  =======
+
+The counts of 8 come with s = 0, where the beat's word is complete in m+7,
+the cycle of the registered frame-start decision, as in the base.
+
+Carry filled at the pair load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-carry-stale`` builds a copy of the derivative's RTL whose carry is
+filled in the pair-load cycle from the loaded address instead of in the
+rejoin cycle (``scripts/mutant_copy.py``, ``carry_stale``), and runs
+``wide_join`` and ``wide_fill`` on the RTL and on the copy. It fails unless
+both pass on the RTL and at least one fails on the copy. Both fail on the
+copy::
+
+    wide_join  beat 128 (segment 0 beat 128) at cycle 1436: expected data
+               0xcdd38c6718 frame start 1, got 0xcdXxxxxxxx frame start 1
+    wide_join  beat 6332 (segment 4 beat 4096) at cycle 55466: expected data
+               0x2f0a4e13bc frame start 1, got 0x2f0a4df821 frame start 1
+    wide_fill  beat 161 (segment 1 beat 128) at cycle 6300: expected data
+               0x3dd09ca328 frame start 1, got 0x3dc2800709 frame start 1
+
+The first beat of every combined frame that a path joins on an odd word
+with s > 0 fails on the copy, in all five segments of ``wide_join`` and both
+join segments of ``wide_fill``. The carry has no reset, so where the copy
+does not fill at all (a pair load on an even word, or one that meets the
+path's write, as sat1's in segment 0) the first beat after a core reset is
+unknown rather than stale. Review W1's case fails as the review describes
+it, with word 2,009 in the carry.
+
+What these runs do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench sees no fill, only beats and their timing, so a fill that
+  waits longer than one cycle at a join is seen only when it delays the
+  first beat past a latency sample. A join whose path writes in the rejoin
+  cycle is never a sample, because that path writes in the beat's earliest
+  cycle. We looked at the fill cycles once, with a print in a scratch copy
+  of the tracker that no target builds: the fill of every start in
+  ``wide_start`` came in the start cycle, the fills of ``wide_fill`` one
+  cycle after the start or rejoin cycle in which their path wrote, and the
+  lagging join of ``wide_join`` kept its fill pending until its word was
+  written.
+* A fill that yields to a pair load in the rejoin cycle is not run, because
+  the model refuses a pairing within 32 cycles of a combined frame start.
+* Backlogs of 2,032 to 2,039 words without an overrun are not run, because
+  the model refuses them. ``wide_span`` reaches 2,040 on the overrunning
+  path and 2,020 on the one beside it.
+* The latency by offset is measured at burst starts only. Frame starts
+  within a stream keep the base's timing, which the ``latency`` run covers on
+  the derivative's copy.
+
 Mutants that no test reaches
 ----------------------------
 
