@@ -553,11 +553,14 @@ Run             Purpose
                 16 after it. Its input then stops and the stall limit ends the
                 stream. A second segment starts all three paths in one cycle,
                 on odd words with s = 1, 2 and 3.
-``wide_fill``   Fills that meet a write. Three starts (s = 1, 2, 3 on odd
-                words) whose path writes its start word in the start cycle,
-                because the frame's first symbols arrive after a pause, and
-                three joins whose path writes in the rejoin cycle with its
-                join word long written, so the fill waits one cycle.
+``wide_fill``   Fills that meet a write. Three starts of OFDM (s = 1, 2, 3 on
+                odd words) whose path writes its start word in the start
+                cycle, because the frame's first symbols arrive after a pause,
+                so the fill waits one cycle. Three starts of sat0 at 16 cycles
+                per symbol, whose start word is written 13 to 45 cycles after
+                the start, so the fill waits for it. Then three joins whose
+                path writes in the rejoin cycle with its join word long
+                written.
 ``wide_span``   All three paths start together and run for 3.2 times the
                 buffer, so every row read at the write pointer holds a word
                 written 2,048 words earlier in its other half. OFDM pauses for
@@ -576,7 +579,7 @@ an odd word with s > 0. In ``wide_start`` each first beat must be a latency
 sample of at most 8 cycles, after a burst from the marker end on, and on an
 odd word with s > 0 the start word must be written and the path must not
 write in the start cycle. In ``wide_fill`` the write must fall in the start or
-rejoin cycle, and in ``wide_span`` each paused beat must wait for the word
+rejoin cycle, or the start word must be written after the start, and in ``wide_span`` each paused beat must wait for the word
 after the pause, the overrun must come at exactly 2,040 words and the rejoin
 must follow.
 
@@ -590,7 +593,7 @@ Run             Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative 
 ==============  =======  ======  ========  ========================  ===========  ===========
 ``wide_join``    88,787  10,475         5  7                         BENCH PASS   BENCH PASS
 ``wide_start``    9,200     101         2  8                         BENCH PASS   BENCH PASS
-``wide_fill``    19,485     895         3  7                         BENCH PASS   BENCH PASS
+``wide_fill``    26,977     928         3  7                         BENCH PASS   BENCH PASS
 ``wide_span``   138,749  16,914         2  7                         BENCH PASS   BENCH PASS
 ==============  =======  ======  ========  ========================  ===========  ===========
 
@@ -660,7 +663,9 @@ join segments of ``wide_fill``. The carry has no reset, so where the copy
 does not fill at all (a pair load on an even word, or one that meets the
 path's write, as sat1's in segment 0) the first beat after a core reset is
 unknown rather than stale. Review W1's case fails as the review describes
-it, with word 2,009 in the carry.
+it, with word 2,009 in the carry. With ``WIDE_JOIN_RUNS=wide_span``, whose
+only rejoin is on an even word, the copy passes and the target fails, as it
+must.
 
 What these runs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,10 +676,11 @@ What these runs do not show
   cycle is never a sample, because that path writes in the beat's earliest
   cycle. We looked at the fill cycles once, with a print in a scratch copy
   of the tracker that no target builds: the fill of every start in
-  ``wide_start`` came in the start cycle, the fills of ``wide_fill`` one
-  cycle after the start or rejoin cycle in which their path wrote, and the
-  lagging join of ``wide_join`` kept its fill pending until its word was
-  written.
+  ``wide_start`` came in the start cycle, the fills of ``wide_fill``'s
+  starts and joins with a write one cycle after the start or rejoin cycle,
+  those of its nominal-rate starts 45, 29 and 13 cycles after the start, in
+  the cycle after their word's write, and the lagging join of ``wide_join``
+  kept its fill pending until its word was written.
 * A fill that yields to a pair load in the rejoin cycle is not run, because
   the model refuses a pairing within 32 cycles of a combined frame start.
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because

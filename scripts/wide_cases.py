@@ -98,18 +98,18 @@ START_FRAME = 256
 STALL_LIMIT = 0x10
 
 
-def start_chunk(run, tx, p, frame, accepted_before, target, base, place=15, period=4, at=None, pause=0):
+def start_chunk(run, tx, p, frame, accepted_before, target, base, place=15, period=4, at=None, pause=0, length=32):
     """Path p receives broadcast frame `frame` from a few symbols ahead of its marker to 48 symbols past it, in
-    bursts, so that its frame start F has F mod 8 = target. The first symbol arrives from cycle `base` on, or the
-    marker end in cycle `at`, and the frame's symbols `pause` cycles after the marker end's burst would bring
-    them. Returns the number of symbols and the last cycle."""
+    bursts of `length`, so that its frame start F has F mod 8 = target. The first symbol arrives from cycle
+    `base` on, or the marker end in cycle `at`, and the frame's symbols `pause` cycles after the marker end's
+    burst would bring them. Returns the number of symbols and the last cycle."""
     extra = 8 + (target - accepted_before - 64) % 8
     first = frame * START_FRAME - extra
     last = frame * START_FRAME + 64 + 48
     anchor = frame * START_FRAME + 63
     if at is None:
-        at = base - Bursts(period, 32, anchor, place, 0).cycle(first)
-    timing = Paused(Bursts(period, 32, anchor, place, at), [(anchor + 1, pause)])
+        at = base - Bursts(period, length, anchor, place, 0).cycle(first)
+    timing = Paused(Bursts(period, length, anchor, place, at), [(anchor + 1, pause)])
     run.stream(p, tx, first, last, timing, AMPLITUDE, NOISE, run.rng.randrange(4))
     return last - first, timing.cycle(last - 1)
 
@@ -356,29 +356,42 @@ def run_wide_join(args):
 #
 # A fill yields the port to the path's own write and waits for the next cycle. At a start the write can only
 # be that of the start word itself, when the symbols after the marker end pause so that the word's last
-# symbol is accepted 4 cycles after the marker end. At a join a leading path is moved by whole cycles until
-# one of its writes falls in the rejoin cycle, with its join word long written.
+# symbol is accepted 4 cycles after the marker end. At the nominal rate the start word is written well after
+# the start, and the fill waits for it. At a join a leading path is moved by whole cycles until one of its
+# writes falls in the rejoin cycle, with its join word long written.
 
-def check_start_writes(name, segment, log, targets):
-    for (cycle, p, stamp), target in zip(log.starts, targets):
+def check_start_fills(name, segment, log, plans):
+    if len(log.starts) != len(plans):
+        raise model.ModelError(f"{name}: {len(log.starts)} stream starts, not {len(plans)}")
+    for (cycle, p, stamp), (path, target, kind) in zip(log.starts, plans):
         word, offset, parity = word_state(stamp)
-        if stamp % 8 != target or segment.paths[p].write_cycles.get(cycle) != word:
+        writes = segment.paths[p].write_cycles
+        written = next(write for write, written_word in writes.items() if written_word == word) + 1
+        if p != path or stamp % 8 != target:
+            raise model.ModelError(f"{name}: start of path {p} at stamp {stamp}, not of path {path} at F mod 8 = {target}")
+        if kind == "write" and writes.get(cycle) != word:
             raise model.ModelError(f"{name}: path {p} does not write its start word {word} in the start cycle {cycle}")
+        if kind == "pending" and written <= cycle + 1:
+            raise model.ModelError(f"{name}: path {p} has its start word {word} written by cycle {written}")
         beat = first_beat_after(log, cycle)
         print(f"{name}: segment 0, path {p} starts in cycle {cycle} on word {word} ({parity}), s = {offset}, and "
-              f"writes that word in the start cycle; first beat issued in cycle {beat.issue}"
-              f"{f', latency sample of {count_of(beat)} cycles' if beat.sample else ''}")
+              f"its start word is written at edge {written} (start + {written - cycle}); first beat issued in cycle "
+              f"{beat.issue}{f', latency sample of {count_of(beat)} cycles' if beat.sample else ''}")
 
 
 def run_wide_fill(args):
     run = cases.Run("wide_fill", 303, args.marker_match, START_FRAME)
     cycle = configure(run, None, START_FRAME, 14, 0x11, STALL_LIMIT)
-    tx = cases.Transmitter(run.rng, START_FRAME, START_FRAME * 8)
-    targets = (5, 6, 7)
-    accepted = 0
-    for number, target in enumerate(targets):
-        symbols, last = start_chunk(run, tx, 2, 2 * number + 1, accepted, target, cycle, pause=target % 4)
-        accepted += symbols
+    tx = cases.Transmitter(run.rng, START_FRAME, START_FRAME * 14)
+    starts = [(2, target, "write") for target in (5, 6, 7)] + [(0, target, "pending") for target in (5, 6, 7)]
+    accepted = [0, 0, 0]
+    for number, (p, target, kind) in enumerate(starts):
+        if kind == "write":
+            symbols, last = start_chunk(run, tx, p, 2 * number + 1, accepted[p], target, cycle, pause=target % 4)
+        else:
+            symbols, last = start_chunk(run, tx, p, 2 * number + 1, accepted[p], target, cycle, place=0, period=16,
+                                        length=1)
+        accepted[p] += symbols
         cycle = last + 16 * STALL_LIMIT + 300
 
     plans = [([Joiner(1, 8 * 20 + 5, 24), Joiner(2, 8 * 23 + 7, 40)], 10, (1, 2)),
@@ -390,7 +403,7 @@ def run_wide_fill(args):
 
     result = cases.finish(run)
     segment, log = segment_of(result, 0)
-    check_start_writes(run.name, segment, log, targets)
+    check_start_fills(run.name, segment, log, starts)
     for number, (joiners, held, collide) in enumerate(plans):
         check_joins(run.name, result, number + 1, joiners, held, JOIN_FRAME, collide)
     return run, result
