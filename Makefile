@@ -1035,6 +1035,19 @@ wide-bench: $(WIDE)/src.ok
 	echo "wide-bench: $$passed of $$total runs passed"; \
 	[ $$passed -eq $$total ]
 
+# Synthesis of the derivative's RTL with the 1024x64 macro's timing, once per change
+WIDE_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+WIDE_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT)/libs.ref/sg13g2_sram/lib/$(WIDE_SRAM)_slow_1p08V_125C.lib
+
+$(WIDE)/synth.v: $(WIDE)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(WIDE_LIB_SLOW) $(SDC_FILES)
+	rm -rf $(WIDE)/1_synth_stages
+	RTL="$(WIDE_RTL)" LIB_SLOW="$(WIDE_LIB_SLOW)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(WIDE)/1_synth_stages \
+	SYNTH_REPORT=$(WIDE)/synth.rpt SYNTH_UNITS=$(WIDE)/synth_units.txt $(call synth_run,$(WIDE)/synth.log)
+	cat $(WIDE)/synth_units.txt
+
+wide-synth: $(WIDE)/synth.v
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at

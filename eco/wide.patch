@@ -113,7 +113,7 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
    logic [2:0] shift_sampled;
    logic [2:0] shift_captured;
  
-@@ -117,43 +107,49 @@
+@@ -117,43 +107,51 @@
      if (!rst_n) begin
        read_sampled   <= 1'b0;
        read_captured  <= 1'b0;
@@ -158,8 +158,10 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
 +
 +  // Carry, the upper half of the last row captured. It loads at the edge at
 +  // which beat_sym takes the beat, so a beat uses the row read before its own.
++  // Symbol 0 of the half is not kept, because a beat that takes its first
++  // word from the carry starts at a non-zero offset and never uses it.
 +  logic        carry_clk;
-+  logic [31:0] carry;
++  logic [31:8] carry;
 +
 +  clock_gate u_carry_gate (
      .clk         (clk),
@@ -177,17 +179,17 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
 -  always_ff @(posedge capture_odd_clk) begin
 -    capture_odd <= rdata_odd;
 +  always_ff @(posedge carry_clk) begin
-+    carry <= capture[63:32];
++    carry <= capture[63:40];
    end
  
    // Word select and symbol alignment
-@@ -162,8 +158,8 @@
+@@ -162,8 +160,8 @@
    logic [63:0] word_pair;
    logic [31:0] aligned_word;
  
 -  assign first_word   = shift_captured[2] ? capture_odd : capture_even;
 -  assign second_word  = shift_captured[2] ? capture_even : capture_odd;
-+  assign first_word   = shift_captured[2] ? ((shift_captured[1:0] == 2'd0) ? capture[63:32] : carry) : capture[31:0];
++  assign first_word   = shift_captured[2] ? ((shift_captured[1:0] == 2'd0) ? capture[63:32] : {carry, 8'd0}) : capture[31:0];
 +  assign second_word  = shift_captured[2] ? capture[31:0] : capture[63:32];
    assign word_pair    = {second_word, first_word};
    assign aligned_word = word_pair[8*shift_captured[1:0] +: 32];
@@ -216,7 +218,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
    output logic [2:0][2:0]  rd_shift,
    output logic             beat_valid,
    output logic             beat_frame_start,
-@@ -41,12 +44,15 @@
+@@ -41,12 +44,16 @@
  
    // Per-path state
    logic [2:0]        aligned;
@@ -225,6 +227,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
    logic [2:0]        pair_request;
    logic [2:0]        lost;
    logic [2:0]        avail;
++  logic [2:0]        first_written;
    logic [2:0][16:0]  rd_addr;
    logic [2:0][16:0]  rd_step;
 +  logic [2:0][9:0]   beat_row;
@@ -232,7 +235,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
    logic [2:0][16:0]  pair_offset;
    logic [2:0]        pair_load;
    logic [2:0]        row_sync;
-@@ -61,12 +67,12 @@
+@@ -61,12 +68,12 @@
    logic [3:0]        credits;
  
    // Issue. It decides from registers alone and drives the enable pins of
@@ -247,7 +250,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    assign rd_issue = {3{issue}} & aligned;
  
-@@ -121,6 +127,7 @@
+@@ -121,6 +128,7 @@
    assign drop_now     = ~cfg_enable | stalled | overrun;
    assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
    assign member_final = member & ~weight_drop;
@@ -255,7 +258,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    for (genvar p = 0; p < 3; p++) begin : gen_weight
      logic [16:0] stamp_order;
-@@ -139,13 +146,7 @@
+@@ -139,13 +147,7 @@
        pair_load    <= 3'b000;
        lost         <= 3'b000;
      end else begin
@@ -270,7 +273,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        if (!running) begin
          paired <= 3'b000;
        end else begin
-@@ -304,7 +305,9 @@
+@@ -304,7 +306,9 @@
        end
      end
  
@@ -281,7 +284,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      logic address_clk;
  
      clock_gate u_address_gate (
-@@ -316,8 +319,8 @@
+@@ -316,8 +320,8 @@
  
      always_ff @(posedge address_clk or negedge rst_n) begin
        if (!rst_n) begin
@@ -292,7 +295,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        end else begin
          if (load[p]) begin
            rd_addr[p] <= issue ? load_step : load_addr;
-@@ -325,15 +328,46 @@
+@@ -325,15 +329,51 @@
            rd_addr[p] <= rd_step[p];
          end
          if (row_sync[p]) begin
@@ -316,18 +319,23 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // before it is known whether the path joins. A fill yields to the path's
 +    // write and to a pair load of its address, and one that cannot launch is
 +    // kept pending for a path that is aligned in the next cycle.
-+    logic [16:0] fill_addr;
-+    logic [14:0] fill_unread;
-+    logic        fill_need;
-+    logic        fill_want;
-+    logic        fill_free;
++    logic stamp_need;
++    logic stamp_written;
++    logic addr_need;
++    logic fill_want;
++    logic fill_free;
 +
-+    assign fill_addr   = start ? stamp[p] : rd_addr[p];
-+    assign fill_unread = wr_count[p] - fill_addr[16:2];
-+    assign fill_need   = fill_addr[2] & (fill_addr[1:0] != 2'd0);
-+    assign fill_want   = fill_need & (start_set[p] | (rejoin & paired[p] & ~aligned[p]) | fill_pending[p]);
-+    assign fill_free   = ($signed(fill_unread) > 15'sd0) & ~wr_now[p] & ~(running & load[p]);
-+    assign rd_fill[p]  = fill_want & fill_free;
++    // The fill drives the SRAM enable, so no subtraction lies on its path. A
++    // new stamp is at most a few words behind the write count, so its word is
++    // written unless it is the word being packed. The address's word comes
++    // from a flag registered like avail, and frame_first stands for the
++    // rejoin because it is high only in a cycle that cannot issue.
++    assign stamp_need    = stamp[p][2] & (stamp[p][1:0] != 2'd0);
++    assign stamp_written = (wr_count[p] != stamp[p][16:2]);
++    assign addr_need     = rd_addr[p][2] & ~offset_zero;
++    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p]) | fill_pending[p]) & addr_need);
++    assign fill_free     = (running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);
++    assign rd_fill[p]    = fill_want & fill_free;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -344,6 +352,42 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
      // Last locked stamp and its age. The age counts every cycle between
      // stamps, so it keeps the free-running clock.
+@@ -364,9 +404,10 @@
+       end
+     end
+ 
+-    // The beat is ready when the word holding symbol rd_addr + 3 is written.
+-    // A load clears the flag for a cycle, which costs nothing because a new
+-    // stream or a pair cannot issue before its frame-start evaluation.
++    // The beat is ready when the word holding symbol rd_addr + 3 is written,
++    // and the fill when the word holding rd_addr is. A load clears both flags
++    // for a cycle, which costs nothing because a new stream or a pair cannot
++    // issue before its frame-start evaluation.
+     assign unread      = wr_count[p] - rd_addr[p][16:2];
+     assign unread_next = unread + {14'd0, wr_now[p]};
+     assign offset_zero = (rd_addr[p][1:0] == 2'd0);
+@@ -378,13 +419,17 @@
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+       if (!rst_n) begin
+-        avail[p] <= 1'b0;
++        avail[p]         <= 1'b0;
++        first_written[p] <= 1'b0;
+       end else if (load[p]) begin
+-        avail[p] <= 1'b0;
++        avail[p]         <= 1'b0;
++        first_written[p] <= 1'b0;
+       end else if (issue) begin
+-        avail[p] <= $signed(unread_next) > (offset_zero ? 15'sd1 : 15'sd2);
++        avail[p]         <= $signed(unread_next) > (offset_zero ? 15'sd1 : 15'sd2);
++        first_written[p] <= $signed(unread_next) > 15'sd1;
+       end else begin
+-        avail[p] <= $signed(unread_next) > (offset_zero ? 15'sd0 : 15'sd1);
++        avail[p]         <= $signed(unread_next) > (offset_zero ? 15'sd0 : 15'sd1);
++        first_written[p] <= $signed(unread_next) > 15'sd0;
+       end
+     end
+ 
 diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
 --- a/rtl/divcomb.sv
 +++ b/rtl/divcomb.sv
