@@ -654,8 +654,8 @@ copy::
                0xcdd38c6718 frame start 1, got 0xcdXxxxxxxx frame start 1
     wide_join  beat 6332 (segment 4 beat 4096) at cycle 55466: expected data
                0x2f0a4e13bc frame start 1, got 0x2f0a4df821 frame start 1
-    wide_fill  beat 161 (segment 1 beat 128) at cycle 6300: expected data
-               0x3dd09ca328 frame start 1, got 0x3dc2800709 frame start 1
+    wide_fill  beat 194 (segment 1 beat 128) at cycle 13792: expected data
+               0xbdf0846118 frame start 1, got 0xbdf0846385 frame start 1
 
 The first beat of every combined frame that a path joins on an odd word
 with s > 0 fails on the copy, in all five segments of ``wide_join`` and both
@@ -675,12 +675,15 @@ What these runs do not show
   first beat past a latency sample. A join whose path writes in the rejoin
   cycle is never a sample, because that path writes in the beat's earliest
   cycle. We looked at the fill cycles once, with a print in a scratch copy
-  of the tracker that no target builds: the fill of every start in
-  ``wide_start`` came in the start cycle, the fills of ``wide_fill``'s
-  starts and joins with a write one cycle after the start or rejoin cycle,
-  those of its nominal-rate starts 45, 29 and 13 cycles after the start, in
-  the cycle after their word's write, and the lagging join of ``wide_join``
-  kept its fill pending until its word was written.
+  of the tracker that no target builds: every start fill in ``wide_start``
+  came in the start cycle, and every join fill in the rejoin cycle. In
+  ``wide_fill`` the joins' fills came one cycle after the rejoin cycle in
+  which their path wrote, and the starts' fills two cycles after the start
+  cycle, because the start's address load clears the written flag for a
+  cycle. The nominal-rate starts filled 45, 29 and 13 cycles after the
+  start, in the cycle after their word's write, and the lagging join of
+  ``wide_join`` kept its fill pending until its word was written. None of
+  these fills delayed a beat, because the beat's second word came later.
 * A fill that yields to a pair load in the rejoin cycle is not run, because
   the model refuses a pairing within 32 cycles of a combined frame start.
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because

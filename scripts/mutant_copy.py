@@ -43,17 +43,20 @@ MUTANTS = {
     # rejoin cycle, so a path's carry holds a word some beats older than its join word
     "carry_stale": [
         ("rtl/delay_tracker.sv",
-         "assign fill_addr   = start ? stamp[p] : rd_addr[p];",
-         "assign fill_addr   = start ? stamp[p] : ((running & load[p]) ? (issue ? load_step : load_addr) : rd_addr[p]);"),
+         "    logic fill_free;\n",
+         "    logic fill_free;\n    logic [16:0] loaded;\n    logic loaded_need;\n    logic loaded_written;\n\n"
+         "    assign loaded         = issue ? load_step : load_addr;\n"
+         "    assign loaded_need    = loaded[2] & (loaded[1:0] != 2'd0);\n"
+         "    assign loaded_written = $signed(wr_count[p] - loaded[16:2]) > 15'sd0;\n"),
         ("rtl/delay_tracker.sv",
-         "(start_set[p] | (rejoin & paired[p] & ~aligned[p]) | fill_pending[p])",
-         "(start_set[p] | (running & load[p]) | fill_pending[p])"),
+         "(((running & frame_first & paired[p] & ~aligned[p]) | fill_pending[p]) & addr_need)",
+         "(running & load[p] & loaded_need) | (fill_pending[p] & addr_need)"),
         ("rtl/delay_tracker.sv",
-         "& ~wr_now[p] & ~(running & load[p]);",
-         "& ~wr_now[p];"),
+         "(running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);",
+         "(running ? (load[p] ? loaded_written : first_written[p]) : stamp_written) & ~wr_now[p];"),
         ("rtl/delay_tracker.sv",
          "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
-         "fill_addr[12:3]"),
+         "(running ? (load[p] ? loaded[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])"),
     ],
 }
 
