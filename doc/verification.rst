@@ -682,8 +682,14 @@ What these runs do not show
   cycle, because the start's address load clears the written flag for a
   cycle. The nominal-rate starts filled 45, 29 and 13 cycles after the
   start, in the cycle after their word's write, and the lagging join of
-  ``wide_join`` kept its fill pending until its word was written. None of
-  these fills delayed a beat, because the beat's second word came later.
+  ``wide_join`` kept its fill pending until its word was written. The start
+  fills delayed no beat, because the beat's second word came later. The
+  join fills that met a write did: in both join segments of ``wide_fill``
+  the combined frame's first beat issued two cycles after the rejoin cycle,
+  one cycle later than the model and the base issue it. The model counts
+  that beat as no latency sample, because the joining path writes in the
+  beat's earliest cycle, so no run fails on it. At such a frame start a
+  waiting decoder sees 9 cycles rather than 8.
 * A fill that yields to a pair load in the rejoin cycle is not run, because
   the model refuses a pairing within 32 cycles of a combined frame start.
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because
