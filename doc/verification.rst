@@ -579,9 +579,9 @@ an odd word with s > 0. In ``wide_start`` each first beat must be a latency
 sample of at most 8 cycles, after a burst from the marker end on, and on an
 odd word with s > 0 the start word must be written and the path must not
 write in the start cycle. In ``wide_fill`` the write must fall in the start or
-rejoin cycle, or the start word must be written after the start, and in ``wide_span`` each paused beat must wait for the word
-after the pause, the overrun must come at exactly 2,040 words and the rejoin
-must follow.
+rejoin cycle, or the start word must be written after the start. In
+``wide_span`` each paused beat must wait for the word after the pause, the
+overrun must come at exactly 2,040 words and the rejoin must follow.
 
 ``make wide-directed`` writes the cases and runs the four on the derivative's
 copy, and ``make wide-directed-b2`` does the same on B2's copy. Each run is
@@ -675,14 +675,14 @@ What these runs do not show
   first beat past a latency sample. A join whose path writes in the rejoin
   cycle is never a sample, because that path writes in the beat's earliest
   cycle. We looked at the fill cycles once, with a print in a scratch copy
-  of the tracker that no target builds: every start fill in ``wide_start``
-  came in the start cycle, and every join fill in the rejoin cycle. In
-  ``wide_fill`` the joins' fills came one cycle after the rejoin cycle in
-  which their path wrote, and the starts' fills two cycles after the start
-  cycle, because the start's address load clears the written flag for a
-  cycle. The nominal-rate starts filled 45, 29 and 13 cycles after the
-  start, in the cycle after their word's write, and the lagging join of
-  ``wide_join`` kept its fill pending until its word was written. The start
+  of the tracker that no target builds. Every start fill in ``wide_start``
+  came in the start cycle, and every join fill in ``wide_join`` in the
+  rejoin cycle, except that of the lagging join, which stayed pending until
+  its word was written. In ``wide_fill`` the joins' fills came one cycle
+  after the rejoin cycle in which their path wrote, and the starts' fills
+  two cycles after the start cycle, because the start's address load clears
+  the written flag for a cycle. The nominal-rate starts filled 45, 29 and 13
+  cycles after the start, in the cycle after their word's write. The start
   fills delayed no beat, because the beat's second word came later. The
   join fills that met a write did: in both join segments of ``wide_fill``
   the combined frame's first beat issued two cycles after the rejoin cycle,
