@@ -31,6 +31,10 @@ SIM := poppy
 # Testbench runs in the simulator: $(call bench_run,FILE_LIST,TOP,LOG,PLUSARGS)
 bench_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(4) > $(3) 2>&1
 
+# Lint of an RTL file list in the simulator's front end, every warning shown and none
+# fatal: $(call lint_run,FILE_LIST,TOP,LOG)
+lint_run = $(SIM) verilate --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module $(2) -f $(1) > $(3) 2>&1
+
 # Gate-level runs with the kit's cell models, four-state and without their timing
 # checks; the SRAM model's functional view: $(call gate_sim_run,FILE_LIST,TOP,LOG,PLUSARGS)
 GATE_SIM_WALL := 180
