@@ -1048,6 +1048,20 @@ $(WIDE)/synth.v: $(WIDE)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(WIDE_LIB_SLOW) 
 
 wide-synth: $(WIDE)/synth.v
 
+# Lint of the derivative's RTL beside B2's. Every warning on the derivative must also
+# stand on B2's RTL, by kind, file and message, and an error fails.
+wide-lint: $(WIDE)/src.ok $(B2)/src.ok
+	for level in $(B2) $(WIDE); do \
+	  sed -E "s#^(rtl|tb)/#$$level/src/\1/#" $$level/src/tb/bench.f | grep -v '/divcomb_tb.sv$$' > $$level/lint.f; \
+	  $(call lint_run,$$level/lint.f,divcomb,$$level/lint.log) || { tail -5 $$level/lint.log; echo "wide-lint: no lint of $$level"; exit 1; }; \
+	  if grep '^%Error' $$level/lint.log; then echo "wide-lint: errors in $$level"; exit 1; fi; \
+	  grep '^%Warning' $$level/lint.log | grep -F "$$level/src/rtl/" | sed -E "s#$$level/src/##; s#:[0-9]+:[0-9]+:#:#" \
+	    | sort > $$level/lint_warnings.txt; \
+	done
+	new=$$(comm -13 $(B2)/lint_warnings.txt $(WIDE)/lint_warnings.txt); \
+	echo "wide-lint: $$(wc -l < $(WIDE)/lint_warnings.txt) warnings on the derivative's RTL, $$(wc -l < $(B2)/lint_warnings.txt) on B2's"; \
+	[ -z "$$new" ] || { echo "wide-lint: warnings that B2's RTL does not have:"; echo "$$new"; exit 1; }
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at
