@@ -881,3 +881,296 @@ cycle later, and ``dec_valid`` rises 8 cycles after that decision. One more
 register in the correlator tree, which a shorter period would need, moves
 the weight, the frame start and the beat by one cycle each, and the figure
 becomes 9 against the limit of 8.
+
+Derivative with three 1024x64 SRAMs
+-----------------------------------
+
+A second derivative builds its buffers from the kit's 1024x64 single-port
+macro (RM_IHPSG13_1P_1024x64_c2_bm_bist), one per path, in place of the even
+and odd 1024x32 macros. It has the same capacity of 2,048 words per path and
+three macros to place, power and test instead of six. It carries revision
+B2's function and is signed off as the level ``divcomb_wide``. Clocks, modes,
+port budgets, the register map, throughput and decoder latency are B2's.
+
+Its RTL is B2's with a third patch, ``eco/wide.patch``, applied after
+``eco/b1.patch`` and ``eco/b2.patch`` to a copy (``make wide-src``, in
+``build/wide/src``), so ``rtl/`` and the released levels do not change. The
+design description is ``eco/divcomb_wide.json``, with B2's cases and bench
+runs. A patch keeps the change readable where it is made: it touches a few
+dozen lines of the buffer controller and the tracker, while files of their
+own would copy both units whole, and a later fix to either would have to be
+made twice.
+
+=========================  ==================================================
+File in the third patch    Change
+=========================  ==================================================
+``rtl/sram_1024x64.sv``    New wrapper of the 1024x64 macro with its bit mask
+``rtl/buf_ctrl.sv``        One macro, half-row writes, one row read per beat,
+                           64 capture flops, the carry and the fill flag
+``rtl/delay_tracker.sv``   One read row per path, the fill read and its
+                           pending flag, the issue's wait for a pending fill
+``rtl/divcomb.sv``         Connections
+``design.json``,           The wrapper and the macro's model in place of
+``tb/bench.f``             ``sram_1024x32``
+=========================  ==================================================
+
+The copy keeps ``rtl/sram_1024x32.sv``, which no file list names.
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+Row r of a path's macro holds buffer word 2r in bits 31:0 and word 2r+1 in
+bits 63:32, so the base's even and odd banks become the two halves of one
+row. The packer still writes once per four symbols, and a word is written as
+a half row: the bit mask selects the word's half, and the other half keeps
+its contents. The wrapper ties ``A_DLY`` to 1 and every BIST input to 0, and
+drives ``A_REN`` with the inverse of the write, as the base's wrapper does.
+
+============  =========================================================
+Pin           Driven with
+============  =========================================================
+``A_MEN``     ``wr_now | rd_issue | rd_fill``
+``A_WEN``     ``wr_now``
+``A_ADDR``    ``wr_count[10:1]`` for a write, else ``rd_row``
+``A_DIN``     The packed word in both halves
+``A_BM``      Ones over bits 63:32 when ``wr_count[0]`` is 1, else over
+              bits 31:0
+============  =========================================================
+
+Writes win the port exactly as in the base: the write is registered one
+cycle ahead, ``wr_now`` high in cycle c writes at edge c+1, and the write
+count counts the words written at edges up to c. The overrun and underrun
+rules in words are unchanged.
+
+Reads and the carry
+~~~~~~~~~~~~~~~~~~~
+
+A beat of a path with read address a starts at buffer word
+w = a[12:2] and symbol offset s = a[1:0]. The base reads w and w+1, one
+from each bank. The derivative reads one row per beat and takes the first
+word of an odd w at a non-zero offset from a carry register:
+
+==================  ==================  ===================  ====================
+Beat                Row read            First word           Second word
+==================  ==================  ===================  ====================
+s = 0, w even       w / 2               bits 31:0            (not used)
+s = 0, w odd        (w - 1) / 2         bits 63:32           (not used)
+s > 0, w even       w / 2               bits 31:0            bits 63:32
+s > 0, w odd        (w + 1) / 2         carry                bits 31:0
+==================  ==================  ===================  ====================
+
+Rows count modulo 1024. The beat is the four symbols from offset s of the
+first and second word, as in the base. The tracker keeps the beat's row per
+path in a register (``beat_row``) that replaces the base's even row and
+steps with the read address.
+
+The carry takes the upper half of every row captured, one cycle after the
+capture, at the edge at which ``beat_sym`` takes a beat. A beat that uses
+the carry therefore sees the row that the read before it captured. While a
+path stays aligned at s > 0, the beat before one on odd word w is the beat
+on word w-1, which read row (w-1)/2 and so captured word w. Word w was
+written, because that earlier beat issued only once its second word was.
+The carry keeps symbols 1 to 3 of the half (bits 63:40 of the row, 24 flops
+per path), because a beat that takes its first word from it starts at an
+offset of 1 to 3 and never uses symbol 0.
+
+Take a path that joins at read address 8,198, the start of its first
+combined frame. That is word 2,049 of its stream at s = 2, which the buffer
+holds as word 1 in the upper half of row 0. The first beat needs symbols
+8,198 to 8,201: symbols 2 and 3 of stream word 2,049, then symbols 0 and 1
+of word 2,050.
+
+======  =======  ======================  ====  ===================  ====================  ===========
+Read    Address  Word (buffer word)      Row   First word           Second word           Carry after
+======  =======  ======================  ====  ===================  ====================  ===========
+Fill    8,198    2,049 (1), odd                                                           2,049
+Beat 0  8,198    2,049 (1), odd          1     carry, 2,049         row 1 low, 2,050      2,051
+Beat 1  8,202    2,050 (2), even         1     row 1 low, 2,050     row 1 high, 2,051     2,051
+Beat 2  8,206    2,051 (3), odd          2     carry, 2,051         row 2 low, 2,052      2,053
+======  =======  ======================  ====  ===================  ====================  ===========
+
+The fill reads row 0 and puts word 2,049 in the carry. Beat 0 reads row 1
+and combines symbols 8,198 and 8,199 from the carry with 8,200 and 8,201 from
+the lower half of row 1. From then on each odd word reaches the carry with
+the beat before it.
+
+Fill
+~~~~
+
+A path's first beat after it becomes aligned has no earlier read of its own.
+When that beat's word is odd and s > 0, the tracker makes one extra read of
+the word's row (w - 1)/2 for the path, and the carry takes its upper half.
+No other beat needs a fill. The fill must be made for the word of the first
+issued beat itself: the tracker advances every path's read address with
+every beat, aligned or not, but reads only the aligned paths' macros, so a
+carry filled when a pair's address is loaded would hold a word from some
+beats before the join.
+
+==========  =============================  ====================  ================================
+Fill        Cycle                          Row                   Paths
+==========  =============================  ====================  ================================
+Start       The start cycle (a locked      ``stamp[12:3]``       Every starting path
+            stamp with no path aligned)
+Join        The rejoin cycle (the first    ``rd_addr[12:3]``     Every paired path that is not
+            frame evaluation)                                    aligned
+Pending     The first later cycle in       ``rd_addr[12:3]``     An aligned path with a pending
+            which it can launch                                  fill
+==========  =============================  ====================  ================================
+
+At a start the fill takes its row from the incoming stamp, because the read
+address is loaded only at the end of the start cycle. At a join the fill is
+made for every candidate before it is known whether the path joins, which
+costs a read and nothing else, since a path that stays out is filled again
+at its later join. The rejoin cycle never issues a beat.
+
+A fill launches only when all of these hold:
+
+* the word is written. For a start the stamp's word must differ from the
+  write count, because a new stamp is at most a few words behind the
+  write count and is unwritten only while it is the word being packed.
+  For the read address a flag registered beside the availability flag says
+  that the write count is ahead of the word, and a load clears it for a
+  cycle;
+* the path does not write in that cycle (writes win the port);
+* the path's read address is not loaded by a pair load in that cycle.
+
+A fill that cannot launch in its cycle stays pending in a flag of its path.
+The flag is set only for a path that is aligned in the next cycle, that is
+a starting path or a joining member. It clears when the fill launches, when
+the path's word no longer needs a fill, or when the path leaves the aligned
+set. No beat issues while an aligned path has a pending fill. A fill in
+cycle f lets the path's first beat issue in cycle f+1: the fill is captured
+at edge f+2 and loads the carry at edge f+3, and the beat issued in f+1 is
+captured at edge f+3 and selected at edge f+4.
+
+The row to read is selected by registers alone, so the address settles
+early: the beat row for an aligned path without a pending fill, else the
+read address's row while a stream runs, else the stamp's row. The fill
+itself drives ``A_MEN``, so it is decided without a subtraction on its path,
+and the tracker takes ``frame_first`` for the rejoin cycle because that flag
+is high only in a cycle that cannot issue.
+
+Conflicts
+~~~~~~~~~
+
+=================================  =================================================
+Requests of one path in a cycle    Outcome
+=================================  =================================================
+Write and beat read                No beat issues while an aligned path writes,
+                                   as in the base
+Write and fill                     The write takes the port and the fill waits
+Pair load and fill                 The fill waits and then reads the new address
+Fill and beat read                 Never together: a start or rejoin cycle does
+                                   not issue, and the issue waits for every
+                                   pending fill of an aligned path
+=================================  =================================================
+
+Each beat issue therefore takes exactly one read per aligned path, and every
+word that a beat uses was read from the macro after it was written.
+
+Latency
+~~~~~~~
+
+The pipeline from issue to ``dec_valid`` (issue in cycle i, macro edge i+1,
+capture edge i+2, selection edge i+3, ``dec_valid`` edge i+7) and the
+frame-start decision are the base's. The decoder latency therefore stays at
+7 cycles, and 8 at the frame starts named under Pipeline, as long as no fill
+falls between the cycle in which a beat could issue and its issue.
+
+The start cycle is the place where that matters. Take OFDM starting the
+stream while it bursts at one symbol per cycle, with its frame start at
+F = 7 (mod 8), so s = 3 and w is odd. Its last marker symbol is accepted in
+cycle m.
+
+=========  =================================================================
+Cycle      Event
+=========  =================================================================
+m+1        Symbol F, the last of word w, accepted
+m+3        Word w's write registered (``wr_now``)
+m+6        Stamp and start, with word w written at edge m+4. The fill
+           reads row (w - 1)/2, and the path does not write.
+m+7        Read address loaded at the edge that opens the cycle. Frame
+           evaluation, and word w+1's write registered for edge m+8.
+m+8        First issue, reading row (w + 1)/2
+m+11       Edge at which the beat is selected, with the carry that the fill
+           loaded at edge m+9
+m+15       ``dec_valid``
+=========  =================================================================
+
+The beat could issue from cycle m+8, when both its words are written, and
+``dec_valid`` rises 7 cycles later, as in the base. A fill in m+7 would meet
+word w+1's write, launch in m+8 and hold the first issue to m+9, one cycle
+more than the base. At one symbol per cycle word w is in the macro by the
+start cycle for every s > 0, and the path never writes in that cycle, so the
+start's fill never waits there. At a join the fill falls in the rejoin
+cycle, which never issues, so it costs nothing either.
+
+Registers and size
+~~~~~~~~~~~~~~~~~~
+
+==================  ===========================  =============  ======================================
+Unit                Register                     Flops          Clock
+==================  ===========================  =============  ======================================
+``buf_ctrl``        Capture flops                64             gate on a beat or fill read one cycle
+                                                                earlier
+\                   Carry (``carry[31:8]``)      24             gate on a capture one cycle earlier
+\                   Fill flag, two stages        2              ``clk_core``
+``delay_tracker``   Beat row, per path           10             the address gate (replaces the even
+                                                                row)
+\                   Pending fill, per path       1              ``clk_core``
+\                   Word written, per path       1              ``clk_core``
+==================  ===========================  =============  ======================================
+
+The carry and the fill add 84 flops over B2 (26 per buffer controller, 2 per
+path in the tracker). Synthesis at the slow corner (``make wide-synth``
+beside ``make b2-synth``, on the third patch as committed with this section)
+gives:
+
+====================  ==============  ==============  ================  ================
+Unit                  B2 cells        Derivative      B2 area (um2)     Derivative
+                                      cells                             area (um2)
+====================  ==============  ==============  ================  ================
+Buffer controllers    1,449           1,601           31,766            36,410
+Delay tracker         2,512           2,592           37,969            38,813
+Top level glue        200             350             1,495             3,059
+Other units           20,688          20,595          346,324           345,759
+All standard cells    24,849          25,138          417,554           424,041
+SRAMs                 6               3               841,096           791,838
+====================  ==============  ==============  ================  ================
+
+Synthesis estimates the clock met at the slow corner with 0.19 ns to spare
+(B2: 0.18 ns), on the quality estimator's divider in both. Its timing of
+the read issue puts the SRAM enable 3.8 ns after the clock edge (B2: 2.1 ns)
+and the address 3.2 ns (B2: 2.2 ns), with wires estimated from the area.
+These figures rest on synthesis alone, before layout.
+
+Verification
+~~~~~~~~~~~~
+
+``make wide-bench`` runs B2's bench on the derivative: the design
+description's twelve runs, the eleven directed runs and the mute run, 24 in
+all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
+warning to B2's. B2's runs start every stream at the nominal rate, so in
+them every start fill waits as pending and none launches in its start
+cycle, and few joins need a fill. Directed runs of fills at starts and
+joins, at each offset, are to be added from this section.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+.. The floorplan part: outline, keep-out and utilization.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+.. The floorplan part: macro rows and orientation, pin windows.
+
+Regions
+~~~~~~~
+
+.. The floorplan part: regions and their densities.
+
+Read buses and timing budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. The floorplan part: read-bus lengths and timing budgets.
