@@ -1028,6 +1028,161 @@ eco-reroutes-selftest: $(ECO_START) $(ECO_FINAL) $(ECO_LOG)
 	  || { echo "eco-reroutes-selftest: the shifted net is not the one named"; exit 1; }
 	@echo "eco-reroutes-selftest: every fault seen (log-short wire-shifted def-empty)"
 
+# Derivative with three 1024x64 SRAMs
+#
+# A third patch, applied after B1's and B2's to a copy, puts one 1024x64 macro per
+# path in place of the even and odd 1024x32 macros. The derivative carries B2's
+# function, so its cases are B2's and its bench runs are those of make b2-bench.
+WIDE := build/wide
+WIDE_DESIGN := eco/divcomb_wide.json
+WIDE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WIDE_DESIGN)"))["files"]))')
+
+.PHONY: wide-src wide-bench wide-synth wide-lint
+
+$(WIDE)/src.ok: eco/b1.patch eco/b2.patch eco/wide.patch $(B1_SOURCES)
+	rm -rf $(WIDE)/src $@
+	mkdir -p $(WIDE)/src
+	cp --parents $(B1_SOURCES) $(WIDE)/src
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/b1.patch > $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/b1.patch does not apply to the A0 sources" >&2; exit 1; }
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/b2.patch >> $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/b2.patch does not apply after eco/b1.patch" >&2; exit 1; }
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE)/src < eco/wide.patch >> $(WIDE)/patch.log 2>&1 \
+	  || { cat $(WIDE)/patch.log; echo "wide-src: eco/wide.patch does not apply after eco/b2.patch" >&2; exit 1; }
+	python3 $(WIDE)/src/model/test_model.py > $(WIDE)/cases.log 2>&1 \
+	  || { tail -20 $(WIDE)/cases.log; echo "wide-src: the patched model fails its own checks" >&2; exit 1; }
+	python3 $(WIDE)/src/model/make_cases.py --out $(WIDE)/src/tests/cases >> $(WIDE)/cases.log 2>&1 \
+	  || { tail -20 $(WIDE)/cases.log; echo "wide-src: the patched generator wrote no cases" >&2; exit 1; }
+	tail -1 $(WIDE)/cases.log
+	touch $@
+
+wide-src: $(WIDE)/src.ok
+
+$(WIDE)/src/%: $(WIDE)/src.ok ;
+
+# The design description's runs, the directed runs and the mute run, as make b2-bench
+# runs them, on the derivative's copy
+wide-bench: $(WIDE)/src.ok
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/bench.f
+	python3 -c 'import json; d = json.load(open("$(WIDE_DESIGN)")); \
+	  [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(WIDE)/bench_runs.txt
+	for name in $(B2_RUNS); do echo "+test=$$name +cases=$(WIDE)/src/tests/cases/ +period_ns=9.615"; done >> $(WIDE)/bench_runs.txt
+	passed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -E 's/.*test=([a-z_]+).*/\1/'); \
+	  probe=; [ $$name = mute ] && probe=+define+MUTE_PROBE; \
+	  total=$$((total + 1)); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,$(WIDE)/bench.f,divcomb_tb,$(WIDE)/bench_$$name.log,$$probe $$plusargs) || true; \
+	  if [ "$$(grep -v '^- ' $(WIDE)/bench_$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "wide-bench: $$name passed"; \
+	  else \
+	    echo "wide-bench: $$name failed"; tail -5 $(WIDE)/bench_$$name.log; \
+	  fi; \
+	done < $(WIDE)/bench_runs.txt; \
+	echo "wide-bench: $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
+
+# Synthesis of the derivative's RTL with the 1024x64 macro's timing, once per change
+WIDE_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+WIDE_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT)/libs.ref/sg13g2_sram/lib/$(WIDE_SRAM)_slow_1p08V_125C.lib
+
+$(WIDE)/synth.v: $(WIDE)/src.ok $(SYNTH_SCRIPT) tools/tools.mk $(WIDE_LIB_SLOW) $(SDC_FILES)
+	rm -rf $(WIDE)/1_synth_stages
+	RTL="$(WIDE_RTL)" LIB_SLOW="$(WIDE_LIB_SLOW)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(WIDE)/1_synth_stages \
+	SYNTH_REPORT=$(WIDE)/synth.rpt SYNTH_UNITS=$(WIDE)/synth_units.txt $(call synth_run,$(WIDE)/synth.log)
+	cat $(WIDE)/synth_units.txt
+
+wide-synth: $(WIDE)/synth.v
+
+# Lint of the derivative's RTL beside B2's. Every warning on the derivative must also
+# stand on B2's RTL, by kind, file and message, and an error fails.
+wide-lint: $(WIDE)/src.ok $(B2)/src.ok
+	for level in $(B2) $(WIDE); do \
+	  sed -E "s#^(rtl|tb)/#$$level/src/\1/#" $$level/src/tb/bench.f | grep -v '/divcomb_tb.sv$$' > $$level/lint.f; \
+	  $(call lint_run,$$level/lint.f,divcomb,$$level/lint.log) || { tail -5 $$level/lint.log; echo "wide-lint: no lint of $$level"; exit 1; }; \
+	  if grep '^%Error' $$level/lint.log; then echo "wide-lint: errors in $$level"; exit 1; fi; \
+	  grep '^%Warning' $$level/lint.log | grep -F "$$level/src/rtl/" | sed -E "s#$$level/src/##; s#:[0-9]+:[0-9]+:#:#" \
+	    | sort > $$level/lint_warnings.txt; \
+	done
+	new=$$(comm -13 $(B2)/lint_warnings.txt $(WIDE)/lint_warnings.txt); \
+	echo "wide-lint: $$(wc -l < $(WIDE)/lint_warnings.txt) warnings on the derivative's RTL, $$(wc -l < $(B2)/lint_warnings.txt) on B2's"; \
+	[ -z "$$new" ] || { echo "wide-lint: warnings that B2's RTL does not have:"; echo "$$new"; exit 1; }
+
+# Directed runs of the derivative with three 1024x64 SRAMs
+#
+# Joins after pair loads on odd and on even words (review W1), burst starts at
+# every frame start offset (W2), fills that meet a write, and overrun and underrun
+# at the span of 2,048 words. scripts/wide_cases.py writes their cases with the
+# model of the copy that runs them, so that they run on B2's copy too, which has
+# the same function. A run is judged by its last line, so one that hangs or
+# cannot be built fails.
+WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span
+WIDE_JOIN_RUNS := wide_join wide_fill
+directed_plusargs = +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
+
+.PHONY: wide-directed wide-directed-b2 wide-carry-stale
+
+# Cases of the directed runs in a patched copy: $(call directed_cases,COPY)
+define directed_cases
+$(1)/directed.ok: $(1)/src.ok scripts/wide_cases.py
+	python3 scripts/wide_cases.py --source $(1)/src > $(1)/directed_cases.log 2>&1 \
+	  || { tail -20 $(1)/directed_cases.log; echo "wide_cases.py wrote no cases into $(1)/src" >&2; exit 1; }
+	grep -E '^wide_[a-z]+ +cycles' $(1)/directed_cases.log
+	touch $$@
+endef
+
+$(eval $(call directed_cases,$(WIDE)))
+$(eval $(call directed_cases,$(B2)))
+
+# Every directed run on a copy, with the latency figures: $(call directed_runs,COPY,TARGET)
+define directed_runs
+	mkdir -p $(1)/directed
+	sed -E 's#^(rtl|tb)/#$(1)/src/\1/#' $(1)/src/tb/bench.f > $(1)/directed/bench.f
+	passed=0; total=0; \
+	for name in $(WIDE_DIRECTED_RUNS); do \
+	  total=$$((total + 1)); \
+	  timeout $(REVIEW_TIMEOUT) $(call bench_run,$(1)/directed/bench.f,divcomb_tb,$(1)/directed/$$name.log,$(call directed_plusargs,$(1),$$name)) || true; \
+	  verdict=$$(grep -v '^- ' $(1)/directed/$$name.log | tail -n 1); \
+	  echo "$(2): $$name: $$verdict, $$(grep -h '^FIGURE ready_to_beat_cycles' $(1)/directed/$$name.log)"; \
+	  grep -h '^latency sample beat' $(1)/directed/$$name.log | sed 's/^/$(2):   /'; \
+	  if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); else tail -5 $(1)/directed/$$name.log; fi; \
+	done; \
+	sed -n 's/^wide_start: ready to first beat/$(2): wide_start, ready to first beat in the model/p' $(1)/directed_cases.log; \
+	echo "$(2): $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ]
+endef
+
+wide-directed: $(WIDE)/directed.ok
+	$(call directed_runs,$(WIDE),wide-directed)
+
+wide-directed-b2: $(B2)/directed.ok
+	$(call directed_runs,$(B2),wide-directed-b2)
+
+# The join runs on the wide RTL and on a copy whose carry is filled at the pair
+# load from the loaded address instead of at the rejoin. The RTL must pass them
+# all and the copy must fail at least one.
+wide-carry-stale: $(WIDE)/directed.ok
+	rm -rf $(WIDE)/carry_stale
+	python3 scripts/mutant_copy.py --source $(WIDE)/src carry_stale $(WIDE)/carry_stale
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/carry_stale/rtl.f
+	failed=0; caught=0; \
+	for name in $(WIDE_JOIN_RUNS); do \
+	  for copy in rtl mutant; do \
+	    list=$(WIDE)/carry_stale/rtl.f; [ $$copy = mutant ] && list=$(WIDE)/carry_stale/bench.f; \
+	    timeout $(REVIEW_TIMEOUT) $(call bench_run,$$list,divcomb_tb,$(WIDE)/carry_stale/$${copy}_$$name.log,$(call directed_plusargs,$(WIDE),$$name)) || true; \
+	  done; \
+	  intact=$$(grep -v '^- ' $(WIDE)/carry_stale/rtl_$$name.log | tail -n 1); \
+	  mutated=$$(grep -v '^- ' $(WIDE)/carry_stale/mutant_$$name.log | tail -n 1); \
+	  echo "wide-carry-stale: $$name on the RTL: $$intact"; \
+	  echo "wide-carry-stale: $$name on the stale carry: $$mutated"; \
+	  grep -m 2 '^ERROR' $(WIDE)/carry_stale/mutant_$$name.log | sed 's/^/wide-carry-stale:   /'; \
+	  [ "$$intact" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  [ "$${mutated#BENCH FAIL}" != "$$mutated" ] && caught=$$((caught + 1)); \
+	done; \
+	echo "wide-carry-stale: RTL failed $$failed, stale carry caught by $$caught of $(words $(WIDE_JOIN_RUNS)) runs"; \
+	[ $$failed -eq 0 ] && [ $$caught -gt 0 ]
+
 # Hand-off views
 #
 # Each revision's GDS, abstract LEF and netlist, its SPEF and timing model at

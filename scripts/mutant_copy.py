@@ -39,6 +39,25 @@ MUTANTS = {
          "cfg_enable[p] & locked[p] & ~cfg_mute[p]",
          "cfg_enable[p] & locked[p] & ~mute_late[p]"),
     ],
+    # The derivative's copy: the carry is filled in the pair-load cycle from the loaded address, not in the
+    # rejoin cycle, so a path's carry holds a word some beats older than its join word
+    "carry_stale": [
+        ("rtl/delay_tracker.sv",
+         "    logic fill_free;\n",
+         "    logic fill_free;\n    logic [16:0] loaded;\n    logic loaded_need;\n    logic loaded_written;\n\n"
+         "    assign loaded         = issue ? load_step : load_addr;\n"
+         "    assign loaded_need    = loaded[2] & (loaded[1:0] != 2'd0);\n"
+         "    assign loaded_written = $signed(wr_count[p] - loaded[16:2]) > 15'sd0;\n"),
+        ("rtl/delay_tracker.sv",
+         "(((running & frame_first & paired[p] & ~aligned[p]) | fill_pending[p]) & addr_need)",
+         "(running & load[p] & loaded_need) | (fill_pending[p] & addr_need)"),
+        ("rtl/delay_tracker.sv",
+         "(running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);",
+         "(running ? (load[p] ? loaded_written : first_written[p]) : stamp_written) & ~wr_now[p];"),
+        ("rtl/delay_tracker.sv",
+         "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
+         "(running ? (load[p] ? loaded[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])"),
+    ],
 }
 
 # The sources are those of the testbench's file list under SOURCE_DIR, the checkout by default
