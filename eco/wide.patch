@@ -23,20 +23,21 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
 --- a/rtl/buf_ctrl.sv
 +++ b/rtl/buf_ctrl.sv
-@@ -1,8 +1,9 @@
+@@ -1,8 +1,10 @@
  // Buffer controller of one path. We pack four symbols into a word and
  // register its write one cycle ahead, so the tracker sees wr_now before the
 -// SRAM samples the word, and wr_count advances at that edge. Reads come from
 -// the tracker's registered rows and its one-cycle issue. Both banks are
 -// captured beside their pins, and the next cycle picks the beat's symbols.
 +// SRAM samples the word, and wr_count advances at that edge. Words are
-+// written as half rows, and each beat reads one row at the tracker's row.
-+// A beat that starts in the upper half of a row takes that half from the
-+// carry, which keeps the upper half of the row read before it.
++// written as half rows, and each beat reads the one row that the tracker
++// gives. A beat that starts inside an upper half, at a non-zero offset,
++// takes that half from the carry, which keeps the upper half of the row
++// read before it.
  module buf_ctrl (
    input  logic        clk,
    input  logic        rst_n,
-@@ -12,8 +13,8 @@
+@@ -12,8 +14,8 @@
    input  logic [3:0]  sym_q,
    input  logic [1:0]  sym_offset,
    input  logic        rd_issue,
@@ -47,7 +48,7 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
    input  logic [2:0]  rd_shift,
    output logic        wr_now,
    output logic [14:0] wr_count,
-@@ -72,44 +73,33 @@
+@@ -72,44 +74,33 @@
      end
    end
  
@@ -113,7 +114,7 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
    logic [2:0] shift_sampled;
    logic [2:0] shift_captured;
  
-@@ -117,43 +107,51 @@
+@@ -117,43 +108,51 @@
      if (!rst_n) begin
        read_sampled   <= 1'b0;
        read_captured  <= 1'b0;
@@ -183,7 +184,7 @@ diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
    end
  
    // Word select and symbol alignment
-@@ -162,8 +160,8 @@
+@@ -162,8 +161,8 @@
    logic [63:0] word_pair;
    logic [31:0] aligned_word;
  
