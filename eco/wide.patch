@@ -1,4 +1,4 @@
-Derivative with three 1024x64 SRAMs after B1's and B2's patches: one macro per path with half-row writes, one row read per beat, a 32-bit carry per path and its fill read
+Derivative with three 1024x64 SRAMs after B1's and B2's patches: one macro per path with half-row writes, one row read per beat, a carry of three symbols per path and its fill read
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
