@@ -37,6 +37,19 @@ foreach inst [$block getInsts] {
   lappend cells [list [um [expr {$x + [$master getWidth] / 2}]] [um [expr {$y + [$master getHeight] / 2}]]]
 }
 
+# Ports whose buffers come after this stage, such as the chain inputs, count as cells
+foreach pattern $spare_ports {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend cells [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+}
+
 # Group places: a grid over the rows, one beside each group of anchor registers,
 # and then one at each cell left out of reach
 set places {}

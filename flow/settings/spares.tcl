@@ -24,3 +24,7 @@ set spare_anchors {
   {u_combiner.en_q*}
   {u_reg_file.lock_lost_flags*}
 }
+
+# Ports whose buffers are placed after the spare stage and must lie within reach
+# of a group too
+set spare_ports {}
