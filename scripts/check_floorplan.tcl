@@ -160,7 +160,9 @@ foreach inst $macros {
     set north_end [$box xMax]
   }
 }
-check [expr {[llength $macros] == 6}] "six macros ([llength $macros])"
+set masters [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]]
+check [expr {[llength $macros] == $macro_count && $masters eq $macro_master}] \
+  "$macro_count macros of $macro_master ([llength $macros] of [join $masters {, }])"
 check [expr {$south_count == $south_row_size}] \
   "$south_count macros in the south row and [expr {[llength $macros] - $south_count}] in the north row (south row of $south_row_size planned)"
 if {$keepout ne ""} {

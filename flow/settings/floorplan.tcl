@@ -13,6 +13,7 @@ set utilization_skip {sg13g2_tiehi sg13g2_tielo sg13g2_fill_* sg13g2_decap_*}
 
 # Macros, one column per path, even words north and odd words south
 set macro_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set macro_count 6
 set macro_halo 20.0
 set pin_corridor 100.0
 set keepout_clearance 40.0
