@@ -14,9 +14,12 @@ include tools/tools.mk
 
 TOP := divcomb
 
-# Sign-off level: the released base (divcomb, revisions A0 and B1), or the compact
+# Sign-off level: the released base (divcomb, revisions A0 and B1), the compact
 # derivative (LEVEL=divcomb_compact), which lays out B1's patched RTL in an outline
-# of its own with the settings in flow/settings/compact.tcl, in a build tree of its own
+# of its own with the settings in flow/settings/compact.tcl, or the derivative with
+# three 1024x64 SRAMs (LEVEL=divcomb_wide), which lays out its own RTL with the
+# settings in flow/settings/wide.tcl and a floorplan step of its own. Each
+# derivative builds in a tree of its own.
 LEVEL ?= divcomb
 CONFIG := signoff/$(LEVEL).toml
 ifeq ($(LEVEL),divcomb)
@@ -24,8 +27,15 @@ B := build/flow
 else ifeq ($(LEVEL),divcomb_compact)
 B := build/compact/flow
 FLOW_VARIANT := compact
+LEVEL_DESIGN := eco/divcomb_b1.json
+else ifeq ($(LEVEL),divcomb_wide)
+B := build/wide/flow
+FLOW_VARIANT := wide
+LEVEL_DESIGN := eco/divcomb_wide.json
+LEVEL_FLOORPLAN := flow/2_floorplan_wide.tcl
+LEVEL_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 else
-$(error LEVEL is divcomb or divcomb_compact, not $(LEVEL))
+$(error LEVEL is divcomb, divcomb_compact or divcomb_wide, not $(LEVEL))
 endif
 
 # Kit
@@ -33,7 +43,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM := RM_IHPSG13_1P_1024x32_c2_bm_bist
+SRAM := $(or $(LEVEL_SRAM),RM_IHPSG13_1P_1024x32_c2_bm_bist)
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT)/libs.ref/sg13g2_sram/lef/$(SRAM).lef
@@ -47,7 +57,7 @@ RTL := $(if $(wildcard design.json),\
          $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
          rtl/divcomb_pkg.sv $(filter-out rtl/divcomb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ifdef FLOW_VARIANT
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/divcomb_b1.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
 FLOW_COMMON_VARIANT := flow/settings/$(FLOW_VARIANT).tcl
 endif
 SDC := constraints/flow.sdc
@@ -95,14 +105,18 @@ $(B)/1_synth.v: $(B)/1_synth.sum
 
 synth: $(B)/1_synth.v
 
-# Layout stages, each from the previous stage's database: $(call stage,NAME,INPUT,MORE_INPUTS)
+# Layout stages, each from the previous stage's database, by default with the
+# stage's own script: $(call stage,NAME,INPUT,MORE_INPUTS[,SCRIPT])
 define stage
-$(eval $(call hashed,$(1),$(2) flow/$(1).tcl $(FLOW_COMMON) $(3)))
+$(eval $(call hashed,$(1),$(2) $(or $(4),flow/$(1).tcl) $(FLOW_COMMON) $(3)))
 $(B)/$(1).odb: $(B)/$(1).sum
-	FLOW_IN=$(2) FLOW_OUT=$(B)/$(1) $$(call pnr_run,flow/$(1).tcl,$(B)/$(1).log)
+	FLOW_IN=$(2) FLOW_OUT=$(B)/$(1) $$(call pnr_run,$(or $(4),flow/$(1).tcl),$(B)/$(1).log)
 endef
 
-$(eval $(call stage,2_floorplan,$(B)/1_synth.v,flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/spares.tcl $(SDC_FILES)))
+# The derivative with three 1024x64 SRAMs has one macro per path, which the
+# released floorplan script cannot place, so it has a floorplan step of its own
+FLOORPLAN_SCRIPT := $(or $(LEVEL_FLOORPLAN),flow/2_floorplan.tcl)
+$(eval $(call stage,2_floorplan,$(B)/1_synth.v,flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/spares.tcl $(SDC_FILES),$(FLOORPLAN_SCRIPT)))
 $(eval $(call stage,3_scan,$(B)/2_floorplan.odb,flow/settings/scan.tcl $(SDC_FILES)))
 $(eval $(call stage,4_pdn,$(B)/3_scan.odb,flow/settings/pdn.tcl $(SDC_FILES)))
 $(eval $(call stage,5_place_global,$(B)/4_pdn.odb,flow/settings/place.tcl $(SDC_FILES)))
@@ -577,6 +591,11 @@ ci: ci-flow
 	$(MAKE) LEVEL=divcomb_compact check-floorplan
 	$(MAKE) LEVEL=divcomb_compact keepout-selftest
 	$(MAKE) LEVEL=divcomb_compact early
+	$(MAKE) LEVEL=divcomb_wide ci-flow
+	$(MAKE) LEVEL=divcomb_wide equivalence
+	$(MAKE) LEVEL=divcomb_wide check-floorplan
+	$(MAKE) LEVEL=divcomb_wide keepout-selftest
+	$(MAKE) LEVEL=divcomb_wide early
 	$(MAKE) b2-bench
 
 # Slack and limits of the routed layout, between layouts
@@ -588,12 +607,13 @@ signoff-slack: $(B)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_FLAGS=--release applies
 # the release bars, which compare the figures with that record, so a release run
 # follows a recorded one. The flags reach every level's sign-off through the
-# recursive make. B1's patched copy, which the derivative synthesizes too, A0's
-# layout, B1's ECO and A0's abstract are built first. Then A0, B1, B2 and the
-# derivative run side by side, each with its log in build/, and no two of them
-# build the same file. The hand-off views of each revision come last.
+# recursive make. B1's patched copy, which the compact derivative synthesizes
+# too, B2's and the wide derivative's patched copies, A0's layout, B1's ECO and
+# A0's abstract are built first. Then A0, B1, B2 and both derivatives run side
+# by side, each with its log in build/, and no two of them build the same file.
+# The hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PREP := b1-src gds b1-eco model-sdc views-a0-lef
+SIGNOFF_PREP := b1-src b2-src wide-src gds b1-eco model-sdc views-a0-lef
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
@@ -603,6 +623,8 @@ B2_STEPS := b2-eco b2-gds b2-xor b2-equivalence b2-signoff b2-bench b2-mute-late
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
+WIDE_STEPS := gds level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report coupling-gate \
+              coupling-share region-report congestion-report scan-sim xprop-sim views-wide
 
 .PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
@@ -633,6 +655,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_PREP)" > build/signoff_divcomb.log 2>&1 || status=1; \
 	$(MAKE) signoff-steps LEVEL=divcomb_compact STEPS="$(COMPACT_STEPS)" > build/signoff_divcomb_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) signoff-steps LEVEL=divcomb_wide STEPS="$(WIDE_STEPS)" > build/signoff_divcomb_wide.log 2>&1 & wide=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(SIGNOFF_STEPS)" >> build/signoff_divcomb.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B1_STEPS)" > build/signoff_divcomb_b1.log 2>&1 & b1=$$!; \
 	$(MAKE) signoff-steps LEVEL=divcomb STEPS="$(B2_STEPS)" > build/signoff_divcomb_b2.log 2>&1 & b2=$$!; \
@@ -640,7 +663,8 @@ signoff:
 	wait $$b1 || status=1; \
 	wait $$b2 || status=1; \
 	wait $$compact || status=1; \
-	for level in divcomb divcomb_b1 divcomb_b2 divcomb_compact; do \
+	wait $$wide || status=1; \
+	for level in divcomb divcomb_b1 divcomb_b2 divcomb_compact divcomb_wide; do \
 	  grep -h '^signoff step\|^SIGNOFF ' build/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
