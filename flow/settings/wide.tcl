@@ -1,8 +1,9 @@
 # Derivative with three 1024x64 SRAMs: the values that differ from release 1.1's layout, by stage
 
 # Floorplan: 53% starting utilization, the fuse bank's own square at the
-# north-east corner, one macro per path
-set frozen_outline {}
+# north-east corner, one macro per path. The outline is what the first synthesis
+# of the derivative's RTL gave (25,524 cells).
+set frozen_outline {2014.56 1343.16}
 set keepout_size {455.52 458.64}
 set macro_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set macro_count 3
@@ -18,20 +19,20 @@ set south_row_size 2
 # channel under sat0's macro and in the centre, the north-middle east of sat0's
 # macro, the east region below the keep-out and the south-east beside the OFDM pins
 set floorplan_regions {
-  west_channel   {10.08 387.80 834.24 947.68}
-  centre_channel {834.24 387.80 1553.76 947.68}
-  north_middle   {834.24 947.68 1553.76 1329.30}
-  east_region    {1553.76 387.80 1999.20 880.74}
-  south_east     {1638.72 10.08 1999.20 387.80}
+  west_channel   {10.08 387.80 834.24 951.46}
+  centre_channel {834.24 387.80 1559.04 951.46}
+  north_middle   {834.24 951.46 1559.04 1329.30}
+  east_region    {1559.04 387.80 2004.48 884.52}
+  south_east     {1638.72 10.08 2004.48 387.80}
 }
 
 # Placement. The combiner stands in the channel near x = 1,060 um, so that each
 # read bus stays within 1,500 um, the OFDM front end by its south pins and the
 # output queue below the keep-out beside the decoder pins.
 set unit_regions {
-  combiner       {880.00 420.00 1240.00 900.00} {u_combiner.*}
-  ofdm_front_end {1638.72 10.08 1999.20 600.00} {u_in_port_ofdm.* u_marker_corr_ofdm.* u_marker_lock_ofdm.* u_quality_est_ofdm.*}
-  output_queue   {1553.76 600.00 1999.20 880.74} {u_out_fifo.*}
+  combiner       {880.00 410.00 1300.00 930.00} {u_combiner.*}
+  ofdm_front_end {1638.72 10.08 2004.48 600.00} {u_in_port_ofdm.* u_marker_corr_ofdm.* u_marker_lock_ofdm.* u_quality_est_ofdm.*}
+  output_queue   {1559.04 600.00 2004.48 884.52} {u_out_fifo.*}
 }
 
 # Clock tree: the SRAM clocks and their double-spaced upper levels as in the
