@@ -34,8 +34,12 @@ if {[llength $old_buffers]} {
 puts "reset: [llength $old_buffers] buffers removed, [llength [$reset_root getITerms]] pins on [$reset_root getName]"
 
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [$reset_root getName] -buf_list $reset_buffers -root_buf $reset_root_buffer \
-  -sink_clustering_size $reset_cluster_size -apply_ndr half -no_timing
+set reset_tree_options [list -buf_list $reset_buffers -root_buf $reset_root_buffer \
+  -sink_clustering_size $reset_cluster_size -apply_ndr half -no_timing]
+if {[llength $reset_buffer_distance]} {
+  lappend reset_tree_options -distance_between_buffers $reset_buffer_distance
+}
+clock_tree_synthesis -clk_nets [$reset_root getName] {*}$reset_tree_options
 set reset_nets [list $reset_root]
 set reset_cells {}
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {

@@ -10,3 +10,7 @@ set unit_regions {}
 
 # Detailed placement and repair
 set max_displacement 200
+
+# Core reset tree, built in detailed placement: the longest wire between two of
+# its cells in um, or none to leave it to the tree builder
+set reset_buffer_distance {}
