@@ -35,9 +35,18 @@ set unit_regions {
   output_queue   {1559.04 600.00 2004.48 884.52} {u_out_fifo.*}
 }
 
-# Clock tree: the SRAM clocks and their double-spaced upper levels as in the
-# compact derivative
+# Core reset tree. It spans the die into the south-east corner, and left to
+# itself the tree builder drew a level-3 net of about 1 mm there, which the
+# router's coupling estimate from placement flagged (0.62 of the supply). The
+# estimate does not see the double spacing, so the wires between the tree's
+# cells are kept to 500 um. Limits of 300 and 400 um flagged other upper nets.
+set reset_buffer_distance 500
+
+# Clock tree: double spacing on the upper levels as in the compact derivative.
+# The SRAM clocks lead by 0.5 ns, because at 0.4 ns the ofdm macro led its
+# earliest capture flop by only 0.133 ns at the fast corner, against 0.15 ns.
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_clock_lead 0.5
 set clock_ndr half
 
 # Spares: the chain inputs can end up at either end of the north pin window,
