@@ -23,7 +23,7 @@ proc sequential {patterns} {
 }
 
 # Classes: name, launch cells, capture cells (patterns, registers and SRAMs only)
-set sram_cells {u_buf_ctrl_*.u_sram_*.u_macro}
+set sram_cells {u_buf_ctrl_*.u_sram*.u_macro}
 set classes [list \
   "SRAM read to capture flop"           $sram_cells                         {u_buf_ctrl_*} \
   "Capture flop to combiner"            {u_buf_ctrl_*}                      {u_combiner.*} \
