@@ -56,6 +56,8 @@ r21  81530dc  release     +1.629    0.000     +0.074    0         0      1,380,7
 b1l  81530dc  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
 b2d  81530dc  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r20_release_1_3.rst``
 c08  81530dc  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r20_release_1_3.rst``
+w01  549e29c  sign-off    +1.510    0.000     +0.070    0         0      1,341,366 (51 %)       ``w01_wide_derivative.rst``
+w02  7ada09d  sign-off    +1.700    0.000     +0.085    0         0      1,341,246 (51 %)       ``w01_wide_derivative.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -107,3 +109,8 @@ and b2b's whole sign-off was stopped in DRC, which the record run judged.
 Runs r20, b1k, b2c and c07 are release 1.3's record run, and r21, b1l, b2d
 and c08 its release run, each one ``make signoff`` of all four levels side by
 side.
+
+Runs w01 and w02 are the derivative with three 1024x64 SRAMs of release 1.4
+(level ``divcomb_wide``), built with ``make LEVEL=divcomb_wide`` into
+``build/wide``. w01's whole sign-off judged a copy of its layout, so that
+w02 could be built beside it.
