@@ -63,8 +63,9 @@ the output queue below the keep-out by the decoder pins. Everything else is
 placed freely. The placer put the delay tracker in the west channel between
 the sat0 and sat1 macros, not in the north-middle as first planned, and the
 sat0 correlator and quality estimator in the north-middle. We kept that,
-because the tracker then reaches all three macros' address pins over less
-than 1 mm and placed timing met. The buffer controllers line their macros'
+because the tracker then sits between two of the three macros it addresses
+and placed timing met (+1.31 ns, the SRAM reads, before the SRAM clock
+lead). The buffer controllers line their macros'
 pin edges. Placed utilization is 54.24% and every region stays below 44%
 density (``doc/regions_wide.rst``).
 
@@ -233,7 +234,7 @@ tree differs: w01's tree has 108 more buffers, mostly buf_16 and buf_8 on
 levels 2 to 8 of the free-running ``clk_core`` tree, and one level more.
 w02's tree is the size of 1.1-A0's (850 buffers, 2.794 mW). On w02's
 placement, SRAM leads of 0.4, 0.5 and 0.6 ns gave 833, 836 and 832 tree
-buffers, so the lead is not the cause. The two placements differ only in the
+buffers from the tree builder, so the lead is not the cause. The two placements differ only in the
 reset tree, so the tree builder's result moves by about 0.6 mW between
 placements that differ that little. w02's 0.59 mW margin is therefore not
 safe against a re-placement, and a power check belongs to each layout run of
