@@ -236,7 +236,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
    logic [2:0][16:0]  pair_offset;
    logic [2:0]        pair_load;
    logic [2:0]        row_sync;
-@@ -61,12 +68,12 @@
+@@ -61,15 +68,20 @@
    logic [3:0]        credits;
  
    // Issue. It decides from registers alone and drives the enable pins of
@@ -251,7 +251,15 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    assign rd_issue = {3{issue}} & aligned;
  
-@@ -121,6 +128,7 @@
++  // Last beat of a frame. The next cycle is the rejoin.
++  logic last_beat;
++
++  assign last_beat = issue & ~frame_next & (beats_left == 14'd1);
++
+   // Anchor and pairing window
+   logic [2:0]  anchor;
+   logic [16:0] anchor_addr;
+@@ -121,6 +133,7 @@
    assign drop_now     = ~cfg_enable | stalled | overrun;
    assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
    assign member_final = member & ~weight_drop;
@@ -259,7 +267,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    for (genvar p = 0; p < 3; p++) begin : gen_weight
      logic [16:0] stamp_order;
-@@ -139,13 +147,7 @@
+@@ -139,13 +152,7 @@
        pair_load    <= 3'b000;
        lost         <= 3'b000;
      end else begin
@@ -274,7 +282,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        if (!running) begin
          paired <= 3'b000;
        end else begin
-@@ -304,7 +306,9 @@
+@@ -304,7 +311,9 @@
        end
      end
  
@@ -285,7 +293,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      logic address_clk;
  
      clock_gate u_address_gate (
-@@ -316,8 +320,8 @@
+@@ -316,8 +325,8 @@
  
      always_ff @(posedge address_clk or negedge rst_n) begin
        if (!rst_n) begin
@@ -296,7 +304,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        end else begin
          if (load[p]) begin
            rd_addr[p] <= issue ? load_step : load_addr;
-@@ -325,15 +329,51 @@
+@@ -325,15 +334,70 @@
            rd_addr[p] <= rd_step[p];
          end
          if (row_sync[p]) begin
@@ -323,8 +331,27 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    logic stamp_need;
 +    logic stamp_written;
 +    logic addr_need;
++    logic early_need;
++    logic early_fill;
++    logic early_filled;
 +    logic fill_want;
 +    logic fill_free;
++
++    // A candidate's macro is idle in the frame's last beat, and its join word
++    // is the next one. Filled there, a write of the path in the rejoin cycle
++    // cannot push the fill past the frame's first issue. The join word is odd
++    // with a non-zero offset when the current word is even, and avail then
++    // says that it is written. Its row is that of the current word.
++    assign early_need = ~rd_addr[p][2] & ~offset_zero;
++    assign early_fill = last_beat & paired[p] & ~aligned[p] & early_need & avail[p] & ~wr_now[p] & ~load[p];
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        early_filled <= 1'b0;
++      end else begin
++        early_filled <= early_fill;
++      end
++    end
 +
 +    // The fill drives the SRAM enable, so no subtraction lies on its path. A
 +    // new stamp is at most a few words behind the write count, so its word is
@@ -334,9 +361,9 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    assign stamp_need    = stamp[p][2] & (stamp[p][1:0] != 2'd0);
 +    assign stamp_written = (wr_count[p] != stamp[p][16:2]);
 +    assign addr_need     = rd_addr[p][2] & ~offset_zero;
-+    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p]) | fill_pending[p]) & addr_need);
++    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & ~load[p])) | fill_pending[p]) & addr_need);
 +    assign fill_free     = (running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);
-+    assign rd_fill[p]    = fill_want & fill_free;
++    assign rd_fill[p]    = (fill_want & fill_free) | early_fill;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -353,7 +380,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
      // Last locked stamp and its age. The age counts every cycle between
      // stamps, so it keeps the free-running clock.
-@@ -364,9 +404,10 @@
+@@ -364,9 +428,10 @@
        end
      end
  
@@ -367,7 +394,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      assign unread      = wr_count[p] - rd_addr[p][16:2];
      assign unread_next = unread + {14'd0, wr_now[p]};
      assign offset_zero = (rd_addr[p][1:0] == 2'd0);
-@@ -378,13 +419,17 @@
+@@ -378,13 +443,17 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
