@@ -597,6 +597,8 @@ ci: ci-flow
 	$(MAKE) LEVEL=divcomb_wide keepout-selftest
 	$(MAKE) LEVEL=divcomb_wide early
 	$(MAKE) b2-bench
+	$(MAKE) wide-bench
+	$(MAKE) wide-directed
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
@@ -613,7 +615,12 @@ signoff-slack: $(B)/final.def
 # by side, each with its log in build/, and no two of them build the same file.
 # The hand-off views of each revision come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PREP := b1-src b2-src wide-src gds b1-eco model-sdc views-a0-lef
+SIGNOFF_PREP := patched-copies gds b1-eco model-sdc views-a0-lef
+
+# The three patched copies take about five minutes each, one core each, and share no file
+.PHONY: patched-copies
+patched-copies:
+	$(MAKE) -j 3 b1-src b2-src wide-src
 SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
@@ -623,8 +630,9 @@ B2_STEPS := b2-eco b2-unchanged eco-reroutes eco-reroutes-selftest b2-gds b2-xor
 COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
-WIDE_STEPS := gds level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report coupling-gate \
-              coupling-share region-report congestion-report scan-sim xprop-sim views-wide
+WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
+              coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
+              wide-carry-stale views-wide wide-lint
 
 .PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
