@@ -218,7 +218,7 @@ West pins (satellites)     y = 664 to 703 um             y = 569 to 683 um
 South pins (OFDM)          x = 1,420 to 1,429 um         x = 1,777 to 1,786 um
 East pins (decoder)        y = 613 to 782 um             y = 593 to 749 um
 North pins                 x = 884 to 983 um, in a       x = 884 to 1,382 um, west
-                           100 um corridor               of the keep-out
+                           100 um corridor               keep-out
 Supply straps (TopMetal1)  40 VDD and 40 VSS             37 VDD and 36 VSS
 Ports                      140                           140, same names
 =========================  ============================  ============================
@@ -240,3 +240,60 @@ follow it the way B1 follows A0.
 The static IR drop, power and timing figures of the derivative, from its
 sign-off, stand in the README beside 1.1-A0's. The run that checked its
 views and database is c06, release 1.2's release run.
+
+Derivative with three 1024x64 SRAMs
+-----------------------------------
+
+The derivative with three 1024x64 SRAMs (sign-off level ``divcomb_wide``,
+release 1.4) is a fourth base layout, for a derivative chip that builds its
+memories from the kit's 1024x64 macro (``RM_IHPSG13_1P_1024x64_c2_bm_bist``).
+It has revision B2's function, the
+same 140 ports with the same names and timing budgets, and the same register
+map, including the mute bits of ``CTRL[6:4]``. Nothing differs at the ports.
+``make LEVEL=divcomb_wide views`` (part of ``make signoff``) writes its views
+into ``build/wide/views/wide``, with the same file names and checks as
+A0's. Its routed database is ``build/wide/flow/final.odb`` and
+``final.def``.
+
+=========================  ============================  ==================================
+Item                       1.1-A0                        Derivative with three 1024x64 SRAMs
+=========================  ============================  ==================================
+Function                   A0                            B2 (B1's changes and the mute bits)
+SRAM macros                six 1024x32, 841,096 um2      three 1024x64, 791,838 um2
+Die                        2048.64 x 1365.84 um          2014.56 x 1343.16 um
+Fuse keep-out              455.52 x 458.64 um from       the same square, from
+                           x = 1593.12 um, y = 907.20    x = 1559.04 um, y = 884.52
+West pins (satellites)     y = 664 to 703 um             y = 403 to 941 um
+South pins (OFDM)          x = 1,420 to 1,429 um         x = 1,639 to 1,648 um
+East pins (decoder)        y = 613 to 782 um             y = 645 to 832 um
+North pins                 x = 884 to 983 um, in a       x = 835 to 1,538 um, west of the
+                           100 um corridor               keep-out
+Supply straps (TopMetal1)  40 VDD and 40 VSS             40 VDD and 39 VSS
+Ports                      140                           140, same names
+=========================  ============================  ==================================
+
+The pin positions are those of run w03. The straps keep 1.1-A0's pitch of
+50.4 um for each net, VDD from x = 23.68 um and VSS from x = 48.88 um,
+2.2 um wide and running the full height of the core. Each macro's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
+upright on Metal4 and are joined to the block's grid by Metal5 stripes
+across the macro, so the chip connects the block's straps only. The
+macros stand one north (sat0's, at the north-west corner) and two south
+(sat1's at the south-west corner and ofdm's beside it), and the keep-out
+allows no cells and no Metal1 to Metal3, as in 1.1-A0.
+
+The memory test connections are those of 1.1-A0. Every BIST input of the
+three macros (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM``) is tied low inside the block and ``A_DLY`` is tied high, so
+the chip cannot reach them. Unlike 1.1-A0's, the 64 ``A_BM`` pins of each
+macro are driven by the buffer controller, which writes one half of a row
+at a time. The SRAMs are not covered by scan.
+
+The scan view has the same ports as 1.1-A0's: eight chains, 653 or 654
+``clk_core`` flops in chains 0 to 6 and 53 ``clk_reg`` flops in chain 7.
+Each chain input enters through a buffer of its own beside its pin. The
+derivative has spare cells as A0 does (44 groups, all free), so a
+metal-only change can follow it.
+
+The static IR drop, power and timing figures of the derivative, from its
+sign-off, stand in the README beside 1.1-A0's.

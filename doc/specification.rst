@@ -1011,8 +1011,12 @@ Fill        Cycle                          Row                   Paths
 ==========  =============================  ====================  ================================
 Start       The start cycle (a locked      ``stamp[12:3]``       Every starting path
             stamp with no path aligned)
+Last beat   The frame's last beat, when    ``rd_addr[12:3]``     Every paired path that is not
+            the join word is the next                            aligned
+            word
 Join        The rejoin cycle (the first    ``rd_addr[12:3]``     Every paired path that is not
-            frame evaluation)                                    aligned
+            frame evaluation), unless the                        aligned
+            early fill was made
 Pending     The first later cycle in       ``rd_addr[12:3]``     An aligned path with a pending
             which it can launch                                  fill
 ==========  =============================  ====================  ================================
@@ -1022,6 +1026,18 @@ address is loaded only at the end of the start cycle. At a join the fill is
 made for every candidate before it is known whether the path joins, which
 costs a read and nothing else, since a path that stays out is filled again
 at its later join. The rejoin cycle never issues a beat.
+
+A candidate's macro is idle while the frame's last beat issues, because the
+beat reads only the aligned paths, and after that beat its read address is
+the join word. So the tracker fills the carry in the last beat already when
+the current word w is even at s > 0, which makes the join word w+1 odd, and
+the availability flag says that w+1 is written. The row is that of w, whose
+upper half is w+1. The fill in the rejoin cycle is then skipped, unless a
+pair load in that cycle moves the address. Without the early fill, a
+joining path that writes in the rejoin cycle would push its fill to the
+next cycle and the frame's first beat one cycle past the base's. A path
+writes at most once in four cycles, so the last beat or the rejoin cycle is
+always free of its write.
 
 A fill launches only when all of these hold:
 
@@ -1061,8 +1077,10 @@ Write and beat read                No beat issues while an aligned path writes,
 Write and fill                     The write takes the port and the fill waits
 Pair load and fill                 The fill waits and then reads the new address
 Fill and beat read                 Never together: a start or rejoin cycle does
-                                   not issue, and the issue waits for every
-                                   pending fill of an aligned path
+                                   not issue, the issue waits for every
+                                   pending fill of an aligned path, and the
+                                   early fill reads a path that the last beat
+                                   does not read
 =================================  =================================================
 
 Each beat issue therefore takes exactly one read per aligned path, and every
@@ -1102,8 +1120,9 @@ The beat could issue from cycle m+8, when both its words are written, and
 word w+1's write, launch in m+8 and hold the first issue to m+9, one cycle
 more than the base. At one symbol per cycle word w is in the macro by the
 start cycle for every s > 0, and the path never writes in that cycle, so the
-start's fill never waits there. At a join the fill falls in the rejoin
-cycle, which never issues, so it costs nothing either.
+start's fill never waits there. At a join the fill falls in the frame's
+last beat or in the rejoin cycle, at least one of which the path leaves to
+its fill, and neither delays the frame's first issue.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~
@@ -1118,13 +1137,14 @@ Unit                Register                     Flops          Clock
 ``delay_tracker``   Beat row, per path           10             the address gate (replaces the even
                                                                 row)
 \                   Pending fill, per path       1              ``clk_core``
+\                   Early fill made, per path    1              ``clk_core``
 \                   Word written, per path       1              ``clk_core``
 ==================  ===========================  =============  ======================================
 
-The carry and the fill add 84 flops over B2 (26 per buffer controller, 2 per
+The carry and the fill add 87 flops over B2 (26 per buffer controller, 3 per
 path in the tracker). Synthesis at the slow corner (``make wide-synth``
-beside ``make b2-synth``, on the third patch as committed with this section)
-gives:
+beside ``make b2-synth``, on the third patch before the early fill, which
+adds three flops and a few gates) gives:
 
 ====================  ==============  ==============  ================  ================
 Unit                  B2 cells        Derivative      B2 area (um2)     Derivative
@@ -1152,25 +1172,114 @@ description's twelve runs, the eleven directed runs and the mute run, 24 in
 all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
 warning to B2's. B2's runs start every stream at the nominal rate, so in
 them every start fill waits as pending and none launches in its start
-cycle, and few joins need a fill. Directed runs of fills at starts and
-joins, at each offset, are to be added from this section.
+cycle, and few joins need a fill. The derivative's own directed runs
+(``make wide-directed``) cover fills at starts and joins at every offset,
+and the Verification plan describes them.
 
 Outline and keep-out
 ~~~~~~~~~~~~~~~~~~~~
 
-.. The floorplan part: outline, keep-out and utilization.
+The outline is a 3:2 rectangle sized for a starting utilization of 53% by
+the definition under Floorplan, from the first synthesis of the derivative's
+RTL (25,524 cells), and frozen in ``flow/settings/wide.tcl``. The fuse bank
+is the same, so the keep-out is the compact derivative's absolute square of
+455.52 x 458.64 um at the north-east corner, with no cells and no Metal1 to
+Metal3. The specification's limit on the die is 2,760,000 um2.
+
+=================================  =========================  =========================
+Item                               1.1-A0 (run r16)           Derivative (run w02)
+=================================  =========================  =========================
+Standard cells with scan flops     481,965 um2                492,914 um2
+Spares, planned                    9,639 um2                  9,858 um2
+SRAMs                              841,096 um2 (six)          791,838 um2 (three)
+Die                                2048.64 x 1365.84 um       2014.56 x 1343.16 um
+Die area                           2,798,114 um2              2,705,877 um2
+Keep-out                           455.52 x 458.64 um from    455.52 x 458.64 um from
+                                   x 1593.12, y 907.20        x 1559.04, y 884.52
+Utilization, floorplan estimate    52.82%                     53.22%
+Utilization, placed                53.72%                     54.24%
+=================================  =========================  =========================
+
+The cells grow by about 11,000 um2 over 1.1-A0's: the carry and fill flops,
+the 64-bit capture per path, and the hold padding of the now driven
+``A_BM`` pins. The smaller macro area leaves the die 3% smaller at the same
+utilization.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
 
-.. The floorplan part: macro rows and orientation, pin windows.
+Two 784.48 um macros side by side need 1,649 um with their halos, and the
+north edge west of the keep-out has about 1,550 um, so one macro stands north
+and two south. The released floorplan script looks for an even and an odd
+macro per path and derives the north pin window from a second north macro,
+so the derivative has a floorplan step of its own
+(``flow/2_floorplan_wide.tcl``). It finds the macros by master and path name
+and packs each row from the west with the halo between macros.
+
+==========  ===========  ===========================  ===========================
+Macro       Orientation  x (um)                       y (um)
+==========  ===========  ===========================  ===========================
+sat0        R0, pins     29.76 to 814.24              971.46 to 1,307.92
+            down
+sat1        MX, pins up  29.76 to 814.24              31.34 to 367.80
+ofdm        MX, pins up  834.24 to 1,618.72           31.34 to 367.80
+==========  ===========  ===========================  ===========================
+
+The ofdm macro stands nearest its south pins and the combiner. The channel
+between the rows is 604 um tall between the macros and 564 um between their
+halos.
+
+=====  ==============================  =====================================================
+Edge   Window (um)                     Pins
+=====  ==============================  =====================================================
+North  x 834 to 1,539                  Register port, clocks, resets, scan, east of sat0's
+                                       macro and west of the keep-out
+West   y 388 to 951                    Satellite inputs, along the channel
+South  x 1,639 to 1,984                OFDM input, east of the ofdm macro
+East   y 31 to 865                     Decoder output, below the keep-out
+=====  ==============================  =====================================================
 
 Regions
 ~~~~~~~
 
-.. The floorplan part: regions and their densities.
+The floorplan is budgeted by region. The combiner is held during global
+placement to a box in the channel around x = 1,060 um, the OFDM front end
+to the south-east corner beside its pins, and the output queue to the east
+region beside the decoder pins. The other units place freely. The table
+gives each region's rows and the cell area that placement put there (run
+w02, ``make LEVEL=divcomb_wide region-report``, cells and the flow's buffers
+by unit name). ``doc/regions_wide.rst`` has the area of each unit by region.
+
+====================  ==================  =========  ===================================  ==========  =======
+Region                Box (um)            Rows       Units                                Cells       Density
+                                          (um2)                                           (um2)
+====================  ==================  =========  ===================================  ==========  =======
+West channel          x 10 to 834,        461,068    sat1 front end, delay tracker,       154,944     33.6%
+                      y 388 to 951                   sat0 and sat1 buffer controllers
+                                                     and ports
+Centre channel        x 834 to 1,559,     407,425    combiner, ofdm buffer controller,    155,567     38.2%
+                      y 388 to 951                   sat1 quality estimator, registers
+North-middle          x 834 to 1,559,     273,858    sat0 correlator and quality          79,730      29.1%
+                      y 951 to 1,329                 estimator, register port
+East region           x 1,559 to 2,004,   221,136    output queue, OFDM lock and          80,367      36.3%
+                      y 388 to 885                   quality estimator
+South-east            x 1,639 to 2,004,   137,694    OFDM correlator and port             60,218      43.7%
+                      y 10 to 388                    registers
+====================  ==================  =========  ===================================  ==========  =======
+
+The plan put the tracker in the north-middle. The placer put it in the west
+channel between the sat0 and sat1 macros, two of the three that it
+addresses, and moved the sat0 front end into the north-middle. That was kept,
+because placed timing met.
 
 Read buses and timing budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. The floorplan part: read-bus lengths and timing budgets.
+The read data of each path run from the capture flops along its macro's pin
+edge to the combiner in the channel. With the combiner's centre at
+x = 1,053, y = 677 um (run w02), the distances from the centre of each
+path's capture flops are 891 um (sat0), 906 um (sat1) and 460 um (ofdm), and
+about 1,290 um from the farthest sat0 capture flop, inside the budget of
+1,500 um. Below the keep-out the sat0 bus would be about 1,630 um.
+
+TIMING_TABLE
