@@ -1282,4 +1282,25 @@ path's capture flops are 891 um (sat0), 906 um (sat1) and 460 um (ofdm), and
 about 1,290 um from the farthest sat0 capture flop, inside the budget of
 1,500 um. Below the keep-out the sat0 bus would be about 1,630 um.
 
-TIMING_TABLE
+The budgets of release 1.1 hold. The table gives the worst routed setup
+slack at the slow corner of each class for 1.1-A0 and the derivative (``make
+budget-report``, runs r16 and w03).
+
+====================================  ============  ============
+Path class                            1.1-A0 (ns)   Derivative
+                                                    (ns)
+====================================  ============  ============
+SRAM read to capture flop             +1.659        +1.615
+Capture flop to combiner              +3.777        +4.289
+Read issue to SRAM inputs             +4.994        +3.301
+OFDM port registers to front end      +3.517        +4.239
+OFDM front end to tracker             +3.890        +3.024
+Correlator tree stage                 +2.987        +2.887
+Quality estimator                     +1.637        +1.402
+Combiner to output queue              +6.835        +6.258
+====================================  ============  ============
+
+The read issue loses 1.7 ns against 1.1-A0. The fill's terms now lie ahead
+of each macro's enable, and the tracker in the west channel drives the ofdm
+macro in the south-middle as well as the two west ones. The port budgets of
+every interface hold with at least 2.2 ns to spare in the same report.
