@@ -58,6 +58,7 @@ b2d  81530dc  release     +1.629    0.000     +0.073    n/a       0      1,380,7
 c08  81530dc  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r20_release_1_3.rst``
 w01  549e29c  sign-off    +1.510    0.000     +0.070    0         0      1,341,366 (51 %)       ``w01_wide_derivative.rst``
 w02  7ada09d  sign-off    +1.700    0.000     +0.085    0         0      1,341,246 (51 %)       ``w01_wide_derivative.rst``
+w03  297cedf  sign-off    +1.402    0.000     +0.058    0         0      1,338,905 (51 %)       ``w01_wide_derivative.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -113,4 +114,6 @@ side.
 Runs w01 and w02 are the derivative with three 1024x64 SRAMs of release 1.4
 (level ``divcomb_wide``), built with ``make LEVEL=divcomb_wide`` into
 ``build/wide``. w01's whole sign-off judged a copy of its layout, so that
-w02 could be built beside it.
+w02 could be built beside it. w03 is the layout of the final third patch,
+judged by sign-off's slack, electrical, power, bench, coverage and mutant
+groups.

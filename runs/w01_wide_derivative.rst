@@ -240,6 +240,43 @@ placements that differ that little. w02's 0.59 mW margin is therefore not
 safe against a re-placement, and a power check belongs to each layout run of
 this level.
 
+w03: the final RTL
+------------------
+
+The third patch changed twice after w02. The fill is now decided from
+registers (a registered "word written" flag and ``frame_first`` for the
+rejoin), which took the SRAM enable from 7.8 to 3.8 ns after the clock in
+synthesis, and a joining candidate is also filled in the frame's last beat,
+so that a write of the joining path in the rejoin cycle no longer delays the
+frame's first beat. w03 is the layout of that RTL at commit 297cedf with
+w02's settings, built in about six minutes from synthesis to GDS.
+
+============================================  ============
+Figure                                        w03
+============================================  ============
+Synthesized cells                             25,155
+Setup, routed, slow (ns)                      +1.402
+Hold, routed, fast (ns)                       +0.058
+Global-route overflow                         0
+Router markers, antenna violations            0, 0
+Design area at the route stage (um2)          1,338,905 (51 %)
+Setup, sign-off slack group (ns)              +1.405
+Hold, sign-off slack group (ns)               +0.079
+Power, workload run (mW)                      10.061
+Line and branch coverage                      99.74 % / 99.14 %
+Mutants caught, all / control                 28 of 30 / 15 of 20
+============================================  ============
+
+The sign-off figures come from ``signoff run signoff/divcomb_wide.toml
+--only slack,electrical,power`` and ``--only design,bench,coverage,mutants``
+on w03's layout, every group passing. The worst setup path is the quality
+estimator's multiply step, as in 1.1-A0. Coverage is at or above B2's
+(99.73 % / 99.11 %). The mutant sample, drawn from the derivative's RTL,
+has four new survivors in the fill logic (27, 31, 94 and 96) beside the
+three old control survivors, so both mutant figures lie below B2's (30 of
+30 and 17 of 20). The Verification plan gives each survivor's test or the
+reason why none can catch it.
+
 Not run
 -------
 
