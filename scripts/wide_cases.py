@@ -56,6 +56,15 @@ def configure(run, cycle, frame_len, max_skew, lock_cfg, stall_limit):
     return cycle + 64 * len(values) + 200
 
 
+def new_run(name, seed, args, frame_len):
+    """A run whose case carries the testbench's probe files, so that a testbench built with the issue probe
+    compares the issue cycle of every beat with the model's. The runs write no CTRL, so no write windows."""
+    run = cases.Run(name, seed, args.marker_match, frame_len)
+    run.ctrl_probe = True
+    run.deciding = set()
+    return run
+
+
 def new_segment(run, cycle, length=8):
     run.core_reset(cycle, length)
     return cycle + length + 8
@@ -145,7 +154,7 @@ def check_starts(name, segment, log, targets):
 
 
 def run_wide_start(args):
-    run = cases.Run("wide_start", 301, args.marker_match, START_FRAME)
+    run = new_run("wide_start", 301, args, START_FRAME)
     cycle = configure(run, None, START_FRAME, 14, 0x11, STALL_LIMIT)
     tx = cases.Transmitter(run.rng, START_FRAME, START_FRAME * (2 * len(START_ORDER) + 2))
     accepted = 0
@@ -318,7 +327,7 @@ REVIEW_FRAME = 16384
 
 
 def run_wide_join(args):
-    run = cases.Run("wide_join", 302, args.marker_match, JOIN_FRAME)
+    run = new_run("wide_join", 302, args, JOIN_FRAME)
     plans = [
         # s = 1 and 3 on odd words, pair loads on odd words
         ([Joiner(1, 8 * 20 + 5, 24), Joiner(2, 8 * 23 + 7, 40)], 10),
@@ -380,7 +389,7 @@ def check_start_fills(name, segment, log, plans):
 
 
 def run_wide_fill(args):
-    run = cases.Run("wide_fill", 303, args.marker_match, START_FRAME)
+    run = new_run("wide_fill", 303, args, START_FRAME)
     cycle = configure(run, None, START_FRAME, 14, 0x11, STALL_LIMIT)
     tx = cases.Transmitter(run.rng, START_FRAME, START_FRAME * 14)
     starts = [(2, target, "write") for target in (5, 6, 7)] + [(0, target, "pending") for target in (5, 6, 7)]
@@ -423,7 +432,7 @@ OVERRUN_FRAME = 8192
 
 
 def run_wide_span(args):
-    run = cases.Run("wide_span", 304, args.marker_match, SPAN_FRAME)
+    run = new_run("wide_span", 304, args, SPAN_FRAME)
     period = 2
     start = configure(run, None, SPAN_FRAME, 14, 0x11, 0x40)
     pads = (1, 2, 3)
@@ -522,6 +531,8 @@ def main():
         if args.only and name not in args.only:
             continue
         run, result = builder(args)
+        run.issue_checks = {beat.issue: 0 for segment in result.segments for beat in segment.logs[0].beats}
+        print(f"{name}: issue cycles of all {len(run.issue_checks)} beats given to the probe")
         cases.write_case(os.path.join(out, name), run, result)
         print(cases.summary(run, result))
 
