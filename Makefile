@@ -1146,7 +1146,7 @@ WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span
 WIDE_JOIN_RUNS := wide_join wide_fill
 directed_plusargs = +define+MUTE_PROBE +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
 
-.PHONY: wide-directed wide-directed-b2 wide-carry-stale
+.PHONY: wide-directed wide-directed-b2 wide-carry-stale wide-fill-late-join
 
 # Cases of the directed runs in a patched copy: $(call directed_cases,COPY)
 define directed_cases
@@ -1184,29 +1184,38 @@ wide-directed: $(WIDE)/directed.ok
 wide-directed-b2: $(B2)/directed.ok
 	$(call directed_runs,$(B2),wide-directed-b2)
 
-# The join runs on the wide RTL and on a copy whose carry is filled at the pair
-# load from the loaded address instead of at the rejoin. The RTL must pass them
-# all and the copy must fail at least one.
-wide-carry-stale: $(WIDE)/directed.ok
-	rm -rf $(WIDE)/carry_stale
-	python3 scripts/mutant_copy.py --source $(WIDE)/src carry_stale $(WIDE)/carry_stale
-	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/carry_stale/rtl.f
+# The join runs on the wide RTL and on a mutant copy: $(call join_mutant,MUTANT,TARGET,WHAT,PATTERN). The
+# RTL must pass them all, and the copy must fail at least one with a verdict that contains PATTERN.
+define join_mutant
+	rm -rf $(WIDE)/$(1)
+	python3 scripts/mutant_copy.py --source $(WIDE)/src $(1) $(WIDE)/$(1)
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/$(1)/rtl.f
 	failed=0; caught=0; \
 	for name in $(WIDE_JOIN_RUNS); do \
 	  for copy in rtl mutant; do \
-	    list=$(WIDE)/carry_stale/rtl.f; [ $$copy = mutant ] && list=$(WIDE)/carry_stale/bench.f; \
-	    timeout $(REVIEW_TIMEOUT) $(call bench_run,$$list,divcomb_tb,$(WIDE)/carry_stale/$${copy}_$$name.log,$(call directed_plusargs,$(WIDE),$$name)) || true; \
+	    list=$(WIDE)/$(1)/rtl.f; [ $$copy = mutant ] && list=$(WIDE)/$(1)/bench.f; \
+	    timeout $(REVIEW_TIMEOUT) $(call bench_run,$$list,divcomb_tb,$(WIDE)/$(1)/$${copy}_$$name.log,$(call directed_plusargs,$(WIDE),$$name)) || true; \
 	  done; \
-	  intact=$$(grep -v '^- ' $(WIDE)/carry_stale/rtl_$$name.log | tail -n 1); \
-	  mutated=$$(grep -v '^- ' $(WIDE)/carry_stale/mutant_$$name.log | tail -n 1); \
-	  echo "wide-carry-stale: $$name on the RTL: $$intact"; \
-	  echo "wide-carry-stale: $$name on the stale carry: $$mutated"; \
-	  grep -m 2 '^ERROR' $(WIDE)/carry_stale/mutant_$$name.log | sed 's/^/wide-carry-stale:   /'; \
+	  intact=$$(grep -v '^- ' $(WIDE)/$(1)/rtl_$$name.log | tail -n 1); \
+	  mutated=$$(grep -v '^- ' $(WIDE)/$(1)/mutant_$$name.log | tail -n 1); \
+	  echo "$(2): $$name on the RTL: $$intact"; \
+	  echo "$(2): $$name on the $(3): $$mutated"; \
+	  grep -m 2 '^ERROR' $(WIDE)/$(1)/mutant_$$name.log | sed 's/^/$(2):   /'; \
 	  [ "$$intact" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	  [ "$${mutated#BENCH FAIL}" != "$$mutated" ] && caught=$$((caught + 1)); \
+	  case "$$mutated" in "BENCH FAIL"*"$(4)"*) caught=$$((caught + 1));; esac; \
 	done; \
-	echo "wide-carry-stale: RTL failed $$failed, stale carry caught by $$caught of $(words $(WIDE_JOIN_RUNS)) runs"; \
+	echo "$(2): RTL failed $$failed, $(3) caught by $$caught of $(words $(WIDE_JOIN_RUNS)) runs"; \
 	[ $$failed -eq 0 ] && [ $$caught -gt 0 ]
+endef
+
+# The carry filled at the pair load from the loaded address instead of at the rejoin
+wide-carry-stale: $(WIDE)/directed.ok
+	$(call join_mutant,carry_stale,wide-carry-stale,stale carry,)
+
+# A joining candidate's fill in the rejoin cycle only, without the fill in the frame's
+# last beat. Its run must fail on the issue cycle of a beat.
+wide-fill-late-join: $(WIDE)/directed.ok
+	$(call join_mutant,fill_late_join,wide-fill-late-join,late join fill,was issued in cycle)
 
 # Hand-off views
 #

@@ -61,6 +61,16 @@ MUTANTS = {
          "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
          "(running ? (load[p] ? loaded[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])"),
     ],
+    # The derivative's copy: a joining candidate's fill launches in the rejoin cycle only, as in the third
+    # patch before the fill in the frame's last beat, so a write of the path in the rejoin cycle delays it
+    "fill_late_join": [
+        ("rtl/delay_tracker.sv",
+         "(running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & ~load[p]))",
+         "(running & frame_first & paired[p] & ~aligned[p])"),
+        ("rtl/delay_tracker.sv",
+         "assign rd_fill[p]    = (fill_want & fill_free) | early_fill;",
+         "assign rd_fill[p]    = fill_want & fill_free;"),
+    ],
 }
 
 # The sources are those of the testbench's file list under SOURCE_DIR, the checkout by default
