@@ -533,7 +533,7 @@ half of the row that the path read before, so a path's first beat after it
 becomes aligned needs a fill read of its own (review W1 and W2). Four runs
 are written for the fill, the carry and the half-row writes. They run on the
 derivative's copy and on B2's copy, which has the same function, and every
-beat is compared with the model by the copy's testbench, with no probe.
+beat and its issue cycle are compared with the model by the copy's testbench.
 
 Their cases come from ``scripts/wide_cases.py``, which imports the model and
 the case helpers of the copy that it is given and writes the case folders
@@ -679,29 +679,66 @@ it, with word 2,009 in the carry. With ``WIDE_JOIN_RUNS=wide_span``, whose
 only rejoin is on an even word, the copy passes and the target fails, as it
 must.
 
+Issue cycle of every beat
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill that comes late delays a beat without changing its data, and the
+model counts no latency sample at a join whose path writes in the beat's
+earliest cycle. The directed runs therefore also compare the cycle in which
+the tracker issues each beat with the model's issue cycle. The model is exact
+there for the derivative in all four runs, so every beat is checked, the
+first beat of each combined frame among them. ``scripts/wide_cases.py``
+writes the issue cycles into each case (``issue.hex``, beside a
+``probe.hex`` without CTRL write windows), and the runs are built with
+``MUTE_PROBE``, the testbench's probe of the tracker's ``issue`` that B2's
+``mute`` run uses. Without the define these cases fail at once. The
+testbench prints its count of checked issue cycles only for a case with CTRL
+writes, so the logs do not show it. Every received beat is checked, though,
+and a run passes only once every beat has been received.
+
+``make wide-directed`` passes on the derivative's copy and ``make
+wide-directed-b2`` on B2's copy, each with all 28,418 issue cycles equal to
+the model's. ``make wide-carry-stale`` still catches its copy in both runs.
+
+``make wide-fill-late-join`` runs ``wide_join`` and ``wide_fill`` on the RTL
+and on a copy without the fill in the frame's last beat
+(``scripts/mutant_copy.py``, ``fill_late_join``), which behaves as the
+tracker of the third patch did before that fill was added. It fails unless
+both runs pass on the RTL and at least one fails on the copy on an issue
+cycle. ``wide_fill`` fails on the copy at its first join whose paths write in
+the rejoin cycle (segment 1, J = 13,783, sat1 with s = 1 on word 41 and ofdm
+with s = 3 on word 47)::
+
+    wide_fill  beat 194 was issued in cycle 13785, expected 13784 to 13784
+
+The combined frame's first beat issues in J+2 instead of J+1, and the
+frame's next beats follow one cycle late, so the run stops after ten errors,
+before the second such join (segment 2, J = 21,904). ``wide_join``, whose
+joins meet no write, passes on both. The earlier third patch itself, applied
+by hand in place of the current one, fails ``wide_fill`` with the same first
+error. With ``WIDE_JOIN_RUNS=wide_join`` the copy passes and the target
+fails, as it must.
+
 What these runs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The testbench sees no fill, only beats and their timing, so a fill that
-  waits longer than one cycle at a join is seen only when it delays the
-  first beat past a latency sample. A join whose path writes in the rejoin
-  cycle is never a sample, because that path writes in the beat's earliest
-  cycle. We looked at the fill cycles once, with a print in a scratch copy
-  of the tracker that no target builds. Every start fill in ``wide_start``
-  came in the start cycle, and every join fill in ``wide_join`` in the
-  rejoin cycle, except that of the lagging join, which stayed pending until
-  its word was written. In ``wide_fill`` the joins' fills came one cycle
-  after the rejoin cycle in which their path wrote, and the starts' fills
-  two cycles after the start cycle, because the start's address load clears
-  the written flag for a cycle. The nominal-rate starts filled 45, 29 and 13
-  cycles after the start, in the cycle after their word's write. The start
-  fills delayed no beat, because the beat's second word came later. The
-  join fills that met a write did: in both join segments of ``wide_fill``
-  the combined frame's first beat issued two cycles after the rejoin cycle,
-  one cycle later than the model and the base issue it. The model counts
-  that beat as no latency sample, because the joining path writes in the
-  beat's earliest cycle, so no run fails on it. At such a frame start a
-  waiting decoder sees 9 cycles rather than 8.
+* The testbench sees no fill, only beats and their timing, so a fill shows
+  only where it delays a beat past the model's issue cycle. A fill that is
+  made early or twice is not seen. We looked at the fill cycles with a print
+  in a scratch copy of the tracker that no target builds. Every start fill in
+  ``wide_start`` came in the start cycle. In ``wide_fill`` the starts' fills
+  came two cycles after the start cycle, because the start's address load
+  clears the written flag for a cycle, and the nominal-rate starts filled 45,
+  29 and 13 cycles after the start, in the cycle after their word's write.
+  These start fills delayed no beat, because the beat's second word came
+  later. On the current RTL the join fills of both ``wide_fill`` join
+  segments came in the frame's last beat (J-1), for sat1 and ofdm alike. In
+  ``wide_join`` they came in the frame's last beat too, except ofdm's in
+  segment 0, which came in the rejoin cycle, and that of the lagging join,
+  which stayed pending until its word was written. With the earlier third
+  patch the join fills that met a write came in J+1, and a waiting decoder
+  saw 9 cycles rather than 8 at that frame start. The issue check above now
+  fails on that.
 * A fill that yields to a pair load in the rejoin cycle is not run, because
   the model refuses a pairing within 32 cycles of a combined frame start.
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because
