@@ -632,7 +632,7 @@ COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floor
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
               coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
-              wide-carry-stale views-wide wide-lint
+              wide-carry-stale wide-fill-late-join views-wide wide-lint
 
 .PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v

@@ -630,6 +630,21 @@ floorplan script and the kit's views of both macros.
        ``a0-unchanged``, ``b1-unchanged``, ``b2-unchanged`` and
        ``compact-unchanged`` find the released routed DEF and netlist
        equal to r16's, b1g's, b2c's and c04's.
+   * - W4
+     - Found by the derivative's directed runs, not by the review. Two
+       paths join with s = 1 and s = 3 on odd words, and both write in the
+       rejoin cycle. Their fills wait a cycle for the writes, and the
+       combined frame's first beat issues one cycle after the base's, so a
+       waiting decoder would see 9 cycles.
+     - Serious
+     - A joining candidate is also filled in the frame's last beat, when
+       its macro is idle and its join word is written. A path writes at
+       most once in four cycles, so the last beat or the rejoin cycle is
+       free of its write.
+     - ``make wide-directed`` checks the issue cycle of every beat against
+       the model, and ``make wide-fill-late-join`` must see a copy without
+       the last-beat fill fail ``wide_fill`` (beat 194 issued in cycle
+       13,785 against 13,784).
 
 Findings on release 1.2
 -----------------------
