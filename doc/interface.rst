@@ -172,3 +172,14 @@ the clock gates pass the clock. In functional mode ``scan_en`` and
 ``scan_mode`` are held low, and each ``scan_out`` follows the last flop of
 its chain through a buffer. That flop has a reset, so ``scan_out`` is never
 unknown once a reset has been applied. The SRAMs are not covered by scan.
+
+Derivatives
+-----------
+
+The two derivatives have the ports, pins by edge, timing budgets and
+register map described here. The compact derivative carries revision B1's
+function and the derivative with three 1024x64 SRAMs revision B2's,
+including the mute bits of ``CTRL[6:4]``. Nothing differs at the ports of
+either. The derivative with three 1024x64 SRAMs reads one SRAM row per beat
+inside, and every beat, its issue cycle and the decoder latency are those of
+B2.
