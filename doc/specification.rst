@@ -1247,23 +1247,23 @@ placement to a box in the channel around x = 1,060 um, the OFDM front end
 to the south-east corner beside its pins, and the output queue to the east
 region beside the decoder pins. The other units place freely. The table
 gives each region's rows and the cell area that placement put there (run
-w02, ``make LEVEL=divcomb_wide region-report``, cells and the flow's buffers
+w03, ``make LEVEL=divcomb_wide region-report``, cells and the flow's buffers
 by unit name). ``doc/regions_wide.rst`` has the area of each unit by region.
 
 ====================  ==================  =========  ===================================  ==========  =======
 Region                Box (um)            Rows       Units                                Cells       Density
                                           (um2)                                           (um2)
 ====================  ==================  =========  ===================================  ==========  =======
-West channel          x 10 to 834,        461,068    sat1 front end, delay tracker,       154,944     33.6%
+West channel          x 10 to 834,        461,068    sat1 front end, delay tracker,       160,389     34.8%
                       y 388 to 951                   sat0 and sat1 buffer controllers
                                                      and ports
-Centre channel        x 834 to 1,559,     407,425    combiner, ofdm buffer controller,    155,567     38.2%
+Centre channel        x 834 to 1,559,     407,425    combiner, ofdm buffer controller,    150,726     37.0%
                       y 388 to 951                   sat1 quality estimator, registers
-North-middle          x 834 to 1,559,     273,858    sat0 correlator and quality          79,730      29.1%
+North-middle          x 834 to 1,559,     273,858    sat0 correlator and quality          76,874      28.1%
                       y 951 to 1,329                 estimator, register port
-East region           x 1,559 to 2,004,   221,136    output queue, OFDM lock and          80,367      36.3%
+East region           x 1,559 to 2,004,   221,136    output queue, OFDM lock and          77,270      34.9%
                       y 388 to 885                   quality estimator
-South-east            x 1,639 to 2,004,   137,694    OFDM correlator and port             60,218      43.7%
+South-east            x 1,639 to 2,004,   137,694    OFDM correlator and port             63,295      46.0%
                       y 10 to 388                    registers
 ====================  ==================  =========  ===================================  ==========  =======
 
