@@ -499,8 +499,134 @@ def check_overrun(name, result):
           f"{rejoins[0][0]} on word {rejoins[0][2] // 4}")
 
 
+# Joins of sat0 (another path anchors)
+#
+# sat1 or OFDM starts alone, and sat0 receives from the middle of frame 0 and leads the anchor by a few
+# symbols, as the joiners of wide_join do. In the frame's last beat a joining path on an odd word with s > 0
+# is filled early from the row of the last beat's word. Half of the segments move sat0 so that it writes
+# in that cycle, which stops the early fill and leaves the fill to the rejoin cycle.
+
+def lead_segment(run, start, frame_len, anchor, anchor_pad, joiner, held_beats, last_write, frames=4, period=2):
+    """One segment in which path `anchor` starts alone and sat0 joins at its stamp `joiner.stamp`, with the
+    pair load `held_beats` beats ahead. sat0 is moved by whole cycles until its last write before the rejoin
+    falls in the frame's last beat (`last_write`) or three cycles before it. Returns the cycle after the
+    segment's traffic."""
+    saved = snapshot(run)
+    seed = run.rng.randrange(1 << 30)
+    segment = sum(1 for kind, *_ in run.events if kind == model.EV_CORE_RESET)
+    leader = cases.Timing(period, start + joiner.lead * period + 4 * anchor_pad)
+    anchor_frame_1 = anchor_pad + frame_len + 64
+    target = anchor_frame_1 - 4 * held_beats
+
+    def build(stall_start):
+        restore(run, saved)
+        run.rng = random.Random(seed)
+        tx = cases.Transmitter(run.rng, frame_len, frame_len * frames + 256)
+        count = len(tx.symbols)
+        run.stream(anchor, tx, 0, count, leader, AMPLITUDE, NOISE, run.rng.randrange(4), pad=anchor_pad)
+        timing = cases.Timing(period, start + 4 * anchor_pad + joiner.shift)
+        run.stream(0, tx, frame_len + 64 - joiner.stamp, count, timing, AMPLITUDE, NOISE, run.rng.randrange(4))
+        stall_end = leader.cycle(frame_len + 63) + 80
+        run.decoder_stall(stall_start, stall_end - stall_start)
+        return cases.replay(run)
+
+    def held_read(result):
+        segment_result, log = segment_of(result, segment)
+        stamps = segment_result.paths[anchor].front.locked_stamps
+        cycle = next(cycle for cycle, stamp in stamps if stamp == anchor_frame_1)
+        return model.last_before(log.read_changes[anchor], cycle + 2, None)
+
+    stall_start = leader.cycle(target - anchor_pad) - 12 * 4 * period
+    for _ in range(24):
+        result = build(stall_start)
+        read = held_read(result)
+        if read == target:
+            break
+        stall_start += max(1, abs(target - read) // 4 * 4 * period) * (1 if read < target else -1)
+    else:
+        raise model.ModelError(f"{run.name}: no decoder stall holds path {anchor}'s reads at {target}")
+
+    segment_result, log = segment_of(result, segment)
+    rejoin = next(cycle for cycle, q, _ in log.joins if q == 0)
+    writes = [cycle for cycle in segment_result.paths[0].write_cycles if cycle < rejoin]
+    joiner.shift += rejoin - (1 if last_write else 4) - max(writes)
+    result = build(stall_start)
+    if held_read(result) != target:
+        raise model.ModelError(f"{run.name}: moving sat0 moved path {anchor}'s reads")
+    return cases.last_target(run) + 100
+
+
+def check_lead(name, result, number, anchor, joiner, held_beats, last_write):
+    """sat0 joins once on its stamp with the pair load `held_beats` beats ahead and no beat within two cycles of
+    it, its join word is written by the frame's last beat, and it writes in that beat exactly when `last_write`
+    says so and never in the rejoin cycle. A carry filled at the pair load must change the first beat."""
+    segment, log = segment_of(result, number)
+    joins = [(cycle, read) for cycle, p, read in log.joins if p == 0]
+    if len(joins) != 1 or joins[0][1] != joiner.stamp:
+        raise model.ModelError(f"{name}: sat0 joins {joins}, not once at read address {joiner.stamp}")
+    if any(p == 0 for _, p, _ in log.starts) or log.starts[0][1] != anchor:
+        raise model.ModelError(f"{name}: segment {number} does not start with path {anchor} alone")
+    rejoin, read = joins[0]
+    word, offset, parity = word_state(read)
+    if not word % 2 or not offset:
+        raise model.ModelError(f"{name}: sat0 joins on word {word} with s = {offset}, which needs no fill")
+
+    stamp_cycle = max(cycle for cycle, _ in segment.paths[0].front.locked_stamps if cycle <= rejoin)
+    anchor_cycle = min((abs(cycle - stamp_cycle), cycle) for cycle, _ in segment.paths[anchor].front.locked_stamps)[1]
+    pair_load = max(stamp_cycle, anchor_cycle) + 2
+    beats = sum(1 for beat in log.beats if pair_load <= beat.issue < rejoin)
+    near = [beat.issue for beat in log.beats if abs(beat.issue - pair_load) <= 2]
+    if near or beats != held_beats:
+        raise model.ModelError(f"{name}: sat0's pair load in cycle {pair_load} is {beats} beats ahead, not "
+                               f"{held_beats}, or meets a beat in {near}")
+    loaded = read // 4 - beats
+
+    last_beat = rejoin - 1
+    if not any(beat.issue == last_beat for beat in log.beats):
+        raise model.ModelError(f"{name}: no beat issues in cycle {last_beat}, the one before the rejoin")
+    if segment.paths[0].words_written(last_beat) <= word:
+        raise model.ModelError(f"{name}: sat0's join word {word} is not written in the frame's last beat")
+    writes = segment.paths[0].write_cycles
+    if (last_beat in writes) != last_write or rejoin in writes:
+        raise model.ModelError(f"{name}: sat0 writes in cycles {sorted(set(writes) & {last_beat, rejoin})} of "
+                               f"the last beat {last_beat} and the rejoin")
+
+    first = first_beat_after(log, rejoin)
+    if first.data in {stale_beat(segment, log, first, 0, source) for source in (loaded, loaded | 1)}:
+        raise model.ModelError(f"{name}: segment {number}: a carry filled at the pair load gives the same first beat")
+    fill = "in the rejoin cycle, sat0 writes in the last beat" if last_write else "in the last beat"
+    print(f"{name}: segment {number}, path {anchor} anchors, sat0 joins in cycle {rejoin} on word {word} "
+          f"({parity}), s = {offset}, pair load in cycle {pair_load} on word {loaded} "
+          f"({'odd' if loaded % 2 else 'even'}), {beats} beats ahead; fill {fill}")
+
+
+def run_wide_lead(args):
+    run = cases.Run("wide_lead", 305, args.marker_match, JOIN_FRAME)
+    plans = [
+        # fill in the rejoin cycle
+        (1, Joiner(0, 8 * 20 + 5, 24), 10, True),
+        (2, Joiner(0, 8 * 22 + 6, 30), 11, True),
+        (1, Joiner(0, 8 * 23 + 7, 40), 12, True),
+        # early fill in the last beat
+        (2, Joiner(0, 8 * 21 + 5, 20), 13, False),
+        (1, Joiner(0, 8 * 24 + 6, 36), 10, False),
+        (2, Joiner(0, 8 * 26 + 7, 18), 11, False),
+    ]
+    cycle = None
+    for number, (anchor, joiner, held, last_write) in enumerate(plans):
+        if number:
+            cycle = new_segment(run, cycle)
+        start = configure(run, cycle, JOIN_FRAME, 20, 0x11, 0x40)
+        cycle = lead_segment(run, start, JOIN_FRAME, anchor, 1 + number % 3, joiner, held, last_write)
+
+    result = cases.finish(run)
+    for number, (anchor, joiner, held, last_write) in enumerate(plans):
+        check_lead(run.name, result, number, anchor, joiner, held, last_write)
+    return run, result
+
+
 RUNS = {"wide_start": run_wide_start, "wide_join": run_wide_join, "wide_fill": run_wide_fill,
-        "wide_span": run_wide_span}
+        "wide_span": run_wide_span, "wide_lead": run_wide_lead}
 
 
 def main():
