@@ -61,6 +61,28 @@ MUTANTS = {
          "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
          "(running ? (load[p] ? loaded[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])"),
     ],
+    # Survivors of sign-off's draw in the derivative's fill logic. The tracker has one instance, so each
+    # edit is made on its one path of gen_path by a condition on the loop index.
+    "fill_every_cycle": [
+        ("rtl/delay_tracker.sv",
+         "(((running & frame_first & paired[p]",
+         "(((((p == 0) ? 1'b1 : (running & frame_first)) & paired[p]"),
+    ],
+    "early_fill_aligned": [
+        ("rtl/delay_tracker.sv",
+         "last_beat & paired[p] & ~aligned[p] & early_need",
+         "last_beat & paired[p] & ~((p == 2) ? 1'b0 : aligned[p]) & early_need"),
+    ],
+    "stamp_need_offset": [
+        ("rtl/delay_tracker.sv",
+         "stamp[p][2] & (stamp[p][1:0] != 2'd0);",
+         "stamp[p][2] & ((p == 1) ? 1'b1 : (stamp[p][1:0] != 2'd0));"),
+    ],
+    "sat0_join_fill": [
+        ("rtl/delay_tracker.sv",
+         "(((running & frame_first & paired[p]",
+         "(((((p == 0) ? 1'b0 : running) & frame_first & paired[p]"),
+    ],
 }
 
 # The sources are those of the testbench's file list under SOURCE_DIR, the checkout by default
