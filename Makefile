@@ -1149,11 +1149,11 @@ wide-lint: $(WIDE)/src.ok $(B2)/src.ok
 # model of the copy that runs them, so that they run on B2's copy too, which has
 # the same function. A run is judged by its last line, so one that hangs or
 # cannot be built fails.
-WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span
+WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span wide_lead
 WIDE_JOIN_RUNS := wide_join wide_fill
 directed_plusargs = +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
 
-.PHONY: wide-directed wide-directed-b2 wide-carry-stale
+.PHONY: wide-directed wide-directed-b2 wide-carry-stale wide-fill-mutants
 
 # Cases of the directed runs in a patched copy: $(call directed_cases,COPY)
 define directed_cases
@@ -1214,6 +1214,47 @@ wide-carry-stale: $(WIDE)/directed.ok
 	done; \
 	echo "wide-carry-stale: RTL failed $$failed, stale carry caught by $$caught of $(words $(WIDE_JOIN_RUNS)) runs"; \
 	[ $$failed -eq 0 ] && [ $$caught -gt 0 ]
+
+# Every directed run on the RTL and on a copy with each surviving mutant of
+# sign-off's draw in the fill logic. A run that neither passes nor fails on the
+# beats (a hang or a copy that does not build) fails the target, and so does
+# sat0_join_fill getting through every run. The other three pass as long as the
+# RTL does, because no run can tell them from it.
+WIDE_FILL_MUTANTS := fill_every_cycle early_fill_aligned stamp_need_offset sat0_join_fill
+WIDE_FILL_REQUIRED := sat0_join_fill
+
+wide-fill-mutants: $(WIDE)/directed.ok
+	rm -rf $(WIDE)/fill_mutants
+	mkdir -p $(WIDE)/fill_mutants
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/fill_mutants/rtl.f
+	for name in $(WIDE_FILL_MUTANTS); do \
+	  python3 scripts/mutant_copy.py --source $(WIDE)/src $$name $(WIDE)/fill_mutants/$$name || exit 1; \
+	done
+	broken=0; missed=0; \
+	for copy in rtl $(WIDE_FILL_MUTANTS); do \
+	  list=$(WIDE)/fill_mutants/$$copy/bench.f; [ $$copy = rtl ] && list=$(WIDE)/fill_mutants/rtl.f; \
+	  caught=""; \
+	  for run in $(WIDE_DIRECTED_RUNS); do \
+	    log=$(WIDE)/fill_mutants/$${copy}_$$run.log; \
+	    timeout $(REVIEW_TIMEOUT) $(call bench_run,$$list,divcomb_tb,$$log,$(call directed_plusargs,$(WIDE),$$run)) || true; \
+	    verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ "$$verdict" = "BENCH PASS" ]; then :; \
+	    elif [ $$copy != rtl ] && [ "$${verdict#BENCH FAIL}" != "$$verdict" ]; then \
+	      caught="$$caught $$run"; \
+	      grep -m 1 '^ERROR' $$log | sed "s/^/wide-fill-mutants:   $$run: /"; \
+	    else \
+	      broken=$$((broken + 1)); echo "wide-fill-mutants: $$copy: $$run ends with: $$verdict"; \
+	    fi; \
+	  done; \
+	  if [ $$copy = rtl ]; then echo "wide-fill-mutants: rtl: $(words $(WIDE_DIRECTED_RUNS)) runs checked"; \
+	  elif [ -n "$$caught" ]; then echo "wide-fill-mutants: $$copy: caught by$$caught"; \
+	  else \
+	    echo "wide-fill-mutants: $$copy: caught by no run"; \
+	    case " $(WIDE_FILL_REQUIRED) " in *" $$copy "*) missed=$$((missed + 1));; esac; \
+	  fi; \
+	done; \
+	echo "wide-fill-mutants: $$broken runs neither passed nor failed on the beats, $$missed required mutants missed"; \
+	[ $$broken -eq 0 ] && [ $$missed -eq 0 ]
 
 # Hand-off views
 #
