@@ -530,7 +530,7 @@ Directed runs of the derivative with three 1024x64 SRAMs
 The derivative reads one 64-bit row per beat. A beat that starts in an odd
 word w at a non-zero symbol offset s takes w from a 32-bit carry, the upper
 half of the row that the path read before, so a path's first beat after it
-becomes aligned needs a fill read of its own (review W1 and W2). Four runs
+becomes aligned needs a fill read of its own (review W1 and W2). Five runs
 are written for the fill, the carry and the half-row writes. They run on the
 derivative's copy and on B2's copy, which has the same function, and every
 beat is compared with the model by the copy's testbench, with no probe.
@@ -581,6 +581,16 @@ Run             Purpose
                 the next. A second segment (``FRAME_LEN`` 8,192) overruns sat1
                 with 2,040 unread words under a decoder stall, while sat0 holds
                 2,020, and sat1 joins again at a later combined frame start.
+``wide_lead``   sat0 joins on odd words with s = 1, 2 and 3 after pair loads on
+                odd and on even words, while sat1 or OFDM is the anchor
+                (``FRAME_LEN`` 512, six segments). sat0 receives from the middle
+                of frame 0 and leads the anchor by 18 to 40 symbols, and a
+                decoder stall places the pair load as in ``wide_join``. In the
+                first three segments sat0 is moved by whole cycles until it
+                writes in the frame's last beat, which stops the early fill
+                there, so the fill is made in the rejoin cycle. In the other
+                three sat0 writes neither in the last beat nor in the rejoin
+                cycle, and the early fill can launch.
 ==============  =================================================================
 
 The generator fails unless every join lands on the word and offset planned,
@@ -593,9 +603,12 @@ odd word with s > 0 the start word must be written and the path must not
 write in the start cycle. In ``wide_fill`` the write must fall in the start or
 rejoin cycle, or the start word must be written after the start. In
 ``wide_span`` each paused beat must wait for the word after the pause, the
-overrun must come at exactly 2,040 words and the rejoin must follow.
+overrun must come at exactly 2,040 words and the rejoin must follow. In
+``wide_lead`` the segment must start with the anchor alone, sat0's join word
+must be written by the frame's last beat, and sat0 must write in that beat
+exactly in the first three segments and never in the rejoin cycle.
 
-``make wide-directed`` writes the cases and runs the four on the derivative's
+``make wide-directed`` writes the cases and runs the five on the derivative's
 copy, and ``make wide-directed-b2`` does the same on B2's copy. Each run is
 judged by its last line, and one that hangs (120 s) or cannot be built fails.
 Writing the cases takes about 50 s, the runs about 4 s together.
@@ -607,6 +620,7 @@ Run             Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative 
 ``wide_start``    9,200     101         2  8                         BENCH PASS   BENCH PASS
 ``wide_fill``    26,977     928         3  7                         BENCH PASS   BENCH PASS
 ``wide_span``   138,749  16,914         2  7                         BENCH PASS   BENCH PASS
+``wide_lead``    32,565   3,354         6  7                         BENCH PASS   BENCH PASS
 ==============  =======  ======  ========  ========================  ===========  ===========
 
 The joins of ``wide_join``, with the pair load's word:
@@ -624,6 +638,19 @@ Segment  Path  Join word    s  Pair load word  Beats ahead  Note
 3        ofdm  179 (odd)    2  76 (even)       103          join word not yet written
 4        ofdm  2,049 (odd)  2  2,009 (odd)     40           review W1's case
 =======  ====  ===========  =  ==============  ===========  =========================
+
+The joins of ``wide_lead``, all of sat0:
+
+=======  ======  =========  =  ==============  ===========  ==========================
+Segment  Anchor  Join word  s  Pair load word  Beats ahead  Fill
+=======  ======  =========  =  ==============  ===========  ==========================
+0        sat1    41 (odd)   1  31 (odd)        10           Rejoin cycle
+1        ofdm    45 (odd)   2  34 (even)       11           Rejoin cycle
+2        sat1    47 (odd)   3  35 (odd)        12           Rejoin cycle
+3        ofdm    43 (odd)   1  30 (even)       13           Last beat
+4        sat1    49 (odd)   2  39 (odd)        10           Last beat
+5        ofdm    53 (odd)   3  42 (even)       11           Last beat
+=======  ======  =========  =  ==============  ===========  ==========================
 
 Latency at a burst start
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,6 +737,76 @@ What these runs do not show
 * The latency by offset is measured at burst starts only. Frame starts
   within a stream keep the base's timing, which the ``latency`` run covers on
   the derivative's copy.
+
+Surviving mutants of the fill logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant sample on the derivative (its design, bench, coverage and
+mutant steps) left four survivors in the fill logic of
+``rtl/delay_tracker.sv``. ``make wide-fill-mutants`` writes a copy of the
+derivative's RTL with each of them, on the one path that sign-off mutated
+(``scripts/mutant_copy.py``), and runs the five directed runs on the RTL and
+on each copy. It fails unless the RTL passes every run and
+``sat0_join_fill`` fails at least one, and also when a run neither passes
+nor fails on the beats. With ``WIDE_DIRECTED_RUNS`` set to the four runs
+before ``wide_lead`` it fails, as it must. The bench runs of sign-off stay
+B2's twelve, so its own sample still counts all four as survivors.
+
+**sat0's join fill** (``sat0_join_fill``, ``running`` stuck at 0 in
+``running & frame_first`` of ``fill_want``, path 0). sat0 is then never
+filled at a join. Every earlier run had sat0 as the anchor, so sat0 never
+joined. Even where it joins, the early fill in the frame's last beat covers
+for the missing one, so only a join whose early fill cannot launch shows
+it. ``wide_lead`` catches it in segments 0 to 2, where sat0 writes in the
+last beat, and not in segments 3 to 5::
+
+    wide_lead  beat 128 (segment 0 beat 128) at cycle 1404: expected data
+               0xd9b652ef65 frame start 1, got 0xd9Xxxxxxxx frame start 1
+
+The carry of sat0 was not loaded at all in that segment, so the beat is
+unknown rather than stale.
+
+**Fill in every cycle** (``fill_every_cycle``, ``running & frame_first``
+stuck at 1 in the join term of ``fill_want``, path 0). It is equivalent to
+the RTL. The term still needs a paired path that is not aligned, so the
+extra fills read sat0's macro only while sat0 issues no beat. Each lands in
+the carry and never makes a beat, because ``beat_sym`` takes only a beat's
+capture. A beat takes the carry that the read in the cycle before its issue
+loaded, so a fill after a path's last beat reaches none of its beats. Before
+sat0's first beat after a join, the RTL's own fill (in the last beat, the
+rejoin cycle or later) comes after every extra one, and where the join word
+needs no fill the first beat does not use the carry and its own capture
+loads it for the next. The pending flag differs only where the term fires
+for a path that is aligned in the next cycle. At a rejoin the term is the
+RTL's. At a start it can fire with ``running`` low in the one cycle after a
+stream stops, and for a word that needs no fill it then holds the flag for
+the cycle after the start, which can never issue because the frame-start
+decision is not yet in.
+
+**Early fill of an aligned path** (``early_fill_aligned``, ``aligned``
+stuck at 0 in ``~aligned[p]`` of ``early_fill``, path 2). It is equivalent
+to the RTL. The fill differs only for a path that is paired and aligned in
+the frame's last beat. That beat issues, so such a path reads its beat row
+in the same cycle (``rd_row`` is the beat row, since an issue means no
+pending fill), and the fill's flag travels beside the beat's and loads the
+carry at the same edge with the same row. The RTL's ``early_filled`` acts
+only on a path that is not aligned. If the path is dropped at that beat and
+joins again in the rejoin cycle, the carry already holds its join word
+from the last beat's own read.
+
+**Fill for s = 0 at a start** (``stamp_need_offset``, ``stamp[p][1:0] !=
+2'd0`` stuck at 1 in ``stamp_need``, path 1). It is equivalent to the RTL.
+sat1 then also fills at a start on an odd word with s = 0. A beat at s = 0
+takes its first word from the upper half of its own row and never from the
+carry, and s stays the same for the whole stream, so the fill only loads a
+carry that nothing reads. A fill that cannot launch sets the pending flag
+for the cycle after the start, and the flag clears there because the loaded
+address needs no fill. That cycle never issues, because the frame-start
+decision is not yet in.
+
+For the three equivalent mutants we know of no case within the
+specification that could tell them from the RTL, and no run was written.
+They cost reads (power) and nothing else.
 
 Mutants that no test reaches
 ----------------------------
