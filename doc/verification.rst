@@ -753,8 +753,8 @@ before ``wide_lead`` it fails, as it must. The bench runs of sign-off stay
 B2's twelve, so its own sample still counts all four as survivors.
 
 **sat0's join fill** (``sat0_join_fill``, ``running`` stuck at 0 in
-``running & frame_first`` of ``fill_want``, path 0). sat0 is then never
-filled at a join. Every earlier run had sat0 as the anchor, so sat0 never
+``running & frame_first`` of ``fill_want``, path 0). sat0 then gets no
+fill in the rejoin cycle and no pending one after it. Every earlier run had sat0 as the anchor, so sat0 never
 joined. Even where it joins, the early fill in the frame's last beat covers
 for the missing one, so only a join whose early fill cannot launch shows
 it. ``wide_lead`` catches it in segments 0 to 2, where sat0 writes in the
