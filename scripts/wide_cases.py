@@ -610,7 +610,7 @@ def check_lead(name, result, number, anchor, joiner, held_beats, last_write):
 
 
 def run_wide_lead(args):
-    run = cases.Run("wide_lead", 305, args.marker_match, JOIN_FRAME)
+    run = new_run("wide_lead", 305, args, JOIN_FRAME)
     plans = [
         # fill in the rejoin cycle
         (1, Joiner(0, 8 * 20 + 5, 24), 10, True),
