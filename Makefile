@@ -578,8 +578,10 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Checks of every landing. Detailed placement takes seconds, so the floorplan check
-# and the early sign-off read the legal placement. Revision B2's bench runs last, on
-# the copy with both patches and the cases of its own model.
+# and the early sign-off read the legal placement. The benches of revision B2 and of
+# the derivative with three 1024x64 SRAMs run last, side by side, each on its own
+# patched copy with the cases of its own model, and the derivative's directed runs
+# with them. The derivative's mutant copies and lint run in make signoff only.
 ci: ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
@@ -596,9 +598,7 @@ ci: ci-flow
 	$(MAKE) LEVEL=divcomb_wide check-floorplan
 	$(MAKE) LEVEL=divcomb_wide keepout-selftest
 	$(MAKE) LEVEL=divcomb_wide early
-	$(MAKE) b2-bench
-	$(MAKE) wide-bench
-	$(MAKE) wide-directed
+	$(MAKE) -j 3 b2-bench wide-bench wide-directed
 
 # Slack and limits of the routed layout, between layouts
 signoff-slack: $(B)/final.def
