@@ -296,4 +296,6 @@ derivative has spare cells as A0 does (44 groups, all free), so a
 metal-only change can follow it.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.1-A0's.
+sign-off, stand in the README beside 1.1-A0's, and the release notes give
+what it gains and costs against 1.1-A0 (macros, die, wire length, channel
+use, slack and power).

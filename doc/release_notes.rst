@@ -20,19 +20,127 @@ the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
-1.4      open       adds ``divcomb_wide``            open                            open
+1.4      1667697    1.1-A0, 1.1-B1, B2, compact,     r22, b1m, b2f, c09, w04         r23, b1n, b2g, c10,
+                    wide                             (ae9c215)                       w05
 1.3      81530dc    1.1-A0, 1.1-B1, B2, compact      r20, b1k, b2c, c07 (91c6fd1)    r21, b1l, b2d, c08
 1.2      0a52800    1.1-A0, 1.1-B1, compact          r18, b1i, c05 (2ce606c)         r19, b1j, c06
 1.1      8dd2c62    1.1-A0, 1.1-B1                   r16, b1g (0871f5a)              r17, b1h
 1.0      3531b18    1.0-A0, 1.0-B1                   r10, b1e (a6b1a03)              r11, b1f
 =======  =========  ===============================  ==============================  ==================
 
-Release 1.4
------------
+Release 1.4: the derivative with three 1024x64 SRAMs
+----------------------------------------------------
 
-Release 1.4 adds a second derivative, level ``divcomb_wide``, with three
-1024x64 SRAMs, one per path, in place of six 1024x32 SRAMs. Its figures are
-open.
+Release 1.4 adds a second derivative, level ``divcomb_wide``, for a chip
+that builds its memories from the kit's 1024x64 macro. It carries B2's
+function with one RM_IHPSG13_1P_1024x64_c2_bm_bist per path in place of two
+1024x32 macros, at the same capacity and the same limits, in an outline of
+its own at 53% starting utilization. Release 1.4 is commit ``1667697``,
+where ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside
+the locked limits signs off all five levels (runs r23, b1n, b2g, c10 and
+w05). The record run before it, at ``ae9c215``, was r22, b1m, b2f, c09 and
+w04, with SIGNOFF PASS on every level in 92 minutes. Both are recorded in
+``runs/r22_release_1_4.rst``. The steps ``a0-unchanged``, ``b1-unchanged``,
+``b2-unchanged`` and ``compact-unchanged`` found the released levels' routed
+DEF and netlist equal byte for byte to those of r16, b1g, b2c and c04, and
+``tb/pending`` was empty at the release.
+
+The derivative
+~~~~~~~~~~~~~~
+
+Its RTL is B2's with a third patch, ``eco/wide.patch``: a wrapper of the
+1024x64 macro, half-row writes through the bit mask, one row read per beat
+with a carry of three symbols per path, and a fill read that puts a path's
+first word into the carry before its first beat after a start or a join.
+The specification's section on the derivative gives the read, carry and
+fill rules with a worked join at word 2,049, and why the decoder latency
+stays at 7 cycles, and 8 at bursting frame starts. Its floorplan has a step
+of its own (``flow/2_floorplan_wide.tcl``): sat0's macro north-west in R0,
+sat1's and ofdm's south in MX, the combiner held in the channel so that the
+read buses stay within 1,500 um, and the fuse bank's absolute square at the
+north-east corner.
+
+Five directed runs of its own (``make wide-directed``) check joins on odd
+and even words at every offset after pair loads on odd and even words
+(review W1, and sat0 joining in ``wide_lead``), burst starts at every frame
+start offset with their latency (review W2: 7 or 8 cycles), fills that meet
+a write, and overrun and underrun at the 2,048-word span, each beat and
+each beat's issue cycle against the model. Mutant copies whose carry is
+filled at the pair load, whose join fill comes a cycle late, or whose sat0
+never gets a join fill fail them. The directed runs found one fault of the
+first read scheme: a join fill that met the joining path's write delayed
+the frame's first beat by a cycle (design review W4). The joining
+candidate's fill now also launches in the frame's last beat.
+
+Gains and costs against 1.1-A0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ====================  ====================
+Figure                                      1.1-A0 (r22)          Derivative (w04)
+==========================================  ====================  ====================
+SRAM macros                                 six 1024x32           three 1024x64
+SRAM area                                   841,096 um2           791,838 um2
+Die                                         2048.64 x 1365.84 um  2014.56 x 1343.16 um
+Die area                                    2,798,114 um2         2,705,876 um2
+Synthesized cells                           24,775                25,152
+Routed wire length                          1,445,845 um          1,561,859 um
+Global-route use of the centre channel,     179 / 102 / 43 / 25   139 / 74 / 29 / 28
+Metal2 / 3 / 4 / 5 (%)
+Setup, slow                                 +1.629 ns             +1.405 ns
+Hold, fast / slow                           +0.074 / +0.247 ns    +0.079 / +0.186 ns
+SRAM power, workload run                    0.906 mW              1.068 mW
+Total power, workload run                   9.842 mW              10.061 mW
+Static IR drop, VDD / VSS                   0.041% / 0.030%       0.085% / 0.029%
+==========================================  ====================  ====================
+
+The figures are sign-off's, from the record run. The global-route use is
+that of ``doc/regions_a0.rst`` and ``doc/regions_wide.rst``, whose centre
+channels are boxes of their own floorplans (1.1-A0: x 903 to 1,420 um,
+the derivative: x 834 to 1,559 um, both between the macro rows). The wider
+macro costs about 0.16 mW in the workload run, and the die is 3% smaller.
+The routed wire length grows by 8%, and no run separated its causes.
+
+Review findings on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The README is the design, one picture, one table of targets with every
+  level's figures and their runs, the status, how to build and test, the
+  tools and the documents. The release history, per-release tables and
+  weaknesses moved here.
+* Sign-off's 43 nets that B2 rerouted are the ECO's 35 touched nets, 5 nets
+  that its route moved by up to 1.5 um, and the 3 mute flop output nets,
+  which the ECO renames and a comparison by name counts twice (``make
+  eco-reroutes``, now a step of B2's sign-off, run b2e).
+* The reset leaves ``reset_tree_net_512`` and ``_543`` that B2's route moved
+  gained at most 0.64 fF of coupling, to 45.1% and 31.7% of their
+  capacitance in sign-off's extraction (document Constraints). No crosstalk
+  analysis was run on them.
+
+Known weaknesses added in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's sign-off sample catches 28 of 30 mutants and 15 of 20
+  control mutants, against B2's 30 and 17. Survivors 27, 31 and 94 of its
+  fill logic are functionally equivalent to the RTL by an argument in the
+  Verification plan, not by a proof. Survivor 96 (no join fill on sat0) is
+  caught by the directed run ``wide_lead``, which sign-off's bench, B2's
+  twelve runs, does not hold.
+* The router's coupling estimate from placement flags the derivative's
+  ``reset_tree_net_2`` at 0.65 of the supply on its final database, so the
+  step ``coupling-gate`` of that level failed in the record run. The gate in
+  the route stage, from the global routes, passed with none of 791 reset
+  tree nets flagged. The estimate on w01's placement behaved the same way,
+  and the longest reset tree wire that the settings allow (500 um) is a
+  setting that passed on w02's placement, not a margin.
+* The derivative's power margin is 0.64 mW. Two placements of run w01 and
+  w02 that differed only in the reset tree gave clock trees 0.64 mW apart,
+  so every new layout of this level needs its own power check.
+* Its read issue keeps 3.3 ns of slack against 5.0 ns in 1.1-A0, because the
+  fill terms lie ahead of each macro's enable.
+* The testbench sees beats and their issue cycles, not the fills, so a fill
+  made early or twice goes unseen. A start fill that meets its word's own
+  write waits two cycles, not one, and delays no beat.
+* CI no longer fits in about 25 minutes (52 minutes on a loaded machine).
 
 Release 1.3: revision B2
 ------------------------

@@ -59,6 +59,11 @@ c08  81530dc  release     +1.480    0.000     +0.071    0         0      1,378,3
 w01  549e29c  sign-off    +1.510    0.000     +0.070    0         0      1,341,366 (51 %)       ``w01_wide_derivative.rst``
 w02  7ada09d  sign-off    +1.700    0.000     +0.085    0         0      1,341,246 (51 %)       ``w01_wide_derivative.rst``
 w03  297cedf  sign-off    +1.402    0.000     +0.058    0         0      1,338,905 (51 %)       ``w01_wide_derivative.rst``
+r22  ae9c215  sign-off    +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+b1m  ae9c215  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+b2f  ae9c215  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+c09  ae9c215  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r22_release_1_4.rst``
+w04  ae9c215  sign-off    +1.405    0.000     +0.079    0         0      1,338,905 (51 %)       ``r22_release_1_4.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -87,9 +92,9 @@ incremental route.
 against, and that a release run must meet. It is written by
 ``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
 B1's sign-off with ``--record`` in the same run (b1c, b1d, b1e and b1g). The
-committed copy is that of r20, b1k, b2c and c07, release 1.3's record run,
-in which the rows of 1.1-A0, 1.1-B1 and the derivative came out as in
-release 1.2's record run and B2's rows are new.
+committed copy is that of r22, b1m, b2f, c09 and w04, release 1.4's record
+run, in which the rows of the four released levels came out as in release
+1.3's record run and the 16 rows of ``divcomb_wide`` are new.
 
 Runs r12 to r15 are the power recovery of release 1.1, each judged by
 sign-off's power check on the routed layout, and r16 (with b1g) and r17
@@ -117,3 +122,5 @@ Runs w01 and w02 are the derivative with three 1024x64 SRAMs of release 1.4
 w02 could be built beside it. w03 is the layout of the final third patch,
 judged by sign-off's slack, electrical, power, bench, coverage and mutant
 groups.
+Runs r22, b1m, b2f, c09 and w04 are release 1.4's record run, one ``make
+signoff`` of all five levels side by side.
