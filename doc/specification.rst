@@ -1187,20 +1187,20 @@ is the same, so the keep-out is the compact derivative's absolute square of
 Metal3. The specification's limit on the die is 2,760,000 um2.
 
 =================================  =========================  =========================
-Item                               1.1-A0 (run r16)           Derivative (run w02)
+Item                               1.1-A0 (run r16)           Derivative (run w03)
 =================================  =========================  =========================
-Standard cells with scan flops     481,965 um2                492,914 um2
-Spares, planned                    9,639 um2                  9,858 um2
+Standard cells with scan flops     481,965 um2                490,378 um2
+Spares, planned                    9,639 um2                  9,808 um2
 SRAMs                              841,096 um2 (six)          791,838 um2 (three)
 Die                                2048.64 x 1365.84 um       2014.56 x 1343.16 um
 Die area                           2,798,114 um2              2,705,877 um2
 Keep-out                           455.52 x 458.64 um from    455.52 x 458.64 um from
                                    x 1593.12, y 907.20        x 1559.04, y 884.52
-Utilization, floorplan estimate    52.82%                     53.22%
-Utilization, placed                53.72%                     54.24%
+Utilization, floorplan estimate    52.82%                     53.12%
+Utilization, placed                53.72%                     54.14%
 =================================  =========================  =========================
 
-The cells grow by about 11,000 um2 over 1.1-A0's: the carry and fill flops,
+The cells grow by about 8,400 um2 over 1.1-A0's: the carry and fill flops,
 the 64-bit capture per path, and the hold padding of the now driven
 ``A_BM`` pins. The smaller macro area leaves the die 3% smaller at the same
 utilization.
@@ -1277,10 +1277,11 @@ Read buses and timing budgets
 
 The read data of each path run from the capture flops along its macro's pin
 edge to the combiner in the channel. With the combiner's centre at
-x = 1,053, y = 677 um (run w02), the distances from the centre of each
-path's capture flops are 891 um (sat0), 906 um (sat1) and 460 um (ofdm), and
-about 1,290 um from the farthest sat0 capture flop, inside the budget of
-1,500 um. Below the keep-out the sat0 bus would be about 1,630 um.
+x = 1,083, y = 673 um (run w03), the distances along x and y from the
+centre of each path's capture flops are 916 um (sat0), 925 um (sat1) and
+406 um (ofdm), and 1,213 um from the farthest sat0 capture flop, inside the
+budget of 1,500 um. The plan put the sat0 bus at about 1,630 um with the
+combiner below the keep-out.
 
 The budgets of release 1.1 hold. The table gives the worst routed setup
 slack at the slow corner of each class for 1.1-A0 and the derivative (``make
