@@ -8,9 +8,10 @@ Release 1.1 has a new base-layer layout with clock gating and a planned
 reset tree, so its revisions are called 1.1-A0 and 1.1-B1, and release
 1.0's are 1.0-A0 and 1.0-B1. The two releases have the same ports, pins,
 outline and function. Their masks differ on every layer. These notes are
-those of release 1.3, which keeps 1.1-A0, 1.1-B1 and the compact derivative
-of release 1.2 (last section) as released and adds revision B2, a mute bit
-per path, as a metal-only respin of 1.1-B1. B2 exists for the 1.1 base only.
+those of release 1.4, which keeps 1.1-A0, 1.1-B1, B2 (a mute bit per path,
+a metal-only respin of 1.1-B1, for the 1.1 base only) and the compact
+derivative as released, and adds the derivative with three 1024x64 SRAMs
+(last section).
 ``make views`` writes the hand-off views of A0 and B1 from their final
 layouts, A0's into ``build/views/a0`` and B1's into ``build/views/b1``, and
 ``make views-b2`` B2's into ``build/views/b2``, with the same file
@@ -27,18 +28,18 @@ Hand-off items
 Each item below exists once per revision. The folder is ``build/views/a0``,
 ``build/views/b1`` or ``build/views/b2``, except for the routed databases,
 which stay in the build folders named in the table. The run that checked
-them is release 1.3's release run, r21 for 1.1-A0, b1l for 1.1-B1 and
-b2d for B2, recorded in ``runs/r20_release_1_3.rst``. The layouts of 1.1-A0 and
+them is release 1.4's release run, r23 for 1.1-A0, b1n for 1.1-B1 and
+b2g for B2, recorded in ``runs/r22_release_1_4.rst``. The layouts of 1.1-A0 and
 1.1-B1 are those of release 1.1's runs r16 and b1g.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r21
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r23
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1l
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1n
                                ``final.def``
-Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2d
+Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2g
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -299,3 +300,5 @@ The static IR drop, power and timing figures of the derivative, from its
 sign-off, stand in the README beside 1.1-A0's, and the release notes give
 what it gains and costs against 1.1-A0 (macros, die, wire length, channel
 use, slack and power).
+The run that checked its views and database is w05, release 1.4's release
+run.

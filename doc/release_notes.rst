@@ -37,8 +37,9 @@ function with one RM_IHPSG13_1P_1024x64_c2_bm_bist per path in place of two
 1024x32 macros, at the same capacity and the same limits, in an outline of
 its own at 53% starting utilization. Release 1.4 is commit ``1667697``,
 where ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside
-the locked limits signs off all five levels (runs r23, b1n, b2g, c10 and
-w05). The record run before it, at ``ae9c215``, was r22, b1m, b2f, c09 and
+the locked limits signs off all five levels in 58 minutes (runs r23, b1n,
+b2g, c10 and w05), with every routed DEF and netlist equal to the record
+run's. The record run before it, at ``ae9c215``, was r22, b1m, b2f, c09 and
 w04, with SIGNOFF PASS on every level in 92 minutes. Both are recorded in
 ``runs/r22_release_1_4.rst``. The steps ``a0-unchanged``, ``b1-unchanged``,
 ``b2-unchanged`` and ``compact-unchanged`` found the released levels' routed
@@ -127,7 +128,8 @@ Known weaknesses added in release 1.4
   twelve runs, does not hold.
 * The router's coupling estimate from placement flags the derivative's
   ``reset_tree_net_2`` at 0.65 of the supply on its final database, so the
-  step ``coupling-gate`` of that level failed in the record run. The gate in
+  step ``coupling-gate`` of that level failed in the record and the release
+  run. The gate in
   the route stage, from the global routes, passed with none of 791 reset
   tree nets flagged. The estimate on w01's placement behaved the same way,
   and the longest reset tree wire that the settings allow (500 um) is a

@@ -103,3 +103,62 @@ Mutants caught, all / control               28 of 30 / 15 of 20
 Line / branch coverage                      99.74% / 99.14%
 ==========================================  ====================
 
+Release run: r23, b1n, b2g, c10 and w05
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``1667697``,
+which holds the record and an empty ``tb/pending``, took 58 minutes. All
+five levels end in SIGNOFF PASS, each with its record check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every level's routed DEF and netlist equal the record run's byte for byte,
+and ``a0-unchanged``, ``b1-unchanged``, ``b2-unchanged`` and
+``compact-unchanged`` passed again. Of 73 steps, 72 passed. The
+derivative's ``coupling-gate`` on its final database failed as in the
+record run, on ``reset_tree_net_2`` at 0.65 of the supply. The steps
+added after the record (``wide-fill-mutants``, and ``wide_lead`` in the
+directed runs) passed. The sign-off runs took 32 to 44 minutes each,
+against 70 to 82 in the record run, which shared the machine with a whole
+CI run and the builds of the directed runs.
+
+The derivative's steps:
+
+.. code-block:: text
+
+   divcomb_wide: signoff step gds passed in 237 s
+   divcomb_wide: signoff step equivalence passed in 77 s
+   divcomb_wide: SIGNOFF PASS divcomb_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divcomb_wide: signoff step level-signoff passed in 2081 s
+   divcomb_wide: signoff step final-floorplan passed in 5 s
+   divcomb_wide: signoff step final-floorplan-selftest passed in 3 s
+   divcomb_wide: signoff step keepout-selftest passed in 2 s
+   divcomb_wide: signoff step clock-report passed in 7 s
+   divcomb_wide: signoff step coupling-gate failed in 5 s
+   divcomb_wide: signoff step coupling-share passed in 9 s
+   divcomb_wide: signoff step region-report passed in 1 s
+   divcomb_wide: signoff step congestion-report passed in 3 s
+   divcomb_wide: signoff step scan-sim passed in 12 s
+   divcomb_wide: signoff step xprop-sim passed in 4 s
+   divcomb_wide: signoff step wide-bench passed in 21 s
+   divcomb_wide: signoff step wide-directed passed in 77 s
+   divcomb_wide: signoff step wide-carry-stale passed in 5 s
+   divcomb_wide: signoff step wide-fill-late-join passed in 5 s
+   divcomb_wide: signoff step wide-fill-mutants passed in 27 s
+   divcomb_wide: signoff step views-wide passed in 59 s
+   divcomb_wide: signoff step wide-lint passed in 1 s
+
+Not run
+-------
+
+No crosstalk analysis, no density deck and no gate-level simulation beyond
+sign-off's own, the scan shift and the four-state run. CI (``make ci``)
+ran in full on a clean clone of ``ae9c215`` (52 minutes on a loaded
+machine, passed), and its last step, the three benches side by side, on a
+clean clone of ``b8be348`` (22 minutes beside the release run, passed).

@@ -64,6 +64,11 @@ b1m  ae9c215  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,7
 b2f  ae9c215  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
 c09  ae9c215  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r22_release_1_4.rst``
 w04  ae9c215  sign-off    +1.405    0.000     +0.079    0         0      1,338,905 (51 %)       ``r22_release_1_4.rst``
+r23  1667697  release     +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+b1n  1667697  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+b2g  1667697  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
+c10  1667697  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r22_release_1_4.rst``
+w05  1667697  release     +1.405    0.000     +0.079    0         0      1,338,905 (51 %)       ``r22_release_1_4.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -122,5 +127,6 @@ Runs w01 and w02 are the derivative with three 1024x64 SRAMs of release 1.4
 w02 could be built beside it. w03 is the layout of the final third patch,
 judged by sign-off's slack, electrical, power, bench, coverage and mutant
 groups.
-Runs r22, b1m, b2f, c09 and w04 are release 1.4's record run, one ``make
-signoff`` of all five levels side by side.
+Runs r22, b1m, b2f, c09 and w04 are release 1.4's record run, and r23, b1n,
+b2g, c10 and w05 its release run, each one ``make signoff`` of all five
+levels side by side.
