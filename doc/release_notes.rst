@@ -142,7 +142,8 @@ Known weaknesses added in release 1.4
 * The testbench sees beats and their issue cycles, not the fills, so a fill
   made early or twice goes unseen. A start fill that meets its word's own
   write waits two cycles, not one, and delays no beat.
-* CI no longer fits in about 25 minutes (52 minutes on a loaded machine).
+* CI no longer fits in about 25 minutes (27 minutes at ``0c3eff3``, 52 on a
+  loaded machine).
 
 Release 1.3: revision B2
 ------------------------
