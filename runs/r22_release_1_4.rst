@@ -162,3 +162,5 @@ sign-off's own, the scan shift and the four-state run. CI (``make ci``)
 ran in full on a clean clone of ``ae9c215`` (52 minutes on a loaded
 machine, passed), and its last step, the three benches side by side, on a
 clean clone of ``b8be348`` (22 minutes beside the release run, passed).
+After the release, CI ran in full on a clean clone of ``0c3eff3`` with an
+empty home folder in 27 minutes and passed.
