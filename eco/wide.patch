@@ -1,4 +1,4 @@
-Derivative with three 1024x64 SRAMs after B1's and B2's patches: one macro per path with half-row writes, one row read per beat, a carry of three symbols per path and its fill read
+Derivative with three 1024x64 SRAMs after B1's and B2's patches: one macro per path with half-row writes, one row read per beat, a carry of three symbols per path and its fill read, and a lock_phases segment in which sat0 joins another path's stream
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -20,6 +20,135 @@ diff -ruN a/design.json b/design.json
    "platform": "ihp-sg13g2",
    "flow": {"config": null, "sdc": ["constraints/flow.sdc"]},
    "goal": null,
+diff -ruN a/model/make_cases.py b/model/make_cases.py
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -624,9 +624,125 @@
+     # Zeroing on a loss of lock, in a segment of its own
+     run.core_reset(cycle, 8)
+     zeroing_segment(run, post_reset_config(run, cycle + 8, lock_cfg=0x12))
++
++    # sat0 joining a stream, in the last segment
++    sat0_join_segment(run, last_target(run) + 8)
+     return run
+ 
+ 
++# Join of sat0 with its carry filled in the rejoin cycle
++#
++# A path that joins on an odd word at a non-zero offset takes its first word
++# from the carry, which is filled in the frame's last beat, or in the rejoin
++# cycle when the path writes in that beat. In every other run sat0 anchors
++# the stream and never joins. Here sat1 starts alone, sat0 leads it by 24
++# symbols and joins on word 41 with s = 1, and sat0 is moved by whole cycles
++# until its last write before the rejoin falls in the frame's last beat. A
++# decoder stall holds sat1's reads ten beats short of its second marker while
++# the stamps pair, as in the derivative's directed joins.
++
++JOIN_FRAME = 512
++JOIN_STAMP = 8 * 20 + 5
++JOIN_LEAD = 24
++JOIN_HELD = 10
++JOIN_WEIGHTS = (5, 12, 9)
++
++
++def sat0_join_segment(run, cycle):
++    run.core_reset(cycle, 8)
++    values = [(model.FRAME_LEN, JOIN_FRAME), (model.MAX_SKEW, 20), (model.LOCK_CFG, 0x11),
++              (model.STALL_LIMIT, 0x40), (model.OUT_SHIFT, 4)]
++    values += [(model.WEIGHT_OVR[p], 0x40 | weight) for p, weight in enumerate(JOIN_WEIGHTS)]
++    for k, (address, data) in enumerate(values):
++        run.write(cycle + 16 + 64 * k, address, data)
++    start = cycle + 16 + 64 * len(values) + 200
++    segment = sum(1 for kind, *_ in run.events if kind == model.EV_CORE_RESET)
++
++    period = 2
++    pad = 1
++    sat1 = Timing(period, start + JOIN_LEAD * period + 4 * pad)
++    sat1_frame_1 = pad + JOIN_FRAME + 64
++    target = sat1_frame_1 - 4 * JOIN_HELD
++    saved = (list(run.events), [list(targets) for targets in run.targets],
++             [dict(received) for received in run.received], [list(rotations) for rotations in run.rotations])
++    seed = run.rng.randrange(1 << 30)
++
++    def build(stall_start, shift):
++        run.events, run.targets = list(saved[0]), [list(targets) for targets in saved[1]]
++        run.received, run.rotations = [dict(received) for received in saved[2]], [list(rotations) for rotations in saved[3]]
++        run.rng = random.Random(seed)
++        tx = Transmitter(run.rng, JOIN_FRAME, JOIN_FRAME * 4 + 256)
++        count = len(tx.symbols)
++        run.stream(1, tx, 0, count, sat1, 5, 0.6, run.rng.randrange(4), pad=pad)
++        sat0 = Timing(period, start + 4 * pad + shift)
++        run.stream(0, tx, JOIN_FRAME + 64 - JOIN_STAMP, count, sat0, 5, 0.6, run.rng.randrange(4))
++        run.decoder_stall(stall_start, sat1.cycle(JOIN_FRAME + 63) + 80 - stall_start)
++        return replay(run)
++
++    def held_read(result):
++        stamps = result.segments[segment].paths[1].front.locked_stamps
++        stamped = next(when for when, stamp in stamps if stamp == sat1_frame_1)
++        return model.last_before(result.segments[segment].logs[0].read_changes[1], stamped + 2, None)
++
++    # The reads stop once the credits run out, about twelve beats after the stall starts
++    stall_start = sat1.cycle(target - pad) - 12 * 4 * period
++    for _ in range(24):
++        result = build(stall_start, 0)
++        read = held_read(result)
++        if read == target:
++            break
++        stall_start += max(1, abs(target - read) // 4 * 4 * period) * (1 if read < target else -1)
++    else:
++        raise model.ModelError("no decoder stall holds sat1's reads ten beats short of its second marker")
++
++    log = result.segments[segment].logs[0]
++    rejoin = next(when for when, p, _ in log.joins if p == 0)
++    shift = rejoin - 1 - max(when for when in result.segments[segment].paths[0].write_cycles if when < rejoin)
++    result = build(stall_start, shift)
++    if held_read(result) != target:
++        raise model.ModelError("moving sat0 moved sat1's reads")
++    check_sat0_join(result.segments[segment])
++
++
++def check_sat0_join(segment):
++    """sat0 joins once, on word 41 with s = 1, and writes in the frame's last beat with its join word in
++    the macro, but not in the rejoin cycle. Its first beat must change with a carry of zeros or with the
++    words of the pair load, which is what a carry left unfilled holds."""
++    log = segment.logs[0]
++    joins = [(when, read) for when, p, read in log.joins if p == 0]
++    if len(joins) != 1 or joins[0][1] != JOIN_STAMP or [p for _, p, _ in log.starts] != [1]:
++        raise model.ModelError(f"sat0 joins {joins} after starts {log.starts}, not once at {JOIN_STAMP} beside sat1")
++    rejoin, read = joins[0]
++    word = read // 4
++    writes = segment.paths[0].write_cycles
++    last_beat = rejoin - 1
++    if not any(beat.issue == last_beat for beat in log.beats):
++        raise model.ModelError(f"no beat issues in cycle {last_beat}, before the rejoin")
++    if last_beat not in writes or rejoin in writes or segment.paths[0].words_written(last_beat) <= word:
++        raise model.ModelError(f"sat0 writes in {sorted(set(writes) & {last_beat, rejoin})} of the last beat "
++                               f"{last_beat} and the rejoin, or word {word} is not yet written")
++
++    stamped = max(when for when, _ in segment.paths[0].front.locked_stamps if when <= rejoin)
++    anchor = min((abs(when - stamped), when) for when, _ in segment.paths[1].front.locked_stamps)[1]
++    pair_load = max(stamped, anchor) + 2
++    if sum(1 for beat in log.beats if pair_load <= beat.issue < rejoin) != JOIN_HELD:
++        raise model.ModelError(f"sat0's pair load in cycle {pair_load} is not {JOIN_HELD} beats ahead of its join")
++
++    beat = next(beat for beat in log.beats if beat.issue > rejoin)
++    _, weights, phases, aligned = next(load for load in log.loads if load[0] == beat.issue)
++    reads = [model.last_before(log.read_changes[p], beat.issue, 0) for p in range(3)]
++    loaded = word - JOIN_HELD
++    for source in (None, loaded, loaded | 1):
++        paths = list(segment.paths)
++        paths[0] = types.SimpleNamespace(**vars(paths[0]))
++        paths[0].words = list(paths[0].words)
++        paths[0].words[word] = paths[0].words[word] & 0xFF if source is None else paths[0].words[source]
++        if model.beat_data(paths, aligned, reads, weights, phases, segment.registers, beat.issue)[0] == beat.data:
++            raise model.ModelError(f"sat0's first beat is the same with carry {source}")
++    print(f"lock_phases: sat0 joins in cycle {rejoin} on word {word} (odd), s = {read % 4}, and writes in the "
++          f"frame's last beat, so its fill goes into the rejoin cycle")
++
++
+ def lock_losses(run, start, shifts):
+     """Traffic in which sat0 misses the marker of frame 4 and sat1 that of frame 8, both mid combined frame
+     because the terrestrial path is the reference. shifts delays sat0 and sat1 by whole cycles."""
 diff -ruN a/rtl/buf_ctrl.sv b/rtl/buf_ctrl.sv
 --- a/rtl/buf_ctrl.sv
 +++ b/rtl/buf_ctrl.sv
