@@ -632,7 +632,8 @@ COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floor
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
               coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
-              wide-carry-stale wide-fill-late-join wide-fill-mutants views-wide wide-lint
+              wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest \
+              views-wide wide-lint
 
 .PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
@@ -1265,6 +1266,37 @@ wide-fill-mutants: $(WIDE)/directed.ok
 	done; \
 	echo "wide-fill-mutants: $$broken runs neither passed nor failed on the beats, $$missed required mutants missed"; \
 	[ $$broken -eq 0 ] && [ $$missed -eq 0 ]
+
+# Proofs of the three fill-logic survivors that no run can tell from the RTL: the tracker
+# and the three buffer controllers against a copy with the mutant, with one macro model
+# for both copies. A proof passes only when the invariants and then the outputs end
+# PASS, so a bounded or undecided result, a missing tool or a time-out fails it.
+WIDE_PROVED_MUTANTS := fill_every_cycle early_fill_aligned stamp_need_offset
+WIDE_PROOF_DEPTH := 4
+WIDE_PROOF_TIMEOUT := 1800
+
+.PHONY: wide-survivor-proofs wide-survivor-proofs-selftest
+
+wide-survivor-proofs: $(WIDE)/src.ok
+	failed=0; \
+	for name in $(WIDE_PROVED_MUTANTS); do \
+	  rm -rf $(WIDE)/proofs/$$name; \
+	  python3 formal/survivor_proof.py --source $(WIDE)/src --mutant $$name --work $(WIDE)/proofs/$$name \
+	    --depth $(WIDE_PROOF_DEPTH) --timeout $(WIDE_PROOF_TIMEOUT) || failed=$$((failed + 1)); \
+	done; \
+	echo "wide-survivor-proofs: $$failed of $(words $(WIDE_PROVED_MUTANTS)) proofs failed"; \
+	[ $$failed -eq 0 ]
+
+# The same proof on two mutants that the directed runs catch. Each must end with its
+# invariants not proved, not with a tool or build error.
+wide-survivor-proofs-selftest: $(WIDE)/src.ok
+	$(MAKE) --no-print-directory wide-survivor-proofs WIDE_PROVED_MUTANTS="sat0_join_fill carry_stale" \
+	  > $(WIDE)/proofs_selftest.log 2>&1 && { cat $(WIDE)/proofs_selftest.log; \
+	  echo "wide-survivor-proofs-selftest: a caught mutant proved"; exit 1; } || true
+	grep '^survivor-proof: [a-z0-9_]*: \(invariants: \|FAIL\)' $(WIDE)/proofs_selftest.log
+	[ $$(grep -c '^survivor-proof: [a-z0-9_]*: FAIL: the relational invariants do not prove' \
+	  $(WIDE)/proofs_selftest.log) -eq 2 ] || { echo "wide-survivor-proofs-selftest: a proof failed for another reason"; exit 1; }
+	@echo "wide-survivor-proofs-selftest: sat0_join_fill and carry_stale do not prove"
 
 # Hand-off views
 #
