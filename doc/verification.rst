@@ -768,6 +768,8 @@ What these runs do not show
   fails on that.
 * A fill that yields to a pair load in the rejoin cycle is not run, because
   the model refuses a pairing within 32 cycles of a combined frame start.
+  Where that load moves the join word onto one that needs a fill, the RTL
+  makes none (see Pair load in the rejoin cycle below).
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because
   the model refuses them. ``wide_span`` reaches 2,040 on the overrunning
   path and 2,020 on the one beside it.
@@ -780,70 +782,197 @@ Surviving mutants of the fill logic
 
 Sign-off's mutant sample on the derivative (its design, bench, coverage and
 mutant steps) left four survivors in the fill logic of
-``rtl/delay_tracker.sv``. ``make wide-fill-mutants`` writes a copy of the
-derivative's RTL with each of them, on the one path that sign-off mutated
-(``scripts/mutant_copy.py``), and runs the five directed runs on the RTL and
-on each copy. It fails unless the RTL passes every run and
-``sat0_join_fill`` fails at least one, and also when a run neither passes
-nor fails on the beats. With ``WIDE_DIRECTED_RUNS`` set to the four runs
-before ``wide_lead`` it fails, as it must. The bench runs of sign-off stay
-B2's twelve, so its own sample still counts all four as survivors.
+``rtl/delay_tracker.sv``. One is now caught by a segment of sign-off's own
+bench, and the other three are proved equal to the RTL. ``make
+wide-fill-mutants`` writes a copy of the derivative's RTL with each of them,
+on the one path that sign-off mutated (``scripts/mutant_copy.py``), and runs
+the five directed runs on the RTL and on each copy. It fails unless the RTL
+passes every run and ``sat0_join_fill`` fails at least one, and also when a
+run neither passes nor fails on the beats. With ``WIDE_DIRECTED_RUNS`` set to
+the four runs before ``wide_lead`` it fails, as it must.
 
 **sat0's join fill** (``sat0_join_fill``, ``running`` stuck at 0 in
 ``running & frame_first`` of ``fill_want``, path 0). sat0 then gets no
-fill in the rejoin cycle and no pending one after it. Every earlier run had sat0 as the anchor, so sat0 never
-joined. Even where it joins, the early fill in the frame's last beat covers
-for the missing one, so only a join whose early fill cannot launch shows
-it. ``wide_lead`` catches it in segments 0 to 2, where sat0 writes in the
-last beat, and not in segments 3 to 5::
+fill in the rejoin cycle and no pending one after it. Every released run has
+sat0 as the anchor, so sat0 never joins there. Even where it joins, the early
+fill in the frame's last beat covers for the missing one, so only a join
+whose early fill cannot launch shows it. ``wide_lead`` catches it in
+segments 0 to 2, where sat0 writes in the last beat, and not in segments 3
+to 5::
 
     wide_lead  beat 128 (segment 0 beat 128) at cycle 1404: expected data
                0xd9b652ef65 frame start 1, got 0xd9Xxxxxxxx frame start 1
 
-The carry of sat0 was not loaded at all in that segment, so the beat is
-unknown rather than stale.
+Sign-off's bench holds the twelve runs of the design description and no
+directed run, so the derivative's generator (its part of the third patch)
+adds the same case to ``lock_phases`` as a last segment of its own, behind a
+core reset, as release 1.1 did for two survivors. ``FRAME_LEN`` is 512,
+sat1 starts alone, and sat0 leads it by 24 symbols and joins on word 41
+(odd) with s = 1. A decoder stall holds sat1's reads so that sat0's pair load
+lies ten beats ahead of the join, and sat0 is moved by whole cycles until
+its last write before the rejoin falls in the frame's last beat. Every
+weight is an override (5, 12 and 9). The generator stops with an error
+unless sat0 joins once on stamp 165 beside sat1 alone, writes in the last
+beat with its join word in the macro and not in the rejoin cycle, its pair
+load lies ten beats ahead, and its first beat changes with a carry of zeros
+and with either word of the pair load, which is what a carry left unfilled
+can hold. ``lock_phases`` grows from 65,153 to 70,547 cycles and from 2,200
+to 2,759 beats, and takes about a second in the simulator. Of the
+derivative's case files only ``lock_phases``'s ``events.hex``,
+``expect.hex``, ``sat0.hex`` and ``sat1.hex`` change. B2's copy and the
+released levels build their cases from files that the change does not
+touch, so their cases stay as they were.
+
+``make wide-bench`` passes all 24 runs on the derivative's copy with the new
+cases. The ``sat0_join_fill`` copy passes eleven of sign-off's twelve runs
+and fails ``lock_phases`` in the new segment::
+
+    lock_phases  beat 2328 (segment 12 beat 128) at cycle 66884: expected data
+                 0xd6f47294bb frame start 1, got 0xd6f44114be frame start 1
+
+The copy's carry holds the upper half of the last row that sat0 read in an
+earlier segment, so the beat is stale rather than unknown.
+
+Sign-off's own steps on the derivative with these cases (``signoff run
+signoff/divcomb_wide.toml --only design,bench,coverage,mutants``, no layout
+needed) pass design, bench and coverage (lines 762 of 764, branches 347 of
+349) and give these mutant figures:
+
+=========  ===========  ================  =========================================
+Sample     Caught       Release 1.4       Survivors
+=========  ===========  ================  =========================================
+All        28 of 30     28 of 30          ``fill_every_cycle``, ``early_fill_aligned``
+Control    16 of 20     15 of 20          ``stamp_need_offset`` and the three of B2
+=========  ===========  ================  =========================================
+
+``sat0_join_fill`` is caught by ``test=lock_phases``. The three of B2 are
+those listed under Mutants that no test reaches. B2's 30 of 30 and 17 of 20
+are therefore not reached by tests, and the three fill survivors left stand
+on the proofs below, which sign-off does not read.
 
 **Fill in every cycle** (``fill_every_cycle``, ``running & frame_first``
-stuck at 1 in the join term of ``fill_want``, path 0). It is equivalent to
-the RTL. The term still needs a paired path that is not aligned, so the
-extra fills read sat0's macro only while sat0 issues no beat. Each lands in
-the carry and never makes a beat, because ``beat_sym`` takes only a beat's
-capture. A beat takes the carry that the read in the cycle before its issue
-loaded, so a fill after a path's last beat reaches none of its beats. Before
-sat0's first beat after a join, the RTL's own fill (in the last beat, the
-rejoin cycle or later) comes after every extra one, and where the join word
-needs no fill the first beat does not use the carry and its own capture
-loads it for the next. The pending flag differs only where the term fires
-for a path that is aligned in the next cycle. At a rejoin the term is the
-RTL's. At a start it can fire with ``running`` low in the one cycle after a
-stream stops, and for a word that needs no fill it then holds the flag for
-the cycle after the start, which can never issue because the frame-start
-decision is not yet in.
+stuck at 1 in the join term of ``fill_want``, path 0). The term still needs
+a paired path that is not aligned, so the extra fills read sat0's macro only
+while sat0 issues no beat. Each lands in the carry and never makes a beat,
+because ``beat_sym`` takes only a beat's capture, and the RTL's own fill
+before sat0's first beat after a join comes after every extra one. The
+pending flag differs only in the cycle after a start, for a start word that
+needs no fill, and that cycle never issues.
 
 **Early fill of an aligned path** (``early_fill_aligned``, ``aligned``
-stuck at 0 in ``~aligned[p]`` of ``early_fill``, path 2). It is equivalent
-to the RTL. The fill differs only for a path that is paired and aligned in
-the frame's last beat. That beat issues, so such a path reads its beat row
-in the same cycle (``rd_row`` is the beat row, since an issue means no
-pending fill), and the fill's flag travels beside the beat's and loads the
-carry at the same edge with the same row. The RTL's ``early_filled`` acts
-only on a path that is not aligned. If the path is dropped at that beat and
-joins again in the rejoin cycle, the carry already holds its join word
-from the last beat's own read.
+stuck at 0 in ``~aligned[p]`` of ``early_fill``, path 2). The extra fill
+comes only in the frame's last beat, in which the aligned path reads the
+same row for its beat, so the capture and the carry load alike. Only
+``early_filled`` differs, and it acts in the rejoin cycle on a path that is
+not aligned, that is one dropped in the last beat. Such a path cannot be a
+member in the rejoin cycle: a disable holds for more than one cycle, a stall
+drops the lock with it, and an overrun leaves 2,040 words unread.
 
 **Fill for s = 0 at a start** (``stamp_need_offset``, ``stamp[p][1:0] !=
-2'd0`` stuck at 1 in ``stamp_need``, path 1). It is equivalent to the RTL.
-sat1 then also fills at a start on an odd word with s = 0. A beat at s = 0
-takes its first word from the upper half of its own row and never from the
-carry, and s stays the same for the whole stream, so the fill only loads a
-carry that nothing reads. A fill that cannot launch sets the pending flag
-for the cycle after the start, and the flag clears there because the loaded
-address needs no fill. That cycle never issues, because the frame-start
-decision is not yet in.
+2'd0`` stuck at 1 in ``stamp_need``, path 1). sat1 then also fills at a
+start on an odd word with s = 0. A beat at s = 0 never takes the carry, and
+s stays the same while the path is aligned, so the fill loads a carry that
+nothing reads. A fill that cannot launch holds the pending flag for the
+cycle after the start, which never issues.
 
-For the three equivalent mutants we know of no case within the
-specification that could tell them from the RTL, and no run was written.
-They cost reads (power) and nothing else.
+Proofs of the three equivalent survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-survivor-proofs`` proves each of the three copies equal to the
+RTL with Yosys (``read_slang``) and SBY (``smtbmc`` with Yices, k-induction
+at depth 4). The scope is the tracker and the three buffer controllers
+(``formal/fill_scope.sv``), wired as in ``divcomb``, because ``beat_sym``
+loads only on a capture and every register that the mutants touch lies
+there. ``formal/survivor_proof.py`` elaborates the RTL and the copy, turns
+each clock-gated register into an enable register on the free clock (the
+gate's latch holds its enable through the high phase), and brings every
+register out by name. The target fails unless both steps of every proof end
+PASS, so a bounded or undecided result, a missing tool or a time-out fails
+it.
+
+Plain induction cannot close on the two copies side by side, because a
+decoder stall of any length keeps a differing carry or macro row unread.
+Each path therefore has one macro model for both copies, with a read port
+per copy. Its read data is free in every cycle and equal for both ports
+whenever both read the same row in that cycle. The model does not hold the
+rows at all, which is sound because a real macro is one choice of that free
+data, and because the two copies write alike (an invariant below), so that
+one memory stands for both copies' macros.
+
+The invariants are proved first, with these input assumptions:
+
+* ``scan_en`` is low, and the core reset is asserted in the first cycle;
+* both copies start in the same state, also in the registers without reset;
+* a paired path that pairs again keeps its read address. Its stamps come
+  exactly one frame apart while it stays locked, a loss of lock ends the
+  pairing, and the pairing is unambiguous within the specification, so a
+  later pair of stamps gives the same address;
+* for ``early_fill_aligned`` only, a path's enable bit holds for at least
+  two cycles after it changes (a ``CTRL`` write takes a whole handshake), and
+  a path is not locked in the cycle in which ``stalled`` is high or the one
+  after it (the stall resets the lock to HUNT at the same edge).
+
+Without the last assumption the proof of ``early_fill_aligned`` ends with a
+failed induction step at depth 4. The invariants, 110 per proof, are:
+
+* every register of the scope is equal in both copies, except on the mutated
+  path the carry, the capture, the two fill flags of the beat pipeline and
+  the tracker's ``fill_pending`` (``early_filled`` for ``early_fill_aligned``);
+* both copies write every macro alike (enable, row, mask and data), and the
+  read data of the unmutated paths are equal;
+* on the mutated path, the read data and the capture of a beat in flight are
+  equal, and so is the carry that a captured or sampled beat will take when
+  its word is odd with s > 0;
+* the carry that the next beat of an aligned path will take (the carry, or
+  the capture or read data about to load it) is equal whenever its word is
+  odd with s > 0 and no fill is pending, and also in the cycle after an
+  early fill made by both copies;
+* ``fill_pending`` differs only in a cycle with the frame-start decision not
+  yet in and a word that needs no fill, and ``early_filled`` only in the
+  cycle after a last beat in which the path was aligned.
+
+The second step assumes the invariants and proves every output port of the
+scope equal in both copies: ``beat_sym`` of each path, ``beat_valid``,
+``beat_frame_start``, ``wt_load``, ``ld_weight``, ``ld_phase``, ``overrun``,
+``st_aligned`` and ``st_delay``. The log of ``fill_every_cycle`` ends::
+
+    survivor-proof: fill_every_cycle: 110 invariants, 9 output ports compared,
+      mutated path 0
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    survivor-proof: fill_every_cycle: invariants: PASS after 27 s
+    survivor-proof: fill_every_cycle: outputs: PASS after 3 s
+
+======================  ====  ==========  =======  =======
+Mutant                  Path  Invariants  Outputs  Time
+======================  ====  ==========  =======  =======
+``fill_every_cycle``    0     PASS        PASS     30 s
+``early_fill_aligned``  2     PASS        PASS     36 s
+``stamp_need_offset``   1     PASS        PASS     30 s
+======================  ====  ==========  =======  =======
+
+``make wide-survivor-proofs-selftest`` runs the same proof on
+``sat0_join_fill`` and ``carry_stale``, which the directed runs catch, and
+passes only when both end with the invariants not proved. Both fail at the
+induction step (``UNKNOWN``), in 9 and 12 s.
+
+Pair load in the rejoin cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt at the proof, without the assumption on pairing again,
+failed the induction step on a case that the RTL itself gets wrong. A path
+that is already paired is paired again by a pair load in the rejoin cycle,
+and the load moves its read address from a word that needs no fill to an
+odd word with s > 0. ``fill_want`` looks at the old address, so no fill is
+made and no pending flag is set, the path joins, and its first beat takes
+whatever the carry holds. The specification, in its section Conflicts,
+says that the fill waits and then reads the new address. The case needs a second pairing
+whose stamps give another address than the first, which the specification's
+stamps (one frame apart while locked) and unambiguous pairing rule out, and
+a pair load in the rejoin cycle, which the model refuses. No run reaches it,
+and no test was written. It stays listed, and the proofs hold only under the
+assumption above.
 
 Mutants that no test reaches
 ----------------------------
