@@ -1,6 +1,7 @@
 # Design repair, detailed placement and the placed timing report at the slow corner
 
 source flow/settings/place.tcl
+source flow/settings/reset.tcl
 source flow/open.tcl
 
 set_dont_use $env(DONT_USE)
@@ -12,8 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # glitches. Its cells and nets are kept out of repair, which else takes the
 # buffers down to the smallest size wherever recovery has slack and strings
 # buffers on the long upper nets against coupling. The tree builder makes the
-# clocks propagated, which they are not before their own trees.
-source flow/settings/reset.tcl
+# clocks propagated, which they are not before their own trees. The common
+# reset settings are read before a derivative's own file, so that its values
+# reach the tree builder.
 source flow/reset_root.tcl
 set reset_root [reset_root $reset_sync_stage]
 set reset_nets [list $reset_root]
@@ -40,6 +42,10 @@ if {[llength $reset_buffer_distance]} {
   lappend reset_tree_options -distance_between_buffers $reset_buffer_distance
 }
 clock_tree_synthesis -clk_nets [$reset_root getName] {*}$reset_tree_options
+if {[llength $reset_length_target]} {
+  source flow/reset_plan.tcl
+  reset_plan::plan $reset_root $reset_length_target $reset_cluster_size $reset_repeater $reset_repeater
+}
 set reset_nets [list $reset_root]
 set reset_cells {}
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {

@@ -35,12 +35,15 @@ set unit_regions {
   output_queue   {1559.04 600.00 2004.48 884.52} {u_out_fifo.*}
 }
 
-# Core reset tree. It spans the die into the south-east corner, and left to
-# itself the tree builder drew a level-3 net of about 1 mm there, which the
-# router's coupling estimate from placement flagged (0.62 of the supply). The
-# estimate does not see the double spacing, so the wires between the tree's
-# cells are kept to 500 um. Limits of 300 and 400 um flagged other upper nets.
-set reset_buffer_distance 500
+# Core reset tree. It spans the die from the north middle into the south-east
+# corner, and the router's coupling estimate from placement flagged upper nets
+# of the tree builder's trees (design review T2, T3). The upper tree is planned
+# to a length budget instead: every net of the tree spans at most 400 um of
+# estimated Steiner length, and buf_16 drives every net that feeds tree cells.
+# The plan builds to 320 um, so that legalization and the estimate's own tree
+# stay inside the budget.
+set reset_length_budget 400
+set reset_length_target 320
 
 # Clock tree: double spacing on the upper levels as in the compact derivative.
 # The SRAM clocks lead by 0.5 ns, because at 0.4 ns the ofdm macro led its
