@@ -72,7 +72,7 @@ ifdef FLOW_VARIANT
 export FLOW_VARIANT
 endif
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan region-report region-doc congestion-report budget-report \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan reset-budget reset-budget-selftest region-report region-doc congestion-report budget-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
         coupling-share-selftest coupling-compare coupling-compare-selftest signoff-slack signoff bench review-bench cases ci \
@@ -123,7 +123,7 @@ $(eval $(call stage,5_place_global,$(B)/4_pdn.odb,flow/settings/place.tcl $(SDC_
 $(eval $(call stage,6_spares,$(B)/5_place_global.odb,flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/reset.tcl \
   flow/reset_root.tcl $(SDC_FILES)))
 $(eval $(call stage,7_chains,$(B)/6_spares.odb,flow/settings/scan.tcl $(SDC_FILES)))
-$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl flow/settings/reset.tcl flow/reset_root.tcl \
+$(eval $(call stage,8_place_detail,$(B)/7_chains.odb,flow/settings/place.tcl flow/settings/reset.tcl flow/reset_root.tcl flow/reset_plan.tcl \
   $(SDC_FILES)))
 
 # DEF and netlists are written beside a stage's database
@@ -337,6 +337,30 @@ keepout-selftest: $(CHECKED)
 	grep -q '^FAIL keep-out ' $(B)/keepout_fault_check.log
 	grep '^FAIL' $(B)/keepout_fault_check.log
 	echo "keepout-selftest: a third-of-height keep-out fails the check"
+
+# Length budget of the core reset tree's upper nets (BUDGETED picks the database),
+# and the same check on two bad copies: one upper net made longer than the budget,
+# and one tree buffer turned into an inverter pair that the coupling gate stops at
+BUDGETED ?= $(B)/final.odb
+reset-budget: $(BUDGETED)
+	FLOW_IN=$(BUDGETED) RESET_BUDGET_REPORT=$(basename $(BUDGETED))_reset_budget.rpt \
+	  $(call pnr_run,scripts/reset_budget.tcl,$(B)/reset_budget.log) \
+	  || { grep -E '^(reset-budget|FAIL|Error)' $(B)/reset_budget.log; exit 1; }
+	grep -E '^(reset-budget|PASS|FAIL)' $(B)/reset_budget.log
+
+reset-budget-selftest: $(BUDGETED)
+	for fault in length count; do \
+	  FLOW_IN=$(BUDGETED) FLOW_OUT=$(B)/reset_fault_$$fault RESET_FAULT=$$fault \
+	    $(call pnr_run,scripts/reset_budget_fault.tcl,$(B)/reset_fault_$$fault.log) || exit 1; \
+	  grep reset_budget_fault: $(B)/reset_fault_$$fault.log; \
+	  if FLOW_IN=$(B)/reset_fault_$$fault.odb RESET_BUDGET_REPORT=$(B)/reset_fault_$$fault.rpt \
+	       $(PNR) -threads $(THREADS) -no_splash -exit scripts/reset_budget.tcl > $(B)/reset_fault_$${fault}_check.log 2>&1; then \
+	    echo "reset-budget-selftest: the $$fault fault passed"; exit 1; \
+	  fi; \
+	done
+	grep '^FAIL reset budget: .* over the budget' $(B)/reset_fault_length_check.log
+	grep '^FAIL reset budget: the gate follows' $(B)/reset_fault_count_check.log
+	echo "reset-budget-selftest: an upper net over its budget and an inverter pair in the tree fail the check"
 
 # Equivalence of the last netlist of the ci flow with the RTL
 $(eval $(call hashed,equivalence,$(B)/7_chains.v $(B)/1_synth.v $(RTL) $(EQUIVALENCE_SCRIPT) tools/tools.mk))
@@ -631,7 +655,7 @@ COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floor
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
-              coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
+              coupling-gate reset-budget reset-budget-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
               wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest \
               views-wide wide-lint
 

@@ -71,13 +71,59 @@ unset_propagated_clock [all_clocks]
 puts "reset: [llength $reset_cells] tree buffers on [llength $reset_nets] nets"
 detailed_placement -max_displacement $max_displacement
 
+# Repair can buffer the synchronizer's output net, which also feeds the next
+# flop of its scan chain, and so put a buffer ahead of the reset multiplexer,
+# where the flow and the coupling gate look for the tree's root. The multiplexer
+# then goes back onto the synchronizer's net, which repair leaves alone from there.
+foreach iterm [$reset_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set reset_mux [$iterm getInst]
+  }
+}
+set reset_stage_net ""
+foreach iterm [$reset_mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $reset_sync_stage [[$other getInst] getName]]} {
+      set reset_stage_net $net
+      set reset_mux_pin [[$iterm getMTerm] getName]
+    }
+  }
+}
+proc keep_reset_root {} {
+  set iterm [$::reset_mux findITerm $::reset_mux_pin]
+  set net [$iterm getNet]
+  if {$net eq $::reset_stage_net} {
+    return
+  }
+  $iterm disconnect
+  $iterm connect $::reset_stage_net
+  set loads 0
+  foreach other [$net getITerms] {
+    incr loads [$other isInputSignal]
+  }
+  if {$loads == 0} {
+    foreach other [$net getITerms] {
+      odb::dbInst_destroy [$other getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  set_dont_touch [get_nets [$::reset_stage_net getName]]
+  puts "reset: [$::reset_mux getName] back on [$::reset_stage_net getName]"
+}
+
 # Repair before the clock tree: slew, load and fanout (scan_en gets its tree here),
 # then setup
 estimate_parasitics -placement
 repair_design
+keep_reset_root
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+keep_reset_root
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 global_connect

@@ -256,6 +256,7 @@ proc reset_plan::repeater {net loads point master} {
 # most fanout loads
 proc reset_plan::split_net {net target fanout master} {
   set driver [pin_point [driver_of $net]]
+  set margin [expr {2 * $reset_plan::pitch}]
   set distance {}
   set made {}
   for {set round 0} {$round < 50} {incr round} {
@@ -297,7 +298,7 @@ proc reset_plan::split_net {net target fanout master} {
           break
         }
         set trial [concat $group [list $load]]
-        if {[span [lmap member $trial {lindex $member 1}]] <= $target} {
+        if {[span [lmap member $trial {lindex $member 1}]] <= $target - $margin} {
           set group $trial
           set left [lsearch -all -inline -not -exact $left $load]
         }
@@ -324,7 +325,7 @@ proc reset_plan::split_net {net target fanout master} {
           set start $point
         }
       }
-      set room [expr {$target - [span $members] - 2 * $reset_plan::pitch}]
+      set room [expr {$target - $margin - [span $members]}]
       set place [towards $start $room $distance]
       lappend made [repeater $net [lmap member $group {lindex $member 0}] $place $master]
       incr moved
