@@ -72,7 +72,7 @@ ifdef FLOW_VARIANT
 export FLOW_VARIANT
 endif
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan reset-budget reset-budget-selftest region-report region-doc congestion-report budget-report \
+.PHONY: all synth floorplan place cts route final gds ci-flow check-floorplan final-floorplan reset-budget reset-budget-selftest read-buses read-buses-selftest region-report region-doc congestion-report budget-report \
         final-floorplan-selftest keepout-selftest equivalence \
         early picture picture-routed clock-report coupling-gate coupling-gate-selftest coupling-share \
         coupling-share-selftest coupling-compare coupling-compare-selftest signoff-slack signoff bench review-bench cases ci \
@@ -361,6 +361,23 @@ reset-budget-selftest: $(BUDGETED)
 	grep '^FAIL reset budget: .* over the budget' $(B)/reset_fault_length_check.log
 	grep '^FAIL reset budget: the gate follows' $(B)/reset_fault_count_check.log
 	echo "reset-budget-selftest: an upper net over its budget and an inverter pair in the tree fail the check"
+
+# Read buses of the derivative: capture flops to the combiner's centre on the final
+# layout against the specification's 1,500 um, and a run against a budget of 500 um,
+# which must fail
+READ_BUS_BUDGET ?= 1500
+read-buses: $(B)/final.odb
+	FLOW_IN=$(B)/final.odb READ_BUS_BUDGET=$(READ_BUS_BUDGET) $(call pnr_run,scripts/read_buses.tcl,$(B)/read_buses.log) \
+	  || { grep -E '^(read-buses|FAIL)' $(B)/read_buses.log; exit 1; }
+	grep -E '^(read-buses|PASS)' $(B)/read_buses.log
+
+read-buses-selftest: $(B)/final.odb
+	if FLOW_IN=$(B)/final.odb READ_BUS_BUDGET=500 $(PNR) -threads $(THREADS) -no_splash -exit scripts/read_buses.tcl \
+	     > $(B)/read_buses_selftest.log 2>&1; then \
+	  echo "read-buses-selftest: a budget of 500 um passed"; exit 1; \
+	fi
+	grep '^FAIL read buses' $(B)/read_buses_selftest.log
+	echo "read-buses-selftest: a budget of 500 um fails"
 
 # Equivalence of the last netlist of the ci flow with the RTL
 $(eval $(call hashed,equivalence,$(B)/7_chains.v $(B)/1_synth.v $(RTL) $(EQUIVALENCE_SCRIPT) tools/tools.mk))
@@ -655,7 +672,7 @@ COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floor
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
-              coupling-gate reset-budget reset-budget-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
+              coupling-gate reset-budget reset-budget-selftest read-buses read-buses-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
               wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest \
               views-wide wide-lint
 
