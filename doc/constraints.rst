@@ -405,6 +405,32 @@ crosstalk analysis was run to settle it. The next section compares the two
 extractions net by net and estimates the glitch that the larger figure
 allows.
 
+The derivative with three 1024x64 SRAMs runs the gate in its route stage
+too, and ``make signoff`` runs it on the final database. Its reset tree
+crosses the whole die, and on the final databases of w01 and w04 the
+estimate from placement flagged an upper net (``reset_tree_net_4`` at 0.62,
+``reset_tree_net_2`` at 0.65), while the route stage's gate on the global
+routes passed both times. The estimate from placement sees no spacing or
+layer, so only length and driver are left to work with there. The
+specification's Core reset tree section (derivative) derives a budget from
+the flagged and passing nets of w01 to w04: every net that feeds tree cells
+is driven by buf_16 and spans at most 400 um. The tree is built to it, and
+``make reset-budget`` checks it. The plan was accepted on these placements:
+
+======================================  ==========  ===========  ============  ================
+Placement                               Reset nets  Gate, route  Gate, final   Longest upper
+                                                    stage        database      net (um)
+======================================  ==========  ===========  ============  ================
+w06, the derivative's RTL               831         passed       passed        305
+w07, the combiner's region 80 um east   834         passed       passed        301
+w08, w02's netlist                      827         passed       passed        296
+======================================  ==========  ===========  ============  ================
+
+Each of the three also passes ``make reset-budget`` on its placed and final
+databases. 1.1-A0 keeps its flag on ``reset_tree_net_1``: its base layers
+are released and the estimate reads placement only, so no metal change
+reaches it.
+
 Coupling in the router's and sign-off's extractions
 ---------------------------------------------------
 

@@ -646,6 +646,115 @@ floorplan script and the kit's views of both macros.
        the last-beat fill fail ``wide_fill`` (beat 194 issued in cycle
        13,785 against 13,784).
 
+Findings on the release 1.4.1 reset tree and mutant plan
+--------------------------------------------------------
+
+Release 1.4.1 takes up two targets that the derivative missed in release
+1.4: the coupling gate on its final database and its mutant score. The plan
+(an upper reset tree planned to a length budget, and a test or proof for
+each of the four fill-logic survivors) was read against the released flow
+scripts, the run records of w01 to w04 and sign-off's mutant rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The detailed-placement stage read the derivative's settings and then
+       the common reset settings, so a value of the derivative's for the
+       tree's buffers, root buffer or cluster size was set back before the
+       tree was built. Changing the common file instead moves 1.1-A0's and
+       the compact derivative's trees.
+     - Serious
+     - The stage reads the common reset settings first and the derivative's
+       file after them. The planned tree is a step that runs only where a
+       level sets a length target, which only the derivative does.
+     - The stage log of w06 (``reset plan: 831 nets, 45 repeaters, 118
+       upper drivers set to sg13g2_buf_16, target 320 um``), and ``make
+       signoff``'s steps ``a0-unchanged`` and ``compact-unchanged``. 1.1-A0
+       and the compact derivative rebuilt with the new stage came out equal
+       to r16 and c04 before the record run.
+   * - T2
+     - The 500 um cap between tree cells passed on two placements of w01's
+       netlist, and the same setting on w03's netlist gave w04's flag at
+       0.65. The gate prints no figure for a net it does not flag.
+     - Serious
+     - The plan is accepted only when the gate passes on the final
+       database and on at least three placements, one of them from another
+       netlist, and every upper net is within its budget by a check of its
+       own.
+     - Run record w06: w06, w07 (the combiner's region 80 um east) and w08
+       (w02's netlist) pass the gate in the route stage and on the final
+       database, and ``make reset-budget`` on the placed and final
+       databases, longest upper net 295 to 305 um against 400 um.
+   * - T3
+     - Driver size was taken to be no lever, because on 1.1-A0's 1,595 um
+       net buf_16, buf_8 and buf_4 gave 0.71, 0.72 and 0.74. A buffer at a
+       region's centre can also lengthen a net.
+     - Serious
+     - Partly confirmed. On the long nets the driver moves the estimate
+       little, but the flagged nets of w04 and of the 300 and 400 um caps
+       were driven by buf_4 and buf_2 and were 230 to 487 um long, and with
+       every upper driver set to buf_16 both cap placements passed. The
+       specification therefore derives a budget of 400 um for nets that
+       buf_16 drives, and the plan places repeaters along the route from
+       the driver to each group of loads. The check fails on an upper net
+       over the budget, an upper net not driven by buf_16, or a gate count
+       below the tree's own.
+     - ``make reset-budget`` and ``make reset-budget-selftest`` (an upper
+       net moved 600 um and a buffer turned into an inverter pair both
+       fail), in the derivative's sign-off steps.
+   * - T4
+     - Plain induction on the RTL against a mutant copy fails: with the
+       decoder's credits at 0, a differing carry or an unread macro row
+       stays unread for any number of cycles, and the beat differs when the
+       credit returns.
+     - Minor
+     - One macro model per path for both copies, with a read port each,
+       and relational invariants proved before the outputs. The
+       derivative's own ``lock_phases`` case has a segment in which sat0
+       joins while it writes in the frame's last beat.
+     - ``make wide-survivor-proofs`` (three proofs PASS under the written
+       assumptions) and its self-test (``sat0_join_fill`` and
+       ``carry_stale`` do not prove). Sign-off's mutant step catches
+       ``sat0_join_fill`` in ``lock_phases``. The first proof attempt found
+       a missed fill at a pair load in the rejoin cycle, which stays listed.
+
+Findings on release 1.4
+-----------------------
+
+Three findings from reading release 1.4's repository and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Some merge commit messages name the machine's working folders, and
+       one says that a person did the work.
+     - Minor
+     - From release 1.4.1 on, a merge message says what the merge brings
+       and names no folder, machine path or person. The old messages stay,
+       because the record and release runs name commits in that history.
+     - The commit history from release 1.4.1 on.
+   * - F2
+     - The longest-wire sweep of w01 (300 to 800 um) chose a setting because
+       it passed on one placement.
+     - Serious
+     - Replaced by the planned tree of T1 to T3. The derivative's settings
+       no longer set a longest wire.
+     - T2 and T3.
+
 Findings on release 1.2
 -----------------------
 

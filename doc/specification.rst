@@ -1305,3 +1305,68 @@ The read issue loses 1.7 ns against 1.1-A0. The fill's terms now lie ahead
 of each macro's enable, and the tracker in the west channel drives the ofdm
 macro in the south-middle as well as the two west ones. The port budgets of
 every interface hold with at least 2.2 ns to spare in the same report.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset spans the die from the synchronizer in the north-middle into
+the south-east corner, and its upper nets are long. The project holds every
+net of the tree to the router's coupling estimate (document Constraints,
+Coupling on the reset and clock trees), and the estimate from placement
+flagged upper nets of the tree builder's trees in runs w01 and w04 and in
+the longest-wire trials on w01's placement. The derivative's upper tree is
+therefore planned to a length budget and a driver size.
+
+The budget comes from those trees. The table gives the flagged nets and the
+longest nets that passed, each with its Steiner length in the estimate from
+placement (``report_long_wires``), on the final databases of w01, w02 and
+w04 and on the databases after the clock tree of the two trials.
+
+==========================  ==================  =====  =======  =====  ===========  ===============
+Layout                      Net                 Level  Driver   Loads  Length (um)  Gate
+==========================  ==================  =====  =======  =====  ===========  ===============
+w01                         reset_tree_net_4    3      buf_16   5      793          flagged, 0.62
+w01                         reset_tree_net_1    2      buf_8    3      584          passed
+w01, 300 um longest wire    reset_tree_net_5    4      buf_2    1      284          flagged, 0.65
+w01, 400 um longest wire    reset_tree_net_2    3      buf_4    3      230          flagged, 0.65
+w02                         reset_tree_net_8    5      buf_8    4      586          passed
+w02                         reset_tree_net_22   6      buf_4    7      312          passed
+w04                         reset_tree_net_2    3      buf_4    3      487          flagged, 0.65
+w04                         reset_tree_net_19   6      buf_8    7      497          passed
+==========================  ==================  =====  =======  =====  ===========  ===============
+
+Nets driven by buf_2 and buf_4 were flagged from 230 um on, while every net
+driven by buf_8 or buf_16 passed up to 586 um, and the one flagged net with
+a large driver was 793 um long. With every upper driver of the two trials
+set to buf_16 and nothing else changed, the gate passed on both. So the
+driver counts on nets of a few hundred micrometres, and length on the long
+ones. The plan takes both:
+
+* Every net that feeds tree cells is driven by buf_16, the root net by the
+  reset multiplexer.
+* Every such net spans at most 400 um of estimated Steiner length, half the
+  shortest flagged net with a large driver and about two thirds of the
+  longest one that passed.
+
+The tree builder clusters the reset pins as before (buf_2 to buf_16, at most
+8 pins a buffer). A planning step then walks the tree from the root and
+splits every net whose loads and driver span more than 320 um, 80% of the
+budget, which leaves room for legalization and for the estimate's own
+Steiner tree. The loads are grouped by location, the farthest from the
+driver first, and each group that cannot stay on the net gets a buf_16
+repeater. The repeater stands at the group's load nearest to the driver and
+is moved from there towards the driver, along a route over the free rows
+around the macros and the keep-out, by the length that its group leaves
+free. A single far load is thus reached by a chain of repeaters that follows
+the route from the root. Repeaters are buffers, so the coupling gate follows
+them like the rest of the tree.
+
+``make reset-budget`` prints every upper net with its level, driver, loads
+and length against the budget, and fails when a net is over the budget, when
+an upper net has another driver, or when the gate follows fewer reset nets
+than the tree has (one for the root and one for each tree cell). On run w06
+the tree has 831 nets, 45 of its 830 buffers are repeaters, and the longest
+of its 166 upper nets is 305 um. The leaves, which drive reset pins only,
+are at most 264 um long. The chains make the tree deeper, with nets down to
+level 16 where w04's ended at level 8, and the reset release reaches the
+latest pin later, which recovery has room for (document Constraints).
