@@ -66,16 +66,16 @@ divcomb_compact,wire_length_um,1.40676e+06
 divcomb_wide,bench_cycles,118311
 divcomb_wide,bench_cycles_per_symbol,15.84
 divcomb_wide,bench_ready_to_beat_cycles,7
-divcomb_wide,cell_area_um2,547067
+divcomb_wide,cell_area_um2,555903
 divcomb_wide,core_area_um2,2.63105e+06
 divcomb_wide,die_area_um2,2.70588e+06
 divcomb_wide,excepted_endpoints,592
 divcomb_wide,exceptions,11
-divcomb_wide,hold_slack_ns,0.079016
+divcomb_wide,hold_slack_ns,0.080125
 divcomb_wide,max_delays_ns,9.6
 divcomb_wide,period_ns,9.615
-divcomb_wide,power_mw,10.0609
-divcomb_wide,setup_slack_ns,1.40462
+divcomb_wide,power_mw,10.0638
+divcomb_wide,setup_slack_ns,1.54416
 divcomb_wide,synth_cells,25152
 divcomb_wide,timed_endpoints,23264
-divcomb_wide,wire_length_um,1.56186e+06
+divcomb_wide,wire_length_um,1.55798e+06
