@@ -676,9 +676,9 @@ scripts, the run records of w01 to w04 and sign-off's mutant rules.
        level sets a length target, which only the derivative does.
      - The stage log of w06 (``reset plan: 831 nets, 45 repeaters, 118
        upper drivers set to sg13g2_buf_16, target 320 um``), and ``make
-       signoff``'s steps ``a0-unchanged`` and ``compact-unchanged``. 1.1-A0
-       and the compact derivative rebuilt with the new stage came out equal
-       to r16 and c04 before the record run.
+       signoff``'s steps ``a0-unchanged`` and ``compact-unchanged``, which
+       found 1.1-A0 and the compact derivative equal to r16 and c04 in the
+       record run (r24, c11).
    * - T2
      - The 500 um cap between tree cells passed on two placements of w01's
        netlist, and the same setting on w03's netlist gave w04's flag at

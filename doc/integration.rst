@@ -300,5 +300,6 @@ The static IR drop, power and timing figures of the derivative, from its
 sign-off, stand in the README beside 1.1-A0's, and the release notes give
 what it gains and costs against 1.1-A0 (macros, die, wire length, channel
 use, slack and power).
-The run that checked its views and database is w05, release 1.4's release
-run.
+The run that checked its views and database is w10, release 1.4.1's
+release run, on the layout with the planned reset tree. Its ports, pins,
+outline and supply straps are those of release 1.4.

@@ -20,6 +20,8 @@ the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
+1.4.1    (below)    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
+                    wide                             (c541642)                       w10
 1.4      1667697    1.1-A0, 1.1-B1, B2, compact,     r22, b1m, b2f, c09, w04         r23, b1n, b2g, c10,
                     wide                             (ae9c215)                       w05
 1.3      81530dc    1.1-A0, 1.1-B1, B2, compact      r20, b1k, b2c, c07 (91c6fd1)    r21, b1l, b2d, c08
@@ -27,6 +29,110 @@ Release  Commit     Levels                           Record run (commit)        
 1.1      8dd2c62    1.1-A0, 1.1-B1                   r16, b1g (0871f5a)              r17, b1h
 1.0      3531b18    1.0-A0, 1.0-B1                   r10, b1e (a6b1a03)              r11, b1f
 =======  =========  ===============================  ==============================  ==================
+
+Release 1.4.1: the derivative's reset tree and mutant score
+-----------------------------------------------------------
+
+Release 1.4.1 takes up the two targets that ``divcomb_wide`` missed in
+release 1.4, the coupling gate on its final database and its mutant score.
+The function, RTL, outline, macros, pins and regions of every level stay as
+they were. The record run r24, b1o, b2h, c11 and w09 at ``c541642`` gave
+SIGNOFF PASS on all five levels in 84 minutes, with all 79 of the project's
+steps passing (``runs/r24_release_1_4_1.rst``). The steps
+``a0-unchanged``, ``b1-unchanged``, ``b2-unchanged`` and
+``compact-unchanged`` found the released levels' routed DEF and netlist
+equal byte for byte to those of r16, b1g, b2c and c04.
+
+The derivative's reset tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate from placement had flagged an upper reset net on w01's and
+w04's final databases, and the 500 um cap on the wire between tree cells
+had passed on one placement only. Reading the flagged and passing nets of
+w01 to w04 showed that the flagged nets of w04 and of the cap trials were
+driven by buf_2 and buf_4, and that nets of buf_8 and buf_16 passed up to
+586 um. The upper tree is now planned: every net that feeds tree cells is
+driven by buf_16 and spans at most 400 um of estimated Steiner length, and
+a planning step after the tree builder adds buf_16 repeaters along the
+route from each driver towards its far loads (the specification's Core
+reset tree section of the derivative). The detailed-placement stage reads
+the common reset settings before a derivative's own, so that the
+derivative's values reach the tree builder (review T1).
+
+The gate passed in the route stage and on the final database of w06, w07
+(the combiner's region moved 80 um) and w08 (w02's netlist), and ``make
+reset-budget`` passed on their placed and final databases, longest upper
+net 295 to 305 um (``runs/w06_reset_tree_plan.rst``). Two faults of the
+first builds were fixed on the way: a split that looped on w02's netlist,
+and a repair buffer that came between the reset synchronizer and the reset
+multiplexer on w07.
+
+The derivative's mutant score
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's own ``lock_phases`` case has a last segment in which sat0
+joins while it writes in the frame's last beat, so the early fill cannot
+launch, and sign-off's bench now catches ``sat0_join_fill``. B2's cases and
+the released levels' stay as they were. The other three fill survivors
+(``fill_every_cycle``, ``early_fill_aligned``, ``stamp_need_offset``) are
+proved equal to the RTL by ``make wide-survivor-proofs``: the tracker and
+the three buffer controllers against each mutant copy, one macro model per
+path for both copies with a read port each, 110 relational invariants by
+k-induction and then every output of the scope, under the input assumptions
+of the Verification plan. Its self-test sees two caught mutants fail to
+prove. Sign-off's sample gives 28 of 30 and 16 of 20 (release 1.4: 28 and
+15). The survivors left are the three proved ones and B2's three.
+
+Figures of the derivative against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ====================  ====================
+Figure                                Release 1.4 (w04)     Release 1.4.1 (w09)
+====================================  ====================  ====================
+Coupling gate, final database         reset_tree_net_2      none of 831 nets
+                                      flagged (0.65)        flagged
+Longest upper reset net               497 um                305 um
+Setup, slow                           +1.405 ns             +1.544 ns
+Hold, fast / slow                     +0.079 / +0.186 ns    +0.080 / +0.270 ns
+Recovery / removal, slow              +6.31 / +0.65 ns      +6.37 / +0.64 ns
+Power, workload run                   10.061 mW             10.064 mW
+Utilization, placed / final           54.14% / 54.90%       54.38% / 55.27%
+Spare cells, farthest logic cell      2.11%, 174 um         2.08%, 174 um
+Routed wire length                    1,561,859 um          1,557,980 um
+Mutants caught, all / control         28 / 15               28 / 16
+Line and branch coverage              99.74% / 99.14%       99.74% / 99.43%
+====================================  ====================  ====================
+
+The buf_16 drivers and 45 repeaters add about 6,000 um2 of cells. The
+clock tree's power did not move with the new reset tree on this placement
+(10.064 mW against 10.061 mW), but w01 and w02 showed that it can move by
+0.6 mW between placements, so each layout of this level keeps its own
+power check.
+
+Review findings on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Merge commit messages now say what the merge brings and name no folder,
+  machine path or person (review F1). The older messages stay.
+* The longest-wire sweep of w01 is replaced by the planned tree (review F2).
+
+Known weaknesses added in release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The proofs of the three fill survivors assume that a path paired again
+  keeps its read address. This is a condition on the tracker's state that
+  the specification's stamps justify, not an input assumption. Without it
+  the first proof attempt found that the RTL misses the fill when a pair
+  load in the rejoin cycle moves a path's join word onto one that needs a
+  fill. The model refuses such a pairing and no run reaches it, and the
+  design did not change in this release.
+* The proof of ``early_fill_aligned`` also assumes that an enable bit holds
+  for two cycles and that a path is not locked while it stalls.
+* The length budget rests on the estimate from placement, which ignores
+  spacing and layers, and on the trees of w01, w02, w04 and two trials on
+  w01's placement. No crosstalk analysis was run.
+* The reset tree is deeper (nets down to level 16 against 8), so the reset
+  release reaches the latest pin later. Recovery still has 6.37 ns.
 
 Release 1.4: the derivative with three 1024x64 SRAMs
 ----------------------------------------------------

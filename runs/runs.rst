@@ -69,6 +69,14 @@ b1n  1667697  release     +1.629    0.000     +0.074    n/a       0      1,380,7
 b2g  1667697  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r22_release_1_4.rst``
 c10  1667697  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r22_release_1_4.rst``
 w05  1667697  release     +1.405    0.000     +0.079    0         0      1,338,905 (51 %)       ``r22_release_1_4.rst``
+w06  129ba17  GDS         +1.555    0.000     +0.093    0         0      1,347,742 (51 %)       ``w06_reset_tree_plan.rst``
+w07  129ba17  GDS         +1.670    0.000     +0.067    0         0      1,347,598 (51 %)       ``w06_reset_tree_plan.rst``
+w08  7ada09d  GDS         +1.704    0.000     +0.079    0         0      1,348,926 (51 %)       ``w06_reset_tree_plan.rst``
+r24  c541642  sign-off    +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+b1o  c541642  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+b2h  c541642  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+c11  c541642  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r24_release_1_4_1.rst``
+w09  c541642  sign-off    +1.544    0.000     +0.080    0         0      1,347,742 (51 %)       ``r24_release_1_4_1.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -97,9 +105,10 @@ incremental route.
 against, and that a release run must meet. It is written by
 ``make signoff SIGNOFF_FLAGS=--record`` (A0, runs r08, r09 and r10) and by
 B1's sign-off with ``--record`` in the same run (b1c, b1d, b1e and b1g). The
-committed copy is that of r22, b1m, b2f, c09 and w04, release 1.4's record
+committed copy is that of r24, b1o, b2h, c11 and w09, release 1.4.1's record
 run, in which the rows of the four released levels came out as in release
-1.3's record run and the 16 rows of ``divcomb_wide`` are new.
+1.4's record run and five rows of ``divcomb_wide`` moved with its new
+layout.
 
 Runs r12 to r15 are the power recovery of release 1.1, each judged by
 sign-off's power check on the routed layout, and r16 (with b1g) and r17
@@ -130,3 +139,11 @@ groups.
 Runs r22, b1m, b2f, c09 and w04 are release 1.4's record run, and r23, b1n,
 b2g, c10 and w05 its release run, each one ``make signoff`` of all five
 levels side by side.
+
+Runs w06 to w08 are the derivative's planned reset tree of release 1.4.1:
+w06 on the derivative's RTL, w07 from the same commit with the combiner's
+region moved 80 um east, and w08 on w02's RTL (commit ``7ada09d``) with the
+flow files of ``129ba17``. Their slack and hold are the flow's, as for the
+other GDS rows. Runs r24, b1o, b2h, c11 and w09 are release 1.4.1's record
+run, one ``make signoff`` of all five levels side by side, and w09 rebuilt
+w06's routed DEF and netlist byte for byte.
