@@ -20,7 +20,7 @@ the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
-1.4.1    (below)    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
+1.4.1    dbd83da    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
                     wide                             (c541642)                       w10
 1.4      1667697    1.1-A0, 1.1-B1, B2, compact,     r22, b1m, b2f, c09, w04         r23, b1n, b2g, c10,
                     wide                             (ae9c215)                       w05
@@ -36,9 +36,13 @@ Release 1.4.1: the derivative's reset tree and mutant score
 Release 1.4.1 takes up the two targets that ``divcomb_wide`` missed in
 release 1.4, the coupling gate on its final database and its mutant score.
 The function, RTL, outline, macros, pins and regions of every level stay as
-they were. The record run r24, b1o, b2h, c11 and w09 at ``c541642`` gave
-SIGNOFF PASS on all five levels in 84 minutes, with all 79 of the project's
-steps passing (``runs/r24_release_1_4_1.rst``). The steps
+they were. Release 1.4.1 is commit ``dbd83da``, where ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the locked limits
+signs off all five levels in 46 minutes (runs r25, b1p, b2i, c12 and w10),
+with every routed DEF and netlist equal to the record run's. The record run
+r24, b1o, b2h, c11 and w09 at ``c541642`` gave SIGNOFF PASS on all five
+levels in 84 minutes. All 79 of the project's steps passed in both runs
+(``runs/r24_release_1_4_1.rst``), and ``tb/pending`` was empty. The steps
 ``a0-unchanged``, ``b1-unchanged``, ``b2-unchanged`` and
 ``compact-unchanged`` found the released levels' routed DEF and netlist
 equal byte for byte to those of r16, b1g, b2c and c04.

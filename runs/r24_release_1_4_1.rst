@@ -88,3 +88,31 @@ spares at 2.08% and every logic cell within 174.0 um of a spare group. The
 clock report gave a ``clk_core`` skew of 0.086 ns at slow and 0.052 ns at
 fast, and SRAM clock leads of 0.491 to 0.515 ns at slow. The read buses
 reach 1,207 um from sat0's farthest capture flop.
+
+Release run: r25, b1p, b2i, c12 and w10
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``dbd83da``,
+the commit that holds the record, took 46 minutes. All five levels end in
+SIGNOFF PASS, now with the record check among the passed groups:
+
+.. code-block:: text
+
+   SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All 79 steps passed again. The routed DEF and netlist of every level equal
+the record run's byte for byte, so every figure of the record run stands.
+The five sign-off runs took 23 to 34 minutes each, against 59 to 73 in the
+record run, and the patched copies 295 s.
+
+Not run
+-------
+
+No crosstalk or noise analysis was run on any level. The kit's density
+rules were not run. The proofs of the fill survivors were run at depth 4
+with their written assumptions only.
+

@@ -77,6 +77,11 @@ b1o  c541642  sign-off    +1.629    0.000     +0.074    n/a       0      1,380,7
 b2h  c541642  sign-off    +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
 c11  c541642  sign-off    +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r24_release_1_4_1.rst``
 w09  c541642  sign-off    +1.544    0.000     +0.080    0         0      1,347,742 (51 %)       ``r24_release_1_4_1.rst``
+r25  dbd83da  release     +1.629    0.000     +0.074    0         0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+b1p  dbd83da  release     +1.629    0.000     +0.074    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+b2i  dbd83da  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
+c12  dbd83da  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r24_release_1_4_1.rst``
+w10  dbd83da  release     +1.544    0.000     +0.080    0         0      1,347,742 (51 %)       ``r24_release_1_4_1.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -146,4 +151,5 @@ region moved 80 um east, and w08 on w02's RTL (commit ``7ada09d``) with the
 flow files of ``129ba17``. Their slack and hold are the flow's, as for the
 other GDS rows. Runs r24, b1o, b2h, c11 and w09 are release 1.4.1's record
 run, one ``make signoff`` of all five levels side by side, and w09 rebuilt
-w06's routed DEF and netlist byte for byte.
+w06's routed DEF and netlist byte for byte. Runs r25, b1p, b2i, c12 and w10
+are its release run.
