@@ -691,7 +691,7 @@ scripts, the run records of w01 to w04 and sign-off's mutant rules.
      - Run record w06: w06, w07 (the combiner's region 80 um east) and w08
        (w02's netlist) pass the gate in the route stage and on the final
        database, and ``make reset-budget`` on the placed and final
-       databases, longest upper net 295 to 305 um against 400 um.
+       databases, longest upper net 296 to 305 um against 400 um.
    * - T3
      - Driver size was taken to be no lever, because on 1.1-A0's 1,595 um
        net buf_16, buf_8 and buf_4 gave 0.71, 0.72 and 0.74. A buffer at a

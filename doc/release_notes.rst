@@ -66,7 +66,7 @@ derivative's values reach the tree builder (review T1).
 The gate passed in the route stage and on the final database of w06, w07
 (the combiner's region moved 80 um) and w08 (w02's netlist), and ``make
 reset-budget`` passed on their placed and final databases, longest upper
-net 295 to 305 um (``runs/w06_reset_tree_plan.rst``). Two faults of the
+net 296 to 305 um (``runs/w06_reset_tree_plan.rst``). Two faults of the
 first builds were fixed on the way: a split that looped on w02's netlist,
 and a repair buffer that came between the reset synchronizer and the reset
 multiplexer on w07.
