@@ -67,11 +67,11 @@ The port uses a four-phase handshake on ``clk_reg``. The master raises
 holds them until ``reg_ack`` rises. The block raises ``reg_ack``, with
 ``reg_rdata`` valid for a read, once the access has been performed in
 ``clk_core``. The master then drops ``reg_req``, and the block drops
-``reg_ack``. Inside, the request level passed to the core falls as soon as
-``reg_ack`` rises, so the core performs each access once. ``reg_ack`` falls
-only after ``reg_req`` has fallen and the core has seen the request end,
-and a new request can start as soon as ``reg_ack`` is low. A whole
-handshake takes about six ``clk_reg`` cycles.
+``reg_ack``. Inside, the request level passed to the core falls one
+``clk_reg`` cycle after ``reg_ack`` rises, and the core performs each access
+once. ``reg_ack`` falls only after ``reg_req`` has fallen and the core has
+seen the request end, and a new request can start as soon as ``reg_ack`` is
+low. A whole handshake takes about seven ``clk_reg`` cycles.
 
 A request is taken on a rising edge of ``reg_req`` seen by the block, so a
 request that is held high through a ``clk_reg`` reset is not taken until it
@@ -145,7 +145,12 @@ into ``clk_reg``), so ``reg_ack`` never rises while the core is in reset. An
 access not yet acknowledged when the core reset asserts is performed after
 the reset ends, on the reset register values, and acknowledged then. An
 access that was acknowledged before the reset is not performed again, and
-``reg_ack`` stays high until ``reg_req`` falls.
+``reg_ack`` stays high until ``reg_req`` falls. The ``reg_ack`` flop is the
+only one that samples the cleared done level, and the request level, the
+read data and the next request follow it. Where the core reset asserts just
+before the edge at which ``reg_ack`` would rise, the access therefore either
+counts as acknowledged (with its read data) or is performed again after the
+reset, never a mix of the two.
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port.
 ``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored

@@ -14,7 +14,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Registers
  ---------
  
-@@ -100,8 +105,8 @@
+@@ -101,8 +106,8 @@
  0x09     ``WEIGHT_OVR1``  RW      0x0000       as above, path 1
  0x0A     ``WEIGHT_OVR2``  RW      0x0000       as above, path 2
  0x0B     ``STATUS``       RO/W1C  0x0000       [2:0] locked, [5:3] aligned, [8:6] lock lost
@@ -25,7 +25,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x0C     ``WEIGHT0``      RO      0x0000       [5:0] weight in use, [13:8] last measured, path 0
  0x0D     ``WEIGHT1``      RO      0x0000       as above, path 1
  0x0E     ``WEIGHT2``      RO      0x0000       as above, path 2
-@@ -115,7 +120,11 @@
+@@ -116,7 +121,11 @@
  
  A configuration register takes effect as follows. ``CTRL`` zeroes a
  disabled path from the next beat that enters the multiply stage, and the
@@ -41,7 +41,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -239,7 +239,9 @@
+@@ -245,7 +245,9 @@
  frame start, and contributes zeros from the next issued beat. Otherwise a
  stopped input would hold the output for good. A path that loses lock through
  missed markers keeps delivering symbols and is dropped at the next combined
@@ -52,7 +52,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  When the aligned set becomes empty the stream stops, pending pairings are
  discarded, and the next start begins a new combined frame.
-@@ -271,8 +273,8 @@
+@@ -278,8 +280,8 @@
  cycle, and the eight spare words keep the words of the next beats intact, so
  the cycle of delay does no harm. The path can join again at a later frame,
  once its backlog has fallen below the overrun threshold (step 2).
@@ -63,7 +63,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  **Underrun.** Reads wait for data, so a read never passes its own write
  pointer. A path whose input stops holds the output until its stall limit
-@@ -291,9 +293,16 @@
+@@ -298,9 +300,16 @@
      out   = min(15, max(-16, r))                        (5-bit signed)
  
  Every weight bit is ANDed with a per-path enable flop beside the weight
@@ -123,7 +123,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
                         [41] the count is 8 cycles rather than 7,
                         [40] frame start, [39:0] data
  ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
-@@ -198,9 +201,14 @@
+@@ -203,9 +206,14 @@
                     phase with a noise-free marker whose peak metric equals
                     ``CORR_THRESH`` (all paths lock) and is one below it (none
                     locks), so a metric that is off by any amount changes the
@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -332,6 +340,8 @@
+@@ -337,6 +345,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
@@ -280,7 +280,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -506,9 +506,65 @@
+@@ -618,9 +618,65 @@
              traffic(run, start, 9 if above == 0 else 5, phases=[(p + rotation) % 4 for p in range(3)],
                      amplitude=5, noise=0.0)
              cycle = last_target(run) + 8
@@ -346,7 +346,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def run_overrun(args):
      run = Run("overrun", 111, args.marker_match, 256)
      run.registers = run.configure(frame_len=256, max_skew=25, lock_cfg=0x22, stall_limit=0x20)
-@@ -527,6 +583,16 @@
+@@ -639,6 +695,16 @@
      overrun = min(cycle for cycle, p in result.segments[0].logs[0].overruns)
      run.decoder_stall(stall_start, overrun + 40 - stall_start)
      run.read(overrun + 2000, model.STATUS)
@@ -363,7 +363,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return run
  
  
-@@ -797,9 +863,11 @@
+@@ -909,9 +975,11 @@
      # the combined frame start.
      run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, blank=(3,))
      run.decoder_stall(ofdm.cycle(3 * 8192 + 63) - 200, 400)
@@ -377,7 +377,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(3 * 8192, 3 * 8192 + 64)], reach=count - 8)
      return run, review
  
-@@ -964,9 +1032,11 @@
+@@ -1076,9 +1144,11 @@
      run.stream(0, tx, 0, count, Timing(4, start), 5, 0.6, 3, blank=(5, 6))
      run.stream(1, tx, 0, count, Timing(4, start + 40 * 4), 5, 0.6, 0)
      run.stream(2, tx, 0, count, Timing(4, start + 60 * 4, burst=16), 5, 0.6, 2)
@@ -391,7 +391,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
      return run, review
  
-@@ -1124,12 +1194,12 @@
+@@ -1236,12 +1306,12 @@
          if item[0] == "mark":
              lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
          else:
@@ -451,7 +451,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
 diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
 --- a/rtl/divcomb.sv
 +++ b/rtl/divcomb.sv
-@@ -114,6 +114,7 @@
+@@ -116,6 +116,7 @@
      .st_locked       (locked),
      .st_aligned      (aligned),
      .st_lock_lost    (lock_lost),
@@ -459,7 +459,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .st_weight_used  (weight_used),
      .st_weight_meas  (meas_weight),
      .st_delay        (delay),
-@@ -464,14 +465,15 @@
+@@ -472,14 +473,15 @@
      .beat_sym    (beat_sym[2])
    );
  
@@ -477,7 +477,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
  
    delay_tracker u_delay_tracker (
      .clk              (clk_core),
-@@ -502,7 +504,7 @@
+@@ -510,7 +512,7 @@
      .wt_load          (wt_load),
      .ld_weight        (ld_weight),
      .ld_phase         (ld_phase),
@@ -486,7 +486,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
      .st_aligned       (aligned),
      .st_delay         (delay)
    );
-@@ -517,6 +519,7 @@
+@@ -525,6 +527,7 @@
      .rst_n            (rst_n),
      .scan_en          (scan_en),
      .cfg_enable       (cfg_enable),
@@ -497,7 +497,7 @@ diff -ruN a/rtl/divcomb.sv b/rtl/divcomb.sv
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    input  logic [2:0]  st_locked,
    input  logic [2:0]  st_aligned,
    input  logic [2:0]  st_lock_lost,
@@ -505,7 +505,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
    input  logic [17:0] st_weight_used,
    input  logic [17:0] st_weight_meas,
    input  logic [38:0] st_delay,
-@@ -135,6 +136,21 @@
+@@ -166,6 +167,21 @@
      end
    end
  
@@ -527,7 +527,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
    // Read multiplexer
    logic [15:0] read_value;
  
-@@ -151,7 +167,7 @@
+@@ -182,7 +198,7 @@
        ADDR_WEIGHT_OVR0: read_value = {9'd0, cfg_ovr_en[0], cfg_ovr_weight[5:0]};
        ADDR_WEIGHT_OVR1: read_value = {9'd0, cfg_ovr_en[1], cfg_ovr_weight[11:6]};
        ADDR_WEIGHT_OVR2: read_value = {9'd0, cfg_ovr_en[2], cfg_ovr_weight[17:12]};

@@ -1,9 +1,9 @@
 // Register port of the clk_reg domain. A rising request is captured into
 // held words and raised as a request level, which crosses into clk_core. The
 // done level comes back through a synchronizer and raises reg_ack with the
-// read word, and the request level falls at once, so the core performs each
-// access exactly once. reg_ack holds until reg_req falls and done has
-// returned low.
+// read word, and the request level falls in the next cycle, so the core
+// performs each access exactly once. reg_ack holds until reg_req falls and
+// done has returned low.
 module reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -57,6 +57,16 @@ module reg_port (
     .data_out (done_sync)
   );
 
+  // The core reset clears done_sync at any time against clk_reg, so only
+  // reg_ack samples it directly. The request level and the read data follow
+  // reg_ack, and a new request waits on this registered copy, so each
+  // decision is taken in one flop.
+  logic done_seen;
+
+  always_ff @(posedge clk_reg) begin
+    done_seen <= done_sync;
+  end
+
   // Request edge. We compare reg_req with its value three edges earlier,
   // from flops without reset, so a request raised when the reset pin is
   // released still shows an edge once the synchronized reset has ended. A
@@ -67,7 +77,7 @@ module reg_port (
   logic       start;
 
   assign req_edge = reg_req & ~req_history[2];
-  assign start    = (req_edge | pending) & reg_req & ~req_level & ~reg_ack & ~done_sync;
+  assign start    = (req_edge | pending) & reg_req & ~req_level & ~reg_ack & ~done_seen;
 
   always_ff @(posedge clk_reg) begin
     req_history <= {req_history[1:0], reg_req};
@@ -97,22 +107,22 @@ module reg_port (
     req_wdata <= reg_wdata;
   end
 
-  // Request level, dropped when the acknowledge rises
-  logic finish;
-
-  assign finish = req_level & done_sync;
-
+  // Request level, dropped in the cycle after the acknowledge rises
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_level <= 1'b0;
     end else if (start) begin
       req_level <= 1'b1;
-    end else if (finish) begin
+    end else if (reg_ack) begin
       req_level <= 1'b0;
     end
   end
 
-  // Acknowledge and read data
+  // Acknowledge
+  logic finish;
+
+  assign finish = req_level & ~reg_ack & done_sync;
+
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
@@ -123,11 +133,14 @@ module reg_port (
     end
   end
 
+  // Read data, taken in every cycle of the wait and last at the edge at
+  // which reg_ack rises. The core holds the word from before its done level
+  // rises, so that last capture is stable.
   logic rdata_clk;
 
   clock_gate u_rdata_gate (
     .clk         (clk_reg),
-    .enable      (finish | ~reg_rst_n),
+    .enable      ((req_level & ~reg_ack) | ~reg_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -60,7 +60,7 @@ reason = "held from before the request level rises until it falls, and read in c
 scheme = "qualified"
 from = ["u_reg_file.rd_word"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held from before the done level rises, and taken into reg_rdata only when the synchronized done level meets the request level"
+reason = "held from before the done level rises, and taken into reg_rdata in each cycle of the wait, last at the edge at which reg_ack rises from the synchronized done level"
 
 # Resets
 [[crossing]]
@@ -68,7 +68,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reg_port.u_core_reset.stage1", "u_reg_port.u_core_reset.stage2"]
 modes = ["func"]
-reason = "the core reset asserts at once and is released through a synchronizer in clk_core, and through one in clk_reg that clears the returning done level"
+reason = "the core reset asserts at once and is released through a synchronizer in clk_core, and through one in clk_reg that clears the returning done level. In clk_reg only the reg_ack flop samples that clear, and the request level, the read data and the next request follow reg_ack or a registered copy of the done level, so an assertion near a clk_reg edge is taken in one flop"
 
 [[crossing]]
 scheme = "reset"
