@@ -254,7 +254,8 @@ discarded, and the next start begins a new combined frame.
 
 * at least one path is aligned;
 * the output queue has a free credit (twelve credits, one returned in the
-  cycle after each beat leaves for the decoder);
+  cycle after each beat leaves for the decoder, so a beat that the decoder
+  takes at edge e frees its credit for issues from cycle e+1);
 * for every aligned path, the word that holds symbol ``rd_p + 3`` has been
   written (the write count is ahead of that word's count, signed);
 * no aligned path writes in that cycle (a beat reads both banks of every
@@ -349,9 +350,10 @@ Output register, ``dec_valid``      edge i+7
 ==================================  ===========================================
 
 The decoder latency figure of a beat counts from the first cycle in which
-``dec_ready`` is high and the beat could issue (every aligned path holds it
-and the beat before it has issued) to the first cycle in which ``dec_valid``
-is high with that beat, whether or not earlier beats are still in flight.
+``dec_ready`` is high and the beat could issue (every aligned path holds it,
+the beat before it has issued, and no earlier beat waits in the output
+queue) to the first cycle in which ``dec_valid`` is high with that beat,
+whether or not earlier beats are still in flight.
 Without write contention this is 7 cycles, against the requirement of 8. A
 write of an aligned path in the issue cycle adds one cycle. The frame-start
 decision (steps 1 to 3) is registered, so where it falls in the cycle in
