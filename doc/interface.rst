@@ -125,7 +125,11 @@ locked, because the quality window of a locked frame depends on it.
 
 The ``WEIGHT`` registers' weight in use is the weight loaded at the last
 combined frame start (before the path enable is applied). The last measured
-weight is the estimator's most recent result.
+weight ([13:8]) is the weight last delivered by the estimator, 0 for a frame
+that is not locked.
+
+A path's lock-lost flag in ``STATUS`` is set one cycle after its locked bit
+falls.
 
 Resets
 ------
