@@ -48,13 +48,16 @@ module marker_lock (
   logic [3:0]  hit_count;
   logic [3:0]  miss_count;
 
-  // Stall counter in cycles, the upper bits in units of 16. The stall is
-  // taken in the 16 * stall_limit-th cycle without a symbol.
+  // Stall counter in cycles. The stall is taken in the 16 * stall_limit-th
+  // cycle without a symbol, or in the first cycle of a limit lowered to or
+  // below the cycles already idle. A limit of 0 wraps to 2^20 cycles.
   logic [19:0] idle_count;
+  logic [19:0] idle_last;
   logic        stall_done;
   logic        stall;
 
-  assign stall = !sym_valid && !stall_done && (idle_count[19:4] == stall_limit - 16'd1) && (idle_count[3:0] == 4'd15);
+  assign idle_last = {stall_limit - 16'd1, 4'd15};
+  assign stall     = !sym_valid && !stall_done && (idle_count >= idle_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,14 +72,16 @@ module marker_lock (
     end
   end
 
-  // Decision at each evaluated symbol
+  // Decision at each evaluated symbol. A FRAME_LEN written at or below the
+  // count makes the next symbol the expected one, so no path waits for the
+  // count to wrap.
   logic expected;
   logic hit;
   logic boundary;
   logic verify_done;
   logic loss_reached;
 
-  assign expected     = (symbol_count == frame_len);
+  assign expected     = (symbol_count >= frame_len);
   assign verify_done  = ({1'b0, hit_count} + 5'd1 >= {1'b0, acq_hits});
   assign loss_reached = ({1'b0, miss_count} + 5'd1 >= {1'b0, loss_misses});
 
