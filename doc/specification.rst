@@ -122,7 +122,10 @@ marker included, a multiple of 4 from 128 to 32764.
   The next expected symbol is always FL later, so a locked path keeps its
   frame positions through misses.
 * Stall: when a path accepts no symbol for ``16 * STALL_LIMIT`` cycles, the
-  unit returns to ``HUNT`` at once, and lock is lost if it was locked.
+  unit returns to ``HUNT`` at once, and lock is lost if it was locked. With
+  L = ``STALL_LIMIT``, the last symbol accepted in cycle a and none in
+  cycles a+1 to a+16L, the unit is in ``HUNT`` from edge a+16L+2, and the
+  tracker drops the path from the aligned set at edge a+16L+3.
 
 Every hit in ``HUNT`` and every expected symbol seen in ``VERIFY`` (hit) or
 ``LOCK`` (hit or miss) is a frame boundary. The frame that ends at a boundary
@@ -133,6 +136,24 @@ between the two boundaries makes it a frame that is not locked. A boundary
 after which the unit is in ``LOCK`` is a locked stamp. The phase of the path
 is the winning phase of the last hit, and it is reported with each boundary.
 ``ACQ_HITS`` and ``LOSS_MISSES`` of 0 act as 1.
+
+The expected symbol is the one at which the count of symbols since the last
+boundary reaches the current ``FRAME_LEN``. The count and the stall's idle
+time are compared with their limits as magnitudes, so a limit written below
+what a path has already counted acts at once. With a write performed in
+cycle w (the register file's write strobe high in that cycle), the register
+holds the new value from edge w+1, and:
+
+* every symbol accepted in cycle w-4 or later is decided on the new
+  ``FRAME_LEN``, and a value at or below a path's count makes its next
+  evaluated symbol the expected one.
+* a new ``STALL_LIMIT`` L puts in ``HUNT`` from edge w+2 every path whose
+  last symbol was accepted in cycle w-16L or earlier.
+
+For example, a path in ``VERIFY`` that has counted 700 symbols when
+``FRAME_LEN`` is written from 2048 to 512 tests its next symbol, returns to
+``HUNT`` unless that symbol is a peak, and can then lock on the shorter
+frames.
 
 Quality and weight
 ------------------
@@ -273,7 +294,9 @@ and write pins of all six SRAMs directly.
 **Overrun.** When an aligned path writes while 2040 or more of its words are
 written and unread (write count minus the word count of ``rd_p``, signed),
 the path overruns. The overrun pulse is registered, and the registered pulse
-drops the path from the aligned set. The write itself holds the beat in its
+drops the path from the aligned set. With the path writing in cycle c, a
+beat issued in cycle c+1 still reads it, and it is out of the aligned set
+from edge c+2. The write itself holds the beat in its
 cycle, and the eight spare words keep the words of the next beats intact, so
 the cycle of delay does no harm. The path can join again at a later frame,
 once its backlog has fallen below the overrun threshold (step 2).
