@@ -48,27 +48,31 @@ module marker_lock (
   logic [3:0]  hit_count;
   logic [3:0]  miss_count;
 
-  // Stall counter in cycles. The stall is taken in the 16 * stall_limit-th
-  // cycle without a symbol, or in the first cycle of a limit lowered to or
-  // below the cycles already idle. A limit of 0 wraps to 2^20 cycles.
-  logic [19:0] idle_count;
-  logic [19:0] idle_last;
+  // Stall counter: cycles without a symbol, this one included, with 0 read
+  // as 2^20 once the count wraps. The stall is taken when the count reaches
+  // 16 * stall_limit, which is at once when the limit is lowered to or below
+  // it, and a limit of 0 counts as 65536. The count starts at 1 so that no
+  // adder lies between the limit and the stall.
+  logic [19:0] idle_cycles;
+  logic [16:0] idle_units;
+  logic [16:0] idle_limit;
   logic        stall_done;
   logic        stall;
 
-  assign idle_last = {stall_limit - 16'd1, 4'd15};
-  assign stall     = !sym_valid && !stall_done && (idle_count >= idle_last);
+  assign idle_units = {idle_cycles == 20'd0, idle_cycles[19:4]};
+  assign idle_limit = {stall_limit == 16'd0, stall_limit};
+  assign stall      = !sym_valid && !stall_done && (idle_units >= idle_limit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= 20'd0;
-      stall_done <= 1'b0;
+      idle_cycles <= 20'd1;
+      stall_done  <= 1'b0;
     end else if (sym_valid) begin
-      idle_count <= 20'd0;
-      stall_done <= 1'b0;
+      idle_cycles <= 20'd1;
+      stall_done  <= 1'b0;
     end else if (!stall_done) begin
-      idle_count <= idle_count + 20'd1;
-      stall_done <= stall;
+      idle_cycles <= idle_cycles + 20'd1;
+      stall_done  <= stall;
     end
   end
 
