@@ -48,35 +48,44 @@ module marker_lock (
   logic [3:0]  hit_count;
   logic [3:0]  miss_count;
 
-  // Stall counter in cycles, the upper bits in units of 16. The stall is
-  // taken in the 16 * stall_limit-th cycle without a symbol.
-  logic [19:0] idle_count;
+  // Stall counter: cycles without a symbol, this one included, with 0 read
+  // as 2^20 once the count wraps. The stall is taken when the count reaches
+  // 16 * stall_limit, which is at once when the limit is lowered to or below
+  // it, and a limit of 0 counts as 65536. The count starts at 1 so that no
+  // adder lies between the limit and the stall.
+  logic [19:0] idle_cycles;
+  logic [16:0] idle_units;
+  logic [16:0] idle_limit;
   logic        stall_done;
   logic        stall;
 
-  assign stall = !sym_valid && !stall_done && (idle_count[19:4] == stall_limit - 16'd1) && (idle_count[3:0] == 4'd15);
+  assign idle_units = {idle_cycles == 20'd0, idle_cycles[19:4]};
+  assign idle_limit = {stall_limit == 16'd0, stall_limit};
+  assign stall      = !sym_valid && !stall_done && (idle_units >= idle_limit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= 20'd0;
-      stall_done <= 1'b0;
+      idle_cycles <= 20'd1;
+      stall_done  <= 1'b0;
     end else if (sym_valid) begin
-      idle_count <= 20'd0;
-      stall_done <= 1'b0;
+      idle_cycles <= 20'd1;
+      stall_done  <= 1'b0;
     end else if (!stall_done) begin
-      idle_count <= idle_count + 20'd1;
-      stall_done <= stall;
+      idle_cycles <= idle_cycles + 20'd1;
+      stall_done  <= stall;
     end
   end
 
-  // Decision at each evaluated symbol
+  // Decision at each evaluated symbol. A FRAME_LEN written at or below the
+  // count makes the next symbol the expected one, so no path waits for the
+  // count to wrap.
   logic expected;
   logic hit;
   logic boundary;
   logic verify_done;
   logic loss_reached;
 
-  assign expected     = (symbol_count == frame_len);
+  assign expected     = (symbol_count >= frame_len);
   assign verify_done  = ({1'b0, hit_count} + 5'd1 >= {1'b0, acq_hits});
   assign loss_reached = ({1'b0, miss_count} + 5'd1 >= {1'b0, loss_misses});
 
