@@ -49,6 +49,7 @@ module delay_tracker (
   logic [2:0][16:0]  rd_step;
   logic [2:0][16:0]  pair_offset;
   logic [2:0]        pair_load;
+  logic [2:0]        pair_anchor;
   logic [2:0]        row_sync;
   logic [2:0]        room;
   logic [2:0][16:0]  last_stamp;
@@ -72,8 +73,6 @@ module delay_tracker (
 
   // Anchor and pairing window
   logic [2:0]  anchor;
-  logic [16:0] anchor_addr;
-  logic [16:0] anchor_step;
   logic [16:0] anchor_stamp;
   logic [16:0] window;
   logic [2:0]  in_window;
@@ -81,8 +80,6 @@ module delay_tracker (
   logic        anchor_near;
 
   assign anchor         = aligned & ~(aligned - 3'd1);
-  assign anchor_addr    = ({17{anchor[0]}} & rd_addr[0]) | ({17{anchor[1]}} & rd_addr[1]) | ({17{anchor[2]}} & rd_addr[2]);
-  assign anchor_step    = ({17{anchor[0]}} & rd_step[0]) | ({17{anchor[1]}} & rd_step[1]) | ({17{anchor[2]}} & rd_step[2]);
   assign anchor_stamp   = ({17{anchor[0]}} & last_stamp[0]) | ({17{anchor[1]}} & last_stamp[1]) | ({17{anchor[2]}} & last_stamp[2]);
   assign window         = {cfg_max_skew, 4'd0};
   assign anchor_stamped = |(anchor & stamp_valid);
@@ -93,15 +90,22 @@ module delay_tracker (
   end
 
   // Stream start and read address loads. A pair request takes the offset
-  // of the two stamps first, and the load adds it to the anchor's address
-  // in the next cycle.
-  logic [2:0] start_set;
-  logic       start;
-  logic [2:0] load;
+  // of the two stamps against the anchor of its own cycle, and the load adds
+  // it to that same path's address in the next cycle, also when another
+  // path has become the anchor in between. A pair load is not taken for a
+  // path that joins in the same cycle, which keeps the address it joins with.
+  logic [2:0]  start_set;
+  logic        start;
+  logic [2:0]  joining;
+  logic [2:0]  load;
+  logic [16:0] pair_anchor_addr;
+  logic [16:0] pair_anchor_step;
 
-  assign start_set = running ? 3'b000 : (stamp_valid & cfg_enable & locked);
-  assign start     = |start_set;
-  assign load      = running ? (pair_load & ~aligned) : start_set;
+  assign start_set        = running ? 3'b000 : (stamp_valid & cfg_enable & locked);
+  assign start            = |start_set;
+  assign load             = running ? (pair_load & ~aligned & ~joining) : start_set;
+  assign pair_anchor_addr = ({17{pair_anchor[0]}} & rd_addr[0]) | ({17{pair_anchor[1]}} & rd_addr[1]) | ({17{pair_anchor[2]}} & rd_addr[2]);
+  assign pair_anchor_step = ({17{pair_anchor[0]}} & rd_step[0]) | ({17{pair_anchor[1]}} & rd_step[1]) | ({17{pair_anchor[2]}} & rd_step[2]);
 
   // Combined frame start. Steps 1 and 2 are taken once, in the first cycle
   // after the frame's last beat (or after the start), and step 3 waits on
@@ -113,6 +117,7 @@ module delay_tracker (
   logic [2:0] drop_now;
   logic [2:0] member;
   logic [2:0] weight_wait;
+  logic [2:0] weight_newer;
   logic [2:0] weight_drop;
   logic [2:0] member_final;
 
@@ -125,10 +130,16 @@ module delay_tracker (
   for (genvar p = 0; p < 3; p++) begin : gen_weight
     logic [16:0] stamp_order;
 
-    assign stamp_order    = wt_stamp[p] - rd_addr[p];
-    assign weight_wait[p] = member[p] & stamp_order[16];
-    assign weight_drop[p] = member[p] & ~stamp_order[16] & (stamp_order != 17'd0);
+    assign stamp_order     = wt_stamp[p] - rd_addr[p];
+    assign weight_newer[p] = ~stamp_order[16] & (stamp_order != 17'd0);
+    assign weight_wait[p]  = member[p] & stamp_order[16];
+    assign weight_drop[p]  = member[p] & weight_newer[p];
   end
+
+  // Paired paths that join in this cycle (member_final of a path not
+  // aligned). frame_first stands for the rejoin because it is high only in a
+  // cycle that cannot issue, which keeps the issue off the load enables.
+  assign joining = {3{frame_first}} & paired & ~aligned & locked & ~drop_now & room & ~weight_newer;
 
   // Aligned set, pairs and lock losses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,6 +148,7 @@ module delay_tracker (
       paired       <= 3'b000;
       pair_request <= 3'b000;
       pair_load    <= 3'b000;
+      pair_anchor  <= 3'b000;
       lost         <= 3'b000;
     end else begin
       if (start) begin
@@ -152,7 +164,8 @@ module delay_tracker (
         paired <= ((paired & ~({3{rejoin}} & member)) | load) & ~lock_lost;
       end
       pair_request <= {3{running}} & ~aligned & cfg_enable & locked & ((stamp_valid & {3{anchor_near | anchor_stamped}}) | ({3{anchor_stamped}} & in_window));
-      pair_load    <= pair_request;
+      pair_load    <= pair_request & {3{running}};
+      pair_anchor  <= anchor;
       if (start | rejoin) begin
         lost <= lock_lost;
       end else begin
@@ -275,8 +288,8 @@ module delay_tracker (
     logic [16:0] load_step;
 
     assign rd_step[p] = rd_addr[p] + 17'd4;
-    assign load_addr  = start ? stamp[p] : (anchor_addr + pair_offset[p]);
-    assign load_step  = start ? stamp[p] : (anchor_step + pair_offset[p]);
+    assign load_addr  = start ? stamp[p] : (pair_anchor_addr + pair_offset[p]);
+    assign load_step  = start ? stamp[p] : (pair_anchor_step + pair_offset[p]);
 
     // Offset to the anchor
     logic offset_clk;
@@ -365,8 +378,10 @@ module delay_tracker (
     end
 
     // The beat is ready when the word holding symbol rd_addr + 3 is written.
-    // A load clears the flag for a cycle, which costs nothing because a new
-    // stream or a pair cannot issue before its frame-start evaluation.
+    // A load clears the flag for a cycle. That costs nothing, because a
+    // loaded path is evaluated at the earliest in the next cycle and issues
+    // a cycle after its evaluation, and no pair load is taken in the cycle
+    // in which its path joins.
     assign unread      = wr_count[p] - rd_addr[p][16:2];
     assign unread_next = unread + {14'd0, wr_now[p]};
     assign offset_zero = (rd_addr[p][1:0] == 2'd0);
