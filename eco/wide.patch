@@ -364,8 +364,8 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +  logic [2:0]        fill_pending;
    logic [2:0][16:0]  pair_offset;
    logic [2:0]        pair_load;
-   logic [2:0]        row_sync;
-@@ -61,15 +68,20 @@
+   logic [2:0]        pair_anchor;
+@@ -62,15 +69,20 @@
    logic [3:0]        credits;
  
    // Issue. It decides from registers alone and drives the enable pins of
@@ -387,8 +387,8 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +
    // Anchor and pairing window
    logic [2:0]  anchor;
-   logic [16:0] anchor_addr;
-@@ -121,6 +133,7 @@
+   logic [16:0] anchor_stamp;
+@@ -126,6 +138,7 @@
    assign drop_now     = ~cfg_enable | stalled | overrun;
    assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
    assign member_final = member & ~weight_drop;
@@ -396,8 +396,8 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    for (genvar p = 0; p < 3; p++) begin : gen_weight
      logic [16:0] stamp_order;
-@@ -139,13 +152,7 @@
-       pair_load    <= 3'b000;
+@@ -151,13 +164,7 @@
+       pair_anchor  <= 3'b000;
        lost         <= 3'b000;
      end else begin
 -      if (start) begin
@@ -411,7 +411,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        if (!running) begin
          paired <= 3'b000;
        end else begin
-@@ -304,7 +311,9 @@
+@@ -317,7 +324,9 @@
        end
      end
  
@@ -422,7 +422,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      logic address_clk;
  
      clock_gate u_address_gate (
-@@ -316,8 +325,8 @@
+@@ -329,8 +338,8 @@
  
      always_ff @(posedge address_clk or negedge rst_n) begin
        if (!rst_n) begin
@@ -433,7 +433,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        end else begin
          if (load[p]) begin
            rd_addr[p] <= issue ? load_step : load_addr;
-@@ -325,15 +334,70 @@
+@@ -338,15 +347,76 @@
            rd_addr[p] <= rd_step[p];
          end
          if (row_sync[p]) begin
@@ -455,8 +455,8 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // the start cycle with the incoming stamp, because the address loads only
 +    // at its end, and at a join in the rejoin cycle for every candidate,
 +    // before it is known whether the path joins. A fill yields to the path's
-+    // write and to a pair load of its address, and one that cannot launch is
-+    // kept pending for a path that is aligned in the next cycle.
++    // write, and one that cannot launch is kept pending for a path that is
++    // aligned in the next cycle.
 +    logic stamp_need;
 +    logic stamp_written;
 +    logic addr_need;
@@ -470,9 +470,12 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // is the next one. Filled there, a write of the path in the rejoin cycle
 +    // cannot push the fill past the frame's first issue. The join word is odd
 +    // with a non-zero offset when the current word is even, and avail then
-+    // says that it is written. Its row is that of the current word.
++    // says that it is written. Its row is that of the current word. A pair
++    // load in the last beat moves the join word, and the fill then waits for
++    // the rejoin cycle. The last beat is never a rejoin, so pair_load stands
++    // for the load there.
 +    assign early_need = ~rd_addr[p][2] & ~offset_zero;
-+    assign early_fill = last_beat & paired[p] & ~aligned[p] & early_need & avail[p] & ~wr_now[p] & ~load[p];
++    assign early_fill = last_beat & paired[p] & ~aligned[p] & early_need & avail[p] & ~wr_now[p] & ~pair_load[p];
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -486,12 +489,15 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // new stamp is at most a few words behind the write count, so its word is
 +    // written unless it is the word being packed. The address's word comes
 +    // from a flag registered like avail, and frame_first stands for the
-+    // rejoin because it is high only in a cycle that cannot issue.
++    // rejoin because it is high only in a cycle that cannot issue. No pair
++    // load is taken for a path that joins in the rejoin cycle, and one taken
++    // there is for a path that stays out, whose fill is of no use. So the
++    // join fill ignores pair loads, which keeps the weight check off its path.
 +    assign stamp_need    = stamp[p][2] & (stamp[p][1:0] != 2'd0);
 +    assign stamp_written = (wr_count[p] != stamp[p][16:2]);
 +    assign addr_need     = rd_addr[p][2] & ~offset_zero;
-+    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & ~load[p])) | fill_pending[p]) & addr_need);
-+    assign fill_free     = (running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);
++    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p] & ~early_filled) | fill_pending[p]) & addr_need);
++    assign fill_free     = (running ? first_written[p] : stamp_written) & ~wr_now[p];
 +    assign rd_fill[p]    = (fill_want & fill_free) | early_fill;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
@@ -509,21 +515,33 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
      // Last locked stamp and its age. The age counts every cycle between
      // stamps, so it keeps the free-running clock.
-@@ -364,9 +428,10 @@
+@@ -377,13 +447,20 @@
        end
      end
  
 -    // The beat is ready when the word holding symbol rd_addr + 3 is written.
--    // A load clears the flag for a cycle, which costs nothing because a new
--    // stream or a pair cannot issue before its frame-start evaluation.
+-    // A load clears the flag for a cycle. That costs nothing, because a
+-    // loaded path is evaluated at the earliest in the next cycle and issues
+-    // a cycle after its evaluation, and no pair load is taken in the cycle
+-    // in which its path joins.
 +    // The beat is ready when the word holding symbol rd_addr + 3 is written,
-+    // and the fill when the word holding rd_addr is. A load clears both flags
-+    // for a cycle, which costs nothing because a new stream or a pair cannot
-+    // issue before its frame-start evaluation.
++    // and the fill when the word holding rd_addr is. A load clears avail for
++    // a cycle. That costs nothing, because a loaded path is evaluated at the
++    // earliest in the next cycle and issues a cycle after its evaluation,
++    // and no pair load is taken in the cycle in which its path joins. The
++    // fill flag is set from the loaded address, so that a path paired in the
++    // frame's last beat can fill in the rejoin cycle.
++    logic [16:0] load_value;
++    logic [14:0] load_unread;
++
      assign unread      = wr_count[p] - rd_addr[p][16:2];
      assign unread_next = unread + {14'd0, wr_now[p]};
++    assign load_value  = issue ? load_step : load_addr;
++    assign load_unread = wr_count[p] - load_value[16:2] + {14'd0, wr_now[p]};
      assign offset_zero = (rd_addr[p][1:0] == 2'd0);
-@@ -378,13 +443,17 @@
+ 
+     // A paired path joins only below the overrun threshold. After an
+@@ -393,13 +470,17 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
@@ -533,7 +551,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        end else if (load[p]) begin
 -        avail[p] <= 1'b0;
 +        avail[p]         <= 1'b0;
-+        first_written[p] <= 1'b0;
++        first_written[p] <= $signed(load_unread) > 15'sd0;
        end else if (issue) begin
 -        avail[p] <= $signed(unread_next) > (offset_zero ? 15'sd1 : 15'sd2);
 +        avail[p]         <= $signed(unread_next) > (offset_zero ? 15'sd1 : 15'sd2);

@@ -49,13 +49,13 @@ MUTANTS = {
          "    assign loaded_need    = loaded[2] & (loaded[1:0] != 2'd0);\n"
          "    assign loaded_written = $signed(wr_count[p] - loaded[16:2]) > 15'sd0;\n"),
         ("rtl/delay_tracker.sv",
-         "(((running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & ~load[p])) | fill_pending[p]) & addr_need)",
+         "(((running & frame_first & paired[p] & ~aligned[p] & ~early_filled) | fill_pending[p]) & addr_need)",
          "(running & load[p] & loaded_need) | (fill_pending[p] & addr_need)"),
         ("rtl/delay_tracker.sv",
          "assign rd_fill[p]    = (fill_want & fill_free) | early_fill;",
          "assign rd_fill[p]    = fill_want & fill_free;"),
         ("rtl/delay_tracker.sv",
-         "(running ? first_written[p] : stamp_written) & ~wr_now[p] & ~(running & load[p]);",
+         "(running ? first_written[p] : stamp_written) & ~wr_now[p];",
          "(running ? (load[p] ? loaded_written : first_written[p]) : stamp_written) & ~wr_now[p];"),
         ("rtl/delay_tracker.sv",
          "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
@@ -65,7 +65,7 @@ MUTANTS = {
     # patch before the fill in the frame's last beat, so a write of the path in the rejoin cycle delays it
     "fill_late_join": [
         ("rtl/delay_tracker.sv",
-         "(running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & ~load[p]))",
+         "(running & frame_first & paired[p] & ~aligned[p] & ~early_filled)",
          "(running & frame_first & paired[p] & ~aligned[p])"),
         ("rtl/delay_tracker.sv",
          "assign rd_fill[p]    = (fill_want & fill_free) | early_fill;",
