@@ -256,24 +256,7 @@ lines.append("    enable_1 <= cfg_enable;")
 lines.append("    enable_2 <= enable_1;")
 lines.append("    stalled_1 <= stalled;")
 lines.append("  end")
-# A paired path that pairs again keeps its read address. Its stamps come
-# exactly one frame apart while it stays locked, and a loss of lock ends the
-# pairing. The RTL itself would miss the fill if a pair load in the rejoin
-# cycle moved the join word onto one that needs a fill.
-track = "u_delay_tracker"
-lines.append("  reg [2:0] repair_1;")
-lines.append("  reg [50:0] address_1;")
-lines.append(f"  wire [2:0] aligned_now = {q_name('a', track + '.aligned')};")
-lines.append(f"  wire [2:0] repair = {{3{{|aligned_now}}}} & {q_name('a', track + '.pair_load')} & "
-             f"{q_name('a', track + '.paired')} & ~aligned_now;")
-lines.append("  always @(posedge clk) begin")
-lines.append("    repair_1 <= repair;")
-lines.append(f"    address_1 <= {{{', '.join(q_name('a', f'{track}.rd_addr[{p}]') for p in (2, 1, 0))}}};")
-lines.append("  end")
 lines.append("  always @* begin")
-for p in range(3):
-    lines.append(f"    if (rst_n && repair_1[{p}]) assume ({q_name('a', f'{track}.rd_addr[{p}]')} == "
-                 f"address_1[{17 * p + 16}:{17 * p}] + ({q_name('a', track + '.issue_sampled')} ? 17'd4 : 17'd0));")
 lines.append("    assume (!scan_en);")
 lines.append("    if ($initstate) assume (!rst_n);")
 if "enable_held" in plan["inputs"]:
@@ -375,8 +358,7 @@ lines.append("endmodule")
 (work / "miter.sv").write_text("\n".join(lines) + "\n")
 (work / "invariants.txt").write_text("".join(f"{what}: {condition}\n" for condition, what in invariants))
 print(f"survivor-proof: {args.mutant}: {len(invariants)} invariants, {len(outputs)} output ports compared, "
-      f"mutated path {m}, assumptions: scan_en low, reset in the first cycle, same power-up state, "
-      f"a pair again keeps its address"
+      f"mutated path {m}, assumptions: scan_en low, reset in the first cycle, same power-up state"
       f"{''.join(', ' + name for name in plan['inputs'])}")
 
 
