@@ -199,17 +199,30 @@ way.
 
 **Pairing.** An enabled, locked path q that is not aligned joins at a later
 combined frame. Its locked stamps are paired with those of the anchor, the
-aligned path with the lowest index. Two stamps pair when they arrive within
-``W = 16 * MAX_SKEW`` cycles of each other, in either order. The pairing
-records the offset ``S_q - S_anchor`` (modulo 131072), and q's read address
-becomes ``rd_q = rd_anchor + offset`` two cycles after the later of the two
-stamps. From then on ``rd_q`` advances with every beat like all read
-addresses, and at the next combined frame start q becomes aligned with it.
+aligned path with the lowest index. Two stamps pair when they arrive at
+most ``W = 16 * MAX_SKEW`` cycles apart, in either order, so stamps exactly W
+cycles apart pair. With the later of the two stamps in cycle t, the pair
+request is made in cycle t+1 and q's read address is loaded at the end of
+cycle t+2. The anchor of the pairing is the anchor in cycle t+1. The pairing
+records the offset ``S_q - S_anchor`` (modulo 131072) of that anchor's last
+stamp, and the load sets ``rd_q = rd_anchor + offset`` from that same
+path's read address, which has moved with every beat issued since the
+request, even if another path has become the anchor in between. From then
+on ``rd_q`` advances with every beat like all read addresses, and q becomes
+aligned with it at the first combined frame start whose steps 1 and 2 are
+taken in cycle t+3 or later.
 The anchor of the pairing therefore decides ``rd_q``, even when a path with
 a lower index joins at the same frame start and becomes the anchor. A later
-pair of stamps replaces the pairing, and a loss of lock of q discards it. Because
-both stamps are frame starts of their own paths and every path's frames are
-FL long, this points q at the frame that matches the combined frame. Pairing
+pair of stamps replaces the pairing, and a loss of lock of q discards it.
+A path that joins keeps the address of the pairing it joins with. A pair
+load for q in the cycle of the steps 1 and 2 that make it a member (a
+re-pairing whose later stamp came two cycles earlier) is not taken, so it
+neither moves ``rd_q`` nor holds the frame's first beat, which can issue in
+the next cycle. Such a re-pairing is discarded, as is one whose load comes
+after the join. A pair load in that cycle for a path that does not join is
+taken. Because both stamps are frame starts of their own paths and every
+path's frames are FL long, this points q at the frame that matches the
+combined frame. Pairing
 is unambiguous only while the differential delay between paths stays below W
 and W stays below half a frame. A join into a path later than every aligned
 one holds the output until that path's data arrive.
@@ -238,7 +251,9 @@ Steps 1 and 2 are taken once, in the cycle after the last beat of the
 previous combined frame issues (at a start, in the cycle after the starting
 stamp). A pairing, lock loss or enable change after that cycle takes effect
 at the following combined frame start, even while this one still waits for
-data or weights.
+data or weights. Step 3 is taken again in every cycle until the frame's
+first beat issues, so a path whose weight turns newer while the beat waits
+for a credit or a write is dropped then.
 
 **Drop at once.** A path that is disabled, reaches its stall limit or
 overruns leaves the aligned set at once, without waiting for a combined
@@ -587,7 +602,7 @@ Unit                Bank                                         Flops    Enable
 ``delay_tracker``   Weights and phases to load                   24       frame evaluation
 \                   Beat count, frame position, credits          19       start, issue or returned credit
 \                   Read address and even row, per path          27       load, row sync of the path, or issue
-\                   Pair offset, per path                        17       pair request of the path
+\                   Pair read address, per path                  17       pair request of the path
 \                   Last locked stamp, per path                  17       locked stamp of the path
 ``combiner``        Weights and phases                           24       ``wt_load``
 ``out_fifo``        Entries (one gate each)                      11 x 41  ``comb_valid`` at the write index
@@ -1032,12 +1047,15 @@ beat reads only the aligned paths, and after that beat its read address is
 the join word. So the tracker fills the carry in the last beat already when
 the current word w is even at s > 0, which makes the join word w+1 odd, and
 the availability flag says that w+1 is written. The row is that of w, whose
-upper half is w+1. The fill in the rejoin cycle is then skipped, unless a
-pair load in that cycle moves the address. Without the early fill, a
-joining path that writes in the rejoin cycle would push its fill to the
-next cycle and the frame's first beat one cycle past the base's. A path
-writes at most once in four cycles, so the last beat or the rejoin cycle is
-always free of its write.
+upper half is w+1. The fill in the rejoin cycle is then skipped. A pair
+load in the last beat moves the join word, so the early fill is not made
+then, and the fill in the rejoin cycle reads the new address. A pair load in
+the rejoin cycle is not taken for a path that joins (see Pairing), so it
+leaves the early fill and the written flag of that path as they are.
+Without the early fill, a joining path that writes in the rejoin cycle would
+push its fill to the next cycle and the frame's first beat one cycle past
+the base's. A path writes at most once in four cycles, so the last beat or
+the rejoin cycle is always free of its write.
 
 A fill launches only when all of these hold:
 
@@ -1045,10 +1063,10 @@ A fill launches only when all of these hold:
   write count, because a new stamp is at most a few words behind the
   write count and is unwritten only while it is the word being packed.
   For the read address a flag registered beside the availability flag says
-  that the write count is ahead of the word, and a load clears it for a
-  cycle;
-* the path does not write in that cycle (writes win the port);
-* the path's read address is not loaded by a pair load in that cycle.
+  that the write count is ahead of the word. A load sets it from the loaded
+  address, so a path whose pair load falls in the frame's last beat can
+  fill in the rejoin cycle;
+* the path does not write in that cycle (writes win the port).
 
 A fill that cannot launch in its cycle stays pending in a flag of its path.
 The flag is set only for a path that is aligned in the next cycle, that is
@@ -1075,7 +1093,12 @@ Requests of one path in a cycle    Outcome
 Write and beat read                No beat issues while an aligned path writes,
                                    as in the base
 Write and fill                     The write takes the port and the fill waits
-Pair load and fill                 The fill waits and then reads the new address
+Pair load and fill                 In the last beat the early fill is not made,
+                                   and the fill in the rejoin cycle reads the
+                                   new address. In the rejoin cycle a pair load
+                                   is taken only for a path that stays out, and
+                                   its fill, if made, reads a row that no beat
+                                   uses
 Fill and beat read                 Never together: a start or rejoin cycle does
                                    not issue, the issue waits for every
                                    pending fill of an aligned path, and the
@@ -1122,7 +1145,12 @@ more than the base. At one symbol per cycle word w is in the macro by the
 start cycle for every s > 0, and the path never writes in that cycle, so the
 start's fill never waits there. At a join the fill falls in the frame's
 last beat or in the rejoin cycle, at least one of which the path leaves to
-its fill, and neither delays the frame's first issue.
+its fill, and neither delays the frame's first issue. The one exception is
+a pair load in the frame's last beat itself (a pairing whose later stamp
+came three cycles before the rejoin, the earliest that counts for the join)
+for a path that joins on an odd word with s > 0 and writes in the rejoin
+cycle. The early fill cannot be made for the moved word, so the fill waits
+a cycle and the frame's first beat comes one cycle after the base's.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~

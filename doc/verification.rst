@@ -753,10 +753,10 @@ What these runs do not show
   only where it delays a beat past the model's issue cycle. A fill that is
   made early or twice is not seen. We looked at the fill cycles with a print
   in a scratch copy of the tracker that no target builds. Every start fill in
-  ``wide_start`` came in the start cycle. In ``wide_fill`` the starts' fills
-  came two cycles after the start cycle, because the start's address load
-  clears the written flag for a cycle, and the nominal-rate starts filled 45,
-  29 and 13 cycles after the start, in the cycle after their word's write.
+  ``wide_start`` came in the start cycle. In ``wide_fill`` the burst starts'
+  fills could not launch in the start cycle and came from the pending flag in
+  the next cycle, and the nominal-rate starts filled 45, 29 and 13 cycles
+  after the start, in the cycle after their word's write.
   These start fills delayed no beat, because the beat's second word came
   later. On the current RTL the join fills of both ``wide_fill`` join
   segments came in the frame's last beat (J-1), for sat1 and ofdm alike. In
@@ -766,10 +766,6 @@ What these runs do not show
   patch the join fills that met a write came in J+1, and a waiting decoder
   saw 9 cycles rather than 8 at that frame start. The issue check above now
   fails on that.
-* A fill that yields to a pair load in the rejoin cycle is not run, because
-  the model refuses a pairing within 32 cycles of a combined frame start.
-  Where that load moves the join word onto one that needs a fill, the RTL
-  makes none (see Pair load in the rejoin cycle below).
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because
   the model refuses them. ``wide_span`` reaches 2,040 on the overrunning
   path and 2,020 on the one beside it.
@@ -903,17 +899,17 @@ The invariants are proved first, with these input assumptions:
 
 * ``scan_en`` is low, and the core reset is asserted in the first cycle;
 * both copies start in the same state, also in the registers without reset;
-* a paired path that pairs again keeps its read address. Its stamps come
-  exactly one frame apart while it stays locked, a loss of lock ends the
-  pairing, and the pairing is unambiguous within the specification, so a
-  later pair of stamps gives the same address;
 * for ``early_fill_aligned`` only, a path's enable bit holds for at least
   two cycles after it changes (a ``CTRL`` write takes a whole handshake), and
   a path is not locked in the cycle in which ``stalled`` is high or the one
   after it (the stall resets the lock to HUNT at the same edge).
 
 Without the last assumption the proof of ``early_fill_aligned`` ends with a
-failed induction step at depth 4. The invariants, 110 per proof, are:
+failed induction step at depth 4. Nothing is assumed about pairing. A pair
+load is not taken for a path that joins in the same cycle, so no load moves
+a joining path's word after its fill is decided, and a pair load in the
+frame's last beat stops the early fill and leaves the fill to the rejoin
+cycle, which reads the new address. The invariants, 111 per proof, are:
 
 * every register of the scope is equal in both copies, except on the mutated
   path the carry, the capture, the two fill flags of the beat pipeline and
@@ -936,7 +932,7 @@ scope equal in both copies: ``beat_sym`` of each path, ``beat_valid``,
 ``beat_frame_start``, ``wt_load``, ``ld_weight``, ``ld_phase``, ``overrun``,
 ``st_aligned`` and ``st_delay``. The log of ``fill_every_cycle`` ends::
 
-    survivor-proof: fill_every_cycle: 110 invariants, 9 output ports compared,
+    survivor-proof: fill_every_cycle: 111 invariants, 9 output ports compared,
       mutated path 0
     summary: engine_0 (smtbmc yices) returned pass for basecase
     summary: engine_0 (smtbmc yices) returned pass for induction
@@ -956,23 +952,6 @@ Mutant                  Path  Invariants  Outputs  Time
 ``sat0_join_fill`` and ``carry_stale``, which the directed runs catch, and
 passes only when both end with the invariants not proved. Both fail at the
 induction step (``UNKNOWN``), in 9 and 12 s.
-
-Pair load in the rejoin cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The first attempt at the proof, without the assumption on pairing again,
-failed the induction step on a case that the RTL itself gets wrong. A path
-that is already paired is paired again by a pair load in the rejoin cycle,
-and the load moves its read address from a word that needs no fill to an
-odd word with s > 0. ``fill_want`` looks at the old address, so no fill is
-made and no pending flag is set, the path joins, and its first beat takes
-whatever the carry holds. The specification, in its section Conflicts,
-says that the fill waits and then reads the new address. The case needs a second pairing
-whose stamps give another address than the first, which the specification's
-stamps (one frame apart while locked) and unambiguous pairing rule out, and
-a pair load in the rejoin cycle, which the model refuses. No run reaches it,
-and no test was written. It stays listed, and the proofs hold only under the
-assumption above.
 
 Mutants that no test reaches
 ----------------------------
