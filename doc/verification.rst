@@ -937,21 +937,21 @@ scope equal in both copies: ``beat_sym`` of each path, ``beat_valid``,
     summary: engine_0 (smtbmc yices) returned pass for basecase
     summary: engine_0 (smtbmc yices) returned pass for induction
     summary: successful proof by k-induction.
-    survivor-proof: fill_every_cycle: invariants: PASS after 27 s
-    survivor-proof: fill_every_cycle: outputs: PASS after 3 s
+    survivor-proof: fill_every_cycle: invariants: PASS after 12 s
+    survivor-proof: fill_every_cycle: outputs: PASS after 2 s
 
 ======================  ====  ==========  =======  =======
 Mutant                  Path  Invariants  Outputs  Time
 ======================  ====  ==========  =======  =======
-``fill_every_cycle``    0     PASS        PASS     30 s
-``early_fill_aligned``  2     PASS        PASS     36 s
-``stamp_need_offset``   1     PASS        PASS     30 s
+``fill_every_cycle``    0     PASS        PASS     14 s
+``early_fill_aligned``  2     PASS        PASS     18 s
+``stamp_need_offset``   1     PASS        PASS     19 s
 ======================  ====  ==========  =======  =======
 
 ``make wide-survivor-proofs-selftest`` runs the same proof on
 ``sat0_join_fill`` and ``carry_stale``, which the directed runs catch, and
 passes only when both end with the invariants not proved. Both fail at the
-induction step (``UNKNOWN``), in 9 and 12 s.
+induction step (``UNKNOWN``), in 7 and 4 s.
 
 Mutants that no test reaches
 ----------------------------
