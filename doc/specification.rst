@@ -602,7 +602,7 @@ Unit                Bank                                         Flops    Enable
 ``delay_tracker``   Weights and phases to load                   24       frame evaluation
 \                   Beat count, frame position, credits          19       start, issue or returned credit
 \                   Read address and even row, per path          27       load, row sync of the path, or issue
-\                   Pair read address, per path                  17       pair request of the path
+\                   Pair offset, per path                        17       pair request of the path
 \                   Last locked stamp, per path                  17       locked stamp of the path
 ``combiner``        Weights and phases                           24       ``wt_load``
 ``out_fifo``        Entries (one gate each)                      11 x 41  ``comb_valid`` at the write index
@@ -613,7 +613,7 @@ Unit                Bank                                         Flops    Enable
 \                   Read data (``clk_reg``)                      16       finish of a request
 ==================  ===========================================  =======  ========================================
 
-In all, 3,435 of the 4,446 synthesized flops are gated, behind 91 gates.
+In all, 3,435 of the 4,449 synthesized flops are gated, behind 91 gates.
 A gate whose bank has an asynchronous reset also opens while that reset is
 asserted (``~rst_n`` in its enable). The silicon resets the flops without a
 clock either way, but a two-state simulator sees no falling reset edge at
@@ -633,8 +633,9 @@ stamps copy it.
 Registers whose input follows another signal every cycle keep the
 free-running clock. These are the pipeline stages of the lock unit, the
 tracker and the combiner lanes, the tracker's aligned set, pairing and
-lock-loss flags, which react to a drop or a loss of lock in any cycle, its
-buffered-symbol counts for the status registers, the synchronizers, and two
+lock-loss flags, which react to a drop or a loss of lock in any cycle, the
+copy of its anchor that a pair load reads, its buffered-symbol counts for
+the status registers, the synchronizers, and two
 counters: the lock unit's idle counter with its stall flag and the tracker's
 stamp age, which count every cycle without a symbol or a stamp. The lock
 unit's gate opens on the stall as well as on a symbol, because the stall is
