@@ -723,7 +723,9 @@ scripts, the run records of w01 to w04 and sign-off's mutant rules.
        assumptions) and its self-test (``sat0_join_fill`` and
        ``carry_stale`` do not prove). Sign-off's mutant step catches
        ``sat0_join_fill`` in ``lock_phases``. The first proof attempt found
-       a missed fill at a pair load in the rejoin cycle, which stays listed.
+       a missed fill at a pair load in the rejoin cycle. The tracker no
+       longer takes that load for a path that joins, and the proofs no
+       longer assume anything about pairing.
 
 Findings on release 1.4
 -----------------------
