@@ -212,6 +212,7 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
     window = [(0, 0)] * marker_match
     state, count, hits, misses, phase = HUNT, 0, 0, 0, 0
     locked_since_boundary = False
+    leaving = False
     s1 = s2 = 0
 
     def set_state(new_state, cycle, reason):
@@ -227,22 +228,44 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
         value = registers.single(LOCK_CFG, cycle, what="lock decision")
         return max(1, value & 0xF), max(1, value >> 4 & 0xF)
 
+    def stall_edges():
+        edges = set()
+        for start, end, _ in registers.changes[STALL_LIMIT]:
+            edges.update((start - MARGIN, end + MARGIN, end + MARGIN + 1))
+        return sorted(edges)
+
+    def stall_reached(last_cycle, until, pick):
+        # First cycle in which the idle time reaches the limit, with the limit taken in every cycle as
+        # the smallest or the largest value it may hold there. A limit of 0 acts as 65,536.
+        edges = stall_edges()
+        cycle = last_cycle + 1
+        while cycle <= until:
+            limit = pick(registers.possible(STALL_LIMIT, cycle, cycle)) or 0x10000
+            reach = last_cycle + 1 + 16 * limit
+            if cycle >= reach:
+                return cycle
+            cycle = min([reach] + [edge for edge in edges if edge > cycle])
+        return None
+
     def stall_check(last_cycle, next_cycle):
         # a hunting path has nothing to lose, so an unsure stall only matters if it is aligned
         limits = registers.possible(STALL_LIMIT, last_cycle, next_cycle)
-        if next_cycle - last_cycle < 16 * min(limits) - MARGIN:
+        if next_cycle - last_cycle < 16 * min(limit or 0x10000 for limit in limits) - MARGIN:
             return
-        deadlines = {last_cycle + 1 + 16 * limit for limit in limits}
-        fired = {next_cycle > deadline for deadline in deadlines}
-        unsure = len(fired) != 1 or any(abs(next_cycle - deadline) < MARGIN for deadline in deadlines)
-        if unsure:
+        first = stall_reached(last_cycle, next_cycle + MARGIN - 1, min)
+        if first is None:
+            return
+        last = stall_reached(last_cycle, next_cycle - MARGIN, max)
+        if last is None:
             if state != HUNT:
-                raise ModelError(f"input gap ends within {MARGIN} cycles of the stall limit near cycle {min(deadlines)}")
-            result.unsure_stalls.append((min(deadlines), max(deadlines)))
-        elif fired.pop():
-            deadline = deadlines.pop()
-            result.stalls.append(deadline)
-            set_state(HUNT, deadline, "stall")
+                raise ModelError(f"input gap ends within {MARGIN} cycles of the stall limit near cycle {first}")
+            result.unsure_stalls.append((first, next_cycle + MARGIN))
+            return
+        # A write that lowers the limit below the idle time makes the stall fall anywhere in its window
+        nonlocal leaving
+        leaving = False
+        result.stalls.append((first, last))
+        set_state(HUNT, last, "stall")
 
     for index, ((i, q), cycle) in enumerate(zip(symbols, accepted)):
         if index > 0:
@@ -271,6 +294,12 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
         boundary = False
         locked_frame = False
         if state == HUNT:
+            if leaving:
+                # Until the FRAME_LEN write has acted, the unit may still be in VERIFY
+                if peak:
+                    raise ModelError(f"peak at cycle {decision} while a FRAME_LEN write decides whether "
+                                     f"the path has left VERIFY")
+                leaving = not all(count >= length for length in registers.possible(FRAME_LEN, decision, decision))
             if peak:
                 acq_hits, _ = lock_config(decision)
                 boundary = True
@@ -280,10 +309,12 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
                 result.hits.append((seen, phase))
                 set_state(LOCK if acq_hits <= 1 else VERIFY, seen, "hit")
         else:
+            # A FRAME_LEN written at or below the count makes the next symbol the expected one
             frame_lens = registers.possible(FRAME_LEN, decision, decision)
-            if count > max(frame_lens):
-                raise ModelError(f"frame counter passed FRAME_LEN at cycle {decision}")
-            expected = unique_outcome(frame_lens, lambda length: count == length, "frame position", decision)
+            if state == VERIFY and not peak and len({count >= length for length in frame_lens}) > 1:
+                expected = leaving = True
+            else:
+                expected = unique_outcome(frame_lens, lambda length: count >= length, "frame position", decision)
             if expected and state == VERIFY:
                 if peak:
                     acq_hits, _ = lock_config(decision)
@@ -391,8 +422,8 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
             add(cycle, ("lock", p, level, reason))
         for boundary in path.front.boundaries:
             add(boundary.cycle + delivery(boundary), ("deliver", p, boundary))
-        for cycle in path.front.stalls:
-            add(cycle, ("stall", p))
+        for first, cycle in path.front.stalls:
+            add(cycle, ("stall", p, first))
         for first, last in path.front.unsure_stalls:
             add(first, ("unsure stall", p))
         for start, end, value in registers.changes[CTRL]:
@@ -460,6 +491,11 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
 
     def begin_frame(cycle):
         # steps 1 and 2 of a combined frame start
+        for p in aligned | set(pairings):
+            for first, last in paths[p].front.stalls:
+                if first < last and first - MARGIN <= cycle <= last + MARGIN:
+                    raise ModelError(f"combined frame start at {cycle} while the stall of path {p} "
+                                     f"may come anywhere from {first} to {last}")
         state["frame_from"] = cycle
         state["decided"] = None
         for p in sorted(aligned):
@@ -573,7 +609,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                         sensitive.append((cycle, "lock loss", p))
                     pairings.pop(p, None)
             elif kind == "stall":
-                drop_at_once(p, cycle, "stall")
+                drop_at_once(p, cycle, "stall", item[2])
             elif kind == "unsure stall" and p in aligned:
                 raise ModelError(f"aligned path {p} idles within {MARGIN} cycles of its stall limit at {cycle}")
             elif kind == "disable":
@@ -863,6 +899,12 @@ def read_register(segments, core_resets, address, cycle):
         windows += [after_reset(c, n) for c, n in core_resets if cycle < c <= cycle + ACCESS_SPAN]
     values = set()
     for segment, first, last in windows:
+        if address == STATUS or address in DELAY or address in WEIGHT:
+            for path in segment.paths:
+                for low, high in path.front.stalls:
+                    if low < high and first <= high + MARGIN and last >= low - MARGIN:
+                        raise ModelError(f"read of 0x{address:02x} at cycle {cycle} near a stall that may "
+                                         f"come anywhere from {low} to {high}")
         for log in segment.logs:
             for c in range(max(first, segment.start), min(last, segment.end - 1) + 1):
                 values.add(register_value(segment, log, address, c))

@@ -116,6 +116,82 @@ def test_out_shift_write_stores_ten():
         assert model.stored_value(model.OUT_SHIFT, data) == stored
 
 
+# lock unit after a register write
+
+def lock_stream(frame_starts, length, seed):
+    """Symbols of amplitude 5 with a marker at each frame start, one accepted per cycle from cycle 10."""
+    rng = random.Random(seed)
+    symbols = [(rng.choice((-5, 5)), rng.choice((-5, 5))) for _ in range(length)]
+    for first in frame_starts:
+        for k, (a, b) in enumerate(model.MARKER):
+            symbols[first + k] = (5 * a, 5 * b)
+    return symbols, [10 + n for n in range(length)]
+
+
+def lock_registers(writes, values):
+    initial = model.reset_values(40)
+    initial.update(values)
+    registers = model.RegisterTimeline(initial)
+    for cycle, address, data in writes:
+        registers.write(address, data, cycle, cycle + model.WRITE_WINDOW)
+    return registers
+
+
+def test_frame_len_below_count_leaves_verify():
+    # One marker in 2,048-symbol framing, then 512-symbol frames from symbol 1,024
+    symbols, accepted = lock_stream((0, 1024, 1536, 2048), 2600, 11)
+    writes = [(accepted[800], model.FRAME_LEN, 0x0200)]
+    registers = lock_registers(writes, {model.FRAME_LEN: 0x0800, model.LOCK_CFG: 0x23})
+    front = model.front_end(symbols, accepted, 2700, registers, 40)
+    hits = [cycle - 6 - 10 for cycle, _ in front.hits]
+    assert hits == [63, 1024 + 63, 1536 + 63, 2048 + 63]
+    assert [(cycle - 6 - 10, level) for cycle, level, _ in front.lock_changes] == [(2048 + 63, True)]
+    assert [boundary.index for boundary in front.boundaries] == hits
+
+
+def test_frame_len_write_meeting_a_peak_is_refused():
+    # The next marker comes while the write may or may not have acted
+    symbols, accepted = lock_stream((0, 600), 800, 12)
+    writes = [(accepted[600 + 63] - 20, model.FRAME_LEN, 0x0200)]
+    registers = lock_registers(writes, {model.FRAME_LEN: 0x0800, model.LOCK_CFG: 0x23})
+    try:
+        model.front_end(symbols, accepted, 900, registers, 40)
+    except model.ModelError as error:
+        assert "FRAME_LEN" in str(error) or "frame position" in str(error)
+    else:
+        raise AssertionError("a peak within the write's window was not refused")
+
+
+def stopped_path(writes, limit=0x0400, end=30000):
+    symbols, accepted = lock_stream((0,), 300, 13)
+    registers = lock_registers(writes, {model.LOCK_CFG: 0x31, model.STALL_LIMIT: limit})
+    return model.front_end(symbols, accepted, end, registers, 40), accepted[-1]
+
+
+def test_stall_at_unchanged_limit():
+    front, last = stopped_path([])
+    assert front.stalls == [(last + 1 + 16 * 0x400, last + 1 + 16 * 0x400)]
+    assert front.lock_changes[-1] == (last + 1 + 16 * 0x400, False, "stall")
+
+
+def test_stall_limit_lowered_below_idle_time():
+    # Idle for 300 cycles when the limit drops to 64 cycles: the stall comes where the write acts
+    front, last = stopped_path([(600, model.STALL_LIMIT, 4)])
+    assert last + 1 + 64 < 600 - model.MARGIN
+    assert front.stalls == [(600 - model.MARGIN, 600 + model.WRITE_WINDOW + model.MARGIN)]
+    assert front.lock_changes[-1] == (600 + model.WRITE_WINDOW + model.MARGIN, False, "stall")
+
+
+def test_stall_limit_lowered_above_idle_time():
+    front, last = stopped_path([(400, model.STALL_LIMIT, 0x40)])
+    assert front.stalls == [(last + 1 + 16 * 0x40, last + 1 + 16 * 0x40)]
+
+
+def test_stall_limit_zero_waits_two_to_the_twenty_cycles():
+    front, last = stopped_path([], limit=0, end=1100000)
+    assert front.stalls == [(last + 1 + (1 << 20), last + 1 + (1 << 20))]
+
+
 # word offsets
 
 def check_word_select(offset, expected):
