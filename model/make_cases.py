@@ -1127,6 +1127,92 @@ def run_default_frame(args):
     return run
 
 
+def run_frame_len_in_verify(args):
+    weights = (20, 6, 5)
+    run = Run("frame_len_in_verify", 210, args.marker_match, 512)
+    run.registers = run.configure(frame_len=0x0800, lock_cfg=0x23, max_skew=10, out_shift=4)
+    run.registers += [(model.WEIGHT_OVR[p], 0x40 | weight) for p, weight in enumerate(weights)]
+
+    # The transmission starts with a frame of 2,048 symbols and changes to frames of 512 at symbol
+    # 1,024, so the 512-symbol frame 1 carries no marker
+    tx = Transmitter(run.rng, 512, 512 * 13)
+    for n in range(512, 576):
+        tx.symbols[n] = (run.rng.choice((-1, 1)), run.rng.choice((-1, 1)))
+    count = len(tx.symbols)
+    start = 40
+    timings = [Timing(1, start + delay) for delay in (0, 45, 100)]
+    until = timings[2].cycle(count - 1) + 1
+    for p, phase in enumerate((1, 2, 3)):
+        run.stream(p, tx, 0, count, timings[p], 5, 0.6, phase, pad=p + 1, until=until)
+
+    # Every path is in VERIFY after its first marker when FRAME_LEN is shortened
+    write = timings[0].cycle(63) + 800
+    run.write(write, model.FRAME_LEN, 0x0200)
+    check_left_verify(run, timings, write)
+    review = Review(tx, weights, 4,
+                    inside={0: [span(run, 4, 13)], 1: [span(run, 5, 13)], 2: [span(run, 5, 13)]},
+                    outside={1: [span(run, 4, 5)], 2: [span(run, 4, 5)]}, reach=count - 8)
+    return run, review
+
+
+def check_left_verify(run, timings, write):
+    """Fails unless every path holds one hit before the write and locks at the third marker of the
+    512-symbol frames, so that the first of them found it in HUNT."""
+    result = replay(run)
+    for p, path in enumerate(result.segments[0].paths):
+        hits = [cycle for cycle, _ in path.front.hits]
+        locks = [cycle for cycle, level, _ in path.front.lock_changes if level]
+        markers = [timings[p].cycle(n) + 6 for n in (1024 + 63, 1536 + 63, 2048 + 63)]
+        if len([cycle for cycle in hits if cycle < write]) != 1:
+            raise model.ModelError(f"path {p} does not enter VERIFY once before the FRAME_LEN write")
+        if hits[1:4] != markers or not locks or locks[0] != markers[2]:
+            raise model.ModelError(f"path {p} hits {hits[:5]} and locks {locks[:1]}, not at {markers}")
+    print(f"{run.name}: FRAME_LEN written at cycle {write}, paths lock at cycles "
+          f"{[path.front.lock_changes[0][0] for path in result.segments[0].paths]}")
+
+
+def run_stall_limit_lowered(args):
+    weights = (6, 20, 5)
+    run = review_run("stall_limit_lowered", 211, args, 256, weights, 4, max_skew=7, lock_cfg=0x31,
+                     stall_limit=0x0400)
+    tx = Transmitter(run.rng, 256, 256 * 22)
+    count = len(tx.symbols)
+    start = 30
+    period = 1.25
+    timings = [Timing(period, start + delay * period) for delay in (0, 30, 60)]
+    until = timings[0].cycle(count - 1) + 1
+
+    # OFDM, the latest path, stops 16 symbols into combined frame 6, and STALL_LIMIT is lowered
+    # from 16,384 to 64 cycles 320 cycles later. The output resumes before sat0 and sat1 pass the
+    # marker after next, so their weights are still held at the next combined frame start (up to
+    # about 360 cycles would do).
+    stop = 6 * 256 + 80
+    for p, phase in enumerate((2, 0, 1)):
+        run.stream(p, tx, 0, stop if p == 2 else count, timings[p], 5, 0.6, phase, pad=3 - p, until=until)
+    write = timings[2].cycle(stop - 1) + 320
+    run.read(write - 200, model.STATUS)
+    run.write(write, model.STALL_LIMIT, 4)
+    run.read(write + 200, model.STATUS)
+    check_lowered_stall(run, write)
+    dropped = last_whole_word(run, 2, write) + 1
+    review = Review(tx, weights, 4,
+                    inside={0: [span(run, 0, 22)], 1: [span(run, 1, 22)], 2: [(span(run, 1, 1)[0], dropped)]},
+                    outside={1: [span(run, 0, 1)], 2: [span(run, 0, 1), (dropped, count)]},
+                    leave=(2,), reach=count - 40)
+    return run, review
+
+
+def check_lowered_stall(run, write):
+    """Fails unless OFDM is dropped for its stall within the write's window and no other path is dropped before."""
+    result = replay(run)
+    drops = [(cycle, p, reason) for cycle, p, reason in result.segments[0].logs[0].drops if cycle < write + 1000]
+    first, last = result.segments[0].paths[2].front.stalls[0]
+    window = (write - model.MARGIN, write + model.WRITE_WINDOW + model.MARGIN)
+    if drops != [(last, 2, "stall")] or not window[0] <= first < last <= window[1]:
+        raise model.ModelError(f"drops {drops} and OFDM's stall from {first} to {last} after the write at {write}")
+    print(f"{run.name}: STALL_LIMIT written at cycle {write}, OFDM's stall between cycles {first} and {last}")
+
+
 LIST_SYMBOLS = 262143
 
 
@@ -1211,7 +1297,8 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
-               run_lock_loss_override, run_ack_reset, run_default_frame]
+               run_lock_loss_override, run_ack_reset, run_default_frame, run_frame_len_in_verify,
+               run_stall_limit_lowered]
 
 
 # case files
