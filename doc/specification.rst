@@ -1168,7 +1168,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``make wide-bench`` runs B2's bench on the derivative: the design
-description's twelve runs, the eleven directed runs and the mute run, 24 in
+description's twelve runs, the thirteen directed runs and the mute run, 26 in
 all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
 warning to B2's. B2's runs start every stream at the nominal rate, so in
 them every start fill waits as pending and none launches in its start

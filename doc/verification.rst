@@ -50,6 +50,16 @@ same for the old and the new value. The model also refuses a read whose value
 changes within 32 cycles before or 72 cycles after its start, and the
 generator leaves such reads out.
 
+Two writes to the lock unit's limits are bracketed by their outcome instead.
+A ``FRAME_LEN`` written at or below the count of a path in ``VERIFY`` returns
+the path to ``HUNT`` somewhere in that span, and the model refuses a peak of
+the path within it. A ``STALL_LIMIT`` written at or below the idle time of a
+stopped path stalls the path somewhere in the span. The model then drops the
+path at the end of the span, and refuses any beat that issues with the path
+aligned from 32 cycles before the span on, a combined frame start in the span
+while the path is aligned or paired, and a read of ``STATUS``, a weight or a
+delay within 32 cycles of it.
+
 The earliest cycle e of a beat is the first cycle in which every aligned
 path holds its words and the beat before it has issued. The frame-start
 decision is registered, so the model issues the first beat of a combined
@@ -228,13 +238,15 @@ Directed runs outside the sign-off bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A second list of runs covers joins, drops and resets that need long frames
-or long stalls. ``make review-bench`` runs them, and ``make bench`` and
-``make ci`` call it. They use the same testbench and case files, each
-finishes within about a second in the simulator (about 8 seconds for the
-list), and a run that passes two minutes fails. The paths run at one symbol
-per 2 or 4 cycles to keep the runs short. Every weight is set by its
-override, so that the combined values do not depend on the estimator,
-except in ``default_frame``, which checks the estimator's weights too.
+or long stalls, and writes of the lock unit's limits. ``make review-bench``
+runs them, and ``make bench`` and ``make ci`` call it. They use the same
+testbench and case files, each finishes within about a second in the
+simulator (about 8 seconds for the list), and a run that passes two minutes
+fails. The paths run at one symbol per 2 or 4 cycles to keep the runs short,
+except in the two runs of the limits, at one symbol per cycle and per 1.25
+cycles. Every weight is set by its override, so that the combined values do
+not depend on the estimator, except in ``default_frame``, which checks the
+estimator's weights too.
 
 =========================  ============================================================
 Run                        Purpose
@@ -289,6 +301,22 @@ Run                        Purpose
                            frames (147,456 symbols), so its 17-bit symbol count and
                            its stamps wrap once, and the output covers eight whole
                            combined frames and most of a ninth.
+``frame_len_in_verify``    ``FRAME_LEN`` 2,048, ``LOCK_CFG`` 0x23 and all paths at one
+                           symbol per cycle, OFDM 100 symbols behind sat0. Every path
+                           is in ``VERIFY`` after the first marker when ``FRAME_LEN``
+                           is written 512, 700 to 800 symbols later, and the
+                           transmission changes to 512-symbol frames at symbol 1,024.
+                           Each path must return to ``HUNT`` as the write acts and
+                           lock at the third marker of the new frames, which the
+                           generator checks in the model. The output starts at cycle
+                           2,161.
+``stall_limit_lowered``    ``FRAME_LEN`` 256, ``LOCK_CFG`` 0x31 and the paths aligned
+                           at one symbol per 1.25 cycles. OFDM, the latest, stops 16
+                           symbols into a combined frame, and 320 cycles later
+                           ``STALL_LIMIT`` is written from 0x0400 to 4. OFDM must be
+                           dropped as the write acts, ``STATUS`` reads 0x011b 200
+                           cycles after the write, and the output goes on with sat0
+                           and sat1 in the same combined frame.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in
