@@ -132,8 +132,11 @@ Every hit in ``HUNT`` and every expected symbol seen in ``VERIFY`` (hit) or
 is the set of symbols from the previous boundary's stamp up to and including
 the boundary symbol. The frame is a locked frame when the unit has stayed in
 ``LOCK`` from the previous boundary up to and including this one, so a stall
-between the two boundaries makes it a frame that is not locked. A boundary
-after which the unit is in ``LOCK`` is a locked stamp. The phase of the path
+between the two boundaries makes it a frame that is not locked. A frame
+whose closing boundary takes the unit out of ``LOCK`` is not locked (its
+weight is 0), and the frame that starts at the boundary where the unit
+enters ``LOCK`` is locked. A boundary after which the unit is in ``LOCK`` is
+a locked stamp. The phase of the path
 is the winning phase of the last hit, and it is reported with each boundary.
 ``ACQ_HITS`` and ``LOSS_MISSES`` of 0 act as 1.
 
@@ -235,7 +238,8 @@ taken in cycle t+3 or later.
 The anchor of the pairing therefore decides ``rd_q``, even when a path with
 a lower index joins at the same frame start and becomes the anchor. A later
 pair of stamps replaces the pairing, and a loss of lock of q discards it.
-A path that joins keeps the address of the pairing it joins with. A pair
+Disabling a paired path keeps its pairing, and it joins at the first
+combined frame start at which it is enabled again. A path that joins keeps the address of the pairing it joins with. A pair
 load for q in the cycle of the steps 1 and 2 that make it a member (a
 re-pairing whose later stamp came two cycles earlier) is not taken, so it
 neither moves ``rd_q`` nor holds the frame's first beat, which can issue in
@@ -243,9 +247,10 @@ the next cycle. Such a re-pairing is discarded, as is one whose load comes
 after the join. A pair load in that cycle for a path that does not join is
 taken. Because both stamps are frame starts of their own paths and every
 path's frames are FL long, this points q at the frame that matches the
-combined frame. Pairing
-is unambiguous only while the differential delay between paths stays below W
-and W stays below half a frame. A join into a path later than every aligned
+combined frame. Pairing is unambiguous only while W is above the
+differential delay in cycles and below half the shortest time between two
+markers of a path (8 x ``FRAME_LEN`` cycles at the nominal rate, less what
+bursts gain over it). A join into a path later than every aligned
 one holds the output until that path's data arrive.
 
 **Combined frame start.** Before the first beat of every combined frame the
@@ -485,7 +490,10 @@ Limits on the input
   below half a frame, and below 7,900 symbols. The last bound keeps the
   backlog under the overrun threshold of 2040 words with 36 words to spare
   for the queue and the pipeline.
-* ``MAX_SKEW``: below half a frame in symbol periods.
+* ``MAX_SKEW``: W = 16 x ``MAX_SKEW`` cycles, above the differential delay in
+  cycles and below half the shortest time between two markers of a path
+  (8 x ``FRAME_LEN`` cycles at the nominal rate, less what bursts gain over
+  it).
 * Decoder stalls: while a stall lasts, the earliest path's backlog grows by
   its input rate. An aligned path that reaches 2040 unread words overruns.
   A stall that, with the differential delay, exceeds one frame makes the
