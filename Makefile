@@ -465,28 +465,36 @@ power-table-selftest: power-table
 
 # Every register of the gated RTL against release 1.0's, and the same proof on
 # a copy whose marker lock state gate has lost its stall term, which must fail.
+# The gated RTL is release 1.4.1's (GATING_RTL_REV), the last before the repair
+# of the tracker, lock unit and register port changed the function.
 # The two proofs take about 40 minutes, so they run beside make signoff, not in it.
 GATING_BASE := 3531b18
+GATING_RTL_REV := c9d0c19
 GATING := build/gating
 GATING_OLD = $(shell git show $(GATING_BASE):design.json | \
+               python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+GATING_NEW = $(shell git show $(GATING_RTL_REV):design.json | \
                python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 GATING_PROOF = python3 scripts/gating_equivalence.py --old $(addprefix $(GATING)/old/,$(GATING_OLD)) \
                --new $(1) --work $(2) --timeout 3600
 
 .PHONY: gating-equivalence gating-equivalence-selftest
 gating-equivalence:
-	rm -rf $(GATING)/old
+	rm -rf $(GATING)/old $(GATING)/new
 	for file in $(GATING_OLD); do \
 	  mkdir -p $(GATING)/old/$$(dirname $$file) && git show $(GATING_BASE):$$file > $(GATING)/old/$$file; \
 	done
-	$(call GATING_PROOF,$(RTL),$(GATING)/proof)
+	for file in $(GATING_NEW); do \
+	  mkdir -p $(GATING)/new/$$(dirname $$file) && git show $(GATING_RTL_REV):$$file > $(GATING)/new/$$file; \
+	done
+	$(call GATING_PROOF,$(addprefix $(GATING)/new/,$(GATING_NEW)),$(GATING)/proof)
 
 gating-equivalence-selftest: gating-equivalence
 	rm -rf $(GATING)/selftest
-	for file in $(RTL); do mkdir -p $(GATING)/selftest/$$(dirname $$file) && cp $$file $(GATING)/selftest/$$file; done
-	sed '/u_state_gate (/,/);/s/(ev_valid | stall | ~rst_n)/(ev_valid | ~rst_n)/' rtl/marker_lock.sv > $(GATING)/selftest/rtl/marker_lock.sv
-	! cmp -s rtl/marker_lock.sv $(GATING)/selftest/rtl/marker_lock.sv
-	if $(call GATING_PROOF,$(addprefix $(GATING)/selftest/,$(RTL)),$(GATING)/selftest/proof) \
+	for file in $(GATING_NEW); do mkdir -p $(GATING)/selftest/$$(dirname $$file) && cp $(GATING)/new/$$file $(GATING)/selftest/$$file; done
+	sed '/u_state_gate (/,/);/s/(ev_valid | stall | ~rst_n)/(ev_valid | ~rst_n)/' $(GATING)/new/rtl/marker_lock.sv > $(GATING)/selftest/rtl/marker_lock.sv
+	! cmp -s $(GATING)/new/rtl/marker_lock.sv $(GATING)/selftest/rtl/marker_lock.sv
+	if $(call GATING_PROOF,$(addprefix $(GATING)/selftest/,$(GATING_NEW)),$(GATING)/selftest/proof) \
 	     | tee $(GATING)/selftest/proof.out; then \
 	  echo "gating-equivalence-selftest: a lock gate without its stall term passed"; exit 1; \
 	fi

@@ -480,9 +480,12 @@ Clock gates of release 1.1
 
 Release 1.1 puts register banks behind clock gates and keeps each bank's
 ``always_ff`` body. ``make gating-equivalence`` proves that every register of
-the current RTL holds the same value as the register of the same name in
-release 1.0 (commit ``3531b18``, its own file list) in every cycle, so a gated
-bank may load only in cycles in which the release 1.0 register would change.
+the RTL of release 1.4.1 (commit ``c9d0c19``, the last before the repair
+release changed the tracker, the lock unit and the register port) holds the
+same value as the register of the same name in release 1.0 (commit
+``3531b18``, its own file list) in every cycle, so a gated bank may load only
+in cycles in which the release 1.0 register would change. The registers that
+the repair changed or added rest on the bench, not on this proof.
 Both designs are flattened with Yosys, with the SRAM macro and ``clock_gate``
 kept as black boxes, and paired by register name (``equiv_make``,
 ``equiv_simple``, ``equiv_induct``). The script is
