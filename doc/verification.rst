@@ -19,10 +19,15 @@ are committed and say so in their first line; ``make cases`` writes them
 again.
 
 The model refuses (raises an error) where the outcome would hang on a few
-cycles of timing, such as a join within 32 cycles of a combined frame start,
-so every committed case has one outcome. A pairing depends only on the
-cycles of two stamps that pass through the same pipeline, so the model
-refuses one only within 2 cycles of the window's edge.
+cycles of timing that the specification leaves open, such as a register
+write in flight near a decision, so every committed case has one outcome.
+Pairing and joining follow the specification's cycle rules exactly: the
+model steps the pair request, the offset, the pair load and steps 1 to 3
+of every combined frame start cycle by cycle, with the aligned set as
+registered in each cycle, so a pairing next to a combined frame start, or
+at the window's edge, has one outcome too. It still refuses a loss of lock
+of a path in the cycle after its pair request (the load would leave a stale
+pairing) and a locked stamp in the cycle in which the stream stops.
 ``model/test_model.py`` checks the model itself (run it with pytest or
 directly).
 

@@ -9,7 +9,6 @@ MARKER_B = 0xAA6774B1BDAD9238
 MARKER = [(-1 if (MARKER_A >> k) & 1 else 1, -1 if (MARKER_B >> k) & 1 else 1) for k in range(64)]
 
 MARGIN = 32
-PAIR_MARGIN = 2
 WRITE_WINDOW = 40
 ACCESS_SPAN = 72
 READY_AFTER_RESET = 3
@@ -355,6 +354,7 @@ class TrackerLog:
     write_stalls: int = 0
     write_holds: list = field(default_factory=lambda: [0, 0, 0])
     weight_waits: int = 0
+    discards: list = field(default_factory=list)
 
 
 class PathData:
@@ -419,12 +419,13 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
     weights = [0, 0, 0]
     phases = [0, 0, 0]
     pairings = {}
-    sensitive = []
+    pending = []
     late_drops = []
     near_overrun = {}
     credit_returns = []
     state = {"streaming": False, "position": 0, "frame_from": None, "last_issue": -100,
-             "leave_edge": 0, "waiting": False, "decided": None, "last_sample": False}
+             "leave_edge": 0, "waiting": False, "decided": None, "last_sample": False,
+             "steps_at": None, "weighed": None, "loaded": {}, "stopped": None}
 
     def note_aligned(cycle):
         log.aligned_changes.append((cycle, frozenset(aligned)))
@@ -432,67 +433,116 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
     def note_read(cycle, p):
         log.read_changes[p].append((cycle, read[p]))
 
-    def anchor():
-        return min(aligned) if aligned else None
-
     def enabled(p, cycle):
         values = registers.possible(CTRL, cycle, cycle)
         return unique_outcome(values, lambda bits: bool(bits >> p & 1), f"path {p} enable", cycle)
 
-    def record_pairing(q, a, cycle, stamp_q, stamp_a, gap):
-        width = 16 * registers.single(MAX_SKEW, cycle, what="pairing window")
-        if abs(gap - width) < PAIR_MARGIN:
-            raise ModelError(f"stamps of paths {a} and {q} {gap} cycles apart at {cycle}, window {width}")
-        if gap < width:
-            pairings[q] = (cycle, a, stamp_q - stamp_a)
-            sensitive.append((cycle, "pairing", q))
+    def request_pairings(cycle, stamped, prior, registered):
+        # Requests are decided against the anchor registered in the stamp cycle t. Stamps at most
+        # W cycles apart pair, two in the same cycle too.
+        a = min(registered)
+
+        def recent(p):
+            return prior[p] is not None and cycle - prior[p][0] <= 16 * registers.single(
+                MAX_SKEW, cycle, what="pairing window")
+
+        for q in range(3):
+            if q in registered or not locked[q]:
+                continue
+            if q in stamped:
+                partner = a in stamped or recent(a)
+            else:
+                partner = a in stamped and recent(q)
+            if partner and enabled(q, cycle):
+                pending.append({"path": q, "stamped": cycle})
+
+    def take_offsets(cycle, registered):
+        # The request cycle t+1 fixes the anchor of the pairing: its stamp gives the offset and its
+        # read address the load in t+2.
+        for request in pending:
+            if request["stamped"] + 1 != cycle:
+                continue
+            a = min(registered)
+            q = request["path"]
+            if last_stamp[a] is None:
+                raise ModelError(f"anchor {a} of the pairing of path {q} at cycle {cycle} has no stamp")
+            request["anchor"] = a
+            request["offset"] = last_stamp[q][1] - last_stamp[a][1]
+
+    def take_loads(cycle, registered):
+        # A path that joins in this cycle keeps the address it joins with, and a path aligned by the
+        # load cycle needs none.
+        for request in [request for request in pending if request["stamped"] + 2 == cycle]:
+            pending.remove(request)
+            q = request["path"]
+            if q in registered:
+                continue
+            if state["steps_at"] == cycle and q in aligned:
+                log.discards.append((cycle, q))
+                continue
+            read[q] = read[request["anchor"]] + request["offset"]
+            pairings[q] = (cycle, request["anchor"], request["offset"])
 
     def stop_stream(cycle):
         state["streaming"] = False
         state["frame_from"] = None
         state["decided"] = None
+        state["steps_at"] = None
         aligned.clear()
         pairings.clear()
-        for when, kind, p in sensitive:
-            if kind == "pairing" and abs(when - cycle) < MARGIN:
-                raise ModelError(f"pairing of path {p} within {MARGIN} cycles of the stream stop at {cycle}")
+        pending.clear()
+        state["stopped"] = cycle
         note_aligned(cycle)
 
     def begin_frame(cycle):
-        # steps 1 and 2 of a combined frame start
+        # steps 1 and 2 of a combined frame start, with the pairings loaded before this cycle
         state["frame_from"] = cycle
         state["decided"] = None
+        state["steps_at"] = cycle
         for p in sorted(aligned):
             if not enabled(p, cycle) or not locked[p] or lost_since[p]:
                 aligned.discard(p)
                 log.drops.append((cycle, p, "frame start"))
-        kept = {}
-        for q, (when, a, offset) in sorted(pairings.items()):
+        for q in sorted(pairings):
             if q in aligned or not locked[q] or not enabled(q, cycle):
                 continue
-            if paths[q].words_written(cycle) - (read[a] + offset) // 4 >= OVERRUN_WORDS:
+            if paths[q].words_written(cycle) - read[q] // 4 >= OVERRUN_WORDS:
                 log.refusals.append((cycle, q))
-                kept[q] = pairings[q]
                 continue
+            del pairings[q]
             aligned.add(q)
-            read[q] = read[a] + offset
             note_read(cycle, q)
             log.joins.append((cycle, q, read[q]))
-        pairings.clear()
-        pairings.update(kept)
         for p in range(3):
             lost_since[p] = False
         note_aligned(cycle)
         if not aligned:
             stop_stream(cycle)
+            return
+        weigh(cycle)
+
+    def weigh(cycle):
+        # step 3, taken in every cycle from steps 1 and 2 until the frame's first beat issues
+        state["weighed"] = cycle
+        waiting = False
+        for p in sorted(aligned):
+            if held[p] is not None and held[p].stamp == read[p]:
+                continue
+            if held[p] is None or held[p].stamp < read[p]:
+                waiting = True
+                continue
+            aligned.discard(p)
+            log.drops.append((cycle, p, "weight not held"))
+            note_aligned(cycle)
+        if not aligned:
+            check_frame_start(state["frame_from"])
+            stop_stream(cycle)
+            return
+        state["loaded"] = {p: held[p] for p in aligned}
+        if not waiting and state["decided"] is None:
+            state["decided"] = cycle
 
     def check_frame_start(first):
-        for cycle, kind, p in sensitive:
-            if abs(cycle - first) <= MARGIN:
-                if kind == "pairing" and cycle == first and log.starts and log.starts[-1][0] == cycle:
-                    continue
-                raise ModelError(f"{kind} of path {p} at cycle {cycle} within {MARGIN} cycles "
-                                 f"of the combined frame start at {first}")
         for start, end in registers.windows(CTRL):
             if start <= first + MARGIN and end >= first - MARGIN:
                 if registers.settled(CTRL, start - 1) != registers.settled(CTRL, end + 1):
@@ -523,10 +573,11 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 log.weight_waits += 1
             for p in range(3):
                 weights[p] = phases[p] = 0
+            # the weights and phases of the last step 3, in the cycle before this one
             for p in aligned:
                 override = registers.single(WEIGHT_OVR[p], cycle, what="weight override load")
-                weights[p] = override & 0x3F if override & 0x40 else held[p].weight
-                phases[p] = held[p].phase
+                weights[p] = override & 0x3F if override & 0x40 else state["loaded"][p].weight
+                phases[p] = state["loaded"][p].phase
             log.loads.append((cycle, tuple(weights), tuple(phases), frozenset(aligned)))
         earliest = max(paths[p].word_ready[(read[p] + 3) // 4] for p in aligned)
         earliest = max(earliest, state["last_issue"] + 1)
@@ -558,10 +609,14 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
         frame_len = registers.single(FRAME_LEN, cycle, what="combined frame position")
         state["position"] = (state["position"] + 1) % (frame_len // 4)
         if state["position"] == 0:
-            begin_frame(cycle + 1)
+            state["frame_from"] = None
+            state["steps_at"] = cycle + 1
 
     cycle = segment_start
     while cycle < segment_end:
+        # the aligned set as registered in this cycle
+        registered = frozenset(aligned)
+
         # front-end results and writes
         for item in events.get(cycle, ()):
             kind, p = item[0], item[1]
@@ -569,9 +624,14 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 locked[p] = item[2]
                 if not item[2]:
                     lost_since[p] = True
-                    if (p in aligned or p in pairings) and item[3] != "stall":
-                        sensitive.append((cycle, "lock loss", p))
                     pairings.pop(p, None)
+                    # A loss in the load cycle clears the pairing. The pair load itself does not
+                    # look at the lock, so a loss in the request cycle would leave a stale pairing.
+                    for request in [request for request in pending if request["path"] == p]:
+                        if request["stamped"] + 1 == cycle:
+                            raise ModelError(f"path {p} loses lock at cycle {cycle} between its pair request "
+                                             f"and load")
+                        pending.remove(request)
             elif kind == "stall":
                 drop_at_once(p, cycle, "stall")
             elif kind == "unsure stall" and p in aligned:
@@ -591,50 +651,50 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 elif p in near_overrun and unread < OVERRUN_WORDS - 16:
                     raise ModelError(f"path {p} came within 8 words of an overrun at cycle {near_overrun[p]}")
 
-        # stamps: start and pairing
+        # pair requests of the cycle before take their offsets
+        if state["streaming"] and registered:
+            take_offsets(cycle, registered)
+
+        # stamps: start and pair requests
         stamps = sorted((item[1], item[2]) for item in events.get(cycle, ()) if item[0] == "stamp")
+        prior = list(last_stamp)
         for p, stamp in stamps:
             last_stamp[p] = (cycle, stamp)
         if stamps and not state["streaming"]:
             starters = [(p, stamp) for p, stamp in stamps if enabled(p, cycle)]
+            if starters and state["stopped"] == cycle:
+                raise ModelError(f"locked stamp at cycle {cycle}, in which the stream stops")
             if starters:
-                p, stamp = starters[0]
                 state["streaming"] = True
                 state["position"] = 0
+                state["frame_from"] = None
                 aligned.clear()
-                aligned.add(p)
-                read[p] = stamp
-                note_read(cycle, p)
-                log.starts.append((cycle, p, stamp))
+                pending.clear()
+                for p, stamp in starters:
+                    aligned.add(p)
+                    read[p] = stamp
+                    note_read(cycle, p)
+                log.starts.append((cycle, *starters[0]))
                 for q, stamp_q in starters[1:]:
-                    pairings[q] = (cycle, p, stamp_q - stamp)
-                    sensitive.append((cycle, "pairing", q))
+                    log.joins.append((cycle, q, stamp_q))
                 lost_since[:] = [False, False, False]
-                begin_frame(cycle)
-        elif stamps:
-            a = anchor()
-            for p, stamp in stamps:
-                if p == a:
-                    for q in range(3):
-                        if q in aligned or last_stamp[q] is None or not locked[q] or not enabled(q, cycle):
-                            continue
-                        when, stamp_q = last_stamp[q]
-                        record_pairing(q, a, cycle, stamp_q, stamp, cycle - when)
-                elif p not in aligned and enabled(p, cycle) and last_stamp[a] is not None:
-                    when, stamp_a = last_stamp[a]
-                    record_pairing(p, a, cycle, stamp, stamp_a, cycle - when)
+                note_aligned(cycle)
+                state["steps_at"] = cycle + 1
+        elif stamps and registered:
+            request_pairings(cycle, {p for p, _ in stamps}, prior, registered)
+
+        # steps 1 to 3 of a combined frame start, then the pair loads of this cycle
+        if state["streaming"] and state["steps_at"] == cycle:
+            begin_frame(cycle)
+        if state["streaming"]:
+            take_loads(cycle, registered)
 
         while credit_returns and credit_returns[0] <= cycle:
             heapq.heappop(credit_returns)
 
-        # The frame-start decision is registered, so the beat issues at the earliest in the cycle
-        # after the one in which the frame began and every weight was in.
-        if (state["streaming"] and state["position"] == 0 and state["decided"] is None
-                and state["frame_from"] is not None and cycle >= state["frame_from"]
-                and all(held[p] is not None and held[p].stamp >= read[p] for p in aligned)):
-            state["decided"] = cycle
-
-        # issue
+        # issue. The frame-start decision is registered, so the first beat of a frame issues at the
+        # earliest in the cycle after a step 3 found every weight in.
+        issue = False
         if state["streaming"] and len(credit_returns) < CREDITS:
             data_ready = all(word_written(p, (read[p] + 3) // 4, cycle) for p in aligned)
             blocked = any(cycle in paths[p].write_cycles for p in aligned)
@@ -644,25 +704,15 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                     log.write_holds[p] += cycle in paths[p].write_cycles
             issue = data_ready and not blocked
             if issue and state["position"] == 0:
-                # step 3 of a combined frame start
-                for p in sorted(aligned):
-                    if held[p] is not None and held[p].stamp == read[p]:
-                        continue
-                    if held[p] is None or held[p].stamp < read[p]:
-                        issue = False
-                        state["waiting"] = True
-                        continue
-                    aligned.discard(p)
-                    log.drops.append((cycle, p, "weight not held"))
-                    note_aligned(cycle)
-                if not aligned:
-                    check_frame_start(state["frame_from"])
-                    stop_stream(cycle)
-                    issue = False
+                if any(held[p] is None or held[p].stamp < read[p] for p in aligned):
+                    state["waiting"] = True
                 if state["decided"] is None or state["decided"] >= cycle:
                     issue = False
             if issue:
                 issue_beat(cycle)
+        if (not issue and state["streaming"] and state["position"] == 0 and state["frame_from"] is not None
+                and state["weighed"] != cycle):
+            weigh(cycle)
 
         cycle += 1
         if not state["streaming"] and cycle > last_event and not credit_returns:
