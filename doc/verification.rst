@@ -294,6 +294,15 @@ Run                        Purpose
                            frames (147,456 symbols), so its 17-bit symbol count and
                            its stamps wrap once, and the output covers eight whole
                            combined frames and most of a ninth.
+``anchor_change``          ``FRAME_LEN`` 256 and ``MAX_SKEW`` 4 at one symbol per
+                           cycle. OFDM starts alone. sat1 arrives with it, two symbols
+                           short, is enabled after OFDM's first boundary and pairs at
+                           the second. sat0, two cycles ahead and one symbol short, is
+                           enabled after the second. At the third boundary sat0's pair
+                           request falls in the cycle in which sat1 joins and becomes
+                           the anchor, and sat0 must join one frame later on OFDM's
+                           read address less one (sat1's would put it two symbols
+                           early). The generator checks these cycles and the address.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

@@ -1205,13 +1205,65 @@ def check_natural_weights(run, result, tx, pads, natural, shift, override, insid
         print(f"{run.name}: combined frame {number}, weights {weights}: {message}")
 
 
+def run_anchor_change(args):
+    frame = 256
+    weights = (9, 12, 5)
+    run = review_run("anchor_change", 210, args, frame, weights, 4, ctrl=0x4, max_skew=4, lock_cfg=0x31,
+                     stall_limit=0x40)
+    tx = Transmitter(run.rng, frame, frame * 8)
+    count = len(tx.symbols)
+    start = 40
+
+    # OFDM starts alone. sat1 arrives with it but has accepted two symbols fewer, and sat0 arrives
+    # two cycles earlier with one symbol fewer, so OFDM's stamps fall at word offset 1 and the frame's
+    # last beat issues in the cycle of its stamp.
+    ofdm = Timing(1, start)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, pad=5)
+    run.stream(1, tx, 0, count, ofdm, 5, 0.6, 2, pad=3)
+    run.stream(0, tx, 0, count, Timing(1, start - 2), 5, 0.6, 3, pad=4)
+
+    # sat1 is enabled after OFDM's first boundary and pairs at the second, and sat0 is enabled after
+    # the second. At the third, sat0's pair request falls in the cycle in which sat1 joins and becomes
+    # the anchor.
+    stamps = [ofdm.cycle(frame * k + 63) + 6 for k in range(3)]
+    run.write(stamps[0] + 40, model.CTRL, 0x6)
+    run.write(stamps[1] + 40, model.CTRL, 0x7)
+    review = Review(tx, weights, 4,
+                    inside={0: [span(run, 3, 8)], 1: [span(run, 2, 8)], 2: [span(run, 0, 8)]},
+                    outside={0: [span(run, 0, 3)], 1: [span(run, 0, 2)]}, reach=count - 8)
+    check_anchor_change(run, stamps[2])
+    return run, review
+
+
+def check_anchor_change(run, stamp_cycle):
+    """Fails unless sat1 joins in the cycle after the stamps of sat1 and OFDM, sat0's stamp came two
+    cycles before theirs, and sat0 joins one frame later on OFDM's read address less one, where sat1's
+    would put it two symbols earlier."""
+    result = finish(run)
+    segment, log = result.segments[0], result.segments[0].logs[0]
+    joins = {p: (cycle, read) for cycle, p, read in log.joins}
+    sat0_stamps = [cycle for cycle, _ in segment.paths[0].front.locked_stamps]
+    if joins.get(1, (None,))[0] != stamp_cycle + 1 or stamp_cycle - 2 not in sat0_stamps:
+        raise model.ModelError(f"sat1 joins {joins.get(1)} and sat0 stamps in {sat0_stamps[:4]}, not in cycles "
+                               f"{stamp_cycle + 1} and {stamp_cycle - 2}")
+    cycle, read = joins.get(0, (None, None))
+    ofdm_read = model.last_before(log.read_changes[2], cycle, None)
+    if cycle != stamp_cycle + 1 + run.frame_len or read != ofdm_read - 1:
+        raise model.ModelError(f"sat0 joins {joins.get(0)}, not one frame after sat1 on OFDM's read address "
+                               f"{ofdm_read} less one")
+    first = next(beat for beat in log.beats if beat.issue > cycle)
+    print(f"{run.name}: sat1 joins in cycle {stamp_cycle + 1} with sat0's pair request, sat0 joins in cycle "
+          f"{cycle} on {read:#07x} (sat1's address less one would be {read - 2:#07x}); first beat with all "
+          f"three issued in cycle {first.issue}, data {first.data:#012x}")
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
-               run_lock_loss_override, run_ack_reset, run_default_frame]
+               run_lock_loss_override, run_ack_reset, run_default_frame, run_anchor_change]
 
 
 # case files
