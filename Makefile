@@ -554,7 +554,7 @@ bench:
 # Directed runs of the design's second reading, outside the sign-off bench.
 # Every run goes even when one before it fails, and a run that hangs fails.
 REVIEW_RUNS := rejoin_silent rejoin_blanked phase_slip silent_path overrun_rejoin rejoin_backlog rejoin_beyond_buffer \
-               rejoin_at_threshold lock_loss_override ack_reset default_frame anchor_change
+               rejoin_at_threshold lock_loss_override ack_reset default_frame anchor_change pair_load_join
 REVIEW_TIMEOUT := 120
 
 review-bench:

@@ -303,6 +303,13 @@ Run                        Purpose
                            the anchor, and sat0 must join one frame later on OFDM's
                            read address less one (sat1's would put it two symbols
                            early). The generator checks these cycles and the address.
+``pair_load_join``         ``FRAME_LEN`` 128 and ``MAX_SKEW`` 2 at one symbol per
+                           cycle, OFDM the latest path. sat1 misses every sixth marker,
+                           relocks, pairs, and joins in the cycle in which its next pair
+                           load against sat0 lands, while OFDM misses that frame's
+                           marker and is dropped. The generator checks that the load is
+                           discarded and that the frame's first beat issues in the next
+                           cycle, a latency sample of 8 cycles (four times).
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

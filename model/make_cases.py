@@ -1257,13 +1257,66 @@ def check_anchor_change(run, stamp_cycle):
           f"three issued in cycle {first.issue}, data {first.data:#012x}")
 
 
+def pair_load_traffic(run, start, frames):
+    """sat0, sat1 two cycles earlier and OFDM one cycle later, at one symbol per cycle. OFDM, the latest,
+    has its stamps at word offset 1, so with OFDM aligned a frame's last beat issues in the cycle after
+    sat0's stamp, and sat1's pair load against sat0 comes in the cycle of steps 1 and 2. sat1 misses every
+    sixth marker from the third, relocks at the next, pairs and joins one frame later with such a load.
+    OFDM misses the marker of that frame and is dropped, so the frame's first beat waits for sat0 and
+    sat1 alone, whose words are written by then."""
+    tx = Transmitter(run.rng, run.frame_len, run.frame_len * frames)
+    count = len(tx.symbols)
+    ofdm_misses = [frame for frame in range(5, frames - 1, 6)]
+    sat1_misses = [0] + [frame - 2 for frame in ofdm_misses]
+    run.stream(0, tx, 0, count, Timing(1, start), 5, 0.6, 1, pad=4)
+    run.stream(1, tx, 0, count, Timing(1, start - 2), 5, 0.6, 2, pad=6, blank=sat1_misses)
+    run.stream(2, tx, 0, count, Timing(1, start + 1), 5, 0.6, 3, pad=5, blank=ofdm_misses)
+    return tx, ofdm_misses
+
+
+def check_pair_load(run, result, ofdm_misses):
+    """Fails unless sat1's pair load is discarded at each join that follows OFDM's missed marker, OFDM is
+    dropped there, and the frame's first beat issues in the next cycle as a latency sample of 8 cycles.
+    Returns the join cycles."""
+    log = result.segments[0].logs[0]
+    drops = {cycle for cycle, p, reason in log.drops if p == 2 and reason == "frame start"}
+    joins = []
+    for cycle, q in log.discards:
+        if q != 1 or cycle not in drops:
+            continue
+        first = next(beat for beat in log.beats if beat.issue > cycle)
+        count = first.issue - first.earliest + model.ISSUE_TO_OUTPUT
+        if first.issue != cycle + 1 or not first.frame_start or not first.sample or count != 8:
+            raise model.ModelError(f"{run.name}: after the join in cycle {cycle} the first beat issues in cycle "
+                                   f"{first.issue}, sample {first.sample}, {count} cycles")
+        joins.append(cycle)
+        print(f"{run.name}: sat1 joins in cycle {cycle} and its pair load there is discarded, OFDM is dropped, "
+              f"first beat issued in cycle {first.issue} (earliest {first.earliest}), dec_valid due in cycle "
+              f"{first.earliest + count}")
+    if len(joins) != len(ofdm_misses):
+        raise model.ModelError(f"{run.name}: {len(joins)} joins with a discarded pair load, not {len(ofdm_misses)}")
+    return joins
+
+
+def run_pair_load_join(args):
+    weights = (9, 12, 5)
+    run = review_run("pair_load_join", 211, args, 128, weights, 4, max_skew=2, lock_cfg=0x11, stall_limit=0x40)
+    frames = 26
+    tx, ofdm_misses = pair_load_traffic(run, 40, frames)
+    check_pair_load(run, finish(run), ofdm_misses)
+    blanked = sorted(run.blanked[1] | run.blanked[2])
+    review = Review(tx, weights, 4, inside={0: [span(run, 0, frames)]}, reach=len(tx.symbols) - 8,
+                    sign_skip=[(frame * run.frame_len, frame * run.frame_len + 64) for frame in blanked])
+    return run, review
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
 # Directed runs of the second list, outside the sign-off bench
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
-               run_lock_loss_override, run_ack_reset, run_default_frame, run_anchor_change]
+               run_lock_loss_override, run_ack_reset, run_default_frame, run_anchor_change, run_pair_load_join]
 
 
 # case files

@@ -116,6 +116,40 @@ def test_out_shift_write_stores_ten():
         assert model.stored_value(model.OUT_SHIFT, data) == stored
 
 
+# pairing and joining
+
+def window_edge_joins(lag):
+    """sat0 starts alone and sat1 sends the same frames `lag` cycles later, with MAX_SKEW 4 (64 cycles)."""
+    run = make_cases.Run("window", 11, 32, 256)
+    run.registers = run.configure(ctrl=0x3, frame_len=256, max_skew=4, lock_cfg=0x31)
+    tx = make_cases.Transmitter(run.rng, 256, 256 * 4)
+    for p, delay in ((0, 0), (1, lag)):
+        run.stream(p, tx, 0, len(tx.symbols), make_cases.Timing(1, 40 + delay), 5, 0.5, 0, pad=1 + p)
+    log = make_cases.finish(run).segments[0].logs[0]
+    return [p for _, p, _ in log.joins]
+
+
+def test_stamps_exactly_the_window_apart_pair():
+    assert window_edge_joins(64) == [1]
+    assert window_edge_joins(65) == []
+
+
+def test_pair_load_in_the_join_cycle_is_discarded():
+    run = make_cases.Run("pair_load", 12, 32, 128)
+    run.registers = run.configure(frame_len=128, max_skew=2, lock_cfg=0x11)
+    _, ofdm_misses = make_cases.pair_load_traffic(run, 40, 14)
+    log = make_cases.finish(run).segments[0].logs[0]
+    joins = {cycle for cycle, p, _ in log.joins if p == 1}
+    assert log.discards and all(cycle in joins and p == 1 for cycle, p in log.discards)
+
+    # where OFDM is dropped in that cycle, the first beat issues in the next one, as without the load
+    dropped = [cycle for cycle, _ in log.discards if (cycle, 2, "frame start") in log.drops]
+    assert len(dropped) == len(ofdm_misses)
+    for cycle in dropped:
+        first = next(beat for beat in log.beats if beat.issue > cycle)
+        assert first.frame_start and first.issue == cycle + 1
+
+
 # word offsets
 
 def check_word_select(offset, expected):
