@@ -1304,8 +1304,9 @@ def run_pair_load_join(args):
     frames = 26
     tx, ofdm_misses = pair_load_traffic(run, 40, frames)
     check_pair_load(run, finish(run), ofdm_misses)
+    # sat1 and OFDM lose lock, and the later revision zeroes a path from the next beat after that
     blanked = sorted(run.blanked[1] | run.blanked[2])
-    review = Review(tx, weights, 4, inside={0: [span(run, 0, frames)]}, reach=len(tx.symbols) - 8,
+    review = Review(tx, weights, 4, inside={0: [span(run, 0, frames)]}, leave=(1, 2), reach=len(tx.symbols) - 8,
                     sign_skip=[(frame * run.frame_len, frame * run.frame_len + 64) for frame in blanked])
     return run, review
 
