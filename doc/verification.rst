@@ -552,7 +552,8 @@ The derivative reads one 64-bit row per beat. A beat that starts in an odd
 word w at a non-zero symbol offset s takes w from a 32-bit carry, the upper
 half of the row that the path read before, so a path's first beat after it
 becomes aligned needs a fill read of its own (review W1 and W2). Five runs
-are written for the fill, the carry and the half-row writes. They run on the
+are written for the fill, the carry and the half-row writes, and a sixth for
+a pair load in the cycle in which its path joins. They run on the
 derivative's copy and on B2's copy, which has the same function, and every
 beat and its issue cycle are compared with the model by the copy's testbench.
 
@@ -565,54 +566,60 @@ cases and from the three patches, which a fourth patch to the copy's
 what it is written for, and stops with an error otherwise. These checks are
 listed with each run below.
 
-==============  =================================================================
-Run             Purpose
-==============  =================================================================
-``wide_join``   Joins on odd words with s = 1, 2 and 3 after pair loads on odd
-                and on even words, and as controls a join on an even word and
-                one with s = 0 (``FRAME_LEN`` 512). sat0 starts alone, and the
-                joining paths lead it by 18 to 40 symbols, so their first
-                marker is that of frame 1. A decoder stall holds sat0's reads
-                10 to 13 beats short of frame 1 while the stamps pair, so each
-                pair load lies exactly that many beats ahead of its join. One
-                path lags by 100 symbols instead and joins a frame after its
-                pairing, before its join word is written, so its fill waits
-                for the write. The last segment is review W1's case:
-                ``FRAME_LEN`` 16,384, sat0 alone, ofdm stamps 8,198 (s = 2,
-                word 2,049) and its pair load, 40 beats ahead, sets word 2,009.
-``wide_start``  OFDM alone starts a stream eight times in the first segment,
-                once at each value of F mod 8 (F the frame start), bursting at
-                one symbol per cycle from 16 symbols before its marker end to
-                16 after it. Its input then stops and the stall limit ends the
-                stream. A second segment starts all three paths in one cycle,
-                on odd words with s = 1, 2 and 3.
-``wide_fill``   Fills that meet a write. Three starts of OFDM (s = 1, 2, 3 on
-                odd words) whose path writes its start word in the start
-                cycle, because the frame's first symbols arrive after a pause,
-                so the fill waits one cycle. Three starts of sat0 at 16 cycles
-                per symbol, whose start word is written 13 to 45 cycles after
-                the start, so the fill waits for it. Then three joins whose
-                path writes in the rejoin cycle with its join word long
-                written.
-``wide_span``   All three paths start together and run for 3.2 times the
-                buffer, so every row read at the write pointer holds a word
-                written 2,048 words earlier in its other half. OFDM pauses for
-                600 cycles after an even word and after an odd word, and the
-                beats wait for the upper half of one row and the lower half of
-                the next. A second segment (``FRAME_LEN`` 8,192) overruns sat1
-                with 2,040 unread words under a decoder stall, while sat0 holds
-                2,020, and sat1 joins again at a later combined frame start.
-``wide_lead``   sat0 joins on odd words with s = 1, 2 and 3 after pair loads on
-                odd and on even words, while sat1 or OFDM is the anchor
-                (``FRAME_LEN`` 512, six segments). sat0 receives from the middle
-                of frame 0 and leads the anchor by 18 to 40 symbols, and a
-                decoder stall places the pair load as in ``wide_join``. In the
-                first three segments sat0 is moved by whole cycles until it
-                writes in the frame's last beat, which stops the early fill
-                there, so the fill is made in the rejoin cycle. In the other
-                three sat0 writes neither in the last beat nor in the rejoin
-                cycle, and the early fill can launch.
-==============  =================================================================
+=======================  =================================================================
+Run                      Purpose
+=======================  =================================================================
+``wide_join``            Joins on odd words with s = 1, 2 and 3 after pair loads on odd
+                         and on even words, and as controls a join on an even word and
+                         one with s = 0 (``FRAME_LEN`` 512). sat0 starts alone, and the
+                         joining paths lead it by 18 to 40 symbols, so their first
+                         marker is that of frame 1. A decoder stall holds sat0's reads
+                         10 to 13 beats short of frame 1 while the stamps pair, so each
+                         pair load lies exactly that many beats ahead of its join. One
+                         path lags by 100 symbols instead and joins a frame after its
+                         pairing, before its join word is written, so its fill waits
+                         for the write. The last segment is review W1's case:
+                         ``FRAME_LEN`` 16,384, sat0 alone, ofdm stamps 8,198 (s = 2,
+                         word 2,049) and its pair load, 40 beats ahead, sets word 2,009.
+``wide_start``           OFDM alone starts a stream eight times in the first segment,
+                         once at each value of F mod 8 (F the frame start), bursting at
+                         one symbol per cycle from 16 symbols before its marker end to
+                         16 after it. Its input then stops and the stall limit ends the
+                         stream. A second segment starts all three paths in one cycle,
+                         on odd words with s = 1, 2 and 3.
+``wide_fill``            Fills that meet a write. Three starts of OFDM (s = 1, 2, 3 on
+                         odd words) whose path writes its start word in the start
+                         cycle, because the frame's first symbols arrive after a pause,
+                         so the fill waits one cycle. Three starts of sat0 at 16 cycles
+                         per symbol, whose start word is written 13 to 45 cycles after
+                         the start, so the fill waits for it. Then three joins whose
+                         path writes in the rejoin cycle with its join word long
+                         written.
+``wide_span``            All three paths start together and run for 3.2 times the
+                         buffer, so every row read at the write pointer holds a word
+                         written 2,048 words earlier in its other half. OFDM pauses for
+                         600 cycles after an even word and after an odd word, and the
+                         beats wait for the upper half of one row and the lower half of
+                         the next. A second segment (``FRAME_LEN`` 8,192) overruns sat1
+                         with 2,040 unread words under a decoder stall, while sat0 holds
+                         2,020, and sat1 joins again at a later combined frame start.
+``wide_lead``            sat0 joins on odd words with s = 1, 2 and 3 after pair loads on
+                         odd and on even words, while sat1 or OFDM is the anchor
+                         (``FRAME_LEN`` 512, six segments). sat0 receives from the middle
+                         of frame 0 and leads the anchor by 18 to 40 symbols, and a
+                         decoder stall places the pair load as in ``wide_join``. In the
+                         first three segments sat0 is moved by whole cycles until it
+                         writes in the frame's last beat, which stops the early fill
+                         there, so the fill is made in the rejoin cycle. In the other
+                         three sat0 writes neither in the last beat nor in the rejoin
+                         cycle, and the early fill can launch.
+``wide_pair_load_join``  The traffic of ``pair_load_join`` with the overrides of these
+                         runs (``FRAME_LEN`` 128, ``MAX_SKEW`` 2). sat1 joins four
+                         times in the cycle in which its pair load against sat0 lands,
+                         and OFDM is dropped there, so the load must leave sat1's
+                         address, availability and fill as they are, and the frame's
+                         first beat issues in the next cycle.
+=======================  =================================================================
 
 The generator fails unless every join lands on the word and offset planned,
 every pair load lies the planned number of beats ahead with no beat within
@@ -627,22 +634,26 @@ rejoin cycle, or the start word must be written after the start. In
 overrun must come at exactly 2,040 words and the rejoin must follow. In
 ``wide_lead`` the segment must start with the anchor alone, sat0's join word
 must be written by the frame's last beat, and sat0 must write in that beat
-exactly in the first three segments and never in the rejoin cycle.
+exactly in the first three segments and never in the rejoin cycle. In
+``wide_pair_load_join`` each of the four loads must be discarded at sat1's
+join with OFDM dropped, and the frame's first beat must issue in the next
+cycle as a latency sample of 8 cycles.
 
-``make wide-directed`` writes the cases and runs the five on the derivative's
+``make wide-directed`` writes the cases and runs the six on the derivative's
 copy, and ``make wide-directed-b2`` does the same on B2's copy. Each run is
 judged by its last line, and one that hangs (120 s) or cannot be built fails.
 Writing the cases takes about 50 s, the runs about 4 s together.
 
-==============  =======  ======  ========  ========================  ===========  ===========
-Run             Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative   B2's copy
-==============  =======  ======  ========  ========================  ===========  ===========
-``wide_join``    88,787  10,475         5  7                         BENCH PASS   BENCH PASS
-``wide_start``    9,200     101         2  8                         BENCH PASS   BENCH PASS
-``wide_fill``    26,977     928         3  7                         BENCH PASS   BENCH PASS
-``wide_span``   138,749  16,914         2  7                         BENCH PASS   BENCH PASS
-``wide_lead``    32,565   3,354         6  7                         BENCH PASS   BENCH PASS
-==============  =======  ======  ========  ========================  ===========  ===========
+=======================  =======  ======  ========  ========================  ===========  ===========
+Run                      Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative   B2's copy
+=======================  =======  ======  ========  ========================  ===========  ===========
+``wide_join``             88,787  10,475         5  7                         BENCH PASS   BENCH PASS
+``wide_start``             9,200     101         2  8                         BENCH PASS   BENCH PASS
+``wide_fill``             26,977     928         3  7                         BENCH PASS   BENCH PASS
+``wide_span``            138,749  16,914         2  7                         BENCH PASS   BENCH PASS
+``wide_lead``             32,565   3,354         6  7                         BENCH PASS   BENCH PASS
+``wide_pair_load_join``    3,738     815         1  8                         BENCH PASS   BENCH PASS
+=======================  =======  ======  ========  ========================  ===========  ===========
 
 The joins of ``wide_join``, with the pair load's word:
 

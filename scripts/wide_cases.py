@@ -634,8 +634,23 @@ def run_wide_lead(args):
     return run, result
 
 
+# Pair load in the cycle of steps 1 and 2
+#
+# The traffic of the released case pair_load_join: sat1 joins in the cycle in which its pair load against
+# sat0 lands, and OFDM, the latest path, is dropped there, so the frame's first beat can issue in the next
+# cycle. The load must neither move sat1's address nor clear its availability or its fill.
+
+def run_wide_pair_load_join(args):
+    run = new_run("wide_pair_load_join", 306, args, 128)
+    start = configure(run, None, 128, 2, 0x11, 0x40)
+    _, ofdm_misses = cases.pair_load_traffic(run, start, 26)
+    result = cases.finish(run)
+    cases.check_pair_load(run, result, ofdm_misses)
+    return run, result
+
+
 RUNS = {"wide_start": run_wide_start, "wide_join": run_wide_join, "wide_fill": run_wide_fill,
-        "wide_span": run_wide_span, "wide_lead": run_wide_lead}
+        "wide_span": run_wide_span, "wide_lead": run_wide_lead, "wide_pair_load_join": run_wide_pair_load_join}
 
 
 def main():
