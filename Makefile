@@ -562,7 +562,8 @@ bench:
 # Directed runs of the design's second reading, outside the sign-off bench.
 # Every run goes even when one before it fails, and a run that hangs fails.
 REVIEW_RUNS := rejoin_silent rejoin_blanked phase_slip silent_path overrun_rejoin rejoin_backlog rejoin_beyond_buffer \
-               rejoin_at_threshold lock_loss_override ack_reset default_frame frame_len_in_verify stall_limit_lowered
+               rejoin_at_threshold lock_loss_override ack_reset default_frame frame_len_in_verify stall_limit_lowered \
+               anchor_change pair_load_join
 REVIEW_TIMEOUT := 120
 
 review-bench:
@@ -1206,12 +1207,13 @@ wide-lint: $(WIDE)/src.ok $(B2)/src.ok
 #
 # Joins after pair loads on odd and on even words (review W1), burst starts at
 # every frame start offset (W2), fills that meet a write, and overrun and underrun
-# at the span of 2,048 words. scripts/wide_cases.py writes their cases with the
-# model of the copy that runs them, so that they run on B2's copy too, which has
-# the same function. They are built with the testbench's issue probe, which
-# holds the issue cycle of every beat to the model's. A run is judged by its
-# last line, so one that hangs or cannot be built fails.
-WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span wide_lead
+# at the span of 2,048 words, and a pair load in the cycle in which its path
+# joins. scripts/wide_cases.py writes their cases with the model of the copy that
+# runs them, so that they run on B2's copy too, which has the same function. They
+# are built with the testbench's issue probe, which holds the issue cycle of every
+# beat to the model's. A run is judged by its last line, so one that hangs or
+# cannot be built fails.
+WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span wide_lead wide_pair_load_join
 WIDE_JOIN_RUNS := wide_join wide_fill wide_lead
 directed_plusargs = +define+MUTE_PROBE +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
 
@@ -1222,7 +1224,7 @@ define directed_cases
 $(1)/directed.ok: $(1)/src.ok scripts/wide_cases.py
 	python3 scripts/wide_cases.py --source $(1)/src > $(1)/directed_cases.log 2>&1 \
 	  || { tail -20 $(1)/directed_cases.log; echo "wide_cases.py wrote no cases into $(1)/src" >&2; exit 1; }
-	grep -E '^wide_[a-z]+( +cycles|: issue cycles)' $(1)/directed_cases.log
+	grep -E '^wide_[a-z_]+( +cycles|: issue cycles)' $(1)/directed_cases.log
 	touch $$@
 endef
 

@@ -1291,6 +1291,112 @@ def check_natural_weights(run, result, tx, pads, natural, shift, override, insid
         print(f"{run.name}: combined frame {number}, weights {weights}: {message}")
 
 
+def run_anchor_change(args):
+    frame = 256
+    weights = (9, 12, 5)
+    run = review_run("anchor_change", 210, args, frame, weights, 4, ctrl=0x4, max_skew=4, lock_cfg=0x31,
+                     stall_limit=0x40)
+    tx = Transmitter(run.rng, frame, frame * 8)
+    count = len(tx.symbols)
+    start = 40
+
+    # OFDM starts alone. sat1 arrives with it but has accepted two symbols fewer, and sat0 arrives
+    # two cycles earlier with one symbol fewer, so OFDM's stamps fall at word offset 1 and the frame's
+    # last beat issues in the cycle of its stamp.
+    ofdm = Timing(1, start)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, pad=5)
+    run.stream(1, tx, 0, count, ofdm, 5, 0.6, 2, pad=3)
+    run.stream(0, tx, 0, count, Timing(1, start - 2), 5, 0.6, 3, pad=4)
+
+    # sat1 is enabled after OFDM's first boundary and pairs at the second, and sat0 is enabled after
+    # the second. At the third, sat0's pair request falls in the cycle in which sat1 joins and becomes
+    # the anchor.
+    stamps = [ofdm.cycle(frame * k + 63) + 6 for k in range(3)]
+    run.write(stamps[0] + 40, model.CTRL, 0x6)
+    run.write(stamps[1] + 40, model.CTRL, 0x7)
+    review = Review(tx, weights, 4,
+                    inside={0: [span(run, 3, 8)], 1: [span(run, 2, 8)], 2: [span(run, 0, 8)]},
+                    outside={0: [span(run, 0, 3)], 1: [span(run, 0, 2)]}, reach=count - 8)
+    check_anchor_change(run, stamps[2])
+    return run, review
+
+
+def check_anchor_change(run, stamp_cycle):
+    """Fails unless sat1 joins in the cycle after the stamps of sat1 and OFDM, sat0's stamp came two
+    cycles before theirs, and sat0 joins one frame later on OFDM's read address less one, where sat1's
+    would put it two symbols earlier."""
+    result = finish(run)
+    segment, log = result.segments[0], result.segments[0].logs[0]
+    joins = {p: (cycle, read) for cycle, p, read in log.joins}
+    sat0_stamps = [cycle for cycle, _ in segment.paths[0].front.locked_stamps]
+    if joins.get(1, (None,))[0] != stamp_cycle + 1 or stamp_cycle - 2 not in sat0_stamps:
+        raise model.ModelError(f"sat1 joins {joins.get(1)} and sat0 stamps in {sat0_stamps[:4]}, not in cycles "
+                               f"{stamp_cycle + 1} and {stamp_cycle - 2}")
+    cycle, read = joins.get(0, (None, None))
+    ofdm_read = model.last_before(log.read_changes[2], cycle, None)
+    if cycle != stamp_cycle + 1 + run.frame_len or read != ofdm_read - 1:
+        raise model.ModelError(f"sat0 joins {joins.get(0)}, not one frame after sat1 on OFDM's read address "
+                               f"{ofdm_read} less one")
+    first = next(beat for beat in log.beats if beat.issue > cycle)
+    print(f"{run.name}: sat1 joins in cycle {stamp_cycle + 1} with sat0's pair request, sat0 joins in cycle "
+          f"{cycle} on {read:#07x} (sat1's address less one would be {read - 2:#07x}); first beat with all "
+          f"three issued in cycle {first.issue}, data {first.data:#012x}")
+
+
+def pair_load_traffic(run, start, frames):
+    """sat0, sat1 two cycles earlier and OFDM one cycle later, at one symbol per cycle. OFDM, the latest,
+    has its stamps at word offset 1, so with OFDM aligned a frame's last beat issues in the cycle after
+    sat0's stamp, and sat1's pair load against sat0 comes in the cycle of steps 1 and 2. sat1 misses every
+    sixth marker from the third, relocks at the next, pairs and joins one frame later with such a load.
+    OFDM misses the marker of that frame and is dropped, so the frame's first beat waits for sat0 and
+    sat1 alone, whose words are written by then."""
+    tx = Transmitter(run.rng, run.frame_len, run.frame_len * frames)
+    count = len(tx.symbols)
+    ofdm_misses = [frame for frame in range(5, frames - 1, 6)]
+    sat1_misses = [0] + [frame - 2 for frame in ofdm_misses]
+    run.stream(0, tx, 0, count, Timing(1, start), 5, 0.6, 1, pad=4)
+    run.stream(1, tx, 0, count, Timing(1, start - 2), 5, 0.6, 2, pad=6, blank=sat1_misses)
+    run.stream(2, tx, 0, count, Timing(1, start + 1), 5, 0.6, 3, pad=5, blank=ofdm_misses)
+    return tx, ofdm_misses
+
+
+def check_pair_load(run, result, ofdm_misses):
+    """Fails unless sat1's pair load is discarded at each join that follows OFDM's missed marker, OFDM is
+    dropped there, and the frame's first beat issues in the next cycle as a latency sample of 8 cycles.
+    Returns the join cycles."""
+    log = result.segments[0].logs[0]
+    drops = {cycle for cycle, p, reason in log.drops if p == 2 and reason == "frame start"}
+    joins = []
+    for cycle, q in log.discards:
+        if q != 1 or cycle not in drops:
+            continue
+        first = next(beat for beat in log.beats if beat.issue > cycle)
+        count = first.issue - first.earliest + model.ISSUE_TO_OUTPUT
+        if first.issue != cycle + 1 or not first.frame_start or not first.sample or count != 8:
+            raise model.ModelError(f"{run.name}: after the join in cycle {cycle} the first beat issues in cycle "
+                                   f"{first.issue}, sample {first.sample}, {count} cycles")
+        joins.append(cycle)
+        print(f"{run.name}: sat1 joins in cycle {cycle} and its pair load there is discarded, OFDM is dropped, "
+              f"first beat issued in cycle {first.issue} (earliest {first.earliest}), dec_valid due in cycle "
+              f"{first.earliest + count}")
+    if len(joins) != len(ofdm_misses):
+        raise model.ModelError(f"{run.name}: {len(joins)} joins with a discarded pair load, not {len(ofdm_misses)}")
+    return joins
+
+
+def run_pair_load_join(args):
+    weights = (9, 12, 5)
+    run = review_run("pair_load_join", 211, args, 128, weights, 4, max_skew=2, lock_cfg=0x11, stall_limit=0x40)
+    frames = 26
+    tx, ofdm_misses = pair_load_traffic(run, 40, frames)
+    check_pair_load(run, finish(run), ofdm_misses)
+    # sat1 and OFDM lose lock, and the later revision zeroes a path from the next beat after that
+    blanked = sorted(run.blanked[1] | run.blanked[2])
+    review = Review(tx, weights, 4, inside={0: [span(run, 0, frames)]}, leave=(1, 2), reach=len(tx.symbols) - 8,
+                    sign_skip=[(frame * run.frame_len, frame * run.frame_len + 64) for frame in blanked])
+    return run, review
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
@@ -1298,7 +1404,7 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
                run_lock_loss_override, run_ack_reset, run_default_frame, run_frame_len_in_verify,
-               run_stall_limit_lowered]
+               run_stall_limit_lowered, run_anchor_change, run_pair_load_join]
 
 
 # case files
