@@ -682,13 +682,17 @@ SIGNOFF_PREP := patched-copies gds b1-eco model-sdc views-a0-lef
 .PHONY: patched-copies
 patched-copies:
 	$(MAKE) -j 3 b1-src b2-src wide-src
-SIGNOFF_STEPS := gds a0-unchanged level-signoff final-floorplan final-floorplan-selftest clock-report \
+# A record run of new layouts has no digests to compare with, so it is run with
+# UNCHANGED_STEPS=no, which leaves the *-unchanged steps out of every level.
+UNCHANGED_STEPS ?= yes
+unchanged = $(if $(filter yes,$(UNCHANGED_STEPS)),$(1))
+SIGNOFF_STEPS := gds $(call unchanged,a0-unchanged) level-signoff final-floorplan final-floorplan-selftest clock-report \
                  power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
-B1_STEPS := b1-unchanged b1-signoff b1-bench views
-B2_STEPS := b2-eco b2-unchanged eco-reroutes eco-reroutes-selftest b2-gds b2-xor b2-equivalence b2-signoff \
+B1_STEPS := $(call unchanged,b1-unchanged) b1-signoff b1-bench views
+B2_STEPS := b2-eco $(call unchanged,b2-unchanged) eco-reroutes eco-reroutes-selftest b2-gds b2-xor b2-equivalence b2-signoff \
             b2-bench b2-mute-late b2-floorplan b2-scan-sim b2-xprop-sim views-b2
-COMPACT_STEPS := gds compact-unchanged level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
+COMPACT_STEPS := gds $(call unchanged,compact-unchanged) level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
