@@ -386,6 +386,7 @@ class TrackerLog:
     write_holds: list = field(default_factory=lambda: [0, 0, 0])
     weight_waits: int = 0
     discards: list = field(default_factory=list)
+    pair_loads: list = field(default_factory=list)
 
 
 class PathData:
@@ -511,6 +512,7 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
             if state["steps_at"] == cycle and q in aligned:
                 log.discards.append((cycle, q))
                 continue
+            log.pair_loads.append((cycle, q, request["anchor"], read[request["anchor"]]))
             read[q] = read[request["anchor"]] + request["offset"]
             pairings[q] = (cycle, request["anchor"], request["offset"])
 

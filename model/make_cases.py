@@ -1397,6 +1397,57 @@ def run_pair_load_join(args):
     return run, review
 
 
+def run_pair_load_beat(args):
+    frame = 256
+    weights = (9, 12, 5)
+    run = review_run("pair_load_beat", 212, args, frame, weights, 4, ctrl=0x4, max_skew=4, lock_cfg=0x31,
+                     stall_limit=0x40)
+    frames = 12
+    tx = Transmitter(run.rng, frame, frame * frames)
+    count = len(tx.symbols)
+    start = 40
+
+    # OFDM starts alone, sat0 three cycles behind it. At these pads the frame's first beat issues in the
+    # cycle of each pair load, so the load takes the anchor's address after that beat.
+    ofdm = Timing(1, start)
+    run.stream(2, tx, 0, count, ofdm, 5, 0.6, 1, pad=4)
+    run.stream(1, tx, 0, count, ofdm, 5, 0.6, 2, pad=3)
+    run.stream(0, tx, 0, count, Timing(1, start + 3), 5, 0.6, 3, pad=4)
+
+    # sat0 pairs with OFDM as the anchor at the third boundary and joins at the fourth. OFDM is then
+    # disabled while no beat is in flight, and enabled again to pair with sat0 as the anchor.
+    stamps = [ofdm.cycle(frame * k + 63) + 6 for k in range(frames)]
+    run.write(stamps[2] + 40, model.CTRL, 0x5)
+    run.write(quiet(run, stamps[5] + 10, 400), model.CTRL, 0x1)
+    run.write(stamps[6] + 40, model.CTRL, 0x5)
+    review = Review(tx, weights, 4,
+                    inside={0: [span(run, 4, frames)], 2: [span(run, 0, 5), span(run, 7, frames)]},
+                    outside={0: [span(run, 0, 3)], 1: [span(run, 0, frames)]}, leave=(2,), reach=count - 8)
+    check_pair_load_beat(run)
+    return run, review
+
+
+def check_pair_load_beat(run):
+    """Fails unless each join takes a pair load made in a cycle in which a beat issues: sat0's against OFDM
+    with bit 9 set in OFDM's next address, and OFDM's against sat0 with bit 3 clear in sat0's."""
+    result = finish(run)
+    log = result.segments[0].logs[0]
+    issues = {beat.issue for beat in log.beats}
+    wanted = {(0, 2): (9, 1), (2, 0): (3, 0)}
+    for cycle, q, read in log.joins:
+        cycle_load, _, anchor, anchor_read = [load for load in log.pair_loads if load[1] == q and load[0] < cycle][-1]
+        bit, value = wanted.pop((q, anchor))
+        step = anchor_read + 4
+        if cycle_load not in issues or (step >> bit & 1) != value:
+            raise model.ModelError(f"{run.name}: path {q} joins in cycle {cycle} from a pair load in cycle "
+                                   f"{cycle_load} against path {anchor}, issue {cycle_load in issues}, "
+                                   f"anchor step {step:#07x}")
+        print(f"{run.name}: path {q} joins in cycle {cycle} from a pair load against path {anchor} in cycle "
+              f"{cycle_load}, in which a beat issues, anchor step {step:#07x}")
+    if wanted:
+        raise model.ModelError(f"{run.name}: no join of {sorted(wanted)}")
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
@@ -1404,7 +1455,7 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
                run_lock_loss_override, run_ack_reset, run_default_frame, run_frame_len_in_verify,
-               run_stall_limit_lowered, run_anchor_change, run_pair_load_join]
+               run_stall_limit_lowered, run_anchor_change, run_pair_load_join, run_pair_load_beat]
 
 
 # case files
