@@ -603,32 +603,38 @@ sram-accesses:
 	  sed -n "s/^sram access divcomb_tb.dut.\(u_buf_ctrl_[a-z0-9]*.u_sram_[a-z]*\).u_access_count:/sram-accesses: $$rtl \1/p" $(SRAM_COUNT)/$$rtl.log; \
 	done
 
-# Sign-off's surviving mutants of release 1.1 against the runs written for them, as MUTANT:RUN.
-# Each run must pass on the RTL and fail on a copy with the mutant; a run that hangs or cannot
-# be built on the copy fails the target.
-MUTANT_RUNS := corr_tie:lock_phases lock_loss:lock_phases
+# Sign-off's surviving mutants against the runs that catch them, as MUTANT:RUN, with
+# the copy's own cases. Each run must pass on the RTL and fail on a copy with the
+# mutant; a run that hangs or cannot be built on the copy fails the target:
+# $(call mutant_check,TARGET,SOURCE,RUNS,DIR,RTL_LIST,PLUSARGS)
+define mutant_check
+	mkdir -p $(4)
+	failed=0; \
+	for entry in $(3); do \
+	  mutant=$${entry%%:*}; test=$${entry#*:}; out=$(4)/$$mutant; \
+	  python3 scripts/mutant_copy.py --source $(2) $$mutant $$out || exit 1; \
+	  timeout $(MUTANT_TIMEOUT) $(call bench_run,$(5),divcomb_tb,$$out/rtl_$$test.log,+test=$$test $(6) +period_ns=9.615) || true; \
+	  timeout $(MUTANT_TIMEOUT) $(call bench_run,$$out/bench.f,divcomb_tb,$$out/mutant_$$test.log,+test=$$test $(6) +period_ns=9.615) || true; \
+	  intact=$$(grep -v '^- ' $$out/rtl_$$test.log | tail -n 1); \
+	  mutated=$$(grep -v '^- ' $$out/mutant_$$test.log | tail -n 1); \
+	  echo "$(1): $$mutant, run $$test on the RTL: $$intact"; \
+	  echo "$(1): $$mutant, run $$test on the mutant: $$mutated"; \
+	  grep -m 2 '^ERROR' $$out/mutant_$$test.log | sed 's/^/$(1):   /'; \
+	  if [ "$$intact" != "BENCH PASS" ] || [ "$${mutated#BENCH FAIL}" = "$$mutated" ]; then \
+	    echo "$(1): $$mutant is not caught by $$test"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+MUTANT_RUNS := corr_tie:lock_phases lock_loss:lock_phases hunt_hit_sat0:phase_slip hunt_hit_sat1:default_frame \
+               pair_step_bit3:pair_load_beat anchor_step_bit9:pair_load_beat
 MUTANT_DIR := build/mutant_cases
 MUTANT_TIMEOUT := 120
 
 .PHONY: mutant-cases
 mutant-cases:
-	mkdir -p $(MUTANT_DIR)
-	failed=0; \
-	for entry in $(MUTANT_RUNS); do \
-	  mutant=$${entry%%:*}; test=$${entry#*:}; out=$(MUTANT_DIR)/$$mutant; \
-	  python3 scripts/mutant_copy.py $$mutant $$out || exit 1; \
-	  timeout $(MUTANT_TIMEOUT) $(call bench_run,tb/bench.f,divcomb_tb,$$out/rtl_$$test.log,+test=$$test +period_ns=9.615) || true; \
-	  timeout $(MUTANT_TIMEOUT) $(call bench_run,$$out/bench.f,divcomb_tb,$$out/mutant_$$test.log,+test=$$test +period_ns=9.615) || true; \
-	  intact=$$(grep -v '^- ' $$out/rtl_$$test.log | tail -n 1); \
-	  mutated=$$(grep -v '^- ' $$out/mutant_$$test.log | tail -n 1); \
-	  echo "mutant-cases: $$mutant, run $$test on the RTL: $$intact"; \
-	  echo "mutant-cases: $$mutant, run $$test on the mutant: $$mutated"; \
-	  grep -m 2 '^ERROR' $$out/mutant_$$test.log | sed 's/^/mutant-cases:   /'; \
-	  if [ "$$intact" != "BENCH PASS" ] || [ "$${mutated#BENCH FAIL}" = "$$mutated" ]; then \
-	    echo "mutant-cases: $$mutant is not caught by $$test"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	[ $$failed -eq 0 ]
+	$(call mutant_check,mutant-cases,.,$(MUTANT_RUNS),$(MUTANT_DIR),tb/bench.f,)
 
 cases:
 	python3 model/test_model.py
@@ -697,7 +703,7 @@ COMPACT_STEPS := gds $(call unchanged,compact-unchanged) level-signoff final-flo
                  views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
               coupling-gate reset-budget reset-budget-selftest read-buses read-buses-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
-              wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest \
+              wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest wide-mutant-cases \
               views-wide wide-lint
 
 .PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
@@ -1363,6 +1369,16 @@ wide-survivor-proofs-selftest: $(WIDE)/src.ok
 	[ $$(grep -c '^survivor-proof: [a-z0-9_]*: FAIL: the relational invariants do not prove' \
 	  $(WIDE)/proofs_selftest.log) -eq 2 ] || { echo "wide-survivor-proofs-selftest: a proof failed for another reason"; exit 1; }
 	@echo "wide-survivor-proofs-selftest: sat0_join_fill and carry_stale do not prove"
+
+# Survivors of the derivative's draw outside the fill logic, against A0's directed
+# runs as the derivative's generator writes them
+WIDE_MUTANT_RUNS := anchor_step_bit9:pair_load_beat
+
+.PHONY: wide-mutant-cases
+wide-mutant-cases: $(WIDE)/src.ok
+	mkdir -p $(WIDE)/mutant_cases
+	sed -E 's#^(rtl|tb)/#$(WIDE)/src/\1/#' $(WIDE)/src/tb/bench.f > $(WIDE)/mutant_cases/rtl.f
+	$(call mutant_check,wide-mutant-cases,$(WIDE)/src,$(WIDE_MUTANT_RUNS),$(WIDE)/mutant_cases,$(WIDE)/mutant_cases/rtl.f,+cases=$(WIDE)/src/tests/cases/)
 
 # Hand-off views
 #

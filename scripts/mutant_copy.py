@@ -28,6 +28,42 @@ MUTANTS = {
          "  marker_lock u_marker_lock_ofdm (",
          "  marker_lock #(.MUTANT(1'b1)) u_marker_lock_ofdm ("),
     ],
+    # Survivors of sign-off's draw on the repaired RTL. For the HUNT hits sign-off inverts or sticks
+    # the match of a case item in the multiplexer of hit alone, so a HUNT peak takes the arm of VERIFY
+    # or LOCK and is a hit only at a count at or above FRAME_LEN.
+    "hunt_hit_sat0": [
+        ("rtl/marker_lock.sv",
+         "module marker_lock (",
+         "module marker_lock #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("rtl/marker_lock.sv",
+         "          if (ev_peak) begin\n            hit        = 1'b1;\n            boundary   = 1'b1;\n            state_next = (acq_hits",
+         "          if (ev_peak) begin\n            hit        = ~MUTANT | expected;\n            boundary   = 1'b1;\n            state_next = (acq_hits"),
+        ("rtl/divcomb.sv",
+         "  marker_lock u_marker_lock_sat0 (",
+         "  marker_lock #(.MUTANT(1'b1)) u_marker_lock_sat0 ("),
+    ],
+    "hunt_hit_sat1": [
+        ("rtl/marker_lock.sv",
+         "module marker_lock (",
+         "module marker_lock #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("rtl/marker_lock.sv",
+         "          if (ev_peak) begin\n            hit        = 1'b1;\n            boundary   = 1'b1;\n            state_next = (acq_hits",
+         "          if (ev_peak) begin\n            hit        = ~MUTANT | expected;\n            boundary   = 1'b1;\n            state_next = (acq_hits"),
+        ("rtl/divcomb.sv",
+         "  marker_lock u_marker_lock_sat1 (",
+         "  marker_lock #(.MUTANT(1'b1)) u_marker_lock_sat1 ("),
+    ],
+    # The tracker has one instance, so a per-path edit is made by a condition on the loop index
+    "pair_step_bit3": [
+        ("rtl/delay_tracker.sv",
+         "(pair_anchor_step + pair_offset[p])",
+         "((pair_anchor_step | ((p == 2) ? 17'h00008 : 17'h00000)) + pair_offset[p])"),
+    ],
+    "anchor_step_bit9": [
+        ("rtl/delay_tracker.sv",
+         "({17{pair_anchor[2]}} & rd_step[2])",
+         "({17{pair_anchor[2]}} & rd_step[2] & ~17'h00200)"),
+    ],
     # Revision B2's copy: the mute bit reaches the enable flop through one more register
     "mute_late": [
         ("rtl/combiner.sv",
