@@ -338,6 +338,13 @@ Run                        Purpose
                            marker and is dropped. The generator checks that the load is
                            discarded and that the frame's first beat issues in the next
                            cycle, a latency sample of 8 cycles (four times).
+``pair_load_beat``         ``FRAME_LEN`` 256 and ``MAX_SKEW`` 4 at one symbol per
+                           cycle, sat0 three cycles behind OFDM. sat0 pairs against
+                           OFDM alone, and OFDM, disabled during a decoder stall and
+                           enabled again, pairs against sat0. The generator checks
+                           that each join takes a pair load made in a cycle in which
+                           a beat issues, so the load takes the anchor's address
+                           after that beat (see Survivors of the repaired RTL).
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in
@@ -1131,6 +1138,132 @@ The bench passed, and the draw held the same 30 and 20 mutants as release
 1.1's record run. It caught 30 of 30 and 17 of 20, both mutants above by
 ``test=lock_phases``. The three survivors are the two of the first list and
 the estimator's ``start``.
+
+Survivors of the repaired RTL
+-----------------------------
+
+Sign-off's draw on the repaired RTL (``signoff run signoff/LEVEL.toml --only
+mutants,coverage``) left new survivors. A0, B1, B2 and the compact
+derivative share the files concerned, so their draws give the same numbers,
+except #23, which only A0 draws. The derivative with three 1024x64 SRAMs
+draws its own numbers. Each survivor that a run can reach has a copy in
+``scripts/mutant_copy.py``, made on the instance that sign-off mutated.
+``make mutant-cases`` runs A0's copies against the runs in the table, and
+``make wide-mutant-cases`` runs the derivative's copy against the case that
+the derivative's own generator writes. B1, B2 and the derivatives build the
+same directed runs from their own generators and run them in their benches,
+so A0's copies stand for B1, B2 and the compact derivative.
+
+===============  ======================  =================================  ==============================
+Draw             Copy                    Change                             Caught by, or reason
+===============  ======================  =================================  ==============================
+All #1           ``hunt_hit_sat0``       A HUNT peak of sat0 is a hit only  ``phase_slip``, beat 0
+                                         at a count of ``FRAME_LEN`` or
+                                         more
+Control #105     ``hunt_hit_sat1``       The same on sat1                   ``default_frame``, ``PHASE``
+                                                                            read 0x0031 for 0x0039
+All #12          none                    Read data also taken in the cycle  Equivalent, see below
+                                         after ``reg_ack`` rises
+All #23 (A0)     ``pair_step_bit3``      Bit 3 of the anchor's next         ``pair_load_beat``, beat 448
+                                         address set in OFDM's pair load
+All #30,         ``anchor_step_bit9``    Bit 9 of OFDM's next address       ``pair_load_beat``, beat 256
+derivative #32                           cleared in a pair load against it
+Derivative #24   ``fill_every_cycle``    Join term of sat0's fill in every  Proved equal to the RTL
+                                         cycle
+Derivative       ``stamp_need_offset``   sat1 fills at a start with s = 0   Proved equal to the RTL
+control #93
+Control #92,     none                    As in Mutants that no test         Reasons there, still true
+#102, #106                               reaches
+===============  ======================  =================================  ==============================
+
+**HUNT hits** (#1 and #105). Sign-off names #1 by line 106 and #105 by
+line 99 of ``rtl/marker_lock.sv``, but both change the match of a case item
+in the multiplexer of ``hit`` alone. With the VERIFY match inverted, a HUNT
+symbol takes the VERIFY arm, and with the HUNT match stuck at 0 it takes the
+LOCK arm. Both arms give ``expected & ev_peak``, so a HUNT peak is a hit only
+where the count since the last boundary has reached ``FRAME_LEN``. The state
+and the boundary are unchanged. What is lost is the phase of the acquiring
+peak after a reset, a stall or a loss, which is taken at the next hit
+instead. With ``ACQ_HITS`` above 1 that hit comes in VERIFY, before the path
+locks, and the twelve runs of sign-off's bench see no difference. With
+``LOCK_CFG`` 0x11 the path locks on the acquiring peak and combines its first
+frame with phase 0. ``phase_slip`` gives sat0 a weight override of 40 and
+phase 1, so its first beat is wrong on the copy. ``default_frame`` reads
+``PHASE`` in the first frame, in which sat1 shows phase 0 instead of 2::
+
+    hunt_hit_sat0  phase_slip     beat 0 (segment 0 beat 0) at cycle 188: expected data
+                                  0xa51b1a2a94 frame start 1, got 0xa36345368d frame start 1
+    hunt_hit_sat1  default_frame  read of register 0x12 returned 0x0031, expected 0x0039
+
+On the derivative the draw's #1 is caught by ``lock_phases`` in its own
+last segment.
+
+**Read data after the acknowledge** (#12, ``~reg_ack`` stuck at 1 in the
+enable of the read-data gate of ``rtl/reg_port.sv``). The copy also clocks
+``reg_rdata`` at the edge that ends the one ``clk_reg`` cycle after
+``reg_ack`` rises, in which the request level is still high. It takes the
+core's held read word, which changes only when the core performs an access.
+In that cycle the core's done level is high and stays high until the core
+sees the request level fall, so the core performs no access unless a core
+reset clears the done level. After a core reset the core needs two
+``clk_core`` edges to leave reset, two for the request synchronizer and one
+to take the word. The word can therefore change before that edge only if
+the reset ends within 40 - 4 x 9.615 = 1.5 ns of the edge at which
+``reg_ack`` rose. A reset that ends within about 20 ns of that edge lets the
+core see the request level again, so the RTL itself would perform the
+acknowledged access again, which the Interface's reset rules exclude. For
+every core reset that keeps those rules, the held word is the one already
+captured and both copies give the same ``reg_rdata``. The testbench drives
+core resets of four ``clk_core`` cycles or more. No proof was made, because
+it needs both clocks and a bound on the reset's length.
+
+**Pair loads in an issue cycle** (#23 and #30, ``rtl/delay_tracker.sv``
+lines 292 and 108). A pair load in a cycle in which a beat issues takes the
+anchor's next address (``pair_anchor_step``). #23 sets bit 3 of it in
+OFDM's load, and #30 clears bit 9 of it where OFDM is the anchor. Loads are
+made again at every pairing, so only the last load before a join decides
+the join address, and in the other runs no such load meets both conditions.
+``pair_load_beat`` (``FRAME_LEN`` 256, ``LOCK_CFG`` 0x31, ``MAX_SKEW`` 4)
+starts with OFDM alone and sat0 three cycles behind it. At its pads the
+frame's first beat issues in the cycle of each pair load. sat0 is enabled
+after OFDM's third boundary, pairs against OFDM with a load in cycle 882,
+where OFDM's next address is 0x0034c (bit 9 set), and joins in cycle 1131.
+OFDM is then disabled while a decoder stall holds the beats, enabled again,
+pairs against sat0 with a load in cycle 1906, where sat0's next address is
+0x006b0 (bit 3 clear), and joins in cycle 1956. The generator stops with an
+error unless both joins come from such loads. The model logs each pair load
+with its anchor for that check. The copies fail at the first beat after
+each join::
+
+    anchor_step_bit9  beat 256 (segment 0 beat 256) at cycle 1142: expected data
+                      0xe149ce1085 frame start 1, got 0xf085ef0441 frame start 1
+    pair_step_bit3    beat 448 (segment 0 beat 448) at cycle 2166: expected data
+                      0xef39b2ec9b frame start 1, got 0xf77bd1f47d frame start 1
+
+The derivative's copy fails ``pair_load_beat`` at the same beat in ``make
+wide-mutant-cases``. With runs that do not reach the mutants
+(``MUTANT_RUNS`` pairing the four new copies with ``anchor_change``,
+``pair_load_join`` and ``lock_phases``, and ``WIDE_MUTANT_RUNS`` with
+``anchor_change``) every copy passes and both targets fail, as they must.
+On the RTL of each level the run passes with the rest of its bench: ``make
+bench`` 28 of 28, ``make b1-bench`` 28 of 28, and ``make b2-bench`` and
+``make wide-bench`` 29 of 29.
+
+**The derivative's fill survivors** (#24 and control #93) are the copies
+``fill_every_cycle`` and ``stamp_need_offset``. Line 404 of the derivative's
+``delay_tracker.sv`` is the join term of ``fill_want`` on path 0, and line
+401 the ``stamp_need`` of path 1. ``make wide-survivor-proofs`` proves both
+equal to the repaired RTL, as described under Proofs of the three equivalent
+survivors, with the invariants in 16 and 18 s.
+
+**The older survivors** (#92, #102 and #106, on the derivative #92, #101 and
+#105) keep the reasons given under Mutants that no test reaches. The
+estimator and the buffer controllers are unchanged. The register file's
+repeated accesses now run until one ``clk_reg`` cycle after ``reg_ack``
+rises, because the request level falls then, and still end within the 40
+cycles of an access. The lock unit's stall is now a magnitude compare, but
+a stall within the 23 multiply steps after the window's end still needs a
+``STALL_LIMIT`` below 4, and that frame is still one that is not locked.
 
 Mutants of the compact derivative
 ---------------------------------
