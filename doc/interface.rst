@@ -154,7 +154,11 @@ only one that samples the cleared done level, and the request level, the
 read data and the next request follow it. Where the core reset asserts just
 before the edge at which ``reg_ack`` would rise, the access therefore either
 counts as acknowledged (with its read data) or is performed again after the
-reset, never a mix of the two.
+reset, never a mix of the two. ``rst_core_n`` must stay low for at least
+three ``clk_core`` cycles. The request level of an access acknowledged just
+before the reset falls one ``clk_reg`` cycle after ``reg_ack`` rises, and a
+shorter reset could end early enough for the core to see that level again
+and perform the access twice.
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port.
 ``reg_ack`` is low, the request level is dropped, and ``reg_req`` is ignored

@@ -1209,11 +1209,12 @@ reset clears the done level. After a core reset the core needs two
 ``clk_core`` edges to leave reset, two for the request synchronizer and one
 to take the word. The word can therefore change before that edge only if
 the reset ends within 40 - 4 x 9.615 = 1.5 ns of the edge at which
-``reg_ack`` rose. A reset that ends within about 20 ns of that edge lets the
-core see the request level again, so the RTL itself would perform the
-acknowledged access again, which the Interface's reset rules exclude. For
-every core reset that keeps those rules, the held word is the one already
-captured and both copies give the same ``reg_rdata``. The testbench drives
+``reg_ack`` rose. A reset that ends within about 20 ns of that edge would let
+the core see the request level again and perform the acknowledged access
+twice in the RTL itself, which is why the Interface asks for a core reset of
+at least three ``clk_core`` cycles. For every core reset that keeps that
+rule, the held word is the one already captured and both copies give the
+same ``reg_rdata``. The testbench drives
 core resets of four ``clk_core`` cycles or more. No proof was made, because
 it needs both clocks and a bound on the reset's length.
 

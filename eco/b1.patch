@@ -41,7 +41,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -245,7 +245,9 @@
+@@ -286,7 +286,9 @@
  frame start, and contributes zeros from the next issued beat. Otherwise a
  stopped input would hold the output for good. A path that loses lock through
  missed markers keeps delivering symbols and is dropped at the next combined
@@ -52,7 +52,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  When the aligned set becomes empty the stream stops, pending pairings are
  discarded, and the next start begins a new combined frame.
-@@ -278,8 +280,8 @@
+@@ -321,8 +323,8 @@
  cycle, and the eight spare words keep the words of the next beats intact, so
  the cycle of delay does no harm. The path can join again at a later frame,
  once its backlog has fallen below the overrun threshold (step 2).
@@ -63,7 +63,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  **Underrun.** Reads wait for data, so a read never passes its own write
  pointer. A path whose input stops holds the output until its stall limit
-@@ -298,9 +300,16 @@
+@@ -341,9 +343,16 @@
      out   = min(15, max(-16, r))                        (5-bit signed)
  
  Every weight bit is ANDed with a per-path enable flop beside the weight
@@ -86,7 +86,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -27,7 +27,7 @@
+@@ -32,7 +32,7 @@
  directly).
  
  The generator takes ``--marker-match N`` (24 to 40). Its default is 40, the
@@ -95,7 +95,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  together and the largest case is about 640 kB.
  
  What the model covers
-@@ -79,7 +79,8 @@
+@@ -94,7 +94,8 @@
  places every access within a 72-cycle span and leaves the handshake itself
  to the testbench's own checks (for example, ``reg_ack`` never rising during
  a core reset). It also does not cover SRAM contents that were never written,
@@ -105,7 +105,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``ready`` rises 3 cycles after ``rst_core_n`` is released, and so gives no
  latency samples after a core reset. Cycle-exact issue times are predicted
  but only checked through the latency samples.
-@@ -87,7 +88,8 @@
+@@ -102,7 +103,8 @@
  Case files
  ----------
  
@@ -115,7 +115,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Lines are hexadecimal words, the first line of each file is a ``//``
  comment, and a word of all ones ends a list.
  
-@@ -101,6 +103,7 @@
+@@ -116,6 +118,7 @@
  ``ofdm.hex``
  ``expect.hex``  80     Expected beats in order: [79:48] earliest issue cycle
                         (all ones where the beat is not a latency sample),
@@ -123,7 +123,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
                         [41] the count is 8 cycles rather than 7,
                         [40] frame start, [39:0] data
  ``events.hex``  64     Timed actions in cycle order: [63:56] kind, [55:24]
-@@ -203,9 +206,14 @@
+@@ -218,9 +221,14 @@
                     phase with a noise-free marker whose peak metric equals
                     ``CORR_THRESH`` (all paths lock) and is one below it (none
                     locks), so a metric that is off by any amount changes the
@@ -139,7 +139,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``registers``      Every register: reset values, read and write, write 1 to
                     clear, and all 256 addresses read during traffic, when
                     the status registers are nonzero.
-@@ -337,6 +345,8 @@
+@@ -393,6 +401,8 @@
    ``reg_req`` falls, and rises within 64 ``clk_reg`` cycles of a request
    outside a core reset.
  * A core reset loses at most twelve beats, the number of output credits.
@@ -151,7 +151,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
 --- a/model/divcomb_model.py
 +++ b/model/divcomb_model.py
-@@ -20,6 +20,8 @@
+@@ -19,6 +19,8 @@
  CREDITS = 12
  HUNT, VERIFY, LOCK = "HUNT", "VERIFY", "LOCK"
  WEIGHT_LATENCY = 7
@@ -160,7 +160,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  ISSUE_TO_OUTPUT = 7
  
  # event kinds
-@@ -339,6 +341,7 @@
+@@ -369,6 +371,7 @@
      data: int
      sample: bool
      leave: int = 0
@@ -168,7 +168,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  @dataclass
-@@ -532,7 +535,7 @@
+@@ -621,7 +624,7 @@
          earliest = max(earliest, state["last_issue"] + 1)
          for p in aligned:
              check_read(paths[p], read[p], cycle, p)
@@ -177,7 +177,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          # Earlier beats may still be in flight, but must leave the output register in time. The
          # previous issue bounds this one, so it must have been checked too or lie well before.
          registered = frame_start and state["decided"] == earliest and cycle == earliest + 1
-@@ -541,7 +544,7 @@
+@@ -630,7 +633,7 @@
                    and state["leave_edge"] <= earliest + ISSUE_TO_OUTPUT
                    and not any(earliest in paths[p].write_cycles for p in aligned)
                    and all(decoder_ready(c) for c in range(earliest - 16, earliest + 17)))
@@ -186,7 +186,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          taken = first_ready(max(cycle + ISSUE_TO_OUTPUT, state["leave_edge"]))
          beat.leave = taken + 1
          state["leave_edge"] = taken + 1
-@@ -691,10 +694,16 @@
+@@ -779,10 +782,16 @@
          raise ModelError(f"path {p} reads an overwritten word at cycle {cycle}")
  
  
@@ -203,7 +203,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
      results = set()
      for bits in enables:
          for shift in shifts:
-@@ -706,12 +715,12 @@
+@@ -794,12 +803,12 @@
              combined = []
              for lane in range(4):
                  symbols = [lanes[p][lane] if p in aligned else None for p in range(3)]
@@ -218,7 +218,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
  
  
  # cases, segments and register accesses
-@@ -824,9 +833,13 @@
+@@ -912,9 +921,13 @@
          segment.logs = [log]
          if number > 0:
              expect.append(("mark", core_resets[number - 1][0]))
@@ -233,7 +233,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          if number == len(segments) - 1:
              if log.beats and log.beats[-1].leave > run_end - MARGIN:
                  raise ModelError(f"last beat leaves at {log.beats[-1].leave}, too close to the end at {run_end}")
-@@ -893,10 +906,13 @@
+@@ -987,10 +1000,13 @@
          value = 0
          for p, path in enumerate(segment.paths):
              level = last_before([(when, level) for when, level, _ in path.front.lock_changes], cycle, False)
@@ -250,7 +250,7 @@ diff -ruN a/model/divcomb_model.py b/model/divcomb_model.py
          return value
      if address in WEIGHT:
          p = WEIGHT.index(address)
-@@ -918,18 +934,19 @@
+@@ -1012,18 +1028,19 @@
      return 0
  
  
@@ -391,7 +391,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                      sign_skip=[(5 * 512, 5 * 512 + 64)], reach=count - 8)
      return run, review
  
-@@ -1236,12 +1306,12 @@
+@@ -1480,12 +1550,12 @@
          if item[0] == "mark":
              lines.append(0xF << 44 | (item[1] & 0xFFFFFFFF) << 48)
          else:
