@@ -693,7 +693,7 @@ patched-copies:
 UNCHANGED_STEPS ?= yes
 unchanged = $(if $(filter yes,$(UNCHANGED_STEPS)),$(1))
 SIGNOFF_STEPS := gds $(call unchanged,a0-unchanged) level-signoff final-floorplan final-floorplan-selftest clock-report \
-                 power-table-selftest scan-sim xprop-sim review-bench sram-accesses packed-equivalence-selftest \
+                 power-table-selftest scan-sim xprop-sim review-bench mutant-cases sram-accesses packed-equivalence-selftest \
                  coupling-gate-selftest coupling-share coupling-compare coupling-compare-selftest
 B1_STEPS := $(call unchanged,b1-unchanged) b1-signoff b1-bench views
 B2_STEPS := b2-eco $(call unchanged,b2-unchanged) eco-reroutes eco-reroutes-selftest b2-gds b2-xor b2-equivalence b2-signoff \
