@@ -699,8 +699,8 @@ B1_STEPS := $(call unchanged,b1-unchanged) b1-signoff b1-bench views
 B2_STEPS := b2-eco $(call unchanged,b2-unchanged) eco-reroutes eco-reroutes-selftest b2-gds b2-xor b2-equivalence b2-signoff \
             b2-bench b2-mute-late b2-floorplan b2-scan-sim b2-xprop-sim views-b2
 COMPACT_STEPS := gds $(call unchanged,compact-unchanged) level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
-                 clock-report coupling-gate coupling-share region-report congestion-report scan-sim xprop-sim \
-                 views-compact
+                 clock-report coupling-gate reset-budget coupling-share region-report congestion-report scan-sim \
+                 xprop-sim views-compact
 WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
               coupling-gate reset-budget reset-budget-selftest read-buses read-buses-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
               wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest wide-mutant-cases \

@@ -901,10 +901,17 @@ routing and before detailed routing: no net of the core reset tree may be
 flagged, and no ``clk_core`` net above the leaves. A flagged net gets wider
 spacing or moves to Metal5 beside a supply strap. The estimate rates only
 nets ahead of set or reset pins, so the clock nets are never rated, and the
-gate says so in its log. The derivative passes it in its route stage (run
-c04: none of 566 reset tree nets flagged). The same gate fails on 1.1-A0's routed database,
-where it flags ``reset_tree_net_1``. The document Constraints gives the gate
-and the coupling share of the guarded nets in both layouts.
+gate says so in its log. The derivative passed it in its route stage from
+run c04 on (none of 566 reset tree nets flagged). On the placement of the
+repaired RTL (run c13) the tree builder's root net ``reset_tree_net_0``
+passed the estimate from global routing but was flagged at 0.67 of the
+supply by the estimate from placement on the final database. The
+derivative's upper reset tree is therefore planned to the same length
+budget and driver as that of the derivative with three 1024x64 SRAMs
+(its Core reset tree section): every upper net is driven by buf_16 and spans
+at most 400 um. The same gate fails on A0's routed database, where it flags
+``reset_tree_net_1``. The document Constraints gives the gate and the
+coupling share of the guarded nets in both layouts.
 
 Faster grades
 -------------

@@ -27,6 +27,12 @@ set unit_regions {
   ofdm_port      {1756.32 11.34 1851.36 387.80} {u_in_port_ofdm.*}
 }
 
+# Core reset tree, planned to the same length budget as in the derivative
+# with three 1024x64 SRAMs, because the tree builder's tree on release 1.5's
+# placement gave a root net that the coupling estimate from placement flagged
+set reset_length_budget 400
+set reset_length_target 320
+
 # Clock tree: the clk_core levels above the leaves get double spacing, as the
 # core reset tree's upper levels do
 set clock_ndr half
