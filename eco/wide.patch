@@ -531,13 +531,13 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // and no pair load is taken in the cycle in which its path joins. The
 +    // fill flag is set from the loaded address, so that a path paired in the
 +    // frame's last beat can fill in the rejoin cycle.
-+    logic [16:0] load_value;
++    logic [14:0] load_word;
 +    logic [14:0] load_unread;
 +
      assign unread      = wr_count[p] - rd_addr[p][16:2];
      assign unread_next = unread + {14'd0, wr_now[p]};
-+    assign load_value  = issue ? load_step : load_addr;
-+    assign load_unread = wr_count[p] - load_value[16:2] + {14'd0, wr_now[p]};
++    assign load_word   = issue ? load_step[16:2] : load_addr[16:2];
++    assign load_unread = wr_count[p] - load_word + {14'd0, wr_now[p]};
      assign offset_zero = (rd_addr[p][1:0] == 2'd0);
  
      // A paired path joins only below the overrun threshold. After an
