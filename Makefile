@@ -701,24 +701,27 @@ B2_STEPS := b2-eco $(call unchanged,b2-unchanged) eco-reroutes eco-reroutes-self
 COMPACT_STEPS := gds $(call unchanged,compact-unchanged) level-signoff final-floorplan final-floorplan-selftest keepout-selftest \
                  clock-report coupling-gate reset-budget coupling-share region-report congestion-report scan-sim \
                  xprop-sim views-compact
-WIDE_STEPS := gds equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
+WIDE_STEPS := gds $(call unchanged,wide-unchanged) equivalence level-signoff final-floorplan final-floorplan-selftest keepout-selftest clock-report \
               coupling-gate reset-budget reset-budget-selftest read-buses read-buses-selftest coupling-share region-report congestion-report scan-sim xprop-sim wide-bench wide-directed \
               wide-carry-stale wide-fill-late-join wide-fill-mutants wide-survivor-proofs wide-survivor-proofs-selftest wide-mutant-cases \
               views-wide wide-lint
 
-.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged
+.PHONY: level-signoff a0-signoff signoff-steps a0-unchanged b1-unchanged b2-unchanged compact-unchanged wide-unchanged
 level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 	$(SIGNOFF) run $(CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 a0-signoff: level-signoff
 
-# The released layouts' routed DEF and netlist against the digests of the runs that
-# made them: release 1.1-A0's run r16 and the derivative's c04 (1.1-B1's b1g below)
+# The released layouts' routed DEF and netlist against the digests of the record run
+# that made them: release 1.5's r27, c14 and w12 (1.5-B1's b1r and 1.5-B2's b2k below)
 a0-unchanged: $(B)/final.def $(B)/final.v
-	sha256sum --check runs/r16_final.sha256
+	sha256sum --check runs/r27_final.sha256
 
 compact-unchanged: $(B)/final.def $(B)/final.v
-	sha256sum --check runs/c04_final.sha256
+	sha256sum --check runs/c14_final.sha256
+
+wide-unchanged: $(B)/final.def $(B)/final.v
+	sha256sum --check runs/w12_final.sha256
 
 # One level's steps (STEPS)
 signoff-steps:
@@ -909,7 +912,7 @@ b1-eco: $(B1)/final.odb
 
 # Release 1.1-B1's routed DEF and netlist against the digests of its record run b1g
 b1-unchanged: $(B1)/final.def $(B1)/final.v
-	sha256sum --check runs/b1g_final.sha256
+	sha256sum --check runs/b1r_final.sha256
 
 b1-eco-placed: $(B)/8_place_detail.odb
 	mkdir -p $(B1)/placed
@@ -1035,7 +1038,7 @@ b2-eco: $(B2)/final.odb
 
 # B2's routed DEF and netlist against the digests of its record run b2c
 b2-unchanged: $(B2)/final.def $(B2)/final.v
-	sha256sum --check runs/b2c_final.sha256
+	sha256sum --check runs/b2k_final.sha256
 
 $(B2)/final.gds: $(B2)/final.def flow/stream_gds.py $(GDS_CELLS)
 	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
