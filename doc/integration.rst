@@ -4,14 +4,17 @@ Integration notes
 ``divcomb`` is a hardened block with three revisions. A0 is the base-layer
 layout, B1 is a metal-only respin of it, and B2 is a metal-only respin of
 B1, each taped out from its own metal masks.
-Release 1.1 has a new base-layer layout with clock gating and a planned
-reset tree, so its revisions are called 1.1-A0 and 1.1-B1, and release
-1.0's are 1.0-A0 and 1.0-B1. The two releases have the same ports, pins,
-outline and function. Their masks differ on every layer. These notes are
-those of release 1.4, which keeps 1.1-A0, 1.1-B1, B2 (a mute bit per path,
-a metal-only respin of 1.1-B1, for the 1.1 base only) and the compact
-derivative as released, and adds the derivative with three 1024x64 SRAMs
-(last section).
+Release 1.5 repairs faults of the RTL in the delay tracker, the lock unit
+and the register port, so every level has new base layers. Its revisions
+are called 1.5-A0, 1.5-B1 and 1.5-B2. Those of releases 1.1 to 1.4.1 are
+1.1-A0, 1.1-B1 and B2, and release 1.0's are 1.0-A0 and 1.0-B1. All
+releases have the same ports, pins and outline, and their masks differ on
+every layer. Release 1.5's function differs only where the Specification
+states the repaired rules (pairing and joining, a ``FRAME_LEN`` or
+``STALL_LIMIT`` written below a path's count), and the Interface now asks
+for a core reset of at least three ``clk_core`` cycles. These notes are
+those of release 1.5, with the compact derivative and the derivative with
+three 1024x64 SRAMs in the last two sections.
 ``make views`` writes the hand-off views of A0 and B1 from their final
 layouts, A0's into ``build/views/a0`` and B1's into ``build/views/b1``, and
 ``make views-b2`` B2's into ``build/views/b2``, with the same file
@@ -28,18 +31,17 @@ Hand-off items
 Each item below exists once per revision. The folder is ``build/views/a0``,
 ``build/views/b1`` or ``build/views/b2``, except for the routed databases,
 which stay in the build folders named in the table. The run that checked
-them is release 1.4's release run, r23 for 1.1-A0, b1n for 1.1-B1 and
-b2g for B2, recorded in ``runs/r22_release_1_4.rst``. The layouts of 1.1-A0 and
-1.1-B1 are those of release 1.1's runs r16 and b1g.
+them is release 1.5's release run, r28 for 1.5-A0, b1s for 1.5-B1 and b2l
+for 1.5-B2, recorded in ``runs/r26_release_1_5.rst``.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r23
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r28
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1n
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1s
                                ``final.def``
-Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2g
+Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2l
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -187,8 +189,8 @@ copy with both patches that ``make b2-src`` writes) gives the mute under
 Registers and Path mute. The compact derivative of release 1.2 does not carry
 change 3: its ``CTRL[6:4]`` read 0, as on B1.
 
-B2 is built from 1.1-B1's routed database. It has the same cells in the same
-places and the same base layers as 1.1-A0 and 1.1-B1, the same pins and
+B2 is built from 1.5-B1's routed database. It has the same cells in the same
+places and the same base layers as 1.5-A0 and 1.5-B1, the same pins and
 outline, and the same test view: the three mute bits are spare scan flops
 that were already in the chains, so chain lengths do not change.
 
@@ -197,7 +199,7 @@ Compact derivative
 
 The compact derivative (sign-off level ``divcomb_compact``, release 1.2) is
 a third base layout for a derivative chip with less room. It has B1's
-function in its base layers, 1.1-A0's ports and pins by edge, and its own,
+function in its base layers, A0's ports and pins by edge, and its own,
 smaller outline and masks. ``make LEVEL=divcomb_compact views`` (part of
 ``make signoff``) writes its views into ``build/compact/views/compact``,
 with the same file names and checks as A0's: GDS, abstract LEF, routed
@@ -206,7 +208,7 @@ each mode, and the spare-cell map. Its routed database is
 ``build/compact/flow/final.odb`` and ``final.def``.
 
 =========================  ============================  ============================
-Item                       1.1-A0                        Compact derivative
+Item                       1.5-A0                        Compact derivative
 =========================  ============================  ============================
 Function                   A0 (lock loss zeroed at the   B1 (lock loss zeroed from the
                            next frame, ``STATUS[11:9]``  next beat, sticky overrun
@@ -224,23 +226,25 @@ Supply straps (TopMetal1)  40 VDD and 40 VSS             37 VDD and 36 VSS
 Ports                      140                           140, same names
 =========================  ============================  ============================
 
-The straps keep 1.1-A0's pitch of 50.4 um for each net, VDD from x = 22.58 um
+The straps keep A0's pitch of 50.4 um for each net, VDD from x = 22.58 um
 and VSS from x = 47.78 um, 2.2 um wide and running the full height of the
-core. The keep-out allows no cells and no Metal1 to Metal3, as in 1.1-A0, and
+core. The keep-out allows no cells and no Metal1 to Metal3, as in A0, and
 the fuse bank's programming pad sits beside it in the chip. The OFDM pins
 enter in the 55 um between the south macro row and the corner, so the
 demapper's wires reach the block at its south-east corner.
 
-The test view is that of 1.1-A0: eight chains, 640 or 641 ``clk_core`` flops
-in chains 0 to 6 and 53 ``clk_reg`` flops in chain 7, with the same ports.
+The test view is that of 1.5-A0: eight chains, 640 or 641 ``clk_core`` flops
+in chains 0 to 6 and 54 ``clk_reg`` flops in chain 7, with the same ports.
 Each chain input of the derivative enters through a buffer of its own beside
-its pin. The SRAM BIST pins are tied off as in 1.1-A0. The derivative has
+its pin. The SRAM BIST pins are tied off as in A0. The derivative has
 spare cells as A0 does (43 groups, all free), so a metal-only change can
 follow it the way B1 follows A0.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.1-A0's. The run that checked its
-views and database is c06, release 1.2's release run.
+sign-off, stand in the README beside 1.5-A0's. The run that checked its
+views and database is c15, release 1.5's release run. Its upper core reset
+tree is planned to the length budget of the derivative with three 1024x64
+SRAMs.
 
 Derivative with three 1024x64 SRAMs
 -----------------------------------
@@ -257,7 +261,7 @@ A0's. Its routed database is ``build/wide/flow/final.odb`` and
 ``final.def``.
 
 =========================  ============================  ==================================
-Item                       1.1-A0                        Derivative with three 1024x64 SRAMs
+Item                       1.5-A0                        Derivative with three 1024x64 SRAMs
 =========================  ============================  ==================================
 Function                   A0                            B2 (B1's changes and the mute bits)
 SRAM macros                six 1024x32, 841,096 um2      three 1024x64, 791,838 um2
@@ -273,33 +277,32 @@ Supply straps (TopMetal1)  40 VDD and 40 VSS             40 VDD and 39 VSS
 Ports                      140                           140, same names
 =========================  ============================  ==================================
 
-The pin positions are those of run w03. The straps keep 1.1-A0's pitch of
+The pin positions are those of run w03. The straps keep A0's pitch of
 50.4 um for each net, VDD from x = 23.68 um and VSS from x = 48.88 um,
 2.2 um wide and running the full height of the core. Each macro's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
 upright on Metal4 and are joined to the block's grid by Metal5 stripes
 across the macro, so the chip connects the block's straps only. The
 macros stand one north (sat0's, at the north-west corner) and two south
 (sat1's at the south-west corner and ofdm's beside it), and the keep-out
-allows no cells and no Metal1 to Metal3, as in 1.1-A0.
+allows no cells and no Metal1 to Metal3, as in A0.
 
-The memory test connections are those of 1.1-A0. Every BIST input of the
+The memory test connections are those of A0. Every BIST input of the
 three macros (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
 ``A_BIST_BM``) is tied low inside the block and ``A_DLY`` is tied high, so
-the chip cannot reach them. Unlike 1.1-A0's, the 64 ``A_BM`` pins of each
+the chip cannot reach them. Unlike A0's, the 64 ``A_BM`` pins of each
 macro are driven by the buffer controller, which writes one half of a row
 at a time. The SRAMs are not covered by scan.
 
-The scan view has the same ports as 1.1-A0's: eight chains, 653 or 654
-``clk_core`` flops in chains 0 to 6 and 53 ``clk_reg`` flops in chain 7.
+The scan view has the same ports as A0's: eight chains, 654 or 655
+``clk_core`` flops in chains 0 to 6 and 54 ``clk_reg`` flops in chain 7.
 Each chain input enters through a buffer of its own beside its pin. The
 derivative has spare cells as A0 does (44 groups, all free), so a
 metal-only change can follow it.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.1-A0's, and the release notes give
-what it gains and costs against 1.1-A0 (macros, die, wire length, channel
-use, slack and power).
-The run that checked its views and database is w10, release 1.4.1's
-release run, on the layout with the planned reset tree. Its ports, pins,
-outline and supply straps are those of release 1.4.
+sign-off, stand in the README beside 1.5-A0's, and the release notes of
+release 1.4 give what it gained and cost against 1.1-A0 (macros, die, wire
+length, channel use, slack and power). The run that checked its views and
+database is w13, release 1.5's release run. Its ports, pins, outline and
+supply straps are those of release 1.4.

@@ -15,11 +15,14 @@ layout, so its revisions are called 1.1-A0 and 1.1-B1, and release 1.0's are
 1.0-A0 and 1.0-B1. Release 1.2 adds the compact derivative
 (``divcomb_compact``), a base layout of its own, and release 1.3 adds B2 on
 the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
-(``divcomb_wide``).
+(``divcomb_wide``). Release 1.5 repairs the RTL and lays out every level
+again, so its revisions are called 1.5-A0, 1.5-B1 and 1.5-B2.
 
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
+1.5      (open)     1.5-A0, 1.5-B1, 1.5-B2,          r27, b1r, b2k, c14, w12         r28, b1s, b2l, c15,
+                    compact, wide                    (633eecd)                       w13
 1.4.1    dbd83da    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
                     wide                             (c541642)                       w10
 1.4      1667697    1.1-A0, 1.1-B1, B2, compact,     r22, b1m, b2f, c09, w04         r23, b1n, b2g, c10,
@@ -29,6 +32,152 @@ Release  Commit     Levels                           Record run (commit)        
 1.1      8dd2c62    1.1-A0, 1.1-B1                   r16, b1g (0871f5a)              r17, b1h
 1.0      3531b18    1.0-A0, 1.0-B1                   r10, b1e (a6b1a03)              r11, b1f
 =======  =========  ===============================  ==============================  ==================
+
+Release 1.5: repair of the tracker, the lock unit and the register port
+-----------------------------------------------------------------------
+
+Release 1.5 repairs five faults of the RTL that inputs within the Interface
+and the specification's limits reach, and lays out every level again from
+the repaired sources. A0's RTL carries the repairs, so B1's and B2's patches
+and the derivative's patch apply on top of them, and B1 and B2 are the same
+metal-only ECOs on the new A0. Its revisions are called 1.5-A0, 1.5-B1 and
+1.5-B2. The record run r27, b1r, b2k, c14 and w12 (``make signoff
+SIGNOFF_FLAGS=--record UNCHANGED_STEPS=no`` from a clean checkout of
+``633eecd`` beside the locked limits) gave SIGNOFF PASS on all five levels
+in 40 minutes, and all 78 of the project's steps passed
+(``runs/r26_release_1_5.rst``). The steps ``a0-unchanged``,
+``b1-unchanged``, ``b2-unchanged``, ``compact-unchanged`` and the new
+``wide-unchanged`` now hold each level to that run's routed DEF and
+netlist, and the record run left them out because it made the layouts. An earlier record run, r26, b1q,
+b2j, c13 and w11, also passed sign-off on every level but failed two
+project steps, which the two changes below mended. ``tb/pending`` was empty
+throughout.
+
+The repairs
+~~~~~~~~~~~
+
+Each repair has a directed run that fails on the RTL before it and passes
+after it, on A0 and on each patched copy that shares the fault.
+
+==================================  =========================================  ==============================
+Fault                               Repair                                     Run that shows it
+==================================  =========================================  ==============================
+A pair load added the offset to     The tracker keeps the request cycle's      anchor_change: beat 192
+the address of the anchor of the    anchor (pair_anchor) and loads from that   carries sat1 and OFDM only
+load cycle, not to that of the      path's address
+anchor whose stamp gave it
+A re-pairing load in the cycle of   No pair load is taken for a path that      pair_load_join and
+steps 1 and 2 cleared the joining   joins in that cycle, and the derivative    wide_pair_load_join: latency
+path's availability (and the        keeps that path's fill state               10 and 11 cycles against 8
+derivative's fill), so the frame's
+first beat came late
+FRAME_LEN written below a path's    The expected symbol is the one at which    frame_len_in_verify: no beat
+count in VERIFY kept the path       the count reaches FRAME_LEN or more        for 65,536 symbols
+there until the 16-bit count
+wrapped
+STALL_LIMIT lowered below a         The stall compares the idle time with the  stall_limit_lowered: STATUS
+stopped path's idle time dropped    limit as a magnitude                       wrong and the output held
+it only after 2^20 cycles
+The core reset's clear of the done  Only reg_ack samples the cleared done      Sign-off's crossing check,
+level reached three clk_reg         level, and the request level and the read  whose reset entry gives the
+capture points at once              data follow reg_ack                        reason for the assertion
+==================================  =========================================  ==============================
+
+The specification now states the rules that a reader had to guess. Stamps
+exactly W cycles apart pair. With the later stamp in cycle t, the pairing
+counts for steps 1 and 2 from cycle t+3 on, and the anchor of cycle t+1
+decides the read address. A path joins with the address of the pairing it
+joins with, and step 3 is taken again in every cycle until the frame's
+first beat issues. The expected symbol after a ``FRAME_LEN`` write and the
+stall and overrun drop cycles are given in cycles. The reference model follows the pairing rules cycle
+by cycle and no longer refuses a pairing near a combined frame start. The
+Interface asks for a core reset of at least three ``clk_core`` cycles,
+because the request level of an access acknowledged just before the reset
+now falls one ``clk_reg`` cycle after ``reg_ack``. The derivative's fill
+proofs no longer need an assumption about pairing, and the missed fill at a
+pair load in the rejoin cycle that release 1.4.1 listed is gone with the
+join rule.
+
+Two project steps of the first record run failed. The compact derivative's
+coupling gate flagged its new root reset net (``reset_tree_net_0``, 0.67 of
+the supply) on the final database, and its upper reset tree is now planned
+to the same length budget as the derivative with three 1024x64 SRAMs
+(longest upper net 304 um). The derivative's lint found a read of two
+unused address bits in its patch, which the patch no longer has.
+
+The documents' other open points are stated too: the pairing window against
+the time between markers rather than half a frame in symbol periods, when a
+returned credit can be used, which beats the latency figure counts, the
+lock-lost flag and last measured weight in the register map, the locked
+frame where the unit leaves and enters ``LOCK``, and a disabled paired path.
+The README gives the matched marker symbols (40 on every level).
+
+Figures against release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  ==================  ==================
+Figure                              A0: r24 / r27       Compact: c11 / c14  Wide: w09 / w12
+==================================  ==================  ==================  ==================
+Synthesized cells                   24,775 / 25,051     24,872 / 25,071     25,152 / 25,737
+Setup, slow (ns)                    +1.629 / +1.475     +1.480 / +1.521     +1.544 / +1.684
+Hold, fast (ns)                     +0.074 / +0.071     +0.071 / +0.049     +0.080 / +0.075
+``shift`` setup, slow (ns)          +4.91 / +4.70       +5.85 / +5.37       +4.77 / +3.26
+Power, workload run (mW)            9.842 / 9.801       9.627 / 9.882       10.064 / 10.106
+Utilization, final                  54.51% / 54.74%     67.23% / 67.76%     55.27% / 55.33%
+Routed wire length (um)             1,445,845 /         1,406,760 /         1,557,980 /
+                                    1,452,775           1,417,452           1,580,136
+Mutants caught, all / control       30 / 17 to 26 / 16  30 / 17 to 27 / 16  28 / 16 to 26 / 16
+==================================  ==================  ==================  ==================
+
+B1 and B2 follow A0 (setup +1.475 ns, hold +0.071 ns, 9.801 and 9.802 mW),
+with 3 and 19 spare cells for B1's changes and 19 for B2's, as before. The
+repairs cost 276 synthesized cells on A0, about 230 of them in the tracker,
+and 585 on the derivative, whose fill state takes most of the rest. The
+compact derivative's planned reset tree adds 39 repeaters
+and makes 89 upper drivers buf_16, and its power rises by 0.26 mW on the new
+placement. The mutant figures fall because the new RTL gives sign-off a new
+draw, whose survivors are listed in the Verification plan.
+
+Survivors of the new draw
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the repaired RTL leaves new survivors, each listed in the
+Verification plan with the run that catches it or its reason: the hunt hits
+of sat0 and sat1 (caught by ``phase_slip`` and ``default_frame``), two bits
+of the anchor address that a pair load takes in an issue cycle (the new run
+``pair_load_beat``), and an extra capture of the read data in the cycle after
+``reg_ack``, which takes the same held word under the Interface's reset rule
+(no proof). ``make mutant-cases`` and ``make wide-mutant-cases`` are steps of
+``make signoff``.
+
+Known weaknesses added in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The register port's request level falls one ``clk_reg`` cycle after
+  ``reg_ack`` rises, so the Interface now asks for a core reset of at least
+  three ``clk_core`` cycles. A shorter reset that starts at the acknowledge
+  could let the core perform the acknowledged access twice. Sign-off's
+  crossing check judges the structure only, and no simulation shows the
+  window that the repair closes or the one it opens.
+* The read-data survivor of the register port (#12) is equivalent by
+  argument under that reset rule, with no proof.
+* The derivative's first beat can come a cycle after B2's where a fresh
+  pairing's load falls in the frame's last beat for a path that joins on an
+  odd word with s > 0 and writes in the rejoin cycle (Specification,
+  derivative's latency). No run covers that case.
+* A pair load that lands after a loss of lock in its request cycle still
+  pairs the path, where the Specification says that a loss of lock discards
+  the pairing. The model refuses that timing and no run reaches it.
+* The gating proof is pinned to release 1.4.1's RTL, because the repaired
+  function no longer equals release 1.0's. The registers that the repair
+  changed or added rest on the bench. The pinned proof and its self-test
+  passed again in this release.
+* A0, B1 and B2 keep the tree builder's reset tree, and the coupling gate
+  still flags A0's ``reset_tree_net_1`` (0.72). The gate is not one of
+  A0's steps, and the repair release did not take it up.
+* Only the first of the fault reports' two examples of a wrong anchor (data
+  one pairing off) has a run. The second (``FRAME_LEN`` 0x0080, the output
+  stopped after a stall) has none.
 
 Release 1.4.1: the derivative's reset tree and mutant score
 -----------------------------------------------------------

@@ -643,10 +643,10 @@ Unit                Bank                                         Flops    Enable
 ``reg_file``        Each configuration register                  3-16     write to its own address
 \                   Read word except bits 11:9                   13       access
 ``reg_port``        Held request words (``clk_reg``)             25       start of a request
-\                   Read data (``clk_reg``)                      16       finish of a request
+\                   Read data (``clk_reg``)                      16       each wait cycle before ``reg_ack``
 ==================  ===========================================  =======  ========================================
 
-In all, 3,435 of the 4,449 synthesized flops are gated, behind 91 gates.
+In all, 3,435 of the 4,450 synthesized flops are gated, behind 91 gates.
 A gate whose bank has an asynchronous reset also opens while that reset is
 asserted (``~rst_n`` in its enable). The silicon resets the flops without a
 clock either way, but a two-state simulator sees no falling reset edge at

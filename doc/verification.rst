@@ -1146,7 +1146,10 @@ Sign-off's draw on the repaired RTL (``signoff run signoff/LEVEL.toml --only
 mutants,coverage``) left new survivors. A0, B1, B2 and the compact
 derivative share the files concerned, so their draws give the same numbers,
 except #23, which only A0 draws. The derivative with three 1024x64 SRAMs
-draws its own numbers. Each survivor that a run can reach has a copy in
+draws its own numbers. The numbers are those of the record run r27, b1r,
+b2k, c14 and w12. The derivative's #33 came with the draw of w12, after its
+patch no longer read two unused address bits, and the other survivors are
+those of the runs before it. Each survivor that a run can reach has a copy in
 ``scripts/mutant_copy.py``, made on the instance that sign-off mutated.
 ``make mutant-cases`` runs A0's copies against the runs in the table, and
 ``make wide-mutant-cases`` runs the derivative's copy against the case that
@@ -1170,6 +1173,8 @@ All #30,         ``anchor_step_bit9``    Bit 9 of OFDM's next address       ``pa
 derivative #32                           cleared in a pair load against it
 Derivative #24   ``fill_every_cycle``    Join term of sat0's fill in every  Proved equal to the RTL
                                          cycle
+Derivative #33   ``early_fill_aligned``  OFDM's early fill also while it    Proved equal to the RTL
+                                         is aligned
 Derivative       ``stamp_need_offset``   sat1 fills at a start with s = 0   Proved equal to the RTL
 control #93
 Control #92,     none                    As in Mutants that no test         Reasons there, still true

@@ -82,6 +82,16 @@ b1p  dbd83da  release     +1.629    0.000     +0.074    n/a       0      1,380,7
 b2i  dbd83da  release     +1.629    0.000     +0.073    n/a       0      1,380,750 (51 %)       ``r24_release_1_4_1.rst``
 c12  dbd83da  release     +1.480    0.000     +0.071    0         0      1,378,338 (62 %)       ``r24_release_1_4_1.rst``
 w10  dbd83da  release     +1.544    0.000     +0.080    0         0      1,347,742 (51 %)       ``r24_release_1_4_1.rst``
+r26  240460e  sign-off    +1.475    0.000     +0.071    0         0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b1q  240460e  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b2j  240460e  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+c13  240460e  sign-off    +1.534    0.000     +0.056    0         0      1,383,295 (62 %)       ``r26_release_1_5.rst``
+w11  240460e  sign-off    +1.684    0.000     +0.075    0         0      1,349,383 (51 %)       ``r26_release_1_5.rst``
+r27  633eecd  sign-off    +1.475    0.000     +0.071    0         0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b1r  633eecd  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b2k  633eecd  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+c14  633eecd  sign-off    +1.521    0.000     +0.049    0         0      1,389,061 (62 %)       ``r26_release_1_5.rst``
+w12  633eecd  sign-off    +1.684    0.000     +0.075    0         0      1,349,383 (51 %)       ``r26_release_1_5.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -153,3 +163,9 @@ other GDS rows. Runs r24, b1o, b2h, c11 and w09 are release 1.4.1's record
 run, one ``make signoff`` of all five levels side by side, and w09 rebuilt
 w06's routed DEF and netlist byte for byte. Runs r25, b1p, b2i, c12 and w10
 are its release run.
+
+Runs r26, b1q, b2j, c13 and w11 are the first record run of release 1.5,
+which laid out every level again from the repaired RTL. Sign-off passed on
+every level, but the compact derivative's coupling gate and the
+derivative's lint failed. Runs r27, b1r, b2k, c14 and w12 are the record
+run after those two fixes.
