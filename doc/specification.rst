@@ -239,19 +239,19 @@ The anchor of the pairing therefore decides ``rd_q``, even when a path with
 a lower index joins at the same frame start and becomes the anchor. A later
 pair of stamps replaces the pairing, and a loss of lock of q discards it.
 Disabling a paired path keeps its pairing, and it joins at the first
-combined frame start at which it is enabled again. A path that joins keeps the address of the pairing it joins with. A pair
-load for q in the cycle of the steps 1 and 2 that make it a member (a
-re-pairing whose later stamp came two cycles earlier) is not taken, so it
-neither moves ``rd_q`` nor holds the frame's first beat, which can issue in
-the next cycle. Such a re-pairing is discarded, as is one whose load comes
-after the join. A pair load in that cycle for a path that does not join is
-taken. Because both stamps are frame starts of their own paths and every
-path's frames are FL long, this points q at the frame that matches the
-combined frame. Pairing is unambiguous only while W is above the
-differential delay in cycles and below half the shortest time between two
-markers of a path (8 x ``FRAME_LEN`` cycles at the nominal rate, less what
-bursts gain over it). A join into a path later than every aligned
-one holds the output until that path's data arrive.
+combined frame start at which it is enabled again. A path that joins keeps
+the address of the pairing it joins with. A pair load for q in the cycle of
+the steps 1 and 2 that make it a member (a re-pairing whose later stamp came
+two cycles earlier) is not taken, so it neither moves ``rd_q`` nor holds the
+frame's first beat, which can issue in the next cycle. Such a re-pairing is
+discarded, as is one whose load comes after the join. A pair load in that
+cycle for a path that does not join is taken. Because both stamps are frame
+starts of their own paths and every path's frames are FL long, this points q
+at the frame that matches the combined frame. Pairing is unambiguous only
+while W is above the differential delay in cycles and below half the
+shortest time between two markers of a path (8 x ``FRAME_LEN`` cycles at the
+nominal rate, less what bursts gain over it). A join into a path later than
+every aligned one holds the output until that path's data arrive.
 
 **Combined frame start.** Before the first beat of every combined frame the
 tracker:
@@ -1237,7 +1237,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``make wide-bench`` runs B2's bench on the derivative: the design
-description's twelve runs, the thirteen directed runs and the mute run, 26 in
+description's twelve runs, the sixteen directed runs and the mute run, 29 in
 all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
 warning to B2's. B2's runs start every stream at the nominal rate, so in
 them every start fill waits as pending and none launches in its start
