@@ -21,7 +21,7 @@ again, so its revisions are called 1.5-A0, 1.5-B1 and 1.5-B2.
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
-1.5      (open)     1.5-A0, 1.5-B1, 1.5-B2,          r27, b1r, b2k, c14, w12         r28, b1s, b2l, c15,
+1.5      a4e8e42    1.5-A0, 1.5-B1, 1.5-B2,          r27, b1r, b2k, c14, w12         r28, b1s, b2l, c15,
                     compact, wide                    (633eecd)                       w13
 1.4.1    dbd83da    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
                     wide                             (c541642)                       w10
@@ -41,14 +41,18 @@ and the specification's limits reach, and lays out every level again from
 the repaired sources. A0's RTL carries the repairs, so B1's and B2's patches
 and the derivative's patch apply on top of them, and B1 and B2 are the same
 metal-only ECOs on the new A0. Its revisions are called 1.5-A0, 1.5-B1 and
-1.5-B2. The record run r27, b1r, b2k, c14 and w12 (``make signoff
+1.5-B2. Release 1.5 is commit ``a4e8e42``, where ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the locked limits
+signs off all five levels in 28 minutes (runs r28, b1s, b2l, c15 and w13),
+with the record check passing and all 83 of the project's steps passed.
+The record run r27, b1r, b2k, c14 and w12 (``make signoff
 SIGNOFF_FLAGS=--record UNCHANGED_STEPS=no`` from a clean checkout of
-``633eecd`` beside the locked limits) gave SIGNOFF PASS on all five levels
-in 40 minutes, and all 78 of the project's steps passed
-(``runs/r26_release_1_5.rst``). The steps ``a0-unchanged``,
+``633eecd``) gave SIGNOFF PASS on all five levels in 40 minutes, and all 78
+of the project's steps passed (``runs/r26_release_1_5.rst``). The steps ``a0-unchanged``,
 ``b1-unchanged``, ``b2-unchanged``, ``compact-unchanged`` and the new
 ``wide-unchanged`` now hold each level to that run's routed DEF and
-netlist, and the record run left them out because it made the layouts. An earlier record run, r26, b1q,
+netlist. The record run left them out because it made the layouts, and the
+release run found every level equal byte for byte. An earlier record run, r26, b1q,
 b2j, c13 and w11, also passed sign-off on every level but failed two
 project steps, which the two changes below mended. ``tb/pending`` was empty
 throughout.

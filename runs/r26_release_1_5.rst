@@ -129,6 +129,37 @@ digests of each level's routed DEF and netlist went into
 ``runs/r27_final.sha256``, ``b1r``, ``b2k``, ``c14`` and
 ``w12_final.sha256``.
 
+Release run: r28, b1s, b2l, c15 and w13
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``a4e8e42``,
+the commit that holds the record and the digests, took 28 minutes. All five
+levels end in SIGNOFF PASS, now with the record check among the passed
+groups:
+
+.. code-block:: text
+
+   SIGNOFF PASS divcomb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_b2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS divcomb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS divcomb_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All 83 steps passed, the record run's 78 and the five digest checks:
+
+.. code-block:: text
+
+   divcomb: signoff step a0-unchanged passed in 0 s
+   divcomb_b1: signoff step b1-unchanged passed in 1 s
+   divcomb_b2: signoff step b2-unchanged passed in 1 s
+   divcomb_compact: signoff step compact-unchanged passed in 2 s
+   divcomb_wide: signoff step wide-unchanged passed in 2 s
+
+So every level's routed DEF and netlist equal the record run's byte for
+byte, and every figure of the record run stands. The five sign-off runs took
+15 to 21 minutes each. CI (``make ci``) passed on a clean clone of the same
+commit with an empty home folder in 22 minutes, beside the release run.
+
 Not run
 -------
 

@@ -92,6 +92,11 @@ b1r  633eecd  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,5
 b2k  633eecd  sign-off    +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
 c14  633eecd  sign-off    +1.521    0.000     +0.049    0         0      1,389,061 (62 %)       ``r26_release_1_5.rst``
 w12  633eecd  sign-off    +1.684    0.000     +0.075    0         0      1,349,383 (51 %)       ``r26_release_1_5.rst``
+r28  a4e8e42  release     +1.475    0.000     +0.071    0         0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b1s  a4e8e42  release     +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+b2l  a4e8e42  release     +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
+c15  a4e8e42  release     +1.521    0.000     +0.049    0         0      1,389,061 (62 %)       ``r26_release_1_5.rst``
+w13  a4e8e42  release     +1.684    0.000     +0.075    0         0      1,349,383 (51 %)       ``r26_release_1_5.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -168,4 +173,4 @@ Runs r26, b1q, b2j, c13 and w11 are the first record run of release 1.5,
 which laid out every level again from the repaired RTL. Sign-off passed on
 every level, but the compact derivative's coupling gate and the
 derivative's lint failed. Runs r27, b1r, b2k, c14 and w12 are the record
-run after those two fixes.
+run after those two fixes, and r28, b1s, b2l, c15 and w13 its release run.
