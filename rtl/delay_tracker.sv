@@ -93,7 +93,8 @@ module delay_tracker (
   // of the two stamps against the anchor of its own cycle, and the load adds
   // it to that same path's address in the next cycle, also when another
   // path has become the anchor in between. A pair load is not taken for a
-  // path that joins in the same cycle, which keeps the address it joins with.
+  // path that joins in the same cycle, which keeps the address it joins with,
+  // nor after a loss of lock in the request cycle.
   logic [2:0]  start_set;
   logic        start;
   logic [2:0]  joining;
@@ -164,7 +165,7 @@ module delay_tracker (
         paired <= ((paired & ~({3{rejoin}} & member)) | load) & ~lock_lost;
       end
       pair_request <= {3{running}} & ~aligned & cfg_enable & locked & ((stamp_valid & {3{anchor_near | anchor_stamped}}) | ({3{anchor_stamped}} & in_window));
-      pair_load    <= pair_request & {3{running}};
+      pair_load    <= pair_request & {3{running}} & ~lock_lost;
       pair_anchor  <= anchor;
       if (start | rejoin) begin
         lost <= lock_lost;
