@@ -1220,13 +1220,13 @@ wide-lint: $(WIDE)/src.ok $(B2)/src.ok
 #
 # Joins after pair loads on odd and on even words (review W1), burst starts at
 # every frame start offset (W2), fills that meet a write, and overrun and underrun
-# at the span of 2,048 words, and a pair load in the cycle in which its path
-# joins. scripts/wide_cases.py writes their cases with the model of the copy that
-# runs them, so that they run on B2's copy too, which has the same function. They
-# are built with the testbench's issue probe, which holds the issue cycle of every
-# beat to the model's. A run is judged by its last line, so one that hangs or
-# cannot be built fails.
-WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span wide_lead wide_pair_load_join
+# at the span of 2,048 words, and pair loads in the cycle in which their path
+# joins and in the two cycles before it. scripts/wide_cases.py writes their cases
+# with the model of the copy that runs them, so that they run on B2's copy too,
+# which has the same function. They are built with the testbench's issue probe,
+# which holds the issue cycle of every beat to the model's. A run is judged by its
+# last line, so one that hangs or cannot be built fails.
+WIDE_DIRECTED_RUNS := wide_join wide_start wide_fill wide_span wide_lead wide_pair_load_join wide_pair_load_late
 WIDE_JOIN_RUNS := wide_join wide_fill wide_lead
 directed_plusargs = +define+MUTE_PROBE +test=$(2) +cases=$(1)/src/tests/cases/ +period_ns=9.615
 
