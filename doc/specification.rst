@@ -1067,9 +1067,9 @@ Fill        Cycle                          Row                   Paths
 ==========  =============================  ====================  ================================
 Start       The start cycle (a locked      ``stamp[12:3]``       Every starting path
             stamp with no path aligned)
-Last beat   The frame's last beat, when    ``rd_addr[12:3]``     Every paired path that is not
-            the join word is the next                            aligned
-            word
+Last beat   The frame's last beat, when    ``rd_addr[12:3]``,    Every paired path that is not
+            the join word is the next      or the pair load's    aligned, and a path with a pair
+            word                           row                   load in that beat
 Join        The rejoin cycle (the first    ``rd_addr[12:3]``     Every paired path that is not
             frame evaluation), unless the                        aligned
             early fill was made
@@ -1086,13 +1086,15 @@ at its later join. The rejoin cycle never issues a beat.
 A candidate's macro is idle while the frame's last beat issues, because the
 beat reads only the aligned paths, and after that beat its read address is
 the join word. So the tracker fills the carry in the last beat already when
-the current word w is even at s > 0, which makes the join word w+1 odd, and
-the availability flag says that w+1 is written. The row is that of w, whose
-upper half is w+1. The fill in the rejoin cycle is then skipped. A pair
-load in the last beat moves the join word, so the early fill is not made
-then, and the fill in the rejoin cycle reads the new address. A pair load in
-the rejoin cycle is not taken for a path that joins (see Pairing), so it
-leaves the early fill and the written flag of that path as they are.
+the current word w is even at s > 0, which makes the join word w+1 odd. The
+row is that of w, whose upper half is w+1. For a path whose pair load falls
+in the last beat, w is the word of the loaded address before the beat's
+step, and the row is taken from that address. The early fill is made before
+it is known whether w+1 is written, and the written flag set at the end of
+the last beat says whether it was. The fill in the rejoin cycle is skipped
+when both the early fill and the flag are set. A pair load in the rejoin
+cycle is not taken for a path that joins (see Pairing), so it leaves the
+early fill and the written flag of that path as they are.
 Without the early fill, a joining path that writes in the rejoin cycle would
 push its fill to the next cycle and the frame's first beat one cycle past
 the base's. A path writes at most once in four cycles, so the last beat or
@@ -1100,13 +1102,12 @@ the rejoin cycle is always free of its write.
 
 A fill launches only when all of these hold:
 
-* the word is written. For a start the stamp's word must differ from the
-  write count, because a new stamp is at most a few words behind the
-  write count and is unwritten only while it is the word being packed.
-  For the read address a flag registered beside the availability flag says
-  that the write count is ahead of the word. A load sets it from the loaded
-  address, so a path whose pair load falls in the frame's last beat can
-  fill in the rejoin cycle;
+* the word is written (the early fill excepted, see above). For a start
+  the stamp's word must differ from the write count, because a new stamp
+  is at most a few words behind the write count and is unwritten only
+  while it is the word being packed. For the read address a flag
+  registered beside the availability flag says that the write count is
+  ahead of the word. A load sets it from the loaded address;
 * the path does not write in that cycle (writes win the port).
 
 A fill that cannot launch in its cycle stays pending in a flag of its path.
@@ -1119,8 +1120,10 @@ at edge f+2 and loads the carry at edge f+3, and the beat issued in f+1 is
 captured at edge f+3 and selected at edge f+4.
 
 The row to read is selected by registers alone, so the address settles
-early: the beat row for an aligned path without a pending fill, else the
-read address's row while a stream runs, else the stamp's row. The fill
+early: the beat row for an aligned path without a pending fill, else, while
+a stream runs, the pair load's row for a path loaded outside the rejoin
+cycle and the read address's row for any other, else the stamp's row. The
+fill
 itself drives ``A_MEN``, so it is decided without a subtraction on its path,
 and the tracker takes ``frame_first`` for the rejoin cycle because that flag
 is high only in a cycle that cannot issue.
@@ -1134,9 +1137,9 @@ Requests of one path in a cycle    Outcome
 Write and beat read                No beat issues while an aligned path writes,
                                    as in the base
 Write and fill                     The write takes the port and the fill waits
-Pair load and fill                 In the last beat the early fill is not made,
-                                   and the fill in the rejoin cycle reads the
-                                   new address. In the rejoin cycle a pair load
+Pair load and fill                 In the last beat the early fill reads the
+                                   row of the loaded address. In the rejoin
+                                   cycle a pair load
                                    is taken only for a path that stays out, and
                                    its fill, if made, reads a row that no beat
                                    uses
@@ -1186,12 +1189,8 @@ more than the base. At one symbol per cycle word w is in the macro by the
 start cycle for every s > 0, and the path never writes in that cycle, so the
 start's fill never waits there. At a join the fill falls in the frame's
 last beat or in the rejoin cycle, at least one of which the path leaves to
-its fill, and neither delays the frame's first issue. The one exception is
-a pair load in the frame's last beat itself (a pairing whose later stamp
-came three cycles before the rejoin, the earliest that counts for the join)
-for a path that joins on an odd word with s > 0 and writes in the rejoin
-cycle. The early fill cannot be made for the moved word, so the fill waits
-a cycle and the frame's first beat comes one cycle after the base's.
+its fill, and neither delays the frame's first issue, wherever the path's
+pair load fell before the join.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~

@@ -388,7 +388,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
    // Anchor and pairing window
    logic [2:0]  anchor;
    logic [16:0] anchor_stamp;
-@@ -126,6 +138,7 @@
+@@ -127,6 +139,7 @@
    assign drop_now     = ~cfg_enable | stalled | overrun;
    assign member       = rejoin ? ((aligned & locked & ~lost & ~drop_now) | (paired & ~aligned & locked & ~drop_now & room)) : (aligned & ~drop_now);
    assign member_final = member & ~weight_drop;
@@ -396,7 +396,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
  
    for (genvar p = 0; p < 3; p++) begin : gen_weight
      logic [16:0] stamp_order;
-@@ -151,13 +164,7 @@
+@@ -152,13 +165,7 @@
        pair_anchor  <= 3'b000;
        lost         <= 3'b000;
      end else begin
@@ -411,7 +411,22 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        if (!running) begin
          paired <= 3'b000;
        end else begin
-@@ -317,7 +324,9 @@
+@@ -285,11 +292,13 @@
+ 
+     // Read address of a new stream or a pair. The row of the even bank
+     // follows in the next cycle, before the path can take part in a beat.
++    logic [16:0] pair_addr;
+     logic [16:0] load_addr;
+     logic [16:0] load_step;
+ 
+     assign rd_step[p] = rd_addr[p] + 17'd4;
+-    assign load_addr  = start ? stamp[p] : (pair_anchor_addr + pair_offset[p]);
++    assign pair_addr  = pair_anchor_addr + pair_offset[p];
++    assign load_addr  = start ? stamp[p] : pair_addr;
+     assign load_step  = start ? stamp[p] : (pair_anchor_step + pair_offset[p]);
+ 
+     // Offset to the anchor
+@@ -318,7 +327,9 @@
        end
      end
  
@@ -422,7 +437,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      logic address_clk;
  
      clock_gate u_address_gate (
-@@ -329,8 +338,8 @@
+@@ -330,8 +341,8 @@
  
      always_ff @(posedge address_clk or negedge rst_n) begin
        if (!rst_n) begin
@@ -433,7 +448,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
        end else begin
          if (load[p]) begin
            rd_addr[p] <= issue ? load_step : load_addr;
-@@ -338,15 +347,76 @@
+@@ -339,15 +350,81 @@
            rd_addr[p] <= rd_step[p];
          end
          if (row_sync[p]) begin
@@ -460,6 +475,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    logic stamp_need;
 +    logic stamp_written;
 +    logic addr_need;
++    logic early_load;
 +    logic early_need;
 +    logic early_fill;
 +    logic early_filled;
@@ -469,13 +485,16 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // A candidate's macro is idle in the frame's last beat, and its join word
 +    // is the next one. Filled there, a write of the path in the rejoin cycle
 +    // cannot push the fill past the frame's first issue. The join word is odd
-+    // with a non-zero offset when the current word is even, and avail then
-+    // says that it is written. Its row is that of the current word. A pair
-+    // load in the last beat moves the join word, and the fill then waits for
-+    // the rejoin cycle. The last beat is never a rejoin, so pair_load stands
-+    // for the load there.
-+    assign early_need = ~rd_addr[p][2] & ~offset_zero;
-+    assign early_fill = last_beat & paired[p] & ~aligned[p] & early_need & avail[p] & ~wr_now[p] & ~pair_load[p];
++    // with a non-zero offset when the current word is even, and its row is
++    // that of the current word, or of the loaded one for a pair load in the
++    // last beat (never a rejoin, so pair_load stands for the load there).
++    // The fill is made before it is known whether the join word is written,
++    // so that no subtraction lies on the enable. The rejoin cycle repeats it
++    // unless first_written, set at the last beat from the stepped or loaded
++    // address, says that the word was in the macro.
++    assign early_load = pair_load[p] & ~aligned[p] & ~frame_first;
++    assign early_need = early_load ? (~pair_addr[2] & (pair_addr[1:0] != 2'd0)) : (~rd_addr[p][2] & ~offset_zero);
++    assign early_fill = last_beat & (paired[p] | pair_load[p]) & ~aligned[p] & early_need & ~wr_now[p];
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -496,7 +515,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    assign stamp_need    = stamp[p][2] & (stamp[p][1:0] != 2'd0);
 +    assign stamp_written = (wr_count[p] != stamp[p][16:2]);
 +    assign addr_need     = rd_addr[p][2] & ~offset_zero;
-+    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p] & ~early_filled) | fill_pending[p]) & addr_need);
++    assign fill_want     = (start_set[p] & stamp_need) | (((running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & first_written[p])) | fill_pending[p]) & addr_need);
 +    assign fill_free     = (running ? first_written[p] : stamp_written) & ~wr_now[p];
 +    assign rd_fill[p]    = (fill_want & fill_free) | early_fill;
 +
@@ -511,11 +530,12 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // Row to read. The selects are registers, so the row is settled early:
 +    // a path that can issue reads its beat row, and any other reads the row
 +    // of its fill, which is the stamp's row before a stream runs.
-+    assign rd_row[p] = (running & aligned[p] & ~fill_pending[p]) ? beat_row[p] : (running ? rd_addr[p][12:3] : stamp[p][12:3]);
++    assign rd_row[p] = (running & aligned[p] & ~fill_pending[p]) ? beat_row[p] :
++                       (running ? (early_load ? pair_addr[12:3] : rd_addr[p][12:3]) : stamp[p][12:3]);
  
      // Last locked stamp and its age. The age counts every cycle between
      // stamps, so it keeps the free-running clock.
-@@ -377,13 +447,20 @@
+@@ -378,13 +455,20 @@
        end
      end
  
@@ -529,8 +549,8 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
 +    // a cycle. That costs nothing, because a loaded path is evaluated at the
 +    // earliest in the next cycle and issues a cycle after its evaluation,
 +    // and no pair load is taken in the cycle in which its path joins. The
-+    // fill flag is set from the loaded address, so that a path paired in the
-+    // frame's last beat can fill in the rejoin cycle.
++    // fill flag is set from the loaded address, so that it holds for a path
++    // paired in the frame's last beat.
 +    logic [14:0] load_word;
 +    logic [14:0] load_unread;
 +
@@ -541,7 +561,7 @@ diff -ruN a/rtl/delay_tracker.sv b/rtl/delay_tracker.sv
      assign offset_zero = (rd_addr[p][1:0] == 2'd0);
  
      // A paired path joins only below the overrun threshold. After an
-@@ -393,13 +470,17 @@
+@@ -394,13 +478,17 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
