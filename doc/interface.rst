@@ -149,13 +149,15 @@ into ``clk_reg``), so ``reg_ack`` never rises while the core is in reset. An
 access not yet acknowledged when the core reset asserts is performed after
 the reset ends, on the reset register values, and acknowledged then. An
 access that was acknowledged before the reset is not performed again, and
-``reg_ack`` stays high until ``reg_req`` falls. The ``reg_ack`` flop is the
-only one that samples the cleared done level, and the request level, the
-read data and the next request follow it. Where the core reset asserts just
+``reg_ack`` stays high until ``reg_req`` falls. Only the ``reg_ack`` flop
+takes its decision from the cleared done level. The request level and the
+read data follow ``reg_ack``, and the next request waits on a registered
+copy of the done level. Where the core reset asserts just
 before the edge at which ``reg_ack`` would rise, the access therefore either
 counts as acknowledged (with its read data) or is performed again after the
 reset, never a mix of the two. ``rst_core_n`` must stay low for at least
-three ``clk_core`` cycles. The request level of an access acknowledged just
+three ``clk_core`` cycles, and for at least one ``clk_reg`` cycle less two
+``clk_core`` cycles. The request level of an access acknowledged just
 before the reset falls one ``clk_reg`` cycle after ``reg_ack`` rises, and a
 shorter reset could end early enough for the core to see that level again
 and perform the access twice.

@@ -48,7 +48,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reg_port.u_core_reset.stage1", "u_reg_port.u_core_reset.stage2"]
 modes = ["func"]
-reason = "the core reset asserts at once and is released through a synchronizer in clk_core, and through one in clk_reg that clears the returning done level. In clk_reg only the reg_ack flop samples that clear, and the request level, the read data and the next request follow reg_ack or a registered copy of the done level, so an assertion near a clk_reg edge is taken in one flop"
+reason = "the core reset asserts at once and is released through a synchronizer in clk_core, and through one in clk_reg that clears the returning done level. In clk_reg only the reg_ack flop takes its decision from that clear. The request level and the read data follow reg_ack, and the next request waits on a registered copy of the done level, so an assertion near a clk_reg edge is taken in one flop"
 
 [[crossing]]
 scheme = "reset"
