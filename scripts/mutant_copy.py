@@ -85,7 +85,7 @@ MUTANTS = {
          "    assign loaded_need    = loaded[2] & (loaded[1:0] != 2'd0);\n"
          "    assign loaded_written = $signed(wr_count[p] - loaded[16:2]) > 15'sd0;\n"),
         ("rtl/delay_tracker.sv",
-         "(((running & frame_first & paired[p] & ~aligned[p] & ~early_filled) | fill_pending[p]) & addr_need)",
+         "(((running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & first_written[p])) | fill_pending[p]) & addr_need)",
          "(running & load[p] & loaded_need) | (fill_pending[p] & addr_need)"),
         ("rtl/delay_tracker.sv",
          "assign rd_fill[p]    = (fill_want & fill_free) | early_fill;",
@@ -94,14 +94,14 @@ MUTANTS = {
          "(running ? first_written[p] : stamp_written) & ~wr_now[p];",
          "(running ? (load[p] ? loaded_written : first_written[p]) : stamp_written) & ~wr_now[p];"),
         ("rtl/delay_tracker.sv",
-         "(running ? rd_addr[p][12:3] : stamp[p][12:3])",
+         "(running ? (early_load ? pair_addr[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])",
          "(running ? (load[p] ? loaded[12:3] : rd_addr[p][12:3]) : stamp[p][12:3])"),
     ],
     # The derivative's copy: a joining candidate's fill launches in the rejoin cycle only, as in the third
     # patch before the fill in the frame's last beat, so a write of the path in the rejoin cycle delays it
     "fill_late_join": [
         ("rtl/delay_tracker.sv",
-         "(running & frame_first & paired[p] & ~aligned[p] & ~early_filled)",
+         "(running & frame_first & paired[p] & ~aligned[p] & ~(early_filled & first_written[p]))",
          "(running & frame_first & paired[p] & ~aligned[p])"),
         ("rtl/delay_tracker.sv",
          "assign rd_fill[p]    = (fill_want & fill_free) | early_fill;",
