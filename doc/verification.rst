@@ -42,10 +42,10 @@ The model is exact for the data the testbench compares: every combined beat,
 its frame-start flag, and the value of every register read it keeps. Inside,
 it follows each path's correlator, lock unit and estimator symbol by symbol
 at the pipeline offsets of the specification (peak at edge a+5, lock decision
-at edge a+6), and then steps the delay tracker, the buffers, the issue
-conditions, the credits and the output register cycle by cycle. Stamps, lock
-states, weights, phases, joins, drops, overruns and weight loads all come out
-of that replay.
+at edge a+6, ``HUNT`` from edge a+16L+2 after a stall), and then steps the
+delay tracker, the buffers, the issue conditions, the credits and the output
+register cycle by cycle. Stamps, lock states, weights, phases, joins, drops,
+overruns and weight loads all come out of that replay.
 
 Every weight reaches the tracker 7 cycles after its boundary symbol was
 accepted, as the specification fixes it. Where the specification leaves a

@@ -258,13 +258,14 @@ def front_end(symbols, accepted, segment_end, registers, marker_match):
         if last is None:
             if state != HUNT:
                 raise ModelError(f"input gap ends within {MARGIN} cycles of the stall limit near cycle {first}")
-            result.unsure_stalls.append((first, next_cycle + MARGIN))
+            result.unsure_stalls.append((first + 1, next_cycle + MARGIN))
             return
-        # A write that lowers the limit below the idle time makes the stall fall anywhere in its window
+        # A write that lowers the limit below the idle time makes the stall fall anywhere in its window.
+        # The lock unit registers the stall, so the path is in HUNT from the next cycle (edge a + 16L + 2).
         nonlocal leaving
         leaving = False
-        result.stalls.append((first, last))
-        set_state(HUNT, last, "stall")
+        result.stalls.append((first + 1, last + 1))
+        set_state(HUNT, last + 1, "stall")
 
     for index, ((i, q), cycle) in enumerate(zip(symbols, accepted)):
         if index > 0:

@@ -1207,7 +1207,8 @@ def check_lowered_stall(run, write):
     result = replay(run)
     drops = [(cycle, p, reason) for cycle, p, reason in result.segments[0].logs[0].drops if cycle < write + 1000]
     first, last = result.segments[0].paths[2].front.stalls[0]
-    window = (write - model.MARGIN, write + model.WRITE_WINDOW + model.MARGIN)
+    # the stall is taken in the window and leaves LOCK one cycle later
+    window = (write - model.MARGIN + 1, write + model.WRITE_WINDOW + model.MARGIN + 1)
     if drops != [(last, 2, "stall")] or not window[0] <= first < last <= window[1]:
         raise model.ModelError(f"drops {drops} and OFDM's stall from {first} to {last} after the write at {write}")
     print(f"{run.name}: STALL_LIMIT written at cycle {write}, OFDM's stall between cycles {first} and {last}")

@@ -169,27 +169,28 @@ def stopped_path(writes, limit=0x0400, end=30000):
 
 
 def test_stall_at_unchanged_limit():
+    # idle in cycles last + 1 to last + 16L, out of LOCK from edge last + 16L + 2
     front, last = stopped_path([])
-    assert front.stalls == [(last + 1 + 16 * 0x400, last + 1 + 16 * 0x400)]
-    assert front.lock_changes[-1] == (last + 1 + 16 * 0x400, False, "stall")
+    assert front.stalls == [(last + 2 + 16 * 0x400, last + 2 + 16 * 0x400)]
+    assert front.lock_changes[-1] == (last + 2 + 16 * 0x400, False, "stall")
 
 
 def test_stall_limit_lowered_below_idle_time():
     # Idle for 300 cycles when the limit drops to 64 cycles: the stall comes where the write acts
     front, last = stopped_path([(600, model.STALL_LIMIT, 4)])
     assert last + 1 + 64 < 600 - model.MARGIN
-    assert front.stalls == [(600 - model.MARGIN, 600 + model.WRITE_WINDOW + model.MARGIN)]
-    assert front.lock_changes[-1] == (600 + model.WRITE_WINDOW + model.MARGIN, False, "stall")
+    assert front.stalls == [(601 - model.MARGIN, 601 + model.WRITE_WINDOW + model.MARGIN)]
+    assert front.lock_changes[-1] == (601 + model.WRITE_WINDOW + model.MARGIN, False, "stall")
 
 
 def test_stall_limit_lowered_above_idle_time():
     front, last = stopped_path([(400, model.STALL_LIMIT, 0x40)])
-    assert front.stalls == [(last + 1 + 16 * 0x40, last + 1 + 16 * 0x40)]
+    assert front.stalls == [(last + 2 + 16 * 0x40, last + 2 + 16 * 0x40)]
 
 
 def test_stall_limit_zero_waits_two_to_the_twenty_cycles():
     front, last = stopped_path([], limit=0, end=1100000)
-    assert front.stalls == [(last + 1 + (1 << 20), last + 1 + (1 << 20))]
+    assert front.stalls == [(last + 2 + (1 << 20), last + 2 + (1 << 20))]
 
 
 # pairing and joining
