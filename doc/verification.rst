@@ -25,9 +25,10 @@ Pairing and joining follow the specification's cycle rules exactly: the
 model steps the pair request, the offset, the pair load and steps 1 to 3
 of every combined frame start cycle by cycle, with the aligned set as
 registered in each cycle, so a pairing next to a combined frame start, or
-at the window's edge, has one outcome too. It still refuses a loss of lock
-of a path in the cycle after its pair request (the load would leave a stale
-pairing) and a locked stamp in the cycle in which the stream stops.
+at the window's edge, has one outcome too. A loss of lock of the path in
+the request cycle or in the load cycle discards its pending request, so no
+load follows. The model still refuses a locked stamp in the cycle in which
+the stream stops.
 ``model/test_model.py`` checks the model itself (run it with pytest or
 directly).
 

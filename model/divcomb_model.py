@@ -388,6 +388,7 @@ class TrackerLog:
     weight_waits: int = 0
     discards: list = field(default_factory=list)
     pair_loads: list = field(default_factory=list)
+    lost_requests: list = field(default_factory=list)
 
 
 class PathData:
@@ -664,12 +665,9 @@ def tracker(paths, segment_start, segment_end, registers, ready_low, sample_allo
                 if not item[2]:
                     lost_since[p] = True
                     pairings.pop(p, None)
-                    # A loss in the load cycle clears the pairing. The pair load itself does not
-                    # look at the lock, so a loss in the request cycle would leave a stale pairing.
+                    # a loss in the request cycle or the load cycle discards the pending request
                     for request in [request for request in pending if request["path"] == p]:
-                        if request["stamped"] + 1 == cycle:
-                            raise ModelError(f"path {p} loses lock at cycle {cycle} between its pair request "
-                                             f"and load")
+                        log.lost_requests.append((cycle, p, request["stamped"]))
                         pending.remove(request)
             elif kind == "stall":
                 drop_at_once(p, cycle, "stall", item[2])

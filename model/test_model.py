@@ -211,6 +211,34 @@ def test_stamps_exactly_the_window_apart_pair():
     assert window_edge_joins(65) == []
 
 
+def request_loss(offset):
+    """sat0 is aligned alone and sat1, 95 cycles ahead, is enabled after sat0's first stamp. sat1's input
+    stops so that its stall takes it out of LOCK `offset` cycles after sat0's second stamp, and resumes
+    104 symbols later. Returns the tracker's log and that stamp's cycle."""
+    run = make_cases.Run("request_loss", 13, 32, 256)
+    run.registers = run.configure(ctrl=0x1, frame_len=256, max_skew=7, lock_cfg=0x11, stall_limit=4)
+    tx = make_cases.Transmitter(run.rng, 256, 256 * 6 + 100)
+    sat1 = make_cases.Timing(1, 40)
+    sat0 = make_cases.Timing(1, 135)
+    stamps = [sat0.cycle(256 * k + 63) + 6 for k in range(2)]
+    stop = stamps[1] + offset - 16 * 4 - 2 - 40
+    run.stream(0, tx, 0, 256 * 6, sat0, 5, 0.5, 0, pad=1)
+    run.stream(1, tx, 0, stop + 1, sat1, 5, 0.5, 0, pad=2)
+    run.stream(1, tx, stop + 105, len(tx.symbols), sat1, 5, 0.5, 0, until=sat0.cycle(256 * 6 - 1) + 1)
+    run.write(stamps[0] + 40, model.CTRL, 0x3)
+    return make_cases.finish(run).segments[0].logs[0], stamps[1]
+
+
+def test_loss_of_lock_discards_a_pending_pair_request():
+    # lost in the stamp cycle no request is made, lost in the request or the load cycle it is
+    # discarded, and sat1 pairs again at sat0's next stamp
+    for offset in (0, 1, 2):
+        log, stamp = request_loss(offset)
+        assert log.lost_requests == ([(stamp + offset, 1, stamp)] if offset else [])
+        assert [cycle for cycle, q, _, _ in log.pair_loads if q == 1] == [stamp + 256 + 2]
+        assert [p for _, p, _ in log.joins] == [1]
+
+
 def test_pair_load_in_the_join_cycle_is_discarded():
     run = make_cases.Run("pair_load", 12, 32, 128)
     run.registers = run.configure(frame_len=128, max_skew=2, lock_cfg=0x11)
