@@ -563,7 +563,7 @@ bench:
 # Every run goes even when one before it fails, and a run that hangs fails.
 REVIEW_RUNS := rejoin_silent rejoin_blanked phase_slip silent_path overrun_rejoin rejoin_backlog rejoin_beyond_buffer \
                rejoin_at_threshold lock_loss_override ack_reset default_frame frame_len_in_verify stall_limit_lowered \
-               anchor_change pair_load_join pair_load_beat
+               anchor_change pair_load_join pair_load_beat lock_loss_in_request
 REVIEW_TIMEOUT := 120
 
 review-bench:

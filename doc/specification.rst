@@ -1237,8 +1237,8 @@ Verification
 ~~~~~~~~~~~~
 
 ``make wide-bench`` runs B2's bench on the derivative: the design
-description's twelve runs, the sixteen directed runs and the mute run, 29 in
-all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
+description's twelve runs, the seventeen directed runs and the mute run, 30
+in all, and ``make wide-lint`` checks that the derivative's RTL adds no lint
 warning to B2's. B2's runs start every stream at the nominal rate, so in
 them every start fill waits as pending and none launches in its start
 cycle, and few joins need a fill. The derivative's own directed runs

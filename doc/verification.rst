@@ -346,6 +346,25 @@ Run                        Purpose
                            that each join takes a pair load made in a cycle in which
                            a beat issues, so the load takes the anchor's address
                            after that beat (see Survivors of the repaired RTL).
+``lock_loss_in_request``   ``FRAME_LEN`` 256, ``MAX_SKEW`` 7 (112 cycles) and
+                           ``STALL_LIMIT`` 4 at one symbol per cycle, sat1 95 cycles
+                           ahead of sat0, which is aligned alone until sat1 is
+                           enabled just after one of sat0's stamps. sat1 then
+                           stops, so that its stall takes it out of ``LOCK`` in the
+                           request cycle of its pairing at sat0's next stamp, and
+                           resumes 104 symbols later. The generator checks that the loss
+                           falls in that cycle and discards the pairing, that sat1
+                           relocks, pairs again at sat0's following stamp (load two
+                           cycles after it) and joins at the frame start after the
+                           load, one frame after the one it would have joined with
+                           the old pairing, and that this frame's first beat is a
+                           latency sample issued as at the frame start before.
+                           ``STATUS`` is read between the two frame starts. The
+                           tracker before its mend kept the pairing: sat1 joined one
+                           frame early with its old offset, ahead of its data, the
+                           frame's first beat reached the decoder 169 cycles after
+                           its earliest cycle instead of 8, and ``STATUS`` read
+                           0x009b for 0x008b.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

@@ -1449,6 +1449,104 @@ def check_pair_load_beat(run):
         raise model.ModelError(f"{run.name}: no join of {sorted(wanted)}")
 
 
+def run_lock_loss_in_request(args):
+    frame = 256
+    weights = (9, 12, 5)
+    run = review_run("lock_loss_in_request", 213, args, frame, weights, 4, ctrl=0x1, max_skew=7, lock_cfg=0x11,
+                     stall_limit=4)
+    frames = 8
+    count = frame * frames
+    tx = Transmitter(run.rng, frame, count + 200)
+    start = 40
+
+    # sat1 runs 95 cycles ahead of sat0, inside the window of 112 cycles, and sat0 is aligned alone
+    sat1 = Timing(1, start)
+    sat0 = Timing(1, start + 95)
+    until = sat0.cycle(count - 1) + 1
+    stamps = [sat0.cycle(frame * k + 63) + 6 for k in range(frames)]
+
+    # sat1 is enabled after sat0's stamp 2 and pairs at stamp 3 in cycle t. Its input stops so that
+    # the stall limit (64 cycles) takes it out of LOCK in t + 1, the cycle of the pair request, and
+    # resumes 104 symbols later, in time to relock on its next marker.
+    request = stamps[3] + 1
+    stop = request - 16 * 4 - 2 - start
+    resume = stop + 1 + 104
+    run.stream(0, tx, 0, count, sat0, 5, 0.6, 1, pad=4)
+    run.stream(1, tx, 0, stop + 1, sat1, 5, 0.6, 2, pad=2)
+    run.stream(1, tx, resume, len(tx.symbols), sat1, 5, 0.6, 2, until=until)
+    run.write(stamps[2] + 40, model.CTRL, 0x3)
+
+    # STATUS before the loss, where a kept pairing would have sat1 aligned, and after the join
+    reads = [stamps[3] - 150, stamps[4] + 44, stamps[5] + 300]
+    for cycle in reads:
+        run.read(cycle, model.STATUS)
+    review = Review(tx, weights, 4, inside={0: [span(run, 0, frames)], 1: [span(run, 5, frames)]},
+                    outside={1: [span(run, 0, 5)], 2: [span(run, 0, frames)]}, reach=count - 8)
+    check_lock_loss_in_request(run, resume - stop - 1, reads[1])
+    return run, review
+
+
+def check_lock_loss_in_request(run, missed, stale_read):
+    """Fails unless sat1 leaves LOCK in the request cycle of its pairing at one of sat0's stamps, the
+    request is discarded there, sat1 pairs again at sat0's next stamp (load two cycles after it) and
+    joins at the combined frame start after that load, one frame after the one at which the discarded
+    pairing would have joined, and that frame's first beat issues as the one before it did, a latency
+    sample with no weight wait."""
+    def fail(message):
+        raise model.ModelError(f"{run.name}: {message}")
+
+    result = finish(run)
+    segment, log = result.segments[0], result.segments[0].logs[0]
+    sat1 = segment.paths[1].front
+    sat0_stamps = [cycle for cycle, _ in segment.paths[0].front.locked_stamps]
+
+    # Loss in the request cycle, and the request discarded
+    losses = [cycle for cycle, level, reason in sat1.lock_changes if not level and reason == "stall"]
+    lost = [(cycle, stamped) for cycle, p, stamped in log.lost_requests if p == 1]
+    if not losses or len(lost) != 1 or lost[0] != (losses[0], losses[0] - 1) or losses[0] - 1 not in sat0_stamps:
+        fail(f"sat1 loses lock in cycles {losses} and pair requests are lost at {lost}, not one in the cycle "
+             f"after a stamp of sat0")
+    loss, stamp = lost[0]
+    if any(cycle == stamp + 2 and q == 1 for cycle, q, _, _ in log.pair_loads):
+        fail(f"sat1 is loaded in cycle {stamp + 2} after its loss of lock in cycle {loss}")
+
+    # Relock, pairing at sat0's next stamp and join one frame later
+    relock = next((cycle for cycle, level, _ in sat1.lock_changes if level and cycle > loss), None)
+    next_stamp = next((cycle for cycle in sat0_stamps if cycle > stamp), None)
+    loads = [(cycle, anchor) for cycle, q, anchor, _ in log.pair_loads if q == 1 and cycle > loss]
+    if relock is None or next_stamp is None or loads != [(next_stamp + 2, 0)]:
+        fail(f"sat1 relocks in cycle {relock} and is loaded in cycles {loads}, not once against sat0 two "
+             f"cycles after sat0's next stamp")
+    load = loads[0][0]
+    starts = [beat for beat in log.beats if beat.frame_start and beat.issue > relock]
+    joins = [cycle for cycle, p, _ in log.joins if p == 1]
+    joined = len(starts) >= 2 and len(joins) == 1 and starts[0].issue < joins[0] < starts[1].issue
+    if not joined or joins[0] < load:
+        fail(f"sat1 joins in cycles {joins}, not at the frame start after its load in cycle {load} "
+             f"(frame starts in cycles {[beat.issue for beat in starts[:2]]})")
+    aligned = {cycle: members for cycle, _, _, members in log.loads}
+    if aligned[starts[0].issue] != {0} or aligned[starts[1].issue] != {0, 1}:
+        fail("sat1 is not aligned from the second frame start after its relock on")
+
+    # No gap at the join
+    def gap(beat):
+        return beat.issue - max(other.issue for other in log.beats if other.issue < beat.issue)
+
+    first = starts[1]
+    if log.weight_waits or not first.sample or gap(first) != gap(starts[0]):
+        fail(f"the first beat after the join issues in cycle {first.issue}, {gap(first)} cycles after the last "
+             f"one, sample {first.sample}, weight waits {log.weight_waits}")
+    status = {cycle: arg & 0xFFFF for kind, cycle, arg in result.events if kind == model.EV_READ}
+    if status.get(stale_read) != 0x008B:
+        fail(f"STATUS read in cycle {stale_read} gives {status.get(stale_read)}, not 0x008b")
+    print(f"{run.name}: sat1 misses {missed} symbols and leaves LOCK in cycle {loss}, the request "
+          f"cycle of its pairing at sat0's stamp in cycle {stamp}, and the request is discarded; it relocks in "
+          f"cycle {relock}, is loaded in cycle {load} after sat0's stamp in cycle {next_stamp} and joins in "
+          f"cycle {joins[0]}, one frame after the frame start issued in cycle {starts[0].issue}; the join's "
+          f"first beat issues in cycle {first.issue} (earliest {first.earliest}), {gap(first)} cycles after "
+          f"the last beat as at the frame start before; STATUS in cycle {stale_read} reads 0x{status[stale_read]:04x}")
+
+
 RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_reset, run_reg_reset,
         run_reset_sweep, run_ofdm_burst, run_out_shift, run_lock_phases, run_overrun, run_registers]
 
@@ -1456,7 +1554,8 @@ RUNS = [run_workload, run_latency, run_offsets, run_bank_conflict, run_core_rese
 REVIEW_RUNS = [run_rejoin_silent, run_rejoin_blanked, run_phase_slip, run_silent_path, run_overrun_rejoin,
                run_rejoin_backlog, run_rejoin_beyond_buffer, run_rejoin_at_threshold,
                run_lock_loss_override, run_ack_reset, run_default_frame, run_frame_len_in_verify,
-               run_stall_limit_lowered, run_anchor_change, run_pair_load_join, run_pair_load_beat]
+               run_stall_limit_lowered, run_anchor_change, run_pair_load_join, run_pair_load_beat,
+               run_lock_loss_in_request]
 
 
 # case files
