@@ -25,9 +25,10 @@ Pairing and joining follow the specification's cycle rules exactly: the
 model steps the pair request, the offset, the pair load and steps 1 to 3
 of every combined frame start cycle by cycle, with the aligned set as
 registered in each cycle, so a pairing next to a combined frame start, or
-at the window's edge, has one outcome too. It still refuses a loss of lock
-of a path in the cycle after its pair request (the load would leave a stale
-pairing) and a locked stamp in the cycle in which the stream stops.
+at the window's edge, has one outcome too. A loss of lock of the path in
+the request cycle or in the load cycle discards its pending request, so no
+load follows. The model still refuses a locked stamp in the cycle in which
+the stream stops.
 ``model/test_model.py`` checks the model itself (run it with pytest or
 directly).
 
@@ -42,10 +43,10 @@ The model is exact for the data the testbench compares: every combined beat,
 its frame-start flag, and the value of every register read it keeps. Inside,
 it follows each path's correlator, lock unit and estimator symbol by symbol
 at the pipeline offsets of the specification (peak at edge a+5, lock decision
-at edge a+6), and then steps the delay tracker, the buffers, the issue
-conditions, the credits and the output register cycle by cycle. Stamps, lock
-states, weights, phases, joins, drops, overruns and weight loads all come out
-of that replay.
+at edge a+6, ``HUNT`` from edge a+16L+2 after a stall), and then steps the
+delay tracker, the buffers, the issue conditions, the credits and the output
+register cycle by cycle. Stamps, lock states, weights, phases, joins, drops,
+overruns and weight loads all come out of that replay.
 
 Every weight reaches the tracker 7 cycles after its boundary symbol was
 accepted, as the specification fixes it. Where the specification leaves a
@@ -345,6 +346,25 @@ Run                        Purpose
                            that each join takes a pair load made in a cycle in which
                            a beat issues, so the load takes the anchor's address
                            after that beat (see Survivors of the repaired RTL).
+``lock_loss_in_request``   ``FRAME_LEN`` 256, ``MAX_SKEW`` 7 (112 cycles) and
+                           ``STALL_LIMIT`` 4 at one symbol per cycle, sat1 95 cycles
+                           ahead of sat0, which is aligned alone until sat1 is
+                           enabled just after one of sat0's stamps. sat1 then
+                           stops, so that its stall takes it out of ``LOCK`` in the
+                           request cycle of its pairing at sat0's next stamp, and
+                           resumes 104 symbols later. The generator checks that the loss
+                           falls in that cycle and discards the pairing, that sat1
+                           relocks, pairs again at sat0's following stamp (load two
+                           cycles after it) and joins at the frame start after the
+                           load, one frame after the one it would have joined with
+                           the old pairing, and that this frame's first beat is a
+                           latency sample issued as at the frame start before.
+                           ``STATUS`` is read between the two frame starts. The
+                           tracker before its mend kept the pairing: sat1 joined one
+                           frame early with its old offset, ahead of its data, the
+                           frame's first beat reached the decoder 169 cycles after
+                           its earliest cycle instead of 8, and ``STATUS`` read
+                           0x009b for 0x008b.
 =========================  ============================================================
 
 The model follows the same rules as the RTL, so it could repeat a fault in

@@ -169,27 +169,28 @@ def stopped_path(writes, limit=0x0400, end=30000):
 
 
 def test_stall_at_unchanged_limit():
+    # idle in cycles last + 1 to last + 16L, out of LOCK from edge last + 16L + 2
     front, last = stopped_path([])
-    assert front.stalls == [(last + 1 + 16 * 0x400, last + 1 + 16 * 0x400)]
-    assert front.lock_changes[-1] == (last + 1 + 16 * 0x400, False, "stall")
+    assert front.stalls == [(last + 2 + 16 * 0x400, last + 2 + 16 * 0x400)]
+    assert front.lock_changes[-1] == (last + 2 + 16 * 0x400, False, "stall")
 
 
 def test_stall_limit_lowered_below_idle_time():
     # Idle for 300 cycles when the limit drops to 64 cycles: the stall comes where the write acts
     front, last = stopped_path([(600, model.STALL_LIMIT, 4)])
     assert last + 1 + 64 < 600 - model.MARGIN
-    assert front.stalls == [(600 - model.MARGIN, 600 + model.WRITE_WINDOW + model.MARGIN)]
-    assert front.lock_changes[-1] == (600 + model.WRITE_WINDOW + model.MARGIN, False, "stall")
+    assert front.stalls == [(601 - model.MARGIN, 601 + model.WRITE_WINDOW + model.MARGIN)]
+    assert front.lock_changes[-1] == (601 + model.WRITE_WINDOW + model.MARGIN, False, "stall")
 
 
 def test_stall_limit_lowered_above_idle_time():
     front, last = stopped_path([(400, model.STALL_LIMIT, 0x40)])
-    assert front.stalls == [(last + 1 + 16 * 0x40, last + 1 + 16 * 0x40)]
+    assert front.stalls == [(last + 2 + 16 * 0x40, last + 2 + 16 * 0x40)]
 
 
 def test_stall_limit_zero_waits_two_to_the_twenty_cycles():
     front, last = stopped_path([], limit=0, end=1100000)
-    assert front.stalls == [(last + 1 + (1 << 20), last + 1 + (1 << 20))]
+    assert front.stalls == [(last + 2 + (1 << 20), last + 2 + (1 << 20))]
 
 
 # pairing and joining
@@ -208,6 +209,34 @@ def window_edge_joins(lag):
 def test_stamps_exactly_the_window_apart_pair():
     assert window_edge_joins(64) == [1]
     assert window_edge_joins(65) == []
+
+
+def request_loss(offset):
+    """sat0 is aligned alone and sat1, 95 cycles ahead, is enabled after sat0's first stamp. sat1's input
+    stops so that its stall takes it out of LOCK `offset` cycles after sat0's second stamp, and resumes
+    104 symbols later. Returns the tracker's log and that stamp's cycle."""
+    run = make_cases.Run("request_loss", 13, 32, 256)
+    run.registers = run.configure(ctrl=0x1, frame_len=256, max_skew=7, lock_cfg=0x11, stall_limit=4)
+    tx = make_cases.Transmitter(run.rng, 256, 256 * 6 + 100)
+    sat1 = make_cases.Timing(1, 40)
+    sat0 = make_cases.Timing(1, 135)
+    stamps = [sat0.cycle(256 * k + 63) + 6 for k in range(2)]
+    stop = stamps[1] + offset - 16 * 4 - 2 - 40
+    run.stream(0, tx, 0, 256 * 6, sat0, 5, 0.5, 0, pad=1)
+    run.stream(1, tx, 0, stop + 1, sat1, 5, 0.5, 0, pad=2)
+    run.stream(1, tx, stop + 105, len(tx.symbols), sat1, 5, 0.5, 0, until=sat0.cycle(256 * 6 - 1) + 1)
+    run.write(stamps[0] + 40, model.CTRL, 0x3)
+    return make_cases.finish(run).segments[0].logs[0], stamps[1]
+
+
+def test_loss_of_lock_discards_a_pending_pair_request():
+    # lost in the stamp cycle no request is made, lost in the request or the load cycle it is
+    # discarded, and sat1 pairs again at sat0's next stamp
+    for offset in (0, 1, 2):
+        log, stamp = request_loss(offset)
+        assert log.lost_requests == ([(stamp + offset, 1, stamp)] if offset else [])
+        assert [cycle for cycle, q, _, _ in log.pair_loads if q == 1] == [stamp + 256 + 2]
+        assert [p for _, p, _ in log.joins] == [1]
 
 
 def test_pair_load_in_the_join_cycle_is_discarded():
