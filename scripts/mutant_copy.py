@@ -116,13 +116,18 @@ MUTANTS = {
     ],
     "early_fill_aligned": [
         ("rtl/delay_tracker.sv",
-         "last_beat & paired[p] & ~aligned[p] & early_need",
-         "last_beat & paired[p] & ~((p == 2) ? 1'b0 : aligned[p]) & early_need"),
+         "last_beat & (paired[p] | pair_load[p]) & ~aligned[p] & early_need",
+         "last_beat & (paired[p] | pair_load[p]) & ~((p == 2) ? 1'b0 : aligned[p]) & early_need"),
     ],
     "stamp_need_offset": [
         ("rtl/delay_tracker.sv",
          "stamp[p][2] & (stamp[p][1:0] != 2'd0);",
          "stamp[p][2] & ((p == 1) ? 1'b1 : (stamp[p][1:0] != 2'd0));"),
+    ],
+    "load_fill_offset": [
+        ("rtl/delay_tracker.sv",
+         "(~pair_addr[2] & (pair_addr[1:0] != 2'd0))",
+         "(~pair_addr[2] & ((p == 2) ? (pair_addr[1:0] == 2'd0) : (pair_addr[1:0] != 2'd0)))"),
     ],
     "sat0_join_fill": [
         ("rtl/delay_tracker.sv",
