@@ -651,82 +651,84 @@ def run_wide_pair_load_join(args):
 
 # Pair loads just ahead of the join
 #
-# sat0, sat1 two cycles earlier and OFDM two cycles later, at one symbol per cycle. OFDM misses every other
-# marker from frame 3 and sat1 every third from frame 2, so sat1 relocks, pairs against sat0 and joins at
-# the combined frame start at which OFDM is dropped. The pads put sat1's pair load in the cycle before the
-# frame's last beat (segment 0) or in the last beat itself (segment 1), on an odd join word with s = 2 or 3.
-# sat1 writes in the rejoin cycle and no aligned path in the next one, so the frame's first beat issues
-# there only if sat1's carry was filled in the last beat although the load had just moved its address.
+# sat0 and two other paths at one symbol per cycle, the joiner two cycles earlier than sat0 and the other
+# path two cycles later. The later path misses every other marker from frame 3 and the joiner every third
+# from frame 2, so the joiner relocks, pairs against sat0 and joins at the combined frame start at which the
+# later path is dropped. The pads put the joiner's pair load in the cycle before the frame's last beat or in
+# the last beat itself, on an odd join word with s = 2 or 3, first for sat1 and then for OFDM. The joiner
+# writes in the rejoin cycle and no aligned path in the next one, so the frame's first beat issues there
+# only if the joiner's carry was filled in the last beat although the load had just moved its address.
 
-LATE_LOAD_FRAMES = 10
-LATE_LOAD_PLANS = (((6, 6, 5), 2), ((7, 7, 5), 1))
-LATE_LOAD_JOINS = 2
+LATE_LOAD_FRAMES = 5
+LATE_LOAD_PLANS = ((1, (6, 6, 5), 2), (1, (7, 7, 5), 1), (2, (6, 5, 6), 2), (2, (7, 5, 7), 1))
 PATH_NAMES = ("sat0", "sat1", "OFDM")
 
 
-def late_load_traffic(run, start, pads, frames):
+def late_load_traffic(run, start, joiner, pads, frames):
     tx = cases.Transmitter(run.rng, run.frame_len, run.frame_len * frames)
     count = len(tx.symbols)
-    misses = ((), range(2, frames - 1, 3), range(3, frames - 1, 2))
-    for p, shift in enumerate((0, -2, 2)):
-        run.stream(p, tx, 0, count, cases.Timing(1, start + shift), AMPLITUDE, NOISE, run.rng.randrange(4),
+    later = 3 - joiner
+    shifts = {0: 0, joiner: -2, later: 2}
+    misses = {0: (), joiner: range(2, frames - 1, 3), later: range(3, frames - 1, 2)}
+    for p in range(3):
+        run.stream(p, tx, 0, count, cases.Timing(1, start + shifts[p]), AMPLITUDE, NOISE, run.rng.randrange(4),
                    pad=pads[p], blank=misses[p])
     return cases.last_target(run) + 100
 
 
-def check_late_loads(name, result, number, ahead):
-    """Every join whose pair load lies `ahead` cycles before the rejoin, after a last beat in the cycle before
-    it, is sat1's on an odd word with s > 0. sat1's join word is written by the last beat, sat1 writes in the
-    rejoin cycle and not in the last beat, no path aligned after the join writes in the next cycle, and the
-    model issues the frame's first beat there. There must be LATE_LOAD_JOINS of them."""
+def check_late_load(name, result, number, joiner, ahead):
+    """The segment has exactly one join whose pair load lies `ahead` cycles before the rejoin, after a last
+    beat in the cycle before it. It is the joiner's, on an odd word with s > 0, its join word is written by
+    the last beat, it writes in the rejoin cycle and not in the last beat, no path aligned after the join
+    writes in the next cycle, and the model issues the frame's first beat there."""
     segment, log = segment_of(result, number)
     issues = {beat.issue for beat in log.beats}
-    found = 0
+    found = []
     for rejoin, q, read in log.joins:
         loads = [load for load in log.pair_loads if load[1] == q and load[0] < rejoin]
-        if rejoin - 1 not in issues or not loads or rejoin - loads[-1][0] != ahead:
-            continue
-        load, _, anchor, _ = loads[-1]
-        word, offset, parity = word_state(read)
-        writes = segment.paths[q].write_cycles
-        aligned = [members for cycle, members in log.aligned_changes if cycle <= rejoin][-1]
-        next_writes = sorted(p for p in aligned if rejoin + 1 in segment.paths[p].write_cycles)
-        first = first_beat_after(log, rejoin)
-        if q != 1 or not word % 2 or not offset:
-            raise model.ModelError(f"{name}: segment {number}, path {q} joins in cycle {rejoin} on word {word} "
-                                   f"with s = {offset}, not sat1 on an odd word with s > 0")
-        if rejoin not in writes or rejoin - 1 in writes or segment.paths[q].words_written(rejoin - 1) <= word:
-            raise model.ModelError(f"{name}: segment {number}, sat1 writes in cycles "
-                                   f"{sorted(set(writes) & {rejoin - 1, rejoin})} of the last beat and the rejoin "
-                                   f"{rejoin}, or its join word {word} is not written by the last beat")
-        if next_writes or first.issue != rejoin + 1 or not first.frame_start:
-            raise model.ModelError(f"{name}: segment {number}, after the rejoin in cycle {rejoin} paths {next_writes} "
-                                   f"write, and the first beat issues in cycle {first.issue}")
-        stamp = max(cycle for cycle, _ in segment.paths[q].front.locked_stamps if cycle <= load - 2)
-        anchor_stamp = max(cycle for cycle, _ in segment.paths[anchor].front.locked_stamps if cycle <= load - 2)
-        dropped = " and ".join(PATH_NAMES[p] for cycle, p, _ in log.drops if cycle == rejoin) or "no path"
-        found += 1
-        print(f"{name}: segment {number}, sat1's locked stamp in cycle {stamp}, {PATH_NAMES[anchor]}'s (the anchor) "
-              f"in {anchor_stamp}, pair request in {load - 1}, pair load in {load}, the frame's last beat issued in "
-              f"{rejoin - 1}; in {rejoin} {dropped} dropped, sat1 joins at read address {read} (word {word}, "
-              f"{parity}, s = {offset}) and writes; first beat issued in {first.issue}, dec_valid due in "
-              f"{first.issue + model.ISSUE_TO_OUTPUT}")
-    if found != LATE_LOAD_JOINS:
-        raise model.ModelError(f"{name}: segment {number} has {found} joins with the pair load {ahead} cycles "
-                               f"ahead, not {LATE_LOAD_JOINS}")
+        if rejoin - 1 in issues and loads and rejoin - loads[-1][0] == ahead:
+            found.append((rejoin, q, read, loads[-1]))
+    if len(found) != 1:
+        raise model.ModelError(f"{name}: segment {number} has {len(found)} joins with the pair load {ahead} cycles "
+                               f"ahead, not one")
+    rejoin, q, read, (load, _, anchor, _) = found[0]
+    word, offset, parity = word_state(read)
+    writes = segment.paths[q].write_cycles
+    aligned = [members for cycle, members in log.aligned_changes if cycle <= rejoin][-1]
+    next_writes = sorted(p for p in aligned if rejoin + 1 in segment.paths[p].write_cycles)
+    first = first_beat_after(log, rejoin)
+    if q != joiner or not word % 2 or not offset:
+        raise model.ModelError(f"{name}: segment {number}, path {q} joins in cycle {rejoin} on word {word} with "
+                               f"s = {offset}, not path {joiner} on an odd word with s > 0")
+    if rejoin not in writes or rejoin - 1 in writes or segment.paths[q].words_written(rejoin - 1) <= word:
+        raise model.ModelError(f"{name}: segment {number}, path {q} writes in cycles "
+                               f"{sorted(set(writes) & {rejoin - 1, rejoin})} of the last beat and the rejoin "
+                               f"{rejoin}, or its join word {word} is not written by the last beat")
+    if next_writes or first.issue != rejoin + 1 or not first.frame_start:
+        raise model.ModelError(f"{name}: segment {number}, after the rejoin in cycle {rejoin} paths {next_writes} "
+                               f"write, and the first beat issues in cycle {first.issue}")
+
+    stamp = max(cycle for cycle, _ in segment.paths[q].front.locked_stamps if cycle <= load - 2)
+    anchor_stamp = max(cycle for cycle, _ in segment.paths[anchor].front.locked_stamps if cycle <= load - 2)
+    dropped = " and ".join(PATH_NAMES[p] for cycle, p, _ in log.drops if cycle == rejoin) or "no path"
+    print(f"{name}: segment {number}, {PATH_NAMES[q]}'s locked stamp in cycle {stamp}, {PATH_NAMES[anchor]}'s (the "
+          f"anchor) in {anchor_stamp}, pair request in {load - 1}, pair load in {load}, the frame's last beat "
+          f"issued in {rejoin - 1}; in {rejoin} {dropped} dropped, {PATH_NAMES[q]} joins at read address {read} "
+          f"(word {word}, {parity}, s = {offset}) and writes; first beat issued in {first.issue}, dec_valid due in "
+          f"{first.issue + model.ISSUE_TO_OUTPUT}")
 
 
 def run_wide_pair_load_late(args):
     run = new_run("wide_pair_load_late", 307, args, 128)
     cycle = None
-    for number, (pads, _) in enumerate(LATE_LOAD_PLANS):
+    for number, (joiner, pads, _) in enumerate(LATE_LOAD_PLANS):
         if number:
             cycle = new_segment(run, cycle)
         start = configure(run, cycle, 128, 2, 0x11, 0x40)
-        cycle = late_load_traffic(run, start, pads, LATE_LOAD_FRAMES)
+        cycle = late_load_traffic(run, start, joiner, pads, LATE_LOAD_FRAMES)
     result = cases.finish(run)
-    for number, (_, ahead) in enumerate(LATE_LOAD_PLANS):
-        check_late_loads(run.name, result, number, ahead)
+    for number, (joiner, _, ahead) in enumerate(LATE_LOAD_PLANS):
+        check_late_load(run.name, result, number, joiner, ahead)
     return run, result
 
 
