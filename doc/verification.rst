@@ -610,10 +610,11 @@ The derivative reads one 64-bit row per beat. A beat that starts in an odd
 word w at a non-zero symbol offset s takes w from a 32-bit carry, the upper
 half of the row that the path read before, so a path's first beat after it
 becomes aligned needs a fill read of its own (review W1 and W2). Five runs
-are written for the fill, the carry and the half-row writes, and a sixth for
-a pair load in the cycle in which its path joins. They run on the
-derivative's copy and on B2's copy, which has the same function, and every
-beat and its issue cycle are compared with the model by the copy's testbench.
+are written for the fill, the carry and the half-row writes, and two for pair
+loads next to a join, one in the cycle in which the path joins and one in the
+two cycles before it. They run on the derivative's copy and on B2's copy,
+which has the same function, and every beat and its issue cycle are compared
+with the model by the copy's testbench.
 
 Their cases come from ``scripts/wide_cases.py``, which imports the model and
 the case helpers of the copy that it is given and writes the case folders
@@ -677,6 +678,17 @@ Run                      Purpose
                          and OFDM is dropped there, so the load must leave sat1's
                          address, availability and fill as they are, and the frame's
                          first beat issues in the next cycle.
+``wide_pair_load_late``  Pair loads in the cycle before the frame's last beat and in
+                         the last beat itself, each for sat1 and for OFDM as the
+                         joiner (``FRAME_LEN`` 128, ``MAX_SKEW`` 2, four segments). The
+                         three paths run at one symbol per cycle, the joiner two
+                         cycles ahead of sat0 and the third path two cycles behind
+                         it. The third path misses every other marker and the joiner
+                         every third, so the joiner relocks, pairs against sat0 and
+                         joins at the frame start at which the third path is
+                         dropped, on an odd word with s = 2 or 3. The joiner writes
+                         in the rejoin cycle, so the frame's first beat issues in the
+                         next cycle only if the carry was filled in the last beat.
 =======================  =================================================================
 
 The generator fails unless every join lands on the word and offset planned,
@@ -695,12 +707,18 @@ must be written by the frame's last beat, and sat0 must write in that beat
 exactly in the first three segments and never in the rejoin cycle. In
 ``wide_pair_load_join`` each of the four loads must be discarded at sat1's
 join with OFDM dropped, and the frame's first beat must issue in the next
-cycle as a latency sample of 8 cycles.
+cycle as a latency sample of 8 cycles. In ``wide_pair_load_late`` each segment
+must hold exactly one join whose pair load lies the planned one or two cycles
+before the rejoin, after a last beat in the cycle before it. That join must be
+the planned path's, on an odd word with s > 0 that is written by the last
+beat, the path must write in the rejoin cycle and not in the last beat, no
+path aligned after the join may write in the next cycle, and the model must
+issue the frame's first beat in that cycle.
 
-``make wide-directed`` writes the cases and runs the six on the derivative's
+``make wide-directed`` writes the cases and runs the seven on the derivative's
 copy, and ``make wide-directed-b2`` does the same on B2's copy. Each run is
 judged by its last line, and one that hangs (120 s) or cannot be built fails.
-Writing the cases takes about 50 s, the runs about 4 s together.
+Writing the cases takes about 30 s, the runs about 3 s together.
 
 =======================  =======  ======  ========  ========================  ===========  ===========
 Run                      Cycles   Beats   Segments  ``ready_to_beat_cycles``  Derivative   B2's copy
@@ -711,6 +729,7 @@ Run                      Cycles   Beats   Segments  ``ready_to_beat_cycles``  De
 ``wide_span``            138,749  16,914         2  7                         BENCH PASS   BENCH PASS
 ``wide_lead``             32,565   3,354         6  7                         BENCH PASS   BENCH PASS
 ``wide_pair_load_join``    3,738     815         1  8                         BENCH PASS   BENCH PASS
+``wide_pair_load_late``    5,454     572         4  7                         BENCH PASS   BENCH PASS
 =======================  =======  ======  ========  ========================  ===========  ===========
 
 The joins of ``wide_join``, with the pair load's word:
@@ -803,7 +822,7 @@ A fill that comes late delays a beat without changing its data, and the
 model counts no latency sample at a join whose path writes in the beat's
 earliest cycle. The directed runs therefore also compare the cycle in which
 the tracker issues each beat with the model's issue cycle. The model is exact
-there for the derivative in all four runs, so every beat is checked, the
+there for the derivative in all seven runs, so every beat is checked, the
 first beat of each combined frame among them. ``scripts/wide_cases.py``
 writes the issue cycles into each case (``issue.hex``, beside a
 ``probe.hex`` without CTRL write windows), and the runs are built with
@@ -814,7 +833,7 @@ writes, so the logs do not show it. Every received beat is checked, though,
 and a run passes only once every beat has been received.
 
 ``make wide-directed`` passes on the derivative's copy and ``make
-wide-directed-b2`` on B2's copy, each with all 28,418 issue cycles equal to
+wide-directed-b2`` on B2's copy, each with all 33,159 issue cycles equal to
 the model's. ``make wide-carry-stale`` still catches its copy in both runs.
 
 ``make wide-fill-late-join`` runs ``wide_join`` and ``wide_fill`` on the RTL
@@ -835,6 +854,53 @@ joins meet no write, passes on both. The earlier third patch itself, applied
 by hand in place of the current one, fails ``wide_fill`` with the same first
 error. With ``WIDE_JOIN_RUNS=wide_join`` the copy passes and the target
 fails, as it must.
+
+Pair loads just before the join
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early fill in the frame's last beat first needed the availability flag
+and no pair load in that beat. A pair load that ended the cycle before the
+last beat cleared the flag, and a load in the last beat blocked the fill. A
+joiner on an odd word with s > 0 that wrote in the rejoin cycle J then kept
+its join fill pending into J+1. No beat issues while an aligned path has a
+pending fill, so the frame's first beat came later than in the base. ``wide_pair_load_late`` reaches both
+loads with ordinary traffic at one symbol per cycle and no decoder stall.
+The generator prints each join (cycles of the case):
+
+=======  ======  ==============  ============  =========  =========  ======  =========  =  ==========
+Segment  Joiner  Joiner's stamp  sat0's stamp  Pair load  Last beat  Rejoin  Join word  s  First beat
+=======  ======  ==============  ============  =========  =========  ======  =========  =  ==========
+0        sat1    551             553           555        556        557     113 (odd)  2  558
+1        sat1    2,020           2,022         2,024      2,024      2,025   113 (odd)  3  2,026
+2        ofdm    3,489           3,491         3,493      3,494      3,495   113 (odd)  2  3,496
+3        ofdm    4,958           4,960         4,962      4,962      4,963   113 (odd)  3  4,964
+=======  ======  ==============  ============  =========  =========  ======  =========  =  ==========
+
+sat0 is the anchor in every segment, the pair request comes in the cycle
+before the load, and the third path is dropped at the rejoin. The first beat
+column is the model's issue cycle, so ``dec_valid`` is due 8 cycles after the
+rejoin. ``make wide-directed`` on the derivative with the third patch before
+the mend of its early fill fails the run in all four segments::
+
+    wide_pair_load_late  beat 96 was issued in cycle 560, expected 558 to 558
+    wide_pair_load_late  beat 239 was issued in cycle 2028, expected 2026 to 2026
+    wide_pair_load_late  beat 382 was issued in cycle 3498, expected 3496 to 3496
+    wide_pair_load_late  beat 525 was issued in cycle 4966, expected 4964 to 4964
+
+The fill launched in J+1, and sat0's write in J+2 held the beat for one more
+cycle, so each first beat came in J+3 and the beat after it two cycles late
+too (eight errors). The other six runs passed there. The mended tracker and
+B2's copy pass all seven runs, and ``make wide-bench``, ``make
+wide-fill-late-join`` and ``make wide-fill-mutants`` pass on the mended
+tracker. ``wide_pair_load_late`` is not one of the runs of ``make
+wide-fill-late-join``, but the ``fill_late_join`` copy fails it in all four
+segments with the same errors. The copy ``load_fill_offset``
+(``scripts/mutant_copy.py``), which takes ofdm's early fill for a load in the
+last beat at s = 0 instead of s > 0, fails it in segment 3 alone::
+
+    wide_pair_load_late  beat 525 was issued in cycle 4966, expected 4964 to 4964
+
+and passes the other six runs. No make target runs that copy yet.
 
 What these runs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,7 +938,7 @@ mutant steps) left four survivors in the fill logic of
 bench, and the other three are proved equal to the RTL. ``make
 wide-fill-mutants`` writes a copy of the derivative's RTL with each of them,
 on the one path that sign-off mutated (``scripts/mutant_copy.py``), and runs
-the five directed runs on the RTL and on each copy. It fails unless the RTL
+every directed run on the RTL and on each copy. It fails unless the RTL
 passes every run and ``sat0_join_fill`` fails at least one, and also when a
 run neither passes nor fails on the beats. With ``WIDE_DIRECTED_RUNS`` set to
 the four runs before ``wide_lead`` it fails, as it must.
@@ -888,6 +954,14 @@ to 5::
 
     wide_lead  beat 128 (segment 0 beat 128) at cycle 1404: expected data
                0xd9b652ef65 frame start 1, got 0xd9Xxxxxxxx frame start 1
+
+``wide_pair_load_late`` catches it too, at the first frame start of each
+segment, where sat0 joins the joiner's stream (in segment 0 in cycle 295 on
+word 49, odd, with s = 2)::
+
+    wide_pair_load_late  beat 32 (segment 0 beat 32) at cycle 311: expected
+                         data 0xbe10845d18 frame start 1, got 0xbe108xxxxx
+                         frame start 1
 
 Sign-off's bench holds the twelve runs of the design description and no
 directed run, so the derivative's generator (its part of the third patch)
