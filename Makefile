@@ -1304,10 +1304,10 @@ wide-fill-late-join: $(WIDE)/directed.ok
 # Every directed run on the RTL and on a copy with each surviving mutant of
 # sign-off's draw in the fill logic. A run that neither passes nor fails on the
 # beats (a hang or a copy that does not build) fails the target, and so does
-# sat0_join_fill getting through every run. The other three pass as long as the
-# RTL does, because no run can tell them from it.
-WIDE_FILL_MUTANTS := fill_every_cycle early_fill_aligned stamp_need_offset sat0_join_fill
-WIDE_FILL_REQUIRED := sat0_join_fill
+# sat0_join_fill or load_fill_offset getting through every run. The other three
+# pass as long as the RTL does, because no run can tell them from it.
+WIDE_FILL_MUTANTS := fill_every_cycle early_fill_aligned stamp_need_offset sat0_join_fill load_fill_offset
+WIDE_FILL_REQUIRED := sat0_join_fill load_fill_offset
 
 wide-fill-mutants: $(WIDE)/directed.ok
 	rm -rf $(WIDE)/fill_mutants
