@@ -377,15 +377,32 @@ proc clock_gate_of {flop} {
   return ""
 }
 
-# Wire fingerprint of every signal and clock net, to count the nets whose metal changed
+# Shapes of every signal and clock net's wire, to name the nets whose metal changed. A
+# wire's length and size alone miss a segment moved by a track.
 proc wiring {} {
   set wires [dict create]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
   foreach net [$::block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set wire [$net getWire]
-    dict set wires [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire getLength] [$wire length] [$wire count]"}]
+    set fingerprint {}
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+          set layer [$shape getTechLayer]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+          set layer [$shape getTechVia]
+        } else {
+          set layer [$shape getVia]
+        }
+        lappend fingerprint [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+    dict set wires [$net getName] $fingerprint
   }
   return $wires
 }
