@@ -37,6 +37,11 @@ set reset_length_target 320
 # core reset tree's upper levels do
 set clock_ndr half
 
+# The SRAM clocks lead by 0.5 ns, as in the derivative with three 1024x64 SRAMs,
+# because at 0.4 ns sat1's even macro led its earliest capture flop by only
+# 0.142 ns at the fast corner in run c16, against 0.15 ns
+set sram_clock_lead 0.5
+
 # Scan: a chain can start beside its port, so each gets a buffer of its own
 set scan_in_buffer sg13g2_buf_1
 
