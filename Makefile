@@ -713,15 +713,15 @@ level-signoff: $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/1_synth.v
 a0-signoff: level-signoff
 
 # The released layouts' routed DEF and netlist against the digests of the record run
-# that made them: release 1.5's r27, c14 and w12 (1.5-B1's b1r and 1.5-B2's b2k below)
+# that made them: release 1.6's r30, c17 and w15 (1.6-B1's b1u and 1.6-B2's b2n below)
 a0-unchanged: $(B)/final.def $(B)/final.v
-	sha256sum --check runs/r27_final.sha256
+	sha256sum --check runs/r30_final.sha256
 
 compact-unchanged: $(B)/final.def $(B)/final.v
-	sha256sum --check runs/c14_final.sha256
+	sha256sum --check runs/c17_final.sha256
 
 wide-unchanged: $(B)/final.def $(B)/final.v
-	sha256sum --check runs/w12_final.sha256
+	sha256sum --check runs/w15_final.sha256
 
 # One level's steps (STEPS)
 signoff-steps:
@@ -910,9 +910,9 @@ $(B1)/final.v: $(B1)/final.odb ;
 
 b1-eco: $(B1)/final.odb
 
-# Release 1.1-B1's routed DEF and netlist against the digests of its record run b1g
+# B1's routed DEF and netlist against the digests of its record run b1u
 b1-unchanged: $(B1)/final.def $(B1)/final.v
-	sha256sum --check runs/b1r_final.sha256
+	sha256sum --check runs/b1u_final.sha256
 
 b1-eco-placed: $(B)/8_place_detail.odb
 	mkdir -p $(B1)/placed
@@ -1036,9 +1036,9 @@ $(B2)/final.v: $(B2)/final.odb ;
 
 b2-eco: $(B2)/final.odb
 
-# B2's routed DEF and netlist against the digests of its record run b2c
+# B2's routed DEF and netlist against the digests of its record run b2n
 b2-unchanged: $(B2)/final.def $(B2)/final.v
-	sha256sum --check runs/b2k_final.sha256
+	sha256sum --check runs/b2n_final.sha256
 
 $(B2)/final.gds: $(B2)/final.def flow/stream_gds.py $(GDS_CELLS)
 	$(STREAM) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
