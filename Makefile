@@ -515,7 +515,7 @@ PICTURE_TITLE ?= $(LEVEL) placed
 PICTURE_REGIONS ?= $(B)/regions.txt
 else
 PICTURE_OUT ?= doc/layout_placed.png
-PICTURE_TITLE ?= 1.5-A0 placed, run r27
+PICTURE_TITLE ?= 1.6-A0 placed, run r30
 PICTURE_REGIONS ?=
 endif
 
