@@ -16,11 +16,15 @@ layout, so its revisions are called 1.1-A0 and 1.1-B1, and release 1.0's are
 (``divcomb_compact``), a base layout of its own, and release 1.3 adds B2 on
 the 1.1 base. Release 1.4 adds the derivative with three 1024x64 SRAMs
 (``divcomb_wide``). Release 1.5 repairs the RTL and lays out every level
-again, so its revisions are called 1.5-A0, 1.5-B1 and 1.5-B2.
+again, so its revisions are called 1.5-A0, 1.5-B1 and 1.5-B2. Release 1.6
+repairs the RTL again, and its revisions are called 1.6-A0, 1.6-B1 and
+1.6-B2.
 
 =======  =========  ===============================  ==============================  ==================
 Release  Commit     Levels                           Record run (commit)             Release run
 =======  =========  ===============================  ==============================  ==================
+1.6      9783866    1.6-A0, 1.6-B1, 1.6-B2,          r30, b1u, b2n, c17, w15         r31, b1v, b2o, c18,
+                    compact, wide                    (ff78124)                       w16
 1.5      a4e8e42    1.5-A0, 1.5-B1, 1.5-B2,          r27, b1r, b2k, c14, w12         r28, b1s, b2l, c15,
                     compact, wide                    (633eecd)                       w13
 1.4.1    dbd83da    1.1-A0, 1.1-B1, B2, compact,     r24, b1o, b2h, c11, w09         r25, b1p, b2i, c12,
@@ -32,6 +36,96 @@ Release  Commit     Levels                           Record run (commit)        
 1.1      8dd2c62    1.1-A0, 1.1-B1                   r16, b1g (0871f5a)              r17, b1h
 1.0      3531b18    1.0-A0, 1.0-B1                   r10, b1e (a6b1a03)              r11, b1f
 =======  =========  ===============================  ==============================  ==================
+
+Release 1.6: pair loads after a loss of lock and before a join
+---------------------------------------------------------------
+
+Release 1.6 repairs two faults of release 1.5's RTL and lays out every level
+again from the repaired sources. Its revisions are called 1.6-A0, 1.6-B1 and
+1.6-B2. Release 1.6 is commit ``9783866``, where ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the locked limits
+signs off all five levels in 24 minutes (runs r31, b1v, b2o, c18 and w16),
+with the record check passing (18 of 18 on each level) and all 83 of the
+project's steps passed; the five ``*-unchanged`` steps found every routed
+DEF and netlist equal to those of the record run r30, b1u, b2n, c17 and w15
+(``make signoff SIGNOFF_FLAGS=--record UNCHANGED_STEPS=no`` from a clean
+checkout of ``ff78124``, SIGNOFF PASS on all five levels in 36 minutes, all
+78 of the project's steps passed; ``runs/r29_release_1_6.rst``). An earlier
+record run, r29, b1t, b2m, c16 and w14 at ``b8f02de``, also passed sign-off
+on every level but failed two project steps, which the two changes below
+mended. ``tb/pending`` was empty throughout.
+
+The repairs
+~~~~~~~~~~~
+
+==================================  =========================================  ==============================
+Fault                               Repair                                     Run that shows it
+==================================  =========================================  ==============================
+A loss of lock in the request       The pair load is registered with the       lock_loss_in_request: the
+cycle of a pairing did not discard  request cycle's ~lock_lost, on A0 and so   frame's first beat 169 cycles
+it: the path joined later with its  on every level                             after its earliest cycle, and
+old offset, ahead of its data, and                                             STATUS 0x009b for 0x008b
+the output stopped
+Derivative: a pair load in the      The last beat's early fill also serves a   wide_pair_load_late: each
+frame's last beat or the cycle      path whose pair load falls in that beat    first beat two cycles late
+before it left the joining path's   or the cycle before, with the row and the  (four segments)
+fill to the rejoin cycle, so the    written flag taken from the loaded
+first beat came a cycle after B2's  address
+==================================  =========================================  ==============================
+
+The reference model now discards a pending pair request at a loss of lock in
+the request or load cycle, and its stall drop takes a path out of ``LOCK`` at
+the edge that the Specification gives, one cycle later than before; only the
+end event of the latency case moved. The Specification's derivative latency
+has no exception now. The Interface gives the core reset's length against
+the ``clk_reg`` period and says which flop decides on the cleared done
+level, and the crossing entry of each sign-off configuration gives that
+reason.
+
+Two project steps of the first record run r29 failed. B2's
+``eco-reroutes`` found three nets (``_0573_``, ``net4474`` and ``net4565``)
+moved by a track with their length unchanged, which its fingerprint of
+length and size did not name; the ECO script now names every net whose wire
+shapes changed. The compact derivative's clock report found the even
+macro of sat1 leading its capture flops by 0.142 ns at the fast corner, below
+its 0.15 ns bound; the compact settings now let the SRAM clocks lead by
+0.5 ns. The A0, B1, B2 and wide layouts of r30 equal r29's.
+
+Figures against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  ==================  ==================
+Figure                              A0: r27 / r30       Compact: c14 / c17  Wide: w12 / w15
+==================================  ==================  ==================  ==================
+Synthesized cells                   25,051 / 25,061     25,071 / 25,130     25,737 / 25,920
+Setup, slow (ns)                    +1.475 / +1.410     +1.521 / +1.611     +1.684 / +1.625
+Hold, fast (ns)                     +0.071 / +0.054     +0.049 / +0.069     +0.075 / +0.074
+``shift`` setup, slow (ns)          +4.70 / +4.11       +5.37 / +5.74       +3.26 / +5.35
+Power, workload run (mW)            9.801 / 9.783       9.882 / 9.756       10.106 / 10.075
+Utilization, final                  54.74% / 54.71%     67.76% / 67.80%     55.33% / 55.42%
+Routed wire length (um)             1,452,775 /         1,417,452 /         1,580,136 /
+                                    1,459,747           1,432,284           1,536,875
+Mutants caught, all / control       26 / 16 to 26 / 16  27 / 16 to 27 / 16  26 / 16 to 26 / 15
+==================================  ==================  ==================  ==================
+
+B1 and B2 follow A0 (setup +1.409 ns, hold +0.054 ns, 9.784 mW each), with
+3 and 19 spare cells for B1's changes and 19 for B2's, as before. The
+derivative's mended fill costs 183 synthesized cells. Its new draw leaves
+the join fill survivor under a new number (#29, proved equal to the RTL) and
+adds control #103, whose copy ``load_fill_offset`` ``wide_pair_load_late``
+catches outside sign-off's bench; its control figure of 15 still meets the
+limit of 14. The draws of A0, B1, B2 and the compact derivative leave release
+1.5's survivors.
+
+Known weaknesses added in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's control #103 is caught only by ``wide_pair_load_late``,
+  which is not in sign-off's bench, so it stands as a survivor in sign-off's
+  figure.
+* A pair load in the frame's last beat is reached only with the pairing's
+  stamps placed just before that beat. The way by a decoder stall was looked
+  for in generated cases and not found, and no run takes it.
 
 Release 1.5: repair of the tracker, the lock unit and the register port
 -----------------------------------------------------------------------
@@ -82,9 +176,9 @@ wrapped
 STALL_LIMIT lowered below a         The stall compares the idle time with the  stall_limit_lowered: STATUS
 stopped path's idle time dropped    limit as a magnitude                       wrong and the output held
 it only after 2^20 cycles
-The core reset's clear of the done  Only reg_ack samples the cleared done      Sign-off's crossing check,
-level reached three clk_reg         level, and the request level and the read  whose reset entry gives the
-capture points at once              data follow reg_ack                        reason for the assertion
+The core reset's clear of the done  Only reg_ack decides on the cleared        Sign-off's crossing check,
+level reached three clk_reg         done level. The request level and          whose reset entry gives the
+capture points at once              the read data follow reg_ack               reason for the assertion
 ==================================  =========================================  ==============================
 
 The specification now states the rules that a reader had to guess. Stamps
@@ -165,13 +259,6 @@ Known weaknesses added in release 1.5
   window that the repair closes or the one it opens.
 * The read-data survivor of the register port (#12) is equivalent by
   argument under that reset rule, with no proof.
-* The derivative's first beat can come a cycle after B2's where a fresh
-  pairing's load falls in the frame's last beat for a path that joins on an
-  odd word with s > 0 and writes in the rejoin cycle (Specification,
-  derivative's latency). No run covers that case.
-* A pair load that lands after a loss of lock in its request cycle still
-  pairs the path, where the Specification says that a loss of lock discards
-  the pairing. The model refuses that timing and no run reaches it.
 * The gating proof is pinned to release 1.4.1's RTL, because the repaired
   function no longer equals release 1.0's. The registers that the repair
   changed or added rest on the bench. The pinned proof and its self-test

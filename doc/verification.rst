@@ -900,7 +900,8 @@ last beat at s = 0 instead of s > 0, fails it in segment 3 alone::
 
     wide_pair_load_late  beat 525 was issued in cycle 4966, expected 4964 to 4964
 
-and passes the other six runs. No make target runs that copy yet.
+and passes the other six runs. ``make wide-fill-mutants`` requires that
+copy to fail one of the directed runs.
 
 What these runs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,6 +926,10 @@ What these runs do not show
 * Backlogs of 2,032 to 2,039 words without an overrun are not run, because
   the model refuses them. ``wide_span`` reaches 2,040 on the overrunning
   path and 2,020 on the one beside it.
+* A pair load in the frame's last beat is reached only with the pairing's
+  stamps placed just before that beat. The way by a decoder stall (beats
+  held back, then issued one per cycle up to the load) was looked for in
+  generated cases and not found, and no run takes it.
 * The latency by offset is measured at burst starts only. Frame starts
   within a stream keep the base's timing, which the ``latency`` run covers on
   the derivative's copy.
@@ -1072,8 +1077,8 @@ Without the last assumption the proof of ``early_fill_aligned`` ends with a
 failed induction step at depth 4. Nothing is assumed about pairing. A pair
 load is not taken for a path that joins in the same cycle, so no load moves
 a joining path's word after its fill is decided, and a pair load in the
-frame's last beat stops the early fill and leaves the fill to the rejoin
-cycle, which reads the new address. The invariants, 111 per proof, are:
+frame's last beat gives the early fill the loaded address's row, with the
+written flag set from that address. The invariants, 111 per proof, are:
 
 * every register of the scope is equal in both copies, except on the mutated
   path the carry, the capture, the two fill flags of the beat pipeline and
@@ -1094,28 +1099,30 @@ cycle, which reads the new address. The invariants, 111 per proof, are:
 The second step assumes the invariants and proves every output port of the
 scope equal in both copies: ``beat_sym`` of each path, ``beat_valid``,
 ``beat_frame_start``, ``wt_load``, ``ld_weight``, ``ld_phase``, ``overrun``,
-``st_aligned`` and ``st_delay``. The log of ``fill_every_cycle`` ends::
+``st_aligned`` and ``st_delay``. In the release run w16 the log of
+``fill_every_cycle`` ends::
 
     survivor-proof: fill_every_cycle: 111 invariants, 9 output ports compared,
-      mutated path 0
-    summary: engine_0 (smtbmc yices) returned pass for basecase
-    summary: engine_0 (smtbmc yices) returned pass for induction
-    summary: successful proof by k-induction.
-    survivor-proof: fill_every_cycle: invariants: PASS after 12 s
-    survivor-proof: fill_every_cycle: outputs: PASS after 2 s
+      mutated path 0, assumptions: scan_en low, reset in the first cycle, same
+      power-up state
+    survivor-proof: fill_every_cycle: invariants: PASS 0 11 after 10 s (sby exit 0)
+    survivor-proof: fill_every_cycle: outputs: PASS 0 1 after 1 s (sby exit 0)
+    survivor-proof: fill_every_cycle: PASS
+
+The times of the three proofs in that run:
 
 ======================  ====  ==========  =======  =======
 Mutant                  Path  Invariants  Outputs  Time
 ======================  ====  ==========  =======  =======
-``fill_every_cycle``    0     PASS        PASS     14 s
-``early_fill_aligned``  2     PASS        PASS     18 s
-``stamp_need_offset``   1     PASS        PASS     19 s
+``fill_every_cycle``    0     PASS        PASS     11 s
+``early_fill_aligned``  2     PASS        PASS     11 s
+``stamp_need_offset``   1     PASS        PASS     12 s
 ======================  ====  ==========  =======  =======
 
 ``make wide-survivor-proofs-selftest`` runs the same proof on
 ``sat0_join_fill`` and ``carry_stale``, which the directed runs catch, and
-passes only when both end with the invariants not proved. Both fail at the
-induction step (``UNKNOWN``), in 7 and 4 s.
+passes only when both end with the invariants not proved. In w16 both ended
+at the induction step (``UNKNOWN``), in 4 s each.
 
 Mutants that no test reaches
 ----------------------------
@@ -1240,10 +1247,11 @@ Sign-off's draw on the repaired RTL (``signoff run signoff/LEVEL.toml --only
 mutants,coverage``) left new survivors. A0, B1, B2 and the compact
 derivative share the files concerned, so their draws give the same numbers,
 except #23, which only A0 draws. The derivative with three 1024x64 SRAMs
-draws its own numbers. The numbers are those of the record run r27, b1r,
-b2k, c14 and w12. The derivative's #33 came with the draw of w12, after its
-patch no longer read two unused address bits, and the other survivors are
-those of the runs before it. Each survivor that a run can reach has a copy in
+draws its own numbers. The numbers are those of release 1.6's record run
+r30, b1u, b2n, c17 and w15, whose draws on A0, B1, B2 and the compact
+derivative give the survivors of release 1.5's. On the derivative the
+mended early fill gives new numbers to the join fill survivor (#29) and
+adds control #103. Each survivor that a run can reach has a copy in
 ``scripts/mutant_copy.py``, made on the instance that sign-off mutated.
 ``make mutant-cases`` runs A0's copies against the runs in the table, and
 ``make wide-mutant-cases`` runs the derivative's copy against the case that
@@ -1265,12 +1273,15 @@ All #23 (A0)     ``pair_step_bit3``      Bit 3 of the anchor's next         ``pa
                                          address set in OFDM's pair load
 All #30,         ``anchor_step_bit9``    Bit 9 of OFDM's next address       ``pair_load_beat``, beat 256
 derivative #32                           cleared in a pair load against it
-Derivative #24   ``fill_every_cycle``    Join term of sat0's fill in every  Proved equal to the RTL
+Derivative #29   ``fill_every_cycle``    Join term of sat0's fill in every  Proved equal to the RTL
                                          cycle
 Derivative #33   ``early_fill_aligned``  OFDM's early fill also while it    Proved equal to the RTL
                                          is aligned
 Derivative       ``stamp_need_offset``   sat1 fills at a start with s = 0   Proved equal to the RTL
 control #93
+Derivative       ``load_fill_offset``    OFDM's early fill for a pair load  ``wide_pair_load_late``, beat
+control #103                             in the last beat made at s = 0     525 issued in cycle 4966 for
+                                         in place of s > 0                  4964
 Control #92,     none                    As in Mutants that no test         Reasons there, still true
 #102, #106                               reaches
 ===============  ======================  =================================  ==============================
@@ -1318,7 +1329,7 @@ core resets of four ``clk_core`` cycles or more. No proof was made, because
 it needs both clocks and a bound on the reset's length.
 
 **Pair loads in an issue cycle** (#23 and #30, ``rtl/delay_tracker.sv``
-lines 292 and 108). A pair load in a cycle in which a beat issues takes the
+lines 293 and 109). A pair load in a cycle in which a beat issues takes the
 anchor's next address (``pair_anchor_step``). #23 sets bit 3 of it in
 OFDM's load, and #30 clears bit 9 of it where OFDM is the anchor. Loads are
 made again at every pairing, so only the last load before a join decides
@@ -1349,15 +1360,29 @@ On the RTL of each level the run passes with the rest of its bench: ``make
 bench`` 28 of 28, ``make b1-bench`` 28 of 28, and ``make b2-bench`` and
 ``make wide-bench`` 29 of 29.
 
-**The derivative's fill survivors** (#24 and control #93) are the copies
-``fill_every_cycle`` and ``stamp_need_offset``. Line 404 of the derivative's
+**The derivative's fill survivors** (#29 and control #93) are the copies
+``fill_every_cycle`` and ``stamp_need_offset``. Line 411 of the derivative's
 ``delay_tracker.sv`` is the join term of ``fill_want`` on path 0, and line
-401 the ``stamp_need`` of path 1. ``make wide-survivor-proofs`` proves both
+408 the ``stamp_need`` of path 1. ``make wide-survivor-proofs`` proves both
 equal to the repaired RTL, as described under Proofs of the three equivalent
-survivors, with the invariants in 16 and 18 s.
+survivors, with the invariants in 10 and 11 s in the release run w16.
+
+**OFDM's early fill for a pair load** (control #103, ``pair_addr[1:0] !=
+2'd0`` inverted in ``early_need``, path 2, line 389 of the derivative's
+``delay_tracker.sv``). The copy ``load_fill_offset`` makes OFDM's early fill
+for a pair load in the frame's last beat at s = 0, where no fill is needed,
+and leaves it out at s > 0. A join of OFDM on such a load then meets its
+write in the rejoin cycle, and the frame's first beat issues late. The
+fourth segment of ``wide_pair_load_late`` is that join, and ``make
+wide-fill-mutants`` requires the copy to fail one of the directed runs::
+
+    wide_pair_load_late  beat 525 was issued in cycle 4966, expected 4964 to 4964
+
+Sign-off's bench, B2's twelve runs, has no such join, so the survivor
+stands in sign-off's figure.
 
 **The older survivors** (#92, #102 and #106, on the derivative #92, #101 and
-#105) keep the reasons given under Mutants that no test reaches. The
+#106) keep the reasons given under Mutants that no test reaches. The
 estimator and the buffer controllers are unchanged. The register file's
 repeated accesses now run until one ``clk_reg`` cycle after ``reg_ack``
 rises, because the request level falls then, and still end within the 40

@@ -97,6 +97,21 @@ b1s  a4e8e42  release     +1.475    0.000     +0.071    n/a       0      1,386,5
 b2l  a4e8e42  release     +1.475    0.000     +0.071    n/a       0      1,386,508 (51 %)       ``r26_release_1_5.rst``
 c15  a4e8e42  release     +1.521    0.000     +0.049    0         0      1,389,061 (62 %)       ``r26_release_1_5.rst``
 w13  a4e8e42  release     +1.684    0.000     +0.075    0         0      1,349,383 (51 %)       ``r26_release_1_5.rst``
+r29  b8f02de  sign-off    +1.410    0.000     +0.054    0         0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b1t  b8f02de  sign-off    +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b2m  b8f02de  sign-off    +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+c16  b8f02de  sign-off    +1.611    0.000     +0.069    0         0      1,390,045 (62 %)       ``r29_release_1_6.rst``
+w14  b8f02de  sign-off    +1.625    0.000     +0.074    0         0      1,351,559 (51 %)       ``r29_release_1_6.rst``
+r30  ff78124  sign-off    +1.410    0.000     +0.054    0         0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b1u  ff78124  sign-off    +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b2n  ff78124  sign-off    +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+c17  ff78124  sign-off    +1.611    0.000     +0.069    0         0      1,390,045 (62 %)       ``r29_release_1_6.rst``
+w15  ff78124  sign-off    +1.625    0.000     +0.074    0         0      1,351,559 (51 %)       ``r29_release_1_6.rst``
+r31  9783866  release     +1.410    0.000     +0.054    0         0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b1v  9783866  release     +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+b2o  9783866  release     +1.409    0.000     +0.054    n/a       0      1,385,701 (51 %)       ``r29_release_1_6.rst``
+c18  9783866  release     +1.611    0.000     +0.069    0         0      1,390,045 (62 %)       ``r29_release_1_6.rst``
+w16  9783866  release     +1.625    0.000     +0.074    0         0      1,351,559 (51 %)       ``r29_release_1_6.rst``
 ===  =======  ==========  ========  ========  ========  ========  =====  =====================  ==================================
 
 Run r03 built the clock tree without the SRAM clock lead, to see the clock
@@ -156,6 +171,12 @@ Runs w01 and w02 are the derivative with three 1024x64 SRAMs of release 1.4
 w02 could be built beside it. w03 is the layout of the final third patch,
 judged by sign-off's slack, electrical, power, bench, coverage and mutant
 groups.
+Runs r29, b1t, b2m, c16 and w14 are the first record run of release 1.6,
+which passed sign-off on every level but failed B2's ``eco-reroutes`` and
+the compact derivative's clock report. Runs r30, b1u, b2n, c17 and w15 are
+the record run after those two fixes, and r31, b1v, b2o, c18 and w16 its
+release run. Their area column adds sign-off's cell area and the SRAMs.
+
 Runs r22, b1m, b2f, c09 and w04 are release 1.4's record run, and r23, b1n,
 b2g, c10 and w05 its release run, each one ``make signoff`` of all five
 levels side by side.
