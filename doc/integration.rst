@@ -4,17 +4,20 @@ Integration notes
 ``divcomb`` is a hardened block with three revisions. A0 is the base-layer
 layout, B1 is a metal-only respin of it, and B2 is a metal-only respin of
 B1, each taped out from its own metal masks.
-Release 1.5 repairs faults of the RTL in the delay tracker, the lock unit
-and the register port, so every level has new base layers. Its revisions
-are called 1.5-A0, 1.5-B1 and 1.5-B2. Those of releases 1.1 to 1.4.1 are
+Releases 1.5 and 1.6 repair faults of the RTL in the delay tracker, the
+lock unit and the register port, so every level has new base layers.
+Release 1.6's revisions are called 1.6-A0, 1.6-B1 and 1.6-B2, release 1.5's
+1.5-A0, 1.5-B1 and 1.5-B2. Those of releases 1.1 to 1.4.1 are
 1.1-A0, 1.1-B1 and B2, and release 1.0's are 1.0-A0 and 1.0-B1. All
 releases have the same ports, pins and outline, and their masks differ on
-every layer. Release 1.5's function differs only where the Specification
-states the repaired rules (pairing and joining, a ``FRAME_LEN`` or
-``STALL_LIMIT`` written below a path's count), and the Interface now asks
-for a core reset of at least three ``clk_core`` cycles. These notes are
-those of release 1.5, with the compact derivative and the derivative with
-three 1024x64 SRAMs in the last two sections.
+every layer. Release 1.6's function differs from 1.4.1's only where the
+Specification states the repaired rules (pairing and joining, a loss of
+lock in a pair request's cycle, a ``FRAME_LEN`` or ``STALL_LIMIT`` written
+below a path's count), and the Interface asks for a core reset of at least
+three ``clk_core`` cycles and at least one ``clk_reg`` cycle less two
+``clk_core`` cycles. These notes are those of release 1.6, with the compact
+derivative and the derivative with three 1024x64 SRAMs in the last two
+sections.
 ``make views`` writes the hand-off views of A0 and B1 from their final
 layouts, A0's into ``build/views/a0`` and B1's into ``build/views/b1``, and
 ``make views-b2`` B2's into ``build/views/b2``, with the same file
@@ -31,17 +34,17 @@ Hand-off items
 Each item below exists once per revision. The folder is ``build/views/a0``,
 ``build/views/b1`` or ``build/views/b2``, except for the routed databases,
 which stay in the build folders named in the table. The run that checked
-them is release 1.5's release run, r28 for 1.5-A0, b1s for 1.5-B1 and b2l
-for 1.5-B2, recorded in ``runs/r26_release_1_5.rst``.
+them is release 1.6's release run, r31 for 1.6-A0, b1v for 1.6-B1 and b2o
+for 1.6-B2, recorded in ``runs/r29_release_1_6.rst``.
 
 =============================  ==============================  ======================  =====================================
 Item                           File                            Make target             Check
 =============================  ==============================  ======================  =====================================
-Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r28
+Routed database, A0            ``build/flow/final.odb``,       ``make gds``            whole sign-off, run r31
                                ``final.def``
-Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1s
+Routed database, B1            ``build/b1/final.odb``,         ``make b1-eco``         whole sign-off, run b1v
                                ``final.def``
-Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2l
+Routed database, B2            ``build/b2/final.odb``,         ``make b2-eco``         whole sign-off, run b2o
                                ``final.def``
 GDS                            ``divcomb.gds``                 ``make views``          sign-off DRC and LVS on the same GDS
 Abstract (LEF)                 ``divcomb.lef``                 ``make views``          read back beside the cells, every
@@ -189,8 +192,8 @@ copy with both patches that ``make b2-src`` writes) gives the mute under
 Registers and Path mute. The compact derivative of release 1.2 does not carry
 change 3: its ``CTRL[6:4]`` read 0, as on B1.
 
-B2 is built from 1.5-B1's routed database. It has the same cells in the same
-places and the same base layers as 1.5-A0 and 1.5-B1, the same pins and
+B2 is built from 1.6-B1's routed database. It has the same cells in the same
+places and the same base layers as 1.6-A0 and 1.6-B1, the same pins and
 outline, and the same test view: the three mute bits are spare scan flops
 that were already in the chains, so chain lengths do not change.
 
@@ -208,7 +211,7 @@ each mode, and the spare-cell map. Its routed database is
 ``build/compact/flow/final.odb`` and ``final.def``.
 
 =========================  ============================  ============================
-Item                       1.5-A0                        Compact derivative
+Item                       1.6-A0                        Compact derivative
 =========================  ============================  ============================
 Function                   A0 (lock loss zeroed at the   B1 (lock loss zeroed from the
                            next frame, ``STATUS[11:9]``  next beat, sticky overrun
@@ -233,7 +236,7 @@ the fuse bank's programming pad sits beside it in the chip. The OFDM pins
 enter in the 55 um between the south macro row and the corner, so the
 demapper's wires reach the block at its south-east corner.
 
-The test view is that of 1.5-A0: eight chains, 640 or 641 ``clk_core`` flops
+The test view is that of 1.6-A0: eight chains, 640 or 641 ``clk_core`` flops
 in chains 0 to 6 and 54 ``clk_reg`` flops in chain 7, with the same ports.
 Each chain input of the derivative enters through a buffer of its own beside
 its pin. The SRAM BIST pins are tied off as in A0. The derivative has
@@ -241,8 +244,8 @@ spare cells as A0 does (43 groups, all free), so a metal-only change can
 follow it the way B1 follows A0.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.5-A0's. The run that checked its
-views and database is c15, release 1.5's release run. Its upper core reset
+sign-off, stand in the README beside 1.6-A0's. The run that checked its
+views and database is c18, release 1.6's release run. Its upper core reset
 tree is planned to the length budget of the derivative with three 1024x64
 SRAMs.
 
@@ -261,7 +264,7 @@ A0's. Its routed database is ``build/wide/flow/final.odb`` and
 ``final.def``.
 
 =========================  ============================  ==================================
-Item                       1.5-A0                        Derivative with three 1024x64 SRAMs
+Item                       1.6-A0                        Derivative with three 1024x64 SRAMs
 =========================  ============================  ==================================
 Function                   A0                            B2 (B1's changes and the mute bits)
 SRAM macros                six 1024x32, 841,096 um2      three 1024x64, 791,838 um2
@@ -301,8 +304,8 @@ derivative has spare cells as A0 does (44 groups, all free), so a
 metal-only change can follow it.
 
 The static IR drop, power and timing figures of the derivative, from its
-sign-off, stand in the README beside 1.5-A0's, and the release notes of
+sign-off, stand in the README beside 1.6-A0's, and the release notes of
 release 1.4 give what it gained and cost against 1.1-A0 (macros, die, wire
 length, channel use, slack and power). The run that checked its views and
-database is w13, release 1.5's release run. Its ports, pins, outline and
+database is w16, release 1.6's release run. Its ports, pins, outline and
 supply straps are those of release 1.4.
